@@ -1,0 +1,562 @@
+// ============================================================================
+// hibbing_etr_tb.sv
+// Self-checking top-level testbench of the transcoder
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hibbing_etr_tb;
+
+  // ==========================================================================
+  // Script and data files
+  // ==========================================================================
+
+  // Script entries are {command[3:0], argument[31:0]}
+  localparam logic [3:0] CMD_DATA     = 4'h0;
+  localparam logic [3:0] CMD_WAIT     = 4'h1;
+  localparam logic [3:0] CMD_RATE     = 4'h2;
+  localparam logic [3:0] CMD_RESET    = 4'h3;
+  localparam logic [3:0] CMD_RESUME   = 4'h4;
+  localparam logic [3:0] CMD_MEASURE  = 4'h5;
+
+  localparam int         SCRIPT_SIZE  = 1 << 16;
+  localparam int         EXPECT_SIZE  = 1 << 16;
+  localparam int         PARAM_SIZE   = 16;
+  localparam longint     STALL_LIMIT  = 20000;
+  localparam int         DRAIN_CYCLES = 400;
+  localparam int         REPORT_LIMIT = 8;
+
+  logic [35:0] script [SCRIPT_SIZE];
+  logic [31:0] expected [EXPECT_SIZE];
+  logic [31:0] param [PARAM_SIZE];
+
+  string test_name;
+  real   core_period;
+  real   link_period;
+
+  int script_length;
+  int expected_length;
+  int seed;
+  int watchdog_limit;
+  int status_exceptions_allowed;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        core_clk;
+  logic        link_clk;
+  logic        core_rst_n;
+  logic        link_rst_n;
+  logic [31:0] in_data;
+  logic        in_valid;
+  logic        in_ready;
+  logic [31:0] out_data;
+  logic        out_valid;
+  logic        out_ready;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  hibbing_etr dut (
+    .core_clk   (core_clk),
+    .link_clk   (link_clk),
+    .core_rst_n (core_rst_n),
+    .link_rst_n (link_rst_n),
+    .in_data    (in_data),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .out_data   (out_data),
+    .out_valid  (out_valid),
+    .out_ready  (out_ready),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  int          errors = 0;
+  int          mismatches = 0;
+  longint      core_cycles = 0;
+  longint      link_cycles = 0;
+  longint      in_progress = 0;
+  longint      out_progress = 0;
+  int          words_in = 0;
+  int          words_out = 0;
+  longint      first_in_cycle = -1;
+  longint      last_out_cycle = -1;
+  bit          checks_armed = 0;
+  bit          reset_active = 0;
+  bit          first_after_release = 0;
+  longint      release_cycle = 0;
+  int          in_gap_percent = 0;
+  int          out_stall_percent = 0;
+  bit          out_frozen = 0;
+  bit          out_forced = 0;
+  logic [31:0] in_random = 32'h1;
+  logic [31:0] out_random = 32'h1;
+
+  // Segment throughput measurement
+  bit          measure_armed = 0;
+  bit          measure_running = 0;
+  longint      measure_bins = 0;
+  longint      measure_start = 0;
+
+  function automatic logic [31:0] xorshift (input logic [31:0] state);
+    logic [31:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic bit draw (inout logic [31:0] state, input int percent);
+    state = xorshift(state);
+    return (state % 100) < percent;
+  endfunction
+
+  task automatic fail (input string message);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    core_clk = 1'b0;
+    link_clk = 1'b0;
+    core_period = 8.333;
+    link_period = 12.345;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+  end
+
+  initial begin
+    #0.1;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // Offset against the core clock so that edges of the two domains slide.
+  initial begin
+    #1.7;
+    forever begin
+      #(link_period / 2.0) link_clk = ~link_clk;
+    end
+  end
+
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  // ==========================================================================
+  // Port holding during reset and output side
+  // ==========================================================================
+
+  // The bench works on falling link edges and the design on rising ones, so
+  // what is seen at a falling edge is what the next rising edge samples.
+  // No transfer may be offered while either domain is in reset. A core reset
+  // alone reaches the link ports synchronously, through the reset bridge, so
+  // they may stay open up to the third rising link edge after core_rst_n
+  // falls. Words given on those edges belong to the stream from before the
+  // reset and are counted, not compared.
+  localparam int BRIDGE_EDGES = 3;
+
+  int  core_reset_age = 0;
+  bit  bridge_window = 0;
+  int  words_in_window = 0;
+
+  always @(negedge link_clk) begin
+    link_cycles <= link_cycles + 1;
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    bridge_window = !core_rst_n && link_rst_n && core_reset_age <= BRIDGE_EDGES;
+    if (checks_armed && (!core_rst_n || !link_rst_n) && !bridge_window) begin
+      if (in_ready)
+        fail("in_ready high while a reset is asserted");
+      if (out_valid)
+        fail("out_valid high while a reset is asserted");
+    end
+
+    if (out_frozen)
+      out_ready = 1'b0;
+    else if (out_forced || reset_active)
+      out_ready = 1'b1;
+    else
+      out_ready = !draw(out_random, out_stall_percent);
+    if (out_valid && out_ready && bridge_window) begin
+      words_in_window++;
+    end else if (out_valid && out_ready) begin
+      out_progress = link_cycles;
+      last_out_cycle = core_cycles;
+      if (words_out >= expected_length) begin
+        fail($sformatf("extra output word %08h after %0d expected words", out_data, expected_length));
+      end else if (out_data !== expected[words_out]) begin
+        mismatches++;
+        fail($sformatf("output word %0d is %08h, expected %08h", words_out, out_data, expected[words_out]));
+      end
+      nal_order_word(out_data);
+      words_out++;
+    end
+  end
+
+  // ==========================================================================
+  // NAL unit order on the output
+  // ==========================================================================
+
+  // Types 20 to 31 must not precede the first VCL NAL unit of a picture
+  // (H.264 clause 7.4.1.2.3), and a status packet must follow a slice NAL
+  // unit directly. The one stated exception (status after a dropped slice of
+  // a picture with no slice on the output) is allowed as often as the case
+  // data says.
+  int        zero_run = 0;
+  bit        header_next = 0;
+  int        payload_index = 0;
+  int        nal_type = -1;
+  int        previous_type = -1;
+  bit        picture_prefix = 1;
+  logic [31:0] signature = '0;
+  int        status_packets = 0;
+  int        status_exceptions = 0;
+  int        nal_units_out = 0;
+
+  task automatic nal_order_byte (input logic [7:0] value);
+    if (header_next) begin
+      header_next = 0;
+      previous_type = nal_type;
+      nal_type = int'(value[4:0]);
+      payload_index = 0;
+      nal_units_out++;
+      if (nal_type >= 1 && nal_type <= 5)
+        picture_prefix = 0;
+      else if ((nal_type >= 6 && nal_type <= 9) || (nal_type >= 14 && nal_type <= 18))
+        picture_prefix = 1;
+      else if (nal_type >= 20 && nal_type != 25 && picture_prefix)
+        fail($sformatf("NAL unit type %0d ahead of the first slice of a picture", nal_type));
+    end else if (nal_type >= 0) begin
+      if (payload_index < 4)
+        signature = {signature[23:0], value};
+      payload_index++;
+      if (payload_index == 4 && nal_type == 25 && signature == 32'h48455452) begin
+        status_packets++;
+        if (!(previous_type == 1 || previous_type == 5)) begin
+          status_exceptions++;
+          if (status_exceptions > status_exceptions_allowed)
+            fail($sformatf("status packet after NAL unit type %0d", previous_type));
+        end
+      end else if (payload_index == 4 && nal_type == 25 && picture_prefix) begin
+        fail("NAL unit type 25 ahead of the first slice of a picture");
+      end
+    end
+    if (value == 8'h01 && zero_run >= 2)
+      header_next = 1;
+    zero_run = (value == 8'h00) ? zero_run + 1 : 0;
+  endtask
+
+  task automatic nal_order_word (input logic [31:0] word);
+    nal_order_byte(word[31:24]);
+    nal_order_byte(word[23:16]);
+    nal_order_byte(word[15:8]);
+    nal_order_byte(word[7:0]);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // A scripted reset hits while a segment is fed with the output held, so
+  // both bitstream buffers hold data. That segment never reaches the output.
+  // After a link reset alone the core keeps its parameter sets and resumes at
+  // the next start code, so the case data expect the reference model's
+  // output for the input before the reset followed by the input after it.
+  // After a core reset everything is cleared, so they expect the model's
+  // output for the input after the reset alone, whose first slices lack a
+  // PPS and are dropped.
+
+  // Asserted between edges of both clocks and released shortly after a link
+  // edge, so the next link edge is the first cycle after the release.
+  task automatic pulse_reset (input bit core, input int length);
+    @(posedge link_clk);
+    #3.1;
+    reset_active = 1;
+    out_frozen = 0;
+    if (core)
+      core_rst_n = 1'b0;
+    else
+      link_rst_n = 1'b0;
+    repeat (length) begin
+      if (core)
+        @(posedge core_clk);
+      else
+        @(posedge link_clk);
+    end
+    @(posedge link_clk);
+    #1.3;
+    if (core)
+      core_rst_n = 1'b1;
+    else
+      link_rst_n = 1'b1;
+    reset_active = 0;
+  endtask
+
+  // ==========================================================================
+  // Input side
+  // ==========================================================================
+
+  int  position = 0;
+  bit  reset_armed = 0;
+  bit  reset_hit = 0;
+  bit  reset_done = 0;
+
+  task automatic idle_input ();
+    in_valid = 1'b0;
+    in_random = xorshift(in_random);
+    in_data = in_random;
+  endtask
+
+  // Offers one word from a falling edge on until the design takes it, and
+  // never withdraws it. Returns early when a scripted reset hits; the word
+  // then counts as lost and stays offered during the reset.
+  task automatic send_word (input logic [31:0] word);
+    bit offered;
+    offered = 0;
+    forever begin
+      @(negedge link_clk);
+      if (reset_hit)
+        break;
+      if (!offered && !first_after_release && draw(in_random, in_gap_percent)) begin
+        idle_input();
+        continue;
+      end
+      offered = 1;
+      in_valid = 1'b1;
+      in_data = word;
+      if (in_ready && core_rst_n && link_rst_n) begin
+        words_in++;
+        in_progress = link_cycles;
+        if (first_in_cycle < 0)
+          first_in_cycle = core_cycles;
+        if (measure_armed) begin
+          measure_armed = 0;
+          measure_running = 1;
+          measure_start = core_cycles;
+        end
+        break;
+      end
+    end
+    if (!reset_hit && first_after_release) begin
+      first_after_release = 0;
+      out_forced = 0;
+      if (link_cycles - release_cycle > 64)
+        fail($sformatf("first input word after a reset release taken after %0d link cycles",
+                       link_cycles - release_cycle));
+    end
+  endtask
+
+  // Withdraws the last word once its rising edge has passed.
+  task automatic end_input ();
+    @(negedge link_clk);
+    idle_input();
+  endtask
+
+  task automatic mark_release ();
+    first_after_release = 1;
+    release_cycle = link_cycles;
+    out_forced = 1;
+  endtask
+
+  task automatic wait_output (input int count);
+    if (in_valid)
+      end_input();
+    while (words_out < count)
+      @(negedge link_clk);
+    if (measure_running) begin
+      real cycles;
+      real rate;
+      measure_running = 0;
+      cycles = real'(last_out_cycle - measure_start + 1);
+      rate = real'(measure_bins) / cycles * 120.0;
+      $display("segment: %0d bins in %0.0f core cycles, %0.3f bins a cycle", measure_bins, cycles,
+               real'(measure_bins) / cycles);
+      $display("FIGURE mbin_per_s %0.2f", rate);
+    end
+  endtask
+
+  task automatic scripted_reset (input logic [31:0] argument);
+    bit core;
+    int delay;
+    int length;
+    core = argument[31];
+    delay = int'(argument[30:16]);
+    length = int'(argument[15:0]);
+    reset_armed = 1;
+    fork
+      begin
+        repeat (delay) @(posedge link_clk);
+        reset_hit = 1;
+        pulse_reset(core, length);
+        reset_done = 1;
+      end
+    join_none
+  endtask
+
+  // After a reset the rest of the interrupted segment is skipped, and the
+  // next word is offered in the first link cycle after the release.
+  task automatic finish_reset (input bit skip);
+    wait (reset_hit);
+    wait (reset_done);
+    reset_armed = 0;
+    reset_hit = 0;
+    reset_done = 0;
+    if (skip) begin
+      while (position < script_length && script[position][35:32] != CMD_RESUME)
+        position++;
+      position++;
+    end
+    mark_release();
+  endtask
+
+  task automatic run_script ();
+    logic [3:0]  command;
+    logic [31:0] argument;
+    while (position < script_length) begin
+      command = script[position][35:32];
+      argument = script[position][31:0];
+      position++;
+      case (command)
+        CMD_DATA: begin
+          send_word(argument);
+          if (reset_hit)
+            finish_reset(1);
+        end
+        CMD_WAIT: wait_output(int'(argument));
+        CMD_RATE: begin
+          in_gap_percent = int'(argument[7:0]);
+          out_stall_percent = int'(argument[15:8]);
+          out_frozen = argument[16];
+        end
+        CMD_RESET: scripted_reset(argument);
+        CMD_RESUME: begin
+          if (reset_armed)
+            finish_reset(0);
+        end
+        CMD_MEASURE: begin
+          measure_armed = 1;
+          measure_bins = longint'(argument);
+        end
+        default: fail($sformatf("unknown script command %0h at entry %0d", command, position - 1));
+      endcase
+    end
+    if (in_valid)
+      end_input();
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  always @(negedge link_clk) begin
+    if (checks_armed && link_cycles - in_progress > STALL_LIMIT
+        && link_cycles - out_progress > STALL_LIMIT) begin
+      $display("ERROR: no transfer for %0d link cycles, %0d of %0d words out, script entry %0d of %0d",
+               STALL_LIMIT, words_out, expected_length, position, script_length);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (checks_armed && link_cycles > longint'(watchdog_limit)) begin
+      $display("ERROR: watchdog after %0d link cycles, %0d of %0d words out, script entry %0d of %0d",
+               watchdog_limit, words_out, expected_length, position, script_length);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    in_valid = 1'b0;
+    in_data = '0;
+    out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int i = 0; i < PARAM_SIZE; i++)
+      param[i] = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $readmemh({"tb/data/", test_name, ".param.hex"}, param);
+    $readmemh({"tb/data/", test_name, ".in.hex"}, script);
+    $readmemh({"tb/data/", test_name, ".out.hex"}, expected);
+    script_length = int'(param[0]);
+    expected_length = int'(param[1]);
+    seed = int'(param[2]);
+    in_gap_percent = int'(param[3]);
+    out_stall_percent = int'(param[4]);
+    status_exceptions_allowed = int'(param[5]);
+    watchdog_limit = int'(param[6]);
+    if (script_length == 0 || script_length > SCRIPT_SIZE || expected_length > EXPECT_SIZE
+        || watchdog_limit == 0) begin
+      $display("ERROR: case data for %s missing or too large", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    in_random = 32'h9E3779B9 ^ seed;
+    out_random = 32'h7F4A7C15 ^ (seed * 31 + 1);
+    $display("test %s: %0d script entries, %0d output words to compare, core %0.3f ns, link %0.3f ns",
+             test_name, script_length, expected_length, core_period, link_period);
+
+    // Both resets from the start, released apart
+    #1.0;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    repeat (3) @(posedge link_clk);
+    checks_armed = 1;
+    repeat (6) @(posedge link_clk);
+    #2.9;
+    core_rst_n = 1'b1;
+    repeat (5) @(posedge link_clk);
+    #1.3;
+    link_rst_n = 1'b1;
+    mark_release();
+    in_progress = link_cycles;
+
+    run_script();
+
+    wait_output(expected_length);
+    out_frozen = 0;
+    out_forced = 1;
+    repeat (DRAIN_CYCLES) @(posedge link_clk);
+
+    $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice)",
+             words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions);
+    if (words_in_window > 0)
+      $display("output words given in the first link cycles of a core reset: %0d", words_in_window);
+    if (first_in_cycle >= 0 && last_out_cycle >= first_in_cycle)
+      $display("core cycles from first input word to last output word: %0d", last_out_cycle - first_in_cycle + 1);
+    if (status_exceptions != status_exceptions_allowed)
+      fail($sformatf("%0d status packets after a dropped slice, case data says %0d",
+                     status_exceptions, status_exceptions_allowed));
+    if (mismatches > 0)
+      $display("%0d output words differ", mismatches);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
