@@ -1,0 +1,194 @@
+// -----------------------------------------------------------------------------
+// etr_bin_ctx_file.sv
+// Context register file with next-bin candidates
+// -----------------------------------------------------------------------------
+
+module etr_bin_ctx_file
+  import etr_bin_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_enable,
+
+  // Candidates for the next step
+  input  ctx_ref_t   cand0,
+  input  ctx_ref_t   cand1,
+  input  logic       advance,
+  input  logic       decide,
+  input  logic       select,
+  input  logic [6:0] new_state,
+
+  // Load from a context store
+  input  logic       load,
+  input  logic [6:0] load_step,
+  input  logic [15:0] load_a,
+  input  logic [15:0] load_b,
+
+  output logic [6:0] state0,
+  output logic [6:0] state1,
+  output logic [6:0] state_forward,
+  output logic       pick1,
+  output logic       pick_forward
+);
+
+  // ---- Storage --------------------------------------------------------------
+
+  logic [6:0] entry [CTX_ENTRIES];
+  logic [6:0] lane  [4];
+  logic [1:0] unused_load;
+  ctx_ref_t   current;
+  logic       current_write;
+
+  always_comb begin
+    if (load) begin
+      lane[0] = load_a[6:0];
+      lane[1] = load_a[14:8];
+      lane[2] = load_b[6:0];
+      lane[3] = load_b[14:8];
+    end else begin
+      lane[0] = new_state;
+      lane[1] = new_state;
+      lane[2] = new_state;
+      lane[3] = new_state;
+    end
+  end
+
+  assign current_write = advance && decide;
+
+  for (genvar e = 0; e < CTX_ENTRIES; e++) begin : g_entry
+    localparam logic [2:0] BANK  = ctx_bank_of(e);
+    localparam logic [6:0] LOCAL = ctx_local_of(e);
+    logic       enable;
+    logic       gated_clk;
+    logic [6:0] value;
+
+    assign enable = (load && (load_step == 7'(e / 4)))
+                  || (current_write && (current.bank == BANK) && (current.index == LOCAL));
+
+    etr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= lane[e % 4];
+    end
+
+    assign entry[e] = value;
+  end
+
+  assign unused_load = {load_a[15] | load_a[7], load_b[15] | load_b[7]};
+
+  // ---- Bank read ports ------------------------------------------------------
+
+  logic [6:0] bank_h [BANK_H_SIZE];
+  logic [6:0] bank_c [BANK_C_SIZE];
+  logic [6:0] bank_s [BANK_S_SIZE];
+  logic [6:0] bank_l [BANK_L_SIZE];
+  logic [6:0] bank_a [BANK_A_SIZE];
+
+  for (genvar i = 0; i < BANK_H_SIZE; i++) begin : g_bank_h
+    assign bank_h[i] = entry[BANK_H_BASE + i];
+  end
+  for (genvar i = 0; i < BANK_C_SIZE; i++) begin : g_bank_c
+    assign bank_c[i] = entry[BANK_C_BASE + i];
+  end
+  for (genvar i = 0; i < BANK_S_SIZE; i++) begin : g_bank_s
+    assign bank_s[i] = entry[BANK_S_BASE + i];
+  end
+  for (genvar i = 0; i < BANK_L_SIZE; i++) begin : g_bank_l
+    assign bank_l[i] = entry[BANK_L_BASE + i];
+  end
+  for (genvar i = 0; i < BANK_A_SIZE; i++) begin : g_bank_a
+    assign bank_a[i] = entry[BANK_A_BASE + i];
+  end
+
+  // The header bank has a port per candidate. The residual banks have one,
+  // since the two candidates of a step never read one of them at two indices.
+  logic [4:0] index_c;
+  logic [6:0] index_s;
+  logic [6:0] index_l;
+  logic [5:0] index_a;
+  logic [6:0] read_h0;
+  logic [6:0] read_h1;
+  logic [6:0] read_c;
+  logic [6:0] read_s;
+  logic [6:0] read_l;
+  logic [6:0] read_a;
+  logic [6:0] read0;
+  logic [6:0] read1;
+
+  assign index_c = (cand1.bank == BANK_C) ? cand1.index[4:0] : cand0.index[4:0];
+  assign index_s = (cand1.bank == BANK_S) ? cand1.index : cand0.index;
+  assign index_l = (cand1.bank == BANK_L) ? cand1.index : cand0.index;
+  assign index_a = (cand1.bank == BANK_A) ? cand1.index[5:0] : cand0.index[5:0];
+
+  assign read_h0 = bank_h[cand0.index];
+  assign read_h1 = bank_h[cand1.index];
+  assign read_c  = bank_c[index_c];
+  assign read_s  = bank_s[index_s];
+  assign read_l  = bank_l[index_l];
+  assign read_a  = bank_a[index_a];
+
+  function automatic logic [6:0] pick (input logic [2:0] bank, input logic [6:0] header,
+                                       input logic [6:0] coded, input logic [6:0] significant,
+                                       input logic [6:0] last, input logic [6:0] level);
+    case (bank)
+      BANK_C:  return coded;
+      BANK_S:  return significant;
+      BANK_L:  return last;
+      BANK_A:  return level;
+      default: return header;
+    endcase
+  endfunction
+
+  assign read0 = pick(cand0.bank, read_h0, read_c, read_s, read_l, read_a);
+  assign read1 = pick(cand1.bank, read_h1, read_c, read_s, read_l, read_a);
+
+  // ---- Candidates and forwarding ----------------------------------------------
+
+  ctx_ref_t   ref0_q;
+  ctx_ref_t   ref1_q;
+  logic [6:0] state0_q;
+  logic [6:0] state1_q;
+  logic       match0_q;
+  logic       match1_q;
+  logic [6:0] forward_q;
+  logic       select_q;
+
+  assign current = select_q ? ref1_q : ref0_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref0_q    <= '0;
+      ref1_q    <= '0;
+      state0_q  <= '0;
+      state1_q  <= '0;
+      match0_q  <= 1'b0;
+      match1_q  <= 1'b0;
+      forward_q <= '0;
+      select_q  <= 1'b0;
+    end else if (advance) begin
+      ref0_q    <= cand0;
+      ref1_q    <= cand1;
+      state0_q  <= read0;
+      state1_q  <= read1;
+      match0_q  <= decide && (cand0 == current);
+      match1_q  <= decide && (cand1 == current);
+      forward_q <= new_state;
+      select_q  <= select;
+    end
+  end
+
+  // The state written by this step is forwarded when the next step reads the
+  // same context, because the candidates were read before the write landed.
+  // The engine looks up all three states and picks afterwards.
+  assign state0        = state0_q;
+  assign state1        = state1_q;
+  assign state_forward = forward_q;
+  assign pick1         = select_q;
+  assign pick_forward  = select_q ? match1_q : match0_q;
+
+endmodule
