@@ -1,0 +1,154 @@
+..
+   ========================================================================
+   design_review.rst
+   Faults found in the plan and their cover
+   ========================================================================
+
+##########################
+Hibbing-ETR Design Review
+##########################
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who took no part in it. Each fault below was shown with a
+concrete failing case and fixed in the plan, which the specification
+follows. Budgets that were recomputed and held are not listed. These are
+the outline against 52% utilization, the macro rows against the strip, the
+pin counts, the SRAM read time against the period, the port budgets, and
+the context and record capacity.
+
+The faults of the first review are listed below. The test runs are those
+of the testbench (specification, section 12), and the layout checks those
+of the floorplan and of the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A link reset alone zeroes the write pointer of the input buffer
+       while the core's read pointer stays put. Several Gray bits change at
+       once, the core reads stale words and NAL units come out twice. A
+       core reset alone mirrors this, and ``in_ready`` kept taking words.
+     - serious
+     - A reset bridge in each direction holds both halves of both
+       bitstream buffers while either domain is in reset. A link reset
+       drops the NAL unit in progress in the core.
+     - resets run, crossings check
+   * - DR-2
+     - With a context cache written back at slice end, slice k+1 takes the
+       freshly initialized store and the write-back of slice k overwrites
+       its chroma AC contexts.
+     - serious
+     - Every context of the slice is held in a register file loaded at
+       slice start, and nothing is written back.
+     - slices run
+   * - DR-3
+     - Two mvd prefix contexts share one store word, so a write-back and
+       the next read meet at one address on one edge. The macro's model
+       returns the old word, and only silicon fails.
+     - serious
+     - No context is read from SRAM during a slice. Every two-port wrapper
+       asserts that no write meets another access to its address.
+     - wrapper assertion in every run and in gate-level simulation
+   * - DR-4
+     - Two consecutive macroblocks with chroma coded_block_pattern 1 reload
+       the chroma DC contexts before the first write-back has landed.
+     - serious
+     - The register file of DR-2 removes reloads.
+     - slices run
+   * - DR-5
+     - transform_size_8x8_flag selects the luma category one bin before
+       the residual, too late to hide its load. A B_L0_16x16 macroblock
+       falls to 0.72 bin a cycle.
+     - moderate
+     - The register file of DR-2. The model counts cycles per bin by cause.
+     - workload and fields runs
+   * - DR-6
+     - Header contexts that depend on the previous bin arrive three cycles
+       after their index from a registered SRAM. A P_L0_16x16 macroblock
+       runs at 64 Mbin/s.
+     - serious
+     - Header contexts are in the register file, and both candidates for
+       the next bin are selected a cycle ahead.
+     - workload and fields runs
+   * - DR-7
+     - Dense coefficient records cost 32 words for an 8x8 block with one
+       DC level, so a sparse P macroblock waits on the write port and runs
+       at about 28 Mbin/s.
+     - serious
+     - Records carry a significance map and packed nonzero levels, so a
+       block with one coefficient costs two words.
+     - workload run (sparse segment), records run (largest record)
+   * - DR-8
+     - The reserved Metal5 bands run parallel to the followpins, so the
+       rows under a band have no strap above them, and a via stack would
+       land inside the band.
+     - serious
+     - Vertical Metal4 straps carry the rails across each band to vias
+       outside it.
+     - power grid check on the floorplan, reserved-track measurement,
+       grid and IR checks of the sign-off run
+   * - DR-9
+     - A slice cut short never decodes end_of_slice_flag. The decoder reads
+       the following NAL units as slice data or waits for ever.
+     - moderate
+     - The front end marks every NAL unit end. A slice that reaches it, or
+       PicSizeInMbs, is closed after its last complete macroblock and
+       counted.
+     - errors run
+   * - DR-10
+     - A stream's own type-24 unit, or a PPS header hit by one bit error,
+       is taken as configuration. A status packet ahead of a picture's
+       first slice breaks the NAL order of ITU-T H.264.
+     - moderate
+     - Configuration and status packets carry a signature and a length,
+       other type-24 and type-25 units are forwarded, and status follows
+       only a slice.
+     - foreign run, NAL order check in every run
+   * - DR-11
+     - A stream that sends PPS ids 0 to 16 overflows a 16-entry table, and
+       slices of the evicted id cannot be parsed.
+     - minor
+     - Every SPS and PPS id is stored in the spare words of the neighbor
+       macros.
+     - pps run
+
+A second review, of the plan with these fixes, found the faults listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A reset of one domain, arriving through the bridge, changes
+       registers and port signals of the domain that is still running at
+       an arbitrary moment of its clock.
+     - serious
+     - The bridge synchronizes the assertion to the clock of the running
+       domain as well as the release.
+     - resets run, crossings check
+   * - DR-13
+     - After a core reset alone the PPS table is empty, so the CABAC slices
+       that follow look like slices to forward and reach receivers that
+       decode only CAVLC.
+     - serious
+     - A slice whose PPS or SPS is not stored is dropped and counted.
+     - resets run
+   * - DR-14
+     - Status packets follow only slices, so none can leave while every
+       slice is dropped.
+     - moderate
+     - A dropped slice whose picture has nothing on the output is also an
+       insertion point, the one exception to the position rule.
+     - errors run

@@ -1,0 +1,31 @@
+..
+   ========================================================================
+   index.rst
+   Documents of the Hibbing-ETR block
+   ========================================================================
+
+##################
+Hibbing-ETR
+##################
+
+Hibbing-ETR is the CABAC-to-CAVLC entropy transcoder of the broadcast bridge
+chip, one hardened block in IHP SG13G2 at 120 MHz. Its documents are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - specification.rst
+     - function, units, internal interfaces, memories, throughput, clocks,
+       resets, test, floorplan, power grid and verification
+   * - interface.rst
+     - ports, link protocol, stream format, configuration and status
+       packets, registers, ordering and resets as seen at the ports
+   * - integration.rst
+     - clocks, resets, scan, pins, layers, power and hand-off views for the
+       chip top
+   * - design_review.rst
+     - faults found in the plan, their fixes and the tests that cover them

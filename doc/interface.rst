@@ -1,0 +1,490 @@
+..
+   ========================================================================
+   interface.rst
+   Ports, stream format, packets and registers
+   ========================================================================
+
+######################
+Hibbing-ETR Interface
+######################
+
+Hibbing-ETR takes an H.264 Annex B byte stream on a 32-bit input link and
+returns the transcoded stream on a 32-bit output link. Both links run on
+``link_clk`` with valid/ready handshakes. The block is configured by
+configuration packets carried in the input stream, and reports its counters
+in status packets carried in the output stream. It has no other register
+access. The function is specified in the specification document.
+
+
+1 Ports
+=======
+
+The ports of ``hibbing_etr`` are listed below. The block has one parameter,
+``LANES``, which is 2 and is not changed at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``link_clk``
+     - in
+     - 1
+     -
+     - link clock, 81 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core-domain reset, active low
+   * - ``link_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - link-domain reset, active low
+   * - ``in_data``
+     - in
+     - 32
+     - ``link_clk``
+     - input stream word
+   * - ``in_valid``
+     - in
+     - 1
+     - ``link_clk``
+     - ``in_data`` holds a word
+   * - ``in_ready``
+     - out
+     - 1
+     - ``link_clk``
+     - the block takes a word
+   * - ``out_data``
+     - out
+     - 32
+     - ``link_clk``
+     - output stream word
+   * - ``out_valid``
+     - out
+     - 1
+     - ``link_clk``
+     - ``out_data`` holds a word
+   * - ``out_ready``
+     - in
+     - 1
+     - ``link_clk``
+     - the receiver takes a word
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - chain clock
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - chain clock
+     - scan chain outputs
+
+``in_ready``, ``out_data`` and ``out_valid`` are driven straight from
+flip-flops.
+
+
+2 Link protocol
+===============
+
+A word is transferred on a rising edge of ``link_clk`` at which valid and
+ready are both high. Nothing else is a transfer.
+
+On the input link the block samples ``in_data`` only in a transfer. The
+sender may raise, hold or drop ``in_valid`` and change ``in_data`` at any
+edge, and a word offered while ``in_ready`` is low is simply not taken.
+``in_ready`` is a flip-flop. It is high when the link domain is neither in
+reset nor on hold for the core's reset (section 7) and the input buffer
+has a free word. It never depends on ``in_valid`` in the same cycle.
+
+On the output link ``out_valid`` does not depend on ``out_ready``. Once
+``out_valid`` is high, it stays high and ``out_data`` stays unchanged until
+the word is transferred, unless a reset closes the port (section 7). The
+receiver may hold ``out_ready`` low for any time. The block then holds its
+output and, when its buffers are full, drops ``in_ready``. No word is lost
+or repeated by back-pressure.
+
+Each word carries four stream bytes. The first byte of the stream in the
+word is in bits 31:24 and the last in bits 7:0.
+
+
+3 Stream format
+===============
+
+3.1 Input
+---------
+
+The input is an Annex B byte stream (ITU-T H.264, Annex B) packed four
+bytes to a word. Start codes may begin at any byte of a word. A start code
+is 00 00 01 with any number of zero bytes before it, and zero bytes before
+a start code are never part of a NAL unit. Bytes before the first start
+code are discarded, and a NAL unit without any byte is discarded too. A NAL
+unit ends before the first three-byte sequence 00 00 00 or 00 00 01 within
+it, as Annex B states. After 00 00 00 the bytes up to the next start code
+are discarded, so a corrupt stream loses them rather than having them
+taken as content. Emulation prevention bytes are removed before parsing.
+
+The end of a NAL unit is known only when the next start code arrives. The
+last NAL unit of a stream therefore stays in the block until a start code
+follows it, and a stream must end with 00 00 00 01 to be output completely.
+
+3.2 Output
+----------
+
+The output is an Annex B byte stream with the same packing. Every output NAL
+unit begins on a word boundary with the word 00 00 00 01, followed by its
+header byte in bits 31:24 of the next word. The payload carries emulation
+prevention bytes wherever ITU-T H.264 (clause 7.4.1) requires them. If the
+last payload byte would be 0x00, a byte 0x03 is appended. The last word of
+every NAL unit is padded with zero bytes, which Annex B permits as
+trailing_zero_8bits, so the next start code again begins a word.
+
+A forwarded NAL unit leaves with the bytes it arrived with, except that the
+zero bytes around it are replaced by this padding. A transcoded slice
+leaves as specified in the specification document, section 1.
+
+NAL units leave in the order in which they arrived, with dropped slices and
+configuration packets removed and status packets inserted (section 5).
+
+
+4 Configuration
+===============
+
+4.1 Configuration packets
+-------------------------
+
+A configuration packet is a NAL unit of type 24 whose RBSP begins with the
+signature 0x48455452 ("HETR"). Its layout, counted in RBSP bytes after the
+header byte, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bytes
+     - Field
+     - Content
+   * - 0 to 3
+     - signature
+     - 0x48 0x45 0x54 0x52
+   * - 4 to 5
+     - length
+     - payload length in bytes, most significant byte first
+   * - 6 onward
+     - entries
+     - one entry of 4 bytes for each register write
+
+Each entry is 4 bytes and its fields are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Byte
+     - Field
+     - Content
+   * - 0
+     - address
+     - register address
+   * - 1
+     - reserved
+     - ignored
+   * - 2 to 3
+     - value
+     - 16-bit value, most significant byte first
+
+The length must be a multiple of 4, at most 512, and no longer than the
+rest of the RBSP. Bytes after the entries, such as the rbsp_trailing_bits
+byte 0x80, are ignored. A packet with a valid length is consumed, not
+forwarded, and counted in config_packets. Its entries take effect together
+when the whole packet has been read, in their order, so a later write to a
+register wins. Writes to an address without a register are ignored.
+
+A type-24 NAL unit without the signature, or with an invalid length, is
+forwarded unchanged, configures nothing and is not counted. A configuration
+packet with nal_ref_idc 0 begins with the header byte 0x18.
+
+4.2 Registers
+-------------
+
+The registers are listed below with their reset values. They are cleared by
+a core reset and kept by a link reset alone. They are written only by
+configuration packets and cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 10 58
+
+   * - Address
+     - Name
+     - Reset
+     - Function
+   * - 0x00
+     - CTRL
+     - 0x0000
+     - bit 0 (status_enable) inserts status packets when 1, bit 1 clears
+       every counter when written 1 and is not stored, other bits are
+       ignored
+   * - 0x01
+     - STATUS_INTERVAL
+     - 0x0001
+     - N, the number of insertion points from one status packet to the
+       next (section 5.1), 1 to 65535, with 0 acting as 1
+
+
+5 Status
+========
+
+5.1 Position
+------------
+
+A status packet is placed only directly after a slice NAL unit on the
+output, because ITU-T H.264 (clause 7.4.1.2.3) forbids NAL unit types 20 to
+31 ahead of the first VCL NAL unit of a picture. Every slice that leaves the
+block, transcoded, truncated or forwarded, is an insertion point.
+
+There is one exception to this rule. A dropped slice is also an insertion
+point when no slice of its picture has left the block so far. A picture
+begins at a slice with first_mb_in_slice equal to 0, which is its first
+slice in decoding order in the High profile. A status packet inserted at a
+dropped slice takes the place of that slice. Without this exception no
+status packet could leave while every slice is dropped, for example after a
+core reset.
+
+While status_enable is 1, every insertion point advances an interval count.
+A status packet follows the insertion point at which the count reaches or
+passes N, and the count then starts again from 0. A lowered N therefore
+takes effect at the next insertion point. Every write to CTRL restarts the
+count from 0. While status_enable is 0 the count is held at 0 and no status
+packet is inserted.
+
+Every write to CTRL also sets status_enable from bit 0, so a packet that
+clears the counters with bit 1 must carry bit 0 as well to keep status
+packets enabled.
+
+5.2 Content
+-----------
+
+A status packet is a NAL unit with header byte 0x19 (nal_ref_idc 0,
+nal_unit_type 25). H.264 leaves type 25 unspecified, so receivers ignore
+it. Its RBSP is listed below, before emulation prevention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Bytes
+     - Field
+     - Content
+   * - 0 to 3
+     - signature
+     - 0x48 0x45 0x54 0x52
+   * - 4 to 5
+     - length
+     - 24 (0x00 0x18)
+   * - 6 to 9
+     - slices_transcoded
+     - 32 bits, most significant byte first
+   * - 10 to 13
+     - slices_forwarded
+     - as above
+   * - 14 to 17
+     - slices_dropped
+     - as above
+   * - 18 to 21
+     - slices_truncated
+     - as above
+   * - 22 to 25
+     - config_packets
+     - as above
+   * - 26 to 29
+     - bins_decoded
+     - as above
+   * - 30
+     - rbsp_trailing_bits
+     - 0x80
+
+The counters are taken when the packet is inserted, and include the slice
+after which it stands. The packet is written with emulation prevention, so
+it can be longer than the 36 bytes of start code, header and RBSP.
+
+5.3 Counters
+------------
+
+The counters are listed below. Each is 32 bits wide and wraps. Every slice
+is counted in exactly one of the four slice counters. All counters are
+cleared by a core reset and by writing 1 to CTRL bit 1, and are kept by a
+link reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Counter
+     - Counts
+   * - slices_transcoded
+     - CABAC slices transcoded completely
+   * - slices_forwarded
+     - CAVLC slices forwarded unchanged
+   * - slices_dropped
+     - slices dropped (specification, section 1.3)
+   * - slices_truncated
+     - CABAC slices closed after their last complete macroblock
+       (specification, section 1.4)
+   * - config_packets
+     - configuration packets consumed, including one that clears the
+       counters
+   * - bins_decoded
+     - CABAC bins decoded, including those of a discarded incomplete
+       macroblock, low 32 bits
+
+
+6 Ordering on shared resources
+==============================
+
+Where two requests can meet on one resource, the outcome is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Configuration packet after a slice
+     - The packet takes effect at the NAL unit boundary at which it
+       arrives. The slice before it, and a status packet inserted after
+       that slice, use the previous values. Every NAL unit after it uses
+       the new ones.
+   * - Configuration packet that clears the counters
+     - The counters are cleared and the packet is then counted, so
+       config_packets reads 1 and every other counter 0 afterwards.
+   * - Status packet under back-pressure
+     - The status packet waits in stream order like any other NAL unit,
+       and holds the counter values of its insertion point. No status
+       packet is skipped or merged.
+   * - Parameter sets and the top-neighbor row in ``u_nbr0`` to ``u_nbr2``
+     - The sequencer reads and writes parameter sets only between slices,
+       and the bin decoder uses the row only during a slice. The stream
+       order decides, so the two never meet.
+   * - SPS or PPS that replaces a stored one with the same id
+     - It is stored when it arrives. Slices before it use the old set and
+       slices after it the new one.
+   * - Record buffer write port
+     - The sequencer writes between slices and the bin decoder during a
+       slice, so the order is that of the stream.
+   * - Record buffer read and write at one address
+     - Never occur, because only free words are written and only committed
+       words are read.
+   * - Two writes to one register in one packet
+     - The later entry wins.
+   * - Configuration packet that sets status_enable or STATUS_INTERVAL
+     - The new values apply from the next insertion point after the
+       packet. A write to CTRL restarts the interval count, and a write to
+       STATUS_INTERVAL alone keeps it.
+
+
+7 Resets
+========
+
+7.1 Reset of both domains
+-------------------------
+
+Both resets are asynchronous and active low, and may be asserted and
+released in any order. While ``link_rst_n`` is low, ``in_ready`` and
+``out_valid`` are low and no transfer takes place. After both domains have
+been released, every register has its reset value, no parameter set is
+stored, both buffers are empty and the counters are zero. Each domain opens
+2 + 16 cycles of its own clock after its release, plus the other domain's
+synchronizer delay.
+
+7.2 Link reset alone
+--------------------
+
+A link reset while the core runs has the following effects:
+
+* ``in_ready`` and ``out_valid`` go low at once, asynchronously;
+* every word in the input and output buffers is discarded;
+* the core drops the NAL unit in progress from the front end to the
+  packer;
+* configuration, parameter sets and counters are kept.
+
+The front end then discards the input up to the next start code, so the
+output restarts with a whole NAL unit and contains no word from before the
+reset. A NAL unit whose start code arrived before the reset never reaches
+the output, even in part. A configuration packet cut off by the reset
+configures nothing, because its entries take effect only when the whole
+packet has been read. The counters may or may not include the slice that
+the reset cut off, depending on how far it had been processed.
+
+7.3 Core reset alone
+--------------------
+
+A core reset while the link runs has the following effects:
+
+* the core is reset at once, asynchronously;
+* ``in_ready`` and ``out_valid`` go low at the third rising ``link_clk``
+  edge after ``core_rst_n`` falls, or at the fourth when the synchronizer
+  resolves late;
+* every word in the input and output buffers is discarded;
+* configuration returns to its reset values, every stored parameter set is
+  cleared and the counters are zero.
+
+The link ports reach the core's reset only through the synchronizer, so up
+to two (at worst three) transfers can still take place on each link after
+``core_rst_n`` falls. A word taken on the input in that window is discarded
+with the input buffer, like every word that was already there. A word given
+on the output in that window is a whole word of the stream from before the
+reset. Because no parameter set is stored afterwards, every slice is
+dropped and counted until its PPS and the SPS that PPS names arrive again,
+so a CABAC slice is never forwarded to a receiver that decodes only CAVLC.
+
+7.4 First cycle after a release
+-------------------------------
+
+The ports stay closed for a fixed time after a release, so a word offered
+on the input in the first cycle after a release is not taken in that cycle.
+It is taken when ``in_ready`` rises, if the sender still offers it. The
+times at the specified clock periods (``core_clk`` 8.333 ns, ``link_clk``
+12.345 ns) are listed below, counted in rising ``link_clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Event
+     - Mechanism
+     - ``in_ready`` high
+   * - ``link_rst_n`` rises
+     - release at the 2nd edge, 16 busy cycles, 2 settle cycles, port
+       register
+     - at the 22nd edge
+   * - ``core_rst_n`` rises
+     - release at the 2nd core edge, 16 busy core cycles, 2 to 3 link
+       synchronizer edges, 2 settle cycles, port register
+     - at about the 18th edge
+
+``out_valid`` opens at the same edge as ``in_ready``, and rises when the
+first word of the new output is ready. The core flush after a link reset
+ends about 30 core cycles after the release of ``link_rst_n``.

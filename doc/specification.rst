@@ -1,0 +1,1364 @@
+..
+   ========================================================================
+   specification.rst
+   Hibbing-ETR block specification
+   ========================================================================
+
+##########################
+Hibbing-ETR Specification
+##########################
+
+Hibbing-ETR is the CABAC-to-CAVLC entropy transcoder of the broadcast
+bridge chip. It accepts H.264 High-profile slices coded with CABAC and
+re-encodes their entropy layer as CAVLC without reconstructing any picture,
+so that installed receivers that decode only CAVLC can show streams from
+High-profile headends. The decoded video of the output is bit-exact with
+that of the input. The block is one hardened level, ``hibbing_etr``, closed
+in IHP SG13G2 at 120 MHz with eight SRAM macros. It was planned at about
+31,000 standard cells, and its first synthesis is given in section 10.1.
+The chip carries one instance.
+
+What is seen at the ports and registers is specified in the interface
+document, and the chip-level view in the integration notes.
+
+
+1 Function
+==========
+
+1.1 Transcoded slices
+---------------------
+
+A slice is transcoded when its NAL unit is of type 1 or 5, its PPS has
+entropy_coding_mode_flag equal to 1, and both that PPS and the SPS it names
+are stored and supported. Supported content is High profile, chroma format
+4:2:0, bit depth 8, frame or field pictures without MBAFF, at most
+120 macroblocks wide and with one slice group. Every slice-data syntax
+element is decoded and written again with the CAVLC binarization of
+ITU-T H.264 (clause 7.3.4 and clause 9.2). The element values are not
+changed, so the decoded pictures stay identical.
+
+The output slice differs from the input slice only in the following syntax:
+
+* cabac_init_idc is removed from the slice header, which is otherwise
+  copied bit for bit;
+* cabac_alignment_one_bit and cabac_zero_word are removed;
+* every run of mb_skip_flag equal to 1 becomes one mb_skip_run;
+* end_of_slice_flag is removed, and the slice data ends with
+  rbsp_slice_trailing_bits.
+
+A PPS with entropy_coding_mode_flag equal to 1 is forwarded with that one
+bit cleared. Its other bits are copied unchanged.
+
+1.2 Forwarded and consumed NAL units
+------------------------------------
+
+Every NAL unit that is not transcoded, dropped or consumed is forwarded
+unchanged. The treatment of each kind of NAL unit is listed below. The
+counters are those of the status packet, and each slice is counted in
+exactly one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - NAL unit
+     - Treatment
+     - Counter
+   * - Slice (type 1 or 5) of a supported CABAC PPS
+     - transcoded
+     - slices_transcoded
+   * - The same, truncated or corrupt (section 1.4)
+     - transcoded up to its last complete macroblock
+     - slices_truncated
+   * - Slice (type 1 or 5) of a stored CAVLC PPS and SPS
+     - forwarded unchanged, whatever its content
+     - slices_forwarded
+   * - Slice for a reason of section 1.3
+     - dropped
+     - slices_dropped
+   * - SPS and PPS
+     - stored by id and forwarded (a CABAC PPS with its flag cleared)
+     -
+   * - SPS or PPS that cannot be parsed
+     - forwarded unchanged and not stored, an earlier set of its id stays
+     -
+   * - Data partitions (types 2 to 4) and extensions (types 20, 21)
+     - forwarded unchanged
+     -
+   * - Configuration packet (type 24 with the signature and a valid
+       length)
+     - consumed
+     - config_packets
+   * - Types 24 and 25 without the signature, or with an invalid length,
+       and every other type
+     - forwarded unchanged
+     -
+   * - NAL unit without any byte
+     - discarded
+     -
+
+An SPS or PPS cannot be parsed when the NAL unit ends inside it, an
+Exp-Golomb prefix has 32 or more zeros, or a value lies outside the range
+that ITU-T H.264 (clause 7.4.2) allows for its id, log2_max_frame_num_minus4,
+pic_order_cnt_type, log2_max_pic_order_cnt_lsb_minus4,
+num_ref_frames_in_pic_order_cnt_cycle, delta_scale,
+num_ref_idx_l0_default_active_minus1, num_ref_idx_l1_default_active_minus1
+or pic_init_qp_minus26. The entropy flag of a PPS is cleared whenever
+parsing reached it. The PPS is parsed up to transform_8x8_mode_flag, and
+the scaling lists and second_chroma_qp_index_offset after it are copied
+without parsing.
+
+1.3 Dropped slices
+------------------
+
+A dropped slice is removed as a whole NAL unit, and nothing of it reaches
+the output. The checks below are made in this order, and the first that
+applies decides. A slice is dropped for no other reason.
+
+#. Its PPS, or the SPS that the PPS names, is not stored. This is the case
+   after a core reset until both arrive again. The slice is dropped.
+#. Its PPS is a CAVLC PPS. The slice is forwarded unchanged, and no further
+   check is made.
+#. Its slice_type is SP or SI, or above 9. The slice is dropped.
+#. Its PPS has num_slice_groups_minus1 above 0. The slice is dropped.
+#. Its SPS is unsupported. The SPS is unsupported when chroma_format_idc
+   is not 1, a bit depth is not 8, pic_width_in_mbs_minus1 is above 119,
+   or the frame size in macroblocks exceeds 8,191. The slice is dropped.
+#. Its SPS has mb_adaptive_frame_field_flag equal to 1 and the slice has
+   field_pic_flag equal to 0 (an MBAFF frame). The slice is dropped. Field
+   slices of such an SPS are transcoded.
+#. Its slice header cannot be parsed. The slice is dropped.
+
+A slice header cannot be parsed when the NAL unit ends inside it, an
+Exp-Golomb prefix has 32 or more zeros, pic_parameter_set_id is above 255,
+first_mb_in_slice is not below PicSizeInMbs, a num_ref_idx_active_minus1
+is above 31, modification_of_pic_nums_idc is above 3,
+memory_management_control_operation is above 6, cabac_init_idc is above 2,
+SliceQPY is outside 0 to 51, disable_deblocking_filter_idc is above 2, or
+the header exceeds 4,607 bits. The last limit bounds the header bits that
+are held uncommitted in the record buffer until slice data begins.
+
+The SPS and PPS themselves are always forwarded, even when their slices
+will be dropped.
+
+1.4 Truncated and corrupt slices
+--------------------------------
+
+The front end marks the end of every NAL unit, so a damaged slice can never
+consume the NAL unit that follows it. A CABAC slice is closed after its last
+complete macroblock and counted as slices_truncated when one of the
+following conditions occurs before end_of_slice_flag equal to 1 is decoded:
+
+#. the arithmetic decoder needs a bit beyond the last bit of the NAL unit;
+#. the next macroblock address would reach PicSizeInMbs;
+#. a prefix runs past its limit, which is a 16th one in the Exp-Golomb
+   suffix prefix of coeff_abs_level_minus1 or of an mvd component, a 53rd
+   one of mb_qp_delta (a mapped value above 52), or a 32nd one of ref_idx;
+#. an mb_type bin string is one that H.264 leaves unassigned;
+#. a decoded value is out of range, which is mb_qp_delta outside -26 to 25,
+   ref_idx above num_ref_idx_active_minus1, intra_chroma_pred_mode above 3,
+   or a coefficient level or mvd component outside -32768 to 32767.
+
+A value is checked when its element is complete, sign included. A
+macroblock is complete once its SKIP record or the last record of its
+macroblock_layer is written, before its end_of_slice_flag. The incomplete
+macroblock is discarded, the slice data is ended with mb_skip_run (if
+pending) and rbsp_slice_trailing_bits, and the rest of the NAL unit is
+skipped. The output slice is then a valid slice that covers fewer
+macroblocks than the input slice. A slice whose last macroblock is
+followed by end_of_slice_flag equal to 0 keeps every macroblock and is
+still counted as truncated. A slice closed before its first complete
+macroblock leaves as a header without macroblocks.
+
+
+2 Structure and data flow
+=========================
+
+2.1 Units
+---------
+
+The stream moves west to east through one linear pipeline: input buffer,
+front end, sequencer and bin decoder, record buffer, CAVLC encoder, packer
+and output buffer. Everything that reaches the output passes through the
+record buffer as records in stream order. This includes re-encoded slice
+headers, forwarded NAL units and status packets, so the packer has one
+ordered source and no second bus crosses the strip.
+
+The units are listed below. The cell counts are the planning estimates,
+which the first synthesis exceeded about twofold (section 10.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 50 12
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (est.)
+   * - Front end
+     - ``etr_front_end``
+     - reads the input buffer four bytes a cycle, finds start codes,
+       removes emulation prevention bytes, and presents the RBSP bits
+       through a bit-aligning shifter with a 64-bit window
+     - 3,000
+   * - Syntax sequencer
+     - ``etr_sequencer``
+     - decodes ue(v), se(v) and u(n) from the window, parses NAL headers,
+       SPS, PPS and slice headers, stores parameter sets, decodes
+       configuration packets, writes status packets, header records and
+       forwarded NAL units
+     - 4,000
+   * - CABAC bin decoder
+     - ``etr_bin_decoder``
+     - arithmetic decoding engine, context initialization and register
+       file, debinarization and context selection for every slice-data
+       element, macroblock records, nC of every block
+     - 15,000
+   * - CAVLC encoder
+     - ``etr_cavlc_encoder``
+     - ``LANES`` block-encoder lanes (coeff_token, trailing ones, levels,
+       total_zeros, run_before), macroblock header writer, mb_skip_run
+     - 7,500
+   * - Packer
+     - ``etr_packer``
+     - appends one code a cycle to a bit accumulator, inserts emulation
+       prevention bytes, start codes and word padding, writes the output
+       buffer
+     - 2,000
+   * - Link side
+     - ``etr_link_rx``, ``etr_link_tx``, wrappers
+     - link-clock halves of both bitstream buffers, Gray pointers,
+       synchronizers and reset bridges
+     - 500
+
+The encoder size parameter ``LANES`` is the number of block-encoder lanes.
+It may be 1 to 3 and is 2 in this implementation. The encoder cell count is
+given for ``LANES`` = 2.
+
+The shifter of the front end and the Exp-Golomb decoder of the sequencer
+follow the barrel shifter and Exp-Golomb decoder of "Parser em VHDL para
+decodificador de vídeo H.264 para SBTVD" (chapter 5).
+The CAVLC encoder and the packer follow the CAVLC coder and the final
+bitstream assembler of "Integrated Architecture Development of CAVLC and
+CABAC Context-Adaptive Entropy Encoders for H.264/AVC" (chapter 5).
+
+2.2 Ownership of shared paths
+-----------------------------
+
+The sequencer and the bin decoder work in turn on one NAL unit at a time,
+so three paths are shared between them and switched by the top on one
+signal, ``bin_busy``. The sequencer drives it from a flip-flop, high from
+the cycle after its ``slice_start`` pulse through the cycle of the bin
+decoder's ``slice_done`` pulse. The sequencer raises ``slice_start`` only
+when its own records up to SLICE_DATA are written and committed, and it
+drives its side of every shared path to 0 while ``bin_busy`` is high. The
+owner of each shared path is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Shared path
+     - Owner while ``bin_busy``
+     - Owner otherwise
+   * - Front-end bit window (``fe_take``, ``fe_next``)
+     - bin decoder
+     - sequencer
+   * - Record buffer write port
+     - bin decoder
+     - sequencer
+   * - Neighbor macros ``u_nbr0`` to ``u_nbr2``
+     - bin decoder (addresses 0 to 119)
+     - sequencer (addresses 128 to 255)
+
+Because the input is one sequential stream, the two owners never request a
+shared path at the same time, and no arbitration is needed.
+
+
+3 Internal interfaces
+=====================
+
+3.1 Bit window
+--------------
+
+The front end presents the RBSP bits of one NAL unit at a time, with
+emulation prevention bytes removed and the zero bytes before a start code
+excluded. A NAL unit ends before the first 00 00 00 or 00 00 01 within it,
+as ITU-T H.264 (Annex B) states. The window is the upper 64 bits of a
+96-bit register, and up to six new bytes are appended only when they fit
+with nothing taken, so ``fe_take`` passes one shifter and nothing else. The
+signals are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``fe_window[63:0]``
+     - out
+     - next RBSP bits of the current NAL unit, bit 63 first
+   * - ``fe_count[6:0]``
+     - out
+     - valid bits in the window, 0 to 64
+   * - ``fe_last``
+     - out
+     - no bits of this NAL unit exist beyond those in the window
+   * - ``fe_open``
+     - out
+     - a NAL unit is open
+   * - ``fe_align[2:0]``
+     - out
+     - bits from the window start to the next byte boundary
+   * - ``fe_take[6:0]``
+     - in
+     - bits consumed in this cycle, at most ``fe_count``
+   * - ``fe_next``
+     - in
+     - pulse that discards the rest of the NAL unit and opens the next
+
+The consumer may derive ``fe_take`` combinationally from ``fe_window`` in
+the same cycle, and ``fe_take`` and ``fe_next`` act on the window of the
+next cycle. The front end must supply at least 16 bits a cycle while the
+input buffer holds data, and supplies about 30 bits a cycle to a consumer
+that takes 32 or more. The end of a NAL unit is known only when the next
+start code arrives, so the last NAL unit of a stream waits until a start
+code follows it.
+
+3.2 Slice parameters
+--------------------
+
+At ``slice_start`` the window stands at the first bit of slice_data(),
+after the cabac_alignment_one_bit bits. The sequencer holds the following
+values stable until ``slice_done``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sl_type``
+     - 2
+     - 0 P, 1 B, 2 I (slice_type modulo 5)
+   * - ``sl_qp``
+     - 6
+     - SliceQPY, 0 to 51
+   * - ``sl_cabac_init_idc``
+     - 2
+     - cabac_init_idc
+   * - ``sl_field``
+     - 1
+     - field_pic_flag
+   * - ``sl_num_ref_l0``, ``sl_num_ref_l1``
+     - 5 each
+     - num_ref_idx_l0_active_minus1, num_ref_idx_l1_active_minus1
+   * - ``sl_transform_8x8``
+     - 1
+     - transform_8x8_mode_flag of the PPS
+   * - ``sl_direct_8x8``
+     - 1
+     - direct_8x8_inference_flag of the SPS
+   * - ``sl_first_mb``
+     - 13
+     - first_mb_in_slice
+   * - ``sl_width_mbs``
+     - 7
+     - PicWidthInMbs, 1 to 120
+   * - ``sl_size_mbs``
+     - 13
+     - PicSizeInMbs of this frame or field
+
+The bin decoder answers with ``slice_done`` after it has written and
+committed SLICE_END, with ``slice_error`` beside it for a truncated or
+corrupt slice, and with one ``bin_count_inc`` pulse for every decoded bin.
+The sequencer then writes NAL_END and releases the NAL unit with
+``fe_next``.
+
+3.3 Record buffer ports
+-----------------------
+
+The record buffer carries 32-bit record words from the sequencer and the
+bin decoder to the CAVLC encoder. A writer makes its words visible in
+groups by a commit, and can discard the words written since its last commit
+by a rollback. The writer port is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``wr_valid``, ``wr_data[31:0]``
+     - in
+     - one word a cycle while ``wr_ready`` is high
+   * - ``wr_ready``
+     - out
+     - a free word exists
+   * - ``wr_commit``
+     - in
+     - pulse that makes every word written so far visible to the reader,
+       including a word written in the same cycle
+   * - ``wr_rollback``
+     - in
+     - pulse that discards every word written since the last commit,
+       including a word written in the same cycle
+
+The reader port is listed below. The buffer hides the two-cycle read
+latency of the macro with its own prefetch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rd_valid``, ``rd_data[31:0]``
+     - out
+     - next committed word
+   * - ``rd_ready``
+     - in
+     - the reader takes the word
+
+3.4 Record words
+----------------
+
+A word with bits 31:30 equal to 11 is a BITS word. Its bits 29:25 give a
+count of 0 to 24 bits, and the bits themselves are right-aligned in
+bits 23:0, so bit 0 is appended last. BITS words carry copied header bits,
+the payload of forwarded NAL units and of status packets, and I_PCM
+samples. The sequencer fills every BITS word with 24 bits except the last
+one before a non-BITS record, which holds the remaining 1 to 23 bits, and
+never writes an empty one. The bits of cabac_init_idc and
+cabac_alignment_one_bit are skipped without breaking this packing.
+
+Every other word carries a tag in bits 31:28. The tags are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 40 40
+
+   * - Tag
+     - Name
+     - Fields
+     - Action
+   * - 0x0
+     - NAL_START
+     - [7:0] NAL header byte
+     - packer writes 00 00 00 01 and the header byte
+   * - 0x1
+     - NAL_END
+     -
+     - packer pads to the byte boundary with zero bits, appends 0x03 if
+       the last payload byte is 0x00, and pads the output word with zero
+       bytes
+   * - 0x2
+     - SLICE_DATA
+     - [1:0] slice type (0 P, 1 B, 2 I), [6:2]
+       num_ref_idx_l0_active_minus1, [11:7] num_ref_idx_l1_active_minus1
+     - encoder starts slice data with a skip run of 0
+   * - 0x3
+     - SKIP
+     -
+     - encoder adds 1 to the skip run
+   * - 0x4
+     - MB
+     - [5:0] mb_type
+     - encoder writes ue(skip run) in P and B slices and clears it, then
+       ue(mb_type)
+   * - 0x5
+     - ELEMENT
+     - [27:24] descriptor, [20:16] parameter, [15:0] value (signed for se)
+     - encoder writes the element
+   * - 0x6
+     - PCM
+     -
+     - encoder writes pcm_alignment_zero_bit to the byte boundary, and
+       128 BITS words of 24 bits follow with the 384 samples
+   * - 0x7
+     - BLOCK
+     - [27:25] table, [24:23] maximum coefficients, [20:16] TotalCoeff,
+       [15:0] significance map
+     - followed by one level word for every two nonzero coefficients
+   * - 0x8
+     - BLOCK8
+     - [27:16] four 3-bit tables (4x4 block 0 in [18:16] to block 3 in
+       [27:25]), [6:0] TotalCoeff, 0 to 64
+     - followed by two map words (bits 63:32, then 31:0) and one level word
+       for every two nonzero coefficients
+   * - 0x9
+     - SLICE_END
+     -
+     - encoder writes a pending skip run in P and B slices, then
+       rbsp_slice_trailing_bits
+   * - 0xA
+     - STATUS_HOLD
+     -
+     - reserved for the sequencer, ignored by the encoder
+
+The ELEMENT descriptors are listed below. For te(v) the parameter is cMax,
+which is num_ref_idx_active_minus1 of the list, and for u(n) it is n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Code
+     - Descriptor
+   * - 0
+     - ue(v)
+   * - 1
+     - se(v)
+   * - 2
+     - te(v)
+   * - 3
+     - me(v), intra mapping of coded_block_pattern
+   * - 4
+     - me(v), inter mapping of coded_block_pattern
+   * - 5
+     - u(n)
+
+The 3-bit table field of BLOCK and BLOCK8 selects the coeff_token table
+from nC as listed below. The 2-bit maximum-coefficient field codes 16 as 0,
+15 as 1 and 4 as 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Table
+     - nC
+   * - 0
+     - 0 to 1
+   * - 1
+     - 2 to 3
+   * - 2
+     - 4 to 7
+   * - 3
+     - 8 or more
+   * - 4
+     - -1 (chroma DC)
+
+Bit i of a significance map is set when coefficient i of the coded list of
+the block is nonzero, with coefficient 0 first in scan order. A level word
+holds two signed 16-bit levels, the first in bits 31:16 and the second in
+bits 15:0. Levels are listed from the highest coefficient index down, which
+is the order in which CABAC decodes them and CAVLC writes them. An odd
+count leaves bits 15:0 of the last level word at zero. The encoder codes a
+BLOCK8 as four 4x4 blocks, in which block k takes the 8x8 scan positions
+4j + k for j from 0 to 15.
+
+3.5 Record order
+----------------
+
+Elements follow the macroblock_layer syntax of ITU-T H.264 (clause 7.3.5),
+which CABAC and CAVLC share, with SKIP in place of mb_skip_flag and
+SLICE_END in place of end_of_slice_flag. Residual blocks appear as CAVLC
+codes them:
+
+* every 4x4 block of a coded 8x8 quadrant, including those with
+  TotalCoeff 0;
+* one BLOCK8 for a coded quadrant when transform_size_8x8_flag is 1;
+* the Intra16x16 DC block always, and the Intra16x16 AC blocks when
+  CodedBlockPatternLuma is 15;
+* chroma DC of Cb and Cr when CodedBlockPatternChroma is not 0;
+* chroma AC of Cb blocks 0 to 3 and Cr blocks 0 to 3 when
+  CodedBlockPatternChroma is 2.
+
+The bin decoder computes the table of every block from the CAVLC
+TotalCoeff of its neighbors, as ITU-T H.264 (clause 9.2.1) defines nC.
+An I_PCM neighbor counts 16 and a skipped one 0. In an 8x8-transformed
+quadrant each 4x4 block counts its own interleaved coefficients.
+
+Each kind of NAL unit produces the record sequence listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - NAL unit
+     - Records
+   * - Transcoded slice
+     - NAL_START, BITS (slice header without cabac_init_idc), SLICE_DATA,
+       then SKIP or MB with its ELEMENT, BLOCK, BLOCK8 and PCM records for
+       each macroblock, SLICE_END, NAL_END
+   * - Forwarded NAL unit
+     - NAL_START, BITS (the whole RBSP after the header byte), NAL_END
+   * - Status packet
+     - NAL_START (0x19), ten BITS words of 24 bits and one of 8 bits
+       (31 payload bytes), NAL_END
+
+The sequencer writes and commits every record up to SLICE_DATA before it
+raises ``slice_start``. The bin decoder commits after every complete
+macroblock and after SLICE_END, in a cycle of its own after the last word.
+On a truncated or corrupt slice it rolls back the incomplete macroblock and
+writes SLICE_END. After ``slice_done`` the sequencer writes NAL_END.
+
+
+4 Memories
+==========
+
+4.1 Macros and wrappers
+-----------------------
+
+All eight macros are SRAMs of the IHP SG13G2 kit, each behind a wrapper.
+They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 22 26
+
+   * - Instance
+     - Macro
+     - Clocks
+     - Use
+   * - ``u_ibuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A write on ``link_clk``, B read on ``core_clk``
+     - input bitstream buffer, 2 KB
+   * - ``u_ctx0``, ``u_ctx1``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - both ports on ``core_clk``
+     - context stores, two 7-bit contexts a word
+   * - ``u_nbr0`` to ``u_nbr2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ``core_clk``
+     - top-neighbor row and parameter sets
+   * - ``u_mbuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A write, B read, both on ``core_clk``
+     - record buffer
+   * - ``u_obuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A write on ``core_clk``, B read on ``link_clk``
+     - output bitstream buffer, 2 KB
+
+The slow-corner clock-to-output of the 512x32 macros is 6.6 ns, and that of
+the others 5.1 to 5.2 ns, against a core period of 8.333 ns. Every wrapper
+therefore captures its read data in flip-flops before any logic. Address and
+enable presented in cycle t give usable data in cycle t+2. The macros have
+no conflict handling, so every two-port wrapper asserts in simulation that
+a write never meets another access to the same address on one edge. The
+design forwards or delays instead. A_DLY and B_DLY are tied to 1, the BIST
+pins are tied inactive, and unused bit masks are tied to ones.
+
+4.2 Context stores
+------------------
+
+H.264 defines 460 contexts (ctxIdx 0 to 459), which occupy 230 words of a
+context store at two contexts a word. Each store carries a tag, which is the
+initialization table (I slices or cabac_init_idc) and SliceQPY that it was
+filled for. Nothing is ever written back into a store, so a filled store
+stays exact for every later slice with the same tag.
+
+At ``slice_start`` the bin decoder compares the slice's tag with both
+stores. On a hit it loads its context register file from that store at
+once, 149 words read through both ports in 75 cycles. On a miss it first
+fills the least recently used store, one word a cycle in 230 cycles, and
+then loads. Two stores thus keep two tags, which covers a stream that
+alternates I slices with P and B slices, or two values of SliceQPY. No
+context is read from or written to SRAM while a slice decodes.
+
+4.3 Neighbor macros
+-------------------
+
+The three neighbor macros hold the top-neighbor row at addresses 0 to 119,
+one address for each macroblock column and 192 bits across the three
+macros, of which bits 158:0 carry data. The row holds macroblock types,
+coded-block flags, coefficient counts and mvd magnitudes, and its layout
+belongs to the bin decoder. The bin decoder reads all three macros once
+and writes them once for every macroblock, at the address of its column.
+Addresses 128 to 255 hold the stored parameter sets, 32 SPS and 256 PPS,
+and belong to the sequencer. The sequencer keeps only the fields that the
+transcoder needs, which fit one word for each set, placed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 26 24
+
+   * - Set
+     - Macro
+     - Address
+     - Bits
+   * - PPS id p, p even
+     - ``u_nbr0``
+     - 128 + p/2
+     - 29:0
+   * - PPS id p, p odd
+     - ``u_nbr1``
+     - 128 + (p-1)/2
+     - 29:0
+   * - SPS id s
+     - ``u_nbr2``
+     - 128 + s
+     - 34:0
+
+The valid bit of every set (256 for PPS and 32 for SPS) is a flip-flop, so
+a core reset clears the whole table at once. The sequencer reads and writes
+the sets only while the bin decoder is between slices (section 2.2).
+
+4.4 Record buffer
+-----------------
+
+``u_mbuf`` is a circular buffer of 512 words with commit. A writer stalls
+only when no free word is left, and the reader sees a word only after it is
+committed. The writer writes only free words and the reader reads only
+committed ones, so the two ports never access one address on the same
+edge.
+
+The largest record is bounded by the macroblock syntax. Its contents are
+listed below for a B_8x8 macroblock with four bi-predicted 8x8
+sub-macroblocks and 384 nonzero coefficients in 4x4 blocks, which is the
+worst case allowed for a 1080i stream at level 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Content
+     - Words
+   * - MB, four sub_mb_type, transform_size_8x8_flag,
+       coded_block_pattern, mb_qp_delta
+     - 8
+   * - ref_idx, four for each list
+     - 8
+   * - mvd components, four partitions, two lists, two components
+     - 32
+   * - 16 luma blocks, one BLOCK and eight level words each
+     - 144
+   * - 2 chroma DC blocks, one BLOCK and two level words each
+     - 6
+   * - 8 chroma AC blocks of 15 coefficients, one BLOCK and eight level
+       words each
+     - 72
+   * - Total
+     - 270
+
+An I_PCM record takes 130 words (MB, PCM and 128 BITS words), and a block
+with one nonzero coefficient takes two words, so a sparse macroblock never
+waits on the write port. The buffer holds two records of up to 256 words at
+once, one being written while the other is read. A worst-case record of
+270 words leaves room for 242 words of the next, so the decoder can wait on
+the write port for the last 28 words of a second worst-case record until
+the encoder has read them. The largest record that the syntax allows without
+level limits (B_8x8 with bi-predicted 4x4 sub-macroblocks, 64 mvd
+components) is 301 words. It still fits the buffer alone, so the writer can
+always complete a record and the buffer never deadlocks.
+
+A word becomes free once the reader has fetched it into its prefetch. A
+rollback returns the write
+pointer to the last commit and also discards a word written in the same
+cycle. A commit and a rollback in one cycle are an assertion error. The
+reader keeps a prefetch of four words and supplies one word a cycle.
+
+4.5 Bitstream buffers
+---------------------
+
+``u_ibuf`` and ``u_obuf`` each hold 512 words, written on one clock and read
+on the other. Their write and read pointers are 10 bits wide, one wrap bit
+above the 9-bit address, and cross between the domains Gray-coded through a
+two-flop synchronizer and one more register (section 7). The core side of
+``u_ibuf`` keeps a prefetch of four words in the front end, and the link
+side of ``u_obuf`` a small queue in front of the output register, so that
+the two-cycle read latency never stalls a transfer. A full input buffer
+drops ``in_ready``, and an empty output buffer drops ``out_valid``.
+
+
+5 Bin loop and throughput
+=========================
+
+The bin loop closes in one core cycle. In that cycle the forwarded context
+state selects the LPS range from the table, the range is reduced, the offset
+is compared, the engine renormalizes and the context state is updated. The
+contexts of the current slice are held in a register file inside the bin
+decoder. A frame slice uses no field-coded significance contexts and a field
+slice no frame-coded ones, and MBAFF is excluded. The frame and field
+variants, and the mb_type, skip and sub_mb_type contexts of I, P and B
+slices, therefore share entries, so the register file holds 298 contexts of
+7 bits in five banks, as listed below. Each entry has its own clock gate,
+enabled by its write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Bank
+     - Contexts
+   * - Header elements
+     - 66
+   * - coded_block_flag
+     - 22
+   * - significant_coeff_flag
+     - 78
+   * - last_significant_coeff_flag
+     - 72
+   * - coeff_abs_level_minus1
+     - 60
+   * - Total
+     - 298
+
+The load at slice start picks the store words by slice type and
+field_pic_flag. The two candidates for the next bin (after a bin
+of 0 and after a bin of 1) are selected from the register file a cycle
+ahead, and a state written in the current cycle is forwarded when the next
+bin uses the same context. No state is written back during a slice, so none
+can cross into the next slice.
+
+The throughput requirement follows from one 1080i stream at 40 Mbit/s. Its
+frames are coded as 120 by 68 macroblocks, 30 frames (60 fields) a second,
+so the figures below apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Macroblocks a second
+     - 120 x 68 x 30
+     - 244,800
+   * - Core cycles a macroblock at 120 MHz
+     - 120 M / 244,800
+     - 490
+   * - Required bin rate
+     - requirement
+     - 90 Mbin/s
+   * - Bins a cycle at that rate
+     - 90 M / 120 M
+     - 0.75
+   * - Bins a macroblock on average at that rate
+     - 90 M / 244,800
+     - 367
+   * - Encoder cycles for a worst macroblock, ``LANES`` = 2
+     - 384 / 2, plus block and header overhead
+     - about 250
+
+The decoder takes one bin a cycle within a coefficient block, and must
+average 0.75 bin a cycle over the whole stream, headers and slice starts
+included. The reference model counts cycles by cause: one for each bin,
+one for each residual block, two for each macroblock, 80 for the register
+file load of each slice, 230 for a store fill, 192 for an I_PCM macroblock,
+and the sequencer's cycles for headers and other NAL units. On the streams
+of its own tests it predicts 107.6 to 118.0 Mbin/s. This is an estimate,
+because it leaves out back-pressure from the encoder. The testbench
+measures the figure on the workload run (section 12).
+
+Each encoder lane takes one coefficient a cycle. A worst macroblock of 384
+nonzero coefficients needs 192 cycles of coefficients on two lanes, and
+about 250 cycles with the per-block codes and the header elements, against
+490 available. The read port of the record buffer supplies one level word,
+two coefficients, a cycle, so a third lane would shorten only the per-block
+overhead.
+
+
+6 Clocks
+========
+
+The block has two clocks, which are listed below with their periods in
+each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Logic
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - front end, sequencer, bin decoder, encoder, packer, read side of
+       ``u_ibuf``, write side of ``u_obuf``, every macro port on the core
+       side
+   * - ``link_clk``
+     - 12.345 ns (81 MHz)
+     - 40 ns (25 MHz)
+     - ``etr_link_rx``, ``etr_link_tx``, write side of ``u_ibuf``, read
+       side of ``u_obuf``
+
+``link_clk`` is asynchronous to ``core_clk``. Both clocks enter on the south
+edge at the centre of the strip, in the channel between ``u_nbr1`` and
+``u_nbr2``. The core tree reaches every register and
+core-side macro port along the strip. The link tree has two branches, one
+to the input side of ``u_ibuf`` at the west end and one to the output side
+of ``u_obuf`` at the east end. The only crossings are the Gray-coded buffer
+pointers and the busy bits of the reset bridges (section 7). Clock nets
+above the leaf level route on Metal4 and Metal5 (section 11).
+
+Clock gates are sg13g2_slgcp_1 cells behind the ``etr_clock_gate`` wrapper.
+Each is enabled by its unit and, during scan shift, by ``scan_en``. The bin
+decoder gates each of the 298 entries of its context register file with
+its own gate, enabled by the entry's write.
+
+
+7 Resets
+========
+
+``core_rst_n`` and ``link_rst_n`` are asynchronous and active low. Each
+domain has one reset synchronizer and one reset bridge.
+
+The synchronizer asserts its domain's reset asynchronously with the port
+and releases it on the second rising edge of the domain's own clock. When
+``scan_mode`` is 1 the port drives the flip-flops directly.
+
+The bridge of each domain holds a busy flip-flop, which the domain's own
+reset sets asynchronously and which stays set for 16 cycles of the own
+clock after the release. The busy flip-flop is the only signal by which a
+domain learns of the other's reset. Each domain samples the other's busy
+bit through a two-flop synchronizer on its own clock, and is on hold while
+either its own busy bit or the synchronized remote one is set. A reset
+therefore reaches the running domain synchronously, in assertion as well as
+release, and no register or port signal of the running domain changes
+asynchronously.
+
+While a domain is on hold, every buffer half on its side is cleared at each
+edge of its clock. These are the write and read pointers, their Gray
+copies, the prefetch registers and the link port registers. Pointers move
+and ports open only when the hold has been low for two cycles. A remote Gray
+pointer passes the two-flop synchronizer and one more register, so a
+pointer that the other domain's reset has cleared reaches the local copy
+one edge after the hold has closed it. The 16-cycle stretch lets the other
+side clear its halves (within four of its cycles) and its cleared pointer
+cross the three stages. It holds for clock ratios up to about 3.5, which
+covers both the functional clocks and scan shift.
+
+What each reset does alone is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Own domain
+     - Other domain
+   * - ``link_rst_n`` alone
+     - ``in_ready`` and ``out_valid`` low at once, link halves of both
+       buffers cleared
+     - core halves of both buffers cleared, ``flush`` drops the NAL unit in
+       progress from front end to packer, configuration, parameter sets and
+       counters kept
+   * - ``core_rst_n`` alone
+     - every core register cleared, including configuration, parameter
+       sets and counters
+     - link halves of both buffers cleared and ``in_ready`` and
+       ``out_valid`` low from the third link edge
+
+``flush`` is a register of the core hold, so the core units see a link
+reset as a synchronous flush of one or more cycles, while a core reset
+resets them.
+
+No port accepts a transfer while the logic behind it is in reset. The link
+ports and the buffer halves behind them belong to the link domain, and
+their registers are cleared asynchronously by its reset. A core reset
+reaches them through the bridge, so they close at the third link edge after
+``core_rst_n`` falls (the fourth when the synchronizer resolves late), and a
+word taken in between is discarded with the input buffer.
+
+After either reset the front end discards the input up to the next start
+code, so the output restarts at a NAL unit boundary. After a core reset no
+parameter set is stored, so every slice is dropped and counted until its
+PPS and SPS arrive again. The port behaviour and cycle
+counts are given in the interface document.
+
+
+8 Test
+======
+
+The block has full scan with eight chains. Chains 0 to 6 hold the core-domain
+flip-flops and chain 7 the link-domain flip-flops, so no chain crosses
+between the clocks. The macros are not in the chains. ``scan_en`` selects
+shift and enables every clock gate, and ``scan_mode`` routes the reset ports
+straight to the flip-flops. In the RTL ``scan_in`` is unused and
+``scan_out`` is tied low. The flow replaces the flip-flops by scan
+flip-flops after the floorplan and stitches the chains before placement.
+The core-domain flip-flops are split evenly over chains 0 to 6 in name
+order. A flip-flop whose output feeds only the next flip-flop, such as a
+synchronizer stage, is kept directly ahead of it in the chain, so no chain
+ends on the first stage of a synchronizer.
+
+The two timing modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 8.333 ns, ``link_clk`` 12.345 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns
+
+A scan shift simulation pushes a pattern through every chain on the
+netlist.
+
+
+9 Ports and timing targets
+==========================
+
+The ports are specified in the interface document. The link ports are
+timed against ``link_clk``, and their budgets are counted from the mean
+clock arrival at the port registers. The budgets are listed below, with the
+time left inside the block after the setup uncertainty of 0.37 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Direction
+     - Delay outside
+     - Time left inside
+   * - ``in_data``, ``in_valid``
+     - input
+     - 4.9 ns
+     - 7.08 ns
+   * - ``in_ready``
+     - output
+     - 4.9 ns
+     - 7.08 ns
+   * - ``out_data``, ``out_valid``
+     - output
+     - 5.6 ns
+     - 6.38 ns
+   * - ``out_ready``
+     - input
+     - 5.6 ns
+     - 6.38 ns
+
+``in_ready``, ``out_data`` and ``out_valid`` come straight from flip-flops.
+The 6.38 ns left for an output is shorter than the 6.6 ns clock-to-output
+of a 512x32 macro, so no SRAM output may reach a port in the same cycle.
+
+The scan ports are timed against the clock of their chain, ``core_clk`` for
+bits 0 to 6 and ``link_clk`` for bit 7. Their budgets are 10 ns outside the
+block in ``shift`` and 2.0 ns in ``func``. In ``func`` sign-off holds
+``scan_en`` and ``scan_mode`` at 0, and in ``shift`` at 1. Every input is
+driven by an sg13g2_buf_4 and every output loaded with 10 fF.
+
+The timing targets are listed below. Setup and hold are met at the slow
+corner (1.08 V, 125 C) and hold also at the fast corner, in both modes,
+with 5% on-chip variation on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - ``core_clk`` in ``func``
+     - 8.333 ns (120 MHz)
+   * - ``link_clk`` in ``func``, asynchronous
+     - 12.345 ns (81 MHz)
+   * - Both clocks in ``shift``
+     - 40 ns (25 MHz)
+   * - Setup uncertainty
+     - 3% of the period (0.25 ns, 0.37 ns, 1.2 ns)
+   * - Hold uncertainty
+     - 50 ps
+   * - On-chip variation
+     - 5%, early and late
+
+The paths between the clocks carry a maximum delay of one core period
+(8.333 ns, and 20 ns in ``shift``) measured without clock latency, and no
+hold check. The bound keeps every Gray pointer bit within one cycle of the
+others. The reset ports carry the same bound, because they are asynchronous
+inputs to the reset synchronizers.
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 4:1 east-west strip between the DDR controller to the
+north and the transport processor to the south. The first outline is
+3,320 by 830 µm, with a core of 3,299.52 by 805.14 µm (213 rows of
+3.78 µm) inside margins of about 10 µm. It is fixed at RTL freeze from the
+measured cell area at 52% starting utilization, counting cells and macros
+over the core.
+
+The macros take 0.847 mm², 32% of the core. At 52% utilization the first
+core leaves 0.535 mm² for standard cells, about 17 µm² (9.5 sites) for each
+of the estimated 31,000 cells.
+
+The first synthesis of the complete RTL, before timing closure, mapped
+about 62,700 cells with 0.978 mm² of cell area, twice the estimate. At 52%
+these cells and the macros need a core of about 3.51 mm², which is about
+3,750 by 940 µm at 4:1. The outline will therefore grow when it is fixed
+at RTL freeze. The sizes derived below are those of the first outline, and
+the macro rows, channels and pin rules scale with it.
+
+10.2 Macro rows
+---------------
+
+The SRAMs block Metal1 to Metal4, so the macros are placed in two rows along
+the north and south edges of the core, with their pin edges facing the
+logic band between them. North-row macros are placed R0 against the top
+edge of the core, and south-row macros MX against its bottom edge. The rows
+are listed below from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Row
+     - Macros from west to east
+   * - North (R0)
+     - ``u_ibuf``, ``u_ctx0``, ``u_ctx1``, ``u_mbuf``, ``u_obuf``
+   * - South (MX)
+     - ``u_nbr0``, ``u_nbr1``, ``u_nbr2``, then open to the east end
+
+The macro sizes from the kit are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Width
+     - Height
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 µm
+     - 219.77 µm
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 µm
+     - 136.97 µm
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 µm
+     - 118.78 µm
+
+The north row holds 2,896 µm of macros. It is spread from end to end of
+the core, so its four channels are each 101 µm wide, well above the
+minimum of 40 µm. The south row holds 2,353 µm of macros and starts at the
+west end of the core with channels of 80 µm. The channel between
+``u_nbr1`` and ``u_nbr2`` then lies at 1,659 to 1,739 µm from the west
+edge, at the centre of the strip, where the clocks enter. The south row
+ends at 2,524 µm, and the 786 µm east of it are open.
+
+Every macro has a hard placement keep-out of 10 µm, and the channels
+between macros are blocked for placement. The logic band between the rows
+is 467 µm high under the 512x32 macros, 549 µm under the context stores and
+585 µm east of ``u_nbr2``.
+
+10.3 Placement of the units
+---------------------------
+
+The units follow the data flow from west to east. The front end lies under
+``u_ibuf``, and the sequencer between the front end and the bin decoder.
+The bin decoder sits between the context stores and the neighbor macros,
+which it uses every cycle. Its write port and the encoder's read port meet
+under ``u_mbuf``. The encoder and the packer fill the east end, with the
+packer next to ``u_obuf``.
+
+10.4 Pins
+---------
+
+The pins are placed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position
+   * - ``in_data``, ``in_valid``, ``in_ready``
+     - west
+     - Metal3
+     - 2.52 µm pitch, centred on the logic band
+   * - ``out_data``, ``out_valid``, ``out_ready``
+     - east
+     - Metal3
+     - 2.52 µm pitch, centred on the logic band
+   * - ``core_clk``, ``link_clk``
+     - south
+     - Metal4
+     - 19.2 µm apart, centred in the channel between ``u_nbr1`` and
+       ``u_nbr2``
+   * - ``core_rst_n``, ``link_rst_n``
+     - south
+     - Metal2
+     - 9.6 µm apart, in the same channel
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - 4.8 µm pitch, from 60 µm east of ``u_nbr2``
+   * - Power and ground
+     - top
+     - TopMetal1
+     - the grid straps
+
+Each link edge holds 34 pins in 83 µm, well inside the 467 µm of logic band
+that reaches it.
+
+
+11 Power grid and manufacturability rules
+=========================================
+
+11.1 Power grid
+---------------
+
+The block has one supply, VDD, and one ground, VSS. The grid layers are
+listed below from the bottom up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Layer
+     - Direction
+     - Straps
+   * - Metal1
+     - east-west
+     - followpins of 0.44 µm on every row
+   * - Metal4
+     - north-south
+     - pairs of 1.8 µm, pitch 75.6 µm
+   * - Metal5
+     - east-west
+     - pairs of 2.0 µm between the reserved bands, two pairs in each of
+       the seven gaps between bands and one in each edge gap
+   * - TopMetal1
+     - north-south
+     - pairs of 2.2 µm, pitch 75.6 µm, which are the block's supply pins
+
+TopMetal2 is left to the chip. The reserved Metal5 bands run east to west
+like the followpins, so rows inside a band reach the grid only through the
+Metal4 straps, which cross the band to the Metal5 straps and TopMetal1 vias
+outside it. No via stack lands on Metal5 inside a band. The Metal5 straps
+also cross the Metal4 supply pins of every macro and connect to them. The
+static IR drop must be at most 3% of the supply on each rail.
+
+11.2 Manufacturability rules
+----------------------------
+
+Three rules tighten the kit. A Python script generates them from the
+installed kit at build time, and the flow applies them in every stage. They
+are listed below with the measured targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Target
+   * - Every clock net above the leaf level routes on Metal4 and Metal5,
+       with lower layers only for pin access.
+     - At least 95% of the clock trunk length on Metal4 and Metal5.
+   * - Every cell with six or more signal pins, scan flip-flops included,
+       gets one site (0.48 µm) of padding on each side.
+     - Zero padding violations.
+   * - A quarter of the Metal5 tracks, in eight evenly spaced bands, are
+       kept free for chip signals that pass over the block.
+     - Zero block shapes on reserved tracks.
+
+The script reads the Metal5 pitch and direction from the technology LEF,
+and the signal pins of every cell from the cell LEF. Seven cells of the
+library have six or more signal pins, among them every scan flip-flop.
+Metal5 runs east to west at a pitch of 0.42 µm, so the 830 µm height holds
+1,977 tracks. The bands reserve 496 of them (25.1%), 62 tracks or 25.8 µm
+to a band, with band centres every 103.75 µm. The bands are drawn as
+routing blockages that the grid, the clock trunks and every signal respect.
+Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and
+followpins. Project scripts measure the three targets on the routed design.
+
+
+12 Verification
+===============
+
+The reference model is written in Python. It transcodes an Annex B stream,
+counts bins and cycles per bin by cause, and has its own CABAC writer for
+field pictures and corner cases. Frame-picture streams are produced by
+x264, and the decoded video of input and output is compared with ffmpeg.
+The CABAC tables are those of ITU-T H.264, and a test compares them with
+the tables in the installed libavcodec and libx264.
+
+The self-checking testbench is written from this specification and the
+interface document. It drives both links with random gaps and
+back-pressure, compares every output word with the model, and checks the
+NAL unit order of every output. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Content
+   * - workload
+     - x264 frame pictures (I, P and B, two slices a picture, weighted
+       prediction, 8x8 transforms, access unit delimiters and SEI) and a
+       sparse segment of 8x8 blocks with one DC level, at the full link
+       rate, printing ``FIGURE mbin_per_s`` and giving the activity for
+       power
+   * - fields
+     - I, P and B field pictures from the model's CABAC writer, some with
+       cabac_init_idc 2, then B fields alone at the full rate, printing
+       ``FIGURE mbin_per_s`` for that segment
+   * - slices
+     - small slices, slices that end on chroma AC and on chroma DC,
+       macroblocks with chroma coded_block_pattern 1, short luma blocks
+       followed by chroma AC, and pictures 120 macroblocks wide
+   * - records
+     - the largest records (P_8x8 and B_8x8 with 4x4 sub-macroblocks and
+       I_NxN, each with 384 coefficients), I_PCM, extreme mvd and level
+       values, and a sparse stream
+   * - errors
+     - truncated, bit-flipped and overlong slices, escapes and mb_qp_delta
+       out of range, a slice without its PPS, dropped MBAFF, 4:2:2 and
+       121-macroblock-wide slices, forwarded CAVLC slices and start-code
+       bursts inside a slice, each followed by a picture that must come
+       out bit-exact, with status packets on
+   * - foreign
+     - type-24 and type-25 units with and without the signature, with
+       invalid lengths, a PPS header turned into type 24 by one bit, types
+       10, 12, 20 and 21, and a CAVLC stream
+   * - pps
+     - SPS and PPS ids 0 to 19, SPS 31 and PPS 255, slices in shuffled id
+       order, and a PPS sent again
+   * - resets
+     - link and core resets alone at different times in mid-segment, with
+       the output held, and a word offered in the first cycle after each
+       release
+   * - config
+     - status on and off, intervals of 0, 3 and 256, a counter clear, an
+       invalid packet and an unknown address
+
+``FIGURE mbin_per_s`` is the number of bins in the run, taken from the
+model, divided by the core cycles from the first input word to the last
+output word, times 120. The workload's figure must be at least 90. The
+test streams that the project writes itself, and the script that writes
+them, are kept with the tests. Every stream ends with 00 00 00 01, so that
+its last NAL unit leaves the block.
+
+Every two-port wrapper checks its address-conflict assertion in every run
+and in gate-level simulation. A short four-state simulation checks that no
+control output is unknown after reset. The full sign-off run also checks
+the clock-domain crossings, equivalence, timing in both modes at both
+corners, the layout, the power grid and the static IR drop. Measured
+figures of the implementation are kept in the run records. This document
+quotes only the first synthesis (section 10.1), because it sets the
+outline.
+
+
+13 References
+=============
+
+* ITU-T H.264, Advanced video coding for generic audiovisual services.
+* "Parser em VHDL para decodificador de vídeo H.264 para SBTVD", chapter 5.
+* "Integrated Architecture Development of CAVLC and CABAC Context-Adaptive
+  Entropy Encoders for H.264/AVC", chapter 5.
