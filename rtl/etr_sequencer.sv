@@ -752,8 +752,9 @@ module etr_sequencer (
   logic [35:0] pps_read;
   logic [34:0] sps_read;
 
-  assign pps_word = {pps_ref_big_l1, pps_ref_big_l0, pps_qp[9:6], pps_transform, pps_redundant, pps_deblock, pps_qp[5:0], pps_bipred, pps_weighted,
-                     pps_ref_l1, pps_ref_l0, pps_groups, pps_bottom, pps_cabac, pps_sps_id};
+  assign pps_word = {pps_ref_big_l1, pps_ref_big_l0, pps_transform, pps_redundant, pps_deblock, pps_qp,
+                     pps_bipred, pps_weighted, pps_ref_l1, pps_ref_l0, pps_groups, pps_bottom, pps_cabac,
+                     pps_sps_id};
   assign sps_word = {sps_map_size, sps_width, sps_direct, sps_mbaff, sps_frame_mbs, sps_poc_zero,
                      sps_log2_poc, sps_poc_type, sps_log2_frame, sps_unsupported || oversize};
 
@@ -1749,10 +1750,10 @@ module etr_sequencer (
             pps_ref_l1     <= pps_read[17:13];
             pps_weighted   <= pps_read[18];
             pps_bipred     <= pps_read[20:19];
-            pps_qp         <= {pps_read[33:30], pps_read[26:21]};
-            pps_deblock    <= pps_read[27];
-            pps_redundant  <= pps_read[28];
-            pps_transform  <= pps_read[29];
+            pps_qp         <= pps_read[30:21];
+            pps_deblock    <= pps_read[31];
+            pps_redundant  <= pps_read[32];
+            pps_transform  <= pps_read[33];
             pps_ref_big_l0 <= pps_read[34];
             pps_ref_big_l1 <= pps_read[35];
             state          <= ST_SH_SPS_READ;
