@@ -90,6 +90,74 @@ module etr_bin_control
   // verilator lint_off UNUSEDSIGNAL
 
   // ===========================================================================
+  // Field access
+  // ===========================================================================
+
+  // Record fields are copied into plain vectors before a variable select,
+  // which every simulator in the flow accepts.
+  function automatic logic pick4 (input logic [3:0] bits, input logic [1:0] index);
+    return bits[index];
+  endfunction
+
+  function automatic logic [3:0] put4 (input logic [3:0] bits, input logic [1:0] index, input logic value);
+    logic [3:0] result;
+    result        = bits;
+    result[index] = value;
+    return result;
+  endfunction
+
+  function automatic logic [4:0] pick5 (input logic [19:0] fields, input logic [1:0] index);
+    return fields[5*index +: 5];
+  endfunction
+
+  function automatic logic [19:0] put5 (input logic [19:0] fields, input logic [1:0] index,
+                                        input logic [4:0] value);
+    logic [19:0] result;
+    result                = fields;
+    result[5*index +: 5]  = value;
+    return result;
+  endfunction
+
+  function automatic logic [95:0] put6 (input logic [95:0] fields, input logic [3:0] index,
+                                        input logic [5:0] value);
+    logic [95:0] result;
+    result               = fields;
+    result[6*index +: 6] = value;
+    return result;
+  endfunction
+
+  function automatic logic [1:0] pick2of8 (input logic [7:0] fields, input logic [1:0] index);
+    return fields[2*index +: 2];
+  endfunction
+
+  function automatic logic [63:0] put64 (input logic [63:0] bits, input logic [5:0] index);
+    logic [63:0] result;
+    result        = bits;
+    result[index] = 1'b1;
+    return result;
+  endfunction
+
+  function automatic logic [5:0] mvd_field (input logic [95:0] fields, input logic [3:0] index);
+    return fields[6*index +: 6];
+  endfunction
+
+  function automatic logic [7:0] put_shape (input logic [7:0] fields, input logic [1:0] index,
+                                            input logic [1:0] value);
+    logic [7:0] result;
+    result               = fields;
+    result[2*index +: 2] = value;
+    return result;
+  endfunction
+
+  function automatic logic pick8 (input logic [7:0] bits, input logic [2:0] index);
+    return bits[index];
+  endfunction
+
+  function automatic logic [19:0] bump5 (input logic [19:0] fields, input logic [1:0] index);
+    return put5(fields, index, pick5(fields, index) + 5'd1);
+  endfunction
+
+  // ===========================================================================
   // Geometry
   // ===========================================================================
 
@@ -115,7 +183,7 @@ module etr_bin_control
   endfunction
 
   function automatic logic uses (input walk_t w, input logic list, input logic [1:0] part);
-    return list ? w.use1[part] : w.use0[part];
+    return list ? pick4(w.use1, part) : pick4(w.use0, part);
   endfunction
 
   function automatic logic [2:0] part_count (input logic [1:0] shape);
@@ -130,7 +198,7 @@ module etr_bin_control
     if (w.shape != 2'd3) begin
       return 3'd1;
     end
-    case (w.sub_shape[2*w.part +: 2])
+    case (pick2of8(w.sub_shape, w.part))
       2'd0:    return 3'd1;
       2'd3:    return 3'd4;
       default: return 3'd2;
@@ -170,7 +238,7 @@ module etr_bin_control
       2'd3: begin
         row = {part[1], 1'b0};
         col = {part[0], 1'b0};
-        case (sub_shape[2*part +: 2])
+        case (pick2of8(sub_shape, part))
           2'd1:    row[0] = sub[0];
           2'd2:    col[0] = sub[0];
           2'd3:    begin
@@ -199,7 +267,7 @@ module etr_bin_control
       2'd3: begin
         rows = w.part[1] ? 4'b1100 : 4'b0011;
         cols = w.part[0] ? 4'b1100 : 4'b0011;
-        case (w.sub_shape[2*w.part +: 2])
+        case (pick2of8(w.sub_shape, w.part))
           2'd1:    rows = rows & (w.sub[0] ? 4'b1010 : 4'b0101);
           2'd2:    cols = cols & (w.sub[0] ? 4'b1010 : 4'b0101);
           2'd3:    begin
@@ -222,7 +290,7 @@ module etr_bin_control
 
   function automatic logic [5:0] mvd_of (input nbr_t n, input logic list, input logic [1:0] index,
                                          input logic comp);
-    return n.mvd[6*{list, index, comp} +: 6];
+    return mvd_field(n.mvd, {list, index, comp});
   endfunction
 
   function automatic logic [4:0] luma_count (input logic [19:0] counts, input logic [1:0] index);
@@ -295,8 +363,8 @@ module etr_bin_control
     logic avail_b;
     avail_a = col || w.left_avail;
     avail_b = row || w.top_avail;
-    return nc_table(avail_a, w.left.count_chroma[5*{comp, row} +: 5],
-                    avail_b, w.top.count_chroma[5*{comp, col} +: 5]);
+    return nc_table(avail_a, pick5(w.left.count_chroma, {comp, row}),
+                    avail_b, pick5(w.top.count_chroma, {comp, col}));
   endfunction
 
   function automatic logic [2:0] block_table (input walk_t w);
@@ -322,8 +390,71 @@ module etr_bin_control
   // Context selection
   // ===========================================================================
 
+  // Bank indices of significant_coeff_flag and last_significant_coeff_flag
+  function automatic logic [6:0] sig_index (input logic [2:0] cat, input logic [5:0] position,
+                                            input logic field);
+    case (cat)
+      3'd5:    return 7'd62 + {3'd0, sig_ctx_8x8(position, field)};
+      3'd3:    return 7'd45 + ((position > 6'd2) ? 7'd2 : {1'b0, position});
+      3'd1:    return 7'd16 + {1'b0, position};
+      3'd2:    return 7'd30 + {1'b0, position};
+      3'd4:    return 7'd48 + {1'b0, position};
+      default: return 7'd1 + {1'b0, position};
+    endcase
+  endfunction
+
+  function automatic logic [6:0] last_index (input logic [2:0] cat, input logic [5:0] position);
+    case (cat)
+      3'd5:    return 7'd63 + {3'd0, last_ctx_8x8(position)};
+      3'd3:    return 7'd44 + ((position > 6'd2) ? 7'd2 : {1'b0, position});
+      3'd1:    return 7'd15 + {1'b0, position};
+      3'd2:    return 7'd29 + {1'b0, position};
+      3'd4:    return 7'd47 + {1'b0, position};
+      default: return {1'b0, position};
+    endcase
+  endfunction
+
+  function automatic logic [5:0] last_position_of (input logic [2:0] cat);
+    case (cat)
+      3'd1, 3'd4: return 6'd14;
+      3'd3:       return 6'd3;
+      3'd5:       return 6'd63;
+      default:    return 6'd15;
+    endcase
+  endfunction
+
+  // ctxIdxInc of the first prefix bin of one motion vector difference component
+  function automatic logic [1:0] mvd_increment (input walk_t w, input logic list, input logic [1:0] part,
+                                                input logic [1:0] sub, input logic comp);
+    logic [3:0] origin;
+    logic [1:0] row;
+    logic [1:0] col;
+    logic [5:0] mvd_a;
+    logic [5:0] mvd_b;
+    logic [6:0] sum;
+    origin = origin_of(w.shape, w.sub_shape, part, sub);
+    row    = origin[3:2];
+    col    = origin[1:0];
+    mvd_a  = mvd_of(w.left, list, row, comp);
+    mvd_b  = mvd_of(w.top, list, col, comp);
+    if (col != 2'd0 && !uses(w, list, part_of(w.shape, row, col - 2'd1))) begin
+      mvd_a = '0;
+    end
+    if (row != 2'd0 && !uses(w, list, part_of(w.shape, row - 2'd1, col))) begin
+      mvd_b = '0;
+    end
+    sum = {1'b0, mvd_a} + {1'b0, mvd_b};
+    if (sum < 7'd3) begin
+      return 2'd0;
+    end
+    if (sum > 7'd32) begin
+      return 2'd2;
+    end
+    return 2'd1;
+  endfunction
+
   function automatic ctx_ref_t header (input logic [6:0] index);
-    return '{bank: BANK_H, index: index};
+    return {BANK_H, 7'(index)};
   endfunction
 
   // The step and its counters come from the next walk state w, everything
@@ -335,12 +466,8 @@ module etr_bin_control
     logic       cond_b;
     logic [1:0] row;
     logic [1:0] col;
-    logic [6:0] sum;
-    logic [5:0] mvd_a;
-    logic [5:0] mvd_b;
     logic [3:0] origin;
     logic [3:0] level_inc;
-    logic [6:0] cat_sig;
     logic [6:0] cat_abs;
     logic [6:0] cat_cbf;
     logic [6:0] intra_base;
@@ -350,13 +477,6 @@ module etr_bin_control
       SLICE_I: intra_base = 7'd4;
       SLICE_P: intra_base = 7'd8;
       default: intra_base = 7'd9;
-    endcase
-    case (w.cat)
-      3'd1:    cat_sig = 7'd15;
-      3'd2:    cat_sig = 7'd29;
-      3'd3:    cat_sig = 7'd44;
-      3'd4:    cat_sig = 7'd47;
-      default: cat_sig = 7'd0;
     endcase
     case (w.cat)
       3'd1:    cat_abs = 7'd10;
@@ -435,14 +555,14 @@ module etr_bin_control
       ST_REF: begin
         origin = {2'b00, ref_origin(f.shape, w.part)};
         if (origin[0]) begin
-          cond_a = f.ref_gt0[{w.list, origin[1], 1'b0}];
+          cond_a = pick8(f.ref_gt0, {w.list, origin[1], 1'b0});
         end else begin
-          cond_a = f.left.refs[{w.list, origin[1]}];
+          cond_a = pick4(f.left.refs, {w.list, origin[1]});
         end
         if (origin[1]) begin
-          cond_b = f.ref_gt0[{w.list, 1'b0, origin[0]}];
+          cond_b = pick8(f.ref_gt0, {w.list, 1'b0, origin[0]});
         end else begin
-          cond_b = f.top.refs[{w.list, origin[0]}];
+          cond_b = pick4(f.top.refs, {w.list, origin[0]});
         end
         case (w.bin_index)
           6'd0:    result = header(7'd30 + {6'd0, cond_a} + {5'd0, cond_b, 1'b0});
@@ -451,25 +571,8 @@ module etr_bin_control
         endcase
       end
       ST_MVD_PREFIX: begin
-        origin = origin_of(f.shape, f.sub_shape, w.part, w.sub);
-        row    = origin[3:2];
-        col    = origin[1:0];
-        mvd_a  = mvd_of(w.left, w.list, row, w.comp);
-        mvd_b  = mvd_of(w.top, w.list, col, w.comp);
-        if (col != 2'd0 && !uses(f, w.list, part_of(f.shape, row, col - 2'd1))) begin
-          mvd_a = '0;
-        end
-        if (row != 2'd0 && !uses(f, w.list, part_of(f.shape, row - 2'd1, col))) begin
-          mvd_b = '0;
-        end
-        sum = {1'b0, mvd_a} + {1'b0, mvd_b};
-        if (sum < 7'd3) begin
-          inc = 2'd0;
-        end else if (sum > 7'd32) begin
-          inc = 2'd2;
-        end else begin
-          inc = 2'd1;
-        end
+        // Increments come from registers set two steps ahead of the first bin
+        inc = w.comp ? f.mvd_inc[3:2] : f.mvd_inc[1:0];
         case (w.bin_index)
           6'd0:    result = header((w.comp ? 7'd23 : 7'd16) + {5'd0, inc});
           6'd1:    result = header(w.comp ? 7'd26 : 7'd19);
@@ -480,14 +583,14 @@ module etr_bin_control
       end
       ST_CBP_LUMA: begin
         if (w.bin_index[0]) begin
-          cond_a = !w.cbp_luma[{w.bin_index[1], 1'b0}];
+          cond_a = !pick4(w.cbp_luma, {w.bin_index[1], 1'b0});
         end else begin
-          cond_a = f.left_avail && !f.left.cbp_luma[w.bin_index[1]];
+          cond_a = f.left_avail && !pick4({2'b00, f.left.cbp_luma}, {1'b0, w.bin_index[1]});
         end
         if (w.bin_index[1]) begin
-          cond_b = !w.cbp_luma[{1'b0, w.bin_index[0]}];
+          cond_b = !pick4(w.cbp_luma, {1'b0, w.bin_index[0]});
         end else begin
-          cond_b = f.top_avail && !f.top.cbp_luma[w.bin_index[0]];
+          cond_b = f.top_avail && !pick4({2'b00, f.top.cbp_luma}, {1'b0, w.bin_index[0]});
         end
         result = header(7'd49 + {6'd0, cond_a} + {5'd0, cond_b, 1'b0});
       end
@@ -516,56 +619,47 @@ module etr_bin_control
             cond_b = f.top_avail ? f.top.cbf_dc : f.intra;
           end
           3'd3: begin
-            cond_a = f.left_avail ? f.left.cbf_chroma_dc[w.block[2]] : f.intra;
-            cond_b = f.top_avail ? f.top.cbf_chroma_dc[w.block[2]] : f.intra;
+            cond_a = f.left_avail ? pick4({2'b00, f.left.cbf_chroma_dc}, {1'b0, w.block[2]}) : f.intra;
+            cond_b = f.top_avail ? pick4({2'b00, f.top.cbf_chroma_dc}, {1'b0, w.block[2]}) : f.intra;
           end
           3'd4: begin
             if (w.block[0]) begin
-              cond_a = f.left.cbf_chroma[{w.block[2], w.block[1]}];
+              cond_a = pick4(f.left.cbf_chroma, {w.block[2], w.block[1]});
             end else begin
-              cond_a = f.left_avail ? f.left.cbf_chroma[{w.block[2], w.block[1]}] : f.intra;
+              cond_a = f.left_avail ? pick4(f.left.cbf_chroma, {w.block[2], w.block[1]}) : f.intra;
             end
             if (w.block[1]) begin
-              cond_b = f.top.cbf_chroma[{w.block[2], w.block[0]}];
+              cond_b = pick4(f.top.cbf_chroma, {w.block[2], w.block[0]});
             end else begin
-              cond_b = f.top_avail ? f.top.cbf_chroma[{w.block[2], w.block[0]}] : f.intra;
+              cond_b = f.top_avail ? pick4(f.top.cbf_chroma, {w.block[2], w.block[0]}) : f.intra;
             end
           end
           default: begin
             row = luma_row(w.block);
             col = luma_col(w.block);
             if (col != 2'd0) begin
-              cond_a = coded(f.cbp_luma, row, col - 2'd1) && f.left.cbf_luma[row];
+              cond_a = coded(f.cbp_luma, row, col - 2'd1) && pick4(f.left.cbf_luma, row);
             end else begin
-              cond_a = f.left_avail ? f.left.cbf_luma[row] : f.intra;
+              cond_a = f.left_avail ? pick4(f.left.cbf_luma, row) : f.intra;
             end
             if (row != 2'd0) begin
-              cond_b = coded(f.cbp_luma, row - 2'd1, col) && f.top.cbf_luma[col];
+              cond_b = coded(f.cbp_luma, row - 2'd1, col) && pick4(f.top.cbf_luma, col);
             end else begin
-              cond_b = f.top_avail ? f.top.cbf_luma[col] : f.intra;
+              cond_b = f.top_avail ? pick4(f.top.cbf_luma, col) : f.intra;
             end
           end
         endcase
-        result = '{bank: BANK_C, index: 7'd1 + cat_cbf + {6'd0, cond_a} + {5'd0, cond_b, 1'b0}};
+        result = {BANK_C, 7'(7'd1 + cat_cbf + {6'd0, cond_a} + {5'd0, cond_b, 1'b0})};
       end
+      // Within a significance map the indices were prepared a step ahead
       ST_SIG: begin
-        if (w.cat == 3'd5) begin
-          result = '{bank: BANK_S, index: 7'd62 + {3'd0, sig_ctx_8x8(w.position, s.field)}};
-        end else if (w.cat == 3'd3) begin
-          result = '{bank: BANK_S, index: 7'd45 + (w.position > 6'd2 ? 7'd2 : {1'b0, w.position})};
+        if (f.step == ST_PREP) begin
+          result = {BANK_S, 7'(sig_index(f.pend_cat, 6'd0, s.field))};
         end else begin
-          result = '{bank: BANK_S, index: 7'd1 + cat_sig + {1'b0, w.position}};
+          result = {BANK_S, 7'(f.sig_next)};
         end
       end
-      ST_LAST: begin
-        if (w.cat == 3'd5) begin
-          result = '{bank: BANK_L, index: 7'd63 + {3'd0, last_ctx_8x8(w.position)}};
-        end else if (w.cat == 3'd3) begin
-          result = '{bank: BANK_L, index: 7'd44 + (w.position > 6'd2 ? 7'd2 : {1'b0, w.position})};
-        end else begin
-          result = '{bank: BANK_L, index: cat_sig + {1'b0, w.position}};
-        end
-      end
+      ST_LAST: result = {BANK_L, 7'(f.last_now)};
       ST_ABS_PREFIX: begin
         if (w.bin_index == 6'd0) begin
           if (w.greater1 != 3'd0) begin
@@ -586,15 +680,302 @@ module etr_bin_control
           level_inc = level_inc + 4'd5;
         end
         if (w.cat == 3'd5) begin
-          result = '{bank: BANK_A, index: 7'd50 + {3'd0, level_inc}};
+          result = {BANK_A, 7'(7'd50 + {3'd0, level_inc})};
         end else begin
-          result = '{bank: BANK_A, index: 7'd1 + cat_abs + {3'd0, level_inc}};
+          result = {BANK_A, 7'(7'd1 + cat_abs + {3'd0, level_inc})};
         end
       end
       default: begin
       end
     endcase
     return result;
+  endfunction
+
+
+  // Candidate context of the next step, worked out per registered step so the
+  // decode does not wait for the next walk state. Steps that lead to a bypass,
+  // terminate or non-bin step return any index.
+  function automatic ctx_ref_t next_ctx (input walk_t w, input logic b, input slice_t s);
+    walk_t      v;
+    logic [3:0] bits4;
+    logic       done;
+    logic [1:0] chroma;
+    ctx_ref_t   none;
+    none          = header(7'd0);
+    v             = w;
+    v.bin_index   = (w.bin_index == 6'd63) ? w.bin_index : w.bin_index + 6'd1;
+    bits4         = {w.value[2:0], b};
+    done          = 1'b0;
+    chroma        = 2'd0;
+    case (w.step)
+      ST_PREP: begin
+        v.cat       = w.pend_cat;
+        v.block     = w.pend_block;
+        v.list      = w.pend_list;
+        v.part      = w.pend_part;
+        v.sub       = w.pend_sub;
+        v.comp      = 1'b0;
+        v.bin_index = '0;
+        v.position  = '0;
+        v.phase     = 1'b0;
+        v.equal1    = '0;
+        v.greater1  = '0;
+        case (w.pend_step)
+          ST_SKIP:      v.step = ST_SKIP;
+          ST_MBI_FIRST: v.step = ST_MBI_FIRST;
+          ST_CBF:       v.step = ST_CBF;
+          ST_SIG:       v.step = ST_SIG;
+          ST_REF:       v.step = ST_REF;
+          default:      v.step = ST_CBP_LUMA;
+        endcase
+        return ctx_of(v, w, s);
+      end
+      ST_MVD_CTX: begin
+        v.comp      = 1'b0;
+        v.bin_index = '0;
+        v.step      = ST_MVD_PREFIX;
+        return ctx_of(v, w, s);
+      end
+      ST_SKIP: begin
+        v.bin_index = '0;
+        if (s.slice_type == SLICE_P) begin
+          v.step      = ST_MBT_P;
+        end else begin
+          v.step      = ST_MBT_B;
+        end
+        return b ? none : ctx_of(v, w, s);
+      end
+      ST_MBT_P: begin
+        v.phase = (w.bin_index == 6'd1) ? b : w.phase;
+        if (w.bin_index == 6'd0 && b) begin
+          v.bin_index = '0;
+          v.step      = ST_MBI_FIRST;
+        end else if (w.bin_index >= 6'd2) begin
+          v.bin_index = '0;
+          v.part      = '0;
+          v.step      = ST_SUB;
+          if (!(!w.phase && b)) begin
+            return none;
+          end
+        end else begin
+          v.step = ST_MBT_P;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_MBT_B: begin
+        v.phase = (w.bin_index == 6'd1) ? b : w.phase;
+        v.step  = ST_MBT_B;
+        case (w.bin_index)
+          6'd0: begin
+            if (!b) begin
+              v.bin_index = '0;
+              v.cbp_luma  = '0;
+              v.step      = ST_CBP_LUMA;
+            end
+          end
+          6'd2: begin
+            if (!w.phase) begin
+              return none;
+            end
+          end
+          6'd5: begin
+            if (bits4 == 4'd15) begin
+              v.bin_index = '0;
+              v.part      = '0;
+              v.step      = ST_SUB;
+            end else if (bits4 == 4'd13) begin
+              v.bin_index = '0;
+              v.step      = ST_MBI_FIRST;
+            end else if (bits4 < 4'd8 || bits4 == 4'd14) begin
+              return none;
+            end
+          end
+          6'd6: return none;
+          default: begin
+          end
+        endcase
+        return ctx_of(v, w, s);
+      end
+      ST_MBI_FIRST: begin
+        v.bin_index = '0;
+        v.block     = '0;
+        v.phase     = 1'b0;
+        if (s.transform_8x8) begin
+          v.step      = ST_T8;
+        end else begin
+          v.step      = ST_PRED_FLAG;
+        end
+        return b ? none : ctx_of(v, w, s);
+      end
+      ST_MBI_TERM: begin
+        v.step = ST_MBI_LUMA;
+        return b ? none : ctx_of(v, w, s);
+      end
+      ST_MBI_LUMA: begin
+        v.step = ST_MBI_CHROMA;
+        return ctx_of(v, w, s);
+      end
+      ST_MBI_CHROMA: begin
+        if (b) begin
+          v.step = ST_MBI_CHROMA2;
+        end else begin
+          v.step = ST_MBI_PRED_HI;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_MBI_CHROMA2: begin
+        v.step = ST_MBI_PRED_HI;
+        return ctx_of(v, w, s);
+      end
+      ST_MBI_PRED_HI: begin
+        v.step = ST_MBI_PRED_LO;
+        return ctx_of(v, w, s);
+      end
+      ST_MBI_PRED_LO: begin
+        v.bin_index = '0;
+        v.step      = ST_CHROMA;
+        return ctx_of(v, w, s);
+      end
+      ST_T8: begin
+        v.bin_index = '0;
+        if (w.phase) begin
+          v.step      = ST_QPD;
+        end else begin
+          v.step      = ST_PRED_FLAG;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_PRED_FLAG, ST_PRED_REM: begin
+        if (w.step == ST_PRED_FLAG && !b) begin
+          v.step = ST_PRED_REM;
+        end else if (w.step == ST_PRED_REM && w.bin_index != 6'd2) begin
+          v.step = ST_PRED_REM;
+        end else if (w.block == (w.t8 ? 4'd3 : 4'd15)) begin
+          v.bin_index = '0;
+          v.step      = ST_CHROMA;
+        end else begin
+          v.step = ST_PRED_FLAG;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_CHROMA: begin
+        if (b && w.bin_index != 6'd2) begin
+          v.step = ST_CHROMA;
+        end else begin
+          v.bin_index = '0;
+          if (w.nxn) begin
+            v.step      = ST_CBP_LUMA;
+          end else begin
+            v.step      = ST_QPD;
+          end
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_SUB: begin
+        if (s.slice_type == SLICE_P) begin
+          done = (w.bin_index == 6'd0 && b) || (w.bin_index == 6'd1 && !b) || (w.bin_index >= 6'd2);
+        end else begin
+          done = (w.bin_index == 6'd0 && !b) || (w.bin_index == 6'd2 && !w.phase)
+              || (w.bin_index == 6'd4 && (w.value[2] || !w.value[1])) || (w.bin_index >= 6'd5);
+        end
+        v.step  = ST_SUB;
+        v.phase = (w.bin_index == 6'd1) ? b : w.phase;
+        if (done) begin
+          v.bin_index = '0;
+          v.phase     = 1'b0;
+          if (w.part == 2'd3) begin
+            return none;
+          end
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_REF: begin
+        v.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
+        return b ? ctx_of(v, w, s) : none;
+      end
+      ST_MVD_PREFIX: begin
+        if (b) begin
+          return (w.bin_index == 6'd8) ? none : ctx_of(v, w, s);
+        end
+        v.comp      = 1'b1;
+        v.bin_index = '0;
+        return (w.bin_index == 6'd0 && !w.comp) ? ctx_of(v, w, s) : none;
+      end
+      ST_MVD_SIGN: begin
+        v.comp      = 1'b1;
+        v.bin_index = '0;
+        v.step      = ST_MVD_PREFIX;
+        return w.comp ? none : ctx_of(v, w, s);
+      end
+      ST_CBP_LUMA: begin
+        v.cbp_luma = put4(v.cbp_luma, w.bin_index[1:0], b);
+        if (w.bin_index == 6'd3) begin
+          v.bin_index = '0;
+          v.step      = ST_CBP_CHROMA;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_CBP_CHROMA: begin
+        if (w.bin_index == 6'd0 && b) begin
+          return ctx_of(v, w, s);
+        end
+        chroma      = (w.bin_index == 6'd0) ? 2'd0 : (b ? 2'd2 : 2'd1);
+        v.bin_index = '0;
+        v.phase     = 1'b1;
+        if ((w.cbp_luma != 4'd0) && s.transform_8x8 && !w.nxn && !w.narrow
+            && (!w.direct16 || s.direct_8x8)) begin
+          v.step = ST_T8;
+        end else if ((w.cbp_luma != 4'd0) || (chroma != 2'd0)) begin
+          v.step = ST_QPD;
+        end else begin
+          return none;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_QPD: begin
+        v.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
+        return b ? ctx_of(v, w, s) : none;
+      end
+      ST_CBF: begin
+        v.step = ST_SIG;
+        return b ? ctx_of(v, w, s) : none;
+      end
+      ST_SIG, ST_LAST: begin
+        v.bin_index = '0;
+        v.equal1    = '0;
+        v.greater1  = '0;
+        if (w.step == ST_SIG && b) begin
+          v.step = ST_LAST;
+        end else if ((w.step == ST_LAST && b) || w.next_last) begin
+          if (w.cat == 3'd5) begin
+            return none;
+          end
+          v.step = ST_ABS_PREFIX;
+        end else begin
+          v.step = ST_SIG;
+        end
+        return ctx_of(v, w, s);
+      end
+      ST_B8_MAP_LO: begin
+        v.bin_index = '0;
+        v.step      = ST_ABS_PREFIX;
+        return ctx_of(v, w, s);
+      end
+      ST_ABS_PREFIX: begin
+        return (b && w.bin_index != 6'd13) ? ctx_of(v, w, s) : none;
+      end
+      ST_SIGN: begin
+        v.bin_index = '0;
+        v.step      = ST_ABS_PREFIX;
+        if (w.value == 20'd0) begin
+          v.equal1 = (w.equal1 == 3'd7) ? 3'd7 : w.equal1 + 3'd1;
+        end else begin
+          v.greater1 = (w.greater1 == 3'd7) ? 3'd7 : w.greater1 + 3'd1;
+        end
+        return (w.total == 7'd1) ? none : ctx_of(v, w, s);
+      end
+      default: return none;
+    endcase
   endfunction
 
   // ===========================================================================
@@ -661,7 +1042,7 @@ module etr_bin_control
     walk_t n;
     n = chroma_first(w);
     for (int q = 3; q >= 0; q--) begin
-      if (w.cbp_luma[q] && (3'(q) >= quadrant)) begin
+      if (pick4(w.cbp_luma, 2'(q)) && (3'(q) >= quadrant)) begin
         if (w.t8) begin
           n = enter_block(w, ST_SIG, 3'd5, {2'(q), 2'b00});
         end else begin
@@ -751,7 +1132,11 @@ module etr_bin_control
     n.part      = '0;
     n.block     = '0;
     if (w.nxn) begin
-      n.step = s.transform_8x8 ? ST_T8 : ST_PRED_FLAG;
+      if (s.transform_8x8) begin
+        n.step = ST_T8;
+      end else begin
+        n.step = ST_PRED_FLAG;
+      end
     end else if (w.i16) begin
       n.step = ST_CHROMA;
     end else if (w.direct16) begin
@@ -849,9 +1234,9 @@ module etr_bin_control
         default:                   pred = 2'd3;
       endcase
     end
-    n.sub_shape[2*w.part +: 2] = shape;
-    n.use0[w.part]             = pred[0];
-    n.use1[w.part]             = pred[1];
+    n.sub_shape = put_shape(w.sub_shape, w.part, shape);
+    n.use0                     = put4(w.use0, w.part, pred[0]);
+    n.use1                     = put4(w.use1, w.part, pred[1]);
     if (pred == 2'd0) begin
       n.narrow = w.narrow || !s.direct_8x8;
     end else begin
@@ -901,10 +1286,10 @@ module etr_bin_control
     extent  = motion_extent(w);
     for (int i = 0; i < 4; i++) begin
       if (extent[4 + i]) begin
-        n.left.mvd[6*{w.list, 2'(i), w.comp} +: 6] = clipped;
+        n.left.mvd = put6(n.left.mvd, {w.list, 2'(i), w.comp}, clipped);
       end
       if (extent[i]) begin
-        n.top.mvd[6*{w.list, 2'(i), w.comp} +: 6] = clipped;
+        n.top.mvd = put6(n.top.mvd, {w.list, 2'(i), w.comp}, clipped);
       end
     end
     return n;
@@ -966,28 +1351,26 @@ module etr_bin_control
     e.cbf_chroma_dc = (w.cbp_chroma != 2'd0) ? w.cbf_chroma_dc : 2'b00;
     for (int i = 0; i < 4; i++) begin
       if (!(is_left ? coded(w.cbp_luma, 2'(i), 2'd3) : coded(w.cbp_luma, 2'd3, 2'(i)))) begin
-        e.cbf_luma[i]          = 1'b0;
-        e.count_luma[5*i +: 5] = 5'd0;
+        e.cbf_luma   = put4(e.cbf_luma, 2'(i), 1'b0);
+        e.count_luma = put5(e.count_luma, 2'(i), 5'd0);
       end
     end
     if (w.cbp_chroma != 2'd2) begin
       e.cbf_chroma   = '0;
       e.count_chroma = '0;
     end
+    if (is_left) begin
+      e.refs = {w.ref_gt0[7], w.ref_gt0[5], w.ref_gt0[3], w.ref_gt0[1]};
+    end else begin
+      e.refs = {w.ref_gt0[7], w.ref_gt0[6], w.ref_gt0[3], w.ref_gt0[2]};
+    end
     for (int list = 0; list < 2; list++) begin
-      for (int i = 0; i < 2; i++) begin
-        if (is_left) begin
-          e.refs[2*list + i] = w.ref_gt0[4*list + 2*i + 1];
-        end else begin
-          e.refs[2*list + i] = w.ref_gt0[4*list + 2 + i];
-        end
-      end
       for (int i = 0; i < 4; i++) begin
         logic [1:0] part;
         part = is_left ? part_of(w.shape, 2'(i), 2'd3) : part_of(w.shape, 2'd3, 2'(i));
         if (!w.motion || !uses(w, 1'(list), part)) begin
-          e.mvd[6*{1'(list), 2'(i), 1'b0} +: 6] = '0;
-          e.mvd[6*{1'(list), 2'(i), 1'b1} +: 6] = '0;
+          e.mvd = put6(e.mvd, {1'(list), 2'(i), 1'b0}, 6'd0);
+          e.mvd = put6(e.mvd, {1'(list), 2'(i), 1'b1}, 6'd0);
         end
       end
     end
@@ -1007,7 +1390,6 @@ module etr_bin_control
     logic [4:0]  code;
     logic [3:0]  bits4;
     logic [19:0] count;
-    logic [5:0]  last_position;
     logic        inferred;
     logic [15:0] level;
     logic [19:0] magnitude;
@@ -1033,17 +1415,13 @@ module etr_bin_control
     num_ref    = w.list ? s.num_ref_l1 : s.num_ref_l0;
     row        = luma_row(w.block);
     col        = luma_col(w.block);
-    tables     = '{default: 3'd0};
+    for (int k = 0; k < 4; k++) begin
+      tables[k] = 3'd0;
+    end
     origin_row = '0;
     origin_col = '0;
     side       = '0;
-    case (w.cat)
-      3'd1, 3'd4: last_position = 6'd14;
-      3'd3:       last_position = 6'd3;
-      3'd5:       last_position = 6'd63;
-      default:    last_position = 6'd15;
-    endcase
-    inferred = (w.position + 6'd1 == last_position);
+    inferred = w.next_last;
 
     case (w.step)
 
@@ -1065,8 +1443,16 @@ module etr_bin_control
 
       ST_NB_WAIT: n.step = ST_NB_LOAD;
 
+      ST_MVD_CTX: n.step = ST_MVD_PREFIX;
+
       ST_PREP: begin
-        n.step      = w.pend_step;
+        if (w.pend_step == ST_MVD_PREFIX) begin
+          n.step      = ST_MVD_CTX;
+        end else begin
+          n.step      = w.pend_step;
+        end
+        n.mvd_inc   = {mvd_increment(w, w.pend_list, w.pend_part, w.pend_sub, 1'b1),
+                       mvd_increment(w, w.pend_list, w.pend_part, w.pend_sub, 1'b0)};
         n.cat       = w.pend_cat;
         n.block     = w.pend_block;
         n.list      = w.pend_list;
@@ -1118,7 +1504,11 @@ module etr_bin_control
         n.value         = '0;
         n.phase         = 1'b0;
         n.step          = ST_PREP;
-        n.pend_step     = (s.slice_type == SLICE_I) ? ST_MBI_FIRST : ST_SKIP;
+        if (s.slice_type == SLICE_I) begin
+          n.pend_step     = ST_MBI_FIRST;
+        end else begin
+          n.pend_step     = ST_SKIP;
+        end
       end
 
       // ---- Skip and macroblock type -------------------------------------------
@@ -1130,7 +1520,11 @@ module etr_bin_control
           r.word = tag_word(TAG_SKIP, '0);
           n.step = ST_EOS;
         end else begin
-          n.step      = (s.slice_type == SLICE_P) ? ST_MBT_P : ST_MBT_B;
+          if (s.slice_type == SLICE_P) begin
+            n.step      = ST_MBT_P;
+          end else begin
+            n.step      = ST_MBT_B;
+          end
           n.bin_index = '0;
         end
       end
@@ -1342,7 +1736,7 @@ module etr_bin_control
       end
 
       ST_PRED_REM: begin
-        n.value[{3'b000, w.bin_index[1:0]}] = b;
+        n.value[2:0] = 3'(put4({1'b0, w.value[2:0]}, w.bin_index[1:0], b));
         n.bin_index               = w.bin_index + 6'd1;
         if (w.bin_index == 6'd2) begin
           r.push = 1'b1;
@@ -1358,7 +1752,11 @@ module etr_bin_control
           r.push        = 1'b1;
           r.word        = element_word(DESC_UE, 5'd0, {11'd0, code});
           n.bin_index   = '0;
-          n.step        = w.nxn ? ST_CBP_LUMA : ST_QPD;
+          if (w.nxn) begin
+            n.step        = ST_CBP_LUMA;
+          end else begin
+            n.step        = ST_QPD;
+          end
         end else begin
           n.bin_index = w.bin_index + 6'd1;
         end
@@ -1522,7 +1920,7 @@ module etr_bin_control
       // ---- coded_block_pattern, transform size, mb_qp_delta -----------------------
 
       ST_CBP_LUMA: begin
-        n.cbp_luma[w.bin_index[1:0]] = b;
+        n.cbp_luma = put4(w.cbp_luma, w.bin_index[1:0], b);
         if (w.bin_index == 6'd3) begin
           n.step      = ST_CBP_CHROMA;
           n.bin_index = '0;
@@ -1564,21 +1962,21 @@ module etr_bin_control
       ST_CBF: begin
         case (w.cat)
           3'd0: n.cbf_dc = b;
-          3'd3: n.cbf_chroma_dc[w.block[2]] = b;
+          3'd3: n.cbf_chroma_dc = w.block[2] ? {b, w.cbf_chroma_dc[0]} : {w.cbf_chroma_dc[1], b};
           3'd4: begin
-            n.left.cbf_chroma[{w.block[2], w.block[1]}] = b;
-            n.top.cbf_chroma[{w.block[2], w.block[0]}]  = b;
+            n.left.cbf_chroma = put4(w.left.cbf_chroma, {w.block[2], w.block[1]}, b);
+            n.top.cbf_chroma  = put4(w.top.cbf_chroma, {w.block[2], w.block[0]}, b);
             if (!b) begin
-              n.left.count_chroma[5*{w.block[2], w.block[1]} +: 5] = '0;
-              n.top.count_chroma[5*{w.block[2], w.block[0]} +: 5]  = '0;
+              n.left.count_chroma = put5(w.left.count_chroma, {w.block[2], w.block[1]}, 5'd0);
+              n.top.count_chroma  = put5(w.top.count_chroma, {w.block[2], w.block[0]}, 5'd0);
             end
           end
           default: begin
-            n.left.cbf_luma[row] = b;
-            n.top.cbf_luma[col]  = b;
+            n.left.cbf_luma = put4(w.left.cbf_luma, row, b);
+            n.top.cbf_luma  = put4(w.top.cbf_luma, col, b);
             if (!b) begin
-              n.left.count_luma[5*row +: 5] = '0;
-              n.top.count_luma[5*col +: 5]  = '0;
+              n.left.count_luma = put5(w.left.count_luma, row, 5'd0);
+              n.top.count_luma  = put5(w.top.count_luma, col, 5'd0);
             end
           end
         endcase
@@ -1593,16 +1991,16 @@ module etr_bin_control
 
       ST_SIG, ST_LAST: begin
         if (w.step == ST_SIG && b) begin
-          n.map[w.position]                        = 1'b1;
+          n.map                                    = put64(w.map, w.position);
           n.total                                  = w.total + 7'd1;
-          n.count4[5*w.position[1:0] +: 5]         = w.count4[5*w.position[1:0] +: 5] + 5'd1;
+          n.count4                                 = bump5(w.count4, w.position[1:0]);
           n.step                                   = ST_LAST;
         end else if (w.step == ST_LAST && b) begin
           n.step = ST_ABS_PREFIX;
         end else if (inferred) begin
-          n.map[w.position + 6'd1]                 = 1'b1;
+          n.map                                    = put64(w.map, w.position + 6'd1);
           n.total                                  = w.total + 7'd1;
-          n.count4[5*(w.position[1:0] + 2'd1) +: 5] = w.count4[5*(w.position[1:0] + 2'd1) +: 5] + 5'd1;
+          n.count4                                 = bump5(w.count4, w.position[1:0] + 2'd1);
           n.step                                   = ST_ABS_PREFIX;
         end else begin
           n.position = w.position + 6'd1;
@@ -1618,12 +2016,12 @@ module etr_bin_control
             r.word = block_word(n);
             case (w.cat)
               3'd1, 3'd2: begin
-                n.left.count_luma[5*row +: 5] = n.total[4:0];
-                n.top.count_luma[5*col +: 5]  = n.total[4:0];
+                n.left.count_luma = put5(w.left.count_luma, row, n.total[4:0]);
+                n.top.count_luma  = put5(w.top.count_luma, col, n.total[4:0]);
               end
               3'd4: begin
-                n.left.count_chroma[5*{w.block[2], w.block[1]} +: 5] = n.total[4:0];
-                n.top.count_chroma[5*{w.block[2], w.block[0]} +: 5]  = n.total[4:0];
+                n.left.count_chroma = put5(w.left.count_chroma, {w.block[2], w.block[1]}, n.total[4:0]);
+                n.top.count_chroma  = put5(w.top.count_chroma, {w.block[2], w.block[0]}, n.total[4:0]);
               end
               default: begin
               end
@@ -1643,14 +2041,12 @@ module etr_bin_control
         tables[3]  = nc_table(1'b1, w.count4[14:10], 1'b1, w.count4[9:5]);
         r.push     = 1'b1;
         r.word     = {TAG_BLOCK8, tables[3], tables[2], tables[1], tables[0], 9'd0, w.total};
-        n.left.cbf_luma[origin_row]                = 1'b1;
-        n.left.cbf_luma[origin_row + 2'd1]         = 1'b1;
-        n.top.cbf_luma[origin_col]                 = 1'b1;
-        n.top.cbf_luma[origin_col + 2'd1]          = 1'b1;
-        n.left.count_luma[5*origin_row +: 5]         = w.count4[9:5];
-        n.left.count_luma[5*(origin_row + 2'd1) +: 5] = w.count4[19:15];
-        n.top.count_luma[5*origin_col +: 5]          = w.count4[14:10];
-        n.top.count_luma[5*(origin_col + 2'd1) +: 5]  = w.count4[19:15];
+        n.left.cbf_luma   = put4(put4(w.left.cbf_luma, origin_row, 1'b1), origin_row + 2'd1, 1'b1);
+        n.top.cbf_luma    = put4(put4(w.top.cbf_luma, origin_col, 1'b1), origin_col + 2'd1, 1'b1);
+        n.left.count_luma = put5(put5(w.left.count_luma, origin_row, w.count4[9:5]),
+                                 origin_row + 2'd1, w.count4[19:15]);
+        n.top.count_luma  = put5(put5(w.top.count_luma, origin_col, w.count4[14:10]),
+                                 origin_col + 2'd1, w.count4[19:15]);
         n.step     = ST_B8_MAP_HI;
       end
 
@@ -1777,6 +2173,18 @@ module etr_bin_control
       end
     endcase
 
+    // A block start prepares position 0 for its coded_block_flag (or position
+    // 1 when it starts with the map), a map step the position after its own
+    if (w.step == ST_PREP) begin
+      n.sig_next  = sig_index(w.pend_cat, (w.pend_step == ST_SIG) ? 6'd1 : 6'd0, s.field);
+      n.last_now  = last_index(w.pend_cat, 6'd0);
+      n.next_last = (last_position_of(w.pend_cat) == 6'd1);
+    end else if (n.step == ST_SIG || n.step == ST_LAST) begin
+      n.sig_next  = sig_index(w.cat, n.position + 6'd1, s.field);
+      n.last_now  = last_index(w.cat, n.position);
+      n.next_last = (n.position + 6'd1 == last_position_of(w.cat));
+    end
+
     r.next = n;
     return r;
   endfunction
@@ -1851,8 +2259,9 @@ module etr_bin_control
                         remainder_q[6:0], pcm_bits);
   assign result  = bin ? result1 : result0;
 
-  assign cand0  = ctx_of(result0.next, walk_q, slice_q);
-  assign cand1  = ctx_of(result1.next, walk_q, slice_q);
+  assign cand0  = next_ctx(walk_q, 1'b0, slice_q);
+  assign cand1  = next_ctx(walk_q, 1'b1, slice_q);
+
   assign decide = (op == OP_CTX);
   assign select = (op != OP_NONE) && bin;
 

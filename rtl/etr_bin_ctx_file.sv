@@ -27,6 +27,9 @@ module etr_bin_ctx_file
   output logic [6:0] state0,
   output logic [6:0] state1,
   output logic [6:0] state_forward,
+  output logic [5:0] table0,
+  output logic [5:0] table1,
+  output logic [5:0] table_forward,
   output logic       pick1,
   output logic       pick_forward
 );
@@ -132,16 +135,15 @@ module etr_bin_ctx_file
   assign read_l  = bank_l[index_l];
   assign read_a  = bank_a[index_a];
 
+  // One-hot bank select as an AND-OR, so the read data passes two gates
   function automatic logic [6:0] pick (input logic [2:0] bank, input logic [6:0] header,
                                        input logic [6:0] coded, input logic [6:0] significant,
                                        input logic [6:0] last, input logic [6:0] level);
-    case (bank)
-      BANK_C:  return coded;
-      BANK_S:  return significant;
-      BANK_L:  return last;
-      BANK_A:  return level;
-      default: return header;
-    endcase
+    return ({7{bank == BANK_H}} & header)
+         | ({7{bank == BANK_C}} & coded)
+         | ({7{bank == BANK_S}} & significant)
+         | ({7{bank == BANK_L}} & last)
+         | ({7{bank == BANK_A}} & level);
   endfunction
 
   assign read0 = pick(cand0.bank, read_h0, read_c, read_s, read_l, read_a);
@@ -153,32 +155,55 @@ module etr_bin_ctx_file
   ctx_ref_t   ref1_q;
   logic [6:0] state0_q;
   logic [6:0] state1_q;
+
+  // Second copies feed only the range table lookups, which load every
+  // state bit heavily, so the rest of the engine sees a light load.
+  (* keep *) logic [5:0] table0_q;
+  (* keep *) logic [5:0] table1_q;
+  (* keep *) logic [5:0] table_forward_q;
   logic       match0_q;
   logic       match1_q;
   logic [6:0] forward_q;
   logic       select_q;
 
+  logic       candidate_clk;
+
   assign current = select_q ? ref1_q : ref0_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The candidate registers load on every step through a clock gate, which
+  // keeps a hold multiplexer out of the candidate read path.
+  etr_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ref0_q    <= '0;
-      ref1_q    <= '0;
-      state0_q  <= '0;
-      state1_q  <= '0;
-      match0_q  <= 1'b0;
-      match1_q  <= 1'b0;
-      forward_q <= '0;
-      select_q  <= 1'b0;
-    end else if (advance) begin
-      ref0_q    <= cand0;
-      ref1_q    <= cand1;
-      state0_q  <= read0;
-      state1_q  <= read1;
-      match0_q  <= decide && (cand0 == current);
-      match1_q  <= decide && (cand1 == current);
-      forward_q <= new_state;
-      select_q  <= select;
+      ref0_q          <= '0;
+      ref1_q          <= '0;
+      state0_q        <= '0;
+      state1_q        <= '0;
+      table0_q        <= '0;
+      table1_q        <= '0;
+      table_forward_q <= '0;
+      match0_q        <= 1'b0;
+      match1_q        <= 1'b0;
+      forward_q       <= '0;
+      select_q        <= 1'b0;
+    end else begin
+      ref0_q          <= cand0;
+      ref1_q          <= cand1;
+      state0_q        <= read0;
+      state1_q        <= read1;
+      table0_q        <= read0[5:0];
+      table1_q        <= read1[5:0];
+      table_forward_q <= new_state[5:0];
+      match0_q        <= decide && (cand0 == current);
+      match1_q        <= decide && (cand1 == current);
+      forward_q       <= new_state;
+      select_q        <= select;
     end
   end
 
@@ -188,6 +213,9 @@ module etr_bin_ctx_file
   assign state0        = state0_q;
   assign state1        = state1_q;
   assign state_forward = forward_q;
+  assign table0        = table0_q;
+  assign table1        = table1_q;
+  assign table_forward = table_forward_q;
   assign pick1         = select_q;
   assign pick_forward  = select_q ? match1_q : match0_q;
 

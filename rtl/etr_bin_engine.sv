@@ -15,6 +15,9 @@ module etr_bin_engine
   input  logic [6:0] state0,
   input  logic [6:0] state1,
   input  logic [6:0] state_forward,
+  input  logic [5:0] table0,
+  input  logic [5:0] table1,
+  input  logic [5:0] table_forward,
   input  logic       pick1,
   input  logic       pick_forward,
   input  logic [8:0] bits,
@@ -35,8 +38,11 @@ module etr_bin_engine
   logic [7:0]  range_lps0;
   logic [7:0]  range_lps1;
   logic [7:0]  range_lps_forward;
-  logic [9:0]  offset_less_range;
-  logic [9:0]  offset_less_mps;
+  logic [8:0]  offset_less_mps;
+  logic [9:0]  range_less_offset;
+  logic        lps0;
+  logic        lps1;
+  logic        lps_forward;
   logic        mps;
   logic [5:0]  pstate;
   logic [7:0]  range_lps;
@@ -59,32 +65,37 @@ module etr_bin_engine
 
   // ---- Context bin ----------------------------------------------------------
 
-  // The range table is read for all three candidate states before the pick,
-  // and offset - range is formed from registers, so the compare with the MPS
-  // range is one adder after the table.
-  assign range_lps0        = range_tab_lps(state0[5:0], range_q[7:6]);
-  assign range_lps1        = range_tab_lps(state1[5:0], range_q[7:6]);
-  assign range_lps_forward = range_tab_lps(state_forward[5:0], range_q[7:6]);
+  // The range table is read for all three candidate states, and each result
+  // is compared at once with range - offset, formed from registers. Only the
+  // three compare bits are picked, so the bin is one compare after the table.
+  assign range_lps0        = range_tab_lps(table0, range_q[7:6]);
+  assign range_lps1        = range_tab_lps(table1, range_q[7:6]);
+  assign range_lps_forward = range_tab_lps(table_forward, range_q[7:6]);
+  assign range_less_offset = {1'b0, range_q} - {1'b0, offset_q};
+  assign lps0              = ($signed({2'b00, range_lps0}) >= $signed(range_less_offset));
+  assign lps1              = ($signed({2'b00, range_lps1}) >= $signed(range_less_offset));
+  assign lps_forward       = ($signed({2'b00, range_lps_forward}) >= $signed(range_less_offset));
 
   always_comb begin
     if (pick_forward) begin
       ctx_state = state_forward;
       range_lps = range_lps_forward;
+      lps       = lps_forward;
     end else if (pick1) begin
       ctx_state = state1;
       range_lps = range_lps1;
+      lps       = lps1;
     end else begin
       ctx_state = state0;
       range_lps = range_lps0;
+      lps       = lps0;
     end
   end
 
-  assign mps               = ctx_state[6];
-  assign pstate            = ctx_state[5:0];
-  assign range_mps         = range_q - {1'b0, range_lps};
-  assign offset_less_range = {1'b0, offset_q} - {1'b0, range_q};
-  assign offset_less_mps   = offset_less_range + {2'b00, range_lps};
-  assign lps               = !offset_less_mps[9];
+  assign mps             = ctx_state[6];
+  assign pstate          = ctx_state[5:0];
+  assign range_mps       = range_q - {1'b0, range_lps};
+  assign offset_less_mps = offset_q - range_q + {1'b0, range_lps};
 
   always_comb begin
     if (range_lps[7]) begin
@@ -107,7 +118,7 @@ module etr_bin_engine
 
   always_comb begin
     if (lps) begin
-      ctx_offset = offset_less_mps[8:0];
+      ctx_offset = offset_less_mps;
       ctx_range  = {1'b0, range_lps} << shift_lps;
     end else begin
       ctx_offset = offset_q;

@@ -17,8 +17,8 @@ package etr_bin_pkg;
     ST_NB_WAIT,
     ST_NB_LOAD,
     ST_PREP,
+    ST_MVD_CTX,
     ST_SKIP,
-    ST_MBT_I,
     ST_MBT_P,
     ST_MBT_B,
     ST_MBI_FIRST,
@@ -250,6 +250,12 @@ package etr_bin_pkg;
     logic        pend_list;
     logic [1:0]  pend_part;
     logic [1:0]  pend_sub;
+    logic [3:0]  mvd_inc;
+
+    // Significance map contexts of the next position, kept ahead
+    logic [6:0]  sig_next;
+    logic [6:0]  last_now;
+    logic        next_last;
 
     // Macroblock
     logic [5:0]  mb_type;
