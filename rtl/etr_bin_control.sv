@@ -100,10 +100,7 @@ module etr_bin_control
   endfunction
 
   function automatic logic [3:0] put4 (input logic [3:0] bits, input logic [1:0] index, input logic value);
-    logic [3:0] result;
-    result        = bits;
-    result[index] = value;
-    return result;
+    return (bits & ~(4'b0001 << index)) | ({3'b000, value} << index);
   endfunction
 
   function automatic logic [4:0] pick5 (input logic [19:0] fields, input logic [1:0] index);
@@ -112,18 +109,12 @@ module etr_bin_control
 
   function automatic logic [19:0] put5 (input logic [19:0] fields, input logic [1:0] index,
                                         input logic [4:0] value);
-    logic [19:0] result;
-    result                = fields;
-    result[5*index +: 5]  = value;
-    return result;
+    return (fields & ~(20'h1F << (5*index))) | ({15'd0, value} << (5*index));
   endfunction
 
   function automatic logic [95:0] put6 (input logic [95:0] fields, input logic [3:0] index,
                                         input logic [5:0] value);
-    logic [95:0] result;
-    result               = fields;
-    result[6*index +: 6] = value;
-    return result;
+    return (fields & ~(96'h3F << (6*index))) | ({90'd0, value} << (6*index));
   endfunction
 
   function automatic logic [1:0] pick2of8 (input logic [7:0] fields, input logic [1:0] index);
@@ -131,10 +122,7 @@ module etr_bin_control
   endfunction
 
   function automatic logic [63:0] put64 (input logic [63:0] bits, input logic [5:0] index);
-    logic [63:0] result;
-    result        = bits;
-    result[index] = 1'b1;
-    return result;
+    return bits | (64'd1 << index);
   endfunction
 
   function automatic logic [5:0] mvd_field (input logic [95:0] fields, input logic [3:0] index);
@@ -143,10 +131,7 @@ module etr_bin_control
 
   function automatic logic [7:0] put_shape (input logic [7:0] fields, input logic [1:0] index,
                                             input logic [1:0] value);
-    logic [7:0] result;
-    result               = fields;
-    result[2*index +: 2] = value;
-    return result;
+    return (fields & ~(8'h03 << (2*index))) | ({6'd0, value} << (2*index));
   endfunction
 
   function automatic logic pick8 (input logic [7:0] bits, input logic [2:0] index);
