@@ -194,11 +194,11 @@ module etr_packer (
         if (3'(i) < group_count) begin
           value = group_bytes[31 - 8 * i -: 8];
           if ((run == 2'd2) && (value <= 8'd3)) begin
-            out_bytes[47 - 8 * position -: 8] = 8'h03;
+            out_bytes = out_bytes | ({8'h03, 40'd0} >> (8 * position));
             position = position + 1;
             run = 2'd0;
           end
-          out_bytes[47 - 8 * position -: 8] = value;
+          out_bytes = out_bytes | ({value, 40'd0} >> (8 * position));
           position = position + 1;
           if (value != 8'd0) begin
             run = 2'd0;
@@ -208,7 +208,7 @@ module etr_packer (
         end
       end
       if ((group_kind == KIND_END) && (run != 2'd0)) begin
-        out_bytes[47 - 8 * position -: 8] = 8'h03;
+        out_bytes = out_bytes | ({8'h03, 40'd0} >> (8 * position));
         position = position + 1;
         run = 2'd0;
       end
