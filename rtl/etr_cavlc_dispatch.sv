@@ -68,7 +68,7 @@ module etr_cavlc_dispatch #(
   localparam logic [1:0] SLICE_I = 2'd2;
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   function automatic logic [1:0] lane_after (input logic [1:0] lane, input int step);
@@ -330,6 +330,7 @@ module etr_cavlc_dispatch #(
   end
 
   assign header_ok = header_request && cmd_ready && (group_open || order_ready);
+
   // A lane may hold one block beyond its store. The level that goes to
   // store entry a waits until the level DEPTH places earlier in the lane
   // has been read, so allocation only bounds the span of the pointers.
@@ -611,7 +612,11 @@ module etr_cavlc_dispatch #(
         first_position <= search[11:6];
         second_position <= search[5:0];
         if (block_ok) begin
-          sub_address[sub_index] <= lane_base;
+          for (int k = 0; k < 4; k++) begin
+            if (sub_index == 2'(k)) begin
+              sub_address[k] <= lane_base;
+            end
+          end
           sub_index <= sub_index + 2'd1;
         end
       end

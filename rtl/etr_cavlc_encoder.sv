@@ -24,9 +24,8 @@ module etr_cavlc_encoder #(
   localparam int DEPTH = (LANES == 1) ? 64 : 32;
   localparam int AW = $clog2(DEPTH);
 
-  initial begin
-    assert (LANES >= 1 && LANES <= 3)
-      else $fatal(1, "etr_cavlc_encoder: LANES must be 1 to 3");
+  if (LANES < 1 || LANES > 3) begin : g_lanes_check
+    $error("etr_cavlc_encoder: LANES must be 1 to 3");
   end
 
   logic                            cmd_valid;
@@ -68,25 +67,25 @@ module etr_cavlc_encoder #(
     .LANES (LANES),
     .DEPTH (DEPTH)
   ) u_dispatch (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .flush        (flush),
-    .test_enable  (test_enable),
-    .rd_valid     (rd_valid),
-    .rd_data      (rd_data),
-    .rd_ready     (rd_ready),
-    .cmd_valid    (cmd_valid),
-    .cmd_ready    (cmd_ready),
-    .cmd_op       (cmd_op),
-    .cmd_param    (cmd_param),
-    .cmd_value    (cmd_value),
-    .order_valid  (order_valid),
-    .order_ready  (order_ready),
-    .order_source (order_source),
-    .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
-    .desc_data    (desc_data),
-    .alloc_base   (alloc_base),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .test_enable   (test_enable),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_ready      (rd_ready),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_op        (cmd_op),
+    .cmd_param     (cmd_param),
+    .cmd_value     (cmd_value),
+    .order_valid   (order_valid),
+    .order_ready   (order_ready),
+    .order_source  (order_source),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .alloc_base    (alloc_base),
     .read_position (read_position),
     .write_valid   (write_valid),
     .write_lane    (write_lane),
@@ -123,14 +122,14 @@ module etr_cavlc_encoder #(
     etr_cavlc_lane #(
       .DEPTH (DEPTH)
     ) u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .flush        (flush),
-      .test_enable  (test_enable),
-      .desc_valid   (desc_valid[lane]),
-      .desc_ready   (desc_ready[lane]),
-      .desc_data    (desc_data),
-      .alloc_base   (alloc_base[lane]),
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .flush         (flush),
+      .test_enable   (test_enable),
+      .desc_valid    (desc_valid[lane]),
+      .desc_ready    (desc_ready[lane]),
+      .desc_data     (desc_data),
+      .alloc_base    (alloc_base[lane]),
       .read_position (read_position[lane]),
       .write_valid   (lane_write),
       .write_address (write_address),
@@ -140,11 +139,11 @@ module etr_cavlc_encoder #(
       .zeros_request (zeros_request[lane]),
       .token_entry   (token_entry),
       .zeros_entry   (zeros_entry),
-      .chunk_valid  (lane_valid[lane]),
-      .chunk_ready  (lane_ready[lane]),
-      .chunk_length (lane_length[lane]),
-      .chunk_data   (lane_data[lane]),
-      .chunk_last   (lane_last[lane])
+      .chunk_valid   (lane_valid[lane]),
+      .chunk_ready   (lane_ready[lane]),
+      .chunk_length  (lane_length[lane]),
+      .chunk_data    (lane_data[lane]),
+      .chunk_last    (lane_last[lane])
     );
   end
 

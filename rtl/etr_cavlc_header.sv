@@ -113,7 +113,7 @@ module etr_cavlc_header
   assign golomb = (op <= OP_ME_INTER) && !((op == OP_TE) && (param == 5'd1));
   assign split = golomb && (magnitude == 5'd16);
 
-  // The only 33-bit code, ue of 65535 or se of -32768 and 32767, is sent as
+  // The only 33-bit codes, ue of 65535 and se of -32768, are sent as
   // a lone zero bit followed by the 32 bits that remain
   always_comb begin
     next_kind = KIND_BITS;

@@ -202,7 +202,8 @@ module etr_cavlc_lane
 
   assign levels_after_token = block_total - {3'd0, ones};
 
-  // levelCode less the trailing-ones adjustment, and the suffixLength update
+  // levelCode, two less for the first level after fewer than three trailing
+  // ones, and the suffixLength update
   assign positive = !head_level[15];
   assign magnitude = positive ? head_level[14:0] : ~head_level[14:0];
   assign level_minus = magnitude - {14'd0, positive} - {14'd0, first_level};

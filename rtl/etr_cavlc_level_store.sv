@@ -27,77 +27,58 @@ module etr_cavlc_level_store #(
 
   // Four consecutive entries always sit in four different banks, so the
   // lane sees three heads and the reader writes two levels a cycle
-  logic [3:0][ROWS-1:0]  occupied;
-  logic [3:0][ROWS-1:0][15:0] entry;
-  logic [3:0]            bank_write;
-  logic [3:0][RW-1:0]    bank_row;
-  logic [3:0][15:0]      bank_data;
-  logic [3:0][RW-1:0]    read_row;
-  logic [3:0]            bank_valid;
-  logic [3:0][15:0]      bank_level;
-  logic [3:0]            bank_one;
-  logic [1:0]            start;
-  logic [3:0]            taken;
+  logic [1:0]  start;
+  logic [3:0]  bank_valid;
+  logic [15:0] bank_level [4];
+  logic [3:0]  bank_one;
+  logic [3:0]  bank_sign;
 
-  // Write ports by bank
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_write[bank] = 1'b0;
-      bank_row[bank] = write_address[0][AW-1:2];
-      bank_data[bank] = write_level[0];
-      if (write_valid[1] && (int'(write_address[1][1:0]) == bank)) begin
-        bank_write[bank] = 1'b1;
-        bank_row[bank] = write_address[1][AW-1:2];
-        bank_data[bank] = write_level[1];
-      end
-      if (write_valid[0] && (int'(write_address[0][1:0]) == bank)) begin
-        bank_write[bank] = 1'b1;
-        bank_row[bank] = write_address[0][AW-1:2];
-        bank_data[bank] = write_level[0];
-      end
-    end
-  end
-
-  // Read rows: banks before the start bank hold entries of the next row
   assign start = read_pointer[1:0];
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      read_row[bank] = read_pointer[AW-1:2] + RW'(bank < int'(start));
-      bank_valid[bank] = occupied[bank][read_row[bank]];
-      bank_level[bank] = entry[bank][read_row[bank]];
-    end
-  end
-
-  // Only the first head needs its level, the next two give trailing-ones
-  // flags and signs
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_one[bank] = (bank_level[bank] == 16'h0001) || (bank_level[bank] == 16'hffff);
-    end
-    for (int i = 0; i < 3; i++) begin
-      head_valid[i] = bank_valid[2'(int'(start) + i)];
-      head_one[i] = bank_one[2'(int'(start) + i)];
-      head_sign[i] = bank_level[2'(int'(start) + i)][15];
-    end
-    head_level = bank_level[start];
-  end
-
-  // Entries taken this cycle
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      taken[bank] = (2'(bank - int'(start)) < take);
-    end
-  end
-
-  // Entries and their valid bits
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    localparam logic [1:0] BANK = bank;
+
+    logic          write;
+    logic [RW-1:0] write_row;
+    logic [15:0]   write_data;
+    logic [RW-1:0] read_row;
+    logic [1:0]    offset;
+    logic          taken;
+    logic [ROWS-1:0] occupied;
+    logic [15:0]   row_level [ROWS];
+
+    // Write port, fed by whichever of the two levels falls in this bank
+    always_comb begin
+      write = 1'b0;
+      write_row = write_address[0][AW-1:2];
+      write_data = write_level[0];
+      if (write_valid[1] && (write_address[1][1:0] == BANK)) begin
+        write = 1'b1;
+        write_row = write_address[1][AW-1:2];
+        write_data = write_level[1];
+      end
+      if (write_valid[0] && (write_address[0][1:0] == BANK)) begin
+        write = 1'b1;
+        write_row = write_address[0][AW-1:2];
+        write_data = write_level[0];
+      end
+    end
+
+    // Read row: the entry of this bank among the four from the pointer on
+    assign offset = BANK - start;
+    assign read_row = RW'((read_pointer + {{(AW-2){1'b0}}, offset}) >> 2);
+    assign bank_valid[bank] = occupied[read_row];
+    assign bank_level[bank] = row_level[read_row];
+    assign bank_one[bank] = (row_level[read_row] == 16'h0001) || (row_level[read_row] == 16'hffff);
+    assign bank_sign[bank] = row_level[read_row][15];
+    assign taken = (offset < take);
+
     for (genvar row = 0; row < ROWS; row++) begin : g_row
       logic        write_enable;
       logic        gated_clk;
       logic [15:0] stored;
 
-      assign write_enable = bank_write[bank] && (bank_row[bank] == RW'(row));
+      assign write_enable = write && (write_row == RW'(row));
 
       etr_clock_gate u_gate (
         .clk         (clk),
@@ -107,23 +88,37 @@ module etr_cavlc_level_store #(
       );
 
       always_ff @(posedge gated_clk) begin
-        stored <= bank_data[bank];
+        stored <= write_data;
       end
 
-      assign entry[bank][row] = stored;
+      assign row_level[row] = stored;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          occupied[bank][row] <= 1'b0;
+          occupied[row] <= 1'b0;
         end else if (flush) begin
-          occupied[bank][row] <= 1'b0;
+          occupied[row] <= 1'b0;
         end else if (write_enable) begin
-          occupied[bank][row] <= 1'b1;
-        end else if (taken[bank] && (read_row[bank] == RW'(row))) begin
-          occupied[bank][row] <= 1'b0;
+          occupied[row] <= 1'b1;
+        end else if (taken && (read_row == RW'(row))) begin
+          occupied[row] <= 1'b0;
         end
       end
     end
   end
+
+  // Only the first head needs its level, the next two give trailing-ones
+  // flags and signs
+  assign head_valid[0] = bank_valid[start];
+  assign head_valid[1] = bank_valid[start + 2'd1];
+  assign head_valid[2] = bank_valid[start + 2'd2];
+  assign head_one[0] = bank_one[start];
+  assign head_one[1] = bank_one[start + 2'd1];
+  assign head_one[2] = bank_one[start + 2'd2];
+  assign head_sign[0] = bank_sign[start];
+  assign head_sign[1] = bank_sign[start + 2'd1];
+  assign head_sign[2] = bank_sign[start + 2'd2];
+
+  assign head_level = bank_level[start];
 
 endmodule
