@@ -1,0 +1,141 @@
+# =============================================================================
+# Makefile
+# Tests, implementation flow and sign-off of hibbing_etr
+# =============================================================================
+
+SHELL     := /bin/bash
+PYTHON    := /usr/bin/python3
+CONFIG    := signoff/hibbing_etr.toml
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+BUILD     := build/flow
+RESULTS   := $(BUILD)/results/ihp-sg13g2/hibbing_etr/base
+REPORTS   := $(BUILD)/reports/ihp-sg13g2/hibbing_etr/base
+STAMPS    := $(BUILD)/stamps
+RTL       := $(shell $(PYTHON) scripts/design_files.py --make)
+KIT_LEF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
+DIE_AREA  := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+RULES     := $(BUILD)/rules/hibbing_etr_rules.tcl
+
+# Synthesis and library settings alone decide whether synthesis runs again
+SYNTH_SETTINGS := $(shell sed -n '/^\# Synthesis/,/^\# Floorplan/p' flow/config.mk | sha256sum | cut -c1-64)
+
+# Checks of 'make test'
+TEST_CHECKS  ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+       ETR_VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
+
+.PHONY: all test rules synth floorplan place cts route finish early check-floorplan \
+        check-rules signoff design-files clean FORCE
+all: place
+
+# -----------------------------------------------------------------------------
+# Tests
+# -----------------------------------------------------------------------------
+test:
+	$(PYTHON) -m pytest tests
+	signoff run $(CONFIG) --only $(TEST_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+design-files:
+	$(PYTHON) scripts/design_files.py --write
+
+# -----------------------------------------------------------------------------
+# Stage inputs by content: a stamp is rewritten only when its hash changes
+# -----------------------------------------------------------------------------
+FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/floorplan.tcl \
+             flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
+PLACE_TCL := flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl
+
+$(STAMPS)/rules.sha: FORCE
+	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \
+	  $(KIT_LEF)/sg13g2_stdcell.lef "=$(DIE_AREA)"
+$(STAMPS)/synth.sha: FORCE
+	@$(PYTHON) scripts/design_files.py --check
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) design.json constraints/func.sdc "=$(SYNTH_SETTINGS)"
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(RULES) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/synth.sha $(RULES) $(FLOOR_TCL) flow/config.mk
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL)
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha
+$(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
+
+# -----------------------------------------------------------------------------
+# Manufacturability rules from the kit
+# -----------------------------------------------------------------------------
+rules: $(RULES)
+$(RULES): $(STAMPS)/rules.sha
+	$(PYTHON) scripts/gen_rules.py --tech-lef $(KIT_LEF)/sg13g2_tech.lef \
+	  --cell-lef $(KIT_LEF)/sg13g2_stdcell.lef --die "$(DIE_AREA)" \
+	  --tcl $@ --figures $(BUILD)/rules/hibbing_etr_rules.json
+
+# -----------------------------------------------------------------------------
+# Flow stages
+# -----------------------------------------------------------------------------
+synth: $(BUILD)/synth.done
+$(BUILD)/synth.done: $(STAMPS)/synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	touch $@
+
+floorplan: $(BUILD)/floorplan.done
+$(BUILD)/floorplan.done: $(BUILD)/synth.done $(STAMPS)/floorplan.sha
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+place: $(BUILD)/place.done
+$(BUILD)/place.done: $(BUILD)/floorplan.done $(STAMPS)/place.sha
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+cts: $(BUILD)/cts.done
+$(BUILD)/cts.done: $(BUILD)/place.done $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+route: $(BUILD)/route.done
+$(BUILD)/route.done: $(BUILD)/cts.done $(STAMPS)/route.sha
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+finish: $(BUILD)/finish.done
+$(BUILD)/finish.done: $(BUILD)/route.done $(STAMPS)/finish.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Checks on the placed design
+# -----------------------------------------------------------------------------
+early: $(BUILD)/place.done
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+check-floorplan: $(BUILD)/place.done
+	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	  --rules $(BUILD)/rules/hibbing_etr_rules.json --config flow/config.mk \
+	  --report $(REPORTS)/check_floorplan.txt
+
+check-rules: $(BUILD)/route.done
+	$(PYTHON) scripts/check_rules.py --odb $(RESULTS)/5_route.odb \
+	  --rules $(BUILD)/rules/hibbing_etr_rules.json --report $(REPORTS)/check_rules.txt
+
+# -----------------------------------------------------------------------------
+# Sign-off: the whole flow to GDS, every check, then the project's own
+# -----------------------------------------------------------------------------
+signoff: $(BUILD)/finish.done
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) check-floorplan check-rules
+
+clean:
+	rm -rf $(BUILD) build/signoff

@@ -1,0 +1,102 @@
+# =============================================================================
+# config.mk
+# OpenROAD flow settings for hibbing_etr
+# =============================================================================
+
+ETR_ROOT  ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+ETR_BUILD ?= $(ETR_ROOT)/build/flow
+SRAM_KIT   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS     = RM_IHPSG13_2P_512x32_c2_bm_bist \
+             RM_IHPSG13_2P_256x16_c2_bm_bist \
+             RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export DESIGN_NAME     = hibbing_etr
+export DESIGN_NICKNAME = hibbing_etr
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES       = 8
+
+# -----------------------------------------------------------------------------
+# Project Tcl
+# -----------------------------------------------------------------------------
+export ETR_ROOT
+export ETR_SETUP_TCL = $(ETR_ROOT)/flow/setup.tcl
+export ETR_RULES_TCL = $(ETR_BUILD)/rules/hibbing_etr_rules.tcl
+export ETR_SDC       = $(ETR_ROOT)/constraints/func.sdc
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# The file list comes from design.json through the project Makefile
+export VERILOG_FILES         = $(ETR_VERILOG_FILES)
+export SDC_FILE              = $(ETR_SDC)
+export SYNTH_HDL_FRONTEND    = slang
+export ABC_AREA              = 1
+export REMOVE_ABC_BUFFERS    = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+# The CABAC and CAVLC tables are constant functions that Yosys reads as ROMs,
+# the largest 2048 x 16, and maps to logic
+export SYNTH_MEMORY_MAX_BITS = 32768
+
+# -----------------------------------------------------------------------------
+# Libraries: slow and fast corners, macros by their kit views
+# -----------------------------------------------------------------------------
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_KIT)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(STDCELL_LIB)_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(STDCELL_LIB)_fast_1p32V_m40C.lib \
+                         $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core sized for 52% starting utilization of cells and macros, as a 4:1 strip.
+# At the floorplan (ABC buffers removed, scan flip-flops in) the cells take
+# 0.978 mm2 and the eight macros 0.847 mm2, so the core needs 1.825 / 0.52 =
+# 3.51 mm2, or 3747 x 937 um. The die is 3800 x 950 um. The core is 245 rows of
+# 3.78 um and 7874 sites of 0.48 um (3779.52 x 926.10 um), for 52.1%.
+export DIE_AREA              = 0 0 3800 950
+export CORE_AREA             = 10.08 11.34 3789.60 937.44
+export MAKE_TRACKS           = $(ETR_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL         = $(ETR_ROOT)/flow/layers.tcl
+# Pins go in through the pad-ring hook, from the macro slots, so that the
+# placer starts with them. That hook would also load the platform's pad
+# views, which LOAD_ADDITIONAL_FILES = 0 keeps out.
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL         = $(ETR_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL    = $(ETR_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL   = $(ETR_ROOT)/flow/macros.tcl
+export PDN_TCL               = $(ETR_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl
+export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(ETR_ROOT)/flow/padding.tcl
+export POST_CTS_TCL           = $(ETR_ROOT)/flow/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/padding.tcl
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export SKIP_REPORT_METRICS   = 1

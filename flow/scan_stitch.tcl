@@ -1,0 +1,183 @@
+# =============================================================================
+# scan_stitch.tcl
+# Eight scan chains by clock domain, stitched in name order
+# =============================================================================
+
+source $::env(ETR_SETUP_TCL)
+etr_apply_padding
+
+set block [etr_block]
+set chain_count 8
+set link_chain  7
+
+# Clock port behind a register's clock pin, through buffers and clock gates
+proc etr_clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm ""
+    foreach name {CLK A} {
+      set found [[$driver getInst] findITerm $name]
+      if {$found ne "NULL"} {
+        set iterm $found
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc etr_port_net {name} {
+  set bterm [[etr_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [etr_block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc etr_output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [etr_block] "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan registers by domain
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    set root [etr_clock_root [$inst findITerm CLK]]
+    if {$root ni {core_clk link_clk}} {
+      error "scan_stitch: [$inst getName] is clocked from '$root'"
+    }
+    dict set flops [$inst getName] $inst
+    dict set domain [$inst getName] $root
+  }
+}
+
+# A register whose output feeds only the next register's D input (a synchronizer
+# stage) is followed by that register, so no chain ends on a first stage or
+# loads it with a second scan path
+set next {}
+set has_previous {}
+dict for {name inst} $flops {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set follower [[$load getInst] getName]
+  if {[[$load getMTerm] getName] eq "D" && [dict exists $flops $follower]
+      && $follower ne $name && ![dict exists $has_previous $follower]
+      && [dict get $domain $follower] eq [dict get $domain $name]} {
+    dict set next $name $follower
+    dict set has_previous $follower 1
+  }
+}
+
+# Segments in name order, each domain on its own chains
+set segments {core_clk {} link_clk {}}
+foreach name [lsort -dictionary [dict keys $flops]] {
+  if {[dict exists $has_previous $name]} {
+    continue
+  }
+  set segment [list $name]
+  set seen [dict create $name 1]
+  while {[dict exists $next [lindex $segment end]]} {
+    set follower [dict get $next [lindex $segment end]]
+    if {[dict exists $seen $follower]} {
+      break
+    }
+    dict set seen $follower 1
+    lappend segment $follower
+  }
+  dict lappend segments [dict get $domain $name] $segment
+}
+
+set chains {}
+set core_flops [llength [concat {*}[dict get $segments core_clk]]]
+set per_chain [expr {int(ceil(double($core_flops) / $link_chain))}]
+set chain 0
+set length 0
+foreach segment [dict get $segments core_clk] {
+  if {$length >= $per_chain && $chain < $link_chain - 1} {
+    incr chain
+    set length 0
+  }
+  dict lappend chains $chain {*}$segment
+  incr length [llength $segment]
+}
+dict set chains $link_chain [concat {*}[dict get $segments link_clk]]
+
+# Stitch
+set enable [etr_port_net scan_en]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {![dict exists $chains $chain] || [llength [dict get $chains $chain]] == 0} {
+    error "scan_stitch: chain $chain is empty"
+  }
+  set previous [etr_port_net "scan_in\[$chain\]"]
+  foreach name [dict get $chains $chain] {
+    set inst [dict get $flops $name]
+    foreach {pin net} [list SCD $previous SCE $enable] {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set previous [etr_output_net $inst]
+  }
+
+  # The output port is tied low until now
+  set port [[etr_block] findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    if {[llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_tielo"} {
+          odb::dbInst_destroy $inst
+        }
+      }
+      if {[llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  $port connect $previous
+  puts "scan chain $chain: [llength [dict get $chains $chain]] registers"
+}

@@ -1,0 +1,127 @@
+# =============================================================================
+# setup.tcl
+# Project Tcl library shared by the flow steps
+# =============================================================================
+
+# Generated rules
+source $::env(ETR_RULES_TCL)
+
+# Floorplan figures (um)
+set ::etr_macro_keepout     10.0
+set ::etr_north_row         {u_ibuf u_ctx0 u_ctx1 u_mbuf u_obuf}
+set ::etr_south_row         {u_nbr0 u_nbr1 u_nbr2}
+set ::etr_south_channel     80.0
+set ::etr_minimum_channel   40.0
+set ::etr_site_width        0.48
+
+proc etr_block {} {
+  return [ord::get_db_block]
+}
+
+proc etr_um {dbu} {
+  return [expr {double($dbu) / [[etr_block] getDbUnitsPerMicron]}]
+}
+
+proc etr_dbu {um} {
+  return [expr {round($um * [[etr_block] getDbUnitsPerMicron])}]
+}
+
+proc etr_core_box {} {
+  set box [[etr_block] getCoreArea]
+  return [list [etr_um [$box xMin]] [etr_um [$box yMin]] [etr_um [$box xMax]] [etr_um [$box yMax]]]
+}
+
+proc etr_die_box {} {
+  set box [[etr_block] getDieArea]
+  return [list [etr_um [$box xMin]] [etr_um [$box yMin]] [etr_um [$box xMax]] [etr_um [$box yMax]]]
+}
+
+# Macro by the instance name of its wrapper, wherever the hierarchy puts it
+proc etr_macro {name} {
+  set found {}
+  foreach inst [[etr_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set parts [split [string map {/ . \\ {}} [$inst getName]] .]
+    if {[lsearch -exact $parts $name] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "etr_macro: $name matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+proc etr_snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Macro slots {name x y orientation width height}: north row flush with the
+# core's top edge and spread evenly to both ends, south row from the west end
+proc etr_macro_slots {} {
+  lassign [etr_core_box] core_lx core_ly core_ux core_uy
+  set slots {}
+
+  set widths 0.0
+  foreach name $::etr_north_row {
+    set master [[etr_macro $name] getMaster]
+    set width($name) [etr_um [$master getWidth]]
+    set height($name) [etr_um [$master getHeight]]
+    set widths [expr {$widths + $width($name)}]
+  }
+  set gaps [expr {[llength $::etr_north_row] - 1}]
+  set channel [expr {($core_ux - $core_lx - $widths) / $gaps}]
+  if {$channel < $::etr_minimum_channel} {
+    error "etr_macro_slots: north channels of [format %.1f $channel] um are under $::etr_minimum_channel um"
+  }
+  set x $core_lx
+  foreach name $::etr_north_row {
+    set slot_x [etr_snap $x $::etr_site_width]
+    if {$name eq [lindex $::etr_north_row end]} {
+      set slot_x [etr_snap [expr {$core_ux - $width($name)}] $::etr_site_width]
+    }
+    set slot_y [etr_snap [expr {$core_uy - $height($name)}] 0.005]
+    lappend slots [list $name $slot_x $slot_y R0 $width($name) $height($name)]
+    set x [expr {$x + $width($name) + $channel}]
+  }
+
+  set x $core_lx
+  foreach name $::etr_south_row {
+    set master [[etr_macro $name] getMaster]
+    set width($name) [etr_um [$master getWidth]]
+    set height($name) [etr_um [$master getHeight]]
+    lappend slots [list $name [etr_snap $x $::etr_site_width] $core_ly MX $width($name) $height($name)]
+    set x [expr {$x + $width($name) + $::etr_south_channel}]
+  }
+  if {$x - $::etr_south_channel > $core_ux} {
+    error "etr_macro_slots: the south row does not fit the core"
+  }
+  return $slots
+}
+
+proc etr_slot {name} {
+  foreach slot [etr_macro_slots] {
+    if {[lindex $slot 0] eq $name} {
+      return $slot
+    }
+  }
+  error "etr_slot: no slot for $name"
+}
+
+# Padding, applied in every session that legalizes
+proc etr_apply_padding {} {
+  set masters {}
+  foreach name $::etr_padded_masters {
+    if {[[ord::get_db] findMaster $name] ne "NULL"} {
+      lappend masters $name
+    }
+  }
+  set_placement_padding -masters $masters -left $::etr_padding_sites -right $::etr_padding_sites
+}
+
+# Routing layers: clock trunks on Metal4 and Metal5, leaves reach their pins from below
+proc etr_apply_layers {} {
+  set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
+}

@@ -1,0 +1,123 @@
+# =============================================================================
+# scan_chains.tcl
+# Netlist and scan chain lengths from a database
+# =============================================================================
+
+# Arguments come from the environment: ETR_ODB, ETR_NETLIST, ETR_CHAINS
+read_db $::env(ETR_ODB)
+set block [ord::get_db_block]
+write_verilog $::env(ETR_NETLIST)
+
+# Single-input cells that may sit on a chain net
+proc etr_pass_through {master} {
+  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    return 0
+  }
+  if {[regexp {^sg13g2_inv} $master]} {
+    return 1
+  }
+  return -1
+}
+
+proc etr_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  return $drivers
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set out [open $::env(ETR_CHAINS) w]
+puts $out "scan_flops $scan_flops"
+set chain 0
+while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
+  set net [$port getNet]
+  set length 0
+  set inverted 0
+  set error ""
+  set seen [dict create]
+  set first ""
+  set last ""
+
+  # Walk from scan_out back to scan_in
+  while {$error eq ""} {
+    if {$net eq "NULL"} {
+      set error "unconnected net"
+      break
+    }
+    set source ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set source [$bterm getName]
+      }
+    }
+    if {$source ne ""} {
+      if {$source ne "scan_in\[$chain\]"} {
+        set error "starts at port $source"
+      }
+      break
+    }
+    set drivers [etr_driver $net]
+    if {[llength $drivers] != 1} {
+      set error "net [$net getName] has [llength $drivers] drivers"
+      break
+    }
+    set iterm [lindex $drivers 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $seen [$inst getName]]} {
+      set error "loop at [$inst getName]"
+      break
+    }
+    dict set seen [$inst getName] 1
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      switch -- [[$iterm getMTerm] getName] {
+        Q       {}
+        Q_N     { set inverted [expr {!$inverted}] }
+        default { set error "[$inst getName] drives the chain from [[$iterm getMTerm] getName]" }
+      }
+      incr length
+      if {$last eq ""} {
+        set last [$inst getName]
+      }
+      set first [$inst getName]
+      set net [[$inst findITerm SCD] getNet]
+      continue
+    }
+    set flip [etr_pass_through $master]
+    if {$flip < 0} {
+      set error "[$inst getName] ($master) on the chain"
+      break
+    }
+    set inverted [expr {$inverted ^ $flip}]
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} {
+      set error "[$inst getName] ($master) has [llength $inputs] inputs"
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+
+  if {$error eq ""} {
+    puts $out "chain $chain length $length inverted $inverted first $first last $last"
+  } else {
+    puts $out "chain $chain broken after $length registers: $error"
+  }
+  incr chain
+}
+close $out
