@@ -136,10 +136,16 @@ module etr_link_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_out && (from_queue || read_flight[1])) begin
+  // out_data is reset so the port never shows an unknown word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (load_out && (from_queue || read_flight[1])) begin
       out_data <= from_queue ? queue_data[queue_head] : obuf_rdata;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (push) begin
       queue_data[queue_tail] <= obuf_rdata;
     end

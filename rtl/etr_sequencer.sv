@@ -740,7 +740,7 @@ module etr_sequencer (
   assign scale_next = scale_last + se[7:0];
   assign list_end   = (loop_count < 8'd6) ? 6'd15 : 6'd63;
   assign list_last  = (nal_kind == KIND_PPS) ? (pps_transform ? 8'd7 : 8'd5) : (sps_chroma3 ? 8'd11 : 8'd7);
-  assign list_done  = (nal_kind == KIND_PPS) ? ST_PPS_SECOND_QP : ST_SPS_FRAME_NUM;
+  assign list_done  = state_t'((nal_kind == KIND_PPS) ? ST_PPS_SECOND_QP : ST_SPS_FRAME_NUM);
 
   assign align_ready = fe_last || (fe_count >= {4'd0, fe_align});
   assign align_step  = (fe_count < {4'd0, fe_align}) ? fe_count : {4'd0, fe_align};
@@ -1138,7 +1138,7 @@ module etr_sequencer (
             if (ue > 16'd31) begin
               state <= ST_COPY;
             end else begin
-              state <= sps_high ? ST_SPS_CHROMA : ST_SPS_FRAME_NUM;
+              state <= state_t'(sps_high ? ST_SPS_CHROMA : ST_SPS_FRAME_NUM);
             end
           end
           ST_SPS_CHROMA: begin
@@ -1146,7 +1146,7 @@ module etr_sequencer (
             if (ue != 16'd1) begin
               sps_unsupported <= 1'b1;
             end
-            state <= (ue == 16'd3) ? ST_SPS_SEPARATE : ST_SPS_DEPTH_LUMA;
+            state <= state_t'((ue == 16'd3) ? ST_SPS_SEPARATE : ST_SPS_DEPTH_LUMA);
           end
           ST_SPS_SEPARATE: begin
             state <= ST_SPS_DEPTH_LUMA;
@@ -1156,7 +1156,7 @@ module etr_sequencer (
             if (ue != 16'd0) begin
               sps_unsupported <= 1'b1;
             end
-            state <= (state == ST_SPS_DEPTH_LUMA) ? ST_SPS_DEPTH_CHROMA : ST_SPS_BYPASS;
+            state <= state_t'((state == ST_SPS_DEPTH_LUMA) ? ST_SPS_DEPTH_CHROMA : ST_SPS_BYPASS);
           end
           ST_SPS_BYPASS: begin
             state <= ST_SPS_MATRIX;
@@ -1167,7 +1167,7 @@ module etr_sequencer (
             if (field_bits[0]) begin
               state <= ST_LIST_FLAG;
             end else begin
-              state <= (state == ST_PPS_MATRIX) ? ST_PPS_SECOND_QP : ST_SPS_FRAME_NUM;
+              state <= state_t'((state == ST_PPS_MATRIX) ? ST_PPS_SECOND_QP : ST_SPS_FRAME_NUM);
             end
           end
 
@@ -1190,13 +1190,13 @@ module etr_sequencer (
               state <= ST_COPY;
             end else if ((scale_next == 8'd0) || (loop_index == list_end)) begin
               loop_count <= loop_count + 8'd1;
-              state      <= (loop_count == list_last) ? list_done : ST_LIST_FLAG;
+              state      <= state_t'((loop_count == list_last) ? list_done : ST_LIST_FLAG);
             end
           end
 
           ST_SPS_FRAME_NUM: begin
             sps_log2_frame <= ue[3:0];
-            state          <= (ue > 16'd12) ? ST_COPY : ST_SPS_POC_TYPE;
+            state          <= state_t'((ue > 16'd12) ? ST_COPY : ST_SPS_POC_TYPE);
           end
           ST_SPS_POC_TYPE: begin
             sps_poc_type <= ue[1:0];
@@ -1213,7 +1213,7 @@ module etr_sequencer (
           end
           ST_SPS_POC_LSB: begin
             sps_log2_poc <= ue[3:0];
-            state        <= (ue > 16'd12) ? ST_COPY : ST_SPS_MAX_REF;
+            state        <= state_t'((ue > 16'd12) ? ST_COPY : ST_SPS_MAX_REF);
           end
           ST_SPS_POC_ZERO: begin
             sps_poc_zero <= field_bits[0];
@@ -1264,7 +1264,7 @@ module etr_sequencer (
           ST_SPS_FRAME_MBS: begin
             sps_frame_mbs <= field_bits[0];
             sps_mbaff     <= 1'b0;
-            state         <= field_bits[0] ? ST_SPS_DIRECT : ST_SPS_MBAFF;
+            state         <= state_t'(field_bits[0] ? ST_SPS_DIRECT : ST_SPS_MBAFF);
           end
           ST_SPS_MBAFF: begin
             sps_mbaff <= field_bits[0];
@@ -1285,7 +1285,7 @@ module etr_sequencer (
           end
           ST_PPS_SPS_ID: begin
             pps_sps_id <= ue[4:0];
-            state      <= (!pps_id_ok || (ue > 16'd31)) ? ST_COPY : ST_PPS_ENTROPY;
+            state      <= state_t'((!pps_id_ok || (ue > 16'd31)) ? ST_COPY : ST_PPS_ENTROPY);
           end
           ST_PPS_ENTROPY: begin
             pps_cabac <= field_bits[0];
@@ -1298,7 +1298,7 @@ module etr_sequencer (
           ST_PPS_GROUPS: begin
             pps_groups    <= (ue != 16'd0);
             pps_transform <= 1'b0;
-            state         <= (ue != 16'd0) ? ST_PPS_STORE : ST_PPS_REF_L0;
+            state         <= state_t'((ue != 16'd0) ? ST_PPS_STORE : ST_PPS_REF_L0);
           end
           ST_PPS_REF_L0: begin
             pps_ref_l0     <= ue[4:0];
@@ -1374,7 +1374,7 @@ module etr_sequencer (
           end
           ST_SH_FIELD: begin
             sl_field <= field_bits[0];
-            state    <= field_bits[0] ? ST_SH_BOTTOM : ST_SH_SIZE_CHECK;
+            state    <= state_t'(field_bits[0] ? ST_SH_BOTTOM : ST_SH_SIZE_CHECK);
           end
           ST_SH_BOTTOM: begin
             state <= ST_SH_SIZE_CHECK;
@@ -1401,7 +1401,7 @@ module etr_sequencer (
             state <= ST_SH_OVERRIDE;
           end
           ST_SH_OVERRIDE: begin
-            state <= field_bits[0] ? ST_SH_REF_L0 : ST_SH_REF_CHECK;
+            state <= state_t'(field_bits[0] ? ST_SH_REF_L0 : ST_SH_REF_CHECK);
           end
           ST_SH_REF_L0: begin
             sl_num_ref_l0 <= ue[4:0];
@@ -1461,7 +1461,7 @@ module etr_sequencer (
             state      <= ST_SH_LUMA_FLAG;
           end
           ST_SH_LUMA_FLAG: begin
-            state <= field_bits[0] ? ST_SH_LUMA_WEIGHT : ST_SH_CHROMA_FLAG;
+            state <= state_t'(field_bits[0] ? ST_SH_LUMA_WEIGHT : ST_SH_CHROMA_FLAG);
           end
           ST_SH_LUMA_WEIGHT: begin
             state <= ST_SH_LUMA_OFFSET;
@@ -1495,7 +1495,7 @@ module etr_sequencer (
           end
           ST_SH_ADAPTIVE: begin
             loop_count <= '0;
-            state      <= field_bits[0] ? ST_SH_MMCO : ST_SH_CABAC_INIT;
+            state      <= state_t'(field_bits[0] ? ST_SH_MMCO : ST_SH_CABAC_INIT);
           end
           ST_SH_MMCO: begin
             mmco_op    <= ue[2:0];
@@ -1510,7 +1510,7 @@ module etr_sequencer (
             end
           end
           ST_SH_MMCO_ARG1: begin
-            state <= (mmco_op == 3'd3) ? ST_SH_MMCO_ARG2 : ST_SH_MMCO;
+            state <= state_t'((mmco_op == 3'd3) ? ST_SH_MMCO_ARG2 : ST_SH_MMCO);
           end
           ST_SH_MMCO_ARG2: begin
             state <= ST_SH_MMCO;
@@ -1534,7 +1534,7 @@ module etr_sequencer (
             end
           end
           ST_SH_DEBLOCK_IDC: begin
-            state <= (ue == 16'd1) ? ST_SH_ALIGN : ST_SH_ALPHA;
+            state <= state_t'((ue == 16'd1) ? ST_SH_ALIGN : ST_SH_ALPHA);
           end
           ST_SH_ALPHA: begin
             state <= ST_SH_BETA;
@@ -1651,7 +1651,7 @@ module etr_sequencer (
           ST_COPY: begin
             tail_count <= fe_count[4:0];
             if (fe_last && (fe_count < 7'd24)) begin
-              state <= (fe_count == 7'd0) ? ST_END_FLUSH : ST_COPY_TAIL;
+              state <= state_t'((fe_count == 7'd0) ? ST_END_FLUSH : ST_COPY_TAIL);
             end
           end
           ST_COPY_TAIL: begin
@@ -1673,7 +1673,7 @@ module etr_sequencer (
             if (slice_outcome) begin
               picture_output <= seen_output || output_slice;
             end
-            state <= (slice_counted && status_due) ? ST_STATUS_START : ST_IDLE;
+            state <= state_t'((slice_counted && status_due) ? ST_STATUS_START : ST_IDLE);
           end
           ST_ROLLBACK: begin
             if (fifo_empty) begin
@@ -1722,7 +1722,7 @@ module etr_sequencer (
           end
           ST_PPS_MORE: begin
             if (more_known) begin
-              state <= more_data ? ST_PPS_TRANSFORM : ST_PPS_STORE;
+              state <= state_t'(more_data ? ST_PPS_TRANSFORM : ST_PPS_STORE);
             end
           end
           ST_PPS_STORE: begin

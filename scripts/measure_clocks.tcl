@@ -1,19 +1,14 @@
 # =============================================================================
 # measure_clocks.tcl
-# Clock arrival at the port registers, slow and fast corners
+# Clock arrival at the port registers, one corner a session
 # =============================================================================
 
-# Arguments come from the environment: ETR_ODB, ETR_SDC, ETR_PARASITICS,
-# ETR_RCX_RULES, ETR_SETRC, ETR_SLOW_LIBS, ETR_FAST_LIBS, ETR_CLOCKS_OUT
+# Arguments come from the environment: ETR_ODB, ETR_SDC, ETR_LIBS, ETR_SETRC,
+# ETR_PARASITICS (extracted or estimated), ETR_RCX_RULES, ETR_CAPTURE_PORTS,
+# ETR_LAUNCH_PORTS, ETR_CLOCKS_OUT
 read_db $::env(ETR_ODB)
-
-# Corners
-define_corners slow fast
-foreach lib $::env(ETR_SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(ETR_FAST_LIBS) {
-  read_liberty -corner fast $lib
+foreach lib $::env(ETR_LIBS) {
+  read_liberty $lib
 }
 read_sdc $::env(ETR_SDC)
 set_propagated_clock [all_clocks]
@@ -26,26 +21,37 @@ if {$::env(ETR_PARASITICS) eq "extracted"} {
   estimate_parasitics -placement
 }
 
-set out [open $::env(ETR_CLOCKS_OUT) w]
-set capture_ports [get_ports {in_data[*] in_valid out_ready}]
-set launch_ports  [get_ports {in_ready out_data[*] out_valid}]
+# Clock pins of the registers that capture the link inputs
+set pins [dict create]
+set ends [find_timing_paths -from [get_ports $::env(ETR_CAPTURE_PORTS)] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+foreach end $ends {
+  set clock_path [$end target_clk_path]
+  if {$clock_path ne "NULL"} {
+    dict set pins [get_full_name [$clock_path pin]] capture
+  }
+}
 
-# Registers that capture the link inputs and launch the link outputs
-foreach {corner delay} {slow max fast min} {
-  set ends [find_timing_paths -from $capture_ports -corner $corner -path_delay $delay \
-              -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  foreach end $ends {
-    set pin [get_full_name [$end pin]]
-    set clock [get_name [$end target_clk]]
-    puts $out "capture $corner $clock $pin [expr {[$end target_clk_delay] * 1e9}]"
+# and of those that launch the link outputs
+set ends [find_timing_paths -to [get_ports $::env(ETR_LAUNCH_PORTS)] -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 1]
+foreach end $ends {
+  set start [[[$end path] start_path] pin]
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_register_clock]} {
+      if {[dict exists $pins $name]} {
+        dict set pins $name both
+      } else {
+        dict set pins $name launch
+      }
+    }
   }
-  set ends [find_timing_paths -to $launch_ports -corner $corner -path_delay $delay \
-              -group_path_count 100000 -endpoint_path_count 1]
-  foreach end $ends {
-    set path [$end path]
-    set start [get_full_name [lindex [$path pins] 0]]
-    set clock [get_name [[$path edge] clock]]
-    puts $out "launch $corner $clock $start [expr {[$end source_clk_latency] * 1e9}]"
-  }
+}
+
+set out [open $::env(ETR_CLOCKS_OUT) w]
+dict for {name role} $pins {
+  set pin [get_pins $name]
+  puts $out "$role [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $name"
 }
 close $out

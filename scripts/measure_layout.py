@@ -9,11 +9,7 @@ import os
 import odb
 import openroad
 
-CLOCK_PORTS = ("core_clk", "link_clk")
-TRUNK_LAYERS = ("Metal4", "Metal5")
 LEAF_OUTPUTS = {"Q", "Q_N"}
-
-
 SESSION = []
 
 
@@ -46,7 +42,7 @@ def via_boxes(via, x, y):
 
 
 def wire_shapes(wire):
-    # (layer name, box) of every segment and of every via level
+    # (layer, box, via) of every segment and of every metal level of a via
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -94,7 +90,7 @@ def clock_nets(block):
     nets = {}
     cells = {}
     work = []
-    for name in CLOCK_PORTS:
+    for name in os.environ.get("ETR_CLOCK_PORTS", "core_clk link_clk").split():
         bterm = block.findBTerm(name)
         if bterm is not None and bterm.getNet() is not None:
             work.append(bterm.getNet())
@@ -154,6 +150,8 @@ def trunk(block):
 # -----------------------------------------------------------------------------
 def padding(block, minimum_pins):
     site = block.getRows()[0].getSite().getWidth() if block.getRows() else None
+    if site is None:
+        return {"site_um": None}
     padded_masters = {}
     rows = {}
     unplaced = 0
@@ -174,13 +172,14 @@ def padding(block, minimum_pins):
 
     violations = []
     padded = 0
+    scale = block.getDbUnitsPerMicron()
     for row in rows.values():
         row.sort()
         padded += sum(1 for item in row if item[3])
         for left, right in zip(row, row[1:]):
             if (left[3] or right[3]) and right[0] - left[1] < site:
-                violations.append(f"{left[2]} | {right[2]} gap {(right[0] - left[1]) / block.getDbUnitsPerMicron():.2f} um")
-    return {"site_um": site / block.getDbUnitsPerMicron() if site else None, "padded_cells": padded,
+                violations.append(f"{left[2]} | {right[2]} gap {(right[0] - left[1]) / scale:.2f} um")
+    return {"site_um": site / scale if site else None, "padded_cells": padded,
             "padded_masters_in_design": padded_masters, "violations": len(violations),
             "examples": violations[:10], "unplaced_cells": unplaced}
 
@@ -290,7 +289,9 @@ def main():
                  "routing": routing_state(block),
                  "trunk": trunk(block),
                  "padding": padding(block, int(os.environ.get("ETR_MINIMUM_PINS", "6"))),
-                 "reserved": reserved(block, rules)}
+                 "reserved": reserved(block, rules),
+                 "masters": {"blocks": sorted({inst.getMaster().getName() for inst in block.getInsts()
+                                               if inst.getMaster().isBlock()})}}
     with open(os.environ["ETR_FACTS"], "w") as handle:
         json.dump(facts, handle, indent=1)
 

@@ -27,7 +27,9 @@ def run(command, log, timeout, env=None):
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                 timeout=timeout, env=env)
-    except subprocess.TimeoutExpired:
+    except subprocess.TimeoutExpired as expired:
+        with open(log, "w") as handle:
+            handle.write(" ".join(command) + "\n" + (expired.output or b"").decode(errors="replace"))
         raise Failure(f"{os.path.basename(command[0])} timed out after {timeout} s")
     except FileNotFoundError:
         raise Failure(f"{command[0]} is not installed")

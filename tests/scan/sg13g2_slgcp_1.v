@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// sg13g2_slgcp_1.v
+// Clock gate model that Liberty does not give
+// -----------------------------------------------------------------------------
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable;
+
+  // Transparent while the clock is low
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
