@@ -88,6 +88,25 @@ def parse_sps(rbsp):
     return sps
 
 
+def clear_reached_flag(rbsp):
+    """A PPS that fails to parse keeps entropy_coding_mode_flag cleared once
+    parsing has passed it, because the unit is forwarded while it is parsed."""
+    reader = BitReader(rbsp, 8)
+    try:
+        pps_id = reader.ue()
+        sps_id = reader.ue()
+        if pps_id > 255 or sps_id > 31:
+            return rbsp
+        flag_position = reader.position
+        if not reader.bit():
+            return rbsp
+    except (ParseError, EndOfData):
+        return rbsp
+    cleared = bytearray(rbsp)
+    cleared[flag_position >> 3] &= ~(0x80 >> (flag_position & 7)) & 0xFF
+    return bytes(cleared)
+
+
 def parse_pps(rbsp):
     """Returns the PPS and the bit position of entropy_coding_mode_flag."""
     reader = BitReader(rbsp, 8)

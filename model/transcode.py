@@ -11,7 +11,7 @@ from . import records as rec
 from .bits import BitReader
 from .cabac import Decoder, TruncatedSlice, init_contexts
 from .nal import annexb, split_annexb, unescape
-from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, parse_pps, parse_slice_header,
+from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, clear_reached_flag, parse_pps, parse_slice_header,
                      parse_slice_header_rest, parse_sps)
 from .syntax import BLOCK, HEADER, CabacSyntax, SliceParams
 
@@ -102,7 +102,7 @@ class Transcoder:
         try:
             pps, flag_position = parse_pps(rbsp)
         except ParseError:
-            self.forward(rbsp)
+            self.forward(clear_reached_flag(rbsp))
             return
         self.pps_table[pps.id] = pps
         if pps.entropy_coding_mode:

@@ -39,6 +39,9 @@ Two earlier tries stopped as they should: one on a pending row under which nothi
 failed any longer (the resets run of the bench had been fixed), one on a file list
 in design.json that no longer matched the RTL's hierarchy.
 
-Not run here: mutants, whose clean run fails on the RTL as Yosys reads it (output
-word 1 is 09000000, expected 09100000). With mutants in the test target and eight
-cores the run is expected to pass 20 minutes.
+Mutants were left out of that run, because their clean run then failed on the RTL
+as Yosys reads it (output word 1 is 09000000, expected 09100000). A later run with
+a newer RTL passed the bench (13 of 13) and the mutant bars in 1,616 s on one core,
+with four survivors in the general draw and three in control logic. Their pending
+row was removed, and mutants are now part of the test target. With eight cores
+the whole landing run is expected to stay near 20 minutes.

@@ -498,6 +498,12 @@ def truncate(unit, fraction):
     return make_nal(unit[0], rbsp[:max(4, int(len(rbsp) * fraction))])
 
 
+def cut(unit, length):
+    """Keeps the first LENGTH bytes of a NAL unit's RBSP, so that it ends
+    inside its header."""
+    return make_nal(unit[0], unescape(unit[1:])[:length])
+
+
 def flip_bits(unit, positions):
     """Inverts RBSP bits at fractions of the NAL unit's length."""
     rbsp = bytearray(unescape(unit[1:]))
@@ -607,6 +613,76 @@ def edit_worst_intra(coded):
     return coded.macroblocks
 
 
+# Sub-macroblock types with their sub-partitions; B types leave out direct
+P_SUB_TYPES = (3, 1, 2, 0)
+B_SUB_TYPES = (12, 11, 6, 8, 7, 9, 10, 4, 5, 2, 3, 1)
+MOTION_STEPS = (0, 1, 0, -2, 3, 0, 5, -1, 0, 2, -4, 34, 0, 7, -3, 0, 1, -33)
+
+
+def edit_motion(coded):
+    """Every macroblock of a P or B slice becomes P_8x8 or B_8x8 with a mix
+    of sub-macroblock types, small mvd components and no residual, so the
+    mvd contexts meet sums on both sides of 3 and 32 at every neighbour
+    position of both lists."""
+    from model import mbtypes
+
+    slice_type = coded.slice_type
+    if slice_type not in (0, 1):
+        return coded.macroblocks
+    assert max(coded.header.num_ref_idx) == 1
+    types = P_SUB_TYPES if slice_type == 0 else B_SUB_TYPES
+    turn = 0
+    for mb in coded.macroblocks:
+        mb.skip = False
+        mb.pcm = None
+        mb.intra_modes = None
+        mb.chroma_pred = None
+        mb.luma_dc = None
+        mb.luma = None
+        mb.luma8x8 = None
+        mb.chroma_dc = None
+        mb.chroma_ac = None
+        mb.transform_8x8 = 0
+        mb.cbp = 0
+        mb.qp_delta = None
+        mb.mb_type = 3 if slice_type == 0 else 22
+        mb.sub_types = [types[(mb.addr * 5 + quadrant) % len(types)] for quadrant in range(4)]
+        mb.ref_idx = [[None] * 4, [None] * 4]
+        mb.mvd = [[None] * 4, [None] * 4]
+        for quadrant, sub_type in enumerate(mb.sub_types):
+            parts, prediction = mbtypes.sub_partitions(slice_type, sub_type)
+            for list_index in range(2):
+                if not mbtypes.uses_list(prediction, list_index):
+                    continue
+                vectors = []
+                for _ in parts:
+                    vectors.append((MOTION_STEPS[turn % len(MOTION_STEPS)],
+                                    MOTION_STEPS[(turn * 7 + 3) % len(MOTION_STEPS)]))
+                    turn += 1
+                mb.mvd[list_index][quadrant] = vectors
+    return coded.macroblocks
+
+
+# Levels that need CAVLC level_prefix 16 to 19, between short codes
+ESCAPE_LEVELS = (32767, 1, -32768, -3, 30000, 2, 2, -32767, 31000, -1, 12, 32766, -30001, 1, 29000, -5)
+
+
+def edit_escapes(coded):
+    """Every macroblock of an I slice becomes I_NxN with 8x8 transforms and
+    384 nonzero coefficients, whose luma levels run through ESCAPE_LEVELS."""
+    if coded.slice_type != 2:
+        return coded.macroblocks
+    edit_worst_intra(coded)
+    turn = 0
+    for mb in coded.macroblocks:
+        for block in mb.luma8x8:
+            for position in range(len(block)):
+                block[position] = ESCAPE_LEVELS[turn % len(ESCAPE_LEVELS)]
+                turn += 1
+            turn += 3
+    return coded.macroblocks
+
+
 def edit_chroma_patterns(coded):
     """Inter macroblocks in turn with chroma DC alone, and with one short
     luma block followed by chroma AC."""
@@ -678,6 +754,8 @@ def written_streams(frames):
     streams["chroma_patterns"] = writer.reencode(sources["split_source"], edit_chroma_patterns)
     streams["worst_inter"] = writer.reencode(sources["worst_source"], edit_worst)
     streams["worst_intra"] = writer.reencode(sources["worst8_source"], edit_worst_intra)
+    streams["motion"] = writer.reencode(sources["edit_source"], edit_motion)
+    streams["escapes"] = writer.reencode(sources["worst8_source"], edit_escapes)
 
     # Slices that the transcoder must close early
     with writer.limits_lifted():
@@ -814,6 +892,8 @@ def build_runs(frames, written):
     run.units(get("mvd"))
     run.units(get("levels"))
     run.units(get("frame_sparse"))
+    run.units(get("motion"))
+    run.units(get("escapes"))
     runs.append(run)
 
     # Damaged and unsupported slices, each followed by a clean picture
@@ -836,6 +916,12 @@ def build_runs(frames, written):
     for units in damaged:
         run.units(units)
         run.units(base_pictures[2])
+    # Headers that cannot be parsed. The slices are dropped, the SPS and PPS
+    # are forwarded, and the sets stored earlier under their ids stay.
+    sps, pps = base_sets
+    run.units([cut(base_pictures[1][0], 2), make_nal(base_pictures[1][0][0], bytes(4) + b"\x80"),
+               cut(sps, 5), cut(pps, 1), make_nal(pps[0], bytes(5) + b"\x80")])
+    run.units(base_pictures[2])
     for name in ("mvd_escape", "level_escape", "qp_delta_range", "overlong"):
         units = get(name)
         run.units(parameter_sets(units) + slices(units)[1:3])
@@ -887,6 +973,15 @@ def build_runs(frames, written):
         run.units(slices(streams[identifier])[1:])
     run.units([parameter_sets(streams[4])[1]])
     run.units(slices(streams[4]))
+
+    # PPS ids 130 to 242, one in each upper row of sixteen, and a slice whose
+    # PPS 131 shares a row with 130 but was never sent
+    for identifier in range(7, 15):
+        moved = 16 * (identifier + 1) + 2
+        run.units([rewrite_pps_id(parameter_sets(streams[identifier])[1], moved)])
+        run.units([rewrite_fields(unit, 3, {2: moved}) for unit in slices(streams[identifier])[:1]])
+    run.units([rewrite_fields(slices(streams[8])[1], 3, {2: 131})])
+    run.units(slices(streams[9])[1:])
     runs.append(run)
 
     # Each reset alone in mid-traffic, the output held so that both
@@ -934,6 +1029,14 @@ def build_runs(frames, written):
     run.units(base_pictures[1] + base_pictures[2])
     run.units([config_packet([(CTRL, 1), (STATUS_INTERVAL, 0x100)])])
     run.units(base_pictures[0] + base_pictures[1])
+
+    # An interval written by a packet that ends before its stated length is
+    # forwarded and never applied, not even by the next packet that writes
+    # CTRL alone
+    run.units([config_packet([(STATUS_INTERVAL, 1)])])
+    run.units([config_packet([(STATUS_INTERVAL, 3)], length=12)])
+    run.units([config_packet([(CTRL, 1)])])
+    run.units(base_pictures[2] + base_pictures[0] + base_pictures[1] + base_pictures[2])
     runs.append(run)
 
     return runs
