@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        ETR_VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
 
 .PHONY: all test rules synth floorplan place cts route finish early check-floorplan \
-        check-rules signoff design-files clean FORCE
+        check-targets check-scan check-xprop signoff design-files clean FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -126,16 +126,27 @@ check-floorplan: $(BUILD)/place.done
 	  --rules $(BUILD)/rules/hibbing_etr_rules.json --config flow/config.mk \
 	  --report $(REPORTS)/check_floorplan.txt
 
-check-rules: $(BUILD)/route.done
-	$(PYTHON) scripts/check_rules.py --odb $(RESULTS)/5_route.odb \
-	  --rules $(BUILD)/rules/hibbing_etr_rules.json --report $(REPORTS)/check_rules.txt
+# Project checks that the sign-off command does not make: trunk share,
+# reserved tracks, padding, port-register clocks, scan chains, unknown outputs
+CHECKS    := build/checks
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+
+check-targets: $(BUILD)/place.done
+	$(PYTHON) scripts/measure_targets.py --odb $(CHECK_ODB) --floorplan $(RESULTS)/2_floorplan.odb \
+	  --rules $(BUILD)/rules/hibbing_etr_rules.json --out $(CHECKS)/targets
+
+check-scan: $(BUILD)/place.done
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(CHECK_ODB) --out $(CHECKS)/scan
+
+check-xprop:
+	bash scripts/xprop_sim.sh $(CHECKS)/xprop
 
 # -----------------------------------------------------------------------------
 # Sign-off: the whole flow to GDS, every check, then the project's own
 # -----------------------------------------------------------------------------
 signoff: $(BUILD)/finish.done
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan check-rules
+	$(MAKE) check-floorplan check-targets check-scan check-xprop
 
 clean:
 	rm -rf $(BUILD) build/signoff

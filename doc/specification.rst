@@ -1085,22 +1085,20 @@ inputs to the reset synchronizers.
 ------------
 
 The outline is a 4:1 east-west strip between the DDR controller to the
-north and the transport processor to the south. The first outline is
-3,320 by 830 µm, with a core of 3,299.52 by 805.14 µm (213 rows of
-3.78 µm) inside margins of about 10 µm. It is fixed at RTL freeze from the
-measured cell area at 52% starting utilization, counting cells and macros
-over the core.
+north and the transport processor to the south. The plan's first outline of
+3,320 by 830 µm was sized for the estimated 31,000 cells. It is fixed at
+RTL freeze from the measured cell area at 52% starting utilization,
+counting cells and macros over the core.
 
-The macros take 0.847 mm², 32% of the core. At 52% utilization the first
-core leaves 0.535 mm² for standard cells, about 17 µm² (9.5 sites) for each
-of the estimated 31,000 cells.
-
-The first synthesis of the complete RTL, before timing closure, mapped
-about 62,700 cells with 0.978 mm² of cell area, twice the estimate. At 52%
-these cells and the macros need a core of about 3.51 mm², which is about
-3,750 by 940 µm at 4:1. The outline will therefore grow when it is fixed
-at RTL freeze. The sizes derived below are those of the first outline, and
-the macro rows, channels and pin rules scale with it.
+The first synthesis of the complete RTL mapped about 62,700 cells with
+0.978 mm² of cell area at the floorplan, twice the estimate, and the
+macros take 0.847 mm². On the first outline that is 69% of the core, and
+the macro placer could not place the rows. The trial outline was therefore
+derived from the measured area: (0.978 + 0.847) / 0.52 = 3.51 mm² of core,
+which as a 4:1 strip gives a die of 3,800 by 950 µm and a core of
+3,779.52 by 926.10 µm (245 rows of 3.78 µm) inside margins of about 10 µm.
+Its starting utilization is 53.1%. The sizes derived below are those of the
+trial outline, which holds until RTL freeze.
 
 10.2 Macro rows
 ---------------
@@ -1142,17 +1140,17 @@ The macro sizes from the kit are listed below.
      - 118.78 µm
 
 The north row holds 2,896 µm of macros. It is spread from end to end of
-the core, so its four channels are each 101 µm wide, well above the
+the core, so its four channels are each 221 µm wide, well above the
 minimum of 40 µm. The south row holds 2,353 µm of macros and starts at the
 west end of the core with channels of 80 µm. The channel between
 ``u_nbr1`` and ``u_nbr2`` then lies at 1,659 to 1,739 µm from the west
-edge, at the centre of the strip, where the clocks enter. The south row
-ends at 2,524 µm, and the 786 µm east of it are open.
+edge, near the centre of the strip, where the clocks enter. The south row
+ends at 2,524 µm, and the 1,266 µm east of it are open.
 
-Every macro has a hard placement keep-out of 10 µm, and the channels
-between macros are blocked for placement. The logic band between the rows
-is 467 µm high under the 512x32 macros, 549 µm under the context stores and
-585 µm east of ``u_nbr2``.
+Every macro has a hard placement keep-out of 10 µm. The channels are left
+open to placement, because at 221 µm they hold logic of the units above
+them. The logic band between the rows is 588 µm high under the 512x32
+macros, 670 µm under the context stores and 706 µm east of ``u_nbr2``.
 
 10.3 Placement of the units
 ---------------------------
@@ -1270,9 +1268,10 @@ are listed below with the measured targets.
 The script reads the Metal5 pitch and direction from the technology LEF,
 and the signal pins of every cell from the cell LEF. Seven cells of the
 library have six or more signal pins, among them every scan flip-flop.
-Metal5 runs east to west at a pitch of 0.42 µm, so the 830 µm height holds
-1,977 tracks. The bands reserve 496 of them (25.1%), 62 tracks or 25.8 µm
-to a band, with band centres every 103.75 µm. The bands are drawn as
+Metal5 runs east to west at a pitch of 0.42 µm, so the 950 µm height of
+the trial outline holds 2,262 tracks. The bands reserve 568 of them
+(25.1%), 71 tracks or 29.6 µm to a band, with band centres about 118.8 µm
+apart. The bands are drawn as
 routing blockages that the grid, the clock trunks and every signal respect.
 Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and
 followpins. Project scripts measure the three targets on the routed design.

@@ -1,0 +1,30 @@
+Run table
+=========
+
+One row per run that decided something, newest last. Source is the commit, or
+the time of the working tree for runs made while the RTL was still being
+written. Slack figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty; hold is
+at the fast corner. Placement figures use ideal clocks and placement parasitics.
+
+==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
+Run                         Source   Stage reached    WNS (ns)  TNS (ns)     Hold (ns)  Overflow    DRC    Cell area
+==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
+first-placement (planned)   06:50    macro placement  none      none         none       none        none   none
+first-placement (resized)   06:50    placement        -7.233    -6,823       -0.223     none        none   1.152 mm2
+ci-trial                    07:42    placement        -2.268    -389         -0.237     none        none   1.159 mm2
+cts-trial                   07:42    clock tree       -0.249    n/r          0.05 met   none        none   n/r
+grt-trial                   07:42    global route     n/r       n/r          n/r        492 (GRT)   none   n/r
+ci-trial 3                  09:00    placement        -2.696    -3,017.5     -0.24      none        none   1.16 mm2
+landing check               c5792b3  placement        -2.964    -2,611.6     -0.226     none        none   1.165 mm2
+enable-extraction           97f8ae0  placement        -3.208    -871.9       -0.235     none        none   1.194 mm2
+==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
+
+n/r: not recorded by that run. The clock-tree and global-route trials ran on the
+placed database of the RTL of 07:42, before the bin decoder's last revision; the
+clock-tree trial repaired setup from -1.017 ns to -0.249 ns (14 endpoints) and
+hold with 321 buffers, and global routing then stopped on GRT-0116 with 481 of
+its 492 overflows on Metal5 above u_nbr1's pin edge.
+
+Records: first-placement, ci-trial, enable-extraction. The landing check is
+.ci/run on a fresh clone of commit c5792b3 with an empty HOME: it passed in
+1,233 s.
