@@ -1315,27 +1315,31 @@ NAL unit order of every output. Its runs are listed below.
    * - records
      - the largest records (P_8x8 and B_8x8 with 4x4 sub-macroblocks and
        I_NxN, each with 384 coefficients), I_PCM, extreme mvd and level
-       values, and a sparse stream
+       values, level codes of 34 and 36 bits, B_8x8 macroblocks with small
+       list-1 motion, and a sparse stream
    * - errors
      - truncated, bit-flipped and overlong slices, escapes and mb_qp_delta
        out of range, a slice without its PPS, dropped MBAFF, 4:2:2 and
-       121-macroblock-wide slices, forwarded CAVLC slices and start-code
-       bursts inside a slice, each followed by a picture that must come
-       out bit-exact, with status packets on
+       121-macroblock-wide slices, forwarded CAVLC slices, start-code
+       bursts inside a slice and headers that cannot be parsed, each
+       followed by a picture that must come out bit-exact, with status
+       packets on
    * - foreign
      - type-24 and type-25 units with and without the signature, with
        invalid lengths, a PPS header turned into type 24 by one bit, types
        10, 12, 20 and 21, and a CAVLC stream
    * - pps
-     - SPS and PPS ids 0 to 19, SPS 31 and PPS 255, slices in shuffled id
-       order, and a PPS sent again
+     - SPS and PPS ids 0 to 19, SPS 31, PPS ids 130 to 242 and 255, a slice
+       naming a PPS never sent, slices in shuffled id order, and a PPS sent
+       again
    * - resets
      - link and core resets alone at different times in mid-segment, with
        the output held, and a word offered in the first cycle after each
        release
    * - config
      - status on and off, intervals of 0, 3 and 256, a counter clear, an
-       invalid packet and an unknown address
+       invalid packet, a packet longer than its unit followed by a CTRL
+       write, and an unknown address
 
 ``FIGURE mbin_per_s`` is the number of bins in the run, taken from the
 model, divided by the core cycles from the first input word to the last
