@@ -80,7 +80,8 @@ exactly one of them.
      - stored by id and forwarded (a CABAC PPS with its flag cleared)
      -
    * - SPS or PPS that cannot be parsed
-     - forwarded unchanged and not stored, an earlier set of its id stays
+     - forwarded and not stored, an earlier set of its id stays (a PPS
+       keeps its entropy flag cleared if parsing passed it)
      -
    * - Data partitions (types 2 to 4) and extensions (types 20, 21)
      - forwarded unchanged
@@ -104,7 +105,8 @@ pic_order_cnt_type, log2_max_pic_order_cnt_lsb_minus4,
 num_ref_frames_in_pic_order_cnt_cycle, delta_scale,
 num_ref_idx_l0_default_active_minus1, num_ref_idx_l1_default_active_minus1
 or pic_init_qp_minus26. The entropy flag of a PPS is cleared whenever
-parsing reached it. The PPS is parsed up to transform_8x8_mode_flag, and
+parsing passed it with both ids in range, because the PPS is forwarded
+while it is parsed. The PPS is parsed up to transform_8x8_mode_flag, and
 the scaling lists and second_chroma_qp_index_offset after it are copied
 without parsing.
 
