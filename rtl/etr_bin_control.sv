@@ -2244,8 +2244,39 @@ module etr_bin_control
                         remainder_q[6:0], pcm_bits);
   assign result  = bin ? result1 : result0;
 
-  assign cand0  = next_ctx(walk_q, 1'b0, slice_q);
-  assign cand1  = next_ctx(walk_q, 1'b1, slice_q);
+  // Candidates one step ahead
+  // The candidates of the next walk state are worked out from both successors
+  // and registered, so the register file read starts from flip-flops instead
+  // of the syntax decode of the registered walk.
+  ctx_ref_t    ahead00;
+  ctx_ref_t    ahead01;
+  ctx_ref_t    ahead10;
+  ctx_ref_t    ahead11;
+  ctx_ref_t    cand0_q;
+  ctx_ref_t    cand1_q;
+
+  assign ahead00 = next_ctx(result0.next, 1'b0, slice_q);
+  assign ahead01 = next_ctx(result0.next, 1'b1, slice_q);
+  assign ahead10 = next_ctx(result1.next, 1'b0, slice_q);
+  assign ahead11 = next_ctx(result1.next, 1'b1, slice_q);
+
+  // Idle, setup and error-wait steps have no context, so every walk update
+  // other than an advance loads the same reference next_ctx gives for them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand0_q <= header(7'd0);
+      cand1_q <= header(7'd0);
+    end else if (flush || walk_q.step == ST_IDLE || error_q) begin
+      cand0_q <= header(7'd0);
+      cand1_q <= header(7'd0);
+    end else if (advance) begin
+      cand0_q <= bin ? ahead10 : ahead00;
+      cand1_q <= bin ? ahead11 : ahead01;
+    end
+  end
+
+  assign cand0 = cand0_q;
+  assign cand1 = cand1_q;
 
   assign decide = (op == OP_CTX);
   assign select = (op != OP_NONE) && bin;

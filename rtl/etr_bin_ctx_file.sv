@@ -41,6 +41,9 @@ module etr_bin_ctx_file
   logic [1:0] unused_load;
   ctx_ref_t   current;
   logic       current_write;
+  ctx_ref_t   pending_ref_q;
+  logic       pending_q;
+  logic [6:0] forward_q;
 
   always_comb begin
     if (load) begin
@@ -49,10 +52,10 @@ module etr_bin_ctx_file
       lane[2] = load_b[6:0];
       lane[3] = load_b[14:8];
     end else begin
-      lane[0] = new_state;
-      lane[1] = new_state;
-      lane[2] = new_state;
-      lane[3] = new_state;
+      lane[0] = forward_q;
+      lane[1] = forward_q;
+      lane[2] = forward_q;
+      lane[3] = forward_q;
     end
   end
 
@@ -66,7 +69,7 @@ module etr_bin_ctx_file
     logic [6:0] value;
 
     assign enable = (load && (load_step == 7'(e / 4)))
-                  || (current_write && (current.bank == BANK) && (current.index == LOCAL));
+                  || (pending_q && (pending_ref_q.bank == BANK) && (pending_ref_q.index == LOCAL));
 
     etr_clock_gate u_gate (
       .clk         (clk),
@@ -120,6 +123,10 @@ module etr_bin_ctx_file
   logic [6:0] read_s;
   logic [6:0] read_l;
   logic [6:0] read_a;
+  logic [6:0] stored0;
+  logic [6:0] stored1;
+  logic       hit0;
+  logic       hit1;
   logic [6:0] read0;
   logic [6:0] read1;
 
@@ -146,8 +153,17 @@ module etr_bin_ctx_file
          | ({7{bank == BANK_A}} & level);
   endfunction
 
-  assign read0 = pick(cand0.bank, read_h0, read_c, read_s, read_l, read_a);
-  assign read1 = pick(cand1.bank, read_h1, read_c, read_s, read_l, read_a);
+  assign stored0 = pick(cand0.bank, read_h0, read_c, read_s, read_l, read_a);
+  assign stored1 = pick(cand1.bank, read_h1, read_c, read_s, read_l, read_a);
+
+  // Pending write bypass
+  // A decided state reaches its entry one cycle after the step, which keeps
+  // the late engine result off the 298-entry write fan-out. A read in that
+  // cycle takes the pending state instead of the entry.
+  assign hit0  = pending_q && (cand0 == pending_ref_q);
+  assign hit1  = pending_q && (cand1 == pending_ref_q);
+  assign read0 = hit0 ? forward_q : stored0;
+  assign read1 = hit1 ? forward_q : stored1;
 
   // ---- Candidates and forwarding ----------------------------------------------
 
@@ -163,7 +179,6 @@ module etr_bin_ctx_file
   (* keep *) logic [5:0] table_forward_q;
   logic       match0_q;
   logic       match1_q;
-  logic [6:0] forward_q;
   logic       select_q;
 
   logic       candidate_clk;
@@ -191,6 +206,7 @@ module etr_bin_ctx_file
       match0_q        <= 1'b0;
       match1_q        <= 1'b0;
       forward_q       <= '0;
+      pending_ref_q   <= '0;
       select_q        <= 1'b0;
     end else begin
       ref0_q          <= cand0;
@@ -203,7 +219,16 @@ module etr_bin_ctx_file
       match0_q        <= decide && (cand0 == current);
       match1_q        <= decide && (cand1 == current);
       forward_q       <= new_state;
+      pending_ref_q   <= current;
       select_q        <= select;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= current_write;
     end
   end
 
