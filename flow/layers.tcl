@@ -7,7 +7,10 @@ source $::env(ETR_SETUP_TCL)
 
 # Metal2 is crowded by cell pins and the macros' pin rows
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal3 is derated by 0.3, not the usual 0.5. A quarter of Metal5 is reserved,
+# so signals must leave the rest of Metal5 to the clock trunks, whose only
+# horizontal layer it is.
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
