@@ -18,6 +18,7 @@ ci-trial 3                  09:00    placement        -2.696    -3,017.5     -0.
 landing check               c5792b3  placement        -2.964    -2,611.6     -0.226     none        none   1.165 mm2
 enable-extraction           97f8ae0  placement        -3.208    -871.9       -0.235     none        none   1.194 mm2
 global-route (Metal3 0.3)   07:42    global route     n/r       n/r          n/r        0           none   n/r
+landing check               e4ebc54  placement        -2.183    -857.4       -0.241     none        none   1.142 mm2
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -26,6 +27,6 @@ clock-tree trial repaired setup from -1.017 ns to -0.249 ns (14 endpoints) and
 hold with 321 buffers, and global routing then stopped on GRT-0116 with 481 of
 its 492 overflows on Metal5 above u_nbr1's pin edge.
 
-Records: first-placement, ci-trial, enable-extraction, global-route. The landing check is
-.ci/run on a fresh clone of commit c5792b3 with an empty HOME: it passed in
-1,233 s.
+Records: first-placement, ci-trial, enable-extraction, global-route. A landing check is
+.ci/run on a fresh clone of the commit with an empty HOME: it passed in
+1,233 s at c5792b3 and in 1,097 s at e4ebc54.

@@ -9,7 +9,7 @@ off yet.
 
 ![Placed hibbing_etr](runs/placed.png)
 
-The picture is the placed database of the landing check at commit c5792b3, drawn by
+The picture is the placed database of the landing check at commit e4ebc54, drawn by
 `scripts/layout_picture.py`: the north macro row (input buffer, two context stores, record buffer,
 output buffer) and the south row (three neighbour macros) face the logic band between them.
 
@@ -20,20 +20,20 @@ that made it. Runs are recorded in `runs/` (the run table is `runs/table.rst`).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | WNS -2.964 ns, TNS -2,611.6 ns after placement, ideal clocks, before repair | landing check, c5792b3 | open |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the reported failing paths after placement | landing check, c5792b3 | open until routed |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | WNS -2.183 ns, TNS -857.4 ns after placement, ideal clocks, before repair | landing check, e4ebc54 | open |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the reported failing paths after placement | landing check, e4ebc54 | open until routed |
 | Scan shift | 25 MHz in mode `shift` | not timed (no routed database) | none | open |
-| Hold at fast corner | 50 ps | -0.226 ns before the clock tree; met with 321 buffers in the clock-tree trial of the RTL of 07:42 | landing check, cts-trial | open |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c5792b3 | constraints closed, slack open |
-| Starting utilization | 52% | 53.2% (cells and macros over the core) | landing check, c5792b3 | closed |
-| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 97f8ae0 | closed on the workload; B fields listed |
+| Hold at fast corner | 50 ps | -0.241 ns before the clock tree; met with 321 buffers in the clock-tree trial of the RTL of 07:42 | landing check e4ebc54, cts-trial | open |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, e4ebc54 | constraints closed, slack open |
+| Starting utilization | 52% | 53.2% (cells and macros over the core) | landing check, e4ebc54 | closed |
+| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | landing check, e4ebc54 | closed on the workload; B fields listed |
 | Static IR drop | at most 3% per rail | not measured (no routed database) | none | open |
 | Clock trunk on Metal4 and Metal5 | at least 95% | not measured (no routed database) | none | open |
 | Padding violations | zero | 0 among 8,406 padded cells | check-targets on the placed database, tree of 09:00 | closed at placement |
 | Shapes on reserved Metal5 tracks | zero | 0 for the grid; signal routing not made | check-targets on the placed database, tree of 09:00 | open until routed |
-| Cell count | about 31,000 (estimate until trial synthesis) | 81,196 placed (62,655 at the floorplan of the first full RTL) | landing check, c5792b3 | estimate exceeded, see below |
-| Testbench coverage | 90% lines and branches | 97.07% lines, 94.83% branches | coverage, c5792b3 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing check, c5792b3 | closed |
+| Cell count | about 31,000 (estimate until trial synthesis) | 80,561 placed (62,655 at the floorplan of the first full RTL) | landing check, e4ebc54 | estimate exceeded, see below |
+| Testbench coverage | 90% lines and branches | 97.08% lines, 94.87% branches | coverage, e4ebc54 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing check, e4ebc54 | closed |
 
 ## What is closed and what is open
 
@@ -44,14 +44,17 @@ sign-off on the placed database, and the project's scan shift, four-state and fl
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup timing. With the stock synthesis the worst path is the bin loop, from
-  `u_bin_decoder.u_engine.range_q` into the syntax walk state `u_control.walk_q` (10.7 ns at the
-  slow corner). Synthesis without enable extraction removes it but leaves the candidate path, from
-  `walk_q` to the candidate context registers `u_ctx_file.table1_q`, at 10.9 ns
-  (`runs/2026-12-21-enable-extraction.rst`). The candidate path must be shortened in the RTL.
-- Global routing. A trial on the clock-tree database of an earlier RTL overflowed on Metal5
-  (481 of 492 overflows) above the pin edge of `u_nbr1`. Detailed routing, GDS, DRC, LVS, power,
-  IR drop and the whole sign-off run have not been made.
+- Setup timing. The worst path after placement is the bin loop, from
+  `u_bin_decoder.u_engine.range_q` into the look-ahead candidate registers `u_control.cand1`
+  and the walk state (WNS -2.183 ns before repair). The candidate read was moved a step ahead in
+  commit 867ec63, which cut the total negative slack from -2,611.6 ns to -857.4 ns. Yosys's
+  enable extraction lengthens the bin loop (`runs/2026-12-21-enable-extraction.rst`), and the
+  next-state decode of the look-ahead still takes about 8.4 ns in the unit.
+- Routing. Global routing of the clock-tree database of an earlier RTL overflowed on Metal5
+  (481 of 492 overflows), because the clock trunks may use only Metal4 and Metal5 and signals
+  filled the unreserved Metal5. With Metal3 derated by 0.3 instead of 0.5 the same database routes
+  globally with no overflow (`runs/2026-12-21-global-route.rst`). Detailed routing, GDS, DRC, LVS,
+  power, IR drop and the whole sign-off run have not been made.
 - Size. Trial synthesis gave about twice the planned cell count (the bin decoder alone is about
   24,000 cells), so the die was sized again from the measured area at 52%: 3,800 x 950 um instead
   of the plan's 3,320 x 830 um. RTL freeze and the final outline are still to come.
