@@ -102,8 +102,13 @@ def clear_reached_flag(rbsp):
             return rbsp
     except (ParseError, EndOfData):
         return rbsp
+    return clear_bit(rbsp, flag_position)
+
+
+def clear_bit(rbsp, position):
+    """RBSP with the bit at POSITION (0 = first bit of the header byte) cleared."""
     cleared = bytearray(rbsp)
-    cleared[flag_position >> 3] &= ~(0x80 >> (flag_position & 7)) & 0xFF
+    cleared[position >> 3] &= ~(0x80 >> (position & 7)) & 0xFF
     return bytes(cleared)
 
 

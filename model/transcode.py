@@ -11,8 +11,8 @@ from . import records as rec
 from .bits import BitReader
 from .cabac import Decoder, TruncatedSlice, init_contexts
 from .nal import annexb, split_annexb, unescape
-from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, clear_reached_flag, parse_pps, parse_slice_header,
-                     parse_slice_header_rest, parse_sps)
+from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, clear_bit, clear_reached_flag, parse_pps,
+                     parse_slice_header, parse_slice_header_rest, parse_sps)
 from .syntax import BLOCK, HEADER, CabacSyntax, SliceParams
 
 SIGNATURE     = b"HETR"
@@ -106,9 +106,7 @@ class Transcoder:
             return
         self.pps_table[pps.id] = pps
         if pps.entropy_coding_mode:
-            cleared = bytearray(rbsp)
-            cleared[flag_position >> 3] &= ~(0x80 >> (flag_position & 7)) & 0xFF
-            rbsp = bytes(cleared)
+            rbsp = clear_bit(rbsp, flag_position)
         self.forward(rbsp)
 
     # ------------------------------------------------------------------------
