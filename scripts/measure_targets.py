@@ -8,9 +8,10 @@ import argparse
 import json
 import os
 import re
-import subprocess
 import sys
 import time
+
+from tool_run import Failure, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAYOUT = os.path.join(ROOT, "scripts", "measure_layout.py")
@@ -28,28 +29,6 @@ CAPTURE_PORTS = "in_data[*] in_valid out_ready"
 LAUNCH_PORTS = "in_ready out_data[*] out_valid"
 
 
-class Failure(Exception):
-    pass
-
-
-def run(command, log, timeout, env):
-    started = time.time()
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=timeout, env=env)
-    except subprocess.TimeoutExpired as expired:
-        with open(log, "w") as handle:
-            handle.write(" ".join(command) + "\n" + (expired.output or b"").decode(errors="replace"))
-        raise Failure(f"{os.path.basename(command[0])} timed out after {timeout} s, see {log}")
-    except FileNotFoundError:
-        raise Failure(f"{command[0]} is not installed")
-    with open(log, "w") as handle:
-        handle.write(" ".join(command) + "\n" + result.stdout)
-    if result.returncode != 0 or re.search(r"^(Error|\[ERROR)", result.stdout, re.M):
-        raise Failure(f"{os.path.basename(command[0])} failed (exit {result.returncode}), see {log}")
-    return time.time() - started
-
-
 def section(facts, *keys):
     value = facts
     for key in keys:
@@ -65,8 +44,8 @@ def layout_facts(odb, rules, out, part, options):
         os.remove(path)
     env = dict(os.environ, ETR_ODB=os.path.abspath(odb), ETR_RULES=os.path.abspath(rules), ETR_FACTS=path,
                ETR_PART=part, ETR_CLOCK_PORTS=options.clock_ports)
-    seconds = run(["openroad", "-python", "-no_init", "-exit", "-threads", "1", LAYOUT],
-                  os.path.join(out, f"layout_{part}.log"), options.timeout, env)
+    _, seconds = run(["openroad", "-python", "-no_init", "-exit", "-threads", "1", LAYOUT],
+                     os.path.join(out, f"layout_{part}.log"), options.timeout, env, error_lines=True)
     if not os.path.exists(path):
         raise Failure(f"OpenROAD wrote no facts for {odb}")
     with open(path) as handle:
@@ -92,8 +71,8 @@ def clock_arrivals(corner, parasitics, macros, out, options):
                ETR_RCX_RULES=os.path.join(platform, "rcx_patterns.rules"), ETR_PARASITICS=parasitics,
                ETR_CAPTURE_PORTS=options.capture_ports, ETR_LAUNCH_PORTS=options.launch_ports,
                ETR_CLOCKS_OUT=path)
-    seconds = run(["openroad", "-no_init", "-exit", "-threads", "2", CLOCKS],
-                  os.path.join(out, f"clocks_{corner}.log"), options.timeout, env)
+    _, seconds = run(["openroad", "-no_init", "-exit", "-threads", "2", CLOCKS],
+                     os.path.join(out, f"clocks_{corner}.log"), options.timeout, env, error_lines=True)
     if not os.path.exists(path):
         raise Failure(f"OpenROAD wrote no clock arrivals for the {corner} corner")
     registers = []

@@ -7,37 +7,16 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 import time
+
+from tool_run import Failure, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 8
 BENCH = os.path.join(ROOT, "tests", "scan", "scan_shift_tb.sv")
 CLOCK_GATE = os.path.join(ROOT, "tests", "scan", "sg13g2_slgcp_1.v")
 TRACER = os.path.join(ROOT, "scripts", "scan_chains.tcl")
-
-
-class Failure(Exception):
-    pass
-
-
-def run(command, log, timeout, env=None):
-    started = time.time()
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=timeout, env=env)
-    except subprocess.TimeoutExpired as expired:
-        with open(log, "w") as handle:
-            handle.write(" ".join(command) + "\n" + (expired.output or b"").decode(errors="replace"))
-        raise Failure(f"{os.path.basename(command[0])} timed out after {timeout} s")
-    except FileNotFoundError:
-        raise Failure(f"{command[0]} is not installed")
-    with open(log, "w") as handle:
-        handle.write(" ".join(command) + "\n" + result.stdout)
-    if result.returncode != 0:
-        raise Failure(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}")
-    return result.stdout, time.time() - started
 
 
 def read_chains(path):
