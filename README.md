@@ -29,8 +29,8 @@ that made it. Runs are recorded in `runs/` (the run table is `runs/table.rst`).
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | landing check, e4ebc54 | closed on the workload; B fields listed |
 | Static IR drop | at most 3% per rail | not measured (no routed database) | none | open |
 | Clock trunk on Metal4 and Metal5 | at least 95% | not measured (no routed database) | none | open |
-| Padding violations | zero | 0 among 8,406 padded cells | check-targets on the placed database, tree of 09:00 | closed at placement |
-| Shapes on reserved Metal5 tracks | zero | 0 for the grid; signal routing not made | check-targets on the placed database, tree of 09:00 | open until routed |
+| Padding violations | zero | 0 among 8,625 padded cells | check-targets on the placed database, e4ebc54 | closed at placement |
+| Shapes on reserved Metal5 tracks | zero | 0 for the grid; signal routing not made | check-targets on the placed database, e4ebc54 | open until routed |
 | Cell count | about 31,000 (estimate until trial synthesis) | 80,561 placed (62,655 at the floorplan of the first full RTL) | landing check, e4ebc54 | estimate exceeded, see below |
 | Testbench coverage | 90% lines and branches | 97.08% lines, 94.87% branches | coverage, e4ebc54 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | landing check, e4ebc54 | closed |
