@@ -1,8 +1,8 @@
 {
   "top": "hibbing_etr",
   "files": [
-    "rtl/etr_bin_pkg.sv",
     "rtl/etr_tables_pkg.sv",
+    "rtl/etr_bin_pkg.sv",
     "rtl/hibbing_etr.sv",
     "rtl/etr_reset_sync.sv",
     "rtl/etr_reset_bridge.sv",
@@ -83,7 +83,8 @@
       "+test=foreign",
       "+test=pps",
       "+test=resets",
-      "+test=config"
+      "+test=config",
+      "+test=short"
     ]
   },
   "spec": "doc/specification.rst",

@@ -850,6 +850,38 @@ of its own tests it predicts 107.6 to 118.0 Mbin/s. This is an estimate,
 because it leaves out back-pressure from the encoder. The testbench
 measures the figure on the workload run (section 12).
 
+Every slice also costs cycles that carry no bin, and these dominate when
+slices are short. The sequencer reads the slice header at four cycles for
+each syntax element, and spends about 20 more on the PPS and SPS reads and
+its checks. The bin decoder then loads its register file, which on a store
+hit takes the 75 read steps of section 4.2 and four cycles of latency. A P
+slice of one skipped macroblock whose header holds 12 syntax elements
+(pic_order_cnt_type 2, no weighted prediction, deblocking offsets present)
+therefore costs the cycles listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - Slice header, 12 syntax elements, parameter sets and checks
+     - 70
+   * - Register file load on a store hit
+     - 79
+   * - Slice data and SLICE_END
+     - 10
+   * - NAL_END and the next start code
+     - 5
+   * - Total
+     - 164
+
+With the output link never stalled and a store hit at every slice start, a
+stream of such slices must average at most 180 core cycles a slice. The
+bound leaves 16 cycles of margin, which is about a fifth of the load. The
+testbench checks it on its short run, timing the slices from their first
+input word to their last output word, and prints ``FIGURE slice_cycles``.
+
 Each encoder lane takes one coefficient a cycle. A worst macroblock of 384
 nonzero coefficients needs 192 cycles of coefficients on two lanes, and
 about 250 cycles with the per-block codes and the header elements, against
@@ -1342,6 +1374,10 @@ NAL unit order of every output. Its runs are listed below.
      - status on and off, intervals of 0, 3 and 256, a counter clear, an
        invalid packet, a packet longer than its unit followed by a CTRL
        write, and an unknown address
+   * - short
+     - P pictures cut into slices of one skipped macroblock, timed with the
+       output never stalled against the bound of section 5, printing
+       ``FIGURE slice_cycles``
 
 ``FIGURE mbin_per_s`` is the number of bins in the run, taken from the
 model, divided by the core cycles from the first input word to the last

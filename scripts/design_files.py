@@ -60,9 +60,19 @@ def hierarchy(top, modules, packages, text):
             elif kind.startswith("etr_") or kind == top:
                 missing.add(kind)
     order = []
-    for package in used_packages:
+
+    # A package that another one uses goes ahead of it
+    def place(package, trail):
+        if package in trail:
+            sys.exit(f"design_files.py: packages use each other: {' '.join(trail + [package])}")
+        for other in sorted(set(IMPORT.findall(text[packages[package]]))):
+            if other in packages and other != package:
+                place(other, trail + [package])
         if packages[package] not in order:
             order.append(packages[package])
+
+    for package in used_packages:
+        place(package, [])
     order += [path for path in files if path not in order]
     return order, sorted(missing)
 

@@ -18,6 +18,7 @@ module hibbing_etr_tb;
   localparam logic [3:0] CMD_RESET    = 4'h3;
   localparam logic [3:0] CMD_RESUME   = 4'h4;
   localparam logic [3:0] CMD_MEASURE  = 4'h5;
+  localparam logic [3:0] CMD_SLICES   = 4'h6;
 
   localparam int         SCRIPT_SIZE  = 1 << 16;
   localparam int         EXPECT_SIZE  = 1 << 16;
@@ -25,6 +26,9 @@ module hibbing_etr_tb;
   localparam longint     STALL_LIMIT  = 20000;
   localparam int         DRAIN_CYCLES = 400;
   localparam int         REPORT_LIMIT = 8;
+
+  // Slice-start bound of the specification, in core cycles a slice
+  localparam int         SLICE_CYCLE_LIMIT = 180;
 
   logic [35:0] script [SCRIPT_SIZE];
   logic [31:0] expected [EXPECT_SIZE];
@@ -38,6 +42,7 @@ module hibbing_etr_tb;
   int expected_length;
   int seed;
   int watchdog_limit;
+  int slice_cycle_limit;
   int status_exceptions_allowed;
 
   // ==========================================================================
@@ -106,6 +111,7 @@ module hibbing_etr_tb;
   bit          measure_running = 0;
   longint      measure_bins = 0;
   longint      measure_start = 0;
+  int          measure_slices = 0;
 
   function automatic logic [31:0] xorshift (input logic [31:0] state);
     logic [31:0] next;
@@ -184,7 +190,9 @@ module hibbing_etr_tb;
         fail("out_valid high while a reset is asserted");
     end
 
-    if (out_frozen)
+    // Nothing is taken before the first reset has reached the design, since
+    // a netlist can start with out_valid high
+    if (out_frozen || !checks_armed)
       out_ready = 1'b0;
     else if (out_forced || reset_active)
       out_ready = 1'b1;
@@ -376,7 +384,19 @@ module hibbing_etr_tb;
       end_input();
     while (words_out < count)
       @(negedge link_clk);
-    if (measure_running) begin
+    if (measure_running && measure_slices > 0) begin
+      real cycles;
+      real per_slice;
+      measure_running = 0;
+      cycles = real'(last_out_cycle - measure_start + 1);
+      per_slice = cycles / real'(measure_slices);
+      $display("segment: %0d slices in %0.0f core cycles, %0.1f a slice, limit %0d", measure_slices, cycles,
+               per_slice, slice_cycle_limit);
+      $display("FIGURE slice_cycles %0.1f", per_slice);
+      if (per_slice > real'(slice_cycle_limit))
+        fail($sformatf("%0.1f core cycles a slice, limit %0d", per_slice, slice_cycle_limit));
+      measure_slices = 0;
+    end else if (measure_running) begin
       real cycles;
       real rate;
       measure_running = 0;
@@ -450,6 +470,10 @@ module hibbing_etr_tb;
           measure_armed = 1;
           measure_bins = longint'(argument);
         end
+        CMD_SLICES: begin
+          measure_armed = 1;
+          measure_slices = int'(argument);
+        end
         default: fail($sformatf("unknown script command %0h at entry %0d", command, position - 1));
       endcase
     end
@@ -492,6 +516,8 @@ module hibbing_etr_tb;
     scan_in = '0;
     for (int i = 0; i < PARAM_SIZE; i++)
       param[i] = '0;
+    if (!$value$plusargs("slice_cycle_limit=%d", slice_cycle_limit))
+      slice_cycle_limit = SLICE_CYCLE_LIMIT;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR: no +test=NAME given");
@@ -547,6 +573,8 @@ module hibbing_etr_tb;
       $display("output words given in the first link cycles of a core reset: %0d", words_in_window);
     if (first_in_cycle >= 0 && last_out_cycle >= first_in_cycle)
       $display("core cycles from first input word to last output word: %0d", last_out_cycle - first_in_cycle + 1);
+    if (measure_slices > 0)
+      fail("the timed slices were never measured");
     if (status_exceptions != status_exceptions_allowed)
       fail($sformatf("%0d status packets after a dropped slice, case data says %0d",
                      status_exceptions, status_exceptions_allowed));

@@ -215,7 +215,7 @@ def config_packet(entries, length=None, header=0x18):
 # ============================================================================
 
 # Script commands of the bench
-DATA, WAIT, RATE, RESET, RESUME, MEASURE = range(6)
+DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES = range(7)
 
 
 class Run:
@@ -241,6 +241,11 @@ class Run:
     def measure(self):
         self.sync()
         self.items.append(("measure", None))
+
+    def measure_slices(self, count):
+        """The bench times the next COUNT slices, fed after the output is drained."""
+        self.sync()
+        self.items.append(("slices", count))
 
     def reset(self, core, delay, length, lost_units):
         """Reset of one domain while LOST_UNITS are being fed with the output held."""
@@ -313,6 +318,8 @@ def render(run, transcode):
             _, bins = evaluate()
             measure_at = (len(script), bins)
             script.append((MEASURE, 0))
+        elif kind == "slices":
+            script.append((SLICES, value))
         elif kind == "reset":
             core, delay, length = value
             script.append((RESET, int(core) << 31 | delay << 16 | length))
@@ -713,6 +720,15 @@ def edit_chroma_patterns(coded):
     return coded.macroblocks
 
 
+def edit_single_skips(coded):
+    """Every P slice is split into slices of one skipped macroblock."""
+    if coded.slice_type != 0:
+        return coded.macroblocks
+    for mb in coded.macroblocks:
+        mb.skip = True
+    return [[mb] for mb in coded.macroblocks]
+
+
 def edit_qp_delta(value):
     """mb_qp_delta of the first macroblock with a residual."""
     def edit(coded):
@@ -740,6 +756,8 @@ def written_streams(frames):
         "--qp", "8", "--bframes", "0"], noise=20, speed=5)
     sources["split_source"] = x264("split_source", 64, 48, 3, common + [
         "--qp", "30", "--chroma-qp-offset", "-12", "--bframes", "1", "--ref", "1"], noise=4, speed=2)
+    sources["short_source"] = x264("short_source", 64, 48, 8, common + [
+        "--qp", "30", "--bframes", "0", "--ref", "1", "--weightp", "0"], noise=4, speed=2)
 
     streams = {}
     streams["field_ipb"] = writer.to_fields(sources["field_source"])
@@ -756,6 +774,7 @@ def written_streams(frames):
     streams["worst_intra"] = writer.reencode(sources["worst8_source"], edit_worst_intra)
     streams["motion"] = writer.reencode(sources["edit_source"], edit_motion)
     streams["escapes"] = writer.reencode(sources["worst8_source"], edit_escapes)
+    streams["short"] = writer.reencode(sources["short_source"], edit_single_skips)
 
     # Slices that the transcoder must close early
     with writer.limits_lifted():
@@ -894,6 +913,18 @@ def build_runs(frames, written):
     run.units(get("frame_sparse"))
     run.units(get("motion"))
     run.units(get("escapes"))
+    runs.append(run)
+
+    # Slices of one skipped macroblock at full rate. The first P picture
+    # fills a context store, so every timed slice start hits one.
+    run = Run("short", seed=20)
+    short = get("short")
+    short_pictures = pictures(short)
+    run.units(parameter_sets(short) + short_pictures[0] + short_pictures[1])
+    timed = [unit for picture in short_pictures[2:] for unit in picture]
+    assert all(slice_type(unit) == 0 for unit in timed)
+    run.measure_slices(len(timed))
+    run.units(timed)
     runs.append(run)
 
     # Damaged and unsupported slices, each followed by a clean picture
