@@ -2247,13 +2247,17 @@ module etr_bin_control
   // Candidates one step ahead
   // The candidates of the next walk state are worked out from both successors
   // and registered, so the register file read starts from flip-flops instead
-  // of the syntax decode of the registered walk.
+  // of the syntax decode of the registered walk. All four are kept, with the
+  // bin that picks between them, which keeps the late bin off this path.
   ctx_ref_t    ahead00;
   ctx_ref_t    ahead01;
   ctx_ref_t    ahead10;
   ctx_ref_t    ahead11;
-  ctx_ref_t    cand0_q;
-  ctx_ref_t    cand1_q;
+  ctx_ref_t    ahead00_q;
+  ctx_ref_t    ahead01_q;
+  ctx_ref_t    ahead10_q;
+  ctx_ref_t    ahead11_q;
+  logic        ahead_bin_q;
 
   assign ahead00 = next_ctx(result0.next, 1'b0, slice_q);
   assign ahead01 = next_ctx(result0.next, 1'b1, slice_q);
@@ -2264,19 +2268,28 @@ module etr_bin_control
   // other than an advance loads the same reference next_ctx gives for them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand0_q <= header(7'd0);
-      cand1_q <= header(7'd0);
+      ahead00_q   <= header(7'd0);
+      ahead01_q   <= header(7'd0);
+      ahead10_q   <= header(7'd0);
+      ahead11_q   <= header(7'd0);
+      ahead_bin_q <= 1'b0;
     end else if (flush || walk_q.step == ST_IDLE || error_q) begin
-      cand0_q <= header(7'd0);
-      cand1_q <= header(7'd0);
+      ahead00_q   <= header(7'd0);
+      ahead01_q   <= header(7'd0);
+      ahead10_q   <= header(7'd0);
+      ahead11_q   <= header(7'd0);
+      ahead_bin_q <= 1'b0;
     end else if (advance) begin
-      cand0_q <= bin ? ahead10 : ahead00;
-      cand1_q <= bin ? ahead11 : ahead01;
+      ahead00_q   <= ahead00;
+      ahead01_q   <= ahead01;
+      ahead10_q   <= ahead10;
+      ahead11_q   <= ahead11;
+      ahead_bin_q <= bin;
     end
   end
 
-  assign cand0 = cand0_q;
-  assign cand1 = cand1_q;
+  assign cand0 = ahead_bin_q ? ahead10_q : ahead00_q;
+  assign cand1 = ahead_bin_q ? ahead11_q : ahead01_q;
 
   assign decide = (op == OP_CTX);
   assign select = (op != OP_NONE) && bin;

@@ -29,7 +29,6 @@ module etr_bin_ctx_file
   output logic [6:0] state_forward,
   output logic [5:0] table0,
   output logic [5:0] table1,
-  output logic [5:0] table_forward,
   output logic       pick1,
   output logic       pick_forward
 );
@@ -176,7 +175,6 @@ module etr_bin_ctx_file
   // state bit heavily, so the rest of the engine sees a light load.
   (* keep *) logic [5:0] table0_q;
   (* keep *) logic [5:0] table1_q;
-  (* keep *) logic [5:0] table_forward_q;
   logic       match0_q;
   logic       match1_q;
   logic       select_q;
@@ -202,7 +200,6 @@ module etr_bin_ctx_file
       state1_q        <= '0;
       table0_q        <= '0;
       table1_q        <= '0;
-      table_forward_q <= '0;
       match0_q        <= 1'b0;
       match1_q        <= 1'b0;
       forward_q       <= '0;
@@ -215,7 +212,6 @@ module etr_bin_ctx_file
       state1_q        <= read1;
       table0_q        <= read0[5:0];
       table1_q        <= read1[5:0];
-      table_forward_q <= new_state[5:0];
       match0_q        <= decide && (cand0 == current);
       match1_q        <= decide && (cand1 == current);
       forward_q       <= new_state;
@@ -234,13 +230,12 @@ module etr_bin_ctx_file
 
   // The state written by this step is forwarded when the next step reads the
   // same context, because the candidates were read before the write landed.
-  // The engine looks up all three states and picks afterwards.
+  // The engine tests all three rows and picks afterwards.
   assign state0        = state0_q;
   assign state1        = state1_q;
   assign state_forward = forward_q;
   assign table0        = table0_q;
   assign table1        = table1_q;
-  assign table_forward = table_forward_q;
   assign pick1         = select_q;
   assign pick_forward  = select_q ? match1_q : match0_q;
 

@@ -78,7 +78,6 @@ module etr_bin_decoder
   logic [6:0]  state_forward;
   logic [5:0]  table0;
   logic [5:0]  table1;
-  logic [5:0]  table_forward;
   logic        pick1;
   logic        pick_forward;
   logic [6:0]  new_state;
@@ -188,7 +187,6 @@ module etr_bin_decoder
     .state_forward (state_forward),
     .table0        (table0),
     .table1        (table1),
-    .table_forward (table_forward),
     .pick1         (pick1),
     .pick_forward  (pick_forward),
     .bits          (bits[31:23]),
@@ -218,7 +216,6 @@ module etr_bin_decoder
     .state_forward (state_forward),
     .table0        (table0),
     .table1        (table1),
-    .table_forward (table_forward),
     .pick1         (pick1),
     .pick_forward  (pick_forward)
   );

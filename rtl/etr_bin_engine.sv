@@ -5,6 +5,7 @@
 
 module etr_bin_engine
   import etr_tables_pkg::*;
+  import etr_bin_pkg::*;
 (
   input  logic       clk,
   input  logic       rst_n,
@@ -17,7 +18,6 @@ module etr_bin_engine
   input  logic [6:0] state_forward,
   input  logic [5:0] table0,
   input  logic [5:0] table1,
-  input  logic [5:0] table_forward,
   input  logic       pick1,
   input  logic       pick_forward,
   input  logic [8:0] bits,
@@ -27,22 +27,29 @@ module etr_bin_engine
   output logic [2:0] consumed
 );
 
-  localparam logic [1:0] OP_CTX    = 2'd1;
-  localparam logic [1:0] OP_BYPASS = 2'd2;
-  localparam logic [1:0] OP_TERM   = 2'd3;
-
   logic [8:0]  range_q;
   logic [8:0]  offset_q;
 
   logic [6:0]  ctx_state;
-  logic [7:0]  range_lps0;
-  logic [7:0]  range_lps1;
-  logic [7:0]  range_lps_forward;
+  logic [31:0] forward_lps_q;
+  logic [31:0] forward_mps_q;
+  logic        forward_from_lps_q;
+  logic [31:0] rows0;
+  logic [31:0] rows1;
+  logic [31:0] rows_forward;
+  logic [31:0] rows;
+  logic [3:0]  quarter;
+  logic [3:0]  take0;
+  logic [3:0]  take1;
+  logic [3:0]  take_forward_lps;
+  logic [3:0]  take_forward_mps;
+  logic        ctx_bin;
   logic [8:0]  offset_less_mps;
   logic [9:0]  range_less_offset;
-  logic        lps0;
-  logic        lps1;
-  logic        lps_forward;
+  logic [3:0]  beats0;
+  logic [3:0]  beats1;
+  logic [3:0]  beats_forward_lps;
+  logic [3:0]  beats_forward_mps;
   logic        mps;
   logic [5:0]  pstate;
   logic [7:0]  range_lps;
@@ -65,33 +72,69 @@ module etr_bin_engine
 
   // ---- Context bin ----------------------------------------------------------
 
-  // The range table is read for all three candidate states, and each result
-  // is compared at once with range - offset, formed from registers. Only the
-  // three compare bits are picked, so the bin is one compare after the table.
-  assign range_lps0        = range_tab_lps(table0, range_q[7:6]);
-  assign range_lps1        = range_tab_lps(table1, range_q[7:6]);
-  assign range_lps_forward = range_tab_lps(table_forward, range_q[7:6]);
+  // Each candidate's rangeTabLPS row is looked up while range - offset is
+  // formed, all four entries are compared with it, and the bin is an AND-OR of
+  // the compare bits under selects that come from registers alone. A negative
+  // difference is an LPS, and one above 255 never is.
+  function automatic logic [3:0] beats (input logic [31:0] row, input logic [9:0] difference);
+    for (int q = 0; q < 4; q++) begin
+      beats[q] = difference[9] || (!difference[8] && (row[8*q +: 8] >= difference[7:0]));
+    end
+  endfunction
+
+  function automatic logic [7:0] entry_of (input logic [31:0] row, input logic [1:0] q);
+    case (q)
+      2'd0:    return row[7:0];
+      2'd1:    return row[15:8];
+      2'd2:    return row[23:16];
+      default: return row[31:24];
+    endcase
+  endfunction
+
+  // The compare bit of the selected entry, inverted when the MPS is 1
+  function automatic logic pick_bin (input logic [3:0] compare, input logic [3:0] take,
+                                     input logic mps_value);
+    return |(compare & take & {4{!mps_value}}) | |(~compare & take & {4{mps_value}});
+  endfunction
+
+  assign rows0             = range_row(table0);
+  assign rows1             = range_row(table1);
   assign range_less_offset = {1'b0, range_q} - {1'b0, offset_q};
-  assign lps0              = ($signed({2'b00, range_lps0}) >= $signed(range_less_offset));
-  assign lps1              = ($signed({2'b00, range_lps1}) >= $signed(range_less_offset));
-  assign lps_forward       = ($signed({2'b00, range_lps_forward}) >= $signed(range_less_offset));
+  assign rows_forward      = forward_from_lps_q ? forward_lps_q : forward_mps_q;
+
+  assign beats0            = beats(rows0, range_less_offset);
+  assign beats1            = beats(rows1, range_less_offset);
+  assign beats_forward_lps = beats(forward_lps_q, range_less_offset);
+  assign beats_forward_mps = beats(forward_mps_q, range_less_offset);
+
+  // Selects
+  assign quarter          = 4'b0001 << range_q[7:6];
+  assign take0            = quarter & {4{!pick_forward && !pick1}};
+  assign take1            = quarter & {4{!pick_forward && pick1}};
+  assign take_forward_lps = quarter & {4{pick_forward && forward_from_lps_q}};
+  assign take_forward_mps = quarter & {4{pick_forward && !forward_from_lps_q}};
+
+  assign lps = |(beats0 & take0) | |(beats1 & take1)
+             | |(beats_forward_lps & take_forward_lps) | |(beats_forward_mps & take_forward_mps);
+
+  assign ctx_bin = pick_bin(beats0, take0, state0[6]) | pick_bin(beats1, take1, state1[6])
+                 | pick_bin(beats_forward_lps, take_forward_lps, state_forward[6])
+                 | pick_bin(beats_forward_mps, take_forward_mps, state_forward[6]);
 
   always_comb begin
     if (pick_forward) begin
       ctx_state = state_forward;
-      range_lps = range_lps_forward;
-      lps       = lps_forward;
+      rows      = rows_forward;
     end else if (pick1) begin
       ctx_state = state1;
-      range_lps = range_lps1;
-      lps       = lps1;
+      rows      = rows1;
     end else begin
       ctx_state = state0;
-      range_lps = range_lps0;
-      lps       = lps0;
+      rows      = rows0;
     end
   end
 
+  assign range_lps       = entry_of(rows, range_q[7:6]);
   assign mps             = ctx_state[6];
   assign pstate          = ctx_state[5:0];
   assign range_mps       = range_q - {1'b0, range_lps};
@@ -154,7 +197,7 @@ module etr_bin_engine
     range_next  = range_q;
     case (op)
       OP_CTX: begin
-        bin         = lps ^ mps;
+        bin         = ctx_bin;
         shift       = ctx_shift;
         keep_offset = ctx_offset;
         range_next  = ctx_range;
@@ -198,6 +241,20 @@ module etr_bin_engine
 
   assign shifted     = {keep_offset, bits[8:2]};
   assign offset_next = shifted[15 - shift -: 9];
+
+  // Rows of both possible successors of the decided state, for a next step
+  // that reads the same context
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_lps_q      <= '0;
+      forward_mps_q      <= '0;
+      forward_from_lps_q <= 1'b0;
+    end else if (advance) begin
+      forward_lps_q      <= range_row(trans_idx_lps(pstate));
+      forward_mps_q      <= range_row(trans_idx_mps(pstate));
+      forward_from_lps_q <= lps;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -99,6 +99,12 @@ package etr_bin_pkg;
     logic [6:0] index;
   } ctx_ref_t;
 
+  // rangeTabLPS of one state for q = 0 to 3, q = 0 in the low byte
+  function automatic logic [31:0] range_row (input logic [5:0] state);
+    return {etr_tables_pkg::range_tab_lps(state, 2'd3), etr_tables_pkg::range_tab_lps(state, 2'd2),
+            etr_tables_pkg::range_tab_lps(state, 2'd1), etr_tables_pkg::range_tab_lps(state, 2'd0)};
+  endfunction
+
   function automatic logic [2:0] ctx_bank_of (input int entry);
     if (entry >= BANK_A_BASE) begin
       return BANK_A;
