@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
        ETR_VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
 
-.PHONY: all test rules synth floorplan place cts route finish early check-floorplan \
+.PHONY: all test rules synth floorplan place cts grt route finish eco handoff early check-floorplan \
         check-targets check-scan check-xprop signoff design-files clean FORCE
 all: place
 
@@ -48,7 +48,8 @@ design-files:
 # -----------------------------------------------------------------------------
 FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/floorplan.tcl \
              flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_TCL := flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl
+PLACE_TCL := flow/pre_place.tcl flow/scan_seed.tcl flow/regions.tcl flow/scan_stitch.tcl \
+             flow/padding.tcl flow/placed_report.tcl
 
 $(STAMPS)/rules.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \
@@ -62,10 +63,14 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL)
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/grt.sha
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
+$(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/eco.tcl
 
 # -----------------------------------------------------------------------------
 # Manufacturability rules from the kit
@@ -103,16 +108,35 @@ $(BUILD)/cts.done: $(BUILD)/place.done $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	touch $@
 
-route: $(BUILD)/route.done
-$(BUILD)/route.done: $(BUILD)/cts.done $(STAMPS)/route.sha
+grt: $(BUILD)/grt.done
+$(BUILD)/grt.done: $(BUILD)/cts.done $(STAMPS)/grt.sha
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-grt
+	touch $@
+
+route: $(BUILD)/route.done
+$(BUILD)/route.done: $(BUILD)/grt.done $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 finish: $(BUILD)/finish.done
 $(BUILD)/finish.done: $(BUILD)/route.done $(STAMPS)/finish.sha
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	touch $@
+
+# Timing ECO on the routed database, written as a flow variant of its own
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/hibbing_etr/eco
+ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/hibbing_etr/eco
+
+eco: $(BUILD)/eco.done
+$(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
 # -----------------------------------------------------------------------------
@@ -129,7 +153,7 @@ check-floorplan: $(BUILD)/place.done
 # Project checks that the sign-off command does not make: trunk share,
 # reserved tracks, padding, port-register clocks, scan chains, unknown outputs
 CHECKS    := build/checks
-CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_ODB ?= $(ECO_RESULTS)/6_final.odb
 
 check-targets: $(BUILD)/place.done
 	$(PYTHON) scripts/measure_targets.py --odb $(CHECK_ODB) --floorplan $(RESULTS)/2_floorplan.odb \
@@ -144,9 +168,24 @@ check-xprop:
 # -----------------------------------------------------------------------------
 # Sign-off: the whole flow to GDS, every check, then the project's own
 # -----------------------------------------------------------------------------
-signoff: $(BUILD)/finish.done
+signoff: $(BUILD)/eco.done
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan check-targets check-scan check-xprop
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the final database
+# -----------------------------------------------------------------------------
+HANDOFF := build/handoff
+
+handoff: $(BUILD)/eco.done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(ORFS) FLOW_VARIANT=eco CORNERS=slow do-generate_abstract
+	$(ORFS) FLOW_VARIANT=eco CORNERS=fast do-generate_abstract
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
+	cp $(ECO_RESULTS)/hibbing_etr.lef $(ECO_RESULTS)/hibbing_etr_slow.lib \
+	  $(ECO_RESULTS)/hibbing_etr_fast.lib $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 clean:
 	rm -rf $(BUILD) build/signoff

@@ -1009,12 +1009,17 @@ flip-flops and chain 7 the link-domain flip-flops, so no chain crosses
 between the clocks. The macros are not in the chains. ``scan_en`` selects
 shift and enables every clock gate, and ``scan_mode`` routes the reset ports
 straight to the flip-flops. In the RTL ``scan_in`` is unused and
-``scan_out`` is tied low. The flow replaces the flip-flops by scan
-flip-flops after the floorplan and stitches the chains before placement.
-The core-domain flip-flops are split evenly over chains 0 to 6 in name
-order. A flip-flop whose output feeds only the next flip-flop, such as a
-synchronizer stage, is kept directly ahead of it in the chain, so no chain
-ends on the first stage of a synchronizer.
+``scan_out`` is tied low. Synthesis maps every flip-flop to a scan
+flip-flop, and the flow stitches the chains twice. Ahead of global
+placement they are stitched in name order, which keeps the registers of
+each unit together while the cells spread. After global placement they are
+stitched again by location. The core-domain flip-flops are then sorted from
+west to east and split evenly over chains 0 to 6, and each chain runs as a
+serpentine over rows of 50 µm through its own part of the strip. Chain 7
+runs the same way through the link-domain flip-flops. A flip-flop whose
+output feeds only the next flip-flop, such as a synchronizer stage, is kept
+directly ahead of it in the chain, so no chain ends on the first stage of a
+synchronizer.
 
 The two timing modes are listed below.
 
@@ -1195,6 +1200,15 @@ The bin decoder sits between the context stores and the neighbor macros,
 which it uses every cycle. Its write port and the encoder's read port meet
 under ``u_mbuf``. The encoder and the packer fill the east end, with the
 packer next to ``u_obuf``.
+
+The bin loop closes in one cycle through the walk register, the engine, the
+context file, the bit buffer and the record queue. These registers and the
+logic of their fan-in cones are held in a placement region from 450 to
+2,150 µm, over the full core height, which spans ``u_nbr1`` and both context
+stores. Without it one step of the loop crossed up to 2.5 mm of the strip.
+The region steers global placement only, and legalization runs without it.
+Global placement aims at a cell density of 0.72, which keeps the long wires
+of the loop short at the cost of some routing room.
 
 10.4 Pins
 ---------

@@ -9,7 +9,10 @@ source $::env(ETR_SETUP_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(ETR_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup first, bounded, since the bin loop stalls it; hold after it
+repair_timing_helper -setup -max_iterations 2000
+repair_timing_helper -hold
 etr_apply_padding
 detailed_placement
 check_placement

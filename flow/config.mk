@@ -75,11 +75,23 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.60
-export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/scan_stitch.tcl
+# The bin loop spans the walk register, the engine and the context file, so
+# a dense placement keeps its wires short (0.72 halved the placed TNS of 0.60)
+export PLACE_DENSITY         = 0.72
+export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/pre_place.tcl
+# The bin loop's region (x from, to in um) spans u_nbr1 and both context macros
+export ETR_LOOP_REGION       = 450 2150
+export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
+# The placement stage repairs setup against ideal clocks, with the same margin
+# as the clock-tree stage
+export ETR_PLACE_SETUP_MARGIN = 0.05
+export ETR_PLACE_REPAIR       ?= 1
+# Repair at placement stalls on the bin loop, so it is bounded here and the
+# clock-tree stage repairs against the built tree
+export ETR_PLACE_REPAIR_ITERATIONS = 1000
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

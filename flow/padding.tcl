@@ -4,4 +4,5 @@
 # =============================================================================
 
 source $::env(ETR_SETUP_TCL)
+etr_clear_regions
 etr_apply_padding

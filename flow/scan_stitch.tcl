@@ -1,10 +1,17 @@
 # =============================================================================
 # scan_stitch.tcl
-# Eight scan chains by clock domain, stitched in name order
+# Eight scan chains by clock domain, in name or location order
 # =============================================================================
 
 source $::env(ETR_SETUP_TCL)
 etr_apply_padding
+
+# Before global placement the chains go in name order, which keeps each
+# unit's registers together. After global placement they are stitched again
+# by location, ahead of the buffering of the resize step.
+if {![info exists ::etr_scan_order]} {
+  set ::etr_scan_order location
+}
 
 set block [etr_block]
 set chain_count 8
@@ -110,7 +117,7 @@ dict for {name inst} $flops {
   }
 }
 
-# Segments in name order, each domain on its own chains
+# Segments by domain, each placed at its first register
 set segments {core_clk {} link_clk {}}
 foreach name [lsort -dictionary [dict keys $flops]] {
   if {[dict exists $has_previous $name]} {
@@ -126,23 +133,76 @@ foreach name [lsort -dictionary [dict keys $flops]] {
     dict set seen $follower 1
     lappend segment $follower
   }
-  dict lappend segments [dict get $domain $name] $segment
+  lassign [[dict get $flops $name] getLocation] x y
+  dict lappend segments [dict get $domain $name] [list [etr_um $x] [etr_um $y] $segment]
 }
 
+# Serpentine over rows of 50 um, west to east on even rows
+proc etr_serpentine {placed} {
+  set keyed {}
+  foreach item $placed {
+    lassign $item x y segment
+    set row [expr {int($y / 50.0)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $segment]
+  }
+  set order {}
+  foreach item [lsort -real -index 1 $keyed] {
+    lappend order $item
+  }
+  set result {}
+  foreach item [lsort -integer -index 0 $order] {
+    lappend result [lindex $item 2]
+  }
+  return $result
+}
+
+proc etr_chain_order {group} {
+  if {$::etr_scan_order eq "location"} {
+    return [concat {*}[etr_serpentine $group]]
+  }
+  set result {}
+  foreach item $group {
+    lappend result {*}[lindex $item 2]
+  }
+  return $result
+}
+
+# The core registers are cut into seven chains of equal length, by location
+# from west to east, each as a serpentine through its own part of the strip
 set chains {}
-set core_flops [llength [concat {*}[dict get $segments core_clk]]]
+set core [dict get $segments core_clk]
+set link [dict get $segments link_clk]
+if {$::etr_scan_order eq "location"} {
+  set core [lsort -real -index 0 $core]
+  set link [etr_serpentine $link]
+} else {
+  set named {}
+  foreach item $link {
+    lappend named [lindex $item 2]
+  }
+  set link $named
+}
+set core_flops 0
+foreach item $core {
+  incr core_flops [llength [lindex $item 2]]
+}
 set per_chain [expr {int(ceil(double($core_flops) / $link_chain))}]
 set chain 0
 set length 0
-foreach segment [dict get $segments core_clk] {
+set group {}
+foreach item $core {
   if {$length >= $per_chain && $chain < $link_chain - 1} {
+    dict set chains $chain [etr_chain_order $group]
     incr chain
     set length 0
+    set group {}
   }
-  dict lappend chains $chain {*}$segment
-  incr length [llength $segment]
+  lappend group $item
+  incr length [llength [lindex $item 2]]
 }
-dict set chains $link_chain [concat {*}[dict get $segments link_clk]]
+dict set chains $chain [etr_chain_order $group]
+dict set chains $link_chain [concat {*}$link]
 
 # Stitch
 set enable [etr_port_net scan_en]
@@ -153,7 +213,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [etr_port_net "scan_in\[$chain\]"]
   foreach name [dict get $chains $chain] {
     set inst [dict get $flops $name]
-    foreach {pin net} [list SCD $previous SCE $enable] {
+    set pins [list SCD $previous]
+    if {$::etr_scan_order eq "name"} {
+      lappend pins SCE $enable
+    }
+    foreach {pin net} $pins {
       set iterm [$inst findITerm $pin]
       $iterm disconnect
       $iterm connect $net

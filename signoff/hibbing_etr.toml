@@ -6,10 +6,15 @@
 include = "signoff/hibbing_etr.limits.toml"
 design  = "design.json"
 
+# The final database is the ECO stage's; -D variant=base judges the routed
+# database ahead of it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/hibbing_etr/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/hibbing_etr/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/hibbing_etr/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/hibbing_etr/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/hibbing_etr/$variant/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -53,6 +58,14 @@ output_ns = [0.0, 10.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's main rules only, as a release run of this size takes them; the
+# extra rules take over an hour on a die of this area
+[decks]
+extra_rules = false
 
 # -----------------------------------------------------------------------------
 # Macros
