@@ -111,6 +111,16 @@ module etr_seq_status (
 
   // ---- Counters -------------------------------------------------------------
 
+  // Each bit toggles under the AND of every bit below it, which synthesis
+  // builds as a tree. A plain adder maps to a 32-stage ripple here.
+  function automatic logic [31:0] increment (input logic [31:0] value);
+    logic [31:0] toggle;
+    for (int i = 0; i < 32; i++) begin
+      toggle[i] = &(value | ~((32'd1 << i) - 32'd1));
+    end
+    return value ^ toggle;
+  endfunction
+
   // A packet that clears the counters is counted after the clear, so it reads 1.
   assign clear = apply_q && ctrl_written && clear_value;
 
@@ -129,19 +139,19 @@ module etr_seq_status (
       config_packets    <= {31'd0, count_config_q};
     end else begin
       if (count_transcoded_q) begin
-        slices_transcoded <= slices_transcoded + 32'd1;
+        slices_transcoded <= increment(slices_transcoded);
       end
       if (count_forwarded_q) begin
-        slices_forwarded <= slices_forwarded + 32'd1;
+        slices_forwarded <= increment(slices_forwarded);
       end
       if (count_dropped_q) begin
-        slices_dropped <= slices_dropped + 32'd1;
+        slices_dropped <= increment(slices_dropped);
       end
       if (count_truncated_q) begin
-        slices_truncated <= slices_truncated + 32'd1;
+        slices_truncated <= increment(slices_truncated);
       end
       if (count_config_q) begin
-        config_packets <= config_packets + 32'd1;
+        config_packets <= increment(config_packets);
       end
     end
   end
@@ -152,7 +162,7 @@ module etr_seq_status (
     end else if (clear) begin
       bins_decoded <= '0;
     end else if (bin_count_inc) begin
-      bins_decoded <= bins_decoded + 32'd1;
+      bins_decoded <= increment(bins_decoded);
     end
   end
 
