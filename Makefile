@@ -64,7 +64,7 @@ $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/grt.sha
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE

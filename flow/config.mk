@@ -76,11 +76,13 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # Placement
 # -----------------------------------------------------------------------------
 # The bin loop spans the walk register, the engine and the context file, so
-# a dense placement keeps its wires short (0.72 halved the placed TNS of 0.60)
-export PLACE_DENSITY         = 0.72
+# a dense placement keeps its wires short (0.66 and 0.72 both halved the
+# placed TNS of 0.60; 0.72 overflowed at global route)
+export PLACE_DENSITY         = 0.66
 export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/pre_place.tcl
-# The bin loop's region (x from, to in um) spans u_nbr1 and both context macros
-export ETR_LOOP_REGION       = 450 2150
+# The bin loop's region (x from, to in um) spans u_nbr1, u_nbr2 and both
+# context macros, and leaves the front end and the sequencer to its west
+export ETR_LOOP_REGION       = 700 2350
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/padding.tcl
@@ -109,6 +111,6 @@ export SETUP_SLACK_MARGIN     = 0.05
 # -----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/pre_route.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS   = 1

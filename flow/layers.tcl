@@ -5,12 +5,13 @@
 
 source $::env(ETR_SETUP_TCL)
 
-# Metal2 is crowded by cell pins and the macros' pin rows
-set_global_routing_layer_adjustment Metal2 0.65
-# Metal3 is derated by 0.3, not the usual 0.5. A quarter of Metal5 is reserved,
-# so signals must leave the rest of Metal5 to the clock trunks, whose only
-# horizontal layer it is.
-set_global_routing_layer_adjustment Metal3 0.3
+# Metal2 is crowded by cell pins and the macros' pin rows. It is derated by
+# 0.5, not 0.65, since the logic is placed at a density of 0.72.
+set_global_routing_layer_adjustment Metal2 0.5
+# Metal3 is derated by 0.25, not the usual 0.5. A quarter of Metal5 is
+# reserved, so signals must leave the rest of Metal5 to the clock trunks,
+# whose only horizontal layer it is.
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

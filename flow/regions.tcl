@@ -7,9 +7,9 @@ source $::env(ETR_SETUP_TCL)
 
 # The walk register, the engine, the context file, the bit buffer and the
 # record queue close the bin loop in one cycle. Their registers and the logic
-# in front of them are kept in one region above the neighbour macros, so that
-# the loop does not spread along the strip. The synthesized netlist is flat,
-# so the logic is found as the fan-in cone of the loop's registers.
+# in front of them are kept in one region, so that the loop does not spread
+# along the strip. The synthesized netlist is flat, so the logic is found as
+# the fan-in cone of the loop's registers.
 set ::etr_loop_units {u_bin_decoder.u_control. u_bin_decoder.u_engine. u_bin_decoder.u_ctx_file.
                 u_bin_decoder.u_bits. u_bin_decoder.u_fifo.}
 
@@ -71,8 +71,7 @@ foreach inst [dict values $members] {
   set area [expr {$area + [etr_um [$master getWidth]] * [etr_um [$master getHeight]]}]
 }
 
-# The region runs over the full core height, across u_nbr1 and both context
-# macros, and holds the loop at about the placement density
+# The region spans the full core height between the two x bounds of the flow
 lassign [etr_core_box] core_lx core_ly core_ux core_uy
 lassign $::env(ETR_LOOP_REGION) west east
 set region [odb::dbRegion_create $block bin_loop]
