@@ -48,8 +48,7 @@ design-files:
 # -----------------------------------------------------------------------------
 FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/floorplan.tcl \
              flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_TCL := flow/pre_place.tcl flow/scan_seed.tcl flow/regions.tcl flow/scan_stitch.tcl \
-             flow/padding.tcl flow/placed_report.tcl
+PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl
 
 $(STAMPS)/rules.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \

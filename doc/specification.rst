@@ -1202,13 +1202,11 @@ under ``u_mbuf``. The encoder and the packer fill the east end, with the
 packer next to ``u_obuf``.
 
 The bin loop closes in one cycle through the walk register, the engine, the
-context file, the bit buffer and the record queue. These registers and the
-logic of their fan-in cones are held in a placement region from 450 to
-2,150 µm, over the full core height, which spans ``u_nbr1`` and both context
-stores. Without it one step of the loop crossed up to 2.5 mm of the strip.
-The region steers global placement only, and legalization runs without it.
-Global placement aims at a cell density of 0.72, which keeps the long wires
-of the loop short at the cost of some routing room.
+context file, the bit buffer and the record queue, and these are spread over
+up to 2.5 mm of the strip. Global placement therefore aims at a cell density
+of 0.66, which keeps the loop's wires shorter than the default and leaves
+room for routing.
+
 
 10.4 Pins
 ---------

@@ -76,13 +76,10 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # Placement
 # -----------------------------------------------------------------------------
 # The bin loop spans the walk register, the engine and the context file, so
-# a dense placement keeps its wires short (0.66 and 0.72 both halved the
-# placed TNS of 0.60; 0.72 overflowed at global route)
+# a denser placement keeps its wires short (0.72 cut the placed TNS of 0.60
+# by 40%; 0.66 leaves more room for routing)
 export PLACE_DENSITY         = 0.66
-export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/pre_place.tcl
-# The bin loop's region (x from, to in um) spans u_nbr1, u_nbr2 and both
-# context macros, and leaves the front end and the sequencer to its west
-export ETR_LOOP_REGION       = 700 2350
+export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/scan_seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/padding.tcl

@@ -4,5 +4,4 @@
 # =============================================================================
 
 source $::env(ETR_SETUP_TCL)
-etr_clear_regions
 etr_apply_padding

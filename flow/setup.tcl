@@ -125,14 +125,3 @@ proc etr_apply_padding {} {
 proc etr_apply_layers {} {
   set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
 }
-
-# Regions steer global placement only. The detailed placer crashes on a
-# grouped cell with padding, so legalization runs without them.
-proc etr_clear_regions {} {
-  foreach region [[etr_block] getRegions] {
-    foreach group [$region getGroups] {
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-  }
-}
