@@ -11,7 +11,7 @@ read_sdc $::env(ETR_SDC)
 estimate_parasitics -placement
 
 # Setup first, bounded, since the bin loop stalls it; hold after it
-repair_timing_helper -setup -max_iterations 2000
+repair_timing_helper -setup -max_iterations 600
 repair_timing_helper -hold
 etr_apply_padding
 detailed_placement
