@@ -19,6 +19,16 @@ landing check               c5792b3  placement        -2.964    -2,611.6     -0.
 enable-extraction           97f8ae0  placement        -3.208    -871.9       -0.235     none        none   1.194 mm2
 global-route (Metal3 0.3)   07:42    global route     n/r       n/r          n/r        0           none   n/r
 landing check               e4ebc54  placement        -2.183    -857.4       -0.241     none        none   1.142 mm2
+cts (e4ebc54)               e4ebc54  clock tree       -1.447    n/r          n/r        none        none   n/r
+trial a                     11:58    placement        -2.495    -300.1       n/r        none        none   n/r
+trial b                     12:15    placement        -1.943    -797.4       -0.228     none        none   1.180 mm2
+trial d                     368cee4  placement        -2.438    -880.5       n/r        none        none   n/r
+trial e (density 0.72)      368cee4  placement        -2.057    -519.4       -0.220     none        none   1.189 mm2
+trial g (region)            368cee4  placement        -2.348    -414.3       -0.223     none        none   1.210 mm2
+flow, region, 0.72          fbe66c0  placement        -0.855    -30.2        -0.220     none        none   1.214 mm2
+flow, region, 0.72          fbe66c0  clock tree       -0.819    -38.9        0.050 met  none        none   n/r
+flow, region, 0.72          fbe66c0  global route     n/r       n/r          n/r        925 (GRT)   none   n/r
+flow, region 700-2350       9ce333c  placement        -2.953    -1,263.3     n/r        none        none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -27,6 +37,12 @@ clock-tree trial repaired setup from -1.017 ns to -0.249 ns (14 endpoints) and
 hold with 321 buffers, and global routing then stopped on GRT-0116 with 481 of
 its 492 overflows on Metal5 above u_nbr1's pin edge.
 
-Records: first-placement, ci-trial, enable-extraction, global-route. A landing check is
+Trial rows give placement before the placement stage's setup repair, and ran
+at four threads in build folders of their own; flow rows at fbe66c0 and later
+give the stage's figures after its repair. The e4ebc54 clock-tree run was
+stopped in its setup repair, and the 9ce333c run in its placement repair.
+
+Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
+region-route. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3 and in 1,097 s at e4ebc54.
