@@ -18,8 +18,13 @@ KIT_LEF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef
 DIE_AREA  := $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
 RULES     := $(BUILD)/rules/hibbing_etr_rules.tcl
 
-# Synthesis and library settings alone decide whether synthesis runs again
-SYNTH_SETTINGS := $(shell sed -n '/^\# Synthesis/,/^\# Floorplan/p' flow/config.mk | sha256sum | cut -c1-64)
+# Each stage reruns on a change of its own section of the flow settings
+section = $(shell sed -n '/^\# $(1)/,/^\# $(2)/p' flow/config.mk | sha256sum | cut -c1-64)
+SYNTH_SETTINGS := $(call section,Synthesis,Floorplan)
+FLOOR_SETTINGS := $(call section,config.mk,Synthesis) $(call section,Floorplan,Placement)
+PLACE_SETTINGS := $(call section,Placement,Clock tree)
+CTS_SETTINGS   := $(call section,Clock tree,Routing)
+ROUTE_SETTINGS := $(shell sed -n '/^\# Routing/,$$p' flow/config.mk | sha256sum | cut -c1-64)
 
 # Checks of 'make test'
 TEST_CHECKS  ?= lock,design,bench,mutants
@@ -57,13 +62,13 @@ $(STAMPS)/synth.sha: FORCE
 	@$(PYTHON) scripts/design_files.py --check
 	@$(PYTHON) scripts/stamp.py $@ $(RTL) design.json constraints/func.sdc "=$(SYNTH_SETTINGS)"
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(RULES) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/synth.sha $(RULES) $(FLOOR_TCL) flow/config.mk
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/synth.sha $(RULES) $(FLOOR_TCL) "=$(FLOOR_SETTINGS)"
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL)
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL) "=$(PLACE_SETTINGS)"
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl "=$(CTS_SETTINGS)"
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl "=$(ROUTE_SETTINGS)"
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/grt.sha
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
