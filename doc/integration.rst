@@ -229,5 +229,8 @@ into ``build/handoff/``. They are listed below.
    * - SDC
      - the constraints of ``func`` and ``shift`` as used for sign-off
 
-The views are taken from the routed database as it stands. Until sign-off
-passes, they carry the open items of the sign-off run.
+The views are taken from the database of the ECO stage as it stands.
+Until sign-off passes, they carry the open items of the sign-off run. Each
+Liberty file is written in a session with only its own corner loaded. The
+constraints used for it drive every input through ``sg13g2_buf_4``, so the
+arcs of the timing model include that driver's delay.

@@ -112,5 +112,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/pre_route.tcl
 # Timing repair after global routing ran 1,380 iterations at c85e810 and left
 # WNS at -1.475 ns, so the routed database goes to the ECO stage instead
 export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing. The global-route stage's own
+# repair legalizes the diodes against the padding rules only partly, and its
+# placement check then stops the stage (DPL-0033 at c059bca, one cell).
+export SKIP_ANTENNA_REPAIR     = 1
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS   = 1
