@@ -50,7 +50,7 @@ Trial        Change                                  WNS (ns)  TNS (ns)  Worst e
 e4ebc54      none                                    -2.183    -857.4    range_q to cand1
 a            rows registered in the context file     -2.495    -300.1    range_q to cand0
 b            change 1                                -1.943    -797.4    walk_q to walk_q
-c            changes 1 and 2, chains after placement -5.641    -1402.6   ctx_store word_q to mn_odd_q
+c            changes 1, 2, chains after placement    -5.641    -1402.6   ctx_store word_q to mn_odd_q
 d            changes 1 and 2                         -2.438    -880.5    walk_q to slice_error
 e            d, placement density 0.72               -2.057    -519.4    walk_q to walk_q
 g            e, bin loop region                      -2.348    -414.3    walk_q to ahead10_q
@@ -99,3 +99,6 @@ candidates (walk_q to ahead01_q, -1.03 ns) and the walk step (walk_q to
 walk_q, -1.03 ns). The counters were rewritten in 2938a79. The look-ahead
 path is still open, and the bar of -0.42 ns for placed
 timing is not met.
+
+The region did not route and was dropped later (see the region-route
+record), so the flow now places at density 0.66 with no region.

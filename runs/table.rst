@@ -29,6 +29,10 @@ flow, region, 0.72          fbe66c0  placement        -0.855    -30.2        -0.
 flow, region, 0.72          fbe66c0  clock tree       -0.819    -38.9        0.050 met  none        none   n/r
 flow, region, 0.72          fbe66c0  global route     n/r       n/r          n/r        925 (GRT)   none   n/r
 flow, region 700-2350       9ce333c  placement        -2.953    -1,263.3     n/r        none        none   n/r
+flow, no region, 0.66       c85e810  placement        -1.615    -805.4       -0.218     none        none   1.165 mm2
+flow, no region, 0.66       811c76c  clock tree       -1.627    -778.0       0.050 met  none        none   n/r
+flow, no region, 0.66       c85e810  global route     n/r       n/r          n/r        0           none   n/r
+flow, no region, 0.66       1acbd10  global route     n/r       n/r          n/r        0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -41,8 +45,12 @@ Trial rows give placement before the placement stage's setup repair, and ran
 at four threads in build folders of their own; flow rows at fbe66c0 and later
 give the stage's figures after its repair. The e4ebc54 clock-tree run was
 stopped in its setup repair, and the 9ce333c run in its placement repair.
+The global route of c85e810 ran on its clock-tree database of 811c76c with
+Metal2 and Metal3 derated by 0.5 and 0.25; its timing repair was stopped
+after 1,380 iterations (WNS -1.475 ns) and is now skipped.
 
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
-region-route. A landing check is
+region-route, look-ahead-unit, first-pass. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
-1,233 s at c5792b3 and in 1,097 s at e4ebc54.
+1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
+2,089 s at c059bca.

@@ -9,7 +9,7 @@ off yet.
 
 ![Placed hibbing_etr](runs/placed.png)
 
-The picture is the placed database of the flow at commit c85e810, drawn by
+The picture is the placed database of the flow at commit c85e810 (the run of `runs/2026-12-21-first-pass.rst`), drawn by
 `scripts/layout_picture.py`: the north macro row (input buffer, two context stores, record buffer,
 output buffer) and the south row (three neighbour macros) face the logic band between them.
 
@@ -20,12 +20,12 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | placed WNS -2.317 ns, TNS -1,099.7 ns before repair; -1.615 ns and -805.4 ns after the placement stage's repair | flow, c85e810 | open |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | placed WNS -2.317 ns, TNS -1,099.7 ns before repair, -1.615 ns and -805.4 ns after; -1.627 ns and -778.0 ns after the clock-tree stage | flow, c85e810 and 811c76c | open |
 | Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.615 ns (c85e810); -0.855 ns with the bin loop region at fbe66c0, which did not route | flow, c85e810 and fbe66c0 | open |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the failing paths after placement | flow, c85e810 | open until routed |
 | Scan shift | 25 MHz in mode `shift` | not timed (no routed database) | none | open |
-| Hold at fast corner | 50 ps | met with 846 buffers at the clock-tree stage of fbe66c0 | flow, fbe66c0 | open until routed |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c85e810 | constraints closed, slack open |
+| Hold at fast corner | 50 ps | met with 1,115 buffers at the clock-tree stage | flow, 811c76c | open until routed |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c059bca | constraints closed, slack open |
 | Starting utilization | 52% | 53.6% (cells and macros over the core at the floorplan); 57.5% after placement and repair | landing check, c85e810 | closed (the check allows 49 to 55%) |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | bench, 368cee4 and later | closed |
@@ -58,10 +58,12 @@ Open, each with its figure in `signoff/pending`:
   global routing could not clear (`runs/2026-12-21-region-route.rst`), so the region was
   dropped. Unit-level changes of the look-ahead decode gained at most 0.41 ns
   (`runs/2026-12-21-look-ahead-unit.rst`).
-- Routing and sign-off. The first complete pass (clock tree, routing, GDS, ECO, the full sign-off
-  run in both modes) is running at c85e810 and is not recorded here yet. Global routing of the
-  region database overflowed on Metal5 (925), and Metal2 and Metal3 are now derated by 0.5 and
-  0.25.
+- Routing and sign-off. The first pass of c85e810 reached global routing with no overflow (Metal2
+  and Metal3 derated by 0.5 and 0.25, again at 1acbd10) after a clock-tree stage that left setup at -1.627 ns (TNS
+  -778.0 ns) and met hold with 1,115 buffers (`runs/2026-12-21-first-pass.rst`). Detailed
+  routing, the GDS, the ECO stage, DRC, LVS, power, IR drop and the full sign-off run in both
+  modes have not been made. Global routing of the earlier region database overflowed on Metal5
+  (925).
 - RTL freeze is not declared, and the outline stays the trial outline of 3,800 x 950 um, because
   the bin loop still needs RTL work.
 - Size. Trial synthesis gave about twice the planned cell count, so the die was sized again from
@@ -82,8 +84,8 @@ Open, each with its figure in `signoff/pending`:
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It passed on a fresh clone of c85e810 with an empty HOME
-in 1,940 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
+floorplan check (`make check-floorplan`). It passed on a fresh clone of c059bca with an empty HOME
+in 2,089 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
 project's checks. The build folder is `build/`; every stage reruns only when the content of its
 inputs changes.
 
