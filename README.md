@@ -34,7 +34,7 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 | Padding violations | zero | 0 among 8,625 padded cells | check-targets on the placed database, e4ebc54 | closed at placement |
 | Shapes on reserved Metal5 tracks | zero | 0 for the grid; signal routing not made | check-targets on the placed database, e4ebc54 | open until routed |
 | Cell count | about 31,000 (estimate until trial synthesis) | 82,251 placed after repair | flow, c85e810 | estimate exceeded, see below |
-| Testbench coverage | 90% lines and branches | 97.09% lines, 94.89% branches | coverage, 368cee4 | closed |
+| Testbench coverage | 90% lines and branches | 97.10% lines, 94.88% branches | coverage, 368cee4 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | landing check, c059bca | closed |
 
 ## What is closed and what is open
