@@ -33,6 +33,7 @@ flow, no region, 0.66       c85e810  placement        -1.615    -805.4       -0.
 flow, no region, 0.66       811c76c  clock tree       -1.627    -778.0       0.050 met  none        none   n/r
 flow, no region, 0.66       c85e810  global route     n/r       n/r          n/r        0           none   n/r
 flow, no region, 0.66       1acbd10  global route     n/r       n/r          n/r        0           none   n/r
+flow, no region, 0.66       1acbd10  detailed route   -2.748    -1,153       -0.104     0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -50,7 +51,9 @@ Metal2 and Metal3 derated by 0.5 and 0.25; its timing repair was stopped
 after 1,380 iterations (WNS -1.475 ns) and is now skipped.
 
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
-region-route, look-ahead-unit, first-pass. A landing check is
+region-route, look-ahead-unit, first-pass, signoff-base. The detailed-route
+row gives the sign-off command's slack with extracted parasitics (hold at the
+slow corner) and the router's violations. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
 2,089 s at c059bca.

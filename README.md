@@ -20,11 +20,11 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | placed WNS -2.317 ns, TNS -1,099.7 ns before repair, -1.615 ns and -805.4 ns after; -1.627 ns and -778.0 ns after the clock-tree stage | flow, c85e810 and 811c76c | open |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.748 ns, TNS -1,153 ns routed and extracted; placed -1.615 ns after repair; -1.627 ns after the clock-tree stage | sign-off on base 1acbd10; flow c85e810 and 811c76c | open |
 | Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.615 ns (c85e810); -0.855 ns with the bin loop region at fbe66c0, which did not route | flow, c85e810 and fbe66c0 | open |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the failing paths after placement | flow, c85e810 | open until routed |
 | Scan shift | 25 MHz in mode `shift` | not timed (no routed database) | none | open |
-| Hold at fast corner | 50 ps | met with 1,115 buffers at the clock-tree stage | flow, 811c76c | open until routed |
+| Hold at fast corner | 50 ps | -0.089 ns at the fast corner after routing (17 endpoints at u_mbuf A_DIN); met with 1,115 buffers at the clock-tree stage | sign-off on base, 1acbd10 | open |
 | Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c059bca | constraints closed, slack open |
 | Starting utilization | 52% | 53.6% (cells and macros over the core at the floorplan); 57.5% after placement and repair | landing check, c85e810 | closed (the check allows 49 to 55%) |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
@@ -58,12 +58,19 @@ Open, each with its figure in `signoff/pending`:
   global routing could not clear (`runs/2026-12-21-region-route.rst`), so the region was
   dropped. Unit-level changes of the look-ahead decode gained at most 0.41 ns
   (`runs/2026-12-21-look-ahead-unit.rst`).
+- Final netlist. The routed database of 1acbd10 is not equal to its synthesized netlist: the
+  sign-off command's equivalence check finds 154 registers and 34 SRAM inputs that differ, and
+  gate-level simulation of the final netlist fails every bench run while that of the synthesized
+  netlist passes them all (`runs/2026-12-21-signoff-base.rst`). The cause is not found yet. The
+  structure check also reports two drivers on each of scan_out[0] to [7].
 - Routing and sign-off. The first pass of c85e810 reached global routing with no overflow (Metal2
-  and Metal3 derated by 0.5 and 0.25, again at 1acbd10) after a clock-tree stage that left setup at -1.627 ns (TNS
-  -778.0 ns) and met hold with 1,115 buffers (`runs/2026-12-21-first-pass.rst`). Detailed
-  routing, the GDS, the ECO stage, DRC, LVS, power, IR drop and the full sign-off run in both
-  modes have not been made. Global routing of the earlier region database overflowed on Metal5
-  (925).
+  and Metal3 derated by 0.5 and 0.25) after a clock-tree stage that left setup at -1.627 ns (TNS
+  -778.0 ns) and met hold with 1,115 buffers (`runs/2026-12-21-first-pass.rst`). Detailed routing
+  of 1acbd10 ended with no violation, and antennas were repaired with 247 diodes. With extracted
+  parasitics setup is -2.748 ns (1,082 endpoints) and hold -0.104 ns at the record buffer's SRAM
+  inputs. Placement, macros, grid, routing, antenna, corners, parasitics, clocks, crossings,
+  constrained, exceptions, sdc and size pass on that database. The ECO stage stops on RSZ-0074 in
+  its first repair, so there is no final GDS yet, and DRC, LVS, power and IR drop have not run.
 - RTL freeze is not declared, and the outline stays the trial outline of 3,800 x 950 um, because
   the bin loop still needs RTL work.
 - Size. Trial synthesis gave about twice the planned cell count, so the die was sized again from
