@@ -23,16 +23,16 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.748 ns, TNS -1,153 ns routed and extracted; placed -1.615 ns after repair; -1.627 ns after the clock-tree stage | sign-off on base 1acbd10; flow c85e810 and 811c76c | open |
 | Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.615 ns (c85e810); -0.855 ns with the bin loop region at fbe66c0, which did not route | flow, c85e810 and fbe66c0 | open |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the failing paths after placement | flow, c85e810 | open until routed |
-| Scan shift | 25 MHz in mode `shift` | not timed (no routed database) | none | open |
+| Scan shift | 25 MHz in mode `shift` | setup met at every corner (slack 15.44 ns slow); hold -0.104 ns on the same SRAM input paths as `func` | sign-off on base, 1acbd10 | open (hold) |
 | Hold at fast corner | 50 ps | -0.089 ns at the fast corner after routing (17 endpoints at u_mbuf A_DIN); met with 1,115 buffers at the clock-tree stage | sign-off on base, 1acbd10 | open |
 | Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c059bca | constraints closed, slack open |
 | Starting utilization | 52% | 53.6% (cells and macros over the core at the floorplan); 57.5% after placement and repair | landing check, c85e810 | closed (the check allows 49 to 55%) |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | bench, 368cee4 and later | closed |
-| Static IR drop | at most 3% per rail | not measured (no routed database) | none | open |
-| Clock trunk on Metal4 and Metal5 | at least 95% | not measured (no routed database) | none | open |
+| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist, so there is no activity | sign-off on base, 1acbd10 | open |
+| Clock trunk on Metal4 and Metal5 | at least 95% | not measured on the routed database | none | open |
 | Padding violations | zero | 0 among 8,625 padded cells | check-targets on the placed database, e4ebc54 | closed at placement |
-| Shapes on reserved Metal5 tracks | zero | 0 for the grid; signal routing not made | check-targets on the placed database, e4ebc54 | open until routed |
+| Shapes on reserved Metal5 tracks | zero | 0 for the grid at placement; not measured on the routed database | check-targets on the placed database, e4ebc54 | open |
 | Cell count | about 31,000 (estimate until trial synthesis) | 82,251 placed after repair | flow, c85e810 | estimate exceeded, see below |
 | Testbench coverage | 90% lines and branches | 97.10% lines, 94.88% branches | coverage, 368cee4 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | landing check, c059bca | closed |
@@ -42,7 +42,8 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 Closed: the specification, the reference model, the full RTL of all five units with the eight
 macros, the self-checking testbench with ten runs (all passing), coverage and mutants, the
 constraints for both modes, the flow through placement on the designed floorplan, the early
-sign-off on the placed database, and the project's scan shift, four-state and floorplan checks.
+sign-off on the placed database, and the project's four-state and floorplan checks. The scan
+shift check last passed on the placed database of e4ebc54 and has not run on the routed one.
 The flow now also has the clock-tree, global-route, detailed-route, finish, ECO (`make eco`) and
 hand-off (`make handoff`) stages.
 
