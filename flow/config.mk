@@ -75,10 +75,16 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-# The bin loop spans the walk register, the engine and the context file, so
-# a denser placement keeps its wires short (0.72 cut the placed TNS of 0.60
-# by 40%; 0.66 leaves more room for routing)
+# The bin loop spans the walk register, the engine and the context file.
+# Every routed run so far placed at 0.66. A denser placement of the loop
+# (0.72 in a region) cut its placed TNS but overflowed at global route.
 export PLACE_DENSITY         = 0.66
+# repair_design keeps 20% below Liberty's slew and capacitance limits,
+# since routed wires run longer than the placement estimates: the routed
+# database of 1acbd10 had 36 slew and 30 capacitance misses, most of them
+# SRAM outputs over their 64 fF
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/scan_seed.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl

@@ -51,6 +51,36 @@ proc etr_clock_root {iterm} {
   return ""
 }
 
+# A port buffer is the only cell on a port's net, as the placement step's
+# port buffering leaves it. The chains keep it: an input chain starts behind
+# it and an output chain ends in front of it.
+proc etr_port_buffer {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "A"
+      || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# The buffer that drives an output port's net alone
+proc etr_port_buffer_driver {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
 proc etr_port_net {name} {
   set bterm [[etr_block] findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -60,6 +90,15 @@ proc etr_port_net {name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [etr_block] $name]
     $bterm connect $net
+  }
+  set buffer [etr_port_buffer $net]
+  if {$buffer ne ""} {
+    set out [[$buffer findITerm X] getNet]
+    if {$out eq "NULL"} {
+      set out [odb::dbNet_create [etr_block] "[$buffer getName]_scan"]
+      [$buffer findITerm X] connect $out
+    }
+    return $out
   }
   return $net
 }
@@ -225,9 +264,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [etr_output_net $inst]
   }
 
-  # The output port is tied low until now
+  # The output port is tied low until now, or behind a port buffer
   set port [[etr_block] findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
+  set buffer ""
+  if {$old ne "NULL"} {
+    set buffer [etr_port_buffer_driver $old]
+  }
+  if {$buffer ne ""} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $previous
+    puts "scan chain $chain: [llength [dict get $chains $chain]] registers"
+    continue
+  }
   if {$old ne "NULL"} {
     $port disconnect
     if {[llength [$old getBTerms]] == 0} {
