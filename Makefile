@@ -53,7 +53,8 @@ design-files:
 # -----------------------------------------------------------------------------
 FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/floorplan.tcl \
              flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl
+PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl \
+             flow/rebuffer.tcl
 
 $(STAMPS)/rules.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \
@@ -66,7 +67,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(RULES) FORCE
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL) "=$(PLACE_SETTINGS)"
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl "=$(CTS_SETTINGS)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl flow/rebuffer.tcl "=$(CTS_SETTINGS)"
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl "=$(ROUTE_SETTINGS)"
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
@@ -74,7 +75,7 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/eco.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/eco.tcl flow/rebuffer.tcl
 
 # -----------------------------------------------------------------------------
 # Manufacturability rules from the kit

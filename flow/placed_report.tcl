@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(ETR_SETUP_TCL)
+source $::env(ETR_ROOT)/flow/rebuffer.tcl
 
 proc etr_placed_figures {stream label} {
   set cells 0
@@ -32,6 +33,10 @@ etr_placed_figures $stream placed
 if {$::env(ETR_PLACE_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ETR_PLACE_SETUP_MARGIN) -repair_tns 100 \
     -max_iterations $::env(ETR_PLACE_REPAIR_ITERATIONS) -verbose
+  if {[etr_remove_rebuffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  }
   etr_apply_padding
   detailed_placement
   check_placement
