@@ -141,6 +141,7 @@ $(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt
 	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
