@@ -9,9 +9,11 @@ whose 159 read-data bits it loads, and the context file east into the free
 band under u_mbuf. The worst repaired path ran 3.66 mm from the engine's
 offset_q[1] to the control's walk_q[26].
 
-Trials were placed from the floorplan of cdf51b6 with copies of the flow's
-placement scripts, at four threads, and judged at placement, then at the
-clock-tree stage and global route. None was detailed-routed.
+Trials were placed from the floorplan of cdf51b6 with copies of that
+commit's placement scripts, at four threads, and judged at placement, then
+at the clock-tree stage and global route. None was detailed-routed. Trials
+1 to 5 ran without the rebuffer chain removal of 09aaf20 (trial 3's WNS is
+set by such a chain), and trial 6 with it.
 
 How global placement treats a region
 ------------------------------------
@@ -40,7 +42,7 @@ clocks, placement parasitics) and the global route.
 =====  ============================================  ===============  ===============  ===================
 Trial  Region                                        Placed WNS/TNS   Repaired         Global route
 =====  ============================================  ===============  ===============  ===================
-base   none (cdf51b6 with the chain fix)             -2.310/-1,102    -1.608/-725      0 overflow
+base   none (09aaf20, with the chain removal)    -2.310/-1,102    -1.608/-725      0 overflow
 1      whole bin decoder, x 680-2110, y 140-790      GPL-0305         none             not run
 2      as 1 without keep-outs, x 740-2140            -1.567/-625      -0.402/-15.9     ~85,000, stopped
 3      x 795-2105, sequencer fenced east             -1.642/-292      -1.404/-8.7      not run

@@ -34,6 +34,16 @@ flow, no region, 0.66       811c76c  clock tree       -1.627    -778.0       0.0
 flow, no region, 0.66       c85e810  global route     n/r       n/r          n/r        0           none   n/r
 flow, no region, 0.66       1acbd10  global route     n/r       n/r          n/r        0           none   n/r
 flow, no region, 0.66       1acbd10  detailed route   -2.748    -1,153       -0.104     0           0      n/r
+flow, chains kept (before)  cdf51b6  placement        -2.749    -811.0       -0.217     none        none   1.166 mm2
+flow, chain removal         09aaf20  placement        -1.608    -724.7       -0.217     none        none   1.165 mm2
+flow, chain removal         09aaf20  clock tree       -1.651    -726.9       0.050 met  none        none   n/r
+flow, chain removal         09aaf20  global route     n/r       n/r          n/r        0           none   n/r
+flow, chain removal         09aaf20  detailed route   -1.860    -664.2       -0.070     0           0      n/r
+eco                         4c109ee  sign-off         -2.326    -991.7       met        0           0      n/r
+region trial 2              cdf51b6  placement        -0.402    -15.9        n/r        none        none   n/r
+region trial 5              cdf51b6  placement        -0.710    -58.4        n/r        none        none   n/r
+region trial 5              cdf51b6  clock tree       -0.536    -17.8        n/r        none        none   n/r
+region trial 5              cdf51b6  global route     n/r       n/r          n/r        1,118       none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -51,9 +61,16 @@ Metal2 and Metal3 derated by 0.5 and 0.25; its timing repair was stopped
 after 1,380 iterations (WNS -1.475 ns) and is now skipped.
 
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
-region-route, look-ahead-unit, first-pass, signoff-base. The detailed-route
+region-route, look-ahead-unit, first-pass, signoff-base, equiv-bisect,
+rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass. The 09aaf20
+detailed-route row gives the flow's own extraction after the finish stage
+(hold at the fast corner); the eco row gives the whole sign-off run, where
+every hold item passes and the DRC column counts the kit's deck. Region
+trials ran from the floorplan of cdf51b6 with its placement scripts (before
+the chain removal) in a work tree of their own; trial 2's global route was
+stopped near 85,000 overflow. The detailed-route
 row gives the sign-off command's slack with extracted parasitics (hold at the
 slow corner) and the router's violations. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
-2,089 s at c059bca.
+2,089 s at c059bca and in 1,527 s at 4c109ee.

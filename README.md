@@ -7,11 +7,22 @@ so installed receivers that decode only CAVLC show the headend's pictures bit-ex
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros, and it is not signed
 off yet.
 
-![Placed hibbing_etr](runs/placed.png)
+![Routed hibbing_etr](runs/routed.png)
 
-The picture is the placed database of the flow at commit c85e810 (the run of `runs/2026-12-21-first-pass.rst`), drawn by
-`scripts/layout_picture.py`: the north macro row (input buffer, two context stores, record buffer,
-output buffer) and the south row (three neighbour macros) face the logic band between them.
+The picture is the routed ECO database of the flow at commit 4c109ee (the run of
+`runs/2026-12-21-second-pass.rst`), drawn by `scripts/layout_picture.py`: the north macro row
+(input buffer, two context stores, record buffer, output buffer) and the south row (three
+neighbour macros) face the logic band between them, where Metal5 (yellow) carries most of the
+east-west wiring.
+
+## Sign-off state
+
+The whole sign-off (`signoff run signoff/hibbing_etr.toml -j 8 --record`) ran on the GDS and ECO
+database of the flow at 4c109ee. Its verdict is not SIGNOFF PASS. Two checks fail and stand in
+`signoff/pending`: slack (setup at the slow corner in mode func) and electrical (slew and
+capacitance). Every other check passes, among them equiv and gatesim on the final netlist, drc
+and lvs on the GDS, routing, antenna, power and IR drop, in both modes and at the slow, typical
+and fast corners. The record is `runs/2026-12-21-second-pass.rst`.
 
 ## Targets and measured results
 
@@ -20,80 +31,75 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.748 ns, TNS -1,153 ns routed and extracted; placed -1.615 ns after repair; -1.627 ns after the clock-tree stage | sign-off on base 1acbd10; flow c85e810 and 811c76c | open |
-| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.615 ns (c85e810); -0.855 ns with the bin loop region at fbe66c0, which did not route | flow, c85e810 and fbe66c0 | open |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | no link path among the failing paths after placement | flow, c85e810 | open until routed |
-| Scan shift | 25 MHz in mode `shift` | setup met at every corner (slack 15.44 ns slow); hold -0.104 ns on the same SRAM input paths as `func` | sign-off on base, 1acbd10 | open (hold) |
-| Hold at fast corner | 50 ps | -0.089 ns at the fast corner after routing (17 endpoints at u_mbuf A_DIN); met with 1,115 buffers at the clock-tree stage | sign-off on base, 1acbd10 | open |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | constraints pass the early sign-off (sdc 21/21, constrained 19/19, exceptions 3/3) | landing check, c059bca | constraints closed, slack open |
-| Starting utilization | 52% | 53.6% (cells and macros over the core at the floorplan); 57.5% after placement and repair | landing check, c85e810 | closed (the check allows 49 to 55%) |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.326 ns, TNS -991.7 ns at sign-off (1,063 of 16,944 endpoints); -1.608 ns placed after repair; -1.651 ns at the clock-tree stage | second-pass, 4c109ee | open |
+| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.608 ns (flow); -0.402 ns with a region for the whole bin decoder and -0.710 ns with one for the loop's units, neither of which routes globally | second-pass and loop-regions | open |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | +2.588 ns worst link_clk to link_clk slack at sign-off | second-pass, 4c109ee | closed |
+| Scan shift | 25 MHz in mode `shift` | setup and hold met at every corner | second-pass, 4c109ee | closed |
+| Hold | 50 ps at every corner | met at every corner and in both modes | second-pass, 4c109ee | closed |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | met (sdc 21/21, constrained 19/19, exceptions 3/3, slack items of the ports pass) | second-pass, 4c109ee | closed |
+| Slew and capacitance | Liberty's limits | 23 pins over slew and 6 over capacitance at the slow corner; u_ctx0 address inputs over their slew limit at every corner | second-pass, 4c109ee | open |
+| Starting utilization | 52% | 53.6% at the floorplan | check-targets, 4c109ee | closed (49 to 55% accepted) |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | bench, 368cee4 and later | closed |
-| Static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist, so there is no activity | sign-off on base, 1acbd10 | open |
-| Clock trunk on Metal4 and Metal5 | at least 95% | not measured on the routed database | none | open |
-| Padding violations | zero | 0 among 8,625 padded cells | check-targets on the placed database, e4ebc54 | closed at placement |
-| Shapes on reserved Metal5 tracks | zero | 0 for the grid at placement; not measured on the routed database | check-targets on the placed database, e4ebc54 | open |
-| Cell count | about 31,000 (estimate until trial synthesis) | 82,251 placed after repair | flow, c85e810 | estimate exceeded, see below |
-| Testbench coverage | 90% lines and branches | 97.10% lines, 94.88% branches | coverage, 368cee4 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | landing check, c059bca | closed |
+| Static IR drop | at most 3% per rail | 0.17% (VDD), 0.16% (VSS), with ideal supplies on the TopMetal1 pins | second-pass, 4c109ee | closed for the block's grid |
+| Clock trunk on Metal4 and Metal5 | at least 95% | 83.3% of 137,785 um | check-targets, 4c109ee | open |
+| Padding violations | zero | 0 among 8,766 padded cells | check-targets, 4c109ee | closed |
+| Shapes on reserved Metal5 tracks | zero | 0 | check-targets, 4c109ee | closed |
+| Port-register clocks | skew and insertion reported | slow: insertion 1.410 to 1.614 ns, skew 204 ps; fast: 0.547 to 0.626 ns, 79 ps | check-targets, 4c109ee | measured |
+| Cell count | about 31,000 (estimate until trial synthesis) | 82,238 placed after repair | second-pass, 4c109ee | estimate exceeded, see below |
+| Testbench coverage | 90% lines and branches | 97.10% lines, 94.88% branches; the coverage check passes at 4c109ee | coverage, 368cee4; second-pass | closed |
+| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes; survivors 28 and 98 | second-pass, 4c109ee | closed, survivors listed |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the full RTL of all five units with the eight
 macros, the self-checking testbench with ten runs (all passing), coverage and mutants, the
-constraints for both modes, the flow through placement on the designed floorplan, the early
-sign-off on the placed database, and the project's four-state and floorplan checks. The scan
-shift check last passed on the placed database of e4ebc54 and has not run on the routed one.
-The flow now also has the clock-tree, global-route, detailed-route, finish, ECO (`make eco`) and
-hand-off (`make handoff`) stages.
+constraints for both modes, and the flow from synthesis to GDS with its ECO stage. The final
+netlist is equal to the synthesized one (equiv), passes every gate-level run (gatesim) and
+shifts every pattern through all eight scan chains (check-scan). DRC with the kit's main rules,
+LVS, routing, antenna, power and IR drop pass.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup timing. The bin loop sets it. The engine was reworked in 368cee4 (the whole rangeTabLPS
-  row of each candidate is compared at once, and the bin is an AND-OR under registered selects),
-  and the decoded bin no longer reaches the look-ahead candidate registers. The worst paths now
-  run from the walk register through the walk step into the walk register and the look-ahead
-  candidates, and about a third of their delay is wire, because one step of the loop crosses up
-  to 2.5 mm of the strip (`runs/2026-12-21-bin-loop.rst`). A placement region for the loop cut
-  the placed TNS by half and gave -0.855 ns after repair, but its west edge made a wall that
-  global routing could not clear (`runs/2026-12-21-region-route.rst`), so the region was
-  dropped. Unit-level changes of the look-ahead decode gained at most 0.41 ns
-  (`runs/2026-12-21-look-ahead-unit.rst`).
-- Final netlist. The routed database of 1acbd10 is not equal to its synthesized netlist: the
-  sign-off command's equivalence check finds 154 registers and 34 SRAM inputs that differ, and
-  gate-level simulation of the final netlist fails every bench run while that of the synthesized
-  netlist passes them all (`runs/2026-12-21-signoff-base.rst`). The cause is not found yet. The
-  structure check also reports two drivers on each of scan_out[0] to [7].
-- Routing and sign-off. The first pass of c85e810 reached global routing with no overflow (Metal2
-  and Metal3 derated by 0.5 and 0.25) after a clock-tree stage that left setup at -1.627 ns (TNS
-  -778.0 ns) and met hold with 1,115 buffers (`runs/2026-12-21-first-pass.rst`). Detailed routing
-  of 1acbd10 ended with no violation, and antennas were repaired with 247 diodes. With extracted
-  parasitics setup is -2.748 ns (1,082 endpoints) and hold -0.104 ns at the record buffer's SRAM
-  inputs. Placement, macros, grid, routing, antenna, corners, parasitics, clocks, crossings,
-  constrained, exceptions, sdc and size pass on that database. The ECO stage stops on RSZ-0074 in
-  its first repair, so there is no final GDS yet, and DRC, LVS, power and IR drop have not run.
+- Setup timing. The bin loop sets it. Its walk register, engine and context file are placed up
+  to 1.7 mm apart, and one loop step crosses up to 3.7 mm of wire. A placement region for the
+  whole bin decoder met the placed bar (-0.402 ns) but doubled the horizontal demand inside the
+  region and could not be routed globally. A region for the loop's units alone gave -0.710 ns
+  placed and -0.536 ns after the clock tree, and overflowed at the macro corners
+  (`runs/2026-12-21-loop-regions.rst`). Two unit-level restructurings of the look-ahead gained
+  at most 0.41 ns on their own path and moved the limit to the next register stage
+  (`runs/2026-12-21-look-ahead-unit.rst`, `runs/2026-12-21-bin-loop-unit-2.rst`).
+- Electrical. A register next to u_ctx0 drives one gate 750 um away at 612.7 fF against 300 fF,
+  and u_ctx0's address inputs miss their slew limit. The ECO's repair_design left both.
+- Clock trunk share. The global router put trunk nets on Metal3, so only 83.3% of the trunk wire
+  is on Metal4 and Metal5. The tree builder also gives every gated clock of the context file
+  three sg13g2_buf_16.
 - RTL freeze is not declared, and the outline stays the trial outline of 3,800 x 950 um, because
-  the bin loop still needs RTL work.
+  the bin loop still needs RTL or floorplan work.
 - Size. Trial synthesis gave about twice the planned cell count, so the die was sized again from
   the measured area at 52%: 3,800 x 950 um instead of the plan's 3,320 x 830 um.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
   90. The target is the workload's average, which is met.
-- Two mutants survive, within the bars: an inverted clock at one context entry's gate, whose early
-  value is never read, and a next-state arm that no reachable state uses. The third, a context
-  load 32 cycles longer, is now caught by the short run's cycle bound.
+- Two mutants survive, within the bars, and have no better test yet: an inverted clock at one
+  context entry's gate (survivor 28), and u_sequencer.field_fail stuck at 0 in the logic of
+  sps_poc_type (survivor 98). The context load that was 32 cycles longer is caught by the short
+  run's cycle bound.
 - A slice that is closed before its first complete macroblock leaves as a slice with no
   macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
   drop such a slice instead.
+- The context file's comment calls table0_q and table1_q second copies of the state registers,
+  but synthesis merges them into state0_q and state1_q (`runs/2026-12-21-bin-loop-unit-2.rst`).
+- IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
 
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It passed on a fresh clone of c059bca with an empty HOME
-in 2,089 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
+floorplan check (`make check-floorplan`). It passed on a fresh clone of 4c109ee with an empty HOME
+in 1,527 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
 project's checks. The build folder is `build/`; every stage reruns only when the content of its
 inputs changes.
 
