@@ -225,7 +225,8 @@ into ``build/handoff/``. They are listed below.
    * - Netlist
      - the final Verilog netlist with the scan chains stitched
    * - SPEF
-     - the extracted parasitics at the slow and the fast corner
+     - the extracted parasitics, one file from the flow's nominal
+       extraction rules
    * - SDC
      - the constraints of ``func`` and ``shift`` as used for sign-off
 

@@ -1013,7 +1013,8 @@ straight to the flip-flops. In the RTL ``scan_in`` is unused and
 flip-flop, and the flow stitches the chains twice. Ahead of global
 placement they are stitched in name order, which keeps the registers of
 each unit together while the cells spread. After global placement they are
-stitched again by location. The core-domain flip-flops are then sorted from
+stitched again by location, behind the buffers that placement puts on the
+scan ports. The core-domain flip-flops are then sorted from
 west to east and split evenly over chains 0 to 6, and each chain runs as a
 serpentine over rows of 50 µm through its own part of the strip. Chain 7
 runs the same way through the link-domain flip-flops. A flip-flop whose
