@@ -111,8 +111,9 @@ proc etr_placement_violators {file} {
   return [lsort -unique $names]
 }
 
-# Detailed placement that moves only the given cells and cells placed since
-# the last call
+# Detailed placement in which only the given cells may move. Every other
+# placed cell is locked, the resizer's new cells too, and check_placement
+# at the end of the stage shows whether they were left legal.
 proc etr_legalize {movable} {
   set locked {}
   foreach inst [[etr_block] getInsts] {

@@ -70,7 +70,9 @@ Open, each with its figure in `signoff/pending`:
   at most 0.41 ns on their own path and moved the limit to the next register stage
   (`runs/2026-12-21-look-ahead-unit.rst`, `runs/2026-12-21-bin-loop-unit-2.rst`).
 - Electrical. A register next to u_ctx0 drives one gate 750 um away at 612.7 fF against 300 fF,
-  and u_ctx0's address inputs miss their slew limit. The ECO's repair_design left both.
+  and u_ctx0's address inputs miss their slew limit. The ECO's repair_design left both. It ran
+  with the finish stage's SPEF but without estimated parasitics for the nets that it changes
+  (EST-0027, wire load models), which is the first thing to change in the ECO stage.
 - Clock trunk share. The global router put trunk nets on Metal3, so only 83.3% of the trunk wire
   is on Metal4 and Metal5. The tree builder also gives every gated clock of the context file
   three sg13g2_buf_16.
@@ -82,10 +84,12 @@ Open, each with its figure in `signoff/pending`:
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
   90. The target is the workload's average, which is met.
-- Two mutants survive, within the bars, and have no better test yet: an inverted clock at one
-  context entry's gate (survivor 28), and u_sequencer.field_fail stuck at 0 in the logic of
-  sps_poc_type (survivor 98). The context load that was 32 cycles longer is caught by the short
-  run's cycle bound.
+- Two mutants survive, within the bars, and have no better test: an inverted clock at one context
+  entry's gate, whose early value is never read (survivor 28), and u_sequencer.field_fail stuck
+  at 0 in the logic of sps_poc_type (survivor 98). By reading the sequencer, not by a proof, the
+  second is equivalent: the only arm that it opens loads sps_poc_type from the stored parameter
+  set in ST_SH_SPS_LOAD, a state that requests no field, so no field can fail there. The context
+  load that was 32 cycles longer is caught by the short run's cycle bound.
 - A slice that is closed before its first complete macroblock leaves as a slice with no
   macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
   drop such a slice instead.
@@ -103,10 +107,10 @@ in 1,527 s. `make signoff` runs the whole flow to GDS, the ECO stage and the ful
 project's checks. The build folder is `build/`; every stage reruns only when the content of its
 inputs changes.
 
-Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` (timing
-repair on the routed database with extracted parasitics, written as the flow variant `eco`, which
-sign-off reads) and `handoff` (GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC into
-`build/handoff/`). The project's own checks cover what the sign-off command does not measure:
+Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` (slew,
+capacitance and hold repair on the routed database with the finish stage's parasitics, setup
+repair with `ETR_ECO_SETUP=1`, written as the flow variant `eco`, which sign-off reads) and `handoff` (GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC into
+`build/handoff/`; made once from the ECO database of 4c109ee, not checked at a chip top). The project's own checks cover what the sign-off command does not measure:
 `make check-scan` (a shift through all eight chains of the database's netlist), `make check-xprop`
 (a four-state Icarus run in which no output is unknown after reset), `make check-targets`
 (utilization, trunk share on Metal4 and Metal5, padding, shapes on reserved tracks, port-register
