@@ -116,7 +116,10 @@ port-register clocks        slow: insertion 1.410 to 1.614 ns, skew 204 ps;
 The trunk share misses because the global router's guides put trunk nets
 on Metal3. For example clknet_3_3_2_link_clk_regs has 14 guide boxes on
 Metal3, 5 on Metal4 and none on Metal5, and 440 of its 510 um of wire is on
-Metal2 and Metal3. The clock layer range given by set_routing_layers does
-not reach these nets. The clock-tree builder also gives every gated clock of
+Metal2 and Metal3, although it drives only six clock buffers. The clock
+layer range given by set_routing_layers does not reach these nets. A probe
+that marked every net of the trees as a clock net (setSigType CLOCK) before
+global routing on the clock-tree database gave the same guides for it (14
+on Metal3, 5 on Metal4), so the cause is still open. The clock-tree builder also gives every gated clock of
 the context file (seven registers) its own three sg13g2_buf_16, which makes
 2,669 of the tree's buffers.
