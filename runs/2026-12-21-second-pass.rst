@@ -46,8 +46,16 @@ Sign-off
 --------
 
 Every check of the whole run is listed below, for both modes and the slow,
-typical and fast corners. Checks that passed apart from a pending row that
-the run asked to remove are listed as passing; those rows were removed.
+typical and fast corners. The run read the pending list of the database of
+1acbd10, so every check that now passes also failed one item, its pending
+row, which the run asked to remove. Those checks are listed as passing, and
+the rows were removed. The run ended::
+
+    SIGNOFF FAIL hibbing_etr (not signed off): 10 passed; failed: gatesim, equiv, rtl, ...
+      open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+    figures: ... power_mw=69.067 period_ns=8.333 setup_slack_ns=-2.3255 hold_slack_ns=0.036329 ...
+
+It has not been repeated with the new pending list.
 
 ==============  ==============================================================
 Check           Result on the ECO database of 4c109ee
@@ -78,6 +86,9 @@ ir              passes: 0.17% (VDD) and 0.16% (VSS) worst static drop,
 lvs             passes (SRAMs as black boxes)
 drc             passes (the kit's main rules; extra rules and density not
                 run)
+rtl             passes (5,073 s; with scan_en = 0, scan_out not compared)
+goals           passes (97.95 Mbin/s on the workload)
+record          writes 15 figures to runs/signoff.csv
 mutants         passes; survivors 28 (an inverted clock at one context
                 entry's gate) and 98 (u_sequencer.field_fail stuck at 0 in
                 the logic of sps_poc_type)

@@ -12,17 +12,19 @@ off yet.
 The picture is the routed ECO database of the flow at commit 4c109ee (the run of
 `runs/2026-12-21-second-pass.rst`), drawn by `scripts/layout_picture.py`: the north macro row
 (input buffer, two context stores, record buffer, output buffer) and the south row (three
-neighbour macros) face the logic band between them, where Metal5 (yellow) carries most of the
-east-west wiring.
+neighbour macros) face the logic band between them.
 
 ## Sign-off state
 
 The whole sign-off (`signoff run signoff/hibbing_etr.toml -j 8 --record`) ran on the GDS and ECO
-database of the flow at 4c109ee. Its verdict is not SIGNOFF PASS. Two checks fail and stand in
-`signoff/pending`: slack (setup at the slow corner in mode func) and electrical (slew and
-capacitance). Every other check passes, among them equiv and gatesim on the final netlist, drc
-and lvs on the GDS, routing, antenna, power and IR drop, in both modes and at the slow, typical
-and fast corners. The record is `runs/2026-12-21-second-pass.rst`.
+database of the flow at 4c109ee and ended with SIGNOFF FAIL, so the block is not signed off. Two
+checks fail on the design: slack (setup at the slow corner in mode func) and electrical (slew and
+capacitance), both in `signoff/pending`. Every other check passes its items, among them rtl,
+equiv and gatesim on the final netlist, drc and lvs on the GDS, routing, antenna, power and IR
+drop, in both modes and at the slow, typical and fast corners. The other failures of that run
+were pending rows of the earlier database that asked to be removed; they are removed, and the
+run has not been repeated with the new list. Its figures are in `runs/signoff.csv` (power
+69.1 mW, hold slack +0.036 ns). The record is `runs/2026-12-21-second-pass.rst`.
 
 ## Targets and measured results
 
