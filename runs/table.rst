@@ -73,4 +73,4 @@ row gives the sign-off command's slack with extracted parasitics (hold at the
 slow corner) and the router's violations. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
-2,089 s at c059bca and in 1,527 s at 4c109ee.
+2,089 s at c059bca, in 1,527 s at 4c109ee and in 1,347 s at 8ca013e.

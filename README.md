@@ -104,8 +104,8 @@ Open, each with its figure in `signoff/pending`:
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It passed on a fresh clone of 4c109ee with an empty HOME
-in 1,527 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
+floorplan check (`make check-floorplan`). It passed on a fresh clone of 8ca013e with an empty HOME
+in 1,347 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
 project's checks. The build folder is `build/`; every stage reruns only when the content of its
 inputs changes.
 
