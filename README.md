@@ -34,7 +34,7 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.326 ns, TNS -991.7 ns at sign-off (1,063 of 16,944 endpoints); -1.608 ns placed after repair; -1.651 ns at the clock-tree stage | second-pass, 4c109ee | open |
-| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.608 ns (flow); -0.402 ns with a region for the whole bin decoder and -0.710 ns with one for the loop's units, neither of which routes globally | second-pass and loop-regions | open |
+| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.608 ns (flow); -0.402 ns with a region for the whole bin decoder and -0.710 ns with one for the loop's units, neither of which routes globally | second-pass, 09aaf20; loop-regions trials from the floorplan and scripts of cdf51b6 | open |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | +2.588 ns worst link_clk to link_clk slack at sign-off | second-pass, 4c109ee | closed |
 | Scan shift | 25 MHz in mode `shift` | setup and hold met at every corner | second-pass, 4c109ee | closed |
 | Hold | 50 ps at every corner | met at every corner and in both modes | second-pass, 4c109ee | closed |
