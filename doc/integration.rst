@@ -116,10 +116,11 @@ macros are not in the chains. During shift ``scan_en`` also enables every
 clock gate.
 
 
-4 Pins and layers
-=================
+4 Outline, pins and layers
+==========================
 
-The pins are placed as listed below.
+The block is a rectangle of 3,856 by 964 µm (3.717 mm²) with its origin
+at the south-west corner. The pins are placed as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +176,42 @@ over the block is listed below.
    * - TopMetal2
      - free
 
-The reserved bands hold 496 of the 1,977 Metal5 tracks (0.42 µm pitch)
-over the outline height. Band k, for k from 0 to 7, is 25.82 µm high and
-centred at (k + 0.5) x 103.75 µm above the south edge of the outline, so
-the lowest spans 38.96 to 64.78 µm. The bands hold no shape of the block.
+The reserved bands hold 576 of the 2,296 Metal5 tracks (0.42 µm pitch)
+over the outline height, 72 tracks or 30.02 µm to a band, and hold no
+shape of the block. They run over the full width of the outline, at the
+heights listed below (µm above its south edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Band
+     - From
+     - To
+   * - 0
+     - 45.26
+     - 75.28
+   * - 1
+     - 165.38
+     - 195.40
+   * - 2
+     - 286.34
+     - 316.36
+   * - 3
+     - 406.46
+     - 436.48
+   * - 4
+     - 527.42
+     - 557.44
+   * - 5
+     - 647.54
+     - 677.56
+   * - 6
+     - 768.50
+     - 798.52
+   * - 7
+     - 888.62
+     - 918.64
 
 
 5 Power

@@ -15,7 +15,8 @@ so that installed receivers that decode only CAVLC can show streams from
 High-profile headends. The decoded video of the output is bit-exact with
 that of the input. The block is one hardened level, ``hibbing_etr``, closed
 in IHP SG13G2 at 120 MHz with eight SRAM macros. It was planned at about
-31,000 standard cells, and its first synthesis is given in section 10.1.
+31,000 standard cells, and its synthesized size at RTL freeze is given in
+section 10.1.
 The chip carries one instance.
 
 What is seen at the ports and registers is specified in the interface
@@ -1125,20 +1126,22 @@ inputs to the reset synchronizers.
 ------------
 
 The outline is a 4:1 east-west strip between the DDR controller to the
-north and the transport processor to the south. The plan's first outline of
-3,320 by 830 µm was sized for the estimated 31,000 cells. It is fixed at
-RTL freeze from the measured cell area at 52% starting utilization,
-counting cells and macros over the core.
+north and the transport processor to the south. It was fixed at RTL freeze
+from the measured cell area at 52% starting utilization, counting cells and
+macros over the core.
 
-The first synthesis of the complete RTL mapped about 62,700 cells with
-0.978 mm² of cell area at the floorplan, twice the estimate, and the
-macros take 0.847 mm². On the first outline that is 69% of the core, and
-the macro placer could not place the rows. The trial outline was therefore
-derived from the measured area: (0.978 + 0.847) / 0.52 = 3.51 mm² of core,
-which as a 4:1 strip gives a die of 3,800 by 950 µm and a core of
-3,779.52 by 926.10 µm (245 rows of 3.78 µm) inside margins of about 10 µm.
-Its starting utilization is 53.1%. The sizes derived below are those of the
-trial outline, which holds until RTL freeze.
+At the floorplan of the frozen RTL (ABC buffers removed, scan flip-flops
+and tap cells in) the cells take 1.028 mm² and the eight macros 0.847 mm².
+The core therefore needs (1.028 + 0.847) / 0.52 = 3.606 mm². As a 4:1
+strip with margins of about 10 µm this gives a die of 3,856 by 964 µm
+(3.717 mm²) and a core of 3,835.20 by 941.22 µm (3.610 mm², 249 rows of
+3.78 µm and 7,990 sites of 0.48 µm), for a starting utilization of 51.9%.
+
+The plan's first outline of 3,320 by 830 µm was sized for an estimated
+31,000 cells. The first synthesis of the complete RTL mapped about 62,700
+cells with 0.978 mm² of cell area, and on that outline the macro placer
+could not place the rows. A trial outline of 3,800 by 950 µm, derived from
+that first area in the same way, served until RTL freeze.
 
 10.2 Macro rows
 ---------------
@@ -1180,17 +1183,17 @@ The macro sizes from the kit are listed below.
      - 118.78 µm
 
 The north row holds 2,896 µm of macros. It is spread from end to end of
-the core, so its four channels are each 221 µm wide, well above the
+the core, so its four channels are each 235 µm wide, well above the
 minimum of 40 µm. The south row holds 2,353 µm of macros and starts at the
 west end of the core with channels of 80 µm. The channel between
 ``u_nbr1`` and ``u_nbr2`` then lies at 1,659 to 1,739 µm from the west
 edge, near the centre of the strip, where the clocks enter. The south row
-ends at 2,524 µm, and the 1,266 µm east of it are open.
+ends at 2,524 µm, and the 1,322 µm east of it are open.
 
 Every macro has a hard placement keep-out of 10 µm. The channels are left
-open to placement, because at 221 µm they hold logic of the units above
-them. The logic band between the rows is 588 µm high under the 512x32
-macros, 670 µm under the context stores and 706 µm east of ``u_nbr2``.
+open to placement, because at 235 µm they hold logic of the units above
+them. The logic band between the rows is 603 µm high under the 512x32
+macros, 685 µm under the context stores and 721 µm east of ``u_nbr2``.
 
 10.3 Placement of the units
 ---------------------------
@@ -1203,10 +1206,35 @@ under ``u_mbuf``. The encoder and the packer fill the east end, with the
 packer next to ``u_obuf``.
 
 The bin loop closes in one cycle through the walk register, the engine, the
-context file, the bit buffer and the record queue, and these are spread over
-up to 2.5 mm of the strip. Global placement therefore aims at a cell density
-of 0.66, which keeps the loop's wires shorter than the default and leaves
-room for routing.
+context file, the bit buffer and the record queue. Without guidance the
+placer spreads these over up to 2.5 mm of the strip, because the neighbor
+macros pull the control west and the free band under ``u_mbuf`` draws the
+context file east. Global placement therefore holds them in a region, and
+the sequencer in a second one west of it. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Units
+     - Box (x, y in µm)
+   * - Bin loop
+     - control, engine, context file, bit buffer and record queue of the
+       bin decoder
+     - 900 to 2,226, 175 to 735
+   * - Sequencer
+     - sequencer
+     - 540 to 895, 175 to 715
+
+Each region holds its units' registers and the logic of their fan-in cones,
+and every other cell is kept out of it. The boxes leave a strip of 80 µm
+under the context macros for the context store and one of 35 µm over the
+neighbor macros for their read registers. The regions steer global
+placement only. The placer counts every placement blockage against a
+region's free area, so the macro keep-outs are taken out during global
+placement and drawn again before legalization. Global placement aims at a
+cell density of 0.66.
 
 
 10.4 Pins
@@ -1248,8 +1276,8 @@ The pins are placed as listed below.
      - TopMetal1
      - the grid straps
 
-Each link edge holds 34 pins in 83 µm, well inside the 467 µm of logic band
-that reaches it.
+Each link edge holds 34 pins in 83 µm, well inside the logic band, which is
+603 µm high at the west edge and 721 µm at the east edge.
 
 
 11 Power grid and manufacturability rules
@@ -1315,10 +1343,9 @@ are listed below with the measured targets.
 The script reads the Metal5 pitch and direction from the technology LEF,
 and the signal pins of every cell from the cell LEF. Seven cells of the
 library have six or more signal pins, among them every scan flip-flop.
-Metal5 runs east to west at a pitch of 0.42 µm, so the 950 µm height of
-the trial outline holds 2,262 tracks. The bands reserve 568 of them
-(25.1%), 71 tracks or 29.6 µm to a band, with band centres about 118.8 µm
-apart. The bands are drawn as
+Metal5 runs east to west at a pitch of 0.42 µm, so the 964 µm height of
+the outline holds 2,296 tracks. The bands reserve 576 of them (25.1%), 72
+tracks or 30.0 µm to a band, with band centres about 120.5 µm apart. The bands are drawn as
 routing blockages that the grid, the clock trunks and every signal respect.
 Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and
 followpins. Project scripts measure the three targets on the routed design.
@@ -1405,8 +1432,13 @@ control output is unknown after reset. The full sign-off run also checks
 the clock-domain crossings, equivalence, timing in both modes at both
 corners, the layout, the power grid and the static IR drop. Measured
 figures of the implementation are kept in the run records. This document
-quotes only the first synthesis (section 10.1), because it sets the
+quotes only the cell area at RTL freeze (section 10.1), because it sets the
 outline.
+
+The RTL is frozen at the content of commit 2938a79, the last change to the
+RTL and its file list. A later change to the RTL needs a reason from a
+timing or sign-off report, a review finding or a failing test, named with
+the change.
 
 
 13 References

@@ -53,13 +53,14 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core sized for 52% starting utilization of cells and macros, as a 4:1 strip.
-# At the floorplan (ABC buffers removed, scan flip-flops in) the cells take
-# 0.978 mm2 and the eight macros 0.847 mm2, so the core needs 1.825 / 0.52 =
-# 3.51 mm2, or 3747 x 937 um. The die is 3800 x 950 um. The core is 245 rows of
-# 3.78 um and 7874 sites of 0.48 um (3779.52 x 926.10 um), for 52.1%.
-export DIE_AREA              = 0 0 3800 950
-export CORE_AREA             = 10.08 11.34 3789.60 937.44
+# Core sized at RTL freeze for 52% starting utilization of cells and macros,
+# as a 4:1 strip. At the floorplan of 4c109ee (ABC buffers removed, scan
+# flip-flops and taps in) the cells take 1.028 mm2 and the eight macros
+# 0.847 mm2, so the core needs 1.875 / 0.52 = 3.606 mm2. The die is 3856 x 964
+# um. The core is 249 rows of 3.78 um and 7990 sites of 0.48 um
+# (3835.20 x 941.22 um, 3.610 mm2), for 51.9%.
+export DIE_AREA              = 0 0 3856 964
+export CORE_AREA             = 10.08 11.34 3845.28 952.56
 export MAKE_TRACKS           = $(ETR_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL         = $(ETR_ROOT)/flow/layers.tcl
 # Pins go in through the pad-ring hook, from the macro slots, so that the
@@ -85,10 +86,21 @@ export PLACE_DENSITY         = 0.66
 # SRAM outputs over their 64 fF
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
-export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/scan_seed.tcl
+# Placement regions for global placement only (x and y from and to, um). The
+# loop box holds the units of the one-cycle bin recurrence and the record
+# queue, between the input and record buffers, with a strip of 80 um under
+# the context macros for the context store and 35 um over the neighbor
+# macros for their read registers. The sequencer sits west of it, between
+# the front end and the loop.
+export ETR_LOOP_UNITS        ?= u_bin_decoder.u_control u_bin_decoder.u_engine \
+                                u_bin_decoder.u_ctx_file u_bin_decoder.u_bits u_bin_decoder.u_fifo
+export ETR_LOOP_REGION       ?= 900 175 2226 735
+export ETR_SEQUENCER_REGION  ?= 540 175 895 715
+export ETR_FRONT_END_REGION  ?=
+export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
-export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/padding.tcl
-export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/padding.tcl
+export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/loop_legalize.tcl
+export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
 # The placement stage repairs setup against ideal clocks, with the same margin
 # as the clock-tree stage
