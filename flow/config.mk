@@ -90,12 +90,14 @@ export CAP_MARGIN            = 20
 # loop box holds the units of the one-cycle bin recurrence and the record
 # queue, between the input and record buffers, with a strip of 80 um under
 # the context macros for the context store and 35 um over the neighbor
-# macros for their read registers. The sequencer sits west of it, between
-# the front end and the loop.
+# macros for their read registers. Its cells take about 0.6 of it once
+# global placement has resized them; at 0.69 the placer left the box's
+# south half packed and global routing did not converge. The sequencer sits
+# west of it, under the input buffer, between the front end and the loop.
 export ETR_LOOP_UNITS        ?= u_bin_decoder.u_control u_bin_decoder.u_engine \
                                 u_bin_decoder.u_ctx_file u_bin_decoder.u_bits u_bin_decoder.u_fifo
-export ETR_LOOP_REGION       ?= 900 175 2226 735
-export ETR_SEQUENCER_REGION  ?= 540 175 895 715
+export ETR_LOOP_REGION       ?= 706 175 2226 735
+export ETR_SEQUENCER_REGION  ?= 300 175 696 715
 export ETR_FRONT_END_REGION  ?=
 export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
