@@ -44,6 +44,15 @@ region trial 2              cdf51b6  placement        -0.402    -15.9        n/r
 region trial 5              cdf51b6  placement        -0.710    -58.4        n/r        none        none   n/r
 region trial 5              cdf51b6  clock tree       -0.536    -17.8        n/r        none        none   n/r
 region trial 5              cdf51b6  global route     n/r       n/r          n/r        1,118       none   n/r
+region t7 (repaired)        d7f68bb  placement        -0.442    -18.6        -0.255     none        none   1.214 mm2
+region t9 (repaired)        d7f68bb  placement        -0.129    -0.480       -0.221     none        none   1.197 mm2
+region u7 (repaired)        a43867e  placement        -0.653    -17.3        -0.242     none        none   1.212 mm2
+flow, regions a             a43867e  placement        -0.018    -0.022       -0.247     none        none   1.193 mm2
+flow, regions a             a43867e  clock tree       -0.106    -0.4         0.050 met  none        none   n/r
+flow, regions a             a43867e  global route     n/r       n/r          n/r        76,115      none   n/r
+flow, regions b             29d3efe  placement        -0.087    -0.196       -0.240     none        none   1.181 mm2
+flow, regions b             29d3efe  clock tree       -0.012    -0.0         0.050 met  none        none   n/r
+flow, regions b             29d3efe  global route     n/r       n/r          n/r        0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -60,9 +69,15 @@ The global route of c85e810 ran on its clock-tree database of 811c76c with
 Metal2 and Metal3 derated by 0.5 and 0.25; its timing repair was stopped
 after 1,380 iterations (WNS -1.475 ns) and is now skipped.
 
+The third region series (loop-regions-3) gives the figures after the
+placement stage's repair for every row. Rows t7 and t9 ran at four threads
+on the trial outline with the placement scripts of a43867e; u7 ran at four
+threads on the outline of RTL freeze; a and b are the flow at eight threads.
+Run a's global route was stopped at its 25th extra iteration, still rising.
+
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
 region-route, look-ahead-unit, first-pass, signoff-base, equiv-bisect,
-rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass. The 09aaf20
+rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass, loop-regions-3. The 09aaf20
 detailed-route row gives the flow's own extraction after the finish stage
 (hold at the fast corner); the eco row gives the whole sign-off run, where
 every hold item passes and the DRC column counts the kit's deck. Region
