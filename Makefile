@@ -134,13 +134,17 @@ $(BUILD)/finish.done: $(BUILD)/route.done $(STAMPS)/finish.sha
 # Timing ECO on the routed database, written as a flow variant of its own
 ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/hibbing_etr/eco
 ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/hibbing_etr/eco
+# The ECO times the routed database with sign-off's own extraction
+ECO_PARASITICS := build/signoff/eco_parasitics
 
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	signoff run $(CONFIG) --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt
+	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt \
+	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

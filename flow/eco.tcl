@@ -15,8 +15,12 @@ set_propagated_clock [all_clocks]
 etr_apply_layers
 etr_apply_padding
 
-# Parasitics of the finish stage, for every corner
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Parasitics as sign-off extracts them, one file a corner. The finish
+# stage's own extraction read the worst path 0.47 ns faster than sign-off
+# did at 4c109ee, mostly from the via resistances that sign-off sets.
+set spef_dir $::env(ECO_SPEF_DIR)
+read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
 
 proc etr_eco_figures {stream label} {
   puts $stream [format "%-8s slow_wns_ns %.3f  slow_tns_ns %.3f  fast_hold_ns %.3f  slow_hold_ns %.3f" \
@@ -153,14 +157,13 @@ global_route -start_incremental
 set misplaced [etr_placement_violators [file rootname $report]_placement_start.json]
 puts $stream "misplaced_at_start [llength $misplaced]"
 
-# Slew, capacitance and hold. Setup is repaired only on request, since
-# each resized or moved cell costs detailed routing time here. Sign-off
-# reads the slow corner at 1.12 times the nominal capacitance, and a repair
-# at the flow's 20% left 15 slew and 3 capacitance misses after rerouting,
-# so this one keeps 40% below the limits.
+# Slew, capacitance, hold and setup. A repair at the flow's 20% left 15
+# slew and 3 capacitance misses after rerouting at 4c109ee, so this one
+# keeps 40% below the limits. Setup is repaired unless ETR_ECO_SETUP is 0,
+# by resizing within each cell's footprint.
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-if {[info exists ::env(ETR_ECO_SETUP)] && $::env(ETR_ECO_SETUP)} {
+if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint -verbose
   if {[etr_remove_rebuffer_chains] > 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
