@@ -1209,8 +1209,9 @@ The bin loop closes in one cycle through the walk register, the engine, the
 context file, the bit buffer and the record queue. Without guidance the
 placer spreads these over up to 2.5 mm of the strip, because the neighbor
 macros pull the control west and the free band under ``u_mbuf`` draws the
-context file east. Global placement therefore holds them in a region, and
-the sequencer in a second one west of it. The regions are listed below.
+context file east. Global placement therefore holds them in a region
+between the input and record buffers, and the sequencer in a second one
+under ``u_ibuf``, next to the loop. The regions are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1222,16 +1223,17 @@ the sequencer in a second one west of it. The regions are listed below.
    * - Bin loop
      - control, engine, context file, bit buffer and record queue of the
        bin decoder
-     - 900 to 2,226, 175 to 735
+     - 706 to 2,226, 175 to 735
    * - Sequencer
      - sequencer
-     - 540 to 895, 175 to 715
+     - 300 to 696, 175 to 715
 
 Each region holds its units' registers and the logic of their fan-in cones,
 and every other cell is kept out of it. The boxes leave a strip of 80 µm
 under the context macros for the context store and one of 35 µm over the
-neighbor macros for their read registers. The regions steer global
-placement only. The placer counts every placement blockage against a
+neighbor macros for their read registers. The loop's cells fill about 0.6
+of their box once global placement has resized them, which leaves room to
+route. The regions steer global placement only. The placer counts every placement blockage against a
 region's free area, so the macro keep-outs are taken out during global
 placement and drawn again before legalization. Global placement aims at a
 cell density of 0.66.
