@@ -53,6 +53,9 @@ flow, regions a             a43867e  global route     n/r       n/r          n/r
 flow, regions b             29d3efe  placement        -0.087    -0.196       -0.240     none        none   1.181 mm2
 flow, regions b             29d3efe  clock tree       -0.012    -0.0         0.050 met  none        none   n/r
 flow, regions b             29d3efe  global route     n/r       n/r          n/r        0           none   n/r
+third pass                  04ec660  detailed route   -1.417    -182.9       -0.109     0           0      n/r
+third pass, eco             04ec660  ECO              -1.204    -26.4        -0.040     0           0      n/r
+third pass, sign-off        04ec660  sign-off         -1.710    -129.8       -0.088     0           0      1.323 mm2
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -74,10 +77,13 @@ placement stage's repair for every row. Rows t7 and t9 ran at four threads
 on the trial outline with the placement scripts of a43867e; u7 ran at four
 threads on the outline of RTL freeze; a and b are the flow at eight threads.
 Run a's global route was stopped at its 25th extra iteration, still rising.
+The third pass (third-pass) gives the routed database by sign-off's
+extraction, the ECO's result by the flow's extraction, and the sign-off
+run.
 
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
 region-route, look-ahead-unit, first-pass, signoff-base, equiv-bisect,
-rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass, loop-regions-3. The 09aaf20
+rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass, loop-regions-3, third-pass. The 09aaf20
 detailed-route row gives the flow's own extraction after the finish stage
 (hold at the fast corner); the eco row gives the whole sign-off run, where
 every hold item passes and the DRC column counts the kit's deck. Region
@@ -88,4 +94,5 @@ row gives the sign-off command's slack with extracted parasitics (hold at the
 slow corner) and the router's violations. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
-2,089 s at c059bca, in 1,527 s at 4c109ee and in 1,347 s at 8ca013e.
+2,089 s at c059bca, in 1,527 s at 4c109ee, in 1,347 s at 8ca013e and in
+1,218 s at 04ec660.

@@ -9,22 +9,23 @@ off yet.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the routed ECO database of the flow at commit 4c109ee (the run of
-`runs/2026-12-21-second-pass.rst`), drawn by `scripts/layout_picture.py`: the north macro row
+The picture is the routed database of the flow at commit 04ec660 (the run of
+`runs/2026-12-22-third-pass.rst`), drawn by `scripts/layout_picture.py`: the north macro row
 (input buffer, two context stores, record buffer, output buffer) and the south row (three
-neighbour macros) face the logic band between them.
+neighbor macros) face the logic band between them.
 
 ## Sign-off state
 
 The whole sign-off (`signoff run signoff/hibbing_etr.toml -j 8 --record`) ran on the GDS and ECO
-database of the flow at 4c109ee and ended with SIGNOFF FAIL, so the block is not signed off. Two
-checks fail on the design: slack (setup at the slow corner in mode func) and electrical (slew and
-capacitance), both in `signoff/pending`. Every other check passes its items, among them rtl,
-equiv and gatesim on the final netlist, drc and lvs on the GDS, routing, antenna, power and IR
-drop, in both modes and at the slow, typical and fast corners. The other failures of that run
-were pending rows of the earlier database that asked to be removed; they are removed, and the
-run has not been repeated with the new list. Its figures are in `runs/signoff.csv` (power
-69.1 mW, hold slack +0.036 ns). The record is `runs/2026-12-21-second-pass.rst`.
+database of the flow at 04ec660 and ended with SIGNOFF FAIL, so the block is not signed off. Four
+checks fail on the design: slack (setup at the slow corner in mode func, and hold at one SRAM
+data input in both modes), electrical (slew at the context stores' address inputs), antenna (one
+net) and clocks (one register's clock-pin slew at typical). All four stand in `signoff/pending`;
+the run read the list of the previous pass, which named only slack and electrical, so antenna and
+clocks were reported as failed rather than open. Every other check passes, among them rtl, equiv
+and gatesim on the final netlist, drc and lvs on the GDS, routing, power (69.53 mW) and IR drop
+(0.17%), in both modes and at the slow, typical and fast corners. Its figures are in
+`runs/signoff.csv`. The record is `runs/2026-12-22-third-pass.rst`.
 
 ## Targets and measured results
 
@@ -33,55 +34,64 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -2.326 ns, TNS -991.7 ns at sign-off (1,063 of 16,944 endpoints); -1.608 ns placed after repair; -1.651 ns at the clock-tree stage | second-pass, 4c109ee | open |
-| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -1.608 ns (flow); -0.402 ns with a region for the whole bin decoder and -0.710 ns with one for the loop's units, neither of which routes globally | second-pass, 09aaf20; loop-regions trials from the floorplan and scripts of cdf51b6 | open |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | +2.588 ns worst link_clk to link_clk slack at sign-off | second-pass, 4c109ee | closed |
-| Scan shift | 25 MHz in mode `shift` | setup and hold met at every corner | second-pass, 4c109ee | closed |
-| Hold | 50 ps at every corner | met at every corner and in both modes | second-pass, 4c109ee | closed |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | met (sdc 21/21, constrained 19/19, exceptions 3/3, slack items of the ports pass) | second-pass, 4c109ee | closed |
-| Slew and capacitance | Liberty's limits | 23 pins over slew and 6 over capacitance at the slow corner; u_ctx0 address inputs over their slew limit at every corner | second-pass, 4c109ee | open |
-| Starting utilization | 52% | 53.6% at the floorplan | check-targets, 4c109ee | closed (49 to 55% accepted) |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -1.710 ns, TNS -129.8 ns (573 of 16,948 endpoints) at sign-off; -0.087 ns placed after repair, -0.012 ns at the clock-tree stage, -1.417 ns routed before the ECO (sign-off's extraction) | third-pass, 04ec660 | open |
+| Placed setup, bar of the trial netlist | WNS no worse than -0.42 ns | -0.087 ns, TNS -0.196 ns after the placement stage's repair (-1.033 ns before it); the landing check's placement gave the same figures | third-pass and landing check, 29d3efe to 04ec660 | closed |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | third-pass, 04ec660 | closed |
+| Scan shift | 25 MHz in mode `shift` | setup met at every corner; hold misses with the func-mode hold miss below | third-pass, 04ec660 | open (hold) |
+| Hold | 50 ps at every corner | one SRAM data input (u_mbuf A_DIN[8] from u_fifo.word_q[2][8]) misses by 0.088 ns slow, 0.061 ns typical, 0.054 ns fast in both modes; every other endpoint meets | third-pass, 04ec660 | open |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc 21/21, constrained 19/19, exceptions 3/3 pass | third-pass, 04ec660 | closed |
+| Slew and capacitance | Liberty's limits | slow: 27 pins over slew (u_ctx0 and u_ctx1 B_ADDR[3], 1.598 ns against 0.595 ns) and 1 over capacitance (u_nbr0 A_DOUT[53], 65.5 fF against 64 fF); typical 8, fast 5 pins over slew | third-pass, 04ec660 | open |
+| Clock tree | sign-off's clock items | clocks fails 2 of 16 items (clock-pin slew at typical 189.5 ps against 150 ps at u_ctx_file.pending_q) | third-pass, 04ec660 | open |
+| Antenna | the kit's rules | 1 net over its ratio after the ECO's antenna round (net49341 on Metal3 at _204840_/A, 260.3 against 200) | third-pass, 04ec660 | open |
+| Starting utilization | 52% | 51.9% on the outline of RTL freeze | check-targets, 04ec660 | closed |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | bench, 368cee4 and later | closed |
-| Static IR drop | at most 3% per rail | 0.17% (VDD), 0.16% (VSS), with ideal supplies on the TopMetal1 pins | second-pass, 4c109ee | closed for the block's grid |
-| Clock trunk on Metal4 and Metal5 | at least 95% | 83.3% of 137,785 um | check-targets, 4c109ee | open |
-| Padding violations | zero | 0 among 8,766 padded cells | check-targets, 4c109ee | closed |
-| Shapes on reserved Metal5 tracks | zero | 0 | check-targets, 4c109ee | closed |
-| Port-register clocks | skew and insertion reported | slow: insertion 1.410 to 1.614 ns, skew 204 ps; fast: 0.547 to 0.626 ns, 79 ps | check-targets, 4c109ee | measured |
-| Cell count | about 31,000 (estimate until trial synthesis) | 82,238 placed after repair | second-pass, 4c109ee | estimate exceeded, see below |
-| Testbench coverage | 90% lines and branches | 97.10% lines, 94.88% branches; the coverage check passes at 4c109ee | coverage, 368cee4; second-pass | closed |
-| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes; survivors 28 and 98 | second-pass, 4c109ee | closed, survivors listed |
+| Static IR drop | at most 3% per rail | 0.155% (VDD), 0.172% (VSS), with ideal supplies on the TopMetal1 pins | third-pass, 04ec660 | closed for the block's grid |
+| Clock trunk on Metal4 and Metal5 | at least 95% | 82.3% of 153,640 um | check-targets, 04ec660 | open |
+| Padding violations | zero | 0 among 8,766 padded cells | check-targets, 04ec660 | closed |
+| Shapes on reserved Metal5 tracks | zero | 0 | check-targets, 04ec660 | closed |
+| Port-register clocks | skew and insertion reported | slow: insertion 1.525 to 1.633 ns, skew 108 ps; fast: 0.591 to 0.632 ns, 42 ps | check-targets, 04ec660 | measured |
+| Cell count | about 31,000 (estimate until trial synthesis) | 84,258 placed after repair | third-pass, 04ec660 | estimate exceeded, see below |
+| Testbench coverage | 90% lines and branches | the coverage check passes | third-pass, 04ec660 | closed |
+| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes; survivors 28 and 98 | third-pass, 04ec660 | closed, survivors listed |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the full RTL of all five units with the eight
-macros, the self-checking testbench with ten runs (all passing), coverage and mutants, the
-constraints for both modes, and the flow from synthesis to GDS with its ECO stage. The final
-netlist is equal to the synthesized one (equiv), passes every gate-level run (gatesim) and
-shifts every pattern through all eight scan chains (check-scan). DRC with the kit's main rules,
-LVS, routing, antenna, power and IR drop pass.
+macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
+for both modes, and the flow from synthesis to GDS with its ECO stage. RTL freeze is declared at
+the content of 2938a79, and the outline is derived from the frozen RTL's cell area at 52%: a
+die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification, section
+10.1). Placement regions hold the bin loop and the sequencer together, and the placed design
+meets the trial netlist's bar (-0.087 ns after repair, against -0.42 ns).
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup timing. The bin loop sets it. Its walk register, engine and context file are placed up
-  to 1.7 mm apart, and one loop step crosses up to 3.7 mm of wire. A placement region for the
-  whole bin decoder met the placed bar (-0.402 ns) but doubled the horizontal demand inside the
-  region and could not be routed globally. A region for the loop's units alone gave -0.710 ns
-  placed and -0.536 ns after the clock tree, and overflowed at the macro corners
-  (`runs/2026-12-21-loop-regions.rst`). Two unit-level restructurings of the look-ahead gained
-  at most 0.41 ns on their own path and moved the limit to the next register stage
-  (`runs/2026-12-21-look-ahead-unit.rst`, `runs/2026-12-21-bin-loop-unit-2.rst`).
-- Electrical. A register next to u_ctx0 drives one gate 750 um away at 612.7 fF against 300 fF,
-  and u_ctx0's address inputs miss their slew limit. The ECO's repair_design left both. It ran
-  with the finish stage's SPEF but without estimated parasitics for the nets that it changes
-  (EST-0027, wire load models), which is the first thing to change in the ECO stage.
-- Clock trunk share. The global router put trunk nets on Metal3, so only 83.3% of the trunk wire
-  is on Metal4 and Metal5. The tree builder also gives every gated clock of the context file
-  three sg13g2_buf_16.
-- RTL freeze is not declared, and the outline stays the trial outline of 3,800 x 950 um, because
-  the bin loop still needs RTL or floorplan work.
-- Size. Trial synthesis gave about twice the planned cell count, so the die was sized again from
-  the measured area at 52%: 3,800 x 950 um instead of the plan's 3,320 x 830 um.
+- Setup timing after routing. Placement and the clock tree now meet the clock, but the routed
+  database reads -1.417 ns by sign-off's extraction before the ECO and -1.710 ns at sign-off (TNS -129.8 ns, against -991.7 ns in the previous pass).
+  The placement and clock-tree stages estimate wires with the platform's RC values, which read
+  the loop's look-ahead path about 1 ns faster than sign-off's extraction (via resistance of
+  20 ohm a cut, slow-corner capacitance 1.12 times nominal), so their repair aims at a target
+  that is too easy. Before the ECO the worst routed path was a detoured context-store net that an
+  a21oi_1 drove at 219 fF; at sign-off the worst is the look-ahead path (walk_q[598] to
+  ahead00_q[3]). Calibrating the estimates to sign-off's extraction is the next step.
+- The ECO stage. It now reads sign-off's extraction and repairs setup (from -1.417 ns to
+  -0.241 ns by its own count), but times the nets that it changes with wire load models
+  (EST-0027), and its 1,023 changed cells made 2,824 nets route again; its result reads hold
+  -0.135 ns at the slow corner in the flow's extraction and leaves one antenna net. Run without
+  setup repair on the same routed database, it gave -1.932 ns at sign-off, so setup repair stays
+  on. A version
+  that estimates changed nets from placement, repairs long SRAM nets within a wire length and
+  checks a child extraction in up to two rounds was tried on the database of 4c109ee (electrical
+  misses from 29 to 1 there); it has not run end to end and is not merged.
+- Electrical and clock items: the context stores' address nets detour around the north macro row and miss their slew limits at every corner, one neighbor-macro output is 1.5 fF over its load limit, and one antenna net is left after the ECO's single antenna round; the clocks check fails on one register's clock-pin slew at typical (189.5 ps against 150 ps). Hold misses at one SRAM data input (u_mbuf A_DIN[8]) by up to 0.088 ns, which the ECO's hold repair left.
+- Clock trunk share, 82.3% against 95%. The global router keeps a clock net to the Metal4 and
+  Metal5 range only when the net has a non-default rule wider than one track, so the trunk nets
+  without one get Metal3 guides. A rule of double spacing on every trunk net and one
+  sg13g2_buf_16 abutted to each small clock gate, in place of the tree builder's three, reached
+  95.0 to 95.5% by an estimate from global-route guides on the database of 4c109ee; that has not
+  been detailed-routed. This pass also cleared the non-default rule of the gated-branch nets to
+  let the packed loop route, which works against the trunk share.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
@@ -90,13 +100,13 @@ Open, each with its figure in `signoff/pending`:
   entry's gate, whose early value is never read (survivor 28), and u_sequencer.field_fail stuck
   at 0 in the logic of sps_poc_type (survivor 98). By reading the sequencer, not by a proof, the
   second is equivalent: the only arm that it opens loads sps_poc_type from the stored parameter
-  set in ST_SH_SPS_LOAD, a state that requests no field, so no field can fail there. The context
-  load that was 32 cycles longer is caught by the short run's cycle bound.
+  set in ST_SH_SPS_LOAD, a state that requests no field, so no field can fail there.
 - A slice that is closed before its first complete macroblock leaves as a slice with no
   macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
   drop such a slice instead.
 - The context file's comment calls table0_q and table1_q second copies of the state registers,
   but synthesis merges them into state0_q and state1_q (`runs/2026-12-21-bin-loop-unit-2.rst`).
+  The comment is left as it is, since any change to the RTL reruns the flow from synthesis.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
@@ -104,15 +114,18 @@ Open, each with its figure in `signoff/pending`:
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It passed on a fresh clone of 8ca013e with an empty HOME
-in 1,347 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
+floorplan check (`make check-floorplan`). It passed on a fresh clone of 04ec660 with an empty HOME
+in 1,218 s, and its placement gave the flow's figures exactly. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off, then the
 project's checks. The build folder is `build/`; every stage reruns only when the content of its
 inputs changes.
 
-Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` (slew,
-capacitance and hold repair on the routed database with the finish stage's parasitics, setup
-repair with `ETR_ECO_SETUP=1`, written as the flow variant `eco`, which sign-off reads) and `handoff` (GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC into
-`build/handoff/`; made once from the ECO database of 4c109ee, not checked at a chip top). The project's own checks cover what the sign-off command does not measure:
+Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` and
+`handoff`. The ECO stage times the routed database with sign-off's own extraction (it runs
+`signoff run ... --only parasitics` on the routed database first), repairs slew, capacitance,
+hold and setup (setup by resizing within each cell's footprint; `ETR_ECO_SETUP=0` leaves it out),
+and writes the flow variant `eco`, which sign-off reads. `handoff` writes GDS, LEF, slow and fast
+Liberty (one session each), netlist, SPEF and SDC into `build/handoff/`; it was last made from
+the ECO database of 04ec660 and has not been read at a chip top. The project's own checks cover what the sign-off command does not measure:
 `make check-scan` (a shift through all eight chains of the database's netlist), `make check-xprop`
 (a four-state Icarus run in which no output is unknown after reset), `make check-targets`
 (utilization, trunk share on Metal4 and Metal5, padding, shapes on reserved tracks, port-register
