@@ -1233,10 +1233,10 @@ and every other cell is kept out of it. The boxes leave a strip of 80 µm
 under the context macros for the context store and one of 35 µm over the
 neighbor macros for their read registers. The loop's cells fill about 0.6
 of their box once global placement has resized them, which leaves room to
-route. The regions steer global placement only. The placer counts every placement blockage against a
-region's free area, so the macro keep-outs are taken out during global
-placement and drawn again before legalization. Global placement aims at a
-cell density of 0.66.
+route. The regions steer global placement only. The placer counts every
+placement blockage against a region's free area, so the macro keep-outs
+are taken out during global placement and drawn again before legalization.
+Global placement aims at a cell density of 0.66.
 
 
 10.4 Pins
