@@ -50,3 +50,11 @@ output_ns = [0.0, 5.6]
 [[goal]]
 figure = "bench_mbin_per_s"
 min = 90.0
+
+# Outline at RTL freeze: a 3,856 x 964 um die (4:1 strip), sized from the frozen
+# RTL's cell and macro area at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 3710000.0
+max = 3720000.0
