@@ -186,17 +186,17 @@ signoff: $(BUILD)/eco.done
 # -----------------------------------------------------------------------------
 # Hand-off views of the final database
 # -----------------------------------------------------------------------------
-HANDOFF := build/handoff
+HANDOFF            := build/handoff
+HANDOFF_PARASITICS := build/signoff/handoff_parasitics
+HANDOFF_THREADS    ?= 4
 
 handoff: $(BUILD)/eco.done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(ORFS) FLOW_VARIANT=eco CORNERS=slow do-generate_abstract
-	$(ORFS) FLOW_VARIANT=eco CORNERS=fast do-generate_abstract
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(HANDOFF)/
-	cp $(ECO_RESULTS)/hibbing_etr.lef $(ECO_RESULTS)/hibbing_etr_slow.lib \
-	  $(ECO_RESULTS)/hibbing_etr_fast.lib $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(HANDOFF_PARASITICS)
+	$(PYTHON) scripts/handoff.py --config $(CONFIG) --odb $(ECO_RESULTS)/6_final.odb \
+	  --gds $(ECO_RESULTS)/6_final.gds --parasitics $(HANDOFF_PARASITICS) --rules $(RULES) \
+	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --pdk-root $(PDK_ROOT) \
+	  --signoff-report build/signoff/hibbing_etr/report.json --threads $(HANDOFF_THREADS) --out $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD) build/signoff
