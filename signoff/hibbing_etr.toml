@@ -9,7 +9,8 @@ design  = "design.json"
 # The final database is the ECO stage's; -D variant=base judges the routed
 # database ahead of it
 [vars]
-variant = "eco"
+variant      = "eco"
+power_corner = "typ_1p20V_25C"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hibbing_etr/base/1_2_yosys.v"
@@ -58,6 +59,14 @@ output_ns = [0.0, 10.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Power and static IR drop
+# -----------------------------------------------------------------------------
+# The typical corner by default. -D power_corner=slow_1p08V_125C gives the
+# slow corner's power and the drop at that power.
+[power]
+corner = "$power_corner"
 
 # -----------------------------------------------------------------------------
 # Decks
