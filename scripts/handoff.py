@@ -15,6 +15,7 @@ import sys
 import time
 import tomllib
 
+from measure_targets import CAPTURE_PORTS, LAUNCH_PORTS
 from tool_run import Failure, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -227,7 +228,7 @@ def netlist_instances(path):
     return instances, ports, text
 
 
-def scan_description(order_path, chains_path, shift, out, instances, netlist_text):
+def scan_description(order_path, chains_path, shift, resets, out, instances, netlist_text):
     chains = {}
     registers = {}
     scan_flops = None
@@ -284,6 +285,8 @@ def scan_description(order_path, chains_path, shift, out, instances, netlist_tex
         lines.append(f"clock      {clock} {float(period):g} ns in mode {shift['mode']}")
     for value, port in shift["cases"]:
         lines.append(f"hold       {port} {value} in mode {shift['mode']}")
+    for port, level in resets:
+        lines.append(f"hold       {port} {level} while shifting, released")
     lines += ["", "chain  scan_in      scan_out      clock     length  inverted"]
     for chain in sorted(chains):
         row = chains[chain]
@@ -444,6 +447,23 @@ def main():
             session.run("openroad", os.path.join(SCRIPTS, "handoff_sdc.tcl"), f"sdc_{mode}", env)
             resolved[mode] = resolved_sdc(view(f"{DESIGN}_{mode}.sdc"), mode, sources)
             resolved[mode]["mode"] = mode
+
+        # Clocks at the link port registers, in the first mode
+        port_clocks = []
+        for corner in corners:
+            tag = f"{modes[0][0]}_{corner}"
+            path = os.path.join(readback, f"port_clocks_{tag}.txt")
+            session.run("openroad", os.path.join(SCRIPTS, "measure_clocks.tcl"), f"port_clocks_{tag}", {
+                "ETR_ODB": options.odb, "ETR_SDC": view(f"{DESIGN}_{modes[0][0]}.sdc"),
+                "ETR_LIBS": " ".join(libraries[corner]), "ETR_SETRC": os.path.join(options.platform, "setRC.tcl"),
+                "ETR_PARASITICS": "spef", "ETR_SPEF": view(f"{DESIGN}_{corner}.spef"), "ETR_RCX_RULES": "",
+                "ETR_CAPTURE_PORTS": CAPTURE_PORTS, "ETR_LAUNCH_PORTS": LAUNCH_PORTS, "ETR_CLOCKS_OUT": path})
+            rows = [row[0].split() for row in read_table(path)]
+            late = [float(row[1]) for row in rows]
+            early = [float(row[2]) for row in rows]
+            if not rows:
+                raise Failure(f"no port registers at {corner}")
+            port_clocks.append((corner, len(rows), min(early), max(early), min(late), max(late)))
 
         # Timing: the block from its netlist, SPEF and constraints, the model
         # written beside it, and the model in the stand-in top
@@ -608,8 +628,12 @@ def main():
         session.run("openroad", os.path.join(SCRIPTS, "scan_chains.tcl"), "scan_chains", {
             "ETR_ODB": options.odb, "ETR_NETLIST": os.path.join(work, "scan_netlist.v"),
             "ETR_CHAINS": os.path.join(work, "chains.txt"), "ETR_ORDER": os.path.join(work, "order.txt")})
+        with open(os.path.join(ROOT, "design.json")) as handle:
+            design = json.load(handle)
+        resets = [(reset["port"], 1 if reset["active"] == "low" else 0)
+                  for reset in [design["reset"]] + (design.get("more_resets") or [])]
         chains = scan_description(os.path.join(work, "order.txt"), os.path.join(work, "chains.txt"), shift,
-                                  view(f"{DESIGN}_scan.txt"), instances, netlist_text)
+                                  resets, view(f"{DESIGN}_scan.txt"), instances, netlist_text)
 
         # Views present
         expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pg.v", f"{DESIGN}_scan.txt"]
@@ -638,6 +662,10 @@ def main():
             for corner in corners:
                 for row in read_table(os.path.join(readback, f"block_{mode}_{corner}_arrivals.tsv")):
                     summary.append(f"  {mode:6} {corner:17} {row[0]:9} {row[1]:>8} {row[2]:>8} {row[3]:>8}  {row[4]}")
+        summary += ["", "clock arrival at the link port registers (ns): corner registers early late skew_late"]
+        for corner, count, early_min, early_max, late_min, late_max in port_clocks:
+            summary.append(f"  {corner:17} {count:4} {early_min:.4f}-{early_max:.4f}  {late_min:.4f}-{late_max:.4f}"
+                           f"  {(late_max - late_min) * 1000:.0f} ps")
         summary += ["", "pins by edge and layer:"]
         for (edge, layer), names in sorted(edges.items()):
             summary.append(f"  {edge:6} {layer:10} {len(names):3} pins")

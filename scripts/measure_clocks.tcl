@@ -4,8 +4,8 @@
 # =============================================================================
 
 # Arguments come from the environment: ETR_ODB, ETR_SDC, ETR_LIBS, ETR_SETRC,
-# ETR_PARASITICS (extracted or estimated), ETR_RCX_RULES, ETR_CAPTURE_PORTS,
-# ETR_LAUNCH_PORTS, ETR_CLOCKS_OUT
+# ETR_PARASITICS (extracted, estimated or spef), ETR_RCX_RULES, ETR_SPEF,
+# ETR_CAPTURE_PORTS, ETR_LAUNCH_PORTS, ETR_CLOCKS_OUT
 read_db $::env(ETR_ODB)
 foreach lib $::env(ETR_LIBS) {
   read_liberty $lib
@@ -17,6 +17,8 @@ set_propagated_clock [all_clocks]
 source $::env(ETR_SETRC)
 if {$::env(ETR_PARASITICS) eq "extracted"} {
   extract_parasitics -ext_model_file $::env(ETR_RCX_RULES)
+} elseif {$::env(ETR_PARASITICS) eq "spef"} {
+  read_spef $::env(ETR_SPEF)
 } else {
   estimate_parasitics -placement
 }
