@@ -12,174 +12,110 @@ Hibbing-ETR is delivered as one hardened, flat block, ``hibbing_etr``, for
 the strip between the DDR controller to the north and the transport
 processor to the south. The input link comes from the demultiplexer on the
 west edge and the output link goes to the remultiplexer on the east edge.
-The chip carries one instance.
+The chip carries one instance. The block is a rectangle of 3,856 by 964 µm
+(3.717 mm²) with its origin at the south-west corner, and ``make handoff``
+writes every view that the chip needs from the final database.
+
+Figures marked *third pass* were read from the ECO database of the third
+pass (04ec660) by its hand-off run, recorded in the run record "Hand-off
+views of the third pass". That database is not signed off, and the final
+database will be made again, so these figures must be taken again from its
+own hand-off run.
 
 
-1 Clocks
-========
-
-Both clocks enter on the south edge at the centre of the strip, in the
-channel between ``u_nbr1`` and ``u_nbr2``. Their requirements at the block
-pins are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 22 40
-
-   * - Clock
-     - ``func``
-     - ``shift``
-     - Relation
-   * - ``core_clk``
-     - 8.333 ns (120 MHz)
-     - 40 ns (25 MHz)
-     - none to ``link_clk``
-   * - ``link_clk``
-     - 12.345 ns (81 MHz)
-     - 40 ns (25 MHz)
-     - the clock of both links, shared with the demultiplexer and the
-       remultiplexer
-
-The two clocks are asynchronous inside the block, and the chip may derive
-them from unrelated sources. The link ports are timed against ``link_clk``
-with their budgets counted from the mean clock arrival at the block's port
-registers. The block's clock insertion delay to those registers is part of
-its Liberty model, so the chip top must balance the link clock of the
-demultiplexer and remultiplexer against it. The budgets left outside the
-block are 4.9 ns for the ``in_`` ports and 5.6 ns for the ``out_`` ports.
-
-In ``shift`` both clocks must be driven at 25 MHz by the test controller,
-because chain 7 is clocked by ``link_clk`` and the other chains by
-``core_clk``. The scan ports are timed against the clock of their chain,
-with 10 ns outside the block in ``shift`` and 2.0 ns in ``func``. The link
-ports keep their functional budgets in ``shift``. The block assumes an
-sg13g2_buf_4 driving every input and 10 fF on every output.
-
-
-2 Resets
-========
-
-``core_rst_n`` and ``link_rst_n`` are asynchronous and active low. They may
-be asserted and released in any order and at any time, and each may be
-used alone. Each is asserted asynchronously in its own domain and released
-on the second edge of its own clock. It reaches the other domain only
-through a synchronizer, stretched by 16 cycles of its own clock. A pulse
-that resets a flip-flop is therefore seen in full by both domains, and the
-chip needs no sequencing of its own. A chip reset asserts both and may
-release them in either order. The ports open about 22 link cycles after the
-later release.
-
-The link partners must treat the ports as closed while ``in_ready`` and
-``out_valid`` are low. After ``core_rst_n`` falls alone, up to three words
-can still be taken or given on each link before the ports close. The words
-taken are discarded inside the block, so the demultiplexer must not count
-on them, and the stream restarts with the next start code after the
-reset. The effect of each reset alone is given in the interface document,
-section 7. A link reset alone restarts the output at a NAL unit boundary
-and keeps configuration and parameter sets. A core reset alone clears them,
-so the stream's parameter sets and the configuration packets must be sent
-again before its slices are transcoded.
-
-In test, ``scan_mode`` takes both reset ports straight to the flip-flops,
-so the tester controls the resets directly.
-
-
-3 Test
+1 Pins
 ======
 
-The block has full scan with eight chains, which the chip's scan controller
-reaches through the ports listed below.
+The signal pins are 0.30 µm wide and reach 0.80 µm into the block. Their
+centres are listed below in µm from the south-west corner (third pass).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 70
-
-   * - Port
-     - Width
-     - Use
-   * - ``scan_en``
-     - 1
-     - 1 during shift, 0 in functional operation and capture
-   * - ``scan_mode``
-     - 1
-     - 1 throughout test, so that the reset ports drive the flip-flops
-       directly
-   * - ``scan_in``
-     - 8
-     - chain inputs, bit k feeding chain k
-   * - ``scan_out``
-     - 8
-     - chain outputs, bit k from chain k
-
-Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``link_clk``. The
-macros are not in the chains. During shift ``scan_en`` also enables every
-clock gate.
-
-
-4 Outline, pins and layers
-==========================
-
-The block is a rectangle of 3,856 by 964 µm (3.717 mm²) with its origin
-at the south-west corner. The pins are placed as listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 12 38
+   :widths: 30 10 12 48
 
    * - Pins
      - Edge
      - Layer
      - Position
-   * - ``in_data``, ``in_valid``, ``in_ready``
+   * - ``in_data[0]`` to ``in_data[31]``
      - west
      - Metal3
-     - 34 pins at 2.52 µm, centred on the logic band
-   * - ``out_data``, ``out_valid``, ``out_ready``
+     - y 467.88 for bit 0, then 2.52 lower for each bit, to 389.76
+   * - ``in_valid``, ``in_ready``
+     - west
+     - Metal3
+     - y 470.40 and 472.92
+   * - ``out_data[0]`` to ``out_data[31]``
      - east
      - Metal3
-     - 34 pins at 2.52 µm, centred on the logic band
+     - y 467.88 for bit 0, then 2.52 lower for each bit, to 389.76
+   * - ``out_valid``, ``out_ready``
+     - east
+     - Metal3
+     - y 470.40 and 472.92
    * - ``core_clk``, ``link_clk``
      - south
      - Metal4
-     - 19.2 µm apart, centred in the channel between ``u_nbr1`` and
+     - x 1,689.12 and 1,708.32, in the channel between ``u_nbr1`` and
        ``u_nbr2``
    * - ``core_rst_n``, ``link_rst_n``
      - south
      - Metal2
-     - 9.6 µm apart, in the same channel
-   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x 1,693.92 and 1,703.52
+   * - ``scan_en``, ``scan_mode``
      - south
      - Metal2
-     - 18 pins at 4.8 µm, from 60 µm east of ``u_nbr2``
-   * - VDD, VSS
+     - x 2,583.36 and 2,588.16
+   * - ``scan_in[7]`` to ``scan_in[0]``
+     - south
+     - Metal2
+     - x 2,592.96 for bit 7, then 4.8 east for each lower bit, to 2,626.56
+   * - ``scan_out[7]`` to ``scan_out[0]``
+     - south
+     - Metal2
+     - x 2,631.36 for bit 7, then 4.8 east for each lower bit, to 2,664.96
+   * - ``VDD``, ``VSS``
      - top
      - TopMetal1
-     - the grid straps
+     - the supply straps (section 3)
 
-The north edge has no pins. The block routes its signals on Metal2 to
-Metal5, its clocks above the leaf level on Metal4 and Metal5, and its grid
-on Metal1, Metal4, Metal5 and TopMetal1. The use of each layer by the chip
-over the block is listed below.
+The north edge has no pins. Each input pin drives the gate of one buffer
+or delay cell inside the block (each clock pin two buffers). The abstract
+carries no antenna figures, so the chip's antenna check cannot see those
+gates. The chip must place an sg13g2_antennanp beside each pin that it
+drives into the block, before its global routing.
+
+
+2 Layers and blockages
+======================
+
+The block routes its signals on Metal2 to Metal5, its clock trunks on
+Metal4 and Metal5, and its grid on Metal1, Metal4, Metal5 and TopMetal1.
+The abstract obstructs each layer as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 40 40
 
    * - Layer
-     - Use by the chip over the block
+     - In the abstract
+     - Left to the chip over the block
    * - Metal1 to Metal4
-     - none
+     - obstructed over the whole outline
+     - nothing
    * - Metal5
-     - the eight reserved bands only, running east to west
+     - obstructed outside the eight reserved bands
+     - the reserved bands, east to west over the full width
    * - TopMetal1
-     - connection to the block's supply straps only
+     - the supply pins, no obstruction
+     - vias onto the supply pins
    * - TopMetal2
-     - free
+     - nothing
+     - the whole layer
 
 The reserved bands hold 576 of the 2,296 Metal5 tracks (0.42 µm pitch)
-over the outline height, 72 tracks or 30.02 µm to a band, and hold no
-shape of the block. They run over the full width of the outline, at the
-heights listed below (µm above its south edge).
+over the outline height, 72 tracks or 30.02 µm to a band. The bands lie at
+the heights listed below, in µm above the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -213,58 +149,486 @@ heights listed below (µm above its south edge).
      - 888.62
      - 918.64
 
+In the third-pass GDS no Metal5 shape lies inside a band, no shape is on
+TopMetal2, and every TopMetal1 shape lies inside the supply pins. Between
+the strap pairs TopMetal1 is empty, but the chip should route over the
+block on TopMetal2 and in the bands only.
 
-5 Power
+
+3 Power
 =======
 
 The block has one supply, VDD, and one ground, VSS, and no power domains.
-Its supply pins are vertical TopMetal1 straps in VDD and VSS pairs of
-2.2 µm, at a pitch of 75.6 µm across the whole block. The chip connects to
-them from above, and TopMetal2 over the block is its own.
-
-The static IR drop of the block is at most 3% of the supply on each rail,
-which is 36 mV at the nominal 1.20 V. It is measured with the supply held
-ideal on the TopMetal1 pins, and the block's run reports the figure. The
-block is flat, so the whole 3% is spent on its own grid, and no share is
-left to a lower level. At the chip the drops add, because the chip grid's
-drop to the block's pins comes on top of the block's own. The chip's limit
-for the drop at a cell of the block is therefore shared between the two
-levels. The block's part is its measured drop, at most 3%, and the chip
-grid must hold its drop at the TopMetal1 pins to the rest of the chip's
-limit.
-
-
-6 Hand-off views
-================
-
-The views are written by ``make handoff`` from the signed-off database,
-into ``build/handoff/``. They are listed below.
+Its supply pins are the TopMetal1 straps of its grid, listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 20 80
 
-   * - View
+   * - Pin
+     - Shapes
+   * - ``VSS``
+     - 51 straps of 2.2 µm from y 11.12 to 952.78, the first at x 22.58,
+       at a pitch of 75.6 µm
+   * - ``VDD``
+     - 51 straps of 2.2 µm from y 11.12 to 952.78, the first at x 26.78,
+       at a pitch of 75.6 µm
+
+Each VSS strap and the VDD strap east of it form a pair. The chip grid
+joins them from TopMetal2 with vias onto the straps, as a macro grid that
+only connects (add_pdn_connect).
+
+The static IR drop limit of 3% of the supply on each rail is shared with
+the chip, as the specification's section 11.2 sets out. The block takes
+0.5% and the chip 2.5%, counted from the chip's supply to the block's
+TopMetal1 pins. The block's own drop and the current that the chip must
+deliver are listed below (third pass, workload power, ideal supplies on all
+102 straps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Mean current
+     - Drop on VDD
+     - Drop on VSS
+   * - typ_1p20V_25C
+     - 57.9 mA (69.53 mW)
+     - 0.155% (1.85 mV)
+     - 0.172% (2.07 mV)
+   * - slow_1p08V_125C
+     - 52.5 mA (56.74 mW)
+     - 0.158% (1.70 mV)
+     - 0.179% (1.93 mV)
+
+
+4 Clocks
+========
+
+Both clocks enter on the south edge. Their requirements at the block pins
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - none to ``link_clk``
+   * - ``link_clk``
+     - 12.345 ns (81 MHz)
+     - 40 ns (25 MHz)
+     - the clock of both links, shared with the demultiplexer and the
+       remultiplexer
+
+The two clocks are asynchronous inside the block, and the chip may derive
+them from unrelated sources. The port budgets count from the clock arrival
+at one register of the clock's own tree, the one nearest the mean arrival
+over all its registers. The arrivals are listed below (third pass). They
+count from the clock edge at the input of the sg13g2_buf_4 that the block
+assumes on each clock port, as sign-off times it. The early and late
+figures are those of the reference register with 5% variation, and the
+mean is nominal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Mean
+     - Early
+     - Late
+   * - ``core_clk``
+     - slow
+     - 2.465 ns
+     - 2.341 ns
+     - 2.587 ns
+   * - ``core_clk``
+     - fast
+     - 1.101 ns
+     - 1.049 ns
+     - 1.159 ns
+   * - ``link_clk``
+     - slow
+     - 2.042 ns
+     - 1.911 ns
+     - 2.112 ns
+   * - ``link_clk``
+     - fast
+     - 0.939 ns
+     - 0.884 ns
+     - 0.977 ns
+
+The chip must clock the link registers of the demultiplexer and the
+remultiplexer as late as the block's reference register, so that the
+budgets of section 7 hold. Timed from the model, that register's arrival is
+the chip's clock delay to the driver of the block's pin plus the figure
+above. The models also give the insertion delay from the pin itself to the
+earliest and latest register, rising edge, as listed below (third pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Earliest register
+     - Latest register
+   * - ``core_clk``
+     - slow
+     - 2.128 ns
+     - 2.733 ns
+   * - ``core_clk``
+     - fast
+     - 0.961 ns
+     - 1.346 ns
+   * - ``link_clk``
+     - slow
+     - 1.786 ns
+     - 2.240 ns
+   * - ``link_clk``
+     - fast
+     - 0.827 ns
+     - 1.085 ns
+
+The 169 link port registers lie at the two ends of the link tree. Their
+clock arrival and skew, timed like the figures above, are listed below
+(third pass). The skew is the spread of the late arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Early arrival
+     - Late arrival
+     - Skew
+   * - slow
+     - 1.829 to 2.261 ns
+     - 2.022 to 2.499 ns
+     - 477 ps
+   * - typ
+     - 1.183 to 1.502 ns
+     - 1.308 to 1.660 ns
+     - 352 ps
+   * - fast
+     - 0.829 to 1.074 ns
+     - 0.916 to 1.187 ns
+     - 271 ps
+
+The block's own timing includes the offset between each port register and
+the reference register, so the chip balances its link partners against the
+reference arrival alone.
+
+
+5 Resets
+========
+
+``core_rst_n`` and ``link_rst_n`` are asynchronous and active low. They may
+be asserted and released in any order and at any time, and each may be
+used alone. Each is asserted asynchronously in its own domain and released
+on the second edge of its own clock. It reaches the other domain only
+through a synchronizer, stretched by 16 cycles of its own clock. A pulse
+that resets a flip-flop is therefore seen in full by both domains, and the
+chip needs no sequencing of its own. A chip reset asserts both and may
+release them in either order. The ports open about 22 link cycles after the
+later release.
+
+The link partners must treat the ports as closed while ``in_ready`` and
+``out_valid`` are low. After ``core_rst_n`` falls alone, up to three words
+can still be taken or given on each link before the ports close. The words
+taken are discarded inside the block, so the demultiplexer must not count
+on them, and the stream restarts with the next start code after the reset.
+The effect of each reset alone is given in the interface document, section
+7. A link reset alone restarts the output at a NAL unit boundary and keeps
+configuration and parameter sets. A core reset alone clears them, so the
+stream's parameter sets and the configuration packets must be sent again
+before its slices are transcoded.
+
+The reset ports are bounded to one core period (8.333 ns, 20 ns in
+``shift``) from the chip's reset source, without a hold check. In test,
+``scan_mode`` takes both reset ports straight to the flip-flops, so the
+tester controls the resets directly.
+
+
+6 Test
+======
+
+The block has full scan with eight chains, which the chip's scan controller
+reaches through the ports listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Port
+     - Width
+     - Use
+   * - ``scan_en``
+     - 1
+     - 1 during shift, 0 in functional operation and capture
+   * - ``scan_mode``
+     - 1
+     - 1 throughout test, so that the reset ports drive the flip-flops
+       directly
+   * - ``scan_in``
+     - 8
+     - chain inputs, bit k feeding chain k
+   * - ``scan_out``
+     - 8
+     - chain outputs, bit k from chain k
+
+During shift both clocks run at 40 ns, ``scan_en`` and ``scan_mode`` are
+held at 1, and both resets are held released (high). ``scan_en`` also
+enables every clock gate. The macros are not in the chains. The chains are
+listed below (third pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Chain
+     - Clock
+     - Registers
+     - Inverting
+   * - 0 to 5
+     - ``core_clk``
+     - 1,103 each
+     - no
+   * - 6
+     - ``core_clk``
+     - 1,100
+     - no
+   * - 7
+     - ``link_clk``
+     - 333
+     - no
+
+The 8,051 registers take 1,103 shift cycles to load. Every register is
+clocked on the rising edge and shifts from Q, so no chain inverts. The
+order of the registers is in the scan description (section 8).
+
+
+7 Port budgets
+==============
+
+The budgets are the delays outside the block, counted from the reference
+register's clock arrival of section 4. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Direction
+     - ``func``
+     - ``shift``
+   * - ``in_data``, ``in_valid``
+     - input
+     - 4.9 ns on ``link_clk``
+     - 4.9 ns on ``link_clk``
+   * - ``in_ready``
+     - output
+     - 4.9 ns on ``link_clk``
+     - 4.9 ns on ``link_clk``
+   * - ``out_data``, ``out_valid``
+     - output
+     - 5.6 ns on ``link_clk``
+     - 5.6 ns on ``link_clk``
+   * - ``out_ready``
+     - input
+     - 5.6 ns on ``link_clk``
+     - 5.6 ns on ``link_clk``
+   * - ``scan_in[0..6]``, ``scan_out[0..6]``
+     - in, out
+     - 2.0 ns on ``core_clk``
+     - 10 ns on ``core_clk``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - in, out
+     - 2.0 ns on ``link_clk``
+     - 10 ns on ``link_clk``
+
+The minimum delay outside is 0 on every port. The block assumes an
+sg13g2_buf_4 driving every input and 10 fF on every output.
+
+
+8 Hand-off views
+================
+
+``make handoff`` runs after ``make eco`` and writes the views below into
+``build/handoff/`` from the ECO database. It extracts the parasitics
+afresh with the sign-off command and names each SPEF after a sign-off
+corner. It then reads every view back (section 9) and fails when a view is
+missing or a read-back fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
      - Content
-   * - GDS
-     - the routed layout with the kit's SRAM macros merged
-   * - LEF
-     - the abstract, with the outline, the signal pins, the supply straps
-       on TopMetal1 and the obstructions of the block
-   * - Liberty
-     - the timing model of the block at the slow and the fast corner, one
-       file each, including the clock insertion delay to the port
-       registers
-   * - Netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - the extracted parasitics, one file from the flow's nominal
-       extraction rules
-   * - SDC
-     - the constraints of ``func`` and ``shift`` as used for sign-off
+   * - ``hibbing_etr.gds``
+     - the layout with the kit's SRAM layouts merged
+   * - ``hibbing_etr.lef``
+     - the abstract: outline, signal pins, supply pins and the
+       obstructions of section 2
+   * - ``hibbing_etr_MODE_CORNER.lib``
+     - the timing model for each mode (``func``, ``shift``) and sign-off
+       corner
+   * - ``hibbing_etr.v``
+     - the netlist without fill cells, for timing and simulation
+   * - ``hibbing_etr.pg.v``
+     - the netlist with supply pins and every cell, for LVS
+   * - ``hibbing_etr_CORNER.spef``
+     - the parasitics of each sign-off corner
+   * - ``hibbing_etr_MODE.sdc``
+     - the constraints of each mode, resolved on the database
+   * - ``hibbing_etr_scan.txt``
+     - the scan chains, register by register
+   * - ``SHA256SUMS``
+     - the checksum of every view
 
-The views are taken from the database of the ECO stage as it stands.
-Until sign-off passes, they carry the open items of the sign-off run. Each
-Liberty file is written in a session with only its own corner loaded. The
-constraints used for it drive every input through ``sg13g2_buf_4``, so the
-arcs of the timing model include that driver's delay.
+8.1 Abstract and GDS
+--------------------
+
+The abstract is placed like a macro. Its pins are those of section 1 and
+its obstructions those of section 2. The GDS replaces it at stream-out and
+holds the same top cell, ``hibbing_etr``, with the same extent.
+
+8.2 Timing models
+-----------------
+
+Each model is written with only its own corner loaded, and from the
+constraints without their input drivers, so that no arc contains a
+driver's delay. Each input is given instead the slew that an sg13g2_buf_4
+gives it at that corner. The clock arcs (min and max clock tree path) give
+the block's insertion delay, and the clock-to-output arcs include it.
+
+OpenSTA writes the arcs of a model without the 5% variation. The setup and
+hold checks of each input are therefore raised by what the variation takes
+from that input's slack in the block's own timing, less what it moves the
+reference register. The clock-to-output arcs stay nominal. The chip must
+time the block with propagated clocks, since the model's clock tree delay
+is applied only then, and must not derate the instance again. The
+stand-in top of section 9 does both, with these lines:
+
+.. code-block:: tcl
+
+   set_propagated_clock [all_clocks]
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_etr]
+   set_timing_derate -late  -cell_delay 1.0 [get_cells u_etr]
+
+The reset ports have a setup arc on ``core_clk`` or ``link_clk`` in the
+model, while the block bounds them by a maximum delay. The chip times them
+by its own bound from the reset source.
+
+8.3 Netlist, parasitics and constraints
+---------------------------------------
+
+For timing with the block flat in the chip, the netlist, the SPEF of the
+corner and the constraints of the mode are read together, as the
+read-back does. The constraints are those of sign-off with its mode
+settings applied (``scan_en`` and ``scan_mode`` held by case analysis) and
+the budgets' reference register written out, and they name the block's
+own ports and pins. Their exceptions are explained in the project's
+constraints of each mode. Read with the netlist and SPEF, they give
+sign-off's worst setup and hold slack within 5 ps in both modes at all three
+corners (third pass).
+
+8.4 Scan description
+--------------------
+
+The scan description gives the shift clocks, the held inputs, and each
+chain's ports, clock, length and registers from ``scan_in`` to
+``scan_out``, with the output pin of each register and whether it holds the
+bit shifted in or its complement. It is written from the database, and its
+registers are checked against the netlist.
+
+
+9 Read-back
+===========
+
+The read-back loads each view as a chip top would. OpenROAD reads the
+technology and cell LEF, the abstract and the functional model at the slow
+corner, links a stand-in top that instantiates the block and connects
+every port, and places the block in a die with a margin of 50 µm. KLayout
+measures the GDS against the abstract. OpenROAD links the netlist with
+supplies against the kit's abstracts and finds every supply pin on its
+rail. OpenSTA times the block from the netlist, SPEF and constraints, and
+the stand-in top from the model, for each mode and corner.
+
+The stand-in top drives every port with the budgets of section 7, moved by
+the reference register's early and late arrival of section 4, and with the
+drivers and loads that the block assumes. The worst slack of each port
+group in the model is compared with the block's own. The read-back fails
+where the model is more than 20 ps optimistic, or has no arc where the
+block has a path. The differences in ``func`` are listed below (model minus
+block, in ps, third pass). ``shift`` gives the same figures within 1 ps
+for the same groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Ports
+     - Setup slow
+     - Hold slow
+     - Setup typ
+     - Hold typ
+     - Setup fast
+     - Hold fast
+   * - ``in_data``, ``in_valid``
+     - +11
+     - -28
+     - +12
+     - -22
+     - +11
+     - -17
+   * - ``in_ready``
+     - -145
+     - -19
+     - -100
+     - -12
+     - -72
+     - -9
+   * - ``out_data``, ``out_valid``
+     - -139
+     - -24
+     - -96
+     - -15
+     - -69
+     - -11
+   * - ``out_ready``
+     - +11
+     - -28
+     - +12
+     - -22
+     - +10
+     - -17
+   * - ``scan_in``
+     - -8
+     - -20
+     - -2
+     - -15
+     - +1
+     - -15
+   * - ``scan_out``
+     - -49
+     - -32
+     - -44
+     - -20
+     - -40
+     - -15
+
+The inputs agree within 30 ps. The outputs read up to 145 ps worse in the
+model, because the block's own timing credits the clock path that the
+launching register shares with the reference register, and the model
+cannot. The model is therefore safe at the outputs, and the netlist with
+SPEF gives the exact figure where a link output is short of slack.

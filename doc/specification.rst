@@ -1050,9 +1050,10 @@ netlist.
 ==========================
 
 The ports are specified in the interface document. The link ports are
-timed against ``link_clk``, and their budgets are counted from the mean
-clock arrival at the port registers. The budgets are listed below, with the
-time left inside the block after the setup uncertainty of 0.37 ns.
+timed against ``link_clk``, and their budgets are counted from the clock
+arrival at the register nearest the mean arrival over all registers of
+that clock. The budgets are listed below, with the time left inside the
+block after the setup uncertainty of 0.37 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1319,7 +1320,73 @@ outside it. No via stack lands on Metal5 inside a band. The Metal5 straps
 also cross the Metal4 supply pins of every macro and connect to them. The
 static IR drop must be at most 3% of the supply on each rail.
 
-11.2 Manufacturability rules
+11.2 Power and static IR drop
+-----------------------------
+
+In the chip the 3% limit is shared out, because the drop of the chip's grid
+to the block's pins adds to the block's own. The block takes at most 0.5% of
+the supply on each rail, measured with ideal supplies on its TopMetal1 pins,
+and leaves 2.5% to the chip.
+
+Power is taken on the testbench's sustained workload (605 µs of simulated
+traffic) at the signed-off periods, with extracted parasitics, and the drop
+is solved at that power. Sign-off's power check runs at one corner a run,
+the typical one by default. The configuration takes that corner from its
+variable ``power_corner``, so the slow corner is run with
+``-D power_corner=slow_1p08V_125C``. The figures below come from the ECO
+database of the third pass (04ec660), which is not the final database, and
+are recorded in the run record "Hand-off views of the third pass". Glitch
+power is left out, since the activity comes from a simulation without cell
+delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Corner
+     - Total
+     - Clock
+     - Registers
+     - Logic
+     - Macros
+     - Leakage
+   * - typ_1p20V_25C
+     - 69.53 mW
+     - 34.21 mW
+     - 25.70 mW
+     - 9.33 mW
+     - 0.29 mW
+     - 0.02 mW
+   * - slow_1p08V_125C
+     - 56.74 mW
+     - 27.26 mW
+     - 21.44 mW
+     - 7.80 mW
+     - 0.25 mW
+     - 0.10 mW
+
+Leakage is part of the other columns, which add up to the total. The slow
+corner draws less because its supply is 10% lower. The static drop at the
+same runs is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Corner
+     - VDD
+     - VSS
+   * - typ_1p20V_25C
+     - 0.155% (1.85 mV)
+     - 0.172% (2.07 mV)
+   * - slow_1p08V_125C
+     - 0.158% (1.70 mV)
+     - 0.179% (1.93 mV)
+
+On both rails the largest drop is at clock buffers near the centre of the
+strip (x 1,656 to 1,738 µm, y 314 to 409 µm).
+
+11.3 Manufacturability rules
 ----------------------------
 
 Three rules tighten the kit. A Python script generates them from the

@@ -17,6 +17,7 @@ if {$::env(ETR_SPEF) ne ""} {
   report_parasitic_annotation
 }
 
+# Mean register arrival, from the helper that the constraints use
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach sdc $::env(ETR_SDC) {

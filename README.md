@@ -46,7 +46,7 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 | Starting utilization | 52% | 51.9% on the outline of RTL freeze | check-targets, 04ec660 | closed |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | bench, 368cee4 and later | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | bench, 368cee4 and later | closed |
-| Static IR drop | at most 3% per rail | 0.155% (VDD), 0.172% (VSS), with ideal supplies on the TopMetal1 pins | third-pass, 04ec660 | closed for the block's grid |
+| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical 0.155% (VDD), 0.172% (VSS); slow 0.158%, 0.179%; ideal supplies on the TopMetal1 pins | third-pass and hand-off, 04ec660 | closed for the block's grid |
 | Clock trunk on Metal4 and Metal5 | at least 95% | 82.3% of 153,640 um | check-targets, 04ec660 | open |
 | Padding violations | zero | 0 among 8,766 padded cells | check-targets, 04ec660 | closed |
 | Shapes on reserved Metal5 tracks | zero | 0 | check-targets, 04ec660 | closed |
@@ -123,9 +123,13 @@ Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish
 `handoff`. The ECO stage times the routed database with sign-off's own extraction (it runs
 `signoff run ... --only parasitics` on the routed database first), repairs slew, capacitance,
 hold and setup (setup by resizing within each cell's footprint; `ETR_ECO_SETUP=0` leaves it out),
-and writes the flow variant `eco`, which sign-off reads. `handoff` writes GDS, LEF, slow and fast
-Liberty (one session each), netlist, SPEF and SDC into `build/handoff/`; it was last made from
-the ECO database of 04ec660 and has not been read at a chip top. The project's own checks cover what the sign-off command does not measure:
+and writes the flow variant `eco`, which sign-off reads. `handoff` extracts every sign-off corner
+afresh and writes GDS, LEF, a Liberty model for each mode and corner (one session each), the
+netlist with and without supply pins, SPEF for each corner, the resolved SDC of each mode and the
+scan chain description into `build/handoff/`. It then reads every view back at a stand-in chip
+top (`scripts/handoff.py`) and fails on a missing view or a failed read-back. It was last made
+from the ECO database of 04ec660 (run record "Hand-off views of the third pass"), and the
+integration notes in `doc/integration.rst` say how to use each view. The project's own checks cover what the sign-off command does not measure:
 `make check-scan` (a shift through all eight chains of the database's netlist), `make check-xprop`
 (a four-state Icarus run in which no output is unknown after reset), `make check-targets`
 (utilization, trunk share on Metal4 and Metal5, padding, shapes on reserved tracks, port-register
