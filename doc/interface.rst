@@ -216,7 +216,8 @@ Each entry is 4 bytes and its fields are listed below.
      - 16-bit value, most significant byte first
 
 The length must be a multiple of 4, at most 512, and no longer than the
-rest of the RBSP. Bytes after the entries, such as the rbsp_trailing_bits
+rest of the RBSP. A length of 512 is therefore valid and one of 516 or more
+is invalid, whatever the unit holds after it. Bytes after the entries, such as the rbsp_trailing_bits
 byte 0x80, are ignored. A packet with a valid length is consumed, not
 forwarded, and counted in config_packets. Its entries take effect together
 when the whole packet has been read, in their order, so a later write to a
@@ -349,10 +350,12 @@ link reset alone.
    * - slices_forwarded
      - CAVLC slices forwarded unchanged
    * - slices_dropped
-     - slices dropped (specification, section 1.3)
+     - slices removed as a whole NAL unit (specification, sections 1.3
+       and 1.4), including CABAC slices closed before their first complete
+       macroblock
    * - slices_truncated
-     - CABAC slices closed after their last complete macroblock
-       (specification, section 1.4)
+     - CABAC slices closed after their last complete macroblock, with at
+       least one macroblock on the output (specification, section 1.4)
    * - config_packets
      - configuration packets consumed, including one that clears the
        counters

@@ -71,6 +71,9 @@ exactly one of them.
    * - The same, truncated or corrupt (section 1.4)
      - transcoded up to its last complete macroblock
      - slices_truncated
+   * - The same, closed before its first complete macroblock (section 1.4)
+     - dropped
+     - slices_dropped
    * - Slice (type 1 or 5) of a stored CAVLC PPS and SPS
      - forwarded unchanged, whatever its content
      - slices_forwarded
@@ -138,8 +141,39 @@ first_mb_in_slice is not below PicSizeInMbs, a num_ref_idx_active_minus1
 is above 31, modification_of_pic_nums_idc is above 3,
 memory_management_control_operation is above 6, cabac_init_idc is above 2,
 SliceQPY is outside 0 to 51, disable_deblocking_filter_idc is above 2, or
-the header exceeds 4,607 bits. The last limit bounds the header bits that
-are held uncommitted in the record buffer until slice data begins.
+the header exceeds 4,607 bits.
+
+The two size limits of this section are listed below, with the value at
+which each starts to apply. The header length is counted in the RBSP, after
+emulation prevention bytes are removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 13 13
+
+   * - Limit
+     - Quantity
+     - Accepted
+     - Rejected
+   * - Frame size
+     - PicWidthInMbs times FrameHeightInMbs, where FrameHeightInMbs is
+       (2 - frame_mbs_only_flag) times PicHeightInMapUnits
+     - up to 8,191
+     - 8,192 or more
+   * - Header length
+     - bits of slice_header() from the first bit of first_mb_in_slice to
+       the last bit before cabac_alignment_one_bit, without the bits of
+       cabac_init_idc
+     - up to 4,607
+     - 4,608 or more
+
+The frame size limit holds PicSizeInMbs and first_mb_in_slice to 13 bits.
+It applies to frame and field slices alike, so a field slice of an SPS
+with frame_mbs_only_flag equal to 0 is dropped when the frame exceeds
+8,191 macroblocks, although each field has half of that. The header length
+is the number of bits that the output slice header carries. Those bits wait
+uncommitted in the record buffer until the first macroblock of the slice is
+complete, and section 4.4 derives the limit from the buffer size.
 
 The SPS and PPS themselves are always forwarded, even when their slices
 will be dropped.
@@ -170,8 +204,17 @@ pending) and rbsp_slice_trailing_bits, and the rest of the NAL unit is
 skipped. The output slice is then a valid slice that covers fewer
 macroblocks than the input slice. A slice whose last macroblock is
 followed by end_of_slice_flag equal to 0 keeps every macroblock and is
-still counted as truncated. A slice closed before its first complete
-macroblock leaves as a header without macroblocks.
+still counted as truncated.
+
+A slice that is closed before its first macroblock is complete has no
+macroblock to carry, and a slice header without slice data is not a valid
+slice. It is therefore dropped as a whole NAL unit and counted in
+slices_dropped, like the slices of section 1.3, so nothing of it reaches
+the output. This applies to every condition of the list above that can
+occur inside the first macroblock, and to a slice whose NAL unit ends
+before the arithmetic decoder has its first nine bits.
+Its bins are still counted in bins_decoded. For status insertion the slice
+is a dropped slice (interface document, section 5.1).
 
 
 2 Structure and data flow
@@ -253,9 +296,9 @@ so three paths are shared between them and switched by the top on one
 signal, ``bin_busy``. The sequencer drives it from a flip-flop, high from
 the cycle after its ``slice_start`` pulse through the cycle of the bin
 decoder's ``slice_done`` pulse. The sequencer raises ``slice_start`` only
-when its own records up to SLICE_DATA are written and committed, and it
-drives its side of every shared path to 0 while ``bin_busy`` is high. The
-owner of each shared path is listed below.
+when its own records up to SLICE_DATA are written into the record buffer,
+and it drives its side of every shared path to 0 while ``bin_busy`` is
+high. The owner of each shared path is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +319,13 @@ owner of each shared path is listed below.
 
 Because the input is one sequential stream, the two owners never request a
 shared path at the same time, and no arbitration is needed.
+
+One signal of the sequencer acts on the bin decoder's side. While
+``bin_busy`` is high the record buffer takes the bin decoder's commit only
+when ``slice_empty`` is low. The sequencer drives ``slice_empty`` high
+while ``bin_busy`` and ``slice_error`` are high and the bin decoder has not
+committed since ``slice_start``. This blocks the commit of a slice that
+failed before its first complete macroblock (section 3.5).
 
 
 3 Internal interfaces
@@ -595,11 +645,19 @@ Each kind of NAL unit produces the record sequence listed below.
      - NAL_START (0x19), ten BITS words of 24 bits and one of 8 bits
        (31 payload bytes), NAL_END
 
-The sequencer writes and commits every record up to SLICE_DATA before it
-raises ``slice_start``. The bin decoder commits after every complete
-macroblock and after SLICE_END, in a cycle of its own after the last word.
-On a truncated or corrupt slice it rolls back the incomplete macroblock and
-writes SLICE_END. After ``slice_done`` the sequencer writes NAL_END.
+The sequencer writes every record up to SLICE_DATA before it raises
+``slice_start``, and leaves them uncommitted. The bin decoder commits after
+every complete macroblock and after SLICE_END, in a cycle of its own after
+the last word, so its first commit makes the slice header visible together
+with the first macroblock. On a truncated or corrupt slice it rolls back
+the incomplete macroblock and writes SLICE_END. After ``slice_done`` the
+sequencer writes NAL_END.
+
+A rollback that the bin decoder makes before its first commit of the slice
+also removes NAL_START, the header and SLICE_DATA. The commit of the
+SLICE_END that follows is then blocked by ``slice_empty`` (section 2.2).
+After ``slice_done`` the sequencer rolls that SLICE_END back, writes no
+NAL_END and counts the slice as dropped (section 1.4).
 
 
 4 Memories
@@ -751,6 +809,38 @@ the encoder has read them. The largest record that the syntax allows without
 level limits (B_8x8 with bi-predicted 4x4 sub-macroblocks, 64 mvd
 components) is 301 words. It still fits the buffer alone, so the writer can
 always complete a record and the buffer never deadlocks.
+
+The header of a slice is committed only with its first macroblock
+(section 3.5), so both are uncommitted at the same time. The reader frees
+words but reads only committed ones, so a writer whose uncommitted words
+fill the buffer would wait for ever. The uncommitted words of a slice must
+therefore fit 512 words, and this sets the header length limit of
+section 1.3. The words are listed below for the longest accepted header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Content
+     - Words
+   * - NAL_START
+     - 1
+   * - Header of 4,607 bits, 191 BITS words of 24 bits and one of 23
+     - 192
+   * - SLICE_DATA
+     - 1
+   * - Largest first macroblock record
+     - 301
+   * - Total
+     - 495
+
+A header of 4,608 bits fills 192 BITS words of 24 bits, and the sequencer
+drops the slice when the 192nd full word of its header has been written.
+It leaves 17 words of the buffer unused. A configuration packet is also
+held uncommitted until it has been read whole, because an invalid one is
+forwarded. Its payload limit of 512 bytes (interface document, section 4.1)
+holds it to 173 words, which are NAL_START and the 172 full BITS words of
+its signature, length and entries.
 
 A word becomes free once the reader has fetched it into its prefetch. A
 rollback returns the write
