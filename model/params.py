@@ -9,6 +9,9 @@ HIGH_PROFILES = {100, 110, 122, 244, 44, 83, 86, 118, 128, 138, 139, 134, 135}
 
 P_SLICE, B_SLICE, I_SLICE, SP_SLICE, SI_SLICE = 0, 1, 2, 3, 4
 
+# Longest slice header that is transcoded, in copied bits (without cabac_init_idc)
+MAX_HEADER_BITS = 4607
+
 
 class ParseError(Exception):
     pass
@@ -252,6 +255,7 @@ def parse_slice_header_rest(header, nal_unit_type, nal_ref_idc):
                             reader.se()
 
         # dec_ref_pic_marking
+        header.marking_start = reader.position
         if nal_ref_idc:
             if nal_unit_type == 5:
                 reader.bit()
@@ -301,6 +305,11 @@ def parse_slice_header_rest(header, nal_unit_type, nal_ref_idc):
     except EndOfData:
         raise ParseError("slice header runs past its end") from None
     header.end = reader.position
+    copied = header.end - 8
+    if header.cabac_init_range:
+        copied -= header.cabac_init_range[1] - header.cabac_init_range[0]
+    if copied > MAX_HEADER_BITS:
+        raise ParseError("slice header too long")
     header.pic_size_mbs = sps.width_mbs * sps.frame_height_mbs // (1 + header.field_pic)
     if header.first_mb >= header.pic_size_mbs:
         raise ParseError("first_mb_in_slice beyond the picture")

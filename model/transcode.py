@@ -15,9 +15,11 @@ from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, clear_bit, clear_r
                      parse_slice_header, parse_slice_header_rest, parse_sps)
 from .syntax import BLOCK, HEADER, CabacSyntax, SliceParams
 
-SIGNATURE     = b"HETR"
-STATUS_HEADER = 0x19
-MAX_WIDTH_MBS = 120
+SIGNATURE         = b"HETR"
+STATUS_HEADER     = 0x19
+MAX_WIDTH_MBS     = 120
+MAX_FRAME_MBS     = 8191
+MAX_CONFIG_LENGTH = 512
 
 # Cycle estimate of the bin decoder and sequencer, per event
 CYCLES_REGISTER_LOAD = 80
@@ -118,7 +120,7 @@ class Transcoder:
             self.forward(rbsp)
             return
         length = (rbsp[5] << 8) | rbsp[6]
-        if length % 4 or 7 + length > len(rbsp):
+        if length % 4 or length > MAX_CONFIG_LENGTH or 7 + length > len(rbsp):
             self.forward(rbsp)
             return
         for at in range(7, 7 + length, 4):
@@ -177,9 +179,7 @@ class Transcoder:
             self.slices.append("forwarded")
             self.after_slice(True)
             return
-        if sps.chroma_format_idc != 1 or sps.bit_depth_luma != 8 or sps.bit_depth_chroma != 8 \
-                or sps.width_mbs > MAX_WIDTH_MBS or pps.num_slice_groups > 1 \
-                or header.slice_type in (SP_SLICE, SI_SLICE):
+        if unsupported_sps(sps) or pps.num_slice_groups > 1 or header.slice_type in (SP_SLICE, SI_SLICE):
             self.drop()
             return
         try:
@@ -190,9 +190,12 @@ class Transcoder:
         if sps.mbaff and not header.field_pic:
             self.drop()
             return
-        truncated = self.transcode(rbsp, header)
-        self.count("slices_truncated" if truncated else "slices_transcoded")
-        self.slices.append("truncated" if truncated else "transcoded")
+        outcome = self.transcode(rbsp, header)
+        if outcome == "dropped":
+            self.drop()
+            return
+        self.count("slices_" + outcome)
+        self.slices.append(outcome)
         self.after_slice(True)
 
     def drop(self):
@@ -202,9 +205,15 @@ class Transcoder:
         self.after_slice(False)
 
     def transcode(self, rbsp, header):
-        """Appends the records of one CABAC slice; returns True if it was closed early."""
+        """Appends the records of one CABAC slice and returns its outcome.
+
+        The outcome is "transcoded", "truncated" when the slice was closed
+        after a complete macroblock, or "dropped" when it was closed before
+        its first one. A dropped slice leaves no record.
+        """
         sps, pps = header.sps, header.pps
         slice_type = header.slice_type
+        first_word = len(self.words)
 
         # Slice header without cabac_init_idc
         reader = BitReader(rbsp)
@@ -234,6 +243,7 @@ class Transcoder:
         truncated = False
         decoder = None
         last = None
+        complete = 0
         try:
             decoder = Decoder(data, init_contexts(slice_type == I_SLICE, header.cabac_init_idc,
                                                   header.slice_qp))
@@ -248,15 +258,19 @@ class Transcoder:
                     self.decoded.append(mb)
                 self.cycle_macroblock(mb, words, syntax.counts, counted)
                 last = mb
+                complete += 1
         except TruncatedSlice:
             truncated = True
         if decoder is not None:
             self.count("bins_decoded", decoder.bins)
             self.bins_total += decoder.bins
         self.slice_endings[ending(last)] += 1
+        if not complete:
+            del self.words[first_word:]
+            return "dropped"
         self.words.append(rec.tag(rec.SLICE_END))
         self.words.append(rec.tag(rec.NAL_END))
-        return truncated
+        return "truncated" if truncated else "transcoded"
 
     def cycle_macroblock(self, mb, words, counts, counted):
         header_bins = counts[HEADER] - counted[HEADER]
@@ -296,6 +310,11 @@ class Transcoder:
             "slice_endings": dict(self.slice_endings),
             "counters": dict(self.counters),
         }
+
+
+def unsupported_sps(sps):
+    return sps.chroma_format_idc != 1 or sps.bit_depth_luma != 8 or sps.bit_depth_chroma != 8 \
+        or sps.width_mbs > MAX_WIDTH_MBS or sps.width_mbs * sps.frame_height_mbs > MAX_FRAME_MBS
 
 
 def ending(mb):

@@ -10,10 +10,11 @@ import pytest
 from conftest import decode_hash, x264
 
 from model import cabac_writer
-from model.bits import BitReader, BitWriter
+from model.bits import BitReader, BitWriter, ue_length
 from model.cavlc_parser import parse_stream
 from model.nal import annexb, split_annexb, unescape
-from model.transcode import COUNTER_NAMES, Transcoder
+from model.params import parse_slice_header, parse_slice_header_rest, parse_sps
+from model.transcode import COUNTER_NAMES, SIGNATURE, Transcoder, unsupported_sps
 
 
 def transcode(units_or_data):
@@ -48,7 +49,7 @@ def clean(streams):
     return units, transcoder, per_slice
 
 
-@pytest.mark.parametrize("keep", [12, 40, 200, 0.5, -1])
+@pytest.mark.parametrize("keep", [200, 0.5, -1])
 def test_truncated_slice_ends_after_last_complete_macroblock(clean, keep):
     units, _, per_slice = clean
     units = list(units)
@@ -63,8 +64,25 @@ def test_truncated_slice_ends_after_last_complete_macroblock(clean, keep):
     parsed = parse_stream(output)
     complete = len(parsed[0])
     assert complete < len(per_slice[0])
+    assert 0 < complete < len(per_slice[0])
     assert parsed[0] == per_slice[0][:complete]
     assert parsed[1:] == per_slice[1:]
+
+
+@pytest.mark.parametrize("keep", [12, 40])
+def test_slice_closed_before_first_macroblock_is_dropped(clean, keep):
+    units, _, per_slice = clean
+    units = list(units)
+    first = slice_indices(units)[0]
+    units[first] = units[first][:keep]
+    transcoder, output = transcode(units)
+    assert transcoder.slices[0] == "dropped"
+    assert transcoder.counters["slices_dropped"] == 1
+    assert transcoder.counters["slices_truncated"] == 0
+    assert transcoder.counters["bins_decoded"] > 0
+    output_units = [unescape(u) for u in split_annexb(output)]
+    assert len(output_units) == len(units) - 1
+    assert parse_stream(output) == per_slice[1:]
 
 
 def test_slice_cut_inside_its_header_is_dropped(clean):
@@ -116,8 +134,8 @@ def test_overlong_slice_is_closed_at_picture_end(streams):
     assert parse_stream(output)[0] == coded.macroblocks
 
 
-def first_mb(coded, condition):
-    return next(i for i, mb in enumerate(coded.macroblocks) if not mb.skip and condition(mb))
+def first_mb(coded, condition, start=0):
+    return next(i for i, mb in enumerate(coded.macroblocks) if i >= start and not mb.skip and condition(mb))
 
 
 def set_qp_delta(value):
@@ -164,7 +182,7 @@ def test_value_beyond_limit_closes_slice(streams, case):
     slices = coded_slices(streams[name])
     for slice_number, coded in enumerate(slices):
         try:
-            index = first_mb(coded, condition)
+            index = first_mb(coded, condition, start=1)
             break
         except StopIteration:
             continue
@@ -175,6 +193,25 @@ def test_value_beyond_limit_closes_slice(streams, case):
     transcoder, output = transcode(replace_slice(streams[name], slice_number, rbsp))
     assert transcoder.slices[slice_number] == "truncated"
     assert parse_stream(output)[slice_number] == coded.macroblocks[:index]
+
+
+@pytest.mark.parametrize("case", sorted(LIMIT_CASES))
+def test_value_beyond_limit_in_first_macroblock_drops_slice(streams, case):
+    name, (condition, change) = LIMIT_CASES[case]
+    slices = coded_slices(streams[name])
+    slice_number = next(number for number, coded in enumerate(slices)
+                        if not coded.macroblocks[0].skip and condition(coded.macroblocks[0]))
+    coded = slices[slice_number]
+    macroblocks = copy.deepcopy(coded.macroblocks)
+    change(macroblocks[0])
+    with cabac_writer.limits_lifted():
+        rbsp = cabac_writer.encode_slice(coded, macroblocks)
+    clean_parsed = parse_stream(transcode(rbsp_units(streams[name]))[1])
+    transcoder, output = transcode(replace_slice(streams[name], slice_number, rbsp))
+    assert transcoder.slices[slice_number] == "dropped"
+    assert transcoder.counters["slices_truncated"] == 0
+    parsed = parse_stream(output)
+    assert parsed == clean_parsed[:slice_number] + clean_parsed[slice_number + 1:]
 
 
 # ----------------------------------------------------------------------------
@@ -210,6 +247,143 @@ def test_unsupported_streams_are_dropped(work, name, options, size):
     assert transcoder.counters["slices_dropped"] == len(transcoder.slices)
     kinds = [unit[0] & 31 for unit in split_annexb(output)]
     assert 1 not in kinds and 5 not in kinds and 7 in kinds and 8 in kinds
+
+
+# ----------------------------------------------------------------------------
+# Size limits
+# ----------------------------------------------------------------------------
+
+def ue_of_length(length):
+    return (1 << (length // 2)) - 1
+
+
+def marking_operations(bits):
+    """memory_management_control_operation entries, as lists of ue values,
+    whose codes take exactly BITS bits."""
+    operations = []
+    while bits > 2 * 67:
+        operations.append([3, ue_of_length(31), ue_of_length(31)])
+        bits -= 67
+    single = {}
+    for length in range(1, 32, 2):
+        single[3 + length] = [1, ue_of_length(length)]
+    for first in range(1, 32, 2):
+        for second in range(1, 32, 2):
+            single.setdefault(5 + first + second, [3, ue_of_length(first), ue_of_length(second)])
+    if bits in single:
+        return operations + [single[bits]]
+    pair = next(length for length in single if bits - length in single)
+    return operations + [single[pair], single[bits - pair]]
+
+
+def lengthened_slice(rbsp, header, bits):
+    """The slice with adaptive_ref_pic_marking_mode_flag set and marking
+    operations that add BITS bits to its header."""
+    reader = BitReader(rbsp)
+    writer = BitWriter()
+    writer.write(reader.slice_bits(0, header.marking_start), header.marking_start)
+    writer.bit(1)
+    for operation in marking_operations(bits - 1):
+        for value in operation:
+            writer.ue(value)
+    writer.ue(0)
+    rest = header.marking_start + 1
+    writer.write(reader.slice_bits(rest, header.end), header.end - rest)
+    while not writer.byte_aligned():
+        writer.bit(1)
+    return writer.to_bytes() + rbsp[(header.end + 7) // 8:]
+
+
+@pytest.mark.parametrize("copied, outcome", [(4607, "transcoded"), (4608, "dropped")])
+def test_slice_header_length_limit(clean, copied, outcome):
+    units, reference, per_slice = clean
+    units = list(units)
+    numbers = slice_indices(units)
+    for number, index in enumerate(numbers):
+        unit = units[index]
+        if unit[0] & 31 != 1 or not unit[0] >> 5:
+            continue
+        header = parse_slice_header(unit, 1, unit[0] >> 5, reference.sps_table, reference.pps_table)
+        parse_slice_header_rest(header, 1, unit[0] >> 5)
+        if not BitReader(unit, header.marking_start).bit():
+            break
+    original = header.end - 8
+    if header.cabac_init_range:
+        original -= header.cabac_init_range[1] - header.cabac_init_range[0]
+    added = copied - original
+    assert 1 + sum(ue_length(value) for entry in marking_operations(added - 1) for value in entry) == added
+    units[index] = lengthened_slice(unit, header, added)
+    transcoder, output = transcode(units)
+    assert transcoder.slices[number] == outcome
+    dropped = int(outcome == "dropped")
+    assert transcoder.counters["slices_dropped"] == reference.counters["slices_dropped"] + dropped
+    assert transcoder.counters["slices_transcoded"] == reference.counters["slices_transcoded"] - dropped
+    expected = per_slice[:number] + per_slice[number + 1:] if dropped else per_slice
+    assert parse_stream(output) == expected
+
+
+def frame_sps(width_mbs, height_map_units, frame_mbs_only):
+    writer = BitWriter()
+    for value, count in ((0x67, 8), (100, 8), (0, 8), (40, 8)):
+        writer.write(value, count)
+    for value in (0, 1, 0, 0):
+        writer.ue(value)
+    writer.bit(0)
+    writer.bit(0)
+    writer.ue(4)
+    writer.ue(2)
+    writer.ue(1)
+    writer.bit(0)
+    writer.ue(width_mbs - 1)
+    writer.ue(height_map_units - 1)
+    writer.bit(frame_mbs_only)
+    if not frame_mbs_only:
+        writer.bit(0)
+    writer.bit(1)
+    writer.bit(0)
+    writer.bit(0)
+    writer.trailing_bits()
+    return writer.to_bytes()
+
+
+@pytest.mark.parametrize("width, height, frame_mbs_only, supported", [
+    (117, 70, 1, True),
+    (120, 68, 1, True),
+    (64, 128, 1, False),
+    (120, 69, 1, False),
+    (117, 35, 0, True),
+    (64, 64, 0, False),
+    (120, 4370, 0, False),
+])
+def test_frame_size_limit(width, height, frame_mbs_only, supported):
+    sps = parse_sps(frame_sps(width, height, frame_mbs_only))
+    assert sps.width_mbs == width and sps.frame_height_mbs == height * (2 - frame_mbs_only)
+    assert (not unsupported_sps(sps)) == supported
+
+
+def test_frame_size_limit_drops_slices(streams):
+    units = rbsp_units(streams["ipb"])
+    sps_index = next(i for i, unit in enumerate(units) if unit[0] & 31 == 7)
+    units[sps_index] = frame_sps(64, 128, 1)
+    transcoder, output = transcode(units)
+    assert transcoder.slices and set(transcoder.slices) == {"dropped"}
+    assert 7 in [unit[0] & 31 for unit in split_annexb(output)]
+
+
+def config_entries(count):
+    payload = b"".join(bytes([0x01, 0, 0, 3]) for _ in range(count))
+    return bytes([0x18]) + SIGNATURE + len(payload).to_bytes(2, "big") + payload + b"\x80"
+
+
+@pytest.mark.parametrize("count, consumed", [(128, True), (129, False)])
+def test_configuration_length_limit(streams, count, consumed):
+    units = rbsp_units(streams["ipb"])
+    packet = config_entries(count)
+    transcoder, output = transcode([packet] + units)
+    assert transcoder.counters["config_packets"] == int(consumed)
+    assert transcoder.status_interval == (3 if consumed else 1)
+    forwarded = [unescape(u) for u in split_annexb(output) if u[0] & 31 == 24]
+    assert forwarded == ([] if consumed else [packet])
 
 
 def slice_with_header(rbsp, slice_type=None, pps_id=None):
