@@ -261,7 +261,7 @@ def marking_operations(bits):
     """memory_management_control_operation entries, as lists of ue values,
     whose codes take exactly BITS bits."""
     operations = []
-    while bits > 2 * 67:
+    while bits > 101:
         operations.append([3, ue_of_length(31), ue_of_length(31)])
         bits -= 67
     single = {}
