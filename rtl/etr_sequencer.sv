@@ -41,6 +41,8 @@ module etr_sequencer (
   input  logic         slice_done,
   input  logic         slice_error,
   input  logic         bin_count_inc,
+  input  logic         bin_commit,
+  output logic         slice_empty,
 
   output logic [2:0]   nbr_en,
   output logic [2:0]   nbr_we,
@@ -204,13 +206,13 @@ module etr_sequencer (
   localparam logic [31:0] STATUS_HEADER  = 32'h0000_0019;
   localparam logic [31:0] SIGNATURE      = 32'h4845_5452;
 
-  // A slice header is dropped once it fills this many BITS words (10,752 bits), because
-  // it stays uncommitted in the record buffer until the slice data starts, and the
-  // buffer's 512 words must never fill with uncommitted words.
-  localparam logic [8:0] HEADER_WORD_LIMIT = 9'd448;
+  // A slice is dropped once its header fills this many BITS words (4,608 bits). The
+  // header stays uncommitted until the first macroblock is complete, and the two
+  // together (at most 194 + 301 words) must never fill the 512-word record buffer.
+  localparam logic [8:0] HEADER_WORD_LIMIT = 9'd192;
 
   // Configuration payloads above this length are forwarded, which bounds the
-  // uncommitted words of a packet to 175.
+  // uncommitted words of a packet to 173.
   localparam logic [15:0] CONFIG_LENGTH_LIMIT = 16'd512;
 
   // One-hot state, because most control signals decode a handful of states.
@@ -275,6 +277,7 @@ module etr_sequencer (
   logic        ref_big_l1;
   logic        list_one;
   logic [2:0]  mmco_op;
+  logic        slice_committed;
 
   logic [7:0]  cfg_address;
   logic        pend_ctrl;
@@ -715,7 +718,7 @@ module etr_sequencer (
 
   logic [12:0] size_mbs;
   logic        size_exceeded;
-  logic [19:0] frame_size;
+  logic [20:0] frame_size;
   logic        oversize;
   logic [11:0] qp_sum;
   logic [6:0]  slice_refs;
@@ -729,8 +732,8 @@ module etr_sequencer (
 
   assign size_mbs      = (sl_field || sps_frame_mbs) ? sps_map_size : {sps_map_size[11:0], 1'b0};
   assign size_exceeded = first_mb_big || (first_mb >= size_mbs);
-  assign frame_size    = sps_frame_mbs ? product : {product[18:0], 1'b0};
-  assign oversize      = (frame_size > 20'd8191);
+  assign frame_size    = sps_frame_mbs ? {1'b0, product} : {product, 1'b0};
+  assign oversize      = (frame_size > 21'd8191);
 
   assign qp_sum = 12'd26 + {{2{pps_qp[9]}}, pps_qp} + {{2{se[9]}}, se};
 
@@ -901,9 +904,8 @@ module etr_sequencer (
           record_word = STATUS_HEADER;
         end
         ST_SH_SLICE_DATA: begin
-          record_push   = 1'b1;
-          record_word   = {4'h2, 16'd0, sl_num_ref_l1, sl_num_ref_l0, slice_kind[1:0]};
-          record_commit = 1'b1;
+          record_push = 1'b1;
+          record_word = {4'h2, 16'd0, sl_num_ref_l1, sl_num_ref_l0, slice_kind[1:0]};
         end
         default: begin
         end
@@ -974,6 +976,7 @@ module etr_sequencer (
   // ---- Bin decoder hand-off -------------------------------------------------
 
   assign bin_busy          = (state == ST_SH_WAIT);
+  assign slice_empty       = bin_busy && slice_error && !slice_committed;
   assign slice_start       = (state == ST_SH_START) && fifo_empty && !flush;
   assign sl_type           = slice_kind[1:0];
   assign sl_transform_8x8  = pps_transform;
@@ -1084,6 +1087,7 @@ module etr_sequencer (
       ref_big_l1          <= 1'b0;
       list_one            <= 1'b0;
       mmco_op             <= '0;
+      slice_committed     <= 1'b0;
       sl_qp               <= '0;
       sl_cabac_init_idc   <= '0;
       sl_field            <= 1'b0;
@@ -1102,6 +1106,13 @@ module etr_sequencer (
       next_sent  <= 1'b0;
     end else begin
       next_sent <= fe_next;
+
+      // First commit of the bin decoder that the record buffer takes
+      if (slice_start) begin
+        slice_committed <= 1'b0;
+      end else if (bin_busy && bin_commit && !slice_empty) begin
+        slice_committed <= 1'b1;
+      end
 
       // Uncommitted header words are counted a cycle late. The limit is still met in
       // time, because the slice data is at least two steps after the last header field.
@@ -1840,10 +1851,17 @@ module etr_sequencer (
               state <= ST_SH_WAIT;
             end
           end
+          // A slice that failed before its first commit leaves only SLICE_END, which
+          // slice_empty kept uncommitted, so it is rolled back and the unit dropped.
           ST_SH_WAIT: begin
             if (slice_done) begin
-              outcome <= slice_error ? OUT_TRUNCATED : OUT_TRANSCODED;
-              state   <= ST_END_FLUSH;
+              if (slice_empty) begin
+                outcome <= OUT_DROPPED;
+                state   <= ST_ROLLBACK;
+              end else begin
+                outcome <= slice_error ? OUT_TRUNCATED : OUT_TRANSCODED;
+                state   <= ST_END_FLUSH;
+              end
             end
           end
 

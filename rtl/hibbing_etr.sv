@@ -176,6 +176,7 @@ module hibbing_etr #(
   logic [12:0]  sl_size_mbs;
   logic         slice_done;
   logic         slice_error;
+  logic         slice_empty;
   logic         bin_count_inc;
 
   logic [6:0]   seq_fe_take;
@@ -235,6 +236,8 @@ module hibbing_etr #(
     .slice_done        (slice_done),
     .slice_error       (slice_error),
     .bin_count_inc     (bin_count_inc),
+    .bin_commit        (bin_wr_commit),
+    .slice_empty       (slice_empty),
     .nbr_en            (seq_nbr_en),
     .nbr_we            (seq_nbr_we),
     .nbr_addr          (seq_nbr_addr),
@@ -340,9 +343,11 @@ module hibbing_etr #(
   logic [31:0] rd_data;
   logic        rd_ready;
 
+  // A slice that fails before its first macroblock keeps its SLICE_END
+  // uncommitted, so the sequencer can roll the whole unit back.
   assign wr_valid    = bin_busy ? bin_wr_valid    : seq_wr_valid;
   assign wr_data     = bin_busy ? bin_wr_data     : seq_wr_data;
-  assign wr_commit   = bin_busy ? bin_wr_commit   : seq_wr_commit;
+  assign wr_commit   = bin_busy ? (bin_wr_commit && !slice_empty) : seq_wr_commit;
   assign wr_rollback = bin_busy ? bin_wr_rollback : seq_wr_rollback;
 
   etr_record_buffer u_record_buffer (
