@@ -217,8 +217,8 @@ Each entry is 4 bytes and its fields are listed below.
 
 The length must be a multiple of 4, at most 512, and no longer than the
 rest of the RBSP. A length of 512 is therefore valid and one of 516 or more
-is invalid, whatever the unit holds after it. Bytes after the entries, such as the rbsp_trailing_bits
-byte 0x80, are ignored. A packet with a valid length is consumed, not
+is invalid, whatever the unit holds after it. Bytes after the entries, such
+as the rbsp_trailing_bits byte 0x80, are ignored. A packet with a valid length is consumed, not
 forwarded, and counted in config_packets. Its entries take effect together
 when the whole packet has been read, in their order, so a later write to a
 register wins. Writes to an address without a register are ignored.

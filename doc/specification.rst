@@ -836,11 +836,13 @@ section 1.3. The words are listed below for the longest accepted header.
 
 A header of 4,608 bits fills 192 BITS words of 24 bits, and the sequencer
 drops the slice when the 192nd full word of its header has been written.
-It leaves 17 words of the buffer unused. A configuration packet is also
-held uncommitted until it has been read whole, because an invalid one is
-forwarded. Its payload limit of 512 bytes (interface document, section 4.1)
-holds it to 173 words, which are NAL_START and the 172 full BITS words of
-its signature, length and entries.
+The longest accepted header thus leaves 17 words of the buffer unused, and
+the buffer would hold headers of up to 209 words.
+
+A configuration packet is also held uncommitted until it has been read
+whole, because an invalid one is forwarded. Its payload limit of 512 bytes
+(interface document, section 4.1) holds it to 173 words, which are
+NAL_START and the 172 full BITS words of its signature, length and entries.
 
 A word becomes free once the reader has fetched it into its prefetch. A
 rollback returns the write
