@@ -428,7 +428,11 @@ The bin decoder answers with ``slice_done`` after it has written and
 committed SLICE_END, with ``slice_error`` beside it for a truncated or
 corrupt slice, and with one ``bin_count_inc`` pulse for every decoded bin.
 The sequencer then writes NAL_END and releases the NAL unit with
-``fe_next``.
+``fe_next``. ``slice_error`` rises in the cycle after the bin decoder's
+rollback and stays high until the next ``slice_start``. The rollback comes
+at least two cycles before the commit of the SLICE_END that follows it,
+because SLICE_END passes the record queue of the bin decoder as a word and
+then as a commit alone. The sequencer relies on this order (section 2.2).
 
 3.3 Record buffer ports
 -----------------------
