@@ -152,3 +152,68 @@ below.
      - A dropped slice whose picture has nothing on the output is also an
        insertion point, the one exception to the position rule.
      - errors run
+
+A review of the later change that drops a slice closed before its first
+complete macroblock, and that settles the header length, frame size and
+configuration length limits, found the faults listed below. The cases of
+DR-15 to DR-17 were run on the RTL with the testbench and compared with the
+reference model. DR-18 was found by reading the specification against the
+RTL. The record buffer budget at the longest header, the order of
+``slice_error`` against the blocked commit, the rollback of a dropped slice
+and the three limits at their boundaries held and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Every picture starts with an access unit delimiter, and status
+       packets are enabled with STATUS_INTERVAL 1. The first slice of a
+       picture ends two bytes after its header, inside its first
+       macroblock, and its second slice is intact. The first slice is
+       dropped and taken as an insertion point, so the output carries the
+       delimiter, a status packet and then the second slice. The status
+       packet precedes the first VCL NAL unit of the picture, which
+       ITU-T H.264 (clause 7.4.1.2.3) forbids. Before the change it
+       followed the header-only slice. The NAL order check of the
+       testbench counts it as an allowed exception and passes.
+     - moderate
+     - open (one option is to take a dropped slice as an insertion point
+       only while the last NAL unit on the output is a slice)
+     - none yet
+   * - DR-16
+     - A slice of one macroblock with end_of_slice_flag 1 commits its
+       SLICE_END together with that macroblock. With a header of
+       4,607 bits and a first record of 301 words, 496 words are then
+       uncommitted, not the 495 of the budget in the specification
+       (section 4.4). The margin is 16 words, and the longest header that
+       the buffer could hold is 208 words rather than 209.
+     - minor
+     - open (the budget needs a row for SLICE_END, and the header limit
+       itself holds)
+     - none yet
+   * - DR-17
+     - An SPS of 64 by 128 macroblocks (1,024 by 2,048 samples,
+       frame_mbs_only_flag 1) gives a frame size of 8,192. This is the
+       maximum frame size of levels 4 and 4.1 and lies within every limit
+       that the requirements state, yet the SPS is taken as unsupported
+       and all its CABAC slices are dropped. The macroblock addresses of
+       such a frame still fit 13 bits, and only PicSizeInMbs needs a
+       fourteenth bit.
+     - minor
+     - open
+     - none yet
+   * - DR-18
+     - A slice closed before its first macroblock ends with a SLICE_END
+       whose commit is blocked. The specification (section 3.2) still
+       states that ``slice_done`` follows a written and committed
+       SLICE_END, so a check written from that section fails on every
+       such slice.
+     - minor
+     - open (the sentence needs the exception of section 3.5)
+     - none yet
