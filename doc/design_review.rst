@@ -180,8 +180,11 @@ and the three limits at their boundaries held and are not listed.
        delimiter, a status packet and then the second slice. The status
        packet precedes the first VCL NAL unit of the picture, which
        ITU-T H.264 (clause 7.4.1.2.3) forbids. Before the change it
-       followed the header-only slice. The NAL order check of the
-       testbench counts it as an allowed exception and passes.
+       followed the header-only slice. The same order already arose for a
+       first slice dropped under section 1.3 of the specification, and the
+       change adds every first slice that fails inside its first
+       macroblock. The NAL order check of the testbench counts such a
+       status packet as an allowed exception and passes.
      - moderate
      - open (one option is to take a dropped slice as an insertion point
        only while the last NAL unit on the output is a slice)
