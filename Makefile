@@ -55,7 +55,7 @@ FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/f
              flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
 PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl \
              flow/loop_place.tcl flow/loop_region.tcl flow/loop_legalize.tcl \
-             flow/rebuffer.tcl
+             flow/rebuffer.tcl flow/parasitics.tcl
 
 $(STAMPS)/rules.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \

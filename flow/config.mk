@@ -76,6 +76,14 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
+# Wire and via RC by corner for every estimate from placement on, fitted
+# to sign-off's extraction of a routed database by scripts/fit_parasitics.py.
+# The platform's values put vias at 2 ohm against 20 and leave out the slow
+# corner's 12% on capacitance. The detailed-placement stage sources the
+# platform's file again after loading, so its end hook sources this one
+# before it repairs.
+export LAYER_PARASITICS_FILE = $(ETR_ROOT)/flow/parasitics.tcl
+
 # The bin loop spans the walk register, the engine and the context file.
 # Every routed run so far placed at 0.66. A denser placement of the loop
 # (0.72 in a region) cut its placed TNS but overflowed at global route.

@@ -6,6 +6,10 @@
 source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
 
+# The stage has sourced the platform's setRC.tcl after loading, so the
+# project's wire and via RC is set again before any estimate here
+source $::env(LAYER_PARASITICS_FILE)
+
 proc etr_placed_figures {stream label} {
   set cells 0
   set cell_area 0.0
