@@ -74,7 +74,11 @@ Open, each with its figure in `signoff/pending`:
   20 ohm a cut, slow-corner capacitance 1.12 times nominal), so their repair aims at a target
   that is too easy. Before the ECO the worst routed path was a detoured context-store net that an
   a21oi_1 drove at 219 fF; at sign-off the worst is the look-ahead path (walk_q[598] to
-  ahead00_q[3]). Calibrating the estimates to sign-off's extraction is the next step.
+  ahead00_q[3]). The flow now takes RC values fitted to sign-off's extraction of that routed
+  database (flow/parasitics.tcl, run parasitics-correlation). With them the global-route estimate
+  reads sign-off's 20 worst paths within 3.2%, and the placement estimate reads them 3 to 7% fast
+  on the look-ahead paths and up to 25% fast on detoured context-store nets. No full pass has run
+  with them yet.
 - The ECO stage. It now reads sign-off's extraction and repairs setup (from -1.417 ns to
   -0.241 ns by its own count), but times the nets that it changes with wire load models
   (EST-0027), and its 1,023 changed cells made 2,824 nets route again; its result reads hold
