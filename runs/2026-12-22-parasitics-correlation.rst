@@ -155,6 +155,41 @@ nets below 1 fF extracted its capacitance is 3.3 times the extraction
 times. Those come from the router's gcell geometry, not from the values per
 length.
 
+Placement with the fitted values
+--------------------------------
+
+The placement stage then ran alone, once, at four threads from the
+floorplan of the third pass, with the flow of cd1f28e (``make -f
+$FLOW_HOME/Makefile ... NUM_CORES=4 do-place`` in a work folder of its own).
+Its log shows flow/parasitics.tcl sourced in each step, the last time by
+the detailed-placement hook ahead of the repair. The repair stopped at its
+1,000 iterations::
+
+    final |       1 |     694 |      310 |      0 |   197 |    +0.3% |   -0.925 |      -50.5 |     -159.6 |    721 | u_bin_decoder.u_ctx_store.u_ctx0.u_macro/A_DIN[8]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Each placed database was timed again under both sets of values, as
+placed_report.tcl times it (ideal clocks, slow corner), in the table below.
+
+==============================  ===================  ====================
+Placed database                 setRC.tcl            flow/parasitics.tcl
+==============================  ===================  ====================
+third pass (04ec660), repaired  -0.087 ns, -0.2 ns   -0.755 ns, -284.9 ns
+this run, before repair         not timed            -2.123 ns, -565.3 ns
+this run, repaired              -1.296 ns, -25.6 ns  -1.011 ns, -183.9 ns
+==============================  ===================  ====================
+
+This run placed 88,550 cells (1.239 mm2) before its setup repair and
+88,741 (1.244 mm2) after it, against 84,216 and 84,258 (1.181 mm2) in the
+third pass. Where the extra 4,300 cells were added was not traced. Its
+worst paths are the context store's write data (mn_odd_q[10] to
+u_ctx0 A_DIN[13], -1.01 ns), ahead of the look-ahead path (walk_q[598] to
+ahead00_q[0], -0.97 ns). In the third pass's placement the look-ahead path
+was the worst (-0.755 ns). A single run cannot separate the effect of the
+values from that of a different placement, so the fitted values are not
+shown to give a better placement. Repair at placement now faces a target about 0.7 ns
+harder and does not reach it in 1,000 iterations.
+
 Checks that fail
 ----------------
 
@@ -177,4 +212,5 @@ Not checked
   (about 5 ps on these paths).
 - scripts/measure_clocks.tcl (check-targets) still sources setRC.tcl, since
   it reads one corner's Liberty without define_corners.
-- The clock-tree, routing and ECO stages were not run with the new values.
+- The clock-tree, routing and ECO stages were not run with the new values,
+  so the effect on routed timing is not known.

@@ -56,6 +56,7 @@ flow, regions b             29d3efe  global route     n/r       n/r          n/r
 third pass                  04ec660  detailed route   -1.417    -182.9       -0.109     0           0      n/r
 third pass, eco             04ec660  ECO              -1.204    -26.4        -0.040     0           0      n/r
 third pass, sign-off        04ec660  sign-off         -1.710    -129.8       -0.088     0           0      1.323 mm2
+placement, fitted RC        cd1f28e  placement        -1.011    -183.9       -0.240     none        none   1.244 mm2
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -83,7 +84,8 @@ run.
 
 Records: first-placement, ci-trial, enable-extraction, global-route, bin-loop,
 region-route, look-ahead-unit, first-pass, signoff-base, equiv-bisect,
-rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass, loop-regions-3, third-pass. The 09aaf20
+rebuffer-chains, bin-loop-unit-2, loop-regions, second-pass, loop-regions-3, third-pass,
+parasitics-correlation. The 09aaf20
 detailed-route row gives the flow's own extraction after the finish stage
 (hold at the fast corner); the eco row gives the whole sign-off run, where
 every hold item passes and the DRC column counts the kit's deck. Region
@@ -91,7 +93,10 @@ trials ran from the floorplan of cdf51b6 with its placement scripts (before
 the chain removal) in a work tree of their own; trial 2's global route was
 stopped near 85,000 overflow. The detailed-route
 row gives the sign-off command's slack with extracted parasitics (hold at the
-slow corner) and the router's violations. A landing check is
+slow corner) and the router's violations. The fitted-RC placement row is timed with the
+fitted values (parasitics-correlation), which read the third pass's placement
+at -0.755 ns; the correlation of estimates with sign-off's extraction in that
+record has no row, since it ran no stage. A landing check is
 .ci/run on a fresh clone of the commit with an empty HOME: it passed in
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
 2,089 s at c059bca, in 1,527 s at 4c109ee, in 1,347 s at 8ca013e and in

@@ -77,8 +77,9 @@ Open, each with its figure in `signoff/pending`:
   ahead00_q[3]). The flow now takes RC values fitted to sign-off's extraction of that routed
   database (flow/parasitics.tcl, run parasitics-correlation). With them the global-route estimate
   reads sign-off's 20 worst paths within 3.2%, and the placement estimate reads them 3 to 7% fast
-  on the look-ahead paths and up to 25% fast on detoured context-store nets. No full pass has run
-  with them yet.
+  on the look-ahead paths and up to 25% fast on detoured context-store nets. One placement run
+  with them reached -1.011 ns after repair by those values, where the third pass's placement
+  reads -0.755 ns. No full pass has run with them yet.
 - The ECO stage. It now reads sign-off's extraction and repairs setup (from -1.417 ns to
   -0.241 ns by its own count), but times the nets that it changes with wire load models
   (EST-0027), and its 1,023 changed cells made 2,824 nets route again; its result reads hold
