@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
        ETR_VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
 
-.PHONY: all test rules synth floorplan place cts grt route finish eco handoff early check-floorplan \
+.PHONY: all test rules synth floorplan place cts grt route finish eco handoff handoff-views early check-floorplan \
         check-targets check-scan check-xprop signoff design-files clean FORCE
 all: place
 
@@ -189,12 +189,23 @@ signoff: $(BUILD)/eco.done
 HANDOFF            := build/handoff
 HANDOFF_PARASITICS := build/signoff/handoff_parasitics
 HANDOFF_THREADS    ?= 4
+HANDOFF_ODB        := $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS        := $(ECO_RESULTS)/6_final.gds
 
 handoff: $(BUILD)/eco.done
+	$(MAKE) --no-print-directory handoff-views
+
+# Views of the ECO database as it stands, without running the flow again.
+# The database is checked first, since sign-off's extraction of a missing
+# one fails far from its cause.
+handoff-views:
+	@for path in $(HANDOFF_ODB) $(HANDOFF_GDS) $(RULES); do \
+	  test -s $$path || { echo "handoff: no $$path, run make eco first" >&2; exit 1; }; \
+	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(HANDOFF_PARASITICS)
-	$(PYTHON) scripts/handoff.py --config $(CONFIG) --odb $(ECO_RESULTS)/6_final.odb \
-	  --gds $(ECO_RESULTS)/6_final.gds --parasitics $(HANDOFF_PARASITICS) --rules $(RULES) \
+	$(PYTHON) scripts/handoff.py --config $(CONFIG) --odb $(HANDOFF_ODB) \
+	  --gds $(HANDOFF_GDS) --parasitics $(HANDOFF_PARASITICS) --rules $(RULES) \
 	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --pdk-root $(PDK_ROOT) \
 	  --signoff-report build/signoff/hibbing_etr/report.json --threads $(HANDOFF_THREADS) --out $(HANDOFF)
 

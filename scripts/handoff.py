@@ -407,6 +407,11 @@ def main():
     summary = []
     left_out = []
     try:
+        # Inputs of the final database, all named at once
+        missing = [path for path in (options.odb, options.gds, options.rules, options.rules.replace(".tcl", ".json"),
+                                     TOP_NETLIST) if not os.path.exists(path)]
+        if missing:
+            raise Failure(f"no database or input: {' '.join(missing)}")
         modes, macros, supply_layer = read_config(options.config)
         corners = read_corners(options.parasitics)
         left_out = [mode for mode, _ in modes if options.mode and mode not in options.mode]
@@ -419,9 +424,6 @@ def main():
         with open(options.rules.replace(".tcl", ".json")) as handle:
             rules = json.load(handle)
         rules["top_supply_layer"] = supply_layer
-        for path in (options.odb, options.gds, TOP_NETLIST):
-            if not os.path.exists(path):
-                raise Failure(f"missing {path}")
         view = lambda name: os.path.join(out, name)
 
         # GDS, abstract and netlists
