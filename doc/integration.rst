@@ -16,18 +16,22 @@ The chip carries one instance. The block is a rectangle of 3,856 by 964 µm
 (3.717 mm²) with its origin at the south-west corner, and ``make handoff``
 writes every view that the chip needs from the final database.
 
-Figures marked *third pass* were read from the ECO database of the third
-pass (04ec660) by its hand-off run, recorded in the run record "Hand-off
-views of the third pass". That database is not signed off, and the final
-database will be made again, so these figures must be taken again from its
-own hand-off run.
+The outline, pins, bands and supply straps are set by the floorplan and
+grid scripts and change only with them. Every other figure in this
+document is measured on a routed database by ``make handoff``, and the
+figures of the hand-off are taken from its run on the final ECO database
+of the full sign-off run (``make signoff``). That run has not been made in
+this revision, so its rows say "not measured in this revision". The
+figures of an earlier, unsigned database are kept in the run record
+"Hand-off views of the third pass" and are not repeated here.
 
 
 1 Pins
 ======
 
 The signal pins are 0.30 µm wide and reach 0.80 µm into the block. Their
-centres are listed below in µm from the south-west corner (third pass).
+centres are listed below in µm from the south-west corner, as the pin
+script places them.
 
 .. list-table::
    :header-rows: 1
@@ -149,10 +153,10 @@ the heights listed below, in µm above the south edge.
      - 888.62
      - 918.64
 
-In the third-pass GDS no Metal5 shape lies inside a band, no shape is on
-TopMetal2, and every TopMetal1 shape lies inside the supply pins. Between
-the strap pairs TopMetal1 is empty, but the chip should route over the
-block on TopMetal2 and in the bands only.
+The read-back of section 9 fails if a Metal5 shape of the GDS lies inside
+a band, if any shape is on TopMetal2, or if a TopMetal1 shape lies outside
+the supply pins. Between the strap pairs TopMetal1 is empty, but the chip
+should route over the block on TopMetal2 and in the bands only.
 
 
 3 Power
@@ -182,8 +186,9 @@ The static IR drop limit of 3% of the supply on each rail is shared with
 the chip, as the specification's section 11.2 sets out. The block takes
 0.5% and the chip 2.5%, counted from the chip's supply to the block's
 TopMetal1 pins. The block's own drop and the current that the chip must
-deliver are listed below (third pass, workload power, ideal supplies on all
-102 straps).
+deliver are listed below. They come from sign-off's power and IR checks of
+the final database with the workload activity and ideal supplies on all
+102 straps, run at each corner with ``-D power_corner``.
 
 .. list-table::
    :header-rows: 1
@@ -194,13 +199,13 @@ deliver are listed below (third pass, workload power, ideal supplies on all
      - Drop on VDD
      - Drop on VSS
    * - typ_1p20V_25C
-     - 57.9 mA (69.53 mW)
-     - 0.155% (1.85 mV)
-     - 0.172% (2.07 mV)
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - slow_1p08V_125C
-     - 52.5 mA (56.74 mW)
-     - 0.158% (1.70 mV)
-     - 0.179% (1.93 mV)
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
 
 
 4 Clocks
@@ -230,8 +235,8 @@ are listed below.
 The two clocks are asynchronous inside the block, and the chip may derive
 them from unrelated sources. The port budgets count from the clock arrival
 at one register of the clock's own tree, the one nearest the mean arrival
-over all its registers. The arrivals are listed below (third pass). They
-count from the clock edge at the input of the sg13g2_buf_4 that the block
+over all its registers. The arrivals are listed below, as the read-back
+of the final database writes them to its summary. They count from the clock edge at the input of the sg13g2_buf_4 that the block
 assumes on each clock port, as sign-off times it. The early and late
 figures are those of the reference register with 5% variation, and the
 mean is nominal.
@@ -247,31 +252,32 @@ mean is nominal.
      - Late
    * - ``core_clk``
      - slow
-     - 2.465 ns
-     - 2.341 ns
-     - 2.587 ns
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``core_clk``
      - fast
-     - 1.101 ns
-     - 1.049 ns
-     - 1.159 ns
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``link_clk``
      - slow
-     - 2.042 ns
-     - 1.911 ns
-     - 2.112 ns
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``link_clk``
      - fast
-     - 0.939 ns
-     - 0.884 ns
-     - 0.977 ns
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
 
 The chip must clock the link registers of the demultiplexer and the
 remultiplexer as late as the block's reference register, so that the
 budgets of section 7 hold. Timed from the model, that register's arrival is
 the chip's clock delay to the driver of the block's pin plus the figure
 above. The models also give the insertion delay from the pin itself to the
-earliest and latest register, rising edge, as listed below (third pass).
+earliest and latest register, rising edge, as listed below. They are read
+from the clock tree arcs of the final database's models.
 
 .. list-table::
    :header-rows: 1
@@ -283,24 +289,25 @@ earliest and latest register, rising edge, as listed below (third pass).
      - Latest register
    * - ``core_clk``
      - slow
-     - 2.128 ns
-     - 2.733 ns
+     - not measured in this revision
+     - not measured in this revision
    * - ``core_clk``
      - fast
-     - 0.961 ns
-     - 1.346 ns
+     - not measured in this revision
+     - not measured in this revision
    * - ``link_clk``
      - slow
-     - 1.786 ns
-     - 2.240 ns
+     - not measured in this revision
+     - not measured in this revision
    * - ``link_clk``
      - fast
-     - 0.827 ns
-     - 1.085 ns
+     - not measured in this revision
+     - not measured in this revision
 
-The 169 link port registers lie at the two ends of the link tree. Their
-clock arrival and skew, timed like the figures above, are listed below
-(third pass). The skew is the spread of the late arrivals.
+The link port registers lie at the two ends of the link tree. Their clock
+arrival and skew, timed like the figures above with sign-off's SPEF of
+each corner, are listed below. The skew is the spread of the late
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -311,17 +318,17 @@ clock arrival and skew, timed like the figures above, are listed below
      - Late arrival
      - Skew
    * - slow
-     - 1.829 to 2.261 ns
-     - 2.022 to 2.499 ns
-     - 477 ps
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - typ
-     - 1.183 to 1.502 ns
-     - 1.308 to 1.660 ns
-     - 352 ps
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - fast
-     - 0.829 to 1.074 ns
-     - 0.916 to 1.187 ns
-     - 271 ps
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
 
 The block's own timing includes the offset between each port register and
 the reference register, so the chip balances its link partners against the
@@ -388,7 +395,8 @@ reaches through the ports listed below.
 During shift both clocks run at 40 ns, ``scan_en`` and ``scan_mode`` are
 held at 1, and both resets are held released (high). ``scan_en`` also
 enables every clock gate. The macros are not in the chains. The chains are
-listed below (third pass).
+listed below. Their lengths are read from the final database by the
+hand-off run.
 
 .. list-table::
    :header-rows: 1
@@ -398,21 +406,18 @@ listed below (third pass).
      - Clock
      - Registers
      - Inverting
-   * - 0 to 5
+   * - 0 to 6
      - ``core_clk``
-     - 1,103 each
-     - no
-   * - 6
-     - ``core_clk``
-     - 1,100
+     - not measured in this revision
      - no
    * - 7
      - ``link_clk``
-     - 333
+     - not measured in this revision
      - no
 
-The 8,051 registers take 1,103 shift cycles to load. Every register is
-clocked on the rising edge and shifts from Q, so no chain inverts. The
+A load takes as many shift cycles as the longest chain has registers.
+Every register is clocked on the rising edge and shifts from Q, so no
+chain inverts. The
 order of the registers is in the scan description (section 8).
 
 
@@ -463,7 +468,10 @@ sg13g2_buf_4 driving every input and 10 fF on every output.
 ================
 
 ``make handoff`` runs after ``make eco`` and writes the views below into
-``build/handoff/`` from the ECO database. It extracts the parasitics
+``build/handoff/`` from the ECO database. ``make handoff-views`` does the
+same without running the flow, and stops at once when the ECO database,
+its GDS or the generated rules are missing. The views are generated and
+never committed. It extracts the parasitics
 afresh with the sign-off command and names each SPEF after a sign-off
 corner. It then reads every view back (section 9) and fails when a view is
 missing or a read-back fails.
@@ -538,9 +546,10 @@ read-back does. The constraints are those of sign-off with its mode
 settings applied (``scan_en`` and ``scan_mode`` held by case analysis) and
 the budgets' reference register written out, and they name the block's
 own ports and pins. Their exceptions are explained in the project's
-constraints of each mode. Read with the netlist and SPEF, they give
-sign-off's worst setup and hold slack within 5 ps in both modes at all three
-corners (third pass).
+constraints of each mode. Read with the netlist and SPEF, they must give
+sign-off's worst setup and hold slack within 5 ps in both modes at every
+corner. The read-back makes this comparison when a sign-off report of the
+same database is present, and its summary says so when none is.
 
 8.4 Scan description
 --------------------
@@ -570,8 +579,8 @@ drivers and loads that the block assumes. The worst slack of each port
 group in the model is compared with the block's own. The read-back fails
 where the model is more than 20 ps optimistic, or has no arc where the
 block has a path. The differences in ``func`` are listed below (model minus
-block, in ps, third pass). ``shift`` gives the same figures within 1 ps
-for the same groups.
+block, in ps), as the read-back of the final database writes them to its
+summary.
 
 .. list-table::
    :header-rows: 1
@@ -585,50 +594,53 @@ for the same groups.
      - Setup fast
      - Hold fast
    * - ``in_data``, ``in_valid``
-     - +11
-     - -28
-     - +12
-     - -22
-     - +11
-     - -17
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``in_ready``
-     - -145
-     - -19
-     - -100
-     - -12
-     - -72
-     - -9
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``out_data``, ``out_valid``
-     - -139
-     - -24
-     - -96
-     - -15
-     - -69
-     - -11
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``out_ready``
-     - +11
-     - -28
-     - +12
-     - -22
-     - +10
-     - -17
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``scan_in``
-     - -8
-     - -20
-     - -2
-     - -15
-     - +1
-     - -15
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
    * - ``scan_out``
-     - -49
-     - -32
-     - -44
-     - -20
-     - -40
-     - -15
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
+     - not measured in this revision
 
-The inputs agree within 30 ps. The outputs read up to 145 ps worse in the
-model, because the block's own timing credits the clock path that the
-launching register shares with the reference register, and the model
-cannot. The model is therefore safe at the outputs, and the netlist with
+The outputs are expected to read worse in the model than in the block,
+because the block's own timing credits the clock path that the launching
+register shares with the reference register, and the model cannot. The model is therefore safe at the outputs, and the netlist with
 SPEF gives the exact figure where a link output is short of slack.
+
+The read-back does not check pin access by a router in the stand-in top,
+and no LVS compares the netlist with supplies to the GDS. The abstract has
+no antenna figures (section 1). The chip's sign-off covers these.

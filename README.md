@@ -132,9 +132,10 @@ and writes the flow variant `eco`, which sign-off reads. `handoff` extracts ever
 afresh and writes GDS, LEF, a Liberty model for each mode and corner (one session each), the
 netlist with and without supply pins, SPEF for each corner, the resolved SDC of each mode and the
 scan chain description into `build/handoff/`. It then reads every view back at a stand-in chip
-top (`scripts/handoff.py`) and fails on a missing view or a failed read-back. It was last made
-from the ECO database of 04ec660 (run record "Hand-off views of the third pass"), and the
-integration notes in `doc/integration.rst` say how to use each view. The project's own checks cover what the sign-off command does not measure:
+top (`scripts/handoff.py`) and fails on a missing view or a failed read-back. `make
+handoff-views` does the same on the ECO database as it stands, without running the flow. It was
+last made from the ECO database of 04ec660 (run record "Hand-off views of the third pass"), not
+yet from the final one, and the integration notes in `doc/integration.rst` say how to use each view. The project's own checks cover what the sign-off command does not measure:
 `make check-scan` (a shift through all eight chains of the database's netlist), `make check-xprop`
 (a four-state Icarus run in which no output is unknown after reset), `make check-targets`
 (utilization, trunk share on Metal4 and Metal5, padding, shapes on reserved tracks, port-register
