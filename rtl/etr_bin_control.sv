@@ -445,7 +445,9 @@ module etr_bin_control
   // The step and its counters come from the next walk state w, everything
   // about neighbours and the macroblock from the registered state f. A field
   // that a step changes is never read for the next step's context from f.
-  function automatic ctx_ref_t ctx_of (input walk_t w, input walk_t f, input slice_t s);
+  // Every call passes a constant step, so that synthesis keeps one branch a
+  // call and the successor's step is never encoded and decoded again.
+  function automatic ctx_ref_t ctx_of (input step_t step, input walk_t w, input walk_t f, input slice_t s);
     logic [1:0] inc;
     logic       cond_a;
     logic       cond_b;
@@ -473,7 +475,7 @@ module etr_bin_control
     cat_cbf = {2'b00, w.cat, 2'b00};
     result  = header(7'd0);
 
-    case (w.step)
+    case (step)
       ST_SKIP: begin
         inc    = {1'b0, f.left_avail && !f.left.skip} + {1'b0, f.top_avail && !f.top.skip};
         result = header((s.slice_type == SLICE_B ? 7'd0 : 7'd1) + {5'd0, inc});
@@ -637,13 +639,7 @@ module etr_bin_control
         result = {BANK_C, 7'(7'd1 + cat_cbf + {6'd0, cond_a} + {5'd0, cond_b, 1'b0})};
       end
       // Within a significance map the indices were prepared a step ahead
-      ST_SIG: begin
-        if (f.step == ST_PREP) begin
-          result = {BANK_S, 7'(sig_index(f.pend_cat, 6'd0, s.field))};
-        end else begin
-          result = {BANK_S, 7'(f.sig_next)};
-        end
-      end
+      ST_SIG:  result = {BANK_S, 7'(f.sig_next)};
       ST_LAST: result = {BANK_L, 7'(f.last_now)};
       ST_ABS_PREFIX: begin
         if (w.bin_index == 6'd0) begin
@@ -679,7 +675,8 @@ module etr_bin_control
 
   // Candidate context of the next step, worked out per registered step so the
   // decode does not wait for the next walk state. Steps that lead to a bypass,
-  // terminate or non-bin step return any index.
+  // terminate or non-bin step return any index. Each outcome names its step
+  // as a constant, so the successor's step only picks among finished indices.
   function automatic ctx_ref_t next_ctx (input walk_t w, input logic b, input slice_t s);
     walk_t      v;
     logic [3:0] bits4;
@@ -706,56 +703,50 @@ module etr_bin_control
         v.equal1    = '0;
         v.greater1  = '0;
         case (w.pend_step)
-          ST_SKIP:      v.step = ST_SKIP;
-          ST_MBI_FIRST: v.step = ST_MBI_FIRST;
-          ST_CBF:       v.step = ST_CBF;
-          ST_SIG:       v.step = ST_SIG;
-          ST_REF:       v.step = ST_REF;
-          default:      v.step = ST_CBP_LUMA;
+          ST_SKIP:      return ctx_of(ST_SKIP, v, w, s);
+          ST_MBI_FIRST: return ctx_of(ST_MBI_FIRST, v, w, s);
+          ST_CBF:       return ctx_of(ST_CBF, v, w, s);
+          ST_SIG:       return {BANK_S, 7'(sig_index(w.pend_cat, 6'd0, s.field))};
+          ST_REF:       return ctx_of(ST_REF, v, w, s);
+          default:      return ctx_of(ST_CBP_LUMA, v, w, s);
         endcase
-        return ctx_of(v, w, s);
       end
       ST_MVD_CTX: begin
         v.comp      = 1'b0;
         v.bin_index = '0;
-        v.step      = ST_MVD_PREFIX;
-        return ctx_of(v, w, s);
+        return ctx_of(ST_MVD_PREFIX, v, w, s);
       end
       ST_SKIP: begin
         v.bin_index = '0;
-        if (s.slice_type == SLICE_P) begin
-          v.step      = ST_MBT_P;
-        end else begin
-          v.step      = ST_MBT_B;
+        if (b) begin
+          return none;
         end
-        return b ? none : ctx_of(v, w, s);
+        if (s.slice_type == SLICE_P) begin
+          return ctx_of(ST_MBT_P, v, w, s);
+        end
+        return ctx_of(ST_MBT_B, v, w, s);
       end
       ST_MBT_P: begin
         v.phase = (w.bin_index == 6'd1) ? b : w.phase;
         if (w.bin_index == 6'd0 && b) begin
           v.bin_index = '0;
-          v.step      = ST_MBI_FIRST;
-        end else if (w.bin_index >= 6'd2) begin
+          return ctx_of(ST_MBI_FIRST, v, w, s);
+        end
+        if (w.bin_index >= 6'd2) begin
           v.bin_index = '0;
           v.part      = '0;
-          v.step      = ST_SUB;
-          if (!(!w.phase && b)) begin
-            return none;
-          end
-        end else begin
-          v.step = ST_MBT_P;
+          return (!w.phase && b) ? ctx_of(ST_SUB, v, w, s) : none;
         end
-        return ctx_of(v, w, s);
+        return ctx_of(ST_MBT_P, v, w, s);
       end
       ST_MBT_B: begin
         v.phase = (w.bin_index == 6'd1) ? b : w.phase;
-        v.step  = ST_MBT_B;
         case (w.bin_index)
           6'd0: begin
             if (!b) begin
               v.bin_index = '0;
               v.cbp_luma  = '0;
-              v.step      = ST_CBP_LUMA;
+              return ctx_of(ST_CBP_LUMA, v, w, s);
             end
           end
           6'd2: begin
@@ -767,11 +758,13 @@ module etr_bin_control
             if (bits4 == 4'd15) begin
               v.bin_index = '0;
               v.part      = '0;
-              v.step      = ST_SUB;
-            end else if (bits4 == 4'd13) begin
+              return ctx_of(ST_SUB, v, w, s);
+            end
+            if (bits4 == 4'd13) begin
               v.bin_index = '0;
-              v.step      = ST_MBI_FIRST;
-            end else if (bits4 < 4'd8 || bits4 == 4'd14) begin
+              return ctx_of(ST_MBI_FIRST, v, w, s);
+            end
+            if (bits4 < 4'd8 || bits4 == 4'd14) begin
               return none;
             end
           end
@@ -779,82 +772,65 @@ module etr_bin_control
           default: begin
           end
         endcase
-        return ctx_of(v, w, s);
+        return ctx_of(ST_MBT_B, v, w, s);
       end
       ST_MBI_FIRST: begin
         v.bin_index = '0;
         v.block     = '0;
         v.phase     = 1'b0;
-        if (s.transform_8x8) begin
-          v.step      = ST_T8;
-        end else begin
-          v.step      = ST_PRED_FLAG;
-        end
-        return b ? none : ctx_of(v, w, s);
-      end
-      ST_MBI_TERM: begin
-        v.step = ST_MBI_LUMA;
-        return b ? none : ctx_of(v, w, s);
-      end
-      ST_MBI_LUMA: begin
-        v.step = ST_MBI_CHROMA;
-        return ctx_of(v, w, s);
-      end
-      ST_MBI_CHROMA: begin
         if (b) begin
-          v.step = ST_MBI_CHROMA2;
-        end else begin
-          v.step = ST_MBI_PRED_HI;
+          return none;
         end
-        return ctx_of(v, w, s);
+        if (s.transform_8x8) begin
+          return ctx_of(ST_T8, v, w, s);
+        end
+        return ctx_of(ST_PRED_FLAG, v, w, s);
       end
-      ST_MBI_CHROMA2: begin
-        v.step = ST_MBI_PRED_HI;
-        return ctx_of(v, w, s);
-      end
-      ST_MBI_PRED_HI: begin
-        v.step = ST_MBI_PRED_LO;
-        return ctx_of(v, w, s);
-      end
+      ST_MBI_TERM:    return b ? none : ctx_of(ST_MBI_LUMA, v, w, s);
+      ST_MBI_LUMA:    return ctx_of(ST_MBI_CHROMA, v, w, s);
+      ST_MBI_CHROMA:  return b ? ctx_of(ST_MBI_CHROMA2, v, w, s) : ctx_of(ST_MBI_PRED_HI, v, w, s);
+      ST_MBI_CHROMA2: return ctx_of(ST_MBI_PRED_HI, v, w, s);
+      ST_MBI_PRED_HI: return ctx_of(ST_MBI_PRED_LO, v, w, s);
       ST_MBI_PRED_LO: begin
         v.bin_index = '0;
-        v.step      = ST_CHROMA;
-        return ctx_of(v, w, s);
+        return ctx_of(ST_CHROMA, v, w, s);
       end
       ST_T8: begin
         v.bin_index = '0;
         if (w.phase) begin
-          v.step      = ST_QPD;
-        end else begin
-          v.step      = ST_PRED_FLAG;
+          return ctx_of(ST_QPD, v, w, s);
         end
-        return ctx_of(v, w, s);
+        return ctx_of(ST_PRED_FLAG, v, w, s);
       end
-      ST_PRED_FLAG, ST_PRED_REM: begin
-        if (w.step == ST_PRED_FLAG && !b) begin
-          v.step = ST_PRED_REM;
-        end else if (w.step == ST_PRED_REM && w.bin_index != 6'd2) begin
-          v.step = ST_PRED_REM;
-        end else if (w.block == (w.t8 ? 4'd3 : 4'd15)) begin
-          v.bin_index = '0;
-          v.step      = ST_CHROMA;
-        end else begin
-          v.step = ST_PRED_FLAG;
+      ST_PRED_FLAG: begin
+        if (!b) begin
+          return ctx_of(ST_PRED_REM, v, w, s);
         end
-        return ctx_of(v, w, s);
+        if (w.block == (w.t8 ? 4'd3 : 4'd15)) begin
+          v.bin_index = '0;
+          return ctx_of(ST_CHROMA, v, w, s);
+        end
+        return ctx_of(ST_PRED_FLAG, v, w, s);
+      end
+      ST_PRED_REM: begin
+        if (w.bin_index != 6'd2) begin
+          return ctx_of(ST_PRED_REM, v, w, s);
+        end
+        if (w.block == (w.t8 ? 4'd3 : 4'd15)) begin
+          v.bin_index = '0;
+          return ctx_of(ST_CHROMA, v, w, s);
+        end
+        return ctx_of(ST_PRED_FLAG, v, w, s);
       end
       ST_CHROMA: begin
         if (b && w.bin_index != 6'd2) begin
-          v.step = ST_CHROMA;
-        end else begin
-          v.bin_index = '0;
-          if (w.nxn) begin
-            v.step      = ST_CBP_LUMA;
-          end else begin
-            v.step      = ST_QPD;
-          end
+          return ctx_of(ST_CHROMA, v, w, s);
         end
-        return ctx_of(v, w, s);
+        v.bin_index = '0;
+        if (w.nxn) begin
+          return ctx_of(ST_CBP_LUMA, v, w, s);
+        end
+        return ctx_of(ST_QPD, v, w, s);
       end
       ST_SUB: begin
         if (s.slice_type == SLICE_P) begin
@@ -863,7 +839,6 @@ module etr_bin_control
           done = (w.bin_index == 6'd0 && !b) || (w.bin_index == 6'd2 && !w.phase)
               || (w.bin_index == 6'd4 && (w.value[2] || !w.value[1])) || (w.bin_index >= 6'd5);
         end
-        v.step  = ST_SUB;
         v.phase = (w.bin_index == 6'd1) ? b : w.phase;
         if (done) begin
           v.bin_index = '0;
@@ -872,92 +847,88 @@ module etr_bin_control
             return none;
           end
         end
-        return ctx_of(v, w, s);
+        return ctx_of(ST_SUB, v, w, s);
       end
       ST_REF: begin
         v.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
-        return b ? ctx_of(v, w, s) : none;
+        return b ? ctx_of(ST_REF, v, w, s) : none;
       end
       ST_MVD_PREFIX: begin
         if (b) begin
-          return (w.bin_index == 6'd8) ? none : ctx_of(v, w, s);
+          return (w.bin_index == 6'd8) ? none : ctx_of(ST_MVD_PREFIX, v, w, s);
         end
         v.comp      = 1'b1;
         v.bin_index = '0;
-        return (w.bin_index == 6'd0 && !w.comp) ? ctx_of(v, w, s) : none;
+        return (w.bin_index == 6'd0 && !w.comp) ? ctx_of(ST_MVD_PREFIX, v, w, s) : none;
       end
       ST_MVD_SIGN: begin
         v.comp      = 1'b1;
         v.bin_index = '0;
-        v.step      = ST_MVD_PREFIX;
-        return w.comp ? none : ctx_of(v, w, s);
+        return w.comp ? none : ctx_of(ST_MVD_PREFIX, v, w, s);
       end
       ST_CBP_LUMA: begin
         v.cbp_luma = put4(v.cbp_luma, w.bin_index[1:0], b);
         if (w.bin_index == 6'd3) begin
           v.bin_index = '0;
-          v.step      = ST_CBP_CHROMA;
+          return ctx_of(ST_CBP_CHROMA, v, w, s);
         end
-        return ctx_of(v, w, s);
+        return ctx_of(ST_CBP_LUMA, v, w, s);
       end
       ST_CBP_CHROMA: begin
         if (w.bin_index == 6'd0 && b) begin
-          return ctx_of(v, w, s);
+          return ctx_of(ST_CBP_CHROMA, v, w, s);
         end
         chroma      = (w.bin_index == 6'd0) ? 2'd0 : (b ? 2'd2 : 2'd1);
         v.bin_index = '0;
         v.phase     = 1'b1;
         if ((w.cbp_luma != 4'd0) && s.transform_8x8 && !w.nxn && !w.narrow
             && (!w.direct16 || s.direct_8x8)) begin
-          v.step = ST_T8;
-        end else if ((w.cbp_luma != 4'd0) || (chroma != 2'd0)) begin
-          v.step = ST_QPD;
-        end else begin
-          return none;
+          return ctx_of(ST_T8, v, w, s);
         end
-        return ctx_of(v, w, s);
+        if ((w.cbp_luma != 4'd0) || (chroma != 2'd0)) begin
+          return ctx_of(ST_QPD, v, w, s);
+        end
+        return none;
       end
       ST_QPD: begin
         v.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
-        return b ? ctx_of(v, w, s) : none;
+        return b ? ctx_of(ST_QPD, v, w, s) : none;
       end
-      ST_CBF: begin
-        v.step = ST_SIG;
-        return b ? ctx_of(v, w, s) : none;
-      end
-      ST_SIG, ST_LAST: begin
+      ST_CBF: return b ? ctx_of(ST_SIG, v, w, s) : none;
+      ST_SIG: begin
         v.bin_index = '0;
         v.equal1    = '0;
         v.greater1  = '0;
-        if (w.step == ST_SIG && b) begin
-          v.step = ST_LAST;
-        end else if ((w.step == ST_LAST && b) || w.next_last) begin
-          if (w.cat == 3'd5) begin
-            return none;
-          end
-          v.step = ST_ABS_PREFIX;
-        end else begin
-          v.step = ST_SIG;
+        if (b) begin
+          return ctx_of(ST_LAST, v, w, s);
         end
-        return ctx_of(v, w, s);
+        if (w.next_last) begin
+          return (w.cat == 3'd5) ? none : ctx_of(ST_ABS_PREFIX, v, w, s);
+        end
+        return ctx_of(ST_SIG, v, w, s);
+      end
+      ST_LAST: begin
+        v.bin_index = '0;
+        v.equal1    = '0;
+        v.greater1  = '0;
+        if (b || w.next_last) begin
+          return (w.cat == 3'd5) ? none : ctx_of(ST_ABS_PREFIX, v, w, s);
+        end
+        return ctx_of(ST_SIG, v, w, s);
       end
       ST_B8_MAP_LO: begin
         v.bin_index = '0;
-        v.step      = ST_ABS_PREFIX;
-        return ctx_of(v, w, s);
+        return ctx_of(ST_ABS_PREFIX, v, w, s);
       end
-      ST_ABS_PREFIX: begin
-        return (b && w.bin_index != 6'd13) ? ctx_of(v, w, s) : none;
-      end
+      ST_ABS_PREFIX: return (b && w.bin_index != 6'd13) ? ctx_of(ST_ABS_PREFIX, v, w, s) : none;
       ST_SIGN: begin
         v.bin_index = '0;
-        v.step      = ST_ABS_PREFIX;
         if (w.value == 20'd0) begin
           v.equal1 = (w.equal1 == 3'd7) ? 3'd7 : w.equal1 + 3'd1;
         end else begin
           v.greater1 = (w.greater1 == 3'd7) ? 3'd7 : w.greater1 + 3'd1;
         end
-        return (w.total == 7'd1) ? none : ctx_of(v, w, s);
+        return (w.total == 7'd1) ? none : ctx_of(ST_ABS_PREFIX, v, w, s);
       end
       default: return none;
     endcase
@@ -2159,12 +2130,14 @@ module etr_bin_control
     endcase
 
     // A block start prepares position 0 for its coded_block_flag (or position
-    // 1 when it starts with the map), a map step the position after its own
+    // 1 when it starts with the map), a map step the position after its own.
+    // The flag and map steps set them whatever step follows, which keeps the
+    // successor's step out of them. Nothing reads them after the map ends.
     if (w.step == ST_PREP) begin
       n.sig_next  = sig_index(w.pend_cat, (w.pend_step == ST_SIG) ? 6'd1 : 6'd0, s.field);
       n.last_now  = last_index(w.pend_cat, 6'd0);
       n.next_last = (last_position_of(w.pend_cat) == 6'd1);
-    end else if (n.step == ST_SIG || n.step == ST_LAST) begin
+    end else if (w.step == ST_CBF || w.step == ST_SIG || w.step == ST_LAST) begin
       n.sig_next  = sig_index(w.cat, n.position + 6'd1, s.field);
       n.last_now  = last_index(w.cat, n.position);
       n.next_last = (n.position + 6'd1 == last_position_of(w.cat));
