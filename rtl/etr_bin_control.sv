@@ -923,7 +923,7 @@ module etr_bin_control
       ST_ABS_PREFIX: return (b && w.bin_index != 6'd13) ? ctx_of(ST_ABS_PREFIX, v, w, s) : none;
       ST_SIGN: begin
         v.bin_index = '0;
-        if (w.value == 20'd0) begin
+        if (w.level_one) begin
           v.equal1 = (w.equal1 == 3'd7) ? 3'd7 : w.equal1 + 3'd1;
         end else begin
           v.greater1 = (w.greater1 == 3'd7) ? 3'd7 : w.greater1 + 3'd1;
@@ -1358,6 +1358,7 @@ module etr_bin_control
     logic [1:0]  origin_row;
     logic [1:0]  origin_col;
     logic [5:0]  side;
+    logic        map_forward;
 
     r          = '0;
     n          = w;
@@ -2028,12 +2029,14 @@ module etr_bin_control
             n.bin_index = w.bin_index + 6'd1;
           end
         end else begin
-          n.value = {14'd0, w.bin_index};
-          n.step  = ST_SIGN;
+          n.value     = {14'd0, w.bin_index};
+          n.level_one = (w.bin_index == 6'd0);
+          n.step      = ST_SIGN;
         end
       end
 
       ST_ABS_SUFFIX: begin
+        n.level_one = 1'b0;
         if (!w.phase) begin
           if (b) begin
             n.order = w.order + 5'd1;
@@ -2131,16 +2134,24 @@ module etr_bin_control
 
     // A block start prepares position 0 for its coded_block_flag (or position
     // 1 when it starts with the map), a map step the position after its own.
-    // The flag and map steps set them whatever step follows, which keeps the
-    // successor's step out of them. Nothing reads them after the map ends.
+    // The flag and map steps set them whatever step follows, from the
+    // registered position for both outcomes, which keeps the successor's step
+    // and position out of them. Nothing reads them after the map ends.
+    map_forward = (w.step == ST_SIG || w.step == ST_LAST) && !b && !inferred;
     if (w.step == ST_PREP) begin
       n.sig_next  = sig_index(w.pend_cat, (w.pend_step == ST_SIG) ? 6'd1 : 6'd0, s.field);
       n.last_now  = last_index(w.pend_cat, 6'd0);
       n.next_last = (last_position_of(w.pend_cat) == 6'd1);
     end else if (w.step == ST_CBF || w.step == ST_SIG || w.step == ST_LAST) begin
-      n.sig_next  = sig_index(w.cat, n.position + 6'd1, s.field);
-      n.last_now  = last_index(w.cat, n.position);
-      n.next_last = (n.position + 6'd1 == last_position_of(w.cat));
+      if (map_forward) begin
+        n.sig_next  = sig_index(w.cat, w.position + 6'd2, s.field);
+        n.last_now  = last_index(w.cat, w.position + 6'd1);
+        n.next_last = (w.position + 6'd2 == last_position_of(w.cat));
+      end else begin
+        n.sig_next  = sig_index(w.cat, w.position + 6'd1, s.field);
+        n.last_now  = last_index(w.cat, w.position);
+        n.next_last = (w.position + 6'd1 == last_position_of(w.cat));
+      end
     end
 
     r.next = n;
@@ -2315,6 +2326,29 @@ module etr_bin_control
     end else if (advance) begin
       walk_q  <= result.next;
       error_q <= result.error || bits_short;
+    end
+  end
+
+  // ---- Look-ahead checks -------------------------------------------------------
+
+  // The map context indices and the level flag are set one step ahead of
+  // the step that reads them, so each is held to the value it stands for.
+  always @(posedge clk) begin
+    if (running && (walk_q.step == ST_SIG || walk_q.step == ST_LAST)) begin
+      assert (walk_q.sig_next == sig_index(walk_q.cat, walk_q.position + 6'd1, slice_q.field))
+        else $error("etr_bin_control: sig_next %0d at position %0d", walk_q.sig_next, walk_q.position);
+      assert (walk_q.last_now == last_index(walk_q.cat, walk_q.position))
+        else $error("etr_bin_control: last_now %0d at position %0d", walk_q.last_now, walk_q.position);
+      assert (walk_q.next_last == (walk_q.position + 6'd1 == last_position_of(walk_q.cat)))
+        else $error("etr_bin_control: next_last %0d at position %0d", walk_q.next_last, walk_q.position);
+    end
+    if (running && walk_q.step == ST_CBF) begin
+      assert (walk_q.sig_next == sig_index(walk_q.cat, 6'd0, slice_q.field))
+        else $error("etr_bin_control: sig_next %0d at a coded_block_flag", walk_q.sig_next);
+    end
+    if (running && walk_q.step == ST_SIGN) begin
+      assert (walk_q.level_one == (walk_q.value == 20'd0))
+        else $error("etr_bin_control: level_one %0d with value %0d", walk_q.level_one, walk_q.value);
     end
   end
 

@@ -263,6 +263,9 @@ package etr_bin_pkg;
     logic [6:0]  last_now;
     logic        next_last;
 
+    // The level of the pending sign has magnitude 1, kept ahead
+    logic        level_one;
+
     // Macroblock
     logic [5:0]  mb_type;
     logic        intra;
