@@ -171,8 +171,9 @@ module etr_bin_ctx_file
   logic [6:0] state0_q;
   logic [6:0] state1_q;
 
-  // Second copies feed only the range table lookups, which load every
-  // state bit heavily, so the rest of the engine sees a light load.
+  // The range table lookups read these. They always hold the low bits of
+  // the state registers, so synthesis merges them into state0_q and state1_q
+  // and the netlist has no second copy despite the keep attribute.
   (* keep *) logic [5:0] table0_q;
   (* keep *) logic [5:0] table1_q;
   logic       match0_q;

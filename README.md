@@ -104,9 +104,6 @@ Open, each with its figure in `signoff/pending`:
 - A slice that is closed before its first complete macroblock leaves as a slice with no
   macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
   drop such a slice instead.
-- The context file's comment calls table0_q and table1_q second copies of the state registers,
-  but synthesis merges them into state0_q and state1_q (`runs/2026-12-21-bin-loop-unit-2.rst`).
-  The comment is left as it is, since any change to the RTL reruns the flow from synthesis.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
