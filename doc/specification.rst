@@ -811,6 +811,45 @@ ahead, and a state written in the current cycle is forwarded when the next
 bin uses the same context. No state is written back during a slice, so none
 can cross into the next slice.
 
+The candidates come from a look-ahead in the walk control. In each cycle it
+forms both successors of the registered walk state, and for each successor
+the context of the step after it for either bin. The four references are
+registered with the current bin, which picks two of them in the next cycle
+for the register file read. The look-ahead names the step of each outcome
+as a constant, so the successor's step only selects among finished
+context indices and is never encoded and decoded a second time. The values
+below are kept in the walk state one step ahead of the step that reads
+them. The flag and map steps set the three map values from the registered
+position for both outcomes of their bin, so none of them waits for the
+successor's step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Value
+     - Held in the step
+     - Equals
+   * - ``sig_next``
+     - coded_block_flag
+     - significance context index of position 0
+   * - ``sig_next``
+     - significance or last flag at position p
+     - significance context index of position p + 1
+   * - ``last_now``
+     - significance or last flag at position p
+     - last context index of position p
+   * - ``next_last``
+     - significance or last flag at position p
+     - 1 when p + 1 is the last position of the block
+   * - ``level_one``
+     - coeff_sign_flag
+     - 1 when coeff_abs_level_minus1 of the level is 0
+
+Simulation assertions in the walk control hold each value to what it
+equals. The look-ahead costs no cycle, and the decoder still takes one bin
+a cycle within a coefficient block.
+
 The throughput requirement follows from one 1080i stream at 40 Mbit/s. Its
 frames are coded as 120 by 68 macroblocks, 30 frames (60 fields) a second,
 so the figures below apply.
