@@ -125,3 +125,121 @@ proc etr_apply_padding {} {
 proc etr_apply_layers {} {
   set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
 }
+
+# -----------------------------------------------------------------------------
+# Clock network
+# -----------------------------------------------------------------------------
+# The walk is the trunk measure's: from the clock ports through buffers,
+# inverters and clock gates. Registers and macros are the sinks.
+proc etr_clock_sink {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getName] in {Q Q_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc etr_clock_gate {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] in {SIGNAL CLOCK}} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs > 1}]
+}
+
+proc etr_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Records {net role sinks cells}: the register and macro clock pins, and
+# the tree cells that drive a load. A net with a sink is a leaf net, one
+# without is a trunk net, and a clock gate's trunk net into a single cell
+# that drives a leaf net is the gate's hop. Dummy loads of the tree builder
+# are neither.
+proc etr_clock_nets {} {
+  set work {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[etr_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend work [$bterm getNet]
+      }
+    }
+  }
+  set roles [dict create]
+  set records {}
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $roles [$net getName]]} {
+      continue
+    }
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[etr_clock_sink $inst]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && [$next getITermCount] + [$next getBTermCount] > 1} {
+          lappend cells $inst
+          lappend work $next
+        }
+      }
+    }
+    set role [expr {[llength $sinks] > 0 ? "leaf" : "trunk"}]
+    dict set roles [$net getName] $role
+    lappend records [list $net $role $sinks $cells]
+  }
+
+  set result {}
+  foreach record $records {
+    lassign $record net role sinks cells
+    set driver [etr_net_driver $net]
+    if {$role eq "trunk" && [llength $cells] == 1 && $driver ne "NULL" && [etr_clock_gate $driver]} {
+      set load_net [etr_output_net [lindex $cells 0]]
+      if {$load_net ne "NULL" && [dict get $roles [$load_net getName]] eq "leaf"} {
+        set role hop
+      }
+    }
+    lappend result [list $net $role $sinks $cells]
+  }
+  return $result
+}
+
+proc etr_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Reserved bands within a margin (um) of a box's rows
+proc etr_in_band {y_low y_high margin} {
+  foreach band $::etr_bands {
+    lassign $band band_low band_high
+    if {$y_low < $band_high + $margin && $band_low - $margin < $y_high} {
+      return 1
+    }
+  }
+  return 0
+}
