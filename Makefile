@@ -68,7 +68,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(RULES) FORCE
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL) "=$(PLACE_SETTINGS)"
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock.tcl flow/rebuffer.tcl "=$(CTS_SETTINGS)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock_gates.tcl flow/tree.tcl flow/clock.tcl flow/rebuffer.tcl "=$(CTS_SETTINGS)"
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl "=$(ROUTE_SETTINGS)"
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE

@@ -116,10 +116,10 @@ export ETR_PLACE_REPAIR_ITERATIONS = 1000
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(ETR_ROOT)/flow/padding.tcl
-export POST_CTS_TCL           = $(ETR_ROOT)/flow/clock.tcl
+export PRE_CTS_TCL            = $(ETR_ROOT)/flow/clock_gates.tcl
+export POST_CTS_TCL           = $(ETR_ROOT)/flow/tree.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
 
