@@ -15,8 +15,14 @@ set_propagated_clock [all_clocks]
 
 # Parasitics
 source $::env(ETR_SETRC)
+# The extracted network reaches the timer only through a SPEF: read without
+# one, every wire counts zero
 if {$::env(ETR_PARASITICS) eq "extracted"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ETR_RCX_RULES)
+  set spef [file rootname $::env(ETR_CLOCKS_OUT)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
