@@ -177,6 +177,9 @@ proc etr_clock_nets {} {
       }
     }
   }
+  if {[llength $work] == 0} {
+    error "etr_clock_nets: no clock port with a net"
+  }
   set roles [dict create]
   set records {}
   while {[llength $work] > 0} {
