@@ -102,6 +102,7 @@ export ETR_FRONT_END_REGION  ?=
 export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/loop_legalize.tcl
+export POST_RESIZE_TCL       = $(ETR_ROOT)/flow/macro_pins.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
 # The placement stage repairs setup against ideal clocks, with the same margin
