@@ -122,6 +122,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ETR_ROOT)/flow/padding.tcl
 export POST_CTS_TCL           = $(ETR_ROOT)/flow/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+# Hold uncertainty at the macro clock pins while hold is repaired on a global
+# route: the SDC's 0.05 ns and 0.10 ns for the macro clock branches, which
+# global routing read 0.05 to 0.13 ns early against sign-off's extraction of
+# the routed database of 04ec660
+export ETR_MACRO_HOLD_UNCERTAINTY = 0.15
 export SETUP_SLACK_MARGIN     = 0.05
 
 # -----------------------------------------------------------------------------
@@ -130,6 +135,7 @@ export SETUP_SLACK_MARGIN     = 0.05
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ETR_ROOT)/flow/routed_hold.tcl
 # Timing repair after global routing ran 1,380 iterations at c85e810 and left
 # WNS at -1.475 ns, so the routed database goes to the ECO stage instead
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -54,6 +54,22 @@ proc etr_macro {name} {
   return [lindex $found 0]
 }
 
+# Clock pins of every macro, as timing objects
+proc etr_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[etr_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 proc etr_snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
