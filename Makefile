@@ -24,7 +24,8 @@ SYNTH_SETTINGS := $(call section,Synthesis,Floorplan)
 FLOOR_SETTINGS := $(call section,config.mk,Synthesis) $(call section,Floorplan,Placement)
 PLACE_SETTINGS := $(call section,Placement,Clock tree)
 CTS_SETTINGS   := $(call section,Clock tree,Routing)
-ROUTE_SETTINGS := $(shell sed -n '/^\# Routing/,$$p' flow/config.mk | sha256sum | cut -c1-64)
+ROUTE_SETTINGS := $(call section,Routing,ECO)
+ECO_SETTINGS   := $(shell sed -n '/^\# ECO/,$$p' flow/config.mk | sha256sum | cut -c1-64)
 
 # Checks of 'make test'
 TEST_CHECKS  ?= lock,design,bench,mutants
@@ -76,7 +77,8 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/eco.tcl flow/rebuffer.tcl
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/eco.tcl flow/eco_figures.tcl \
+	  flow/rebuffer.tcl "=$(ECO_SETTINGS)"
 
 # -----------------------------------------------------------------------------
 # Manufacturability rules from the kit
@@ -132,22 +134,30 @@ $(BUILD)/finish.done: $(BUILD)/route.done $(STAMPS)/finish.sha
 	touch $@
 
 # Timing ECO on the routed database, written as a flow variant of its own
-ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/hibbing_etr/eco
-ECO_REPORTS := $(BUILD)/reports/ihp-sg13g2/hibbing_etr/eco
-# The ECO times the routed database with sign-off's own extraction
-ECO_PARASITICS := build/signoff/eco_parasitics
+ECO_RESULTS        := $(BUILD)/results/ihp-sg13g2/hibbing_etr/eco
+ECO_REPORTS        := $(BUILD)/reports/ihp-sg13g2/hibbing_etr/eco
+# The ECO times the routed database, and its report the result, with
+# sign-off's own extraction
+ECO_PARASITICS     := build/signoff/eco_parasitics
+ECO_END_PARASITICS := build/signoff/eco_result_parasitics
+
+$(ECO_PARASITICS)/report.json: $(BUILD)/finish.done
+	signoff run $(CONFIG) --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS)
 
 eco: $(BUILD)/eco.done
-$(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha
+$(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha $(ECO_PARASITICS)/report.json
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	signoff run $(CONFIG) --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt \
 	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
-	test -s $(ECO_RESULTS)/6_1_fill.odb
+	@grep -Eq '^result +antenna_nets 0 +drc_violations 0 ' $(ECO_REPORTS)/eco.rpt || \
+	  { echo "eco: antenna or routing violations are left, see $(ECO_REPORTS)/eco.rpt"; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(ECO_END_PARASITICS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_figures.tcl RUN_LOG_NAME_STEM=6_eco_figures \
+	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt ECO_SPEF_DIR=$(CURDIR)/$(ECO_END_PARASITICS)/parasitics
 	touch $@
 
 # -----------------------------------------------------------------------------

@@ -138,3 +138,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS   = 1
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Typical views for the ECO, which repairs at every corner that sign-off times
+export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
+                       $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_typ_1p20V_25C.lib)

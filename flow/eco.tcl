@@ -1,41 +1,55 @@
 # =============================================================================
 # eco.tcl
-# Timing and electrical ECO on the routed database
+# Timing, electrical and antenna ECO on the routed database
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
 
-set result $::env(ECO_RESULT)
 set report $::env(ECO_REPORT)
+set stream [open $report w]
+set started [clock seconds]
+
+# -----------------------------------------------------------------------------
+# Corners and parasitics
+# -----------------------------------------------------------------------------
+# The session times exactly the corners that sign-off extracts, so its
+# corner list is set here and not taken from the flow's CORNERS
+set spef_dir $::env(ECO_SPEF_DIR)
+set corners [etr_signoff_corners $spef_dir]
+set ::env(CORNERS) [lsort -unique [dict values $corners]]
 
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 etr_apply_layers
 etr_apply_padding
 
-# Parasitics as sign-off extracts them, one file a corner. The finish
-# stage's own extraction read the worst path 0.47 ns faster than sign-off
-# did at 4c109ee, mostly from the via resistances that sign-off sets.
-set spef_dir $::env(ECO_SPEF_DIR)
-read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
-
-proc etr_eco_figures {stream label} {
-  puts $stream [format "%-8s slow_wns_ns %.3f  slow_tns_ns %.3f  fast_hold_ns %.3f  slow_hold_ns %.3f" \
-    $label [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
-  puts $stream [format "%-8s slew_violations %d  cap_violations %d" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  flush $stream
+# Nets that the repair creates or changes get placement estimates, and
+# every other net keeps sign-off's extraction, read over those estimates.
+# Global-route estimates are not available here, since the routes come
+# from the guide file (GRT-0008).
+estimate_parasitics -placement
+dict for {name corner} $corners {
+  read_spef -corner $corner $spef_dir/$name.spef
 }
-set stream [open $report w]
-etr_eco_figures $stream start
+
+puts $stream [format "%-8s %-18s %12s %12s %12s" stage corner setup_wns_ns setup_tns_ns hold_wns_ns]
+puts $stream [format "%-8s %-18s %12s %12s" {} {} slew_misses cap_misses]
+etr_corner_figures $stream start $corners
 
 # -----------------------------------------------------------------------------
 # Helpers
 # -----------------------------------------------------------------------------
+proc etr_note {text} {
+  puts $::stream [format "%-8s %s" $::stage $text]
+  flush $::stream
+}
+
+proc etr_minutes {since} {
+  return [format %.1f [expr {([clock seconds] - $since) / 60.0}]]
+}
+
 proc etr_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -47,7 +61,7 @@ proc etr_net_pins {net} {
   return [lsort $pins]
 }
 
-# Cell places and net pins, to find what a step changed
+# Cell masters and places, and net pins, to find what a step changed
 proc etr_snapshot {} {
   set cells [dict create]
   foreach inst [[etr_block] getInsts] {
@@ -62,42 +76,52 @@ proc etr_snapshot {} {
   return [list $cells $nets]
 }
 
-# Nets of new, resized or moved cells, and nets whose pins changed, lose
-# their wires so that they are routed again
-proc etr_rip_up {snapshot} {
-  lassign $snapshot cells nets
-  set touched [dict create]
-  set changed 0
+# New cells, and cells with another master or place
+proc etr_changed_cells {snapshot} {
+  set cells [lindex $snapshot 0]
+  set changed {}
   foreach inst [[etr_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name]
-        && [dict get $cells $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
-      continue
+    if {![dict exists $cells $name]
+        || [dict get $cells $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
+      lappend changed $inst
     }
-    incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
+  }
+  return $changed
+}
+
+proc etr_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Nets of changed cells, and nets whose pins changed, lose their wires so
+# that they are routed again
+proc etr_rip_up {snapshot} {
+  set nets [lindex $snapshot 1]
+  set changed [etr_changed_cells $snapshot]
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set touched [$net getName] $net
       }
     }
   }
   foreach net [[etr_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
     set name [$net getName]
-    if {![dict exists $nets $name] || [dict get $nets $name] ne [etr_net_pins $net]} {
+    if {![$net isSpecial]
+        && (![dict exists $nets $name] || [dict get $nets $name] ne [etr_net_pins $net])} {
       dict set touched $name $net
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [list $changed [dict size $touched]]
+  etr_destroy_wires [dict values $touched]
+  return [list [llength $changed] [dict size $touched]]
 }
 
 # Cells that check_placement reports
@@ -105,49 +129,160 @@ proc etr_placement_violators {file} {
   catch {check_placement -verbose -report_file_name $file}
   set names {}
   if {[file exists $file]} {
-    set stream [open $file r]
-    set text [read $stream]
-    close $stream
+    set input [open $file r]
+    set text [read $input]
+    close $input
     foreach {all name} [regexp -all -inline {"type": "inst",\s*"name": "([^"]+)"} $text] {
       lappend names [string map {\\\\ \\} $name]
     }
   }
-  return [lsort -unique $names]
+  return $names
 }
 
-# Detailed placement in which only the given cells may move. Every other
-# placed cell is locked, the resizer's new cells too, and check_placement
-# at the end of the stage shows whether they were left legal.
-proc etr_legalize {movable} {
+# Detailed placement in which only changed cells and the given violators
+# move. Every other placed cell is locked for it.
+proc etr_legalize {snapshot violators} {
+  set movable [dict create]
+  foreach inst [etr_changed_cells $snapshot] {
+    dict set movable [$inst getName] 1
+  }
+  foreach name $violators {
+    dict set movable $name 1
+  }
   set locked {}
   foreach inst [[etr_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movable [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    }
-  }
-  foreach name $movable {
-    set inst [[etr_block] findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
     }
   }
   etr_apply_padding
   detailed_placement
   foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+    $inst setPlacementStatus PLACED
+  }
+  return [dict size $movable]
+}
+
+# Router markers as {nets xlo ylo xhi yhi} in um
+proc etr_drc_markers {file} {
+  if {![file exists $file]} {
+    error "etr_drc_markers: the router wrote no report $file"
+  }
+  set input [open $file r]
+  set markers {}
+  set nets {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line all sources]} {
+      set nets [regexp -all -inline {net:(\S+)} $sources]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line \
+                 all xlo ylo xhi yhi]} {
+      set names {}
+      foreach {match name} $nets {
+        lappend names $name
+      }
+      lappend markers [list $names $xlo $ylo $xhi $yhi]
+      set nets {}
     }
+  }
+  close $input
+  return $markers
+}
+
+# Signal nets of a marker and of every cell within the radius of it
+proc etr_marker_nets {markers radius} {
+  set found [dict create]
+  set boxes {}
+  foreach marker $markers {
+    lassign $marker names xlo ylo xhi yhi
+    foreach name $names {
+      set net [[etr_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set found $name $net
+      }
+    }
+    lappend boxes [list [etr_dbu [expr {$xlo - $radius}]] [etr_dbu [expr {$ylo - $radius}]] \
+                        [etr_dbu [expr {$xhi + $radius}]] [etr_dbu [expr {$yhi + $radius}]]]
+  }
+  foreach inst [[etr_block] getInsts] {
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near xlo ylo xhi yhi
+      if {[$box xMax] >= $xlo && [$box xMin] <= $xhi && [$box yMax] >= $ylo && [$box yMin] <= $yhi} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set found [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Nets named in a router error, directly or by an instance pin
+proc etr_message_nets {message} {
+  set found [dict create]
+  foreach word [regexp -all -inline {[^\s'",;()]+} $message] {
+    set net [[etr_block] findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word all inst_name term_name]} {
+      set inst [[etr_block] findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $term_name] ne "NULL"} {
+        set net [[$inst findITerm $term_name] getNet]
+      }
+    }
+    if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+      dict set found [$net getName] $net
+    }
+  }
+  return [dict values $found]
+}
+
+# Detailed routing with a bound on its iterations. The ECO of f3c637e spent
+# 17 of its 27 iterations on one Metal2 short between two nets. Nets that
+# the router leaves in a marker, or names in a pin-access error (DRT-1231),
+# are ripped up with the nets of every cell beside them and routed again.
+set ::etr_route_iterations 13
+set ::etr_rip_up_radius    5.0
+set ::etr_rip_up_passes    2
+
+proc etr_route {label} {
+  set drc_file [file rootname $::report]_${label}_drc.rpt
+  for {set pass 0} {1} {incr pass} {
+    set since [clock seconds]
+    file delete $drc_file
+    if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $::etr_route_iterations \
+                  -verbose 1} message]} {
+      set nets [etr_message_nets $message]
+      if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $pass >= $::etr_rip_up_passes} {
+        error $message
+      }
+      etr_note "$label pass $pass stopped by DRT-1231, [llength $nets] nets ripped up"
+      etr_destroy_wires $nets
+      continue
+    }
+    set markers [etr_drc_markers $drc_file]
+    etr_note "$label pass $pass drc_markers [llength $markers] minutes [etr_minutes $since]"
+    if {[llength $markers] == 0 || $pass >= $::etr_rip_up_passes} {
+      return [llength $markers]
+    }
+    set nets [etr_marker_nets $markers $::etr_rip_up_radius]
+    etr_note "$label pass $pass ripped_up_nets [llength $nets]"
+    etr_destroy_wires $nets
   }
 }
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+set stage repair
+set since [clock seconds]
 set snapshot [etr_snapshot]
 
-# The resizer builds its trees from global routes, so the routed nets'
-# guides are loaded before incremental global routing starts
+# The routed nets' guides are loaded before incremental global routing
+# starts, so that only changed nets are routed again
 remove_fillers
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
@@ -155,61 +290,100 @@ global_route -start_incremental
 # Diodes of the route stage's antenna repair can sit inside the placement
 # padding of their neighbours, so those cells may move too
 set misplaced [etr_placement_violators [file rootname $report]_placement_start.json]
-puts $stream "misplaced_at_start [llength $misplaced]"
+etr_note "misplaced_cells [llength $misplaced]"
 
-# Slew, capacitance, hold and setup. A repair at the flow's 20% left 15
-# slew and 3 capacitance misses after rerouting at 4c109ee, so this one
-# keeps 40% below the limits. Setup is repaired unless ETR_ECO_SETUP is 0,
-# by resizing within each cell's footprint.
-repair_design -slew_margin 40 -cap_margin 40
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+# Slew, capacitance and fanout, with the flow's margins. The ECO's former
+# 40% made up for changed nets that had no parasitics at all.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+
+# Hold
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+
+# Endpoints that hold repair leaves (RSZ-0064) get up to three delay cells
+# ahead of the endpoint pin alone. Path ends are dropped at the next timing
+# update, so their pins are taken first. An endpoint already short of
+# setup is left as it is and listed.
+set delay_cell sg13g2_dlygate4sd1_1
+set hold_pins {}
+foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+  lappend hold_pins [get_property $end endpoint]
+}
+etr_note "hold_endpoints_left [llength $hold_pins]"
+foreach pin $hold_pins {
+  set name [get_full_name $pin]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$setup < 0 || $iterm eq "NULL"} {
+    etr_note [format "delay_cell %s skipped  hold %.3f  setup %.3f" $name $hold $setup]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set cells 0
+  while {[get_property $pin slack_min] < $hold_margin && $cells < 3} {
+    insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
+      -location [list [etr_um $x] [etr_um $y]] -buffer_name hold_eco -net_name hold_eco_net
+    incr cells
+  }
+  etr_note [format "delay_cell %s cells %d  hold %.3f to %.3f  setup %.3f to %.3f" $name $cells \
+    $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
+}
+
+# Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0
 if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint -verbose
   if {[etr_remove_rebuffer_chains] > 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   }
 }
-etr_legalize $misplaced
+etr_corner_figures $stream estimate $corners
 
+set moved [etr_legalize $snapshot $misplaced]
 lassign [etr_rip_up $snapshot] changed rerouted
 global_route -end_incremental
-puts $stream "changed_cells $changed  rerouted_nets $rerouted"
-flush $stream
+etr_note "changed_cells $changed  movable_cells $moved  rerouted_nets $rerouted  minutes [etr_minutes $since]"
 
-detailed_route -output_drc [file rootname $report]_drc.rpt -drc_report_iter_step 5 -verbose 1
+set stage route
+set drc_violations [etr_route route]
 
-# Antennas of the rerouted nets. Their diodes are legalized and their nets
-# routed again.
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# Rerouted long nets can break the rule again, so repair, legalization and
+# routing repeat for a bounded number of rounds
+set stage antenna
+set antenna_rounds 3
 set antennas [check_antennas]
-puts $stream "antenna_nets_after_route $antennas"
-flush $stream
-if {$antennas > 0} {
+for {set round 1} {$antennas > 0 && $round <= $antenna_rounds} {incr round} {
+  set since [clock seconds]
   set snapshot [etr_snapshot]
   global_route -start_incremental
   repair_antennas
-  etr_legalize [etr_placement_violators [file rootname $report]_placement_antenna.json]
+  set violators [etr_placement_violators [file rootname $report]_placement_antenna_$round.json]
+  set moved [etr_legalize $snapshot $violators]
   lassign [etr_rip_up $snapshot] changed rerouted
   global_route -end_incremental
-  puts $stream "antenna_round changed_cells $changed  rerouted_nets $rerouted"
-  detailed_route -output_drc [file rootname $report]_drc.rpt -verbose 1
-  puts $stream "antenna_nets_after_repair [check_antennas]"
-  flush $stream
+  set drc_violations [etr_route antenna_$round]
+  set before $antennas
+  set antennas [check_antennas]
+  etr_note "round $round antenna_nets $before to $antennas  changed_cells $changed  movable_cells $moved  rerouted_nets $rerouted  minutes [etr_minutes $since]"
 }
 
+# -----------------------------------------------------------------------------
+# Fill and result
+# -----------------------------------------------------------------------------
+set stage result
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# The database is written ahead of extraction, which drops the router's
-# patches
+# The database is written ahead of any extraction, which drops the
+# router's patches
+set result $::env(ECO_RESULT)
 write_db $result
 write_sdc [file rootname $result].sdc
 
-# Extracted parasitics of the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $result].spef
-write_spef $spef
-read_spef $spef
-etr_eco_figures $stream result
+etr_note "antenna_nets $antennas  drc_violations $drc_violations  minutes [etr_minutes $started]"
 close $stream

@@ -125,3 +125,41 @@ proc etr_apply_padding {} {
 proc etr_apply_layers {} {
   set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
 }
+
+# Sign-off corners by their extraction files, each mapped to the flow corner
+# whose Liberty list holds its standard-cell view
+proc etr_signoff_corners {spef_dir} {
+  set corners [dict create]
+  foreach spef [lsort [glob -nocomplain -directory $spef_dir *.spef]] {
+    set name [file rootname [file tail $spef]]
+    set found {}
+    foreach key [array names ::env *_LIB_FILES] {
+      foreach lib $::env($key) {
+        if {[string match *_$name.lib $lib]} {
+          lappend found [string tolower [string range $key 0 end-10]]
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} {
+      error "etr_signoff_corners: $name matches [llength $found] flow corners"
+    }
+    dict set corners $name [lindex $found 0]
+  }
+  if {[dict size $corners] == 0} {
+    error "etr_signoff_corners: no extraction in $spef_dir"
+  }
+  return $corners
+}
+
+# Slack at each sign-off corner, then electrical misses over all corners
+proc etr_corner_figures {stream stage corners} {
+  dict for {name corner} $corners {
+    puts $stream [format "%-8s %-18s %12.3f %12.3f %12.3f" $stage $name \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts $stream [format "%-8s %-18s %12d %12d" $stage electrical \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  flush $stream
+}
