@@ -12,7 +12,7 @@ set stream [open $report w]
 set started [clock seconds]
 
 # -----------------------------------------------------------------------------
-# Corners and parasitics
+# Corners
 # -----------------------------------------------------------------------------
 # The session times exactly the corners that sign-off extracts, so its
 # corner list is set here and not taken from the flow's CORNERS
@@ -24,19 +24,6 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 etr_apply_layers
 etr_apply_padding
-
-# Nets that the repair creates or changes get placement estimates, and
-# every other net keeps sign-off's extraction, read over those estimates.
-# Global-route estimates are not available here, since the routes come
-# from the guide file (GRT-0008).
-estimate_parasitics -placement
-dict for {name corner} $corners {
-  read_spef -corner $corner $spef_dir/$name.spef
-}
-
-puts $stream [format "%-8s %-18s %12s %12s %12s" stage corner setup_wns_ns setup_tns_ns hold_wns_ns]
-puts $stream [format "%-8s %-18s %12s %12s" {} {} slew_misses cap_misses]
-etr_corner_figures $stream start $corners
 
 # -----------------------------------------------------------------------------
 # Helpers
@@ -286,6 +273,20 @@ set snapshot [etr_snapshot]
 remove_fillers
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
+
+# Nets that the repair creates or changes get placement estimates, and
+# every other net keeps sign-off's extraction, read over those estimates.
+# Global-route estimates are not available here, since the routes come
+# from the guide file (GRT-0008). The estimate follows the start of
+# incremental routing, or the resizer stops with EST-0104.
+estimate_parasitics -placement
+dict for {name corner} $corners {
+  read_spef -corner $corner $spef_dir/$name.spef
+}
+
+puts $stream [format "%-8s %-18s %12s %12s %12s" stage corner setup_wns_ns setup_tns_ns hold_wns_ns]
+puts $stream [format "%-8s %-18s %12s %12s" {} {} slew_misses cap_misses]
+etr_corner_figures $stream start $corners
 
 # Diodes of the route stage's antenna repair can sit inside the placement
 # padding of their neighbours, so those cells may move too
