@@ -268,18 +268,19 @@ set stage repair
 set since [clock seconds]
 set snapshot [etr_snapshot]
 
-# The routed nets' guides are loaded before incremental global routing
-# starts, so that only changed nets are routed again
+# A fresh global route gives the resizer and the incremental router a
+# route of every net. Guides read back from the route stage's file made
+# incremental routing stop on a changed net whose boxes did not line up
+# (GRT-0264), and they give the resizer no estimates (GRT-0008).
 remove_fillers
-read_guides $::env(RESULTS_DIR)/route.guide
+global_route
 global_route -start_incremental
 
-# Nets that the repair creates or changes get placement estimates, and
-# every other net keeps sign-off's extraction, read over those estimates.
-# Global-route estimates are not available here, since the routes come
-# from the guide file (GRT-0008). The estimate follows the start of
-# incremental routing, or the resizer stops with EST-0104.
-estimate_parasitics -placement
+# Nets that the repair creates or changes are estimated from their global
+# routes, and every other net keeps sign-off's extraction, read over those
+# estimates. The estimate follows the start of incremental routing, since
+# the resizer stopped with EST-0104 when it came first.
+estimate_parasitics -global_routing
 dict for {name corner} $corners {
   read_spef -corner $corner $spef_dir/$name.spef
 }
