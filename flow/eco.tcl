@@ -268,18 +268,18 @@ set stage repair
 set since [clock seconds]
 set snapshot [etr_snapshot]
 
-# A fresh global route gives the resizer and the incremental router a
-# route of every net. Guides read back from the route stage's file made
-# incremental routing stop on a changed net whose boxes did not line up
-# (GRT-0264), and they give the resizer no estimates (GRT-0008).
+# A fresh global route gives the resizer a route of every net. Guides read
+# back from the route stage's file give it no estimates (GRT-0008), and
+# they made incremental routing stop on a changed net whose boxes did not
+# line up (GRT-0264).
 remove_fillers
 global_route
-global_route -start_incremental
 
 # Nets that the repair creates or changes are estimated from their global
-# routes, and every other net keeps sign-off's extraction, read over those
-# estimates. The estimate follows the start of incremental routing, since
-# the resizer stopped with EST-0104 when it came first.
+# routes, which the resizer keeps up to date, and every other net keeps
+# sign-off's extraction, read over those estimates. Incremental routing
+# starts only after the repair, since the resizer drove an edge's usage
+# below zero (GRT-0228) inside it.
 estimate_parasitics -global_routing
 dict for {name corner} $corners {
   read_spef -corner $corner $spef_dir/$name.spef
@@ -342,6 +342,7 @@ if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
 }
 etr_corner_figures $stream estimate $corners
 
+global_route -start_incremental
 set moved [etr_legalize $snapshot $misplaced]
 lassign [etr_rip_up $snapshot] changed rerouted
 global_route -end_incremental
