@@ -261,6 +261,7 @@ proc etr_in_band {y_low y_high margin} {
     }
   }
   return 0
+}
 
 # Sign-off corners by their extraction files, each mapped to the flow corner
 # whose Liberty list holds its standard-cell view
