@@ -931,6 +931,26 @@ Each is enabled by its unit and, during scan shift, by ``scan_en``. The bin
 decoder gates each of the 298 entries of its context register file with
 its own gate, enabled by the entry's write.
 
+The trees are built of sg13g2_buf_16 cells, with at most eight sinks on a
+leaf buffer because the kit's Liberty limits every output to a fanout of
+eight, and a buffer at least every 200 µm along a branch. The structure
+below serves the trunk rule of section 11.2. A trunk net is a clock net
+that reaches no register or macro clock pin.
+
+- A clock gate with three to eight registers drives them through one
+  sg13g2_buf_16 abutted to it, and a gate with two registers drives them
+  directly. No tree is built behind such a gate, which the tree above
+  balances as a single sink. The net from a gate to its own buffer is the
+  gate's hop.
+- A register that the tree builder hangs on a branch net gets a leaf buffer
+  of its own beside it.
+- Every cell with a pin on a trunk net stands in a row at least 3.6 µm (half
+  a global-route cell) clear of the reserved Metal5 bands, so that each
+  trunk net can leave its pins on Metal4 and run east to west on Metal5.
+- Every trunk net except a hop carries the non-default rule CLOCK_TRUNK,
+  twice the minimum spacing on Metal1 to Metal5. The global router holds a
+  clock net to Metal4 and Metal5 only with such a rule.
+
 
 7 Resets
 ========
