@@ -1282,6 +1282,51 @@ Each link edge holds 34 pins in 83 µm, well inside the logic band, which is
 603 µm high at the west edge and 721 µm at the east edge.
 
 
+10.5 Macro pins
+---------------
+
+Every macro pin lies on the edge that faces the logic band, and the macros
+bound their pins more tightly than the cells do. The limits that the flow
+must meet at the macro pins are listed below, from the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Limit
+     - Slow
+     - Typical
+     - Fast
+   * - Input slew
+     - 0.595 ns
+     - 0.476 ns
+     - 0.380 ns
+   * - Output load
+     - 64 fF
+     - 64 fF
+     - 64 fF
+
+An input also needs up to 1.03 ns of hold after the clock at the slow
+corner, and only 0.50 ns at a data slew of 0.6 ns. Because the hold time
+falls as the data slew grows, a change of the wire at an input moves both
+the arrival and the requirement. Each read port drives
+exactly one flip-flop, which is placed against its pin after global
+placement, and a buffer that placement put between them is removed. Each
+input that is not tied is driven by its own sg13g2_buf_4 beside the pin,
+and hold delay cells go between that buffer and the pin. Long nets and
+their slew therefore end on cells, and the pin sees a stub of a few
+micrometres.
+
+Hold is repaired on a global route, at the clock-tree stage and again after
+global routing, because the placement estimate reads long Metal4 and
+Metal5 wires about three times too resistive. During those repairs the
+macro clock pins carry 0.15 ns of hold uncertainty, the SDC's 0.05 ns and
+0.10 ns for the macro clock branches. Global routing read those branches
+0.05 to 0.13 ns early against sign-off's extraction of the routed database
+of 04ec660. The extra uncertainty is removed before each stage writes its
+constraints.
+
+
 11 Power grid and manufacturability rules
 =========================================
 
