@@ -47,7 +47,7 @@ The two runs are listed below.
 Register of the mutant      Equivalence cells   Result
 ==========================  ==================  ======================
 ``sps_poc_type`` (98)       2,335 of 2,335      proved
-``sps_poc_type``, depth 3   fewer               undecided, fails
+``sps_poc_type``, depth 3   2,327 of 2,335      undecided, fails
 ``outcome`` (control)       2,332 of 2,335      not proved, fails
 ==========================  ==================  ======================
 
