@@ -98,7 +98,8 @@ module hibbing_etr_tb;
   bit          checks_armed = 0;
   bit          reset_active = 0;
   bit          first_after_release = 0;
-  longint      release_cycle = 0;
+  longint      release_edge = 0;
+  bit          release_core = 0;
   int          in_gap_percent = 0;
   int          out_stall_percent = 0;
   bit          out_frozen = 0;
@@ -162,6 +163,12 @@ module hibbing_etr_tb;
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
 
+  // Counted on the edge itself, so a falling-edge reader sees every rising
+  // edge before it
+  longint link_edges = 0;
+
+  always @(posedge link_clk) link_edges = link_edges + 1;
+
   // ==========================================================================
   // Port holding during reset and output side
   // ==========================================================================
@@ -174,6 +181,15 @@ module hibbing_etr_tb;
   // falls. Words given on those edges belong to the stream from before the
   // reset and are counted, not compared.
   localparam int BRIDGE_EDGES = 3;
+
+  // Port opening after a release, in rising link edges
+  // A link release opens at exactly the 22nd edge. A core release opens 18
+  // core cycles (141.7 to 150 ns) after it, at the 12th or 13th link edge,
+  // plus five or six edges of synchronizer, settling and port register, which
+  // brackets the specification's 18th edge by one edge on either side.
+  localparam int LINK_OPEN_EDGE  = 22;
+  localparam int CORE_OPEN_FIRST = 17;
+  localparam int CORE_OPEN_LAST  = 19;
 
   int  core_reset_age = 0;
   bit  bridge_window = 0;
@@ -198,6 +214,8 @@ module hibbing_etr_tb;
       out_ready = 1'b1;
     else
       out_ready = !draw(out_random, out_stall_percent);
+    if (checks_armed && first_after_release && core_rst_n && link_rst_n && out_valid)
+      fail("out_valid high after a reset release before in_ready opened");
     if (out_valid && out_ready && bridge_window) begin
       words_in_window++;
     end else if (out_valid && out_ready) begin
@@ -288,15 +306,19 @@ module hibbing_etr_tb;
   // PPS and are dropped.
 
   // Asserted between edges of both clocks and released shortly after a link
-  // edge, so the next link edge is the first cycle after the release.
-  task automatic pulse_reset (input bit core, input int length);
+  // edge, so the next link edge is the first cycle after the release. With
+  // both domains the link is released first and the core BOTH_GAP link
+  // cycles later.
+  localparam int BOTH_GAP = 10;
+
+  task automatic pulse_reset (input bit core, input bit both, input int length);
     @(posedge link_clk);
     #3.1;
     reset_active = 1;
     out_frozen = 0;
-    if (core)
+    if (core || both)
       core_rst_n = 1'b0;
-    else
+    if (!core || both)
       link_rst_n = 1'b0;
     repeat (length) begin
       if (core)
@@ -304,9 +326,15 @@ module hibbing_etr_tb;
       else
         @(posedge link_clk);
     end
+    if (both) begin
+      @(posedge link_clk);
+      #1.3;
+      link_rst_n = 1'b1;
+      repeat (BOTH_GAP - 1) @(posedge link_clk);
+    end
     @(posedge link_clk);
     #1.3;
-    if (core)
+    if (core || both)
       core_rst_n = 1'b1;
     else
       link_rst_n = 1'b1;
@@ -359,11 +387,19 @@ module hibbing_etr_tb;
       end
     end
     if (!reset_hit && first_after_release) begin
+      longint edge_number;
+      int     earliest;
+      int     latest;
+      edge_number = link_edges - release_edge + 1;
+      earliest = release_core ? CORE_OPEN_FIRST : LINK_OPEN_EDGE;
+      latest = release_core ? CORE_OPEN_LAST : LINK_OPEN_EDGE;
       first_after_release = 0;
       out_forced = 0;
-      if (link_cycles - release_cycle > 64)
-        fail($sformatf("first input word after a reset release taken after %0d link cycles",
-                       link_cycles - release_cycle));
+      $display("%s release: word offered from the first link edge, taken at edge %0d",
+               release_core ? "core" : "link", edge_number);
+      if (edge_number < earliest || edge_number > latest)
+        fail($sformatf("first input word after a %s release taken at link edge %0d, specified %0d to %0d",
+                       release_core ? "core" : "link", edge_number, earliest, latest));
     end
   endtask
 
@@ -373,9 +409,10 @@ module hibbing_etr_tb;
     idle_input();
   endtask
 
-  task automatic mark_release ();
+  task automatic mark_release (input bit core);
+    release_core = core;
     first_after_release = 1;
-    release_cycle = link_cycles;
+    release_edge = link_edges;
     out_forced = 1;
   endtask
 
@@ -408,19 +445,30 @@ module hibbing_etr_tb;
     end
   endtask
 
+  // Argument: bit 31 core, bit 30 both domains, 29:16 delay in link cycles,
+  // 15:0 length in cycles of the reset domain
+  bit reset_core_last = 0;
+  bit reset_both = 0;
+  int segment_start = 0;
+
   task automatic scripted_reset (input logic [31:0] argument);
     bit core;
+    bit both;
     int delay;
     int length;
     core = argument[31];
-    delay = int'(argument[30:16]);
+    both = argument[30];
+    delay = int'(argument[29:16]);
     length = int'(argument[15:0]);
     reset_armed = 1;
+    reset_core_last = core || both;
+    reset_both = both;
+    segment_start = words_in;
     fork
       begin
         repeat (delay) @(posedge link_clk);
         reset_hit = 1;
-        pulse_reset(core, length);
+        pulse_reset(core, both, length);
         reset_done = 1;
       end
     join_none
@@ -430,6 +478,8 @@ module hibbing_etr_tb;
   // next word is offered in the first link cycle after the release.
   task automatic finish_reset (input bit skip);
     wait (reset_hit);
+    $display("%s reset: %0d words of the interrupted segment taken, output held",
+             reset_both ? "both" : reset_core_last ? "core" : "link", words_in - segment_start);
     wait (reset_done);
     reset_armed = 0;
     reset_hit = 0;
@@ -439,7 +489,7 @@ module hibbing_etr_tb;
         position++;
       position++;
     end
-    mark_release();
+    mark_release(reset_core_last);
   endtask
 
   task automatic run_script ();
@@ -557,7 +607,7 @@ module hibbing_etr_tb;
     repeat (5) @(posedge link_clk);
     #1.3;
     link_rst_n = 1'b1;
-    mark_release();
+    mark_release(0);
     in_progress = link_cycles;
 
     run_script();

@@ -247,10 +247,10 @@ class Run:
         self.sync()
         self.items.append(("slices", count))
 
-    def reset(self, core, delay, length, lost_units):
-        """Reset of one domain while LOST_UNITS are being fed with the output held."""
+    def reset(self, core, delay, length, lost_units, both=False):
+        """Reset of one domain, or of both, while LOST_UNITS are being fed with the output held."""
         self.sync()
-        self.items.append(("reset", (core, delay, length)))
+        self.items.append(("reset", (core or both, both, delay, length)))
         self.items.extend(("lost", unit) for unit in lost_units)
         self.items.append(("resume", None))
 
@@ -321,8 +321,9 @@ def render(run, transcode):
         elif kind == "slices":
             script.append((SLICES, value))
         elif kind == "reset":
-            core, delay, length = value
-            script.append((RESET, int(core) << 31 | delay << 16 | length))
+            core, both, delay, length = value
+            assert delay < 1 << 14 and length < 1 << 16
+            script.append((RESET, int(core and not both) << 31 | int(both) << 30 | delay << 16 | length))
         elif kind == "resume":
             flush()
             script.append((RESUME, 0))
@@ -1040,6 +1041,40 @@ def build_runs(frames, written):
         else:
             run.units([status_on(clear=True)] if delay < 100 else [])
             run.units(base_pictures[2] + base_pictures[3])
+
+    # A link reset alone keeps configuration and counters. The lost traffic
+    # holds no slice and no configuration packet, so no counter can move, and
+    # an even number of slices since the CTRL write leaves the interval count
+    # at 0 when the reset hits.
+    filler = [make_nal(0x0C, b"\xff" * 1200 + b"\x80") for _ in range(10)]
+    quiet = sei + filler + sei
+    run.units([status_on(2)])
+    run.units(base_pictures[0] + base_pictures[1])
+    run.rate(0, 0, frozen=True)
+    run.reset(False, 800, 8, quiet)
+    run.rate(20, 20)
+    run.units(base_pictures[2] + base_pictures[3])
+
+    # A core reset alone returns status_enable to 0 and STATUS_INTERVAL to 1.
+    # No status packet is expected until CTRL is written again, and then one
+    # after every slice.
+    run.units([config_packet([(STATUS_INTERVAL, 3)])])
+    run.units(base_pictures[0])
+    run.rate(0, 0, frozen=True)
+    run.reset(True, 500, 8, traffic)
+    run.rate(20, 20)
+    run.units(base_sets + base_pictures[0])
+    run.units([config_packet([(CTRL, 1)])])
+    run.units(base_pictures[1] + base_pictures[2])
+
+    # Both domains at once, the link released first. Everything is cleared as
+    # after a core reset.
+    run.rate(0, 0, frozen=True)
+    run.reset(True, 600, 8, traffic, both=True)
+    run.rate(20, 20)
+    run.units(base_pictures[3])
+    run.units([status_on()])
+    run.units(base_sets + base_pictures[0] + base_pictures[1])
     runs.append(run)
 
     # Configuration and status under back-pressure
