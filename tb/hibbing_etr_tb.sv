@@ -104,6 +104,10 @@ module hibbing_etr_tb;
   int          out_stall_percent = 0;
   bit          out_frozen = 0;
   bit          out_forced = 0;
+  bit          garbage_while_blocked = 0;
+  int          garbage_offered = 0;
+  bit          held_valid = 0;
+  logic [31:0] held_data = '0;
   logic [31:0] in_random = 32'h1;
   logic [31:0] out_random = 32'h1;
 
@@ -216,6 +220,18 @@ module hibbing_etr_tb;
       out_ready = !draw(out_random, out_stall_percent);
     if (checks_armed && first_after_release && core_rst_n && link_rst_n && out_valid)
       fail("out_valid high after a reset release before in_ready opened");
+
+    // A word not taken stays offered, unchanged, unless a reset closes the port
+    if (checks_armed && held_valid && core_rst_n && link_rst_n) begin
+      if (!out_valid)
+        fail($sformatf("out_valid dropped before output word %0d was taken", words_out));
+      else if (out_data !== held_data)
+        fail($sformatf("out_data changed from %08h to %08h before output word %0d was taken",
+                       held_data, out_data, words_out));
+    end
+    held_valid = out_valid && !out_ready && core_rst_n && link_rst_n;
+    held_data = out_data;
+
     if (out_valid && out_ready && bridge_window) begin
       words_in_window++;
     end else if (out_valid && out_ready) begin
@@ -356,9 +372,10 @@ module hibbing_etr_tb;
     in_data = in_random;
   endtask
 
-  // Offers one word from a falling edge on until the design takes it, and
-  // never withdraws it. Returns early when a scripted reset hits; the word
-  // then counts as lost and stays offered during the reset.
+  // Offers one word from a falling edge on until the design takes it.
+  // Returns early when a scripted reset hits; the word then counts as lost
+  // and stays offered during the reset. In garbage mode a random word is
+  // offered instead while in_ready is low, which the design must not take.
   task automatic send_word (input logic [31:0] word);
     bit offered;
     offered = 0;
@@ -372,6 +389,12 @@ module hibbing_etr_tb;
       end
       offered = 1;
       in_valid = 1'b1;
+      if (garbage_while_blocked && !in_ready) begin
+        in_random = xorshift(in_random);
+        in_data = in_random;
+        garbage_offered++;
+        continue;
+      end
       in_data = word;
       if (in_ready && core_rst_n && link_rst_n) begin
         words_in++;
@@ -510,6 +533,7 @@ module hibbing_etr_tb;
           in_gap_percent = int'(argument[7:0]);
           out_stall_percent = int'(argument[15:8]);
           out_frozen = argument[16];
+          garbage_while_blocked = argument[17];
         end
         CMD_RESET: scripted_reset(argument);
         CMD_RESUME: begin
@@ -619,6 +643,8 @@ module hibbing_etr_tb;
 
     $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice)",
              words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions);
+    if (garbage_offered > 0)
+      $display("random words offered while in_ready was low: %0d", garbage_offered);
     if (words_in_window > 0)
       $display("output words given in the first link cycles of a core reset: %0d", words_in_window);
     if (first_in_cycle >= 0 && last_out_cycle >= first_in_cycle)

@@ -234,9 +234,11 @@ class Run:
     def sync(self):
         self.items.append(("sync", None))
 
-    def rate(self, in_gap, out_stall, frozen=False):
+    def rate(self, in_gap, out_stall, frozen=False, garbage=False):
+        """Input gaps and output stalls in percent. With GARBAGE a random word
+        is offered instead of the next one while in_ready is low."""
         self.sync()
-        self.items.append(("rate", (in_gap, out_stall, frozen)))
+        self.items.append(("rate", (in_gap, out_stall, frozen, garbage)))
 
     def measure(self):
         self.sync()
@@ -312,8 +314,8 @@ def render(run, transcode):
                 script[index] = (MEASURE, bins - bins_before)
                 measure_at = None
         elif kind == "rate":
-            in_gap, out_stall, frozen = value
-            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16))
+            in_gap, out_stall, frozen, garbage = value
+            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16 | int(garbage) << 17))
         elif kind == "measure":
             _, bins = evaluate()
             measure_at = (len(script), bins)
@@ -904,6 +906,7 @@ def build_runs(frames, written):
 
     # Sparse and worst-case macroblock records, I_PCM, extreme mvd and levels
     run = Run("records", seed=14, in_gap=10, out_stall=30)
+    run.rate(10, 30, garbage=True)
     worst = get("worst_inter")
     run.units(parameter_sets(worst) + [unit for unit in slices(worst) if slice_type(unit) != 2])
     worst = get("worst_intra")
@@ -1075,10 +1078,20 @@ def build_runs(frames, written):
     run.units(base_pictures[3])
     run.units([status_on()])
     run.units(base_sets + base_pictures[0] + base_pictures[1])
+
+    # A configuration packet cut off by a link reset configures nothing, so
+    # STATUS_INTERVAL stays 1. CTRL is written afterwards to clear the
+    # counters, since the cut packet may have been counted.
+    run.rate(0, 0)
+    run.reset(False, 60, 8, [config_packet([(STATUS_INTERVAL, 4)] * 127 + [(CTRL, 1)])])
+    run.rate(20, 20)
+    run.units([config_packet([(CTRL, 3)])])
+    run.units(base_pictures[2] + base_pictures[3])
     runs.append(run)
 
     # Configuration and status under back-pressure
     run = Run("config", seed=19, in_gap=30, out_stall=75)
+    run.rate(30, 75, garbage=True)
     base = get("frame_cqm")
     base_pictures = pictures(base)
     run.units([status_on()])
@@ -1103,6 +1116,19 @@ def build_runs(frames, written):
     run.units([config_packet([(STATUS_INTERVAL, 3)], length=12)])
     run.units([config_packet([(CTRL, 1)])])
     run.units(base_pictures[2] + base_pictures[0] + base_pictures[1] + base_pictures[2])
+
+    # Two writes to one register in one packet, the later one winning, in a
+    # packet with nal_ref_idc 3, so status follows the third slice. A write to
+    # STATUS_INTERVAL alone keeps the interval count at 1, so status follows
+    # two slices later. A write to CTRL restarts it, so status follows three
+    # slices later.
+    assert all(len(slices(picture)) == 1 for picture in base_pictures)
+    run.units([config_packet([(CTRL, 1), (STATUS_INTERVAL, 5), (STATUS_INTERVAL, 3)], header=0x78)])
+    run.units(base_pictures[0] + base_pictures[1] + base_pictures[2] + base_pictures[0])
+    run.units([config_packet([(STATUS_INTERVAL, 3)])])
+    run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+    run.units([config_packet([(CTRL, 1)])])
+    run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
     runs.append(run)
 
     return runs
