@@ -84,7 +84,8 @@
       "+test=pps",
       "+test=resets",
       "+test=config",
-      "+test=short"
+      "+test=short",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import hashlib
 import json
 import subprocess
@@ -227,6 +228,7 @@ class Run:
         self.in_gap = in_gap
         self.out_stall = out_stall
         self.items = []
+        self.check = None
 
     def units(self, units):
         self.items.extend(("nal", unit) for unit in units)
@@ -239,6 +241,10 @@ class Run:
         is offered instead of the next one while in_ready is low."""
         self.sync()
         self.items.append(("rate", (in_gap, out_stall, frozen, garbage)))
+
+    def raw(self, data):
+        """Bytes outside any NAL unit."""
+        self.items.append(("raw", data))
 
     def measure(self):
         self.sync()
@@ -313,6 +319,11 @@ def render(run, transcode):
                 index, bins_before = measure_at
                 script[index] = (MEASURE, bins - bins_before)
                 measure_at = None
+        elif kind == "raw":
+            fed = True
+            pending.extend(value)
+            survivors.extend(value)
+            start_open = False
         elif kind == "rate":
             in_gap, out_stall, frozen, garbage = value
             script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16 | int(garbage) << 17))
@@ -551,6 +562,201 @@ def foreign_units(pps_unit):
         make_nal(0x18, SIGNATURE + (64).to_bytes(2, "big") + bytes([0, 0, 0, 3]) + b"\x80"),
         bytes([0x78]) + pps_unit[1:],
     ]
+
+
+# ============================================================================
+# Edits at the limits of the specification
+# ============================================================================
+
+def model_modules():
+    if str(ROOT) not in sys.path:
+        sys.path.insert(0, str(ROOT))
+    from model import cabac, cabac_writer, params, syntax
+    from model import bits as model_bits
+    return cabac, cabac_writer, params, syntax, model_bits
+
+
+def slice_header(units, unit):
+    """RBSP (header byte included) and parsed header of a slice, with the
+    parameter sets found in UNITS."""
+    _, _, params, _, _ = model_modules()
+    sps_table = {}
+    pps_table = {}
+    for other in units:
+        if nal_type(other) == 7:
+            sps = params.parse_sps(unescape(other))
+            sps_table[sps.id] = sps
+        elif nal_type(other) == 8:
+            pps, _ = params.parse_pps(unescape(other))
+            pps_table[pps.id] = pps
+    rbsp = unescape(unit)
+    reference = (unit[0] >> 5) & 3
+    header = params.parse_slice_header(rbsp, nal_type(unit), reference, sps_table, pps_table)
+    params.parse_slice_header_rest(header, nal_type(unit), reference)
+    return rbsp, header
+
+
+def copied_header_bits(header):
+    """Header length as the specification counts it: from first_mb_in_slice
+    to the last bit before cabac_alignment_one_bit, without cabac_init_idc."""
+    length = header.end - 8
+    if header.cabac_init_range:
+        length -= header.cabac_init_range[1] - header.cabac_init_range[0]
+    return length
+
+
+def ue_bits(value):
+    return 2 * (value + 1).bit_length() - 1
+
+
+def marking_values(bits):
+    """ue(v) values of memory_management_control_operation entries, without
+    the closing 0, whose codes take exactly BITS bits."""
+    longest = (1 << 15) - 1
+    values = []
+    while bits > 200:
+        values += [3, longest, longest]
+        bits -= 67
+    single = {ue_bits(5): [5]}
+    for first in range(16):
+        argument = (1 << first) - 1
+        single.setdefault(ue_bits(1) + ue_bits(argument), [1, argument])
+        for second in range(16):
+            other = (1 << second) - 1
+            single.setdefault(ue_bits(3) + ue_bits(argument) + ue_bits(other), [3, argument, other])
+
+    # Fewest entries for the rest
+    best = {0: []}
+    for total in range(1, bits + 1):
+        options = [best[total - length] + [length] for length in single
+                   if length <= total and total - length in best]
+        if options:
+            best[total] = min(options, key=len)
+    for length in best[bits]:
+        values += single[length]
+    return values
+
+
+def lengthened_slice(units, unit, copied):
+    """A non-IDR reference slice whose header carries exactly COPIED bits,
+    lengthened by adaptive reference marking operations."""
+    rbsp, header = slice_header(units, unit)
+    bits = BitReader(rbsp).bits
+    start, _ = header.cabac_init_range
+    marking = start - 1
+    assert nal_type(unit) == 1 and (unit[0] >> 5) and bits[marking] == 0
+    added = copied - copied_header_bits(header)
+    operations = marking_values(added - 1)
+    assert len(operations) < 3 * 99
+    writer = BitWriter()
+    writer.extend(bits[:marking])
+    writer.u(1, 1)
+    for value in operations:
+        writer.ue(value)
+    writer.ue(0)
+    writer.extend(bits[marking + 1:header.end])
+    assert len(writer.bits) - header.end == added
+    while len(writer.bits) % 8:
+        writer.bits.append(1)
+    lengthened = writer.tobytes() + rbsp[(header.end + 7) // 8:]
+    return make_nal(unit[0], lengthened[1:])
+
+
+def complete_macroblocks(units, unit):
+    """Macroblocks of a slice that are complete before its data ends or fails."""
+    cabac, cabac_writer, params, syntax, model_bits = model_modules()
+    rbsp, header = slice_header(units, unit)
+    count = 0
+    try:
+        reader = model_bits.BitReader(rbsp, header.end + (-header.end) % 8)
+        states = cabac.init_contexts(header.slice_type == params.I_SLICE, header.cabac_init_idc,
+                                     header.slice_qp)
+        decoder = cabac.Decoder(reader, states)
+        for _ in syntax.CabacSyntax(decoder, cabac_writer.slice_params(header), encoding=False).slice_data():
+            count += 1
+    except cabac.TruncatedSlice:
+        pass
+    return count
+
+
+def cut_slices(units, unit):
+    """Cuts of a slice's RBSP: eight data bits, the longest cut that leaves
+    no complete macroblock, and the shortest that leaves one."""
+    rbsp, header = slice_header(units, unit)
+    start = (header.end + 7) // 8
+    pieces = [make_nal(unit[0], rbsp[1:length]) for length in range(start + 1, len(rbsp))]
+    first = next(index for index, piece in enumerate(pieces) if complete_macroblocks(units, piece) > 0)
+    assert first >= 2 and rbsp[start] and rbsp[start + first - 1] and rbsp[start + first]
+    return pieces[0], pieces[first - 1], pieces[first]
+
+
+def coded_slice(sets, unit):
+    _, cabac_writer, _, _, _ = model_modules()
+    stream = b"".join(START_CODE + other for other in sets + [unit])
+    return next(item for item in cabac_writer.read_stream(stream) if isinstance(item, cabac_writer.CodedSlice))
+
+
+def first_macroblock(sets, unit):
+    return coded_slice(sets, unit).macroblocks[0]
+
+
+def has_qp_delta(mb):
+    return not mb.skip and mb.qp_delta is not None and mb.pcm is None
+
+
+def first_macroblock_out_of_range(sets, unit):
+    """The slice written again with mb_qp_delta 30 in its first macroblock."""
+    _, cabac_writer, _, _, _ = model_modules()
+    coded = coded_slice(sets, unit)
+    macroblocks = copy.deepcopy(coded.macroblocks)
+    first = macroblocks[0]
+    assert has_qp_delta(first)
+    first.qp_delta = 30
+    with cabac_writer.limits_lifted():
+        rbsp = cabac_writer.encode_slice(coded, macroblocks)
+    return make_nal(rbsp[0], rbsp[1:])
+
+
+def rewrite_frame_height(unit, height_map_units):
+    """SPS of the High profile without scaling matrices and with
+    pic_order_cnt_type 0 or 2, with a new pic_height_in_map_units_minus1."""
+    reader = BitReader(unescape(unit[1:]))
+    profile = reader.u(8)
+    reader.u(16)
+    reader.ue()
+    assert profile in (100, 110, 122, 244)
+    assert reader.ue() == 1
+    reader.ue()
+    reader.ue()
+    reader.u(1)
+    assert reader.u(1) == 0
+    reader.ue()
+    order_type = reader.ue()
+    assert order_type in (0, 2)
+    if order_type == 0:
+        reader.ue()
+    reader.ue()
+    reader.u(1)
+    reader.ue()
+    start = reader.position
+    reader.ue()
+    writer = BitWriter()
+    writer.extend(reader.bits[:start])
+    writer.ue(height_map_units - 1)
+    writer.extend(strip_trailing(reader.rest()))
+    writer.trailing()
+    return make_nal(unit[0], writer.tobytes())
+
+
+def status_fields(words):
+    """Counters of every status packet in output words, in order."""
+    stream = b"".join(word.to_bytes(4, "big") for word in words)
+    found = []
+    for unit in split_nal_units(stream):
+        rbsp = unescape(unit[1:])
+        if nal_type(unit) == 25 and rbsp[:4] == SIGNATURE:
+            found.append([int.from_bytes(rbsp[6 + 4 * i:10 + 4 * i], "big") for i in range(6)])
+    return found
 
 
 # ============================================================================
@@ -1089,6 +1295,100 @@ def build_runs(frames, written):
     run.units(base_pictures[2] + base_pictures[3])
     runs.append(run)
 
+    # Limits of the specification, each on both sides of its boundary. The
+    # outcomes are counted here from the specification's rules, and the
+    # model's output must agree with them before the case is written.
+    run = Run("limits", seed=21, in_gap=10, out_stall=10)
+    run.raw(bytes(byte % 255 + 1 for byte in random_bytes(37, 5)))
+    base = get("frame_slices")
+    base_sets = parameter_sets(base)
+    base_pictures = pictures(base)
+    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0, "exceptions": 0}
+
+    def picture(number, index=None, replacement=None, outcome=None):
+        units = list(base_pictures[number])
+        if index is not None:
+            units[index] = replacement
+        for position in range(len(units)):
+            tally[outcome if position == index else "transcoded"] += 1
+        if outcome == "dropped" and index == 0:
+            tally["exceptions"] += 1
+        run.units(units)
+
+    run.units([status_on()])
+    tally["config"] += 1
+    run.units(base_sets[:1])
+    run.raw(START_CODE[1:])
+    run.units(base_sets[1:])
+
+    # Slices closed before their first complete macroblock are dropped, with
+    # eight data bits, with the data ending inside the first macroblock, and
+    # with an mb_qp_delta out of range in it. One complete macroblock makes a
+    # truncated slice.
+    short, inside, one = cut_slices(base_sets, base_pictures[0][0])
+    picture(0, 0, short, "dropped")
+    _, inside, _ = cut_slices(base_sets, base_pictures[1][2])
+    picture(1, 2, inside, "dropped")
+    _, _, one = cut_slices(base_sets, base_pictures[2][1])
+    picture(2, 1, one, "truncated")
+    number, index = next((number, index) for number in (3, 2, 1) for index in range(1, 4)
+                         if has_qp_delta(first_macroblock(base_sets, base_pictures[number][index])))
+    picture(number, index, first_macroblock_out_of_range(base_sets, base_pictures[number][index]), "dropped")
+
+    # Slice headers of 4,607 and 4,608 copied bits
+    number, index = next((number, index) for number in (1, 2, 3) for index in range(1, 4)
+                         if nal_type(base_pictures[number][index]) == 1
+                         and base_pictures[number][index][0] >> 5)
+    picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4607), "transcoded")
+    picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4608), "dropped")
+
+    # Configuration payloads of 512 and 516 bytes
+    widest = config_packet([(STATUS_INTERVAL, 2)] * 127 + [(CTRL, 1)])
+    too_wide = config_packet([(STATUS_INTERVAL, 3)] * 129)
+    run.units([widest])
+    tally["config"] += 1
+    picture(2)
+    run.units([too_wide])
+    picture(3)
+
+    # Frames of 8,191 and 8,192 macroblocks, one macroblock wide, as frames
+    # and as fields. Every slice of a dropped picture is an insertion point.
+    run.units([status_on()])
+    tally["config"] += 1
+    narrow = get("frame_id1")
+    narrow_sps, narrow_pps = parameter_sets(narrow)
+    for height, kind in ((8191, "transcoded"), (8192, "dropped")):
+        run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
+        tally[kind] += len(slices(narrow))
+        tally["exceptions"] += len(slices(narrow)) if kind == "dropped" else 0
+    sys.path.insert(0, str(ROOT))
+    from model import cabac_writer as writer
+    fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
+    field_slices = slices(fields)
+    for height, kind in ((4095, "transcoded"), (4096, "dropped")):
+        field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
+        run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
+        tally[kind] += len(field_slices)
+        tally["exceptions"] += len(field_slices) if kind == "dropped" else 0
+    run.units(base_sets)
+    picture(0)
+
+    def check(expected):
+        final = status_fields(expected)[-1]
+        counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
+                   "truncated": final[3], "config": final[4]}
+        wanted = dict(tally, forwarded=0)
+        exceptions, _ = output_nal_order(expected)
+        counted["exceptions"] = exceptions
+        stream = b"".join(word.to_bytes(4, "big") for word in expected)
+        forwarded = [unit for unit in split_nal_units(stream) if nal_type(unit) == 24]
+        if counted != wanted or forwarded != [too_wide]:
+            sys.exit(f"limits: the model gives {counted} and {len(forwarded)} forwarded packets, "
+                     f"the specification {wanted} and one")
+
+    run.check = check
+    runs.append(run)
+
     # Configuration and status under back-pressure
     run = Run("config", seed=19, in_gap=30, out_stall=75)
     run.rate(30, 75, garbage=True)
@@ -1147,6 +1447,8 @@ def main():
         if arguments.only and run.name not in arguments.only:
             continue
         script, expected, bins = render(run, transcode)
+        if run.check is not None:
+            run.check(expected)
         summary[run.name] = write_run(run, script, expected, bins)
     summary_path.write_text(json.dumps(summary, indent=2) + "\n")
 
