@@ -1,0 +1,63 @@
+Mutant survivor 28: inverted clock at one context entry
+=======================================================
+
+The mutants check reported survivor 28 with no proof::
+
+    28,all,survived,,rtl/etr_clock_gate.sv:13: ... clk inverted at pin CLK of
+    u_bin_decoder.u_ctx_file.g_entry[254].u_gate.u_cell
+
+The gate of one context register entry then opens on the falling edge of
+``core_clk`` instead of the rising one.
+
+The entry and its use
+---------------------
+
+Entry 254 lies in the coeff_abs_level_minus1 bank, which starts at entry
+238, so its bank index is 16. The bin decoder addresses that bank with
+1 + ctxBlockCatOffset + ctxIdxInc, and index 16 is ctxBlockCat 1
+(Intra16x16ACLevel) with ctxIdxInc 5. The entry is loaded from context store
+word 121 and holds ctxIdx 242. It is used by every prefix bin after the
+first of a level in an Intra16x16 AC block before any level above 1 has been
+decoded in that block, in frame and field slices alike.
+
+The reference model was run on the input of each bench run and counted the
+decisions on ctxIdx 242. The counts are listed below.
+
+============  =================  ====================================
+Run           Decisions on 242   Directly after a decision on 242
+============  =================  ====================================
+records       63                 39
+fields        17                 4
+workload      0                  0
+slices        0                  0
+============  =================  ====================================
+
+The records run therefore reads the entry 63 times, and 39 of those reads
+directly follow a decision that wrote it. It passed with the mutant in the
+last mutant run::
+
+    test records: 2336 script entries, 2461 output words to compare, ...
+    BENCH PASS
+
+Why no test catches it
+----------------------
+
+The entry is written from ``forward_q`` or from the load lanes, and both come
+from rising-edge registers, so the value at the falling edge equals the
+value at the next rising edge. The mutant thus writes the same value half a
+cycle early. A read in that half cycle is captured at the next rising edge.
+In that cycle ``pending_q`` is set for this entry, so the pending-write
+bypass returns ``forward_q`` in the original and in the mutant alike. Load
+writes happen while the register file is loaded at slice start, when no
+candidate is read. A core reset that falls into the half cycle can leave the
+entry different, but every entry is loaded again at the next slice start
+before it is read. No output changes in any cycle, so no bench run can fail
+on this mutant, and no test was added for it.
+
+Not done
+--------
+
+No formal proof was made. ``scripts/prove_mutant.sh`` handles a stuck
+multiplexer select only, and a proof of a clock-edge change would need both
+edges modelled and the inputs of the register file held to rising-edge
+changes.

@@ -96,11 +96,13 @@ Open, each with its figure in `signoff/pending`:
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
   90. The target is the workload's average, which is met.
-- Two mutants survive, within the bars, and have no better test: an inverted clock at one context
-  entry's gate, whose early value is never read (survivor 28), and u_sequencer.field_fail stuck
-  at 0 in the logic of sps_poc_type (survivor 98). By reading the sequencer, not by a proof, the
-  second is equivalent: the only arm that it opens loads sps_poc_type from the stored parameter
-  set in ST_SH_SPS_LOAD, a state that requests no field, so no field can fail there.
+- Two mutants survive, within the bars, and no bench run can catch them. Survivor 28 inverts the
+  clock of the gate of the context entry that holds ctxIdx 242. The entry then takes the same
+  value half a cycle early, and the pending-write bypass serves every read in that half cycle
+  (run record "Mutant survivor 28: inverted clock at one context entry", by reading, with the
+  entry's use counted by the model). Survivor 98, u_sequencer.field_fail stuck at 0 in the logic
+  of sps_poc_type, is proved equivalent to the sequencer by `scripts/prove_mutant.sh` (run record
+  "Mutant survivor 98: equivalence proof of the sequencer").
 - A slice that is closed before its first complete macroblock leaves as a slice with no
   macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
   drop such a slice instead.
