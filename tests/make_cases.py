@@ -1192,6 +1192,11 @@ def build_runs(frames, written):
     run.units(get("frame_cavlc"))
     run.units(foreign_units(parameter_sets(base)[1])[2:])
     run.units(parameter_sets(base) + base_pictures[0] + base_pictures[1])
+
+    # A forwarded unit whose RBSP ends in 0x00 leaves with 0x03 appended, and
+    # cabac_zero_word is removed from a transcoded slice
+    run.units([make_nal(0x0C, b"\xff" * 5 + b"\x80\x00\x00")])
+    run.units([make_nal(unit[0], unescape(unit[1:]) + bytes(4)) for unit in base_pictures[2]])
     runs.append(run)
 
     # Parameter sets of many ids, SPS id 31 and PPS id 255
