@@ -48,16 +48,43 @@ value at the next rising edge. The mutant thus writes the same value half a
 cycle early. A read in that half cycle is captured at the next rising edge.
 In that cycle ``pending_q`` is set for this entry, so the pending-write
 bypass returns ``forward_q`` in the original and in the mutant alike. Load
-writes happen while the register file is loaded at slice start, when no
-candidate is read. A core reset that falls into the half cycle can leave the
-entry different, but every entry is loaded again at the next slice start
-before it is read. No output changes in any cycle, so no bench run can fail
-on this mutant, and no test was added for it.
+writes happen while the register file is loaded at slice start, when the
+bin decoder waits on its first header element and reads no level context. A
+core reset that falls into the half cycle can leave the entry different, but
+every entry is loaded again at the next slice start before it is read. No
+output changes in any cycle, so no bench run can fail on this mutant, and no
+test was added for it.
 
-Not done
---------
+Proof
+-----
 
-No formal proof was made. ``scripts/prove_mutant.sh`` handles a stuck
-multiplexer select only, and a proof of a clock-edge change would need both
-edges modelled and the inputs of the register file held to rising-edge
-changes.
+``scripts/prove_entry_clock.sh`` proves this for ``etr_bin_ctx_file``. It
+makes a copy with the gate clock of one entry inverted, models the kit's
+gate as a latch that is open while its clock is low, turns both clock edges
+into logic with ``clk2fflogic``, and has ABC prove with ``&scorr`` and
+``pdr`` that no output of the two copies differs in any step. The inputs
+change only at rising edges and the reset is applied at a rising edge. The
+candidates are held to what the bin decoder guarantees: each lies inside its
+bank, the two never read one residual bank at two indices, and no
+level-bank candidate is read while the file loads. These guarantees are
+read from ``etr_bin_control``, not proved. Inverting the clock of the
+candidate registers instead must fail, and does. The runs are listed below.
+
+==========================================  =======================================
+Command                                     Result
+==========================================  =======================================
+``scripts/prove_entry_clock.sh``            property proved in 2.7 s (entry 254)
+``scripts/prove_entry_clock.sh 297``        property proved
+``scripts/prove_entry_clock.sh candidate``  counterexample in frame 4, fails
+``scripts/prove_entry_clock.sh 10``         not proved, fails
+==========================================  =======================================
+
+Entry 10 is a header context, which the candidate of the first element of a
+slice can read while the file loads. That case lies outside the guarantees
+above, so the proof says nothing about header entries.
+
+Not covered
+-----------
+
+The guarantees of the bin decoder are taken from reading its control, and a
+core reset between two rising edges is argued above, not proved.

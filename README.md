@@ -99,8 +99,8 @@ Open, each with its figure in `signoff/pending`:
 - Two mutants survive, within the bars, and no bench run can catch them. Survivor 28 inverts the
   clock of the gate of the context entry that holds ctxIdx 242. The entry then takes the same
   value half a cycle early, and the pending-write bypass serves every read in that half cycle
-  (run record "Mutant survivor 28: inverted clock at one context entry", by reading, with the
-  entry's use counted by the model). Survivor 98, u_sequencer.field_fail stuck at 0 in the logic
+  (run record "Mutant survivor 28: inverted clock at one context entry", proved for the context
+  file by `scripts/prove_entry_clock.sh` under the bin decoder's guarantees on its candidates). Survivor 98, u_sequencer.field_fail stuck at 0 in the logic
   of sps_poc_type, is proved equivalent to the sequencer by `scripts/prove_mutant.sh` (run record
   "Mutant survivor 98: equivalence proof of the sequencer").
 - A slice that is closed before its first complete macroblock leaves as a slice with no
