@@ -19,6 +19,7 @@ module hibbing_etr_tb;
   localparam logic [3:0] CMD_RESUME   = 4'h4;
   localparam logic [3:0] CMD_MEASURE  = 4'h5;
   localparam logic [3:0] CMD_SLICES   = 4'h6;
+  localparam logic [3:0] CMD_WINDOW   = 4'h7;
 
   localparam int         SCRIPT_SIZE  = 1 << 16;
   localparam int         EXPECT_SIZE  = 1 << 16;
@@ -183,8 +184,10 @@ module hibbing_etr_tb;
   // alone reaches the link ports synchronously, through the reset bridge, so
   // they may stay open up to the third rising link edge after core_rst_n
   // falls. Words given on those edges belong to the stream from before the
-  // reset and are counted, not compared.
+  // reset. They are compared with the case data's window words, which follow
+  // the reset command in the script.
   localparam int BRIDGE_EDGES = 3;
+  localparam int WINDOW_SIZE  = 4;
 
   // Port opening after a release, in rising link edges
   // A link release opens at exactly the 22nd edge. A core release opens 18
@@ -198,6 +201,9 @@ module hibbing_etr_tb;
   int  core_reset_age = 0;
   bit  bridge_window = 0;
   int  words_in_window = 0;
+  logic [31:0] window_expected [WINDOW_SIZE];
+  int  window_count = 0;
+  int  window_index = 0;
 
   always @(negedge link_clk) begin
     link_cycles <= link_cycles + 1;
@@ -233,6 +239,13 @@ module hibbing_etr_tb;
     held_data = out_data;
 
     if (out_valid && out_ready && bridge_window) begin
+      if (window_index >= window_count)
+        fail($sformatf("output word %08h in the first link cycles of a core reset is not a word from before it",
+                       out_data));
+      else if (out_data !== window_expected[window_index])
+        fail($sformatf("output word %08h in the first link cycles of a core reset, expected %08h", out_data,
+                       window_expected[window_index]));
+      window_index++;
       words_in_window++;
     end else if (out_valid && out_ready) begin
       out_progress = link_cycles;
@@ -535,7 +548,19 @@ module hibbing_etr_tb;
           out_frozen = argument[16];
           garbage_while_blocked = argument[17];
         end
-        CMD_RESET: scripted_reset(argument);
+        CMD_RESET: begin
+          window_count = 0;
+          window_index = 0;
+          while (position < script_length && script[position][35:32] == CMD_WINDOW) begin
+            if (window_count < WINDOW_SIZE)
+              window_expected[window_count] = script[position][31:0];
+            window_count++;
+            position++;
+          end
+          if (window_count > WINDOW_SIZE)
+            fail($sformatf("%0d window words after a reset command, at most %0d", window_count, WINDOW_SIZE));
+          scripted_reset(argument);
+        end
         CMD_RESUME: begin
           if (reset_armed)
             finish_reset(0);

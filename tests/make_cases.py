@@ -216,7 +216,10 @@ def config_packet(entries, length=None, header=0x18):
 # ============================================================================
 
 # Script commands of the bench
-DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES = range(7)
+DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES, WINDOW = range(8)
+
+# Output words that a core reset can still let out, at most
+WINDOW_WORDS = 4
 
 
 class Run:
@@ -282,6 +285,8 @@ def render(run, transcode):
     measure_at = None
     bins_done = 0
     fed = False
+    lost_bytes = bytearray()
+    window_at = None
 
     def flush():
         while len(pending) % 4:
@@ -300,6 +305,8 @@ def render(run, transcode):
             pending.extend(value if start_open else START_CODE + value)
             if not lost:
                 survivors.extend(START_CODE + value)
+            else:
+                lost_bytes.extend(value if start_open else START_CODE + value)
             start_open = False
         elif kind == "sync":
             if lost or not fed:
@@ -337,9 +344,22 @@ def render(run, transcode):
             core, both, delay, length = value
             assert delay < 1 << 14 and length < 1 << 16
             script.append((RESET, int(core and not both) << 31 | int(both) << 30 | delay << 16 | length))
+            lost_bytes = bytearray()
+            window_at = len(script) if core and not both else None
+            if window_at is not None:
+                script.extend((WINDOW, 0) for _ in range(WINDOW_WORDS))
         elif kind == "resume":
             flush()
             script.append((RESUME, 0))
+            if window_at is not None:
+                # The first words of the held output of the lost units
+                before, _ = evaluate()
+                after, _ = transcode(bytes(survivors) + START_CODE + bytes(lost_bytes) + START_CODE)
+                assert after[:len(before)] == before
+                window = after[len(before):len(before) + WINDOW_WORDS]
+                script[window_at:window_at + len(window)] = [(WINDOW, word) for word in window]
+                del script[window_at + len(window):window_at + WINDOW_WORDS]
+                window_at = None
             lost = False
             fed = False
             start_open = False
