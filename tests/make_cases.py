@@ -239,10 +239,12 @@ class Run:
     def sync(self):
         self.items.append(("sync", None))
 
-    def rate(self, in_gap, out_stall, frozen=False, garbage=False):
+    def rate(self, in_gap, out_stall, frozen=False, garbage=False, sync=True):
         """Input gaps and output stalls in percent. With GARBAGE a random word
-        is offered instead of the next one while in_ready is low."""
-        self.sync()
+        is offered instead of the next one while in_ready is low. Without SYNC
+        the change follows the last word fed, and the output is not awaited."""
+        if sync:
+            self.sync()
         self.items.append(("rate", (in_gap, out_stall, frozen, garbage)))
 
     def raw(self, data):
@@ -1454,6 +1456,18 @@ def build_runs(frames, written):
     run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
     run.units([config_packet([(CTRL, 1)])])
     run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+
+    # With the output held, the slices fill the record buffer, and the short
+    # units and status packets after them meet a full output queue in the
+    # sequencer. The output opens once every word has been fed.
+    delimiter = make_nal(0x09, b"\xf0")
+    filler = make_nal(0x0C, b"\xff\x80")
+    run.rate(0, 0, frozen=True)
+    run.units([status_on()])
+    run.units(sum(base_pictures * 3, []))
+    for units in base_pictures:
+        run.units([delimiter] + units + [filler])
+    run.rate(10, 10, sync=False)
     runs.append(run)
 
     return runs
