@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import hashlib
 import json
 import subprocess
@@ -215,7 +216,10 @@ def config_packet(entries, length=None, header=0x18):
 # ============================================================================
 
 # Script commands of the bench
-DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES = range(7)
+DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES, WINDOW = range(8)
+
+# Output words that a core reset can still let out, at most
+WINDOW_WORDS = 4
 
 
 class Run:
@@ -227,6 +231,7 @@ class Run:
         self.in_gap = in_gap
         self.out_stall = out_stall
         self.items = []
+        self.check = None
 
     def units(self, units):
         self.items.extend(("nal", unit) for unit in units)
@@ -234,9 +239,17 @@ class Run:
     def sync(self):
         self.items.append(("sync", None))
 
-    def rate(self, in_gap, out_stall, frozen=False):
-        self.sync()
-        self.items.append(("rate", (in_gap, out_stall, frozen)))
+    def rate(self, in_gap, out_stall, frozen=False, garbage=False, sync=True):
+        """Input gaps and output stalls in percent. With GARBAGE a random word
+        is offered instead of the next one while in_ready is low. Without SYNC
+        the change follows the last word fed, and the output is not awaited."""
+        if sync:
+            self.sync()
+        self.items.append(("rate", (in_gap, out_stall, frozen, garbage)))
+
+    def raw(self, data):
+        """Bytes outside any NAL unit."""
+        self.items.append(("raw", data))
 
     def measure(self):
         self.sync()
@@ -247,10 +260,10 @@ class Run:
         self.sync()
         self.items.append(("slices", count))
 
-    def reset(self, core, delay, length, lost_units):
-        """Reset of one domain while LOST_UNITS are being fed with the output held."""
+    def reset(self, core, delay, length, lost_units, both=False):
+        """Reset of one domain, or of both, while LOST_UNITS are being fed with the output held."""
         self.sync()
-        self.items.append(("reset", (core, delay, length)))
+        self.items.append(("reset", (core or both, both, delay, length)))
         self.items.extend(("lost", unit) for unit in lost_units)
         self.items.append(("resume", None))
 
@@ -274,6 +287,8 @@ def render(run, transcode):
     measure_at = None
     bins_done = 0
     fed = False
+    lost_bytes = bytearray()
+    window_at = None
 
     def flush():
         while len(pending) % 4:
@@ -292,6 +307,8 @@ def render(run, transcode):
             pending.extend(value if start_open else START_CODE + value)
             if not lost:
                 survivors.extend(START_CODE + value)
+            else:
+                lost_bytes.extend(value if start_open else START_CODE + value)
             start_open = False
         elif kind == "sync":
             if lost or not fed:
@@ -311,9 +328,14 @@ def render(run, transcode):
                 index, bins_before = measure_at
                 script[index] = (MEASURE, bins - bins_before)
                 measure_at = None
+        elif kind == "raw":
+            fed = True
+            pending.extend(value)
+            survivors.extend(value)
+            start_open = False
         elif kind == "rate":
-            in_gap, out_stall, frozen = value
-            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16))
+            in_gap, out_stall, frozen, garbage = value
+            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16 | int(garbage) << 17))
         elif kind == "measure":
             _, bins = evaluate()
             measure_at = (len(script), bins)
@@ -321,11 +343,25 @@ def render(run, transcode):
         elif kind == "slices":
             script.append((SLICES, value))
         elif kind == "reset":
-            core, delay, length = value
-            script.append((RESET, int(core) << 31 | delay << 16 | length))
+            core, both, delay, length = value
+            assert delay < 1 << 14 and length < 1 << 16
+            script.append((RESET, int(core and not both) << 31 | int(both) << 30 | delay << 16 | length))
+            lost_bytes = bytearray()
+            window_at = len(script) if core and not both else None
+            if window_at is not None:
+                script.extend((WINDOW, 0) for _ in range(WINDOW_WORDS))
         elif kind == "resume":
             flush()
             script.append((RESUME, 0))
+            if window_at is not None:
+                # The first words of the held output of the lost units
+                before, _ = evaluate()
+                after, _ = transcode(bytes(survivors) + START_CODE + bytes(lost_bytes) + START_CODE)
+                assert after[:len(before)] == before
+                window = after[len(before):len(before) + WINDOW_WORDS]
+                script[window_at:window_at + len(window)] = [(WINDOW, word) for word in window]
+                del script[window_at + len(window):window_at + WINDOW_WORDS]
+                window_at = None
             lost = False
             fed = False
             start_open = False
@@ -548,6 +584,201 @@ def foreign_units(pps_unit):
         make_nal(0x18, SIGNATURE + (64).to_bytes(2, "big") + bytes([0, 0, 0, 3]) + b"\x80"),
         bytes([0x78]) + pps_unit[1:],
     ]
+
+
+# ============================================================================
+# Edits at the limits of the specification
+# ============================================================================
+
+def model_modules():
+    if str(ROOT) not in sys.path:
+        sys.path.insert(0, str(ROOT))
+    from model import cabac, cabac_writer, params, syntax
+    from model import bits as model_bits
+    return cabac, cabac_writer, params, syntax, model_bits
+
+
+def slice_header(units, unit):
+    """RBSP (header byte included) and parsed header of a slice, with the
+    parameter sets found in UNITS."""
+    _, _, params, _, _ = model_modules()
+    sps_table = {}
+    pps_table = {}
+    for other in units:
+        if nal_type(other) == 7:
+            sps = params.parse_sps(unescape(other))
+            sps_table[sps.id] = sps
+        elif nal_type(other) == 8:
+            pps, _ = params.parse_pps(unescape(other))
+            pps_table[pps.id] = pps
+    rbsp = unescape(unit)
+    reference = (unit[0] >> 5) & 3
+    header = params.parse_slice_header(rbsp, nal_type(unit), reference, sps_table, pps_table)
+    params.parse_slice_header_rest(header, nal_type(unit), reference)
+    return rbsp, header
+
+
+def copied_header_bits(header):
+    """Header length as the specification counts it: from first_mb_in_slice
+    to the last bit before cabac_alignment_one_bit, without cabac_init_idc."""
+    length = header.end - 8
+    if header.cabac_init_range:
+        length -= header.cabac_init_range[1] - header.cabac_init_range[0]
+    return length
+
+
+def ue_bits(value):
+    return 2 * (value + 1).bit_length() - 1
+
+
+def marking_values(bits):
+    """ue(v) values of memory_management_control_operation entries, without
+    the closing 0, whose codes take exactly BITS bits."""
+    longest = (1 << 15) - 1
+    values = []
+    while bits > 200:
+        values += [3, longest, longest]
+        bits -= 67
+    single = {ue_bits(5): [5]}
+    for first in range(16):
+        argument = (1 << first) - 1
+        single.setdefault(ue_bits(1) + ue_bits(argument), [1, argument])
+        for second in range(16):
+            other = (1 << second) - 1
+            single.setdefault(ue_bits(3) + ue_bits(argument) + ue_bits(other), [3, argument, other])
+
+    # Fewest entries for the rest
+    best = {0: []}
+    for total in range(1, bits + 1):
+        options = [best[total - length] + [length] for length in single
+                   if length <= total and total - length in best]
+        if options:
+            best[total] = min(options, key=len)
+    for length in best[bits]:
+        values += single[length]
+    return values
+
+
+def lengthened_slice(units, unit, copied):
+    """A non-IDR reference slice whose header carries exactly COPIED bits,
+    lengthened by adaptive reference marking operations."""
+    rbsp, header = slice_header(units, unit)
+    bits = BitReader(rbsp).bits
+    start, _ = header.cabac_init_range
+    marking = start - 1
+    assert nal_type(unit) == 1 and (unit[0] >> 5) and bits[marking] == 0
+    added = copied - copied_header_bits(header)
+    operations = marking_values(added - 1)
+    assert len(operations) < 3 * 99
+    writer = BitWriter()
+    writer.extend(bits[:marking])
+    writer.u(1, 1)
+    for value in operations:
+        writer.ue(value)
+    writer.ue(0)
+    writer.extend(bits[marking + 1:header.end])
+    assert len(writer.bits) - header.end == added
+    while len(writer.bits) % 8:
+        writer.bits.append(1)
+    lengthened = writer.tobytes() + rbsp[(header.end + 7) // 8:]
+    return make_nal(unit[0], lengthened[1:])
+
+
+def complete_macroblocks(units, unit):
+    """Macroblocks of a slice that are complete before its data ends or fails."""
+    cabac, cabac_writer, params, syntax, model_bits = model_modules()
+    rbsp, header = slice_header(units, unit)
+    count = 0
+    try:
+        reader = model_bits.BitReader(rbsp, header.end + (-header.end) % 8)
+        states = cabac.init_contexts(header.slice_type == params.I_SLICE, header.cabac_init_idc,
+                                     header.slice_qp)
+        decoder = cabac.Decoder(reader, states)
+        for _ in syntax.CabacSyntax(decoder, cabac_writer.slice_params(header), encoding=False).slice_data():
+            count += 1
+    except cabac.TruncatedSlice:
+        pass
+    return count
+
+
+def cut_slices(units, unit):
+    """Cuts of a slice's RBSP: eight data bits, the longest cut that leaves
+    no complete macroblock, and the shortest that leaves one."""
+    rbsp, header = slice_header(units, unit)
+    start = (header.end + 7) // 8
+    pieces = [make_nal(unit[0], rbsp[1:length]) for length in range(start + 1, len(rbsp))]
+    first = next(index for index, piece in enumerate(pieces) if complete_macroblocks(units, piece) > 0)
+    assert first >= 2 and rbsp[start] and rbsp[start + first - 1] and rbsp[start + first]
+    return pieces[0], pieces[first - 1], pieces[first]
+
+
+def coded_slice(sets, unit):
+    _, cabac_writer, _, _, _ = model_modules()
+    stream = b"".join(START_CODE + other for other in sets + [unit])
+    return next(item for item in cabac_writer.read_stream(stream) if isinstance(item, cabac_writer.CodedSlice))
+
+
+def first_macroblock(sets, unit):
+    return coded_slice(sets, unit).macroblocks[0]
+
+
+def has_qp_delta(mb):
+    return not mb.skip and mb.qp_delta is not None and mb.pcm is None
+
+
+def first_macroblock_out_of_range(sets, unit):
+    """The slice written again with mb_qp_delta 30 in its first macroblock."""
+    _, cabac_writer, _, _, _ = model_modules()
+    coded = coded_slice(sets, unit)
+    macroblocks = copy.deepcopy(coded.macroblocks)
+    first = macroblocks[0]
+    assert has_qp_delta(first)
+    first.qp_delta = 30
+    with cabac_writer.limits_lifted():
+        rbsp = cabac_writer.encode_slice(coded, macroblocks)
+    return make_nal(rbsp[0], rbsp[1:])
+
+
+def rewrite_frame_height(unit, height_map_units):
+    """SPS of the High profile without scaling matrices and with
+    pic_order_cnt_type 0 or 2, with a new pic_height_in_map_units_minus1."""
+    reader = BitReader(unescape(unit[1:]))
+    profile = reader.u(8)
+    reader.u(16)
+    reader.ue()
+    assert profile in (100, 110, 122, 244)
+    assert reader.ue() == 1
+    reader.ue()
+    reader.ue()
+    reader.u(1)
+    assert reader.u(1) == 0
+    reader.ue()
+    order_type = reader.ue()
+    assert order_type in (0, 2)
+    if order_type == 0:
+        reader.ue()
+    reader.ue()
+    reader.u(1)
+    reader.ue()
+    start = reader.position
+    reader.ue()
+    writer = BitWriter()
+    writer.extend(reader.bits[:start])
+    writer.ue(height_map_units - 1)
+    writer.extend(strip_trailing(reader.rest()))
+    writer.trailing()
+    return make_nal(unit[0], writer.tobytes())
+
+
+def status_fields(words):
+    """Counters of every status packet in output words, in order."""
+    stream = b"".join(word.to_bytes(4, "big") for word in words)
+    found = []
+    for unit in split_nal_units(stream):
+        rbsp = unescape(unit[1:])
+        if nal_type(unit) == 25 and rbsp[:4] == SIGNATURE:
+            found.append([int.from_bytes(rbsp[6 + 4 * i:10 + 4 * i], "big") for i in range(6)])
+    return found
 
 
 # ============================================================================
@@ -903,6 +1134,7 @@ def build_runs(frames, written):
 
     # Sparse and worst-case macroblock records, I_PCM, extreme mvd and levels
     run = Run("records", seed=14, in_gap=10, out_stall=30)
+    run.rate(10, 30, garbage=True)
     worst = get("worst_inter")
     run.units(parameter_sets(worst) + [unit for unit in slices(worst) if slice_type(unit) != 2])
     worst = get("worst_intra")
@@ -982,6 +1214,11 @@ def build_runs(frames, written):
     run.units(get("frame_cavlc"))
     run.units(foreign_units(parameter_sets(base)[1])[2:])
     run.units(parameter_sets(base) + base_pictures[0] + base_pictures[1])
+
+    # A forwarded unit whose RBSP ends in 0x00 leaves with 0x03 appended, and
+    # cabac_zero_word is removed from a transcoded slice
+    run.units([make_nal(0x0C, b"\xff" * 5 + b"\x80\x00\x00")])
+    run.units([make_nal(unit[0], unescape(unit[1:]) + bytes(4)) for unit in base_pictures[2]])
     runs.append(run)
 
     # Parameter sets of many ids, SPS id 31 and PPS id 255
@@ -1040,10 +1277,148 @@ def build_runs(frames, written):
         else:
             run.units([status_on(clear=True)] if delay < 100 else [])
             run.units(base_pictures[2] + base_pictures[3])
+
+    # A link reset alone keeps configuration and counters. The lost traffic
+    # holds no slice and no configuration packet, so no counter can move, and
+    # an even number of slices since the CTRL write leaves the interval count
+    # at 0 when the reset hits.
+    filler = [make_nal(0x0C, b"\xff" * 1200 + b"\x80") for _ in range(10)]
+    quiet = sei + filler + sei
+    run.units([status_on(2)])
+    run.units(base_pictures[0] + base_pictures[1])
+    run.rate(0, 0, frozen=True)
+    run.reset(False, 800, 8, quiet)
+    run.rate(20, 20)
+    run.units(base_pictures[2] + base_pictures[3])
+
+    # A core reset alone returns status_enable to 0 and STATUS_INTERVAL to 1.
+    # No status packet is expected until CTRL is written again, and then one
+    # after every slice.
+    run.units([config_packet([(STATUS_INTERVAL, 3)])])
+    run.units(base_pictures[0])
+    run.rate(0, 0, frozen=True)
+    run.reset(True, 500, 8, traffic)
+    run.rate(20, 20)
+    run.units(base_sets + base_pictures[0])
+    run.units([config_packet([(CTRL, 1)])])
+    run.units(base_pictures[1] + base_pictures[2])
+
+    # Both domains at once, the link released first. Everything is cleared as
+    # after a core reset.
+    run.rate(0, 0, frozen=True)
+    run.reset(True, 600, 8, traffic, both=True)
+    run.rate(20, 20)
+    run.units(base_pictures[3])
+    run.units([status_on()])
+    run.units(base_sets + base_pictures[0] + base_pictures[1])
+
+    # A configuration packet cut off by a link reset configures nothing, so
+    # STATUS_INTERVAL stays 1. CTRL is written afterwards to clear the
+    # counters, since the cut packet may have been counted.
+    run.rate(0, 0)
+    run.reset(False, 60, 8, [config_packet([(STATUS_INTERVAL, 4)] * 127 + [(CTRL, 1)])])
+    run.rate(20, 20)
+    run.units([config_packet([(CTRL, 3)])])
+    run.units(base_pictures[2] + base_pictures[3])
+    runs.append(run)
+
+    # Limits of the specification, each on both sides of its boundary. The
+    # outcomes are counted here from the specification's rules, and the
+    # model's output must agree with them before the case is written.
+    run = Run("limits", seed=21, in_gap=10, out_stall=10)
+    run.raw(bytes(byte % 255 + 1 for byte in random_bytes(37, 5)))
+    base = get("frame_slices")
+    base_sets = parameter_sets(base)
+    base_pictures = pictures(base)
+    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0, "exceptions": 0}
+
+    def picture(number, index=None, replacement=None, outcome=None):
+        units = list(base_pictures[number])
+        if index is not None:
+            units[index] = replacement
+        for position in range(len(units)):
+            tally[outcome if position == index else "transcoded"] += 1
+        if outcome == "dropped" and index == 0:
+            tally["exceptions"] += 1
+        run.units(units)
+
+    run.units([status_on()])
+    tally["config"] += 1
+    run.units(base_sets[:1])
+    run.raw(START_CODE[1:])
+    run.units(base_sets[1:])
+
+    # Slices closed before their first complete macroblock are dropped, with
+    # eight data bits, with the data ending inside the first macroblock, and
+    # with an mb_qp_delta out of range in it. One complete macroblock makes a
+    # truncated slice.
+    short, inside, one = cut_slices(base_sets, base_pictures[0][0])
+    picture(0, 0, short, "dropped")
+    _, inside, _ = cut_slices(base_sets, base_pictures[1][2])
+    picture(1, 2, inside, "dropped")
+    _, _, one = cut_slices(base_sets, base_pictures[2][1])
+    picture(2, 1, one, "truncated")
+    number, index = next((number, index) for number in (3, 2, 1) for index in range(1, 4)
+                         if has_qp_delta(first_macroblock(base_sets, base_pictures[number][index])))
+    picture(number, index, first_macroblock_out_of_range(base_sets, base_pictures[number][index]), "dropped")
+
+    # Slice headers of 4,607 and 4,608 copied bits
+    number, index = next((number, index) for number in (1, 2, 3) for index in range(1, 4)
+                         if nal_type(base_pictures[number][index]) == 1
+                         and base_pictures[number][index][0] >> 5)
+    picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4607), "transcoded")
+    picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4608), "dropped")
+
+    # Configuration payloads of 512 and 516 bytes
+    widest = config_packet([(STATUS_INTERVAL, 2)] * 127 + [(CTRL, 1)])
+    too_wide = config_packet([(STATUS_INTERVAL, 3)] * 129)
+    run.units([widest])
+    tally["config"] += 1
+    picture(2)
+    run.units([too_wide])
+    picture(3)
+
+    # Frames of 8,191 and 8,192 macroblocks, one macroblock wide, as frames
+    # and as fields. Every slice of a dropped picture is an insertion point.
+    run.units([status_on()])
+    tally["config"] += 1
+    narrow = get("frame_id1")
+    narrow_sps, narrow_pps = parameter_sets(narrow)
+    for height, kind in ((8191, "transcoded"), (8192, "dropped")):
+        run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
+        tally[kind] += len(slices(narrow))
+        tally["exceptions"] += len(slices(narrow)) if kind == "dropped" else 0
+    sys.path.insert(0, str(ROOT))
+    from model import cabac_writer as writer
+    fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
+    field_slices = slices(fields)
+    for height, kind in ((4095, "transcoded"), (4096, "dropped")):
+        field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
+        run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
+        tally[kind] += len(field_slices)
+        tally["exceptions"] += len(field_slices) if kind == "dropped" else 0
+    run.units(base_sets)
+    picture(0)
+
+    def check(expected):
+        final = status_fields(expected)[-1]
+        counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
+                   "truncated": final[3], "config": final[4]}
+        wanted = dict(tally, forwarded=0)
+        exceptions, _ = output_nal_order(expected)
+        counted["exceptions"] = exceptions
+        stream = b"".join(word.to_bytes(4, "big") for word in expected)
+        forwarded = [unit for unit in split_nal_units(stream) if nal_type(unit) == 24]
+        if counted != wanted or forwarded != [too_wide]:
+            sys.exit(f"limits: the model gives {counted} and {len(forwarded)} forwarded packets, "
+                     f"the specification {wanted} and one")
+
+    run.check = check
     runs.append(run)
 
     # Configuration and status under back-pressure
     run = Run("config", seed=19, in_gap=30, out_stall=75)
+    run.rate(30, 75, garbage=True)
     base = get("frame_cqm")
     base_pictures = pictures(base)
     run.units([status_on()])
@@ -1068,6 +1443,31 @@ def build_runs(frames, written):
     run.units([config_packet([(STATUS_INTERVAL, 3)], length=12)])
     run.units([config_packet([(CTRL, 1)])])
     run.units(base_pictures[2] + base_pictures[0] + base_pictures[1] + base_pictures[2])
+
+    # Two writes to one register in one packet, the later one winning, in a
+    # packet with nal_ref_idc 3, so status follows the third slice. A write to
+    # STATUS_INTERVAL alone keeps the interval count at 1, so status follows
+    # two slices later. A write to CTRL restarts it, so status follows three
+    # slices later.
+    assert all(len(slices(picture)) == 1 for picture in base_pictures)
+    run.units([config_packet([(CTRL, 1), (STATUS_INTERVAL, 5), (STATUS_INTERVAL, 3)], header=0x78)])
+    run.units(base_pictures[0] + base_pictures[1] + base_pictures[2] + base_pictures[0])
+    run.units([config_packet([(STATUS_INTERVAL, 3)])])
+    run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+    run.units([config_packet([(CTRL, 1)])])
+    run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+
+    # With the output held, the slices fill the record buffer, and the short
+    # units and status packets after them meet a full output queue in the
+    # sequencer. The output opens once every word has been fed.
+    delimiter = make_nal(0x09, b"\xf0")
+    filler = make_nal(0x0C, b"\xff\x80")
+    run.rate(0, 0, frozen=True)
+    run.units([status_on()])
+    run.units(sum(base_pictures * 3, []))
+    for units in base_pictures:
+        run.units([delimiter] + units + [filler])
+    run.rate(10, 10, sync=False)
     runs.append(run)
 
     return runs
@@ -1086,6 +1486,8 @@ def main():
         if arguments.only and run.name not in arguments.only:
             continue
         script, expected, bins = render(run, transcode)
+        if run.check is not None:
+            run.check(expected)
         summary[run.name] = write_run(run, script, expected, bins)
     summary_path.write_text(json.dumps(summary, indent=2) + "\n")
 
