@@ -907,6 +907,45 @@ ahead, and a state written in the current cycle is forwarded when the next
 bin uses the same context. No state is written back during a slice, so none
 can cross into the next slice.
 
+The candidates come from a look-ahead in the walk control. In each cycle it
+forms both successors of the registered walk state, and for each successor
+the context of the step after it for either bin. The four references are
+registered with the current bin, which picks two of them in the next cycle
+for the register file read. The look-ahead names the step of each outcome
+as a constant, so the successor's step only selects among finished
+context indices and is never encoded and decoded a second time. The values
+below are kept in the walk state one step ahead of the step that reads
+them. The flag and map steps set the three map values from the registered
+position for both outcomes of their bin, so none of them waits for the
+successor's step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Value
+     - Held in the step
+     - Equals
+   * - ``sig_next``
+     - coded_block_flag
+     - significance context index of position 0
+   * - ``sig_next``
+     - significance or last flag at position p
+     - significance context index of position p + 1
+   * - ``last_now``
+     - significance or last flag at position p
+     - last context index of position p
+   * - ``next_last``
+     - significance or last flag at position p
+     - 1 when p + 1 is the last position of the block
+   * - ``level_one``
+     - coeff_sign_flag
+     - 1 when coeff_abs_level_minus1 of the level is 0
+
+Simulation assertions in the walk control hold each value to what it
+equals. The look-ahead costs no cycle, and the decoder still takes one bin
+a cycle within a coefficient block.
+
 The throughput requirement follows from one 1080i stream at 40 Mbit/s. Its
 frames are coded as 120 by 68 macroblocks, 30 frames (60 fields) a second,
 so the figures below apply.
@@ -1026,6 +1065,26 @@ Clock gates are sg13g2_slgcp_1 cells behind the ``etr_clock_gate`` wrapper.
 Each is enabled by its unit and, during scan shift, by ``scan_en``. The bin
 decoder gates each of the 298 entries of its context register file with
 its own gate, enabled by the entry's write.
+
+The trees are built of sg13g2_buf_16 cells, with at most eight sinks on a
+leaf buffer because the kit's Liberty limits every output to a fanout of
+eight, and a buffer at least every 200 µm along a branch. The structure
+below serves the trunk rule of section 11.2. A trunk net is a clock net
+that reaches no register or macro clock pin.
+
+- A clock gate with three to eight registers drives them through one
+  sg13g2_buf_16 abutted to it, and a gate with two registers drives them
+  directly. No tree is built behind such a gate, which the tree above
+  balances as a single sink. The net from a gate to its own buffer is the
+  gate's hop.
+- A register that the tree builder hangs on a branch net gets a leaf buffer
+  of its own beside it.
+- Every cell with a pin on a trunk net stands in a row at least 3.6 µm (half
+  a global-route cell) clear of the reserved Metal5 bands, so that each
+  trunk net can leave its pins on Metal4 and run east to west on Metal5.
+- Every trunk net except a hop carries the non-default rule CLOCK_TRUNK,
+  twice the minimum spacing on Metal1 to Metal5. The global router holds a
+  clock net to Metal4 and Metal5 only with such a rule.
 
 
 7 Resets
@@ -1377,6 +1436,51 @@ The pins are placed as listed below.
 
 Each link edge holds 34 pins in 83 µm, well inside the logic band, which is
 603 µm high at the west edge and 721 µm at the east edge.
+
+
+10.5 Macro pins
+---------------
+
+Every macro pin lies on the edge that faces the logic band, and the macros
+bound their pins more tightly than the cells do. The limits that the flow
+must meet at the macro pins are listed below, from the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Limit
+     - Slow
+     - Typical
+     - Fast
+   * - Input slew
+     - 0.595 ns
+     - 0.476 ns
+     - 0.380 ns
+   * - Output load
+     - 64 fF
+     - 64 fF
+     - 64 fF
+
+An input also needs up to 1.03 ns of hold after the clock at the slow
+corner, and only 0.50 ns at a data slew of 0.6 ns. Because the hold time
+falls as the data slew grows, a change of the wire at an input moves both
+the arrival and the requirement. Each read port drives
+exactly one flip-flop, which is placed against its pin after global
+placement, and a buffer that placement put between them is removed. Each
+input that is not tied is driven by its own sg13g2_buf_4 beside the pin,
+and hold delay cells go between that buffer and the pin. Long nets and
+their slew therefore end on cells, and the pin sees a stub of a few
+micrometres.
+
+Hold is repaired on a global route, at the clock-tree stage and again after
+global routing, because the placement estimate reads long Metal4 and
+Metal5 wires about three times too resistive. During those repairs the
+macro clock pins carry 0.15 ns of hold uncertainty, the SDC's 0.05 ns and
+0.10 ns for the macro clock branches. Global routing read those branches
+0.05 to 0.13 ns early against sign-off's extraction of the routed database
+of 04ec660. The extra uncertainty is removed before each stage writes its
+constraints.
 
 
 11 Power grid and manufacturability rules

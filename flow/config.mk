@@ -110,6 +110,7 @@ export ETR_FRONT_END_REGION  ?=
 export PRE_GLOBAL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(ETR_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/loop_legalize.tcl
+export POST_RESIZE_TCL       = $(ETR_ROOT)/flow/macro_pins.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
 # The placement stage repairs setup against ideal clocks, with the same margin
@@ -124,11 +125,16 @@ export ETR_PLACE_REPAIR_ITERATIONS = 1000
 # Clock tree and repair
 # -----------------------------------------------------------------------------
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(ETR_ROOT)/flow/padding.tcl
-export POST_CTS_TCL           = $(ETR_ROOT)/flow/clock.tcl
+export PRE_CTS_TCL            = $(ETR_ROOT)/flow/clock_gates.tcl
+export POST_CTS_TCL           = $(ETR_ROOT)/flow/tree.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+# Hold uncertainty at the macro clock pins while hold is repaired on a global
+# route: the SDC's 0.05 ns and 0.10 ns for the macro clock branches, which
+# global routing read 0.05 to 0.13 ns early against sign-off's extraction of
+# the routed database of 04ec660
+export ETR_MACRO_HOLD_UNCERTAINTY = 0.15
 export SETUP_SLACK_MARGIN     = 0.05
 
 # -----------------------------------------------------------------------------
@@ -137,6 +143,7 @@ export SETUP_SLACK_MARGIN     = 0.05
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(ETR_ROOT)/flow/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ETR_ROOT)/flow/routed_hold.tcl
 # Timing repair after global routing ran 1,380 iterations at c85e810 and left
 # WNS at -1.475 ns, so the routed database goes to the ECO stage instead
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -146,3 +153,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS   = 1
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+# Typical views for the ECO, which repairs at every corner that sign-off times
+export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
+                       $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_typ_1p20V_25C.lib)

@@ -54,6 +54,22 @@ proc etr_macro {name} {
   return [lindex $found 0]
 }
 
+# Clock pins of every macro, as timing objects
+proc etr_macro_clock_pins {} {
+  set pins {}
+  foreach inst [[etr_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin is_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
 proc etr_snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
@@ -124,4 +140,163 @@ proc etr_apply_padding {} {
 # Routing layers: clock trunks on Metal4 and Metal5, leaves reach their pins from below
 proc etr_apply_layers {} {
   set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
+}
+
+# -----------------------------------------------------------------------------
+# Clock network
+# -----------------------------------------------------------------------------
+# The walk is the trunk measure's: from the clock ports through buffers,
+# inverters and clock gates. Registers and macros are the sinks.
+proc etr_clock_sink {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getName] in {Q Q_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc etr_clock_gate {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] in {SIGNAL CLOCK}} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs > 1}]
+}
+
+proc etr_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Records {net role sinks cells}: the register and macro clock pins, and
+# the tree cells that drive a load. A net with a sink is a leaf net, one
+# without is a trunk net, and a clock gate's trunk net into a single cell
+# that drives a leaf net is the gate's hop. Dummy loads of the tree builder
+# are neither.
+proc etr_clock_nets {} {
+  set work {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[etr_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend work [$bterm getNet]
+      }
+    }
+  }
+  if {[llength $work] == 0} {
+    error "etr_clock_nets: no clock port with a net"
+  }
+  set roles [dict create]
+  set records {}
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[dict exists $roles [$net getName]]} {
+      continue
+    }
+    set sinks {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[etr_clock_sink $inst]} {
+        lappend sinks $iterm
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && [$next getITermCount] + [$next getBTermCount] > 1} {
+          lappend cells $inst
+          lappend work $next
+        }
+      }
+    }
+    set role [expr {[llength $sinks] > 0 ? "leaf" : "trunk"}]
+    dict set roles [$net getName] $role
+    lappend records [list $net $role $sinks $cells]
+  }
+
+  set result {}
+  foreach record $records {
+    lassign $record net role sinks cells
+    set driver [etr_net_driver $net]
+    if {$role eq "trunk" && [llength $cells] == 1 && $driver ne "NULL" && [etr_clock_gate $driver]} {
+      set load_net [etr_output_net [lindex $cells 0]]
+      if {$load_net ne "NULL" && [dict get $roles [$load_net getName]] eq "leaf"} {
+        set role hop
+      }
+    }
+    lappend result [list $net $role $sinks $cells]
+  }
+  return $result
+}
+
+proc etr_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Reserved bands within a margin (um) of a box's rows
+proc etr_in_band {y_low y_high margin} {
+  foreach band $::etr_bands {
+    lassign $band band_low band_high
+    if {$y_low < $band_high + $margin && $band_low - $margin < $y_high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sign-off corners by their extraction files, each mapped to the flow corner
+# whose Liberty list holds its standard-cell view
+proc etr_signoff_corners {spef_dir} {
+  set corners [dict create]
+  foreach spef [lsort [glob -nocomplain -directory $spef_dir *.spef]] {
+    set name [file rootname [file tail $spef]]
+    set found {}
+    foreach key [array names ::env *_LIB_FILES] {
+      foreach lib $::env($key) {
+        if {[string match *_$name.lib $lib]} {
+          lappend found [string tolower [string range $key 0 end-10]]
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} {
+      error "etr_signoff_corners: $name matches [llength $found] flow corners"
+    }
+    dict set corners $name [lindex $found 0]
+  }
+  if {[dict size $corners] == 0} {
+    error "etr_signoff_corners: no extraction in $spef_dir"
+  }
+  return $corners
+}
+
+# Slack at each sign-off corner, then electrical misses over all corners
+proc etr_corner_figures {stream stage corners} {
+  dict for {name corner} $corners {
+    puts $stream [format "%-8s %-18s %12.3f %12.3f %12.3f" $stage $name \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts $stream [format "%-8s %-18s %12d %12d" $stage electrical \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  flush $stream
 }

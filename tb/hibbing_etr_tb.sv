@@ -19,6 +19,7 @@ module hibbing_etr_tb;
   localparam logic [3:0] CMD_RESUME   = 4'h4;
   localparam logic [3:0] CMD_MEASURE  = 4'h5;
   localparam logic [3:0] CMD_SLICES   = 4'h6;
+  localparam logic [3:0] CMD_WINDOW   = 4'h7;
 
   localparam int         SCRIPT_SIZE  = 1 << 16;
   localparam int         EXPECT_SIZE  = 1 << 16;
@@ -98,11 +99,16 @@ module hibbing_etr_tb;
   bit          checks_armed = 0;
   bit          reset_active = 0;
   bit          first_after_release = 0;
-  longint      release_cycle = 0;
+  longint      release_edge = 0;
+  bit          release_core = 0;
   int          in_gap_percent = 0;
   int          out_stall_percent = 0;
   bit          out_frozen = 0;
   bit          out_forced = 0;
+  bit          garbage_while_blocked = 0;
+  int          garbage_offered = 0;
+  bit          held_valid = 0;
+  logic [31:0] held_data = '0;
   logic [31:0] in_random = 32'h1;
   logic [31:0] out_random = 32'h1;
 
@@ -162,6 +168,12 @@ module hibbing_etr_tb;
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
 
+  // Counted on the edge itself, so a falling-edge reader sees every rising
+  // edge before it
+  longint link_edges = 0;
+
+  always @(posedge link_clk) link_edges = link_edges + 1;
+
   // ==========================================================================
   // Port holding during reset and output side
   // ==========================================================================
@@ -172,12 +184,26 @@ module hibbing_etr_tb;
   // alone reaches the link ports synchronously, through the reset bridge, so
   // they may stay open up to the third rising link edge after core_rst_n
   // falls. Words given on those edges belong to the stream from before the
-  // reset and are counted, not compared.
+  // reset. They are compared with the case data's window words, which follow
+  // the reset command in the script.
   localparam int BRIDGE_EDGES = 3;
+  localparam int WINDOW_SIZE  = 4;
+
+  // Port opening after a release, in rising link edges
+  // A link release opens at exactly the 22nd edge. A core release opens 18
+  // core cycles (141.7 to 150 ns) after it, at the 12th or 13th link edge,
+  // plus five or six edges of synchronizer, settling and port register, which
+  // brackets the specification's 18th edge by one edge on either side.
+  localparam int LINK_OPEN_EDGE  = 22;
+  localparam int CORE_OPEN_FIRST = 17;
+  localparam int CORE_OPEN_LAST  = 19;
 
   int  core_reset_age = 0;
   bit  bridge_window = 0;
   int  words_in_window = 0;
+  logic [31:0] window_expected [WINDOW_SIZE];
+  int  window_count = 0;
+  int  window_index = 0;
 
   always @(negedge link_clk) begin
     link_cycles <= link_cycles + 1;
@@ -198,7 +224,28 @@ module hibbing_etr_tb;
       out_ready = 1'b1;
     else
       out_ready = !draw(out_random, out_stall_percent);
+    if (checks_armed && first_after_release && core_rst_n && link_rst_n && out_valid)
+      fail("out_valid high after a reset release before in_ready opened");
+
+    // A word not taken stays offered, unchanged, unless a reset closes the port
+    if (checks_armed && held_valid && core_rst_n && link_rst_n) begin
+      if (!out_valid)
+        fail($sformatf("out_valid dropped before output word %0d was taken", words_out));
+      else if (out_data !== held_data)
+        fail($sformatf("out_data changed from %08h to %08h before output word %0d was taken",
+                       held_data, out_data, words_out));
+    end
+    held_valid = out_valid && !out_ready && core_rst_n && link_rst_n;
+    held_data = out_data;
+
     if (out_valid && out_ready && bridge_window) begin
+      if (window_index >= window_count)
+        fail($sformatf("output word %08h in the first link cycles of a core reset is not a word from before it",
+                       out_data));
+      else if (out_data !== window_expected[window_index])
+        fail($sformatf("output word %08h in the first link cycles of a core reset, expected %08h", out_data,
+                       window_expected[window_index]));
+      window_index++;
       words_in_window++;
     end else if (out_valid && out_ready) begin
       out_progress = link_cycles;
@@ -288,15 +335,19 @@ module hibbing_etr_tb;
   // PPS and are dropped.
 
   // Asserted between edges of both clocks and released shortly after a link
-  // edge, so the next link edge is the first cycle after the release.
-  task automatic pulse_reset (input bit core, input int length);
+  // edge, so the next link edge is the first cycle after the release. With
+  // both domains the link is released first and the core BOTH_GAP link
+  // cycles later.
+  localparam int BOTH_GAP = 10;
+
+  task automatic pulse_reset (input bit core, input bit both, input int length);
     @(posedge link_clk);
     #3.1;
     reset_active = 1;
     out_frozen = 0;
-    if (core)
+    if (core || both)
       core_rst_n = 1'b0;
-    else
+    if (!core || both)
       link_rst_n = 1'b0;
     repeat (length) begin
       if (core)
@@ -304,9 +355,15 @@ module hibbing_etr_tb;
       else
         @(posedge link_clk);
     end
+    if (both) begin
+      @(posedge link_clk);
+      #1.3;
+      link_rst_n = 1'b1;
+      repeat (BOTH_GAP - 1) @(posedge link_clk);
+    end
     @(posedge link_clk);
     #1.3;
-    if (core)
+    if (core || both)
       core_rst_n = 1'b1;
     else
       link_rst_n = 1'b1;
@@ -328,9 +385,10 @@ module hibbing_etr_tb;
     in_data = in_random;
   endtask
 
-  // Offers one word from a falling edge on until the design takes it, and
-  // never withdraws it. Returns early when a scripted reset hits; the word
-  // then counts as lost and stays offered during the reset.
+  // Offers one word from a falling edge on until the design takes it.
+  // Returns early when a scripted reset hits; the word then counts as lost
+  // and stays offered during the reset. In garbage mode a random word is
+  // offered instead while in_ready is low, which the design must not take.
   task automatic send_word (input logic [31:0] word);
     bit offered;
     offered = 0;
@@ -344,6 +402,12 @@ module hibbing_etr_tb;
       end
       offered = 1;
       in_valid = 1'b1;
+      if (garbage_while_blocked && !in_ready) begin
+        in_random = xorshift(in_random);
+        in_data = in_random;
+        garbage_offered++;
+        continue;
+      end
       in_data = word;
       if (in_ready && core_rst_n && link_rst_n) begin
         words_in++;
@@ -359,11 +423,19 @@ module hibbing_etr_tb;
       end
     end
     if (!reset_hit && first_after_release) begin
+      longint edge_number;
+      int     earliest;
+      int     latest;
+      edge_number = link_edges - release_edge + 1;
+      earliest = release_core ? CORE_OPEN_FIRST : LINK_OPEN_EDGE;
+      latest = release_core ? CORE_OPEN_LAST : LINK_OPEN_EDGE;
       first_after_release = 0;
       out_forced = 0;
-      if (link_cycles - release_cycle > 64)
-        fail($sformatf("first input word after a reset release taken after %0d link cycles",
-                       link_cycles - release_cycle));
+      $display("%s release: word offered from the first link edge, taken at edge %0d",
+               release_core ? "core" : "link", edge_number);
+      if (edge_number < earliest || edge_number > latest)
+        fail($sformatf("first input word after a %s release taken at link edge %0d, specified %0d to %0d",
+                       release_core ? "core" : "link", edge_number, earliest, latest));
     end
   endtask
 
@@ -373,9 +445,10 @@ module hibbing_etr_tb;
     idle_input();
   endtask
 
-  task automatic mark_release ();
+  task automatic mark_release (input bit core);
+    release_core = core;
     first_after_release = 1;
-    release_cycle = link_cycles;
+    release_edge = link_edges;
     out_forced = 1;
   endtask
 
@@ -408,19 +481,30 @@ module hibbing_etr_tb;
     end
   endtask
 
+  // Argument: bit 31 core, bit 30 both domains, 29:16 delay in link cycles,
+  // 15:0 length in cycles of the reset domain
+  bit reset_core_last = 0;
+  bit reset_both = 0;
+  int segment_start = 0;
+
   task automatic scripted_reset (input logic [31:0] argument);
     bit core;
+    bit both;
     int delay;
     int length;
     core = argument[31];
-    delay = int'(argument[30:16]);
+    both = argument[30];
+    delay = int'(argument[29:16]);
     length = int'(argument[15:0]);
     reset_armed = 1;
+    reset_core_last = core || both;
+    reset_both = both;
+    segment_start = words_in;
     fork
       begin
         repeat (delay) @(posedge link_clk);
         reset_hit = 1;
-        pulse_reset(core, length);
+        pulse_reset(core, both, length);
         reset_done = 1;
       end
     join_none
@@ -430,6 +514,8 @@ module hibbing_etr_tb;
   // next word is offered in the first link cycle after the release.
   task automatic finish_reset (input bit skip);
     wait (reset_hit);
+    $display("%s reset: %0d words of the interrupted segment taken, output held",
+             reset_both ? "both" : reset_core_last ? "core" : "link", words_in - segment_start);
     wait (reset_done);
     reset_armed = 0;
     reset_hit = 0;
@@ -439,7 +525,7 @@ module hibbing_etr_tb;
         position++;
       position++;
     end
-    mark_release();
+    mark_release(reset_core_last);
   endtask
 
   task automatic run_script ();
@@ -460,8 +546,21 @@ module hibbing_etr_tb;
           in_gap_percent = int'(argument[7:0]);
           out_stall_percent = int'(argument[15:8]);
           out_frozen = argument[16];
+          garbage_while_blocked = argument[17];
         end
-        CMD_RESET: scripted_reset(argument);
+        CMD_RESET: begin
+          window_count = 0;
+          window_index = 0;
+          while (position < script_length && script[position][35:32] == CMD_WINDOW) begin
+            if (window_count < WINDOW_SIZE)
+              window_expected[window_count] = script[position][31:0];
+            window_count++;
+            position++;
+          end
+          if (window_count > WINDOW_SIZE)
+            fail($sformatf("%0d window words after a reset command, at most %0d", window_count, WINDOW_SIZE));
+          scripted_reset(argument);
+        end
         CMD_RESUME: begin
           if (reset_armed)
             finish_reset(0);
@@ -557,7 +656,7 @@ module hibbing_etr_tb;
     repeat (5) @(posedge link_clk);
     #1.3;
     link_rst_n = 1'b1;
-    mark_release();
+    mark_release(0);
     in_progress = link_cycles;
 
     run_script();
@@ -569,6 +668,8 @@ module hibbing_etr_tb;
 
     $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice)",
              words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions);
+    if (garbage_offered > 0)
+      $display("random words offered while in_ready was low: %0d", garbage_offered);
     if (words_in_window > 0)
       $display("output words given in the first link cycles of a core reset: %0d", words_in_window);
     if (first_in_cycle >= 0 && last_out_cycle >= first_in_cycle)
