@@ -197,7 +197,6 @@ signoff: $(BUILD)/eco.done
 # Hand-off views of the final database
 # -----------------------------------------------------------------------------
 HANDOFF            := build/handoff
-HANDOFF_PARASITICS := build/signoff/handoff_parasitics
 HANDOFF_THREADS    ?= 4
 HANDOFF_ODB        := $(ECO_RESULTS)/6_final.odb
 HANDOFF_GDS        := $(ECO_RESULTS)/6_final.gds
@@ -206,16 +205,16 @@ handoff: $(BUILD)/eco.done
 	$(MAKE) --no-print-directory handoff-views
 
 # Views of the ECO database as it stands, without running the flow again.
-# The database is checked first, since sign-off's extraction of a missing
-# one fails far from its cause.
+# The SPEF views are the ECO stage's closing extraction of that database
+# by sign-off. The inputs are checked first, since a missing database
+# otherwise fails far from its cause.
 handoff-views:
-	@for path in $(HANDOFF_ODB) $(HANDOFF_GDS) $(RULES); do \
+	@for path in $(HANDOFF_ODB) $(HANDOFF_GDS) $(RULES) $(ECO_END_PARASITICS)/report.json; do \
 	  test -s $$path || { echo "handoff: no $$path, run make eco first" >&2; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(HANDOFF_PARASITICS)
 	$(PYTHON) scripts/handoff.py --config $(CONFIG) --odb $(HANDOFF_ODB) \
-	  --gds $(HANDOFF_GDS) --parasitics $(HANDOFF_PARASITICS) --rules $(RULES) \
+	  --gds $(HANDOFF_GDS) --parasitics $(ECO_END_PARASITICS) --rules $(RULES) \
 	  --platform $(FLOW_HOME)/platforms/ihp-sg13g2 --pdk-root $(PDK_ROOT) \
 	  --signoff-report build/signoff/hibbing_etr/report.json --threads $(HANDOFF_THREADS) --out $(HANDOFF)
 

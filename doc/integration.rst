@@ -468,13 +468,13 @@ sg13g2_buf_4 driving every input and 10 fF on every output.
 ================
 
 ``make handoff`` runs after ``make eco`` and writes the views below into
-``build/handoff/`` from the ECO database. ``make handoff-views`` does the
-same without running the flow, and stops at once when the ECO database,
-its GDS or the generated rules are missing. The views are generated and
-never committed. It extracts the parasitics
-afresh with the sign-off command and names each SPEF after a sign-off
-corner. It then reads every view back (section 9) and fails when a view is
-missing or a read-back fails.
+``build/handoff/`` from the ECO database. Each SPEF is sign-off's own
+extraction of that database at one of its corners, made at the end of the
+ECO stage, and is named after the corner. Every view is then read back
+(section 9), and the target fails when a view is missing or a read-back
+fails. ``make handoff-views`` does the same without running the flow, and
+stops at once when the ECO database, its GDS, its extraction or the
+generated rules are missing. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1

@@ -127,8 +127,8 @@ Flow targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish
 `handoff`. The ECO stage times the routed database with sign-off's own extraction (it runs
 `signoff run ... --only parasitics` on the routed database first), repairs slew, capacitance,
 hold and setup (setup by resizing within each cell's footprint; `ETR_ECO_SETUP=0` leaves it out),
-and writes the flow variant `eco`, which sign-off reads. `handoff` extracts every sign-off corner
-afresh and writes GDS, LEF, a Liberty model for each mode and corner (one session each), the
+and writes the flow variant `eco`, which sign-off reads. `handoff` takes sign-off's extraction
+of the ECO database at every corner and writes GDS, LEF, a Liberty model for each mode and corner (one session each), the
 netlist with and without supply pins, SPEF for each corner, the resolved SDC of each mode and the
 scan chain description into `build/handoff/`. It then reads every view back at a stand-in chip
 top (`scripts/handoff.py`) and fails on a missing view or a failed read-back. `make
