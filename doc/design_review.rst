@@ -152,3 +152,65 @@ below.
      - A dropped slice whose picture has nothing on the output is also an
        insertion point, the one exception to the position rule.
      - errors run
+
+A review of the bin loop look-ahead (specification, section on the bin
+loop look-ahead) read the change to the walk control, its package and the
+context file against the residual decoding of ITU-T H.264 (clause
+9.3.3.1.3) and ran the design and bench checks of the sign-off command on
+it. No fault was shown. The rows below give each suspected fault with the
+reading or run that cleared it. No new directed stream was written, so the
+cover is that of the existing bench runs, in which the new assertions raised
+no message. The Python tests were not run, because pytest was missing from
+the interpreter that was used, and the model is unchanged by the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - Suspected: the map indices are now formed from the registered
+       position, so a coded_block_flag step whose position is stale from
+       the previous block would give significant_coeff_flag of position 0
+       the index of another position. Every block enters through a
+       preparation step, which clears the position, so the flag step
+       always holds position 0. The step after a map bin moves exactly one
+       position (map_forward) or none, which matches the old successor
+       position in every case, including the inferred last coefficient at
+       positions 2, 13, 14 and 62 (maxNumCoeff 4, 15, 16 and 64).
+     - none
+     - none needed
+     - design and bench checks (bench_mbin_per_s 97.95, minimum 89.46),
+       map assertions silent in all ten runs
+   * - DR-20
+     - Suspected: ``level_one`` could stand stale for the sign step after
+       an escape suffix, so numDecodAbsLevelEq1 and Gt1 would count the
+       wrong level. The sign step is reached only from the prefix, which
+       sets the flag from the prefix length, and from the suffix, which
+       clears it on every bin, and the value is at least 14 there.
+     - none
+     - none needed
+     - same run, level assertion silent
+   * - DR-21
+     - Suspected: with the step passed as a constant, a branch of
+       ``ctx_of`` that still read the step of its walk argument would see
+       the successor's step. No such read remains, and each outcome of
+       ``next_ctx`` leads to the step that the walk transition takes for
+       it, including the significance, last and sign steps for
+       ctxBlockCat 0 to 5.
+     - none
+     - none needed
+     - reading only
+   * - DR-22
+     - The bench streams were not measured for how often they reach the
+       inferred last position of a chroma DC block or of an 8x8 block in
+       a field picture, so the runs above may not exercise every branch of
+       the map update.
+     - minor
+     - open (a directed stream with a coefficient at the last position of
+       each category, frame and field)
+     - none yet
