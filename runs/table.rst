@@ -57,6 +57,8 @@ third pass                  04ec660  detailed route   -1.417    -182.9       -0.
 third pass, eco             04ec660  ECO              -1.204    -26.4        -0.040     0           0      n/r
 third pass, sign-off        04ec660  sign-off         -1.710    -129.8       -0.088     0           0      1.323 mm2
 placement, fitted RC        cd1f28e  placement        -1.011    -183.9       -0.240     none        none   1.244 mm2
+look-ahead trial            b42b012  placement        -0.303    -63.0        -0.191     none        none   1.231 mm2
+look-ahead trial, tree      b42b012  clock tree       -0.435    -11.0        n/r        none        none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the

@@ -108,9 +108,14 @@ Open, each with its figure in `signoff/pending`:
   file by `scripts/prove_entry_clock.sh` under the bin decoder's guarantees on its candidates). Survivor 98, u_sequencer.field_fail stuck at 0 in the logic
   of sps_poc_type, is proved equivalent to the sequencer by `scripts/prove_mutant.sh` (run record
   "Mutant survivor 98: equivalence proof of the sequencer").
-- A slice that is closed before its first complete macroblock leaves as a slice with no
-  macroblocks, which a CAVLC decoder rejects. Model and RTL agree on it; the specification should
-  drop such a slice instead.
+- The bin loop look-ahead change (specification, section on the look-ahead) is in the RTL and
+  passes the design and bench checks at 97.95 Mbin/s. Its trial to global route (run
+  look-ahead-trial, b42b012) placed at -0.303 ns after repair and -0.435 ns after the clock tree,
+  short of the +0.25 ns that the loop needs at placement. No full pass has run on this revision, so
+  every routed and sign-off figure in the table above is still that of the third pass (04ec660).
+- Review findings DR-15 to DR-18 (status packet order after a dropped first slice, header budget,
+  frame of 8,192 macroblocks, slice_done wording) and DR-22 (no directed stream for the inferred
+  last position of every block category) are open in the design review.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
