@@ -218,14 +218,16 @@ Each entry is 4 bytes and its fields are listed below.
 The length must be a multiple of 4, at most 512, and no longer than the
 rest of the RBSP. A length of 512 is therefore valid and one of 516 or more
 is invalid, whatever the unit holds after it. Bytes after the entries, such
-as the rbsp_trailing_bits byte 0x80, are ignored. A packet with a valid length is consumed, not
-forwarded, and counted in config_packets. Its entries take effect together
-when the whole packet has been read, in their order, so a later write to a
-register wins. Writes to an address without a register are ignored.
+as the rbsp_trailing_bits byte 0x80, are ignored. A packet with a valid
+length is consumed, not forwarded, and counted in config_packets. Its
+entries take effect together when the whole packet has been read, in their
+order, so a later write to a register wins, except for a counter clear
+(section 6). Writes to an address without a register are ignored.
 
-A type-24 NAL unit without the signature, or with an invalid length, is
-forwarded unchanged, configures nothing and is not counted. A configuration
-packet with nal_ref_idc 0 begins with the header byte 0x18.
+A type-24 NAL unit without the signature, or with a length field that is
+cut short or invalid, is forwarded unchanged, configures nothing and is not
+counted. A configuration packet is accepted with any nal_ref_idc, and with
+nal_ref_idc 0 it begins with the header byte 0x18.
 
 4.2 Registers
 -------------
@@ -400,8 +402,19 @@ Where two requests can meet on one resource, the outcome is listed below.
    * - Record buffer read and write at one address
      - Never occur, because only free words are written and only committed
        words are read.
+   * - Bitstream buffer or context store read and write at one address
+     - Never occur. A bitstream buffer is written only where the
+       synchronized read pointer shows a free word and read only where the
+       synchronized write pointer shows a written one. A context store is
+       loaded only after its fill has ended.
+   * - Link reset asserted at a rising ``link_clk`` edge
+     - The order is free. The transfer on that edge may or may not take
+       place. A word taken on the input is discarded with the input buffer,
+       and a word given on the output is a whole word from before the
+       reset.
    * - Two writes to one register in one packet
-     - The later entry wins.
+     - The later entry wins. A counter clear (CTRL bit 1) in any entry takes
+       effect, even when a later entry writes CTRL without it.
    * - Configuration packet that sets status_enable or STATUS_INTERVAL
      - The new values apply from the next insertion point after the
        packet. A write to CTRL restarts the interval count, and a write to
@@ -431,15 +444,19 @@ A link reset while the core runs has the following effects:
 * every word in the input and output buffers is discarded;
 * the core drops the NAL unit in progress from the front end to the
   packer;
-* configuration, parameter sets and counters are kept.
+* configuration, the interval count, parameter sets and counters are kept.
 
 The front end then discards the input up to the next start code, so the
 output restarts with a whole NAL unit and contains no word from before the
 reset. A NAL unit whose start code arrived before the reset never reaches
 the output, even in part. A configuration packet cut off by the reset
 configures nothing, because its entries take effect only when the whole
-packet has been read. The counters may or may not include the slice that
-the reset cut off, depending on how far it had been processed.
+packet has been read. For the NAL units that were in the block when the
+reset hit, the order is free. Depending on how far each had been processed,
+it may or may not have been counted, advanced the interval count or marked
+its picture as having a slice on the output (section 5.1). A configuration
+packet that had arrived whole either took effect whole and was counted, or
+configured nothing.
 
 7.3 Core reset alone
 --------------------
@@ -455,13 +472,14 @@ A core reset while the link runs has the following effects:
   cleared and the counters are zero.
 
 The link ports reach the core's reset only through the synchronizer, so up
-to two (at worst three) transfers can still take place on each link after
-``core_rst_n`` falls. A word taken on the input in that window is discarded
-with the input buffer, like every word that was already there. A word given
-on the output in that window is a whole word of the stream from before the
-reset. Because no parameter set is stored afterwards, every slice is
-dropped and counted until its PPS and the SPS that PPS names arrive again,
-so a CABAC slice is never forwarded to a receiver that decodes only CAVLC.
+to three (at worst four) transfers can still take place on each link after
+``core_rst_n`` falls, on the edges up to the one at which the ports close. A
+word taken on the input in that window is discarded with the input buffer,
+like every word that was already there. A word given on the output in that
+window is a whole word of the stream from before the reset. Because no
+parameter set is stored afterwards, every slice is dropped and counted until
+its PPS and the SPS that PPS names arrive again, so a CABAC slice is never
+forwarded to a receiver that decodes only CAVLC.
 
 7.4 First cycle after a release
 -------------------------------
@@ -469,25 +487,238 @@ so a CABAC slice is never forwarded to a receiver that decodes only CAVLC.
 The ports stay closed for a fixed time after a release, so a word offered
 on the input in the first cycle after a release is not taken in that cycle.
 It is taken when ``in_ready`` rises, if the sender still offers it. The
-times at the specified clock periods (``core_clk`` 8.333 ns, ``link_clk``
-12.345 ns) are listed below, counted in rising ``link_clk`` edges.
+first edge at which a word can be taken is listed below at the specified
+clock periods (``core_clk`` 8.333 ns, ``link_clk`` 12.345 ns), counting
+rising ``link_clk`` edges from the first one after the release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 48 30
 
    * - Event
      - Mechanism
-     - ``in_ready`` high
+     - First transfer
    * - ``link_rst_n`` rises
      - release at the 2nd edge, 16 busy cycles, 2 settle cycles, port
        register
-     - at the 22nd edge
+     - 22nd edge, with ``in_ready`` high from the 21st
    * - ``core_rst_n`` rises
-     - release at the 2nd core edge, 16 busy core cycles, 2 to 3 link
-       synchronizer edges, 2 settle cycles, port register
-     - at about the 18th edge
+     - release at the 2nd core edge and 16 busy core cycles, which end
+       141.7 to 150 ns after the release, then 2 link synchronizer edges,
+       2 settle cycles and the port register
+     - 17th to 19th edge, depending on the phase of the clocks, and one
+       edge later when the synchronizer resolves late
 
-``out_valid`` opens at the same edge as ``in_ready``, and rises when the
-first word of the new output is ready. The core flush after a link reset
-ends about 30 core cycles after the release of ``link_rst_n``.
+When both domains are released, the later of the two applies. ``out_valid``
+opens at the same edge as ``in_ready``, and rises when the first word of the
+new output is ready. The core flush after a link reset ends 27 to 30 core
+cycles after the release of ``link_rst_n``, before the first word can be
+taken.
+
+
+8 Testbench cross-reference
+===========================
+
+The rules that verification needs are listed below with the testbench runs
+that exercise them and the check that fails when a rule is broken, named by
+the start of its failure message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 36
+
+   * - Rule (section)
+     - Run
+     - Testbench check
+   * - Transfers on valid and ready, back to back at the full rate, no
+       word lost or repeated, byte order in a word (2)
+     - every run, at the full rate in workload and short
+     - output word comparison ("output word ... expected", "extra output
+       word")
+   * - ``in_data`` sampled only in a transfer, random ``in_data`` while
+       ``in_valid`` is low (2)
+     - fields, slices, records, errors, foreign, pps, resets, config,
+       limits
+     - output word comparison
+   * - A word offered while ``in_ready`` is low is not taken (2)
+     - records, config, with a random word offered in place of the next
+       one while ``in_ready`` is low
+     - output word comparison
+   * - ``in_valid`` dropped before its word is taken (2)
+     - no run
+     - none
+   * - ``in_ready`` high whenever the input buffer has a free word and the
+       link domain is neither in reset nor on hold (2)
+     - every run
+     - not checked, only a stall of 20,000 link cycles fails ("no transfer
+       for")
+   * - Port signals from flip-flops, ``in_ready`` independent of
+       ``in_valid``, ``out_valid`` independent of ``out_ready`` (1, 2)
+     - no run
+     - not checked
+   * - ``out_valid`` and ``out_data`` held until the word is taken (2)
+     - every run except workload and short, and the held output of resets
+       and config
+     - "out_valid dropped before output word", "out_data changed from"
+   * - Start codes at any byte of a word, zero to four zero bytes before
+       00 00 01, emulation prevention removed (3.1)
+     - every run, three-byte start codes in limits
+     - output word comparison
+   * - Five or more zero bytes before a start code (3.1)
+     - no run
+     - none
+   * - Bytes before the first start code and NAL units without any byte
+       discarded (3.1)
+     - limits
+     - output word comparison
+   * - A NAL unit ends at 00 00 00 or 00 00 01 inside it, and the bytes
+       after 00 00 00 are discarded (3.1)
+     - errors
+     - output word comparison
+   * - The last NAL unit stays in the block until a start code follows
+       (3.1)
+     - every run ends with 00 00 00 01
+     - stimulus only, not checked
+   * - Output NAL units word-aligned, emulation prevention, zero padding,
+       forwarded units unchanged, arrival order kept (3.2)
+     - every run, NAL types 10, 12, 20, 21, 24 and 25 in foreign
+     - output word comparison
+   * - Byte 0x03 after a last payload byte 0x00 (3.2)
+     - foreign
+     - output word comparison
+   * - Configuration packet consumed, applied and counted (4.1)
+     - errors, foreign, resets, config, limits
+     - output word comparison of the status packets
+   * - Invalid length forwarded and not counted (not a multiple of 4,
+       longer than the RBSP, 516 against 512), type 24 and 25 without the
+       signature forwarded (4.1)
+     - config, foreign, limits
+     - output word comparison
+   * - Length 0, payload ending at the last RBSP byte, length field cut
+       short, nonzero reserved byte (4.1)
+     - no run
+     - none
+   * - Entries take effect only when the whole packet has been read (4.1,
+       7.2)
+     - resets, with a packet cut off by a link reset
+     - output word comparison
+   * - Address without a register ignored, packet with nal_ref_idc 3
+       (4.1)
+     - config
+     - output word comparison
+   * - Reset values of CTRL and STATUS_INTERVAL (4.2)
+     - CTRL in every run without a configuration packet, STATUS_INTERVAL
+       in resets after a core reset
+     - output word comparison
+   * - CTRL bit 1 clears every counter and is not stored, STATUS_INTERVAL
+       0 acts as 1 (4.2)
+     - config, resets
+     - output word comparison
+   * - CTRL bits 15 to 2 ignored, STATUS_INTERVAL 65535 (4.2)
+     - no run
+     - none
+   * - Status packets only directly after a slice, types 20 to 31 never
+       ahead of the first slice of a picture (5.1)
+     - errors, foreign, resets, config, limits
+     - "status packet after NAL unit type", "ahead of the first slice of a
+       picture", output word comparison
+   * - Transcoded, truncated and forwarded slices as insertion points (5.1)
+     - config, truncated slices in errors and limits, forwarded slices in
+       errors and foreign
+     - output word comparison
+   * - Dropped slice as an insertion point while no slice of its picture
+       has left (5.1)
+     - errors, limits
+     - "status packets after a dropped slice, case data says", output word
+       comparison
+   * - Interval count reaches N, restarts at a CTRL write, kept at a
+       STATUS_INTERVAL write alone, no packet while disabled (5.1)
+     - config
+     - output word comparison
+   * - Interval count passes a lowered N (5.1)
+     - no run, every lowered N in config is followed by a CTRL write before
+       the next slice
+     - none
+   * - Status packet content and counter values at the insertion point
+       (5.2)
+     - errors, foreign, resets, config, limits
+     - output word comparison
+   * - Each counter, bins of a discarded macroblock, each slice counted
+       once (5.3)
+     - slices_forwarded in errors and foreign, slices_dropped in errors,
+       resets and limits, slices_truncated in errors and limits, the others
+       in every run with status packets
+     - output word comparison
+   * - Counter wrap at 32 bits (5.3)
+     - no run
+     - none
+   * - Configuration packet after a slice, clear then count, status packet
+       under back-pressure (6)
+     - config
+     - output word comparison, "out_data changed from"
+   * - SPS or PPS replaced under its id (6)
+     - errors and foreign (the sets of other streams under id 0, then the
+       first sets again), pps (a PPS sent again unchanged)
+     - output word comparison
+   * - Shared paths between sequencer and bin decoder (6)
+     - every run with CABAC slices
+     - output word comparison
+   * - Read and write at one address of a two-port macro (6)
+     - every run
+     - wrapper assertion ("write and read of address"), whose error fails
+       the run
+   * - Two writes to one register in one packet (6)
+     - config
+     - output word comparison
+   * - Counter clear followed by a CTRL write without it in one packet (6)
+     - no run
+     - none
+   * - Link reset asserted at a rising ``link_clk`` edge (6)
+     - no run, every reset is asserted 3.1 ns after a rising edge
+     - none
+   * - Ports closed while a reset is asserted (7.1)
+     - every run (first reset), resets
+     - "in_ready high while a reset is asserted", "out_valid high while a
+       reset is asserted"
+   * - Both resets in any order, and the state after both (7.1)
+     - every run (asserted together, core released 5 link edges before
+       link), resets (asserted together in mid-traffic, link released 10
+       link edges before core)
+     - output word comparison, first-word check of section 7.4
+   * - One reset asserted while the other is held, a second reset before
+       the ports reopen (7.1)
+     - no run
+     - none
+   * - Link reset alone in mid-traffic, with buffers and the NAL unit in
+       progress discarded and configuration, parameter sets and counters
+       kept (7.2)
+     - resets, 300, 40 and 800 link cycles into a segment with the output
+       held, and 60 cycles into a configuration packet with the output
+       running
+     - "in_ready high while a reset is asserted", output word comparison
+   * - Interval count kept by a link reset (7.2)
+     - resets, with the count at 0 when the reset hits
+     - stimulus only, not checked
+   * - Input discarded up to the next start code after a link reset (7.2)
+     - no run, every segment after a reset begins with a start code
+     - none
+   * - Core reset alone in mid-traffic, with ports closed from the third
+       edge, configuration, parameter sets and counters cleared, and slices
+       dropped until their sets arrive again (7.3)
+     - resets, 700, 25 and 500 link cycles into a segment with the output
+       held
+     - "in_ready high while a reset is asserted", output word comparison
+   * - Transfers before the ports close after ``core_rst_n`` falls (7.3)
+     - resets, with the interrupted word still offered and the output
+       ready
+     - "output word ... in the first link cycles of a core reset" against
+       the held stream, output word comparison for the discarded input
+   * - Access in the first cycle after each release, first word taken at
+       the edge of section 7.4, ``out_valid`` low until then (7.4)
+     - every run (release of ``link_rst_n``), resets (four link, three core
+       and one of both domains)
+     - "first input word after a ... release taken at link edge",
+       "out_valid high after a reset release before in_ready opened"
+   * - Scan ports at 0 in functional operation (1)
+     - every run ties them to 0
+     - stimulus only, not checked
