@@ -428,7 +428,11 @@ The bin decoder answers with ``slice_done`` after it has written and
 committed SLICE_END, with ``slice_error`` beside it for a truncated or
 corrupt slice, and with one ``bin_count_inc`` pulse for every decoded bin.
 The sequencer then writes NAL_END and releases the NAL unit with
-``fe_next``. ``slice_error`` rises in the cycle after the bin decoder's
+``fe_next``. A slice closed before its first complete macroblock is the one
+exception. Its SLICE_END is written, but ``slice_empty`` blocks the commit,
+so ``slice_done`` comes with ``slice_error`` high and that SLICE_END
+uncommitted, and the sequencer rolls it back in place of writing NAL_END
+(section 3.5). ``slice_error`` rises in the cycle after the bin decoder's
 rollback and stays high until the next ``slice_start``. The rollback comes
 at least two cycles before the commit of the SLICE_END that follows it,
 because SLICE_END passes the record queue of the bin decoder as a word and
@@ -651,10 +655,14 @@ Each kind of NAL unit produces the record sequence listed below.
 
 The sequencer writes every record up to SLICE_DATA before it raises
 ``slice_start``, and leaves them uncommitted. The bin decoder commits after
-every complete macroblock and after SLICE_END, in a cycle of its own after
-the last word, so its first commit makes the slice header visible together
-with the first macroblock. On a truncated or corrupt slice it rolls back
-the incomplete macroblock and writes SLICE_END. After ``slice_done`` the
+SLICE_END, after the samples of an I_PCM macroblock, and after every other
+complete macroblock that end_of_slice_flag equal to 0 follows, each time in
+a cycle of its own after the last word. Any other macroblock followed by
+end_of_slice_flag equal to 1 is thus committed together with SLICE_END. The
+first commit of a slice makes the slice header visible together with the
+first macroblock, and in a slice of one macroblock also with its SLICE_END.
+On a truncated or corrupt slice the bin decoder rolls back the incomplete
+macroblock and writes SLICE_END. After ``slice_done`` the
 sequencer writes NAL_END.
 
 A rollback that the bin decoder makes before its first commit of the slice
@@ -814,8 +822,9 @@ level limits (B_8x8 with bi-predicted 4x4 sub-macroblocks, 64 mvd
 components) is 301 words. It still fits the buffer alone, so the writer can
 always complete a record and the buffer never deadlocks.
 
-The header of a slice is committed only with its first macroblock
-(section 3.5), so both are uncommitted at the same time. The reader frees
+The header of a slice is committed only with its first macroblock, and in a
+slice of one macroblock with its SLICE_END as well (section 3.5), so all of
+them are uncommitted at the same time. The reader frees
 words but reads only committed ones, so a writer whose uncommitted words
 fill the buffer would wait for ever. The uncommitted words of a slice must
 therefore fit 512 words, and this sets the header length limit of
@@ -835,13 +844,15 @@ section 1.3. The words are listed below for the longest accepted header.
      - 1
    * - Largest first macroblock record
      - 301
+   * - SLICE_END, when end_of_slice_flag equal to 1 follows that macroblock
+     - 1
    * - Total
-     - 495
+     - 496
 
 A header of 4,608 bits fills 192 BITS words of 24 bits, and the sequencer
 drops the slice when the 192nd full word of its header has been written.
-The longest accepted header thus leaves 17 words of the buffer unused, and
-the buffer would hold headers of up to 209 words.
+The longest accepted header thus leaves 16 words of the buffer unused, and
+the buffer would hold headers of up to 208 words.
 
 A configuration packet is also held uncommitted until it has been read
 whole, because an invalid one is forwarded. Its payload limit of 512 bytes

@@ -207,8 +207,9 @@ module etr_sequencer (
   localparam logic [31:0] SIGNATURE      = 32'h4845_5452;
 
   // A slice is dropped once its header fills this many BITS words (4,608 bits). The
-  // header stays uncommitted until the first macroblock is complete, and the two
-  // together (at most 194 + 301 words) must never fill the 512-word record buffer.
+  // header stays uncommitted until the first macroblock is complete, and the two,
+  // with the SLICE_END of a one-macroblock slice (at most 194 + 301 + 1 words), must
+  // never fill the 512-word record buffer.
   localparam logic [8:0] HEADER_WORD_LIMIT = 9'd192;
 
   // Configuration payloads above this length are forwarded, which bounds the
