@@ -129,7 +129,7 @@ applies decides. A slice is dropped for no other reason.
 #. Its PPS has num_slice_groups_minus1 above 0. The slice is dropped.
 #. Its SPS is unsupported. The SPS is unsupported when chroma_format_idc
    is not 1, a bit depth is not 8, pic_width_in_mbs_minus1 is above 119,
-   or the frame size in macroblocks exceeds 8,191. The slice is dropped.
+   or the frame size in macroblocks exceeds 8,192. The slice is dropped.
 #. Its SPS has mb_adaptive_frame_field_flag equal to 1 and the slice has
    field_pic_flag equal to 0 (an MBAFF frame). The slice is dropped. Field
    slices of such an SPS are transcoded.
@@ -158,8 +158,8 @@ emulation prevention bytes are removed.
    * - Frame size
      - PicWidthInMbs times FrameHeightInMbs, where FrameHeightInMbs is
        (2 - frame_mbs_only_flag) times PicHeightInMapUnits
-     - up to 8,191
-     - 8,192 or more
+     - up to 8,192
+     - 8,193 or more
    * - Header length
      - bits of slice_header() from the first bit of first_mb_in_slice to
        the last bit before cabac_alignment_one_bit, without the bits of
@@ -167,10 +167,12 @@ emulation prevention bytes are removed.
      - up to 4,607
      - 4,608 or more
 
-The frame size limit holds PicSizeInMbs and first_mb_in_slice to 13 bits.
-It applies to frame and field slices alike, so a field slice of an SPS
-with frame_mbs_only_flag equal to 0 is dropped when the frame exceeds
-8,191 macroblocks, although each field has half of that. The header length
+The frame size limit is the largest frame of levels 4 to 4.2, so a
+1,024 by 2,048 frame (64 by 128 macroblocks) is transcoded. It holds
+first_mb_in_slice and every macroblock address to 13 bits, and PicSizeInMbs
+to 14 bits. It applies to frame and field slices alike, so a field slice of
+an SPS with frame_mbs_only_flag equal to 0 is dropped when the frame
+exceeds 8,192 macroblocks, although each field has half of that. The header length
 is the number of bits that the output slice header carries. Those bits wait
 uncommitted in the record buffer until the first macroblock of the slice is
 complete, and section 4.4 derives the limit from the buffer size.
@@ -421,8 +423,8 @@ values stable until ``slice_done``.
      - 7
      - PicWidthInMbs, 1 to 120
    * - ``sl_size_mbs``
-     - 13
-     - PicSizeInMbs of this frame or field
+     - 14
+     - PicSizeInMbs of this frame or field, 1 to 8,192
 
 The bin decoder answers with ``slice_done`` after it has written and
 committed SLICE_END, with ``slice_error`` beside it for a truncated or

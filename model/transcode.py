@@ -18,7 +18,7 @@ from .syntax import BLOCK, HEADER, CabacSyntax, SliceParams
 SIGNATURE         = b"HETR"
 STATUS_HEADER     = 0x19
 MAX_WIDTH_MBS     = 120
-MAX_FRAME_MBS     = 8191
+MAX_FRAME_MBS     = 8192
 MAX_CONFIG_LENGTH = 512
 
 # Cycle estimate of the bin decoder and sequencer, per event

@@ -21,7 +21,7 @@ module etr_bin_control
   input  logic         sl_direct_8x8,
   input  logic [12:0]  sl_first_mb,
   input  logic [6:0]   sl_width_mbs,
-  input  logic [12:0]  sl_size_mbs,
+  input  logic [13:0]  sl_size_mbs,
   output logic         slice_done,
   output logic         slice_error,
   output logic         bin_count_inc,
@@ -1430,7 +1430,7 @@ module etr_bin_control
 
       ST_NB_LOAD: begin
         n.left_avail    = (w.mb_x != 7'd0) && (w.mb_addr != s.first_mb);
-        n.top_avail     = (w.mb_addr >= s.top_first);
+        n.top_avail     = ({1'b0, w.mb_addr} >= s.top_first);
         n.top           = n.top_avail ? top_read : '0;
         if (!n.left_avail) begin
           n.left.refs = '0;
@@ -2096,7 +2096,7 @@ module etr_bin_control
         end else begin
           r.marker       = 1'b1;
           r.commit       = 1'b1;
-          r.error        = (w.mb_addr + 13'd1 == s.size);
+          r.error        = ({1'b0, w.mb_addr} + 14'd1 == s.size);
           n.mb_addr      = w.mb_addr + 13'd1;
           n.mb_x         = (w.mb_x + 7'd1 == s.width) ? 7'd0 : w.mb_x + 7'd1;
           n.qpd_previous = w.qpd_current;
@@ -2375,7 +2375,7 @@ module etr_bin_control
       slice_q.transform_8x8 <= sl_transform_8x8;
       slice_q.direct_8x8    <= sl_direct_8x8;
       slice_q.first_mb      <= sl_first_mb;
-      slice_q.top_first     <= sl_first_mb + {6'd0, sl_width_mbs};
+      slice_q.top_first     <= {1'b0, sl_first_mb} + {7'd0, sl_width_mbs};
       slice_q.width         <= sl_width_mbs;
       slice_q.size          <= sl_size_mbs;
       remainder_q           <= '0;

@@ -32,7 +32,7 @@ module etr_bin_decoder
   input  logic         sl_direct_8x8,
   input  logic [12:0]  sl_first_mb,
   input  logic [6:0]   sl_width_mbs,
-  input  logic [12:0]  sl_size_mbs,
+  input  logic [13:0]  sl_size_mbs,
   output logic         slice_done,
   output logic         slice_error,
   output logic         bin_count_inc,

@@ -192,9 +192,9 @@ package etr_bin_pkg;
     logic        transform_8x8;
     logic        direct_8x8;
     logic [12:0] first_mb;
-    logic [12:0] top_first;
+    logic [13:0] top_first;
     logic [6:0]  width;
-    logic [12:0] size;
+    logic [13:0] size;
   } slice_t;
 
   // ===========================================================================

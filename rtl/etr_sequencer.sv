@@ -37,7 +37,7 @@ module etr_sequencer (
   output logic         sl_direct_8x8,
   output logic [12:0]  sl_first_mb,
   output logic [6:0]   sl_width_mbs,
-  output logic [12:0]  sl_size_mbs,
+  output logic [13:0]  sl_size_mbs,
   input  logic         slice_done,
   input  logic         slice_error,
   input  logic         bin_count_inc,
@@ -246,9 +246,9 @@ module etr_sequencer (
   logic        sps_mbaff;
   logic        sps_direct;
   logic [6:0]  sps_width;
-  logic [12:0] sps_height;
-  logic [12:0] sps_map_size;
-  logic [19:0] product;
+  logic [13:0] sps_height;
+  logic [13:0] sps_map_size;
+  logic [20:0] product;
   logic [7:0]  scale_last;
 
   logic [7:0]  pps_id;
@@ -717,9 +717,9 @@ module etr_sequencer (
 
   // ---- Derived slice values -------------------------------------------------
 
-  logic [12:0] size_mbs;
+  logic [13:0] size_mbs;
   logic        size_exceeded;
-  logic [20:0] frame_size;
+  logic [21:0] frame_size;
   logic        oversize;
   logic [11:0] qp_sum;
   logic [6:0]  slice_refs;
@@ -731,10 +731,10 @@ module etr_sequencer (
   logic        align_ready;
   logic [6:0]  align_step;
 
-  assign size_mbs      = (sl_field || sps_frame_mbs) ? sps_map_size : {sps_map_size[11:0], 1'b0};
-  assign size_exceeded = first_mb_big || (first_mb >= size_mbs);
+  assign size_mbs      = (sl_field || sps_frame_mbs) ? sps_map_size : {sps_map_size[12:0], 1'b0};
+  assign size_exceeded = first_mb_big || ({1'b0, first_mb} >= size_mbs);
   assign frame_size    = sps_frame_mbs ? {1'b0, product} : {product, 1'b0};
-  assign oversize      = (frame_size > 21'd8191);
+  assign oversize      = (frame_size > 22'd8192);
 
   assign qp_sum = 12'd26 + {{2{pps_qp[9]}}, pps_qp} + {{2{se[9]}}, se};
 
@@ -752,9 +752,9 @@ module etr_sequencer (
   // ---- Stored parameter words -----------------------------------------------
 
   logic [35:0] pps_word;
-  logic [34:0] sps_word;
+  logic [35:0] sps_word;
   logic [35:0] pps_read;
-  logic [34:0] sps_read;
+  logic [35:0] sps_read;
 
   assign pps_word = {pps_ref_big_l1, pps_ref_big_l0, pps_transform, pps_redundant, pps_deblock, pps_qp,
                      pps_bipred, pps_weighted, pps_ref_l1, pps_ref_l0, pps_groups, pps_bottom, pps_cabac,
@@ -763,7 +763,7 @@ module etr_sequencer (
                      sps_log2_poc, sps_poc_type, sps_log2_frame, sps_unsupported || oversize};
 
   assign pps_read = pps_id[0] ? nbr_rdata[99:64] : nbr_rdata[35:0];
-  assign sps_read = nbr_rdata[162:128];
+  assign sps_read = nbr_rdata[163:128];
 
   // ---- Status unit ----------------------------------------------------------
 
@@ -1028,7 +1028,7 @@ module etr_sequencer (
   assign nbr_we    = {3{!flush}} & {store_sps, store_pps && pps_id[0], store_pps && !pps_id[0]};
   assign nbr_addr  = {3'b100, (store_sps ? sps_id : pps_sps_id), 1'b1, pps_id[7:1], 1'b1, pps_id[7:1]};
   // Spare bits repeat the parameter word, which costs no tie cells.
-  assign nbr_wdata = {sps_word[28:0], sps_word, pps_word[27:0], pps_word, pps_word[27:0], pps_word};
+  assign nbr_wdata = {sps_word[27:0], sps_word, pps_word[27:0], pps_word, pps_word[27:0], pps_word};
 
   // ---- Sequencer --------------------------------------------------------------
 
@@ -1267,8 +1267,8 @@ module etr_sequencer (
             state <= ST_SPS_HEIGHT;
           end
           ST_SPS_HEIGHT: begin
-            sps_height <= ue[12:0] + 13'd1;
-            if (ue > 16'd8190) begin
+            sps_height <= ue[13:0] + 14'd1;
+            if (ue > 16'd8191) begin
               sps_unsupported <= 1'b1;
             end
             state <= ST_SPS_FRAME_MBS;
@@ -1722,10 +1722,10 @@ module etr_sequencer (
 
           // ---- parameter set storage ----
           ST_SPS_MULTIPLY: begin
-            product    <= {product[18:0], 1'b0} + (sps_width[loop_index[2:0]] ? {7'd0, sps_height} : 20'd0);
+            product    <= {product[19:0], 1'b0} + (sps_width[loop_index[2:0]] ? {7'd0, sps_height} : 21'd0);
             loop_index <= loop_index - 6'd1;
             if (loop_index == 6'd0) begin
-              sps_map_size <= {product[11:0], 1'b0} + (sps_width[0] ? sps_height : 13'd0);
+              sps_map_size <= {product[12:0], 1'b0} + (sps_width[0] ? sps_height : 14'd0);
               state        <= ST_SPS_STORE;
             end
           end
@@ -1791,7 +1791,7 @@ module etr_sequencer (
             sps_mbaff       <= sps_read[13];
             sps_direct      <= sps_read[14];
             sps_width       <= sps_read[21:15];
-            sps_map_size    <= sps_read[34:22];
+            sps_map_size    <= sps_read[35:22];
             product         <= '0;
             state           <= ST_SH_CHECK;
           end

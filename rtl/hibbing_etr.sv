@@ -173,7 +173,7 @@ module hibbing_etr #(
   logic         sl_direct_8x8;
   logic [12:0]  sl_first_mb;
   logic [6:0]   sl_width_mbs;
-  logic [12:0]  sl_size_mbs;
+  logic [13:0]  sl_size_mbs;
   logic         slice_done;
   logic         slice_error;
   logic         slice_empty;

@@ -1378,13 +1378,13 @@ def build_runs(frames, written):
     run.units([too_wide])
     picture(3)
 
-    # Frames of 8,191 and 8,192 macroblocks, one macroblock wide, as frames
+    # Frames of 8,192 and 8,193 macroblocks, one macroblock wide, as frames
     # and as fields. Every slice of a dropped picture is an insertion point.
     run.units([status_on()])
     tally["config"] += 1
     narrow = get("frame_id1")
     narrow_sps, narrow_pps = parameter_sets(narrow)
-    for height, kind in ((8191, "transcoded"), (8192, "dropped")):
+    for height, kind in ((8192, "transcoded"), (8193, "dropped")):
         run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
         tally[kind] += len(slices(narrow))
         tally["exceptions"] += len(slices(narrow)) if kind == "dropped" else 0
@@ -1392,7 +1392,7 @@ def build_runs(frames, written):
     from model import cabac_writer as writer
     fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
     field_slices = slices(fields)
-    for height, kind in ((4095, "transcoded"), (4096, "dropped")):
+    for height, kind in ((4096, "transcoded"), (4097, "dropped")):
         field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
         run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
         tally[kind] += len(field_slices)

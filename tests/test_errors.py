@@ -349,10 +349,13 @@ def frame_sps(width_mbs, height_map_units, frame_mbs_only):
 @pytest.mark.parametrize("width, height, frame_mbs_only, supported", [
     (117, 70, 1, True),
     (120, 68, 1, True),
-    (64, 128, 1, False),
+    (64, 128, 1, True),
+    (1, 8192, 1, True),
+    (1, 8193, 1, False),
     (120, 69, 1, False),
     (117, 35, 0, True),
-    (64, 64, 0, False),
+    (64, 64, 0, True),
+    (1, 4097, 0, False),
     (120, 4370, 0, False),
 ])
 def test_frame_size_limit(width, height, frame_mbs_only, supported):
@@ -364,10 +367,82 @@ def test_frame_size_limit(width, height, frame_mbs_only, supported):
 def test_frame_size_limit_drops_slices(streams):
     units = rbsp_units(streams["ipb"])
     sps_index = next(i for i, unit in enumerate(units) if unit[0] & 31 == 7)
-    units[sps_index] = frame_sps(64, 128, 1)
+    units[sps_index] = frame_sps(120, 69, 1)
     transcoder, output = transcode(units)
     assert transcoder.slices and set(transcoder.slices) == {"dropped"}
     assert 7 in [unit[0] & 31 for unit in split_annexb(output)]
+
+
+def resized_sps(rbsp, width_mbs, height_map_units):
+    """An x264 SPS of the High profile without scaling matrices, with a new
+    picture size and its other fields kept."""
+    reader = BitReader(rbsp, 8)
+    assert reader.read(8) == 100
+    reader.read(16)
+    reader.ue()
+    assert reader.ue() == 1
+    reader.ue()
+    reader.ue()
+    reader.bit()
+    assert reader.bit() == 0
+    reader.ue()
+    order_type = reader.ue()
+    assert order_type in (0, 2)
+    if order_type == 0:
+        reader.ue()
+    reader.ue()
+    reader.bit()
+    start = reader.position
+    reader.ue()
+    reader.ue()
+    stop = reader.position
+    last_one = max(position for position in range(len(rbsp) * 8) if BitReader(rbsp, position).bit())
+    writer = BitWriter()
+    writer.write(reader.slice_bits(0, start), start)
+    writer.ue(width_mbs - 1)
+    writer.ue(height_map_units - 1)
+    writer.write(reader.slice_bits(stop, last_one), last_one - stop)
+    writer.trailing_bits()
+    return writer.to_bytes()
+
+
+@pytest.fixture(scope="module")
+def single_macroblock(work):
+    """A stream of 16x16 pictures, so that each slice holds one macroblock
+    without neighbours and decodes alike at any picture size."""
+    source = work / "source_16x16.yuv"
+    if not source.exists():
+        source.write_bytes(bytes((13 * i + i // 16) & 0xFF for i in range(3 * 384)))
+    path = x264(work, source, "single_macroblock", ["--bframes", "0", "--qp", "20", "--frames", "3"],
+                size="16x16")
+    return rbsp_units(path)
+
+
+@pytest.mark.parametrize("width, height, first_mb, overlong", [
+    (64, 128, 0, False),
+    (64, 128, 8191, False),
+    (64, 128, 8191, True),
+    (1, 8192, 8191, True),
+    (120, 68, 8159, False),
+    (120, 68, 8159, True),
+])
+def test_largest_frames_are_transcoded(single_macroblock, width, height, first_mb, overlong):
+    sps = resized_sps(next(unit for unit in single_macroblock if unit[0] & 31 == 7), width, height)
+    sets = [sps if unit[0] & 31 == 7 else unit for unit in single_macroblock if unit[0] & 31 in (7, 8)]
+    coded = [item for item in cabac_writer.read_stream(annexb(sets + [unit for unit in single_macroblock
+                                                                      if unit[0] & 31 in (1, 5)]))
+             if isinstance(item, cabac_writer.CodedSlice)]
+    assert all(item.header.pic_size_mbs == width * height and len(item.macroblocks) == 1 for item in coded)
+    moved = [cabac_writer.encode_slice(item, copy.deepcopy(item.macroblocks), first_mb, overlong=overlong)
+             for item in coded]
+    transcoder, output = transcode(sets + moved)
+
+    # A slice at the last address whose end_of_slice_flag is 0 is closed at PicSizeInMbs
+    outcome = "truncated" if overlong else "transcoded"
+    assert transcoder.slices == [outcome] * len(coded)
+    assert transcoder.counters["slices_" + outcome] == len(coded)
+    assert [mb.addr for mb in transcoder.decoded] == [first_mb] * len(coded)
+    assert [len(macroblocks) for macroblocks in parse_stream(output)] == [1] * len(coded)
 
 
 def config_entries(count):
@@ -489,3 +564,4 @@ def test_counter_clear_and_dropped_slice_status(streams):
     assert statuses[0]["slices_transcoded"] == 1 and statuses[0]["config_packets"] == 1
     assert statuses[1]["slices_transcoded"] == 1 and statuses[1]["config_packets"] == 1
     assert statuses[2]["slices_dropped"] == 1 and statuses[2]["slices_transcoded"] == 1
+
