@@ -261,18 +261,29 @@ configuration packets and cannot be read.
 5.1 Position
 ------------
 
-A status packet is placed only directly after a slice NAL unit on the
-output, because ITU-T H.264 (clause 7.4.1.2.3) forbids NAL unit types 20 to
-31 ahead of the first VCL NAL unit of a picture. Every slice that leaves the
-block, transcoded, truncated or forwarded, is an insertion point.
+A status packet is placed on the output only after a slice NAL unit, with
+nothing but other status packets between the two, because ITU-T H.264
+(clause 7.4.1.2.3) forbids NAL unit types 20 to 31 ahead of the first VCL
+NAL unit of a picture. Every slice that leaves the block, transcoded,
+truncated or forwarded, is an insertion point.
 
-There is one exception to this rule. A dropped slice is also an insertion
-point when no slice of its picture has left the block so far. A picture
-begins at a slice with first_mb_in_slice equal to 0, which is its first
-slice in decoding order in the High profile. A status packet inserted at a
-dropped slice takes the place of that slice. Without this exception no
-status packet could leave while every slice is dropped, for example after a
-core reset.
+A dropped slice is an insertion point only when both of the following
+hold:
+
+* no slice of its picture has left the block so far;
+* the last NAL unit on the output, status packets aside, is a slice.
+
+A picture begins at a slice with first_mb_in_slice equal to 0, which is its
+first slice in decoding order in the High profile. A status packet inserted
+at a dropped slice takes the place of that slice, and stands after the last
+slice of an earlier picture. Every other NAL unit that leaves the block
+(an access unit delimiter, SEI, SPS, PPS or any forwarded unit) can begin
+the next access unit, so a dropped slice after it is not an insertion
+point, even when it is the first slice of its picture. Consumed
+configuration packets and discarded empty units do not reach the output and
+change nothing. After a core or link reset no slice counts as the last unit
+on the output, so no status packet leaves until a slice has left, however
+many slices are dropped before it.
 
 While status_enable is 1, every insertion point advances an interval count.
 A status packet follows the insertion point at which the count reaches or

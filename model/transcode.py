@@ -45,6 +45,7 @@ class Transcoder:
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.status_count = 0
         self.picture_output = False
+        self.slice_last = False
         self.words = []
         self.slices = []
         self.macroblocks = 0
@@ -83,6 +84,10 @@ class Transcoder:
             self.forward(rbsp)
 
     def forward(self, rbsp):
+        self.emit(rbsp)
+        self.slice_last = False
+
+    def emit(self, rbsp):
         self.words.append(rec.tag(rec.NAL_START, rbsp[0]))
         self.words += rec.byte_words(rbsp[1:])
         self.words.append(rec.tag(rec.NAL_END))
@@ -140,9 +145,16 @@ class Transcoder:
         self.counters[name] = (self.counters[name] + amount) & 0xFFFFFFFF
 
     def after_slice(self, output):
+        """Status insertion after a slice that left or was dropped.
+
+        A dropped slice is an insertion point only while no slice of its
+        picture has left and a slice, or status after one, is the last unit
+        on the output, so that status never precedes a picture's first slice.
+        """
         if output:
             self.picture_output = True
-        elif self.picture_output:
+            self.slice_last = True
+        elif self.picture_output or not self.slice_last:
             return
         if not self.status_enable:
             return
@@ -153,7 +165,7 @@ class Transcoder:
         payload = SIGNATURE + (24).to_bytes(2, "big")
         for name in COUNTER_NAMES:
             payload += self.counters[name].to_bytes(4, "big")
-        self.forward(bytes([STATUS_HEADER]) + payload + b"\x80")
+        self.emit(bytes([STATUS_HEADER]) + payload + b"\x80")
 
     # ------------------------------------------------------------------------
     # Slices

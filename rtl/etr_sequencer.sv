@@ -273,6 +273,7 @@ module etr_sequencer (
   logic        first_mb_zero;
   logic        picture_start;
   logic        picture_output;
+  logic        slice_last;
   logic [2:0]  slice_kind;
   logic        ref_big_l0;
   logic        ref_big_l1;
@@ -781,7 +782,11 @@ module etr_sequencer (
                          (outcome == OUT_DROPPED) || (outcome == OUT_TRUNCATED);
   assign output_slice  = (outcome == OUT_TRANSCODED) || (outcome == OUT_FORWARDED) || (outcome == OUT_TRUNCATED);
   assign seen_output   = picture_output && !picture_start;
-  assign slice_counted = end_step && slice_outcome && (output_slice || !seen_output);
+
+  // A dropped slice is an insertion point only while a slice, or status after one, is
+  // the last unit on the output. Anywhere else the packet could precede the first slice
+  // of a picture.
+  assign slice_counted = end_step && slice_outcome && (output_slice || (!seen_output && slice_last));
   assign config_apply  = end_step && (outcome == OUT_CONFIG);
 
   etr_seq_status u_status (
@@ -1082,6 +1087,7 @@ module etr_sequencer (
       first_mb_big        <= 1'b0;
       picture_start       <= 1'b0;
       picture_output      <= 1'b0;
+      slice_last          <= 1'b0;
       slice_kind          <= '0;
       first_mb_zero       <= 1'b0;
       ref_big_l0          <= 1'b0;
@@ -1105,6 +1111,7 @@ module etr_sequencer (
       hold       <= 1'b0;
       outcome    <= OUT_NONE;
       next_sent  <= 1'b0;
+      slice_last <= 1'b0;
     end else begin
       next_sent <= fe_next;
 
@@ -1684,6 +1691,11 @@ module etr_sequencer (
           ST_END_NEXT: begin
             if (slice_outcome) begin
               picture_output <= seen_output || output_slice;
+            end
+            if (output_slice) begin
+              slice_last <= 1'b1;
+            end else if (outcome == OUT_NONE) begin
+              slice_last <= 1'b0;
             end
             state <= state_t'((slice_counted && status_due) ? ST_STATUS_START : ST_IDLE);
           end

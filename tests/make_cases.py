@@ -1338,8 +1338,6 @@ def build_runs(frames, written):
             units[index] = replacement
         for position in range(len(units)):
             tally[outcome if position == index else "transcoded"] += 1
-        if outcome == "dropped" and index == 0:
-            tally["exceptions"] += 1
         run.units(units)
 
     run.units([status_on()])
@@ -1379,7 +1377,8 @@ def build_runs(frames, written):
     picture(3)
 
     # Frames of 8,192 and 8,193 macroblocks, one macroblock wide, as frames
-    # and as fields. Every slice of a dropped picture is an insertion point.
+    # and as fields. A dropped slice here follows a parameter set or a slice
+    # of its own picture on the output, so none is an insertion point.
     run.units([status_on()])
     tally["config"] += 1
     narrow = get("frame_id1")
@@ -1387,7 +1386,6 @@ def build_runs(frames, written):
     for height, kind in ((8192, "transcoded"), (8193, "dropped")):
         run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
         tally[kind] += len(slices(narrow))
-        tally["exceptions"] += len(slices(narrow)) if kind == "dropped" else 0
     sys.path.insert(0, str(ROOT))
     from model import cabac_writer as writer
     fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
@@ -1396,7 +1394,6 @@ def build_runs(frames, written):
         field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
         run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
         tally[kind] += len(field_slices)
-        tally["exceptions"] += len(field_slices) if kind == "dropped" else 0
     run.units(base_sets)
     picture(0)
 

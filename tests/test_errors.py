@@ -13,7 +13,7 @@ from model import cabac_writer
 from model.bits import BitReader, BitWriter, ue_length
 from model.cavlc_parser import parse_stream
 from model.nal import annexb, split_annexb, unescape
-from model.params import parse_slice_header, parse_slice_header_rest, parse_sps
+from model.params import parse_pps, parse_slice_header, parse_slice_header_rest, parse_sps
 from model.transcode import COUNTER_NAMES, SIGNATURE, Transcoder, unsupported_sps
 
 
@@ -565,3 +565,97 @@ def test_counter_clear_and_dropped_slice_status(streams):
     assert statuses[1]["slices_transcoded"] == 1 and statuses[1]["config_packets"] == 1
     assert statuses[2]["slices_dropped"] == 1 and statuses[2]["slices_transcoded"] == 1
 
+
+DELIMITER = bytes([0x09, 0xF0])
+
+
+def status_follows_slice(out_units):
+    """Every status packet stands after a slice, with only status packets
+    between the two."""
+    previous = None
+    for unit in out_units:
+        if unit[0] == 0x19 and unit[1:5] == SIGNATURE:
+            if previous not in (1, 5):
+                return False
+        else:
+            previous = unit[0] & 31
+    return True
+
+
+def with_delimiters(units):
+    out = []
+    for unit in units:
+        if unit[0] & 31 in (1, 5) and BitReader(unit, 8).ue() == 0:
+            out.append(DELIMITER)
+        out.append(unit)
+    return out
+
+
+def cut_inside_first_macroblock(units, index):
+    """The slice at INDEX, ending two bytes after its header."""
+    sps_table, pps_table = {}, {}
+    for unit in units[:index]:
+        if unit[0] & 31 == 7:
+            sps = parse_sps(unit)
+            sps_table[sps.id] = sps
+        elif unit[0] & 31 == 8:
+            pps, _ = parse_pps(unit)
+            pps_table[pps.id] = pps
+    unit = units[index]
+    header = parse_slice_header(unit, unit[0] & 31, unit[0] >> 5, sps_table, pps_table)
+    parse_slice_header_rest(header, unit[0] & 31, unit[0] >> 5)
+    return unit[:(header.end + 7) // 8 + 2]
+
+
+def test_dropped_first_slice_after_delimiter_gets_no_status(streams):
+    units = with_delimiters(rbsp_units(streams["slices"]))
+    slices = slice_indices(units)
+    first_slices = [index for index in slices if BitReader(units[index], 8).ue() == 0]
+    target = first_slices[2]
+    units[target] = cut_inside_first_macroblock(units, target)
+    transcoder, output = transcode([config_packet([(0x00, 1)])] + units)
+    number = slices.index(target)
+    assert transcoder.slices[number] == "dropped"
+    assert transcoder.slices.count("dropped") == 1
+    out_units = [unescape(u) for u in split_annexb(output)]
+    assert status_follows_slice(out_units)
+
+    # The delimiter is followed by the second slice, then its status packet
+    statuses = [i for i, u in enumerate(out_units) if u[0] == 0x19]
+    assert len(statuses) == len(slices) - 1
+    at = [i for i, u in enumerate(out_units) if u[0] & 31 == 9][2]
+    assert out_units[at + 1][0] & 31 in (1, 5) and BitReader(out_units[at + 1], 8).ue() > 0
+    assert out_units[at + 2][0] == 0x19
+
+
+def test_dropped_first_slice_after_a_slice_is_an_insertion_point(streams):
+    units = rbsp_units(streams["slices"])
+    slices = slice_indices(units)
+    first_slices = [index for index in slices if BitReader(units[index], 8).ue() == 0]
+    target = first_slices[2]
+    units[target] = cut_inside_first_macroblock(units, target)
+    transcoder, output = transcode([config_packet([(0x00, 1)])] + units)
+    out_units = [unescape(u) for u in split_annexb(output)]
+    assert status_follows_slice(out_units)
+
+    # Two status packets follow the last slice of the picture before
+    number = slices.index(target)
+    at = [i for i, u in enumerate(out_units) if u[0] & 31 in (1, 5)][number - 1]
+    assert [u[0] for u in out_units[at + 1:at + 4]] == [0x19, 0x19, units[target + 1][0]]
+    assert status_counters(out_units[at + 2])["slices_dropped"] == 1
+    assert len([u for u in out_units if u[0] == 0x19]) == len(slices)
+
+
+def test_no_status_while_every_slice_since_reset_is_dropped(streams):
+    units = rbsp_units(streams["ipb"])
+    slices = slice_indices(units)
+    sets = [unit for unit in units if unit[0] & 31 in (7, 8)]
+    stream = [config_packet([(0x00, 1)])] + [units[index] for index in slices[:3]] + sets + \
+        [units[index] for index in slices[3:]]
+    transcoder, output = transcode(stream)
+    assert transcoder.slices[:3] == ["dropped"] * 3
+    out_units = [unescape(u) for u in split_annexb(output)]
+    assert status_follows_slice(out_units)
+    statuses = [status_counters(u) for u in out_units if u[0] == 0x19]
+    assert len(statuses) == len(slices) - 3
+    assert statuses[0]["slices_dropped"] == 3 and statuses[0]["slices_transcoded"] == 1
