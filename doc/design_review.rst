@@ -186,9 +186,18 @@ and the three limits at their boundaries held and are not listed.
        macroblock. The NAL order check of the testbench counts such a
        status packet as an allowed exception and passes.
      - moderate
-     - open (one option is to take a dropped slice as an insertion point
-       only while the last NAL unit on the output is a slice)
-     - none yet
+     - A dropped slice is an insertion point only while no slice of its
+       picture has left and the last NAL unit on the output, status
+       packets aside, is a slice. Any other unit that leaves, and a core or
+       link reset, ends this. The exception of DR-14 is narrowed, so no
+       status packet leaves while every slice since a reset is dropped.
+       Interface document, section 5.1, model and sequencer.
+     - limits run (first slices dropped after a PPS, no status packet),
+       errors run, model tests
+       ``test_dropped_first_slice_after_delimiter_gets_no_status``,
+       ``test_dropped_first_slice_after_a_slice_is_an_insertion_point`` and
+       ``test_no_status_while_every_slice_since_reset_is_dropped``; directed
+       delimiter case (to be added)
    * - DR-16
      - A slice of one macroblock with end_of_slice_flag 1 commits its
        SLICE_END together with that macroblock. With a header of
@@ -197,9 +206,11 @@ and the three limits at their boundaries held and are not listed.
        (section 4.4). The margin is 16 words, and the longest header that
        the buffer could hold is 208 words rather than 209.
      - minor
-     - open (the budget needs a row for SLICE_END, and the header limit
-       itself holds)
-     - none yet
+     - The budget (section 4.4) has a row for SLICE_END and totals 496
+       words, with 16 spare and room for headers of up to 208 words, and
+       section 3.5 states when the bin decoder commits. The header limit
+       of 4,607 bits holds and is unchanged.
+     - recomputed by reading; no run fills 496 words
    * - DR-17
      - An SPS of 64 by 128 macroblocks (1,024 by 2,048 samples,
        frame_mbs_only_flag 1) gives a frame size of 8,192. This is the
@@ -209,8 +220,19 @@ and the three limits at their boundaries held and are not listed.
        such a frame still fit 13 bits, and only PicSizeInMbs needs a
        fourteenth bit.
      - minor
-     - open
-     - none yet
+     - The frame size limit is 8,192 macroblocks. PicSizeInMbs, the stored
+       map size and the address of the first macroblock with a top
+       neighbor in the slice are 14 bits wide in the sequencer and the bin
+       decoder. The last of these wrapped in 13 bits for a slice starting
+       at macroblock 8,072 or later of a 120 by 68 frame, whose top
+       neighbors were then taken as available. The earlier RTL transcoded
+       a one-macroblock slice at 8,072 wrongly and one at 8,071 correctly
+       in a bench run of such a stream.
+     - limits run (frames and fields of 8,192 and 8,193 macroblocks),
+       model tests ``test_frame_size_limit`` and
+       ``test_largest_frames_are_transcoded`` (64 by 128, 1 by 8,192 and
+       120 by 68 frames, slices at their last macroblock); directed
+       64 by 128 and 120 by 68 case (to be added)
    * - DR-18
      - A slice closed before its first macroblock ends with a SLICE_END
        whose commit is blocked. The specification (section 3.2) still
@@ -218,8 +240,11 @@ and the three limits at their boundaries held and are not listed.
        SLICE_END, so a check written from that section fails on every
        such slice.
      - minor
-     - open (the sentence needs the exception of section 3.5)
-     - none yet
+     - Section 3.2 states the exception: ``slice_done`` follows a written
+       SLICE_END whose commit ``slice_empty`` blocked, and the sequencer
+       rolls it back.
+     - reading against the sequencer and the bin decoder; limits and
+       errors runs drop such slices
 
 A review of the bin loop look-ahead (specification, section on the bin
 loop look-ahead) read the change to the walk control, its package and the

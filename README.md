@@ -113,9 +113,11 @@ Open, each with its figure in `signoff/pending`:
   look-ahead-trial, b42b012) placed at -0.303 ns after repair and -0.435 ns after the clock tree,
   short of the +0.25 ns that the loop needs at placement. No full pass has run on this revision, so
   every routed and sign-off figure in the table above is still that of the third pass (04ec660).
-- Review findings DR-15 to DR-18 (status packet order after a dropped first slice, header budget,
-  frame of 8,192 macroblocks, slice_done wording) and DR-22 (no directed stream for the inferred
-  last position of every block category) are open in the design review.
+- Review findings DR-15 to DR-18 are fixed in the specification, model and RTL. The testbench
+  still lacks the directed cases for DR-15 (a dropped first slice after an access unit delimiter)
+  and DR-17 (slices at the last macroblock of 64 by 128 and 120 by 68 frames), and its NAL order
+  check still counts a status packet after a non-slice unit as an allowed exception. DR-22 (no
+  directed stream for the inferred last position of every block category) is open.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
