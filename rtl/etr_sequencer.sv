@@ -37,7 +37,7 @@ module etr_sequencer (
   output logic         sl_direct_8x8,
   output logic [12:0]  sl_first_mb,
   output logic [6:0]   sl_width_mbs,
-  output logic [12:0]  sl_size_mbs,
+  output logic [13:0]  sl_size_mbs,
   input  logic         slice_done,
   input  logic         slice_error,
   input  logic         bin_count_inc,
@@ -207,8 +207,9 @@ module etr_sequencer (
   localparam logic [31:0] SIGNATURE      = 32'h4845_5452;
 
   // A slice is dropped once its header fills this many BITS words (4,608 bits). The
-  // header stays uncommitted until the first macroblock is complete, and the two
-  // together (at most 194 + 301 words) must never fill the 512-word record buffer.
+  // header stays uncommitted until the first macroblock is complete, and the two,
+  // with the SLICE_END of a one-macroblock slice (at most 194 + 301 + 1 words), must
+  // never fill the 512-word record buffer.
   localparam logic [8:0] HEADER_WORD_LIMIT = 9'd192;
 
   // Configuration payloads above this length are forwarded, which bounds the
@@ -245,9 +246,9 @@ module etr_sequencer (
   logic        sps_mbaff;
   logic        sps_direct;
   logic [6:0]  sps_width;
-  logic [12:0] sps_height;
-  logic [12:0] sps_map_size;
-  logic [19:0] product;
+  logic [13:0] sps_height;
+  logic [13:0] sps_map_size;
+  logic [20:0] product;
   logic [7:0]  scale_last;
 
   logic [7:0]  pps_id;
@@ -272,6 +273,7 @@ module etr_sequencer (
   logic        first_mb_zero;
   logic        picture_start;
   logic        picture_output;
+  logic        slice_last;
   logic [2:0]  slice_kind;
   logic        ref_big_l0;
   logic        ref_big_l1;
@@ -716,9 +718,9 @@ module etr_sequencer (
 
   // ---- Derived slice values -------------------------------------------------
 
-  logic [12:0] size_mbs;
+  logic [13:0] size_mbs;
   logic        size_exceeded;
-  logic [20:0] frame_size;
+  logic [21:0] frame_size;
   logic        oversize;
   logic [11:0] qp_sum;
   logic [6:0]  slice_refs;
@@ -730,10 +732,10 @@ module etr_sequencer (
   logic        align_ready;
   logic [6:0]  align_step;
 
-  assign size_mbs      = (sl_field || sps_frame_mbs) ? sps_map_size : {sps_map_size[11:0], 1'b0};
-  assign size_exceeded = first_mb_big || (first_mb >= size_mbs);
+  assign size_mbs      = (sl_field || sps_frame_mbs) ? sps_map_size : {sps_map_size[12:0], 1'b0};
+  assign size_exceeded = first_mb_big || ({1'b0, first_mb} >= size_mbs);
   assign frame_size    = sps_frame_mbs ? {1'b0, product} : {product, 1'b0};
-  assign oversize      = (frame_size > 21'd8191);
+  assign oversize      = (frame_size > 22'd8192);
 
   assign qp_sum = 12'd26 + {{2{pps_qp[9]}}, pps_qp} + {{2{se[9]}}, se};
 
@@ -751,9 +753,9 @@ module etr_sequencer (
   // ---- Stored parameter words -----------------------------------------------
 
   logic [35:0] pps_word;
-  logic [34:0] sps_word;
+  logic [35:0] sps_word;
   logic [35:0] pps_read;
-  logic [34:0] sps_read;
+  logic [35:0] sps_read;
 
   assign pps_word = {pps_ref_big_l1, pps_ref_big_l0, pps_transform, pps_redundant, pps_deblock, pps_qp,
                      pps_bipred, pps_weighted, pps_ref_l1, pps_ref_l0, pps_groups, pps_bottom, pps_cabac,
@@ -762,7 +764,7 @@ module etr_sequencer (
                      sps_log2_poc, sps_poc_type, sps_log2_frame, sps_unsupported || oversize};
 
   assign pps_read = pps_id[0] ? nbr_rdata[99:64] : nbr_rdata[35:0];
-  assign sps_read = nbr_rdata[162:128];
+  assign sps_read = nbr_rdata[163:128];
 
   // ---- Status unit ----------------------------------------------------------
 
@@ -780,7 +782,11 @@ module etr_sequencer (
                          (outcome == OUT_DROPPED) || (outcome == OUT_TRUNCATED);
   assign output_slice  = (outcome == OUT_TRANSCODED) || (outcome == OUT_FORWARDED) || (outcome == OUT_TRUNCATED);
   assign seen_output   = picture_output && !picture_start;
-  assign slice_counted = end_step && slice_outcome && (output_slice || !seen_output);
+
+  // A dropped slice is an insertion point only while a slice, or status after one, is
+  // the last unit on the output. Anywhere else the packet could precede the first slice
+  // of a picture.
+  assign slice_counted = end_step && slice_outcome && (output_slice || (!seen_output && slice_last));
   assign config_apply  = end_step && (outcome == OUT_CONFIG);
 
   etr_seq_status u_status (
@@ -1027,7 +1033,7 @@ module etr_sequencer (
   assign nbr_we    = {3{!flush}} & {store_sps, store_pps && pps_id[0], store_pps && !pps_id[0]};
   assign nbr_addr  = {3'b100, (store_sps ? sps_id : pps_sps_id), 1'b1, pps_id[7:1], 1'b1, pps_id[7:1]};
   // Spare bits repeat the parameter word, which costs no tie cells.
-  assign nbr_wdata = {sps_word[28:0], sps_word, pps_word[27:0], pps_word, pps_word[27:0], pps_word};
+  assign nbr_wdata = {sps_word[27:0], sps_word, pps_word[27:0], pps_word, pps_word[27:0], pps_word};
 
   // ---- Sequencer --------------------------------------------------------------
 
@@ -1081,6 +1087,7 @@ module etr_sequencer (
       first_mb_big        <= 1'b0;
       picture_start       <= 1'b0;
       picture_output      <= 1'b0;
+      slice_last          <= 1'b0;
       slice_kind          <= '0;
       first_mb_zero       <= 1'b0;
       ref_big_l0          <= 1'b0;
@@ -1104,6 +1111,7 @@ module etr_sequencer (
       hold       <= 1'b0;
       outcome    <= OUT_NONE;
       next_sent  <= 1'b0;
+      slice_last <= 1'b0;
     end else begin
       next_sent <= fe_next;
 
@@ -1266,8 +1274,8 @@ module etr_sequencer (
             state <= ST_SPS_HEIGHT;
           end
           ST_SPS_HEIGHT: begin
-            sps_height <= ue[12:0] + 13'd1;
-            if (ue > 16'd8190) begin
+            sps_height <= ue[13:0] + 14'd1;
+            if (ue > 16'd8191) begin
               sps_unsupported <= 1'b1;
             end
             state <= ST_SPS_FRAME_MBS;
@@ -1684,6 +1692,11 @@ module etr_sequencer (
             if (slice_outcome) begin
               picture_output <= seen_output || output_slice;
             end
+            if (output_slice) begin
+              slice_last <= 1'b1;
+            end else if (outcome == OUT_NONE) begin
+              slice_last <= 1'b0;
+            end
             state <= state_t'((slice_counted && status_due) ? ST_STATUS_START : ST_IDLE);
           end
           ST_ROLLBACK: begin
@@ -1721,10 +1734,10 @@ module etr_sequencer (
 
           // ---- parameter set storage ----
           ST_SPS_MULTIPLY: begin
-            product    <= {product[18:0], 1'b0} + (sps_width[loop_index[2:0]] ? {7'd0, sps_height} : 20'd0);
+            product    <= {product[19:0], 1'b0} + (sps_width[loop_index[2:0]] ? {7'd0, sps_height} : 21'd0);
             loop_index <= loop_index - 6'd1;
             if (loop_index == 6'd0) begin
-              sps_map_size <= {product[11:0], 1'b0} + (sps_width[0] ? sps_height : 13'd0);
+              sps_map_size <= {product[12:0], 1'b0} + (sps_width[0] ? sps_height : 14'd0);
               state        <= ST_SPS_STORE;
             end
           end
@@ -1790,7 +1803,7 @@ module etr_sequencer (
             sps_mbaff       <= sps_read[13];
             sps_direct      <= sps_read[14];
             sps_width       <= sps_read[21:15];
-            sps_map_size    <= sps_read[34:22];
+            sps_map_size    <= sps_read[35:22];
             product         <= '0;
             state           <= ST_SH_CHECK;
           end
