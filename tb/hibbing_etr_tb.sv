@@ -267,9 +267,11 @@ module hibbing_etr_tb;
 
   // Types 20 to 31 must not precede the first VCL NAL unit of a picture
   // (H.264 clause 7.4.1.2.3), and a status packet must follow a slice NAL
-  // unit directly. The one stated exception (status after a dropped slice of
-  // a picture with no slice on the output) is allowed as often as the case
-  // data says.
+  // unit directly. An access unit delimiter, SEI, SPS, PPS or type 14 to 18
+  // after a slice opens the next access unit, so a status packet after one of
+  // them always fails, even in place of a dropped slice. The stated exception
+  // (status after a dropped slice of a picture with no slice on the output)
+  // is allowed elsewhere, as often as the case data says.
   int        zero_run = 0;
   bit        header_next = 0;
   int        payload_index = 0;
@@ -300,7 +302,10 @@ module hibbing_etr_tb;
       payload_index++;
       if (payload_index == 4 && nal_type == 25 && signature == 32'h48455452) begin
         status_packets++;
-        if (!(previous_type == 1 || previous_type == 5)) begin
+        if (picture_prefix) begin
+          fail($sformatf("status packet after NAL unit type %0d, ahead of the first slice of a picture",
+                         previous_type));
+        end else if (!(previous_type == 1 || previous_type == 5)) begin
           status_exceptions++;
           if (status_exceptions > status_exceptions_allowed)
             fail($sformatf("status packet after NAL unit type %0d", previous_type));

@@ -394,7 +394,8 @@ def render(run, transcode):
 # ============================================================================
 
 def output_nal_order(words):
-    """Status packets that do not follow a slice, and order faults."""
+    """Status packets that follow a unit other than a slice outside a
+    picture's prefix, and order faults."""
     stream = b"".join(word.to_bytes(4, "big") for word in words)
     exceptions = 0
     faults = []
@@ -407,7 +408,9 @@ def output_nal_order(words):
         elif 6 <= kind <= 9 or 14 <= kind <= 18:
             prefix = True
         elif kind == 25 and unit[1:5] == SIGNATURE:
-            if previous not in (1, 5):
+            if prefix:
+                faults.append(f"status packet after type {previous}, ahead of the first slice of a picture")
+            elif previous not in (1, 5):
                 exceptions += 1
         elif kind >= 20 and prefix:
             faults.append(f"type {kind} ahead of the first slice of a picture")
@@ -1330,7 +1333,7 @@ def build_runs(frames, written):
     base = get("frame_slices")
     base_sets = parameter_sets(base)
     base_pictures = pictures(base)
-    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0, "exceptions": 0}
+    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0}
 
     def picture(number, index=None, replacement=None, outcome=None):
         units = list(base_pictures[number])
@@ -1338,8 +1341,6 @@ def build_runs(frames, written):
             units[index] = replacement
         for position in range(len(units)):
             tally[outcome if position == index else "transcoded"] += 1
-        if outcome == "dropped" and index == 0:
-            tally["exceptions"] += 1
         run.units(units)
 
     run.units([status_on()])
@@ -1379,7 +1380,7 @@ def build_runs(frames, written):
     picture(3)
 
     # Frames of 8,191 and 8,192 macroblocks, one macroblock wide, as frames
-    # and as fields. Every slice of a dropped picture is an insertion point.
+    # and as fields
     run.units([status_on()])
     tally["config"] += 1
     narrow = get("frame_id1")
@@ -1387,7 +1388,6 @@ def build_runs(frames, written):
     for height, kind in ((8191, "transcoded"), (8192, "dropped")):
         run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
         tally[kind] += len(slices(narrow))
-        tally["exceptions"] += len(slices(narrow)) if kind == "dropped" else 0
     sys.path.insert(0, str(ROOT))
     from model import cabac_writer as writer
     fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
@@ -1396,7 +1396,6 @@ def build_runs(frames, written):
         field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
         run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
         tally[kind] += len(field_slices)
-        tally["exceptions"] += len(field_slices) if kind == "dropped" else 0
     run.units(base_sets)
     picture(0)
 
@@ -1405,8 +1404,6 @@ def build_runs(frames, written):
         counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
                    "truncated": final[3], "config": final[4]}
         wanted = dict(tally, forwarded=0)
-        exceptions, _ = output_nal_order(expected)
-        counted["exceptions"] = exceptions
         stream = b"".join(word.to_bytes(4, "big") for word in expected)
         forwarded = [unit for unit in split_nal_units(stream) if nal_type(unit) == 24]
         if counted != wanted or forwarded != [too_wide]:
