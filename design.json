@@ -79,6 +79,7 @@
       "+test=fields",
       "+test=slices",
       "+test=records",
+      "+test=positions",
       "+test=errors",
       "+test=foreign",
       "+test=pps",

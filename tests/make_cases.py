@@ -232,6 +232,7 @@ class Run:
         self.out_stall = out_stall
         self.items = []
         self.check = None
+        self.reach = None
 
     def units(self, units):
         self.items.extend(("nal", unit) for unit in units)
@@ -974,6 +975,140 @@ def edit_qp_delta(value):
     return edit
 
 
+# Levels of the last-position blocks, small ones between longer codes
+LAST_LEVELS = (1, -1, 2, -3, 1, 6, -1, -15, 1, 40, -2, 300)
+
+
+def last_position_block(length, turn):
+    """A block whose coefficients end at the last scan position: that one
+    alone, the last two, the first and the last, or all of them. One turn in
+    five ends one position earlier instead, where the map ends on a decoded
+    last flag."""
+    block = [0] * length
+    first = LAST_LEVELS[turn % len(LAST_LEVELS)]
+    second = LAST_LEVELS[(turn + 5) % len(LAST_LEVELS)]
+    pattern = turn % 5
+    if pattern == 0:
+        block[-1] = first
+    elif pattern == 1:
+        block[-2:] = [second, first]
+    elif pattern == 2:
+        block[0] = second
+        block[-1] = first
+    elif pattern == 3:
+        block = filled_block(length, turn)
+    else:
+        block[-2] = first
+    return block
+
+
+def edit_last_positions():
+    """Every coded macroblock becomes, in turn, I_16x16 with luma AC, I_NxN
+    with 8x8 and with 4x4 transforms, or an inter macroblock with 4x4 and
+    with 8x8 transforms, with chroma DC and AC. All its blocks come from
+    last_position_block. Inter turns keep the macroblock's own motion, and an
+    intra macroblock stays intra."""
+    from model import mbtypes
+
+    turn = 0
+    count = 0
+
+    def block(length):
+        nonlocal turn
+        turn += 1
+        return last_position_block(length, turn)
+
+    def edit(coded):
+        nonlocal count
+        slice_type = coded.slice_type
+        offset = mbtypes.intra_offset(slice_type)
+        transform_8x8 = coded.params.transform_8x8_mode
+        for mb in coded.macroblocks:
+            if mb.skip:
+                continue
+            count += 1
+            kind = count % 5
+            intra = mb.pcm is not None or mbtypes.intra_type(slice_type, mb.mb_type) is not None
+            if kind >= 3 and intra:
+                kind -= 3
+            if kind == 1 and not transform_8x8:
+                kind = 2
+            mb.pcm = None
+            mb.luma_dc = None
+            mb.luma = None
+            mb.luma8x8 = None
+            mb.transform_8x8 = 0
+            mb.cbp = 47
+            mb.qp_delta = 0
+            if kind < 3:
+                mb.sub_types = None
+                mb.ref_idx = [None, None]
+                mb.mvd = [None, None]
+                mb.chroma_pred = 0
+            if kind == 0:
+                mb.mb_type = offset + mbtypes.i16x16_type(2, 2, 15)
+                mb.intra_modes = None
+                mb.luma_dc = block(16)
+                mb.luma = [block(15) for _ in range(16)]
+            elif kind == 1:
+                mb.mb_type = offset + mbtypes.I_NXN
+                mb.transform_8x8 = 1
+                mb.intra_modes = [(1, None)] * 4
+                mb.luma8x8 = [block(64) for _ in range(4)]
+            elif kind == 2:
+                mb.mb_type = offset + mbtypes.I_NXN
+                mb.intra_modes = [(1, None)] * 16
+                mb.luma = [block(16) for _ in range(16)]
+            else:
+                direct = slice_type == 1 and mb.mb_type == mbtypes.B_DIRECT_16X16
+                mb.transform_8x8 = int(kind == 4 and transform_8x8 and mb.sub_types is None
+                                       and (not direct or coded.params.direct_8x8_inference))
+                if mb.transform_8x8:
+                    mb.luma8x8 = [block(64) for _ in range(4)]
+                else:
+                    mb.luma = [block(16) for _ in range(16)]
+            mb.chroma_dc = [block(4), block(4)]
+            mb.chroma_ac = [[block(15) for _ in range(4)] for _ in range(2)]
+        return coded.macroblocks
+    return edit
+
+
+def last_position_reach(stream):
+    """Coded blocks of each ctxBlockCat in frame and field slices, as the
+    model decodes them: those with a coefficient at the last scan position,
+    which the map infers, and those whose map ends one position earlier."""
+    _, cabac_writer, _, _, _ = model_modules()
+    reach = {}
+    for item in cabac_writer.read_stream(stream):
+        if not isinstance(item, cabac_writer.CodedSlice):
+            continue
+        structure = "field" if item.header.field_pic else "frame"
+        for mb in item.macroblocks:
+            if mb.skip or mb.pcm is not None:
+                continue
+            blocks = []
+            if mb.luma_dc is not None:
+                blocks += [(0, mb.luma_dc)] + [(1, luma) for luma in mb.luma]
+            elif mb.transform_8x8:
+                blocks += [(5, luma) for luma in mb.luma8x8]
+            else:
+                blocks += [(2, luma) for luma in mb.luma]
+            blocks += [(3, chroma) for chroma in mb.chroma_dc]
+            blocks += [(4, chroma) for parts in mb.chroma_ac for chroma in parts]
+            for category, coefficients in blocks:
+                if not any(coefficients):
+                    continue
+                entry = reach.setdefault(structure, {}).setdefault(
+                    f"cat{category}", {"coded": 0, "last": 0, "last_alone": 0, "before_last": 0})
+                entry["coded"] += 1
+                if coefficients[-1]:
+                    entry["last"] += 1
+                    entry["last_alone"] += int(not any(coefficients[:-1]))
+                elif coefficients[-2]:
+                    entry["before_last"] += 1
+    return reach
+
+
 def written_streams(frames):
     sys.path.insert(0, str(ROOT))
     from model import cabac_writer as writer
@@ -992,6 +1127,9 @@ def written_streams(frames):
         "--qp", "30", "--chroma-qp-offset", "-12", "--bframes", "1", "--ref", "1"], noise=4, speed=2)
     sources["short_source"] = x264("short_source", 64, 48, 8, common + [
         "--qp", "30", "--bframes", "0", "--ref", "1", "--weightp", "0"], noise=4, speed=2)
+    sources["last_source"] = x264("last_source", 64, 32, 5, common + [
+        "--qp", "26", "--bframes", "1", "--ref", "1", "--b-pyramid", "none", "--weightp", "0"],
+        noise=6, speed=4)
 
     streams = {}
     streams["field_ipb"] = writer.to_fields(sources["field_source"])
@@ -1009,6 +1147,8 @@ def written_streams(frames):
     streams["motion"] = writer.reencode(sources["edit_source"], edit_motion)
     streams["escapes"] = writer.reencode(sources["worst8_source"], edit_escapes)
     streams["short"] = writer.reencode(sources["short_source"], edit_single_skips)
+    streams["last_frame"] = writer.reencode(sources["last_source"], edit_last_positions())
+    streams["last_field"] = writer.to_fields(streams["last_frame"])
 
     # Slices that the transcoder must close early
     with writer.limits_lifted():
@@ -1148,6 +1288,28 @@ def build_runs(frames, written):
     run.units(get("frame_sparse"))
     run.units(get("motion"))
     run.units(get("escapes"))
+    runs.append(run)
+
+    # A coefficient at the last scan position of every block category, which
+    # the significance map infers, in frame and then in field pictures
+    run = Run("positions", seed=22, in_gap=10, out_stall=10)
+    last_frame = written["last_frame"]
+    last_field = written["last_field"]
+    run.units(get("last_frame"))
+    run.units(get("last_field"))
+    reach = {"frame": last_position_reach(last_frame)["frame"],
+             "field": last_position_reach(last_field)["field"]}
+    run.reach = reach
+
+    def check(expected):
+        for structure, categories in reach.items():
+            for category in ("cat0", "cat1", "cat2", "cat3", "cat4", "cat5"):
+                entry = categories.get(category, {})
+                if not entry.get("last") or not entry.get("before_last"):
+                    sys.exit(f"positions: {structure} {category} reaches {entry}, "
+                             "which misses the last or the one before it")
+
+    run.check = check
     runs.append(run)
 
     # Slices of one skipped macroblock at full rate. The first P picture
@@ -1486,6 +1648,14 @@ def main():
         if run.check is not None:
             run.check(expected)
         summary[run.name] = write_run(run, script, expected, bins)
+        if run.reach is not None:
+            summary[run.name]["last_position_blocks"] = run.reach
+            for structure, categories in run.reach.items():
+                for category, entry in sorted(categories.items()):
+                    print(f"{run.name}: {structure} {category}: {entry['coded']} coded blocks, "
+                          f"{entry['last']} end at the last position "
+                          f"({entry['last_alone']} with no other coefficient), "
+                          f"{entry['before_last']} one before it")
     summary_path.write_text(json.dumps(summary, indent=2) + "\n")
 
 
