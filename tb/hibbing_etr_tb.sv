@@ -281,6 +281,7 @@ module hibbing_etr_tb;
   logic [31:0] signature = '0;
   int        status_packets = 0;
   int        status_exceptions = 0;
+  int        status_in_prefix = 0;
   int        nal_units_out = 0;
 
   task automatic nal_order_byte (input logic [7:0] value);
@@ -303,6 +304,7 @@ module hibbing_etr_tb;
       if (payload_index == 4 && nal_type == 25 && signature == 32'h48455452) begin
         status_packets++;
         if (picture_prefix) begin
+          status_in_prefix++;
           fail($sformatf("status packet after NAL unit type %0d, ahead of the first slice of a picture",
                          previous_type));
         end else if (!(previous_type == 1 || previous_type == 5)) begin
@@ -671,8 +673,9 @@ module hibbing_etr_tb;
     out_forced = 1;
     repeat (DRAIN_CYCLES) @(posedge link_clk);
 
-    $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice)",
-             words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions);
+    $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice, %0d ahead of the first slice of a picture)",
+             words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions,
+             status_in_prefix);
     if (garbage_offered > 0)
       $display("random words offered while in_ready was low: %0d", garbage_offered);
     if (words_in_window > 0)

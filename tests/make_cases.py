@@ -1360,6 +1360,29 @@ def build_runs(frames, written):
     for pattern in (b"\x00\x00\x01", b"\x00\x00\x00"):
         run.units([overwrite(base_pictures[0][1], 0.6, pattern)])
         run.units(base_pictures[2])
+
+    # Every picture opens with an access unit delimiter, which starts its
+    # access unit. A dropped first slice, cut two bytes into its data or naming
+    # a PPS never sent, must leave no status packet between the delimiter and
+    # the intact second slice.
+    delimited = get("frame_ipb")
+    delimited_sets = parameter_sets(delimited)
+    access_units = []
+    for unit in delimited:
+        if nal_type(unit) == 9 or not access_units:
+            access_units.append([])
+        access_units[-1].append(unit)
+    for number, access_unit in enumerate(access_units):
+        first = next(index for index, unit in enumerate(access_unit) if nal_type(unit) in (1, 5))
+        assert nal_type(access_unit[0]) == 9 and len(slices(access_unit)) == 2
+        if number in (1, 3, 5):
+            rbsp, header = slice_header(delimited_sets, access_unit[first])
+            cut_unit = make_nal(rbsp[0], rbsp[1:(header.end + 7) // 8 + 2])
+            assert complete_macroblocks(delimited_sets, cut_unit) == 0
+            access_unit[first] = cut_unit
+        elif number == 4:
+            access_unit[first] = rewrite_fields(access_unit[first], 3, {2: 15})
+        run.units(access_unit)
     runs.append(run)
 
     # Foreign units of types 24 and 25 and the NAL order on the output
