@@ -491,6 +491,10 @@ def frame_streams():
     streams["frame_too_wide"] = x264("frame_too_wide", 1936, 16, 1, common + [
         "--qp", "40", "--bframes", "0"], noise=1)
 
+    # One row of a 64-macroblock-wide frame, four slices a picture
+    streams["frame_large"] = x264("frame_large", 1024, 16, 2, common + [
+        "--qp", "36", "--bframes", "0", "--ref", "1", "--slice-max-mbs", "16"], noise=2)
+
     # Parameter-set ids: one short stream per id
     for index, identifier in enumerate(list(range(20)) + [15, 31]):
         name = f"frame_id{identifier}"
@@ -724,6 +728,13 @@ def coded_slice(sets, unit):
 
 def first_macroblock(sets, unit):
     return coded_slice(sets, unit).macroblocks[0]
+
+
+def encode_last_slice(coded, first_mb):
+    """The slice written again from macroblock address FIRST_MB on."""
+    _, cabac_writer, _, _, _ = model_modules()
+    rbsp = cabac_writer.encode_slice(coded, copy.deepcopy(coded.macroblocks), first_mb)
+    return make_nal(rbsp[0], rbsp[1:])
 
 
 def has_qp_delta(mb):
@@ -1564,20 +1575,33 @@ def build_runs(frames, written):
     run.units([too_wide])
     picture(3)
 
-    # Frames of 8,191 and 8,192 macroblocks, one macroblock wide, as frames
-    # and as fields
+    # A frame of 64 by 128 macroblocks, the largest frame of levels 4 to 4.2.
+    # The last slice of each picture is moved to the end of the frame, so its
+    # last macroblock has address 8,191.
     run.units([status_on()])
     tally["config"] += 1
+    large = get("frame_large")
+    large_sets = [rewrite_frame_height(parameter_sets(large)[0], 128), parameter_sets(large)[1]]
+    run.units(large_sets)
+    for units in pictures(large):
+        assert len(units) > 1
+        last = coded_slice(large_sets, units[-1])
+        moved = encode_last_slice(last, 64 * 128 - len(last.macroblocks))
+        run.units(units[:-1] + [moved])
+        tally["transcoded"] += len(units)
+
+    # Frames of 8,192 and 8,193 macroblocks, one macroblock wide, and fields
+    # of 8,192 and 8,194
     narrow = get("frame_id1")
     narrow_sps, narrow_pps = parameter_sets(narrow)
-    for height, kind in ((8191, "transcoded"), (8192, "dropped")):
+    for height, kind in ((8192, "transcoded"), (8193, "dropped")):
         run.units([rewrite_frame_height(narrow_sps, height), narrow_pps] + slices(narrow))
         tally[kind] += len(slices(narrow))
     sys.path.insert(0, str(ROOT))
     from model import cabac_writer as writer
     fields = split_nal_units(writer.to_fields(frames["frame_id0"]))
     field_slices = slices(fields)
-    for height, kind in ((4095, "transcoded"), (4096, "dropped")):
+    for height, kind in ((4096, "transcoded"), (4097, "dropped")):
         field_sps = make_nal(0x67, writer.field_sps(1, height)[1:])
         run.units([field_sps] + [unit for unit in fields if nal_type(unit) == 8] + field_slices)
         tally[kind] += len(field_slices)
