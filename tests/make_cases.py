@@ -1304,12 +1304,10 @@ def build_runs(frames, written):
     # A coefficient at the last scan position of every block category, which
     # the significance map infers, in frame and then in field pictures
     run = Run("positions", seed=22, in_gap=10, out_stall=10)
-    last_frame = written["last_frame"]
-    last_field = written["last_field"]
     run.units(get("last_frame"))
     run.units(get("last_field"))
-    reach = {"frame": last_position_reach(last_frame)["frame"],
-             "field": last_position_reach(last_field)["field"]}
+    reach = {"frame": last_position_reach(written["last_frame"])["frame"],
+             "field": last_position_reach(written["last_field"])["field"]}
     run.reach = reach
 
     def check(expected):
@@ -1575,7 +1573,7 @@ def build_runs(frames, written):
     run.units([too_wide])
     picture(3)
 
-    # A frame of 64 by 128 macroblocks, the largest frame of levels 4 to 4.2.
+    # A frame of 64 by 128 macroblocks, the largest frame of levels 4 and 4.1.
     # The last slice of each picture is moved to the end of the frame, so its
     # last macroblock has address 8,191.
     run.units([status_on()])
