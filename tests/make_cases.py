@@ -232,6 +232,7 @@ class Run:
         self.out_stall = out_stall
         self.items = []
         self.check = None
+        self.reach = None
 
     def units(self, units):
         self.items.extend(("nal", unit) for unit in units)
@@ -394,7 +395,8 @@ def render(run, transcode):
 # ============================================================================
 
 def output_nal_order(words):
-    """Status packets that do not follow a slice, and order faults."""
+    """Status packets that follow a unit other than a slice outside a
+    picture's prefix, and order faults."""
     stream = b"".join(word.to_bytes(4, "big") for word in words)
     exceptions = 0
     faults = []
@@ -407,7 +409,9 @@ def output_nal_order(words):
         elif 6 <= kind <= 9 or 14 <= kind <= 18:
             prefix = True
         elif kind == 25 and unit[1:5] == SIGNATURE:
-            if previous not in (1, 5):
+            if prefix:
+                faults.append(f"status packet after type {previous}, ahead of the first slice of a picture")
+            elif previous not in (1, 5):
                 exceptions += 1
         elif kind >= 20 and prefix:
             faults.append(f"type {kind} ahead of the first slice of a picture")
@@ -486,6 +490,10 @@ def frame_streams():
         "--qp", "30", "--bframes", "0", "--output-csp", "i422"])
     streams["frame_too_wide"] = x264("frame_too_wide", 1936, 16, 1, common + [
         "--qp", "40", "--bframes", "0"], noise=1)
+
+    # One row of a 64-macroblock-wide frame, four slices a picture
+    streams["frame_large"] = x264("frame_large", 1024, 16, 2, common + [
+        "--qp", "36", "--bframes", "0", "--ref", "1", "--slice-max-mbs", "16"], noise=2)
 
     # Parameter-set ids: one short stream per id
     for index, identifier in enumerate(list(range(20)) + [15, 31]):
@@ -720,6 +728,13 @@ def coded_slice(sets, unit):
 
 def first_macroblock(sets, unit):
     return coded_slice(sets, unit).macroblocks[0]
+
+
+def encode_last_slice(coded, first_mb):
+    """The slice written again from macroblock address FIRST_MB on."""
+    _, cabac_writer, _, _, _ = model_modules()
+    rbsp = cabac_writer.encode_slice(coded, copy.deepcopy(coded.macroblocks), first_mb)
+    return make_nal(rbsp[0], rbsp[1:])
 
 
 def has_qp_delta(mb):
@@ -971,6 +986,140 @@ def edit_qp_delta(value):
     return edit
 
 
+# Levels of the last-position blocks, small ones between longer codes
+LAST_LEVELS = (1, -1, 2, -3, 1, 6, -1, -15, 1, 40, -2, 300)
+
+
+def last_position_block(length, turn):
+    """A block whose coefficients end at the last scan position: that one
+    alone, the last two, the first and the last, or all of them. One turn in
+    five ends one position earlier instead, where the map ends on a decoded
+    last flag."""
+    block = [0] * length
+    first = LAST_LEVELS[turn % len(LAST_LEVELS)]
+    second = LAST_LEVELS[(turn + 5) % len(LAST_LEVELS)]
+    pattern = turn % 5
+    if pattern == 0:
+        block[-1] = first
+    elif pattern == 1:
+        block[-2:] = [second, first]
+    elif pattern == 2:
+        block[0] = second
+        block[-1] = first
+    elif pattern == 3:
+        block = filled_block(length, turn)
+    else:
+        block[-2] = first
+    return block
+
+
+def edit_last_positions():
+    """Every coded macroblock becomes, in turn, I_16x16 with luma AC, I_NxN
+    with 8x8 and with 4x4 transforms, or an inter macroblock with 4x4 and
+    with 8x8 transforms, with chroma DC and AC. All its blocks come from
+    last_position_block. Inter turns keep the macroblock's own motion, and an
+    intra macroblock stays intra."""
+    from model import mbtypes
+
+    turn = 0
+    count = 0
+
+    def block(length):
+        nonlocal turn
+        turn += 1
+        return last_position_block(length, turn)
+
+    def edit(coded):
+        nonlocal count
+        slice_type = coded.slice_type
+        offset = mbtypes.intra_offset(slice_type)
+        transform_8x8 = coded.params.transform_8x8_mode
+        for mb in coded.macroblocks:
+            if mb.skip:
+                continue
+            count += 1
+            kind = count % 5
+            intra = mb.pcm is not None or mbtypes.intra_type(slice_type, mb.mb_type) is not None
+            if kind >= 3 and intra:
+                kind -= 3
+            if kind == 1 and not transform_8x8:
+                kind = 2
+            mb.pcm = None
+            mb.luma_dc = None
+            mb.luma = None
+            mb.luma8x8 = None
+            mb.transform_8x8 = 0
+            mb.cbp = 47
+            mb.qp_delta = 0
+            if kind < 3:
+                mb.sub_types = None
+                mb.ref_idx = [None, None]
+                mb.mvd = [None, None]
+                mb.chroma_pred = 0
+            if kind == 0:
+                mb.mb_type = offset + mbtypes.i16x16_type(2, 2, 15)
+                mb.intra_modes = None
+                mb.luma_dc = block(16)
+                mb.luma = [block(15) for _ in range(16)]
+            elif kind == 1:
+                mb.mb_type = offset + mbtypes.I_NXN
+                mb.transform_8x8 = 1
+                mb.intra_modes = [(1, None)] * 4
+                mb.luma8x8 = [block(64) for _ in range(4)]
+            elif kind == 2:
+                mb.mb_type = offset + mbtypes.I_NXN
+                mb.intra_modes = [(1, None)] * 16
+                mb.luma = [block(16) for _ in range(16)]
+            else:
+                direct = slice_type == 1 and mb.mb_type == mbtypes.B_DIRECT_16X16
+                mb.transform_8x8 = int(kind == 4 and transform_8x8 and mb.sub_types is None
+                                       and (not direct or coded.params.direct_8x8_inference))
+                if mb.transform_8x8:
+                    mb.luma8x8 = [block(64) for _ in range(4)]
+                else:
+                    mb.luma = [block(16) for _ in range(16)]
+            mb.chroma_dc = [block(4), block(4)]
+            mb.chroma_ac = [[block(15) for _ in range(4)] for _ in range(2)]
+        return coded.macroblocks
+    return edit
+
+
+def last_position_reach(stream):
+    """Coded blocks of each ctxBlockCat in frame and field slices, as the
+    model decodes them: those with a coefficient at the last scan position,
+    which the map infers, and those whose map ends one position earlier."""
+    _, cabac_writer, _, _, _ = model_modules()
+    reach = {}
+    for item in cabac_writer.read_stream(stream):
+        if not isinstance(item, cabac_writer.CodedSlice):
+            continue
+        structure = "field" if item.header.field_pic else "frame"
+        for mb in item.macroblocks:
+            if mb.skip or mb.pcm is not None:
+                continue
+            blocks = []
+            if mb.luma_dc is not None:
+                blocks += [(0, mb.luma_dc)] + [(1, luma) for luma in mb.luma]
+            elif mb.transform_8x8:
+                blocks += [(5, luma) for luma in mb.luma8x8]
+            else:
+                blocks += [(2, luma) for luma in mb.luma]
+            blocks += [(3, chroma) for chroma in mb.chroma_dc]
+            blocks += [(4, chroma) for parts in mb.chroma_ac for chroma in parts]
+            for category, coefficients in blocks:
+                if not any(coefficients):
+                    continue
+                entry = reach.setdefault(structure, {}).setdefault(
+                    f"cat{category}", {"coded": 0, "last": 0, "last_alone": 0, "before_last": 0})
+                entry["coded"] += 1
+                if coefficients[-1]:
+                    entry["last"] += 1
+                    entry["last_alone"] += int(not any(coefficients[:-1]))
+                elif coefficients[-2]:
+                    entry["before_last"] += 1
+    return reach
+
+
 def written_streams(frames):
     sys.path.insert(0, str(ROOT))
     from model import cabac_writer as writer
@@ -989,6 +1138,9 @@ def written_streams(frames):
         "--qp", "30", "--chroma-qp-offset", "-12", "--bframes", "1", "--ref", "1"], noise=4, speed=2)
     sources["short_source"] = x264("short_source", 64, 48, 8, common + [
         "--qp", "30", "--bframes", "0", "--ref", "1", "--weightp", "0"], noise=4, speed=2)
+    sources["last_source"] = x264("last_source", 64, 32, 5, common + [
+        "--qp", "26", "--bframes", "1", "--ref", "1", "--b-pyramid", "none", "--weightp", "0"],
+        noise=6, speed=4)
 
     streams = {}
     streams["field_ipb"] = writer.to_fields(sources["field_source"])
@@ -1006,6 +1158,8 @@ def written_streams(frames):
     streams["motion"] = writer.reencode(sources["edit_source"], edit_motion)
     streams["escapes"] = writer.reencode(sources["worst8_source"], edit_escapes)
     streams["short"] = writer.reencode(sources["short_source"], edit_single_skips)
+    streams["last_frame"] = writer.reencode(sources["last_source"], edit_last_positions())
+    streams["last_field"] = writer.to_fields(streams["last_frame"])
 
     # Slices that the transcoder must close early
     with writer.limits_lifted():
@@ -1147,6 +1301,26 @@ def build_runs(frames, written):
     run.units(get("escapes"))
     runs.append(run)
 
+    # A coefficient at the last scan position of every block category, which
+    # the significance map infers, in frame and then in field pictures
+    run = Run("positions", seed=22, in_gap=10, out_stall=10)
+    run.units(get("last_frame"))
+    run.units(get("last_field"))
+    reach = {"frame": last_position_reach(written["last_frame"])["frame"],
+             "field": last_position_reach(written["last_field"])["field"]}
+    run.reach = reach
+
+    def check(expected):
+        for structure, categories in reach.items():
+            for category in ("cat0", "cat1", "cat2", "cat3", "cat4", "cat5"):
+                entry = categories.get(category, {})
+                if not entry.get("last") or not entry.get("before_last"):
+                    sys.exit(f"positions: {structure} {category} reaches {entry}, "
+                             "which misses the last or the one before it")
+
+    run.check = check
+    runs.append(run)
+
     # Slices of one skipped macroblock at full rate. The first P picture
     # fills a context store, so every timed slice start hits one.
     run = Run("short", seed=20)
@@ -1195,6 +1369,29 @@ def build_runs(frames, written):
     for pattern in (b"\x00\x00\x01", b"\x00\x00\x00"):
         run.units([overwrite(base_pictures[0][1], 0.6, pattern)])
         run.units(base_pictures[2])
+
+    # Every picture opens with an access unit delimiter, which starts its
+    # access unit. A dropped first slice, cut two bytes into its data or naming
+    # a PPS never sent, must leave no status packet between the delimiter and
+    # the intact second slice.
+    delimited = get("frame_ipb")
+    delimited_sets = parameter_sets(delimited)
+    access_units = []
+    for unit in delimited:
+        if nal_type(unit) == 9 or not access_units:
+            access_units.append([])
+        access_units[-1].append(unit)
+    for number, access_unit in enumerate(access_units):
+        first = next(index for index, unit in enumerate(access_unit) if nal_type(unit) in (1, 5))
+        assert nal_type(access_unit[0]) == 9 and len(slices(access_unit)) == 2
+        if number in (1, 3, 5):
+            rbsp, header = slice_header(delimited_sets, access_unit[first])
+            cut_unit = make_nal(rbsp[0], rbsp[1:(header.end + 7) // 8 + 2])
+            assert complete_macroblocks(delimited_sets, cut_unit) == 0
+            access_unit[first] = cut_unit
+        elif number == 4:
+            access_unit[first] = rewrite_fields(access_unit[first], 3, {2: 15})
+        run.units(access_unit)
     runs.append(run)
 
     # Foreign units of types 24 and 25 and the NAL order on the output
@@ -1330,7 +1527,7 @@ def build_runs(frames, written):
     base = get("frame_slices")
     base_sets = parameter_sets(base)
     base_pictures = pictures(base)
-    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0, "exceptions": 0}
+    tally = {"transcoded": 0, "dropped": 0, "truncated": 0, "config": 0}
 
     def picture(number, index=None, replacement=None, outcome=None):
         units = list(base_pictures[number])
@@ -1376,11 +1573,23 @@ def build_runs(frames, written):
     run.units([too_wide])
     picture(3)
 
-    # Frames of 8,192 and 8,193 macroblocks, one macroblock wide, as frames
-    # and as fields. A dropped slice here follows a parameter set or a slice
-    # of its own picture on the output, so none is an insertion point.
+    # A frame of 64 by 128 macroblocks, the largest frame of levels 4 and 4.1.
+    # The last slice of each picture is moved to the end of the frame, so its
+    # last macroblock has address 8,191.
     run.units([status_on()])
     tally["config"] += 1
+    large = get("frame_large")
+    large_sets = [rewrite_frame_height(parameter_sets(large)[0], 128), parameter_sets(large)[1]]
+    run.units(large_sets)
+    for units in pictures(large):
+        assert len(units) > 1
+        last = coded_slice(large_sets, units[-1])
+        moved = encode_last_slice(last, 64 * 128 - len(last.macroblocks))
+        run.units(units[:-1] + [moved])
+        tally["transcoded"] += len(units)
+
+    # Frames of 8,192 and 8,193 macroblocks, one macroblock wide, and fields
+    # of 8,192 and 8,194
     narrow = get("frame_id1")
     narrow_sps, narrow_pps = parameter_sets(narrow)
     for height, kind in ((8192, "transcoded"), (8193, "dropped")):
@@ -1402,8 +1611,6 @@ def build_runs(frames, written):
         counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
                    "truncated": final[3], "config": final[4]}
         wanted = dict(tally, forwarded=0)
-        exceptions, _ = output_nal_order(expected)
-        counted["exceptions"] = exceptions
         stream = b"".join(word.to_bytes(4, "big") for word in expected)
         forwarded = [unit for unit in split_nal_units(stream) if nal_type(unit) == 24]
         if counted != wanted or forwarded != [too_wide]:
@@ -1486,6 +1693,14 @@ def main():
         if run.check is not None:
             run.check(expected)
         summary[run.name] = write_run(run, script, expected, bins)
+        if run.reach is not None:
+            summary[run.name]["last_position_blocks"] = run.reach
+            for structure, categories in run.reach.items():
+                for category, entry in sorted(categories.items()):
+                    print(f"{run.name}: {structure} {category}: {entry['coded']} coded blocks, "
+                          f"{entry['last']} end at the last position "
+                          f"({entry['last_alone']} with no other coefficient), "
+                          f"{entry['before_last']} one before it")
     summary_path.write_text(json.dumps(summary, indent=2) + "\n")
 
 
