@@ -196,8 +196,10 @@ and the three limits at their boundaries held and are not listed.
        errors run, model tests
        ``test_dropped_first_slice_after_delimiter_gets_no_status``,
        ``test_dropped_first_slice_after_a_slice_is_an_insertion_point`` and
-       ``test_no_status_while_every_slice_since_reset_is_dropped``; directed
-       delimiter case (to be added)
+       ``test_no_status_while_every_slice_since_reset_is_dropped``; errors
+       run, pictures after a delimiter whose first slice is cut two bytes
+       into its data or names a PPS never sent, which failed the order
+       check on the earlier RTL and passes on the fix
    * - DR-16
      - A slice of one macroblock with end_of_slice_flag 1 commits its
        SLICE_END together with that macroblock. With a header of
@@ -231,8 +233,11 @@ and the three limits at their boundaries held and are not listed.
      - limits run (frames and fields of 8,192 and 8,193 macroblocks),
        model tests ``test_frame_size_limit`` and
        ``test_largest_frames_are_transcoded`` (64 by 128, 1 by 8,192 and
-       120 by 68 frames, slices at their last macroblock); directed
-       64 by 128 and 120 by 68 case (to be added)
+       120 by 68 frames, slices at their last macroblock); limits run, a
+       64 by 128 frame whose last slice ends at address 8,191 and 120 by
+       68 slices from 8,071 and 8,072, of which the one at 8,072 failed
+       on the earlier RTL (output word 351 of a run of that case alone)
+       and passes on the fix
    * - DR-18
      - A slice closed before its first macroblock ends with a SLICE_END
        whose commit is blocked. The specification (section 3.2) still

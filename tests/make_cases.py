@@ -1573,6 +1573,25 @@ def build_runs(frames, written):
     run.units([too_wide])
     picture(3)
 
+    # A 1080p frame of 120 by 68 macroblocks. A slice that starts at
+    # macroblock 8,072 or later has the end of its first row past 8,191,
+    # and one at 8,071 does not. Each is the tail of a slice of the wide
+    # stream written again from that address, the P picture's at 8,071 and
+    # the IDR picture's at 8,072, so that each is a picture of its own.
+    wide = get("frame_wide")
+    wide_sets = [rewrite_frame_height(parameter_sets(wide)[0], 68), parameter_sets(wide)[1]]
+    run.units(wide_sets)
+    wide_pictures = pictures(wide)
+    run.units(wide_pictures[0])
+    tally["transcoded"] += len(wide_pictures[0])
+    _, cabac_writer, _, _, _ = model_modules()
+    for first_mb, number in ((8071, 1), (8072, 0)):
+        tail = coded_slice(wide_sets, wide_pictures[number][-1])
+        macroblocks = copy.deepcopy(tail.macroblocks[first_mb - 120 * 68:])
+        rbsp = cabac_writer.encode_slice(tail, macroblocks, first_mb)
+        run.units([make_nal(rbsp[0], rbsp[1:])])
+        tally["transcoded"] += 1
+
     # A frame of 64 by 128 macroblocks, the largest frame of levels 4 and 4.1.
     # The last slice of each picture is moved to the end of the frame, so its
     # last macroblock has address 8,191.
