@@ -1679,7 +1679,8 @@ NAL unit order of every output. Its runs are listed below.
        121-macroblock-wide slices, forwarded CAVLC slices, start-code
        bursts inside a slice and headers that cannot be parsed, each
        followed by a picture that must come out bit-exact, with status
-       packets on
+       packets on, and pictures after an access unit delimiter whose first
+       slice is cut inside its first macroblock
    * - foreign
      - type-24 and type-25 units with and without the signature, with
        invalid lengths, a PPS header turned into type 24 by one bit, types
@@ -1696,6 +1697,18 @@ NAL unit order of every output. Its runs are listed below.
      - status on and off, intervals of 0, 3 and 256, a counter clear, an
        invalid packet, a packet longer than its unit followed by a CTRL
        write, and an unknown address
+   * - limits
+     - each limit of section 1.3 on both sides of its boundary (slice
+       header length, configuration payload, frame size of 8,192
+       macroblocks as frames and fields), slices closed before their first
+       complete macroblock, a 64 by 128 frame whose last slice ends at
+       address 8,191, and 120 by 68 slices starting at macroblocks 8,071
+       and 8,072
+   * - positions
+     - frame and field pictures from the model's CABAC writer in which
+       blocks of every category end at their last scan position, so that
+       the last coefficient is inferred, and one block in five ends one
+       position earlier
    * - short
      - P pictures cut into slices of one skipped macroblock, timed with the
        output never stalled against the bound of section 5, printing
