@@ -20,6 +20,8 @@ module hibbing_etr_tb;
   localparam logic [3:0] CMD_MEASURE  = 4'h5;
   localparam logic [3:0] CMD_SLICES   = 4'h6;
   localparam logic [3:0] CMD_WINDOW   = 4'h7;
+  localparam logic [3:0] CMD_FILL     = 4'h8;
+  localparam logic [3:0] CMD_SHAPE    = 4'h9;
 
   localparam int         SCRIPT_SIZE  = 1 << 16;
   localparam int         EXPECT_SIZE  = 1 << 16;
@@ -27,6 +29,14 @@ module hibbing_etr_tb;
   localparam longint     STALL_LIMIT  = 20000;
   localparam int         DRAIN_CYCLES = 400;
   localparam int         REPORT_LIMIT = 8;
+
+  // Input buffer depth of the specification, and the link cycles with
+  // in_ready low after which a fill counts as stalled
+  localparam int         INPUT_BUFFER_WORDS = 512;
+  localparam int         FILL_QUIET         = 256;
+
+  // Chance of withdrawing a word offered but not yet taken, in percent
+  localparam int         WITHDRAW_PERCENT   = 25;
 
   // Slice-start bound of the specification, in core cycles a slice
   localparam int         SLICE_CYCLE_LIMIT = 180;
@@ -107,6 +117,11 @@ module hibbing_etr_tb;
   bit          out_forced = 0;
   bit          garbage_while_blocked = 0;
   int          garbage_offered = 0;
+  bit          withdraw_while_offered = 0;
+  int          words_withdrawn = 0;
+  bit          fill_armed = 0;
+  int          fill_start = 0;
+  int          fill_quiet = 0;
   bit          held_valid = 0;
   logic [31:0] held_data = '0;
   logic [31:0] in_random = 32'h1;
@@ -175,6 +190,24 @@ module hibbing_etr_tb;
   always @(posedge link_clk) link_edges = link_edges + 1;
 
   // ==========================================================================
+  // Link port registers
+  // ==========================================================================
+
+  // in_ready, out_valid and out_data come from link-domain flip-flops, which
+  // change only on a rising link edge or when link_rst_n falls. The bench
+  // drives in_valid, in_data and out_ready at falling edges and the resets
+  // between edges, so a change at any other time is a path from an input.
+  realtime last_link_rise = 0.0;
+
+  always @(posedge link_clk) last_link_rise = $realtime;
+
+  always @(in_ready or out_valid or out_data) begin
+    if (checks_armed && link_rst_n && $realtime != last_link_rise)
+      fail($sformatf("in_ready %b, out_valid %b or out_data %08h changed between rising link_clk edges",
+                     in_ready, out_valid, out_data));
+  end
+
+  // ==========================================================================
   // Port holding during reset and output side
   // ==========================================================================
 
@@ -201,9 +234,15 @@ module hibbing_etr_tb;
   int  core_reset_age = 0;
   bit  bridge_window = 0;
   int  words_in_window = 0;
+  int  words_at_edge = 0;
   logic [31:0] window_expected [WINDOW_SIZE];
   int  window_count = 0;
   int  window_index = 0;
+
+  // Set for the falling edge ahead of a link reset asserted on a rising edge.
+  // The word then offered may or may not be taken, and must be a whole word
+  // from before the reset, the first of the window words.
+  bit  edge_offer = 0;
 
   always @(negedge link_clk) begin
     link_cycles <= link_cycles + 1;
@@ -218,7 +257,9 @@ module hibbing_etr_tb;
 
     // Nothing is taken before the first reset has reached the design, since
     // a netlist can start with out_valid high
-    if (out_frozen || !checks_armed)
+    if (edge_offer)
+      out_ready = 1'b1;
+    else if (out_frozen || !checks_armed)
       out_ready = 1'b0;
     else if (out_forced || reset_active)
       out_ready = 1'b1;
@@ -238,15 +279,20 @@ module hibbing_etr_tb;
     held_valid = out_valid && !out_ready && core_rst_n && link_rst_n;
     held_data = out_data;
 
-    if (out_valid && out_ready && bridge_window) begin
+    if (edge_offer && !out_valid)
+      fail("no output word offered at the rising edge of a link reset");
+    if (out_valid && out_ready && (bridge_window || edge_offer)) begin
       if (window_index >= window_count)
-        fail($sformatf("output word %08h in the first link cycles of a core reset is not a word from before it",
-                       out_data));
+        fail($sformatf("output word %08h in the first link cycles of a %s reset is not a word from before it",
+                       out_data, edge_offer ? "link" : "core"));
       else if (out_data !== window_expected[window_index])
-        fail($sformatf("output word %08h in the first link cycles of a core reset, expected %08h", out_data,
-                       window_expected[window_index]));
+        fail($sformatf("output word %08h in the first link cycles of a %s reset, expected %08h", out_data,
+                       edge_offer ? "link" : "core", window_expected[window_index]));
       window_index++;
-      words_in_window++;
+      if (edge_offer)
+        words_at_edge++;
+      else
+        words_in_window++;
     end else if (out_valid && out_ready) begin
       out_progress = link_cycles;
       last_out_cycle = core_cycles;
@@ -396,6 +442,8 @@ module hibbing_etr_tb;
   // Returns early when a scripted reset hits; the word then counts as lost
   // and stays offered during the reset. In garbage mode a random word is
   // offered instead while in_ready is low, which the design must not take.
+  // In withdraw mode a word already offered is withdrawn now and then, with
+  // random data, and offered again later.
   task automatic send_word (input logic [31:0] word);
     bit offered;
     offered = 0;
@@ -405,6 +453,11 @@ module hibbing_etr_tb;
         break;
       if (!offered && !first_after_release && draw(in_random, in_gap_percent)) begin
         idle_input();
+        continue;
+      end
+      if (offered && withdraw_while_offered && !first_after_release && draw(in_random, WITHDRAW_PERCENT)) begin
+        idle_input();
+        words_withdrawn++;
         continue;
       end
       offered = 1;
@@ -462,6 +515,11 @@ module hibbing_etr_tb;
   task automatic wait_output (input int count);
     if (in_valid)
       end_input();
+    if (fill_armed) begin
+      fail("the input ended before in_ready stayed low with the output held");
+      fill_armed = 0;
+      out_frozen = 0;
+    end
     while (words_out < count)
       @(negedge link_clk);
     if (measure_running && measure_slices > 0) begin
@@ -488,10 +546,72 @@ module hibbing_etr_tb;
     end
   endtask
 
+  // Two resets in one sequence, and a link reset asserted on a rising edge,
+  // timed in link cycles unless stated.
+  //   nested  the first domain is asserted, the other GAP_A cycles later, the
+  //           first released GAP_B cycles after that and the other LENGTH
+  //           cycles after the first
+  //   second  a pulse of the first domain, then GAP_A cycles after its
+  //           release, before the ports reopen, a pulse of the domain in
+  //           SECOND_CORE, GAP_B cycles of its own clock long. The script
+  //           resumes after the first release, so the next word is offered
+  //           from then on, and the opening edge counts from the second.
+  //   edge    link_rst_n falls at the rising edge that follows a falling edge
+  //           with out_ready high
+  localparam int SHAPE_PLAIN  = 0;
+  localparam int SHAPE_NESTED = 1;
+  localparam int SHAPE_SECOND = 2;
+  localparam int SHAPE_EDGE   = 3;
+
+  // Shape argument: 3:0 shape, bit 4 SECOND_CORE, 15:8 GAP_A, 23:16 GAP_B
+  logic [31:0] reset_shape = '0;
+
+  task automatic set_reset (input bit core, input bit value);
+    if (core)
+      core_rst_n = value;
+    else
+      link_rst_n = value;
+  endtask
+
+  task automatic nested_reset (input bit core, input int gap_a, input int gap_b, input int length);
+    @(posedge link_clk);
+    #3.1;
+    reset_active = 1;
+    out_frozen = 0;
+    set_reset(core, 1'b0);
+    repeat (gap_a) @(posedge link_clk);
+    #3.1;
+    set_reset(!core, 1'b0);
+    repeat (gap_b) @(posedge link_clk);
+    #1.3;
+    set_reset(core, 1'b1);
+    repeat (length) @(posedge link_clk);
+    #1.3;
+    set_reset(!core, 1'b1);
+    reset_active = 0;
+  endtask
+
+  task automatic edge_reset (input int length);
+    @(posedge link_clk);
+    #1.0;
+    edge_offer = 1;
+    @(posedge link_clk);
+    link_rst_n = 1'b0;
+    reset_active = 1;
+    out_frozen = 0;
+    edge_offer = 0;
+    repeat (length) @(posedge link_clk);
+    @(posedge link_clk);
+    #1.3;
+    link_rst_n = 1'b1;
+    reset_active = 0;
+  endtask
+
   // Argument: bit 31 core, bit 30 both domains, 29:16 delay in link cycles,
   // 15:0 length in cycles of the reset domain
-  bit reset_core_last = 0;
-  bit reset_both = 0;
+  bit    reset_core_last = 0;
+  bit    reset_both = 0;
+  string reset_label;
   int segment_start = 0;
 
   task automatic scripted_reset (input logic [31:0] argument);
@@ -499,20 +619,57 @@ module hibbing_etr_tb;
     bit both;
     int delay;
     int length;
+    int shape;
+    bit second_core;
+    int gap_a;
+    int gap_b;
     core = argument[31];
     both = argument[30];
     delay = int'(argument[29:16]);
     length = int'(argument[15:0]);
+    shape = int'(reset_shape[3:0]);
+    second_core = reset_shape[4];
+    gap_a = int'(reset_shape[15:8]);
+    gap_b = int'(reset_shape[23:16]);
+    reset_shape = '0;
     reset_armed = 1;
-    reset_core_last = core || both;
     reset_both = both;
+    case (shape)
+      SHAPE_NESTED: begin
+        reset_core_last = !core;
+        reset_label = core ? "core then link" : "link then core";
+      end
+      SHAPE_SECOND: begin
+        reset_core_last = core;
+        reset_label = $sformatf("%s then %s before reopening", core ? "core" : "link",
+                                second_core ? "core" : "link");
+      end
+      SHAPE_EDGE: begin
+        reset_core_last = 0;
+        reset_label = "link on a rising edge";
+      end
+      default: begin
+        reset_core_last = core || both;
+        reset_label = both ? "both" : core ? "core" : "link";
+      end
+    endcase
     segment_start = words_in;
     fork
       begin
         repeat (delay) @(posedge link_clk);
         reset_hit = 1;
-        pulse_reset(core, both, length);
+        case (shape)
+          SHAPE_NESTED: nested_reset(core, gap_a, gap_b, length);
+          SHAPE_EDGE:   edge_reset(length);
+          default:      pulse_reset(core, both, length);
+        endcase
         reset_done = 1;
+        if (shape == SHAPE_SECOND) begin
+          repeat (gap_a) @(posedge link_clk);
+          pulse_reset(second_core, 0, gap_b);
+          release_edge = link_edges;
+          release_core = second_core;
+        end
       end
     join_none
   endtask
@@ -521,8 +678,8 @@ module hibbing_etr_tb;
   // next word is offered in the first link cycle after the release.
   task automatic finish_reset (input bit skip);
     wait (reset_hit);
-    $display("%s reset: %0d words of the interrupted segment taken, output held",
-             reset_both ? "both" : reset_core_last ? "core" : "link", words_in - segment_start);
+    $display("%s reset: %0d words of the interrupted segment taken, output held", reset_label,
+             words_in - segment_start);
     wait (reset_done);
     reset_armed = 0;
     reset_hit = 0;
@@ -554,7 +711,15 @@ module hibbing_etr_tb;
           out_stall_percent = int'(argument[15:8]);
           out_frozen = argument[16];
           garbage_while_blocked = argument[17];
+          withdraw_while_offered = argument[18];
         end
+        CMD_FILL: begin
+          fill_armed = 1;
+          fill_start = words_in;
+          fill_quiet = 0;
+          out_frozen = 1;
+        end
+        CMD_SHAPE: reset_shape = argument;
         CMD_RESET: begin
           window_count = 0;
           window_index = 0;
@@ -586,6 +751,29 @@ module hibbing_etr_tb;
     if (in_valid)
       end_input();
   endtask
+
+  // ==========================================================================
+  // Input buffer fill
+  // ==========================================================================
+
+  // With the output held and a word offered in every cycle, the core stalls
+  // and in_ready stays low once the input buffer is full. Every word of the
+  // buffer must have been taken by then, since it was empty when the fill
+  // began and the core may only have read more.
+  always @(negedge link_clk) begin
+    if (fill_armed && core_rst_n && link_rst_n) begin
+      fill_quiet = in_ready ? 0 : fill_quiet + 1;
+      if (fill_quiet >= FILL_QUIET) begin
+        fill_armed = 0;
+        out_frozen = 0;
+        $display("input buffer fill: %0d words taken before in_ready stayed low, buffer of %0d words",
+                 words_in - fill_start, INPUT_BUFFER_WORDS);
+        if (words_in - fill_start < INPUT_BUFFER_WORDS)
+          fail($sformatf("in_ready stayed low after %0d words with the output held, buffer of %0d words",
+                         words_in - fill_start, INPUT_BUFFER_WORDS));
+      end
+    end
+  end
 
   // ==========================================================================
   // Watchdog
@@ -678,6 +866,10 @@ module hibbing_etr_tb;
              status_in_prefix);
     if (garbage_offered > 0)
       $display("random words offered while in_ready was low: %0d", garbage_offered);
+    if (words_withdrawn > 0)
+      $display("words withdrawn before they were taken: %0d", words_withdrawn);
+    if (words_at_edge > 0)
+      $display("output words offered at the rising edge of a link reset: %0d", words_at_edge);
     if (words_in_window > 0)
       $display("output words given in the first link cycles of a core reset: %0d", words_in_window);
     if (first_in_cycle >= 0 && last_out_cycle >= first_in_cycle)

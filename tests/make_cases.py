@@ -203,12 +203,13 @@ CTRL = 0x00
 STATUS_INTERVAL = 0x01
 
 
-def config_packet(entries, length=None, header=0x18):
-    """Type-24 configuration packet with entries of (address, value)."""
-    payload = b"".join(bytes([address, 0]) + value.to_bytes(2, "big") for address, value in entries)
+def config_packet(entries, length=None, header=0x18, reserved=0, trailing=True):
+    """Type-24 configuration packet with entries of (address, value). Without
+    TRAILING the RBSP ends with the last entry."""
+    payload = b"".join(bytes([address, reserved]) + value.to_bytes(2, "big") for address, value in entries)
     if length is None:
         length = len(payload)
-    return make_nal(header, SIGNATURE + length.to_bytes(2, "big") + payload + b"\x80")
+    return make_nal(header, SIGNATURE + length.to_bytes(2, "big") + payload + (b"\x80" if trailing else b""))
 
 
 # ============================================================================
@@ -216,7 +217,10 @@ def config_packet(entries, length=None, header=0x18):
 # ============================================================================
 
 # Script commands of the bench
-DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES, WINDOW = range(8)
+DATA, WAIT, RATE, RESET, RESUME, MEASURE, SLICES, WINDOW, FILL, SHAPE = range(10)
+
+# Reset shapes of the bench
+PLAIN, NESTED, SECOND, EDGE = range(4)
 
 # Output words that a core reset can still let out, at most
 WINDOW_WORDS = 4
@@ -240,13 +244,25 @@ class Run:
     def sync(self):
         self.items.append(("sync", None))
 
-    def rate(self, in_gap, out_stall, frozen=False, garbage=False, sync=True):
+    def rate(self, in_gap, out_stall, frozen=False, garbage=False, withdraw=False, sync=True):
         """Input gaps and output stalls in percent. With GARBAGE a random word
-        is offered instead of the next one while in_ready is low. Without SYNC
-        the change follows the last word fed, and the output is not awaited."""
+        is offered instead of the next one while in_ready is low, and with
+        WITHDRAW a word offered but not taken is withdrawn now and then.
+        Without SYNC the change follows the last whole word fed, and the
+        output is not awaited."""
         if sync:
             self.sync()
-        self.items.append(("rate", (in_gap, out_stall, frozen, garbage)))
+        self.items.append(("rate", (in_gap, out_stall, frozen, garbage, withdraw)))
+
+    def fill(self):
+        """Holds the output until in_ready stays low, after the output is drained."""
+        self.sync()
+        self.items.append(("fill", None))
+
+    def discarded(self, data):
+        """Bytes after a reset that the front end discards up to the next
+        start code, so the model never sees them."""
+        self.items.append(("discarded", data))
 
     def raw(self, data):
         """Bytes outside any NAL unit."""
@@ -261,10 +277,18 @@ class Run:
         self.sync()
         self.items.append(("slices", count))
 
-    def reset(self, core, delay, length, lost_units, both=False):
-        """Reset of one domain, or of both, while LOST_UNITS are being fed with the output held."""
+    def reset(self, core, delay, length, lost_units, both=False, shape=PLAIN, gap_a=0, gap_b=0,
+              second_core=False):
+        """Reset of one domain, or of both, while LOST_UNITS are being fed with
+        the output held. A NESTED shape asserts the other domain while CORE's
+        is held, and a SECOND shape follows with a pulse of SECOND_CORE's
+        domain before the ports reopen. An EDGE shape is a link reset asserted
+        on a rising edge."""
         self.sync()
-        self.items.append(("reset", (core or both, both, delay, length)))
+        clears = core or both or shape == NESTED or (shape == SECOND and second_core)
+        window = shape == EDGE or (core and not both)
+        argument = shape | int(second_core) << 4 | gap_a << 8 | gap_b << 16
+        self.items.append(("reset", (core and shape != EDGE, both, delay, length, argument, clears, window)))
         self.items.extend(("lost", unit) for unit in lost_units)
         self.items.append(("resume", None))
 
@@ -334,9 +358,21 @@ def render(run, transcode):
             pending.extend(value)
             survivors.extend(value)
             start_open = False
+        elif kind == "discarded":
+            fed = True
+            pending.extend(value)
+            start_open = False
         elif kind == "rate":
-            in_gap, out_stall, frozen, garbage = value
-            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16 | int(garbage) << 17))
+            in_gap, out_stall, frozen, garbage, withdraw = value
+            whole = len(pending) - len(pending) % 4
+            tail = pending[whole:]
+            del pending[whole:]
+            flush()
+            pending.extend(tail)
+            script.append((RATE, in_gap | out_stall << 8 | int(frozen) << 16 | int(garbage) << 17
+                           | int(withdraw) << 18))
+        elif kind == "fill":
+            script.append((FILL, 0))
         elif kind == "measure":
             _, bins = evaluate()
             measure_at = (len(script), bins)
@@ -344,11 +380,13 @@ def render(run, transcode):
         elif kind == "slices":
             script.append((SLICES, value))
         elif kind == "reset":
-            core, both, delay, length = value
+            first_core, both, delay, length, shape, core, window = value
             assert delay < 1 << 14 and length < 1 << 16
-            script.append((RESET, int(core and not both) << 31 | int(both) << 30 | delay << 16 | length))
+            if shape:
+                script.append((SHAPE, shape))
+            script.append((RESET, int(first_core and not both) << 31 | int(both) << 30 | delay << 16 | length))
             lost_bytes = bytearray()
-            window_at = len(script) if core and not both else None
+            window_at = len(script) if window else None
             if window_at is not None:
                 script.extend((WINDOW, 0) for _ in range(WINDOW_WORDS))
         elif kind == "resume":
@@ -1288,7 +1326,7 @@ def build_runs(frames, written):
 
     # Sparse and worst-case macroblock records, I_PCM, extreme mvd and levels
     run = Run("records", seed=14, in_gap=10, out_stall=30)
-    run.rate(10, 30, garbage=True)
+    run.rate(10, 30, garbage=True, withdraw=True)
     worst = get("worst_inter")
     run.units(parameter_sets(worst) + [unit for unit in slices(worst) if slice_type(unit) != 2])
     worst = get("worst_intra")
@@ -1412,6 +1450,15 @@ def build_runs(frames, written):
     run.units(foreign_units(parameter_sets(base)[1])[2:])
     run.units(parameter_sets(base) + base_pictures[0] + base_pictures[1])
 
+    # Five or more zero bytes ahead of a start code, at every byte of a word
+    zero_runs = (5, 6, 7, 8, 9, 12, 67)
+    targets = foreign_units(parameter_sets(base)[1])[1:4]
+    targets += [base_pictures[2][0], make_nal(0x0C, b"\xff" * 6 + b"\x80"), parameter_sets(base)[1],
+                base_pictures[0][0]]
+    for zeros, unit in zip(zero_runs, targets):
+        run.raw(bytes(zeros - 3))
+        run.units([unit])
+
     # A forwarded unit whose RBSP ends in 0x00 leaves with 0x03 appended, and
     # cabac_zero_word is removed from a transcoded slice
     run.units([make_nal(0x0C, b"\xff" * 5 + b"\x80\x00\x00")])
@@ -1462,11 +1509,16 @@ def build_runs(frames, written):
     base_sets = parameter_sets(base)
     base_pictures = pictures(base)
     traffic = sei + slices(base) + slices(get("frame_ipb"))
+
+    # The rest of an interrupted unit, fed after the release ahead of the next
+    # start code. Its first byte would make a forwarded filler unit.
+    rest = bytes([0x0C]) + bytes(byte % 255 + 1 for byte in random_bytes(45, 7))
     run.units(base_sets + base_pictures[0] + base_pictures[1])
     for core, delay in ((False, 300), (True, 700), (False, 40), (True, 25)):
         run.rate(0, 0, frozen=True)
         run.reset(core, delay, 8, traffic)
         run.rate(20, 20)
+        run.discarded(rest)
         if core:
             run.units(base_pictures[2])
             run.units([status_on()])
@@ -1475,18 +1527,18 @@ def build_runs(frames, written):
             run.units([status_on(clear=True)] if delay < 100 else [])
             run.units(base_pictures[2] + base_pictures[3])
 
-    # A link reset alone keeps configuration and counters. The lost traffic
-    # holds no slice and no configuration packet, so no counter can move, and
-    # an even number of slices since the CTRL write leaves the interval count
-    # at 0 when the reset hits.
+    # A link reset alone keeps configuration, counters and the interval
+    # count. The lost traffic holds no slice and no configuration packet, so
+    # none of them can move. Nine slices since the CTRL write leave the count
+    # at 1 when the reset hits, so status follows the first slice after it.
     filler = [make_nal(0x0C, b"\xff" * 1200 + b"\x80") for _ in range(10)]
     quiet = sei + filler + sei
     run.units([status_on(2)])
-    run.units(base_pictures[0] + base_pictures[1])
+    run.units(base_pictures[0] + base_pictures[1] + base_pictures[2][:1])
     run.rate(0, 0, frozen=True)
     run.reset(False, 800, 8, quiet)
     run.rate(20, 20)
-    run.units(base_pictures[2] + base_pictures[3])
+    run.units(base_pictures[2][1:] + base_pictures[3])
 
     # A core reset alone returns status_enable to 0 and STATUS_INTERVAL to 1.
     # No status packet is expected until CTRL is written again, and then one
@@ -1517,6 +1569,38 @@ def build_runs(frames, written):
     run.rate(20, 20)
     run.units([config_packet([(CTRL, 3)])])
     run.units(base_pictures[2] + base_pictures[3])
+
+    # One domain asserted while the other is held, in both orders, and a
+    # second reset before the ports reopen. Each sequence with a core reset
+    # clears everything, which the dropped slices of the picture after it
+    # show. The link resets lose filler and SEI alone, so nothing is counted.
+    short_traffic = []
+    while sum(len(unit) for unit in short_traffic) < 4 * 600:
+        short_traffic.append(traffic[len(short_traffic)])
+    sequences = (
+        dict(core=False, delay=150, length=8, shape=NESTED, gap_a=4, gap_b=6),
+        dict(core=True, delay=150, length=4, shape=NESTED, gap_a=6, gap_b=6),
+        dict(core=False, delay=150, length=8, shape=SECOND, gap_a=10, gap_b=8, second_core=True),
+        dict(core=False, delay=150, length=8, shape=SECOND, gap_a=8, gap_b=8),
+    )
+    for sequence in sequences:
+        clears = sequence["shape"] == NESTED or sequence.get("second_core", False)
+        run.rate(0, 0, frozen=True)
+        run.reset(lost_units=short_traffic if clears else quiet[:4], **sequence)
+        run.rate(20, 20)
+        if clears:
+            run.units(base_pictures[1])
+            run.units([status_on()])
+            run.units(base_sets + base_pictures[0])
+        else:
+            run.units(base_pictures[1])
+
+    # A link reset asserted on the rising edge at which the first word of the
+    # held output is offered
+    run.rate(0, 0, frozen=True)
+    run.reset(False, 300, 8, quiet[:4], shape=EDGE)
+    run.rate(20, 20)
+    run.units(base_pictures[2])
     runs.append(run)
 
     # Limits of the specification, each on both sides of its boundary. The
@@ -1622,7 +1706,7 @@ def build_runs(frames, written):
 
     # Configuration and status under back-pressure
     run = Run("config", seed=19, in_gap=30, out_stall=75)
-    run.rate(30, 75, garbage=True)
+    run.rate(30, 75, garbage=True, withdraw=True)
     base = get("frame_cqm")
     base_pictures = pictures(base)
     run.units([status_on()])
@@ -1660,6 +1744,54 @@ def build_runs(frames, written):
     run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
     run.units([config_packet([(CTRL, 1)])])
     run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+
+    # An interval lowered to 2 alone after three slices of 4 has been passed,
+    # so status follows the next slice. Interval 65535 gives no status for
+    # three slices, which then pass a lowered interval of 3.
+    run.units([config_packet([(CTRL, 1), (STATUS_INTERVAL, 4)])])
+    run.units(base_pictures[0] + base_pictures[1] + base_pictures[2])
+    run.units([config_packet([(STATUS_INTERVAL, 2)])])
+    run.units(base_pictures[0])
+    run.units([config_packet([(STATUS_INTERVAL, 0xFFFF)])])
+    run.units(base_pictures[1] + base_pictures[2] + base_pictures[0])
+    run.units([config_packet([(STATUS_INTERVAL, 3)])])
+    run.units(base_pictures[1])
+
+    # A counter clear stays when a later entry of its packet writes CTRL
+    # without it
+    run.units([config_packet([(STATUS_INTERVAL, 1)])])
+    run.units([config_packet([(CTRL, 3), (CTRL, 1)])])
+    run.units(base_pictures[2])
+
+    # A packet of length 0 is counted. Units that end before or inside the
+    # length field are forwarded. Entries that end at the last RBSP byte, a
+    # nonzero reserved byte, and CTRL bits 15 to 2 take effect as usual.
+    run.units([config_packet([]), make_nal(0x18, SIGNATURE), make_nal(0x18, SIGNATURE + b"\x01")])
+    run.units(base_pictures[0])
+    run.units([config_packet([(STATUS_INTERVAL, 2)], trailing=False)])
+    run.units(base_pictures[1] + base_pictures[2])
+    run.units([config_packet([(STATUS_INTERVAL, 1)], reserved=0xA5)])
+    run.units(base_pictures[0])
+    run.units([config_packet([(CTRL, 0xFFFE)])])
+    run.units(base_pictures[1])
+    run.units([config_packet([(CTRL, 0xFFFD)])])
+    run.units(base_pictures[2])
+
+    # With the output held and a word offered every cycle, the input must
+    # fill the input buffer before in_ready stays low. Slice headers that
+    # name a PPS never sent are dropped, and each opens a picture, so each is
+    # followed by a status packet five times its length. The core then takes
+    # little input before its output side is full.
+    writer = BitWriter()
+    for value in (0, 5, 77):
+        writer.ue(value)
+    writer.trailing()
+    orphan = make_nal(0x01, writer.tobytes())
+    run.units([status_on()])
+    run.rate(0, 0)
+    run.fill()
+    run.units([orphan] * 400)
+    run.rate(30, 75, garbage=True, withdraw=True)
 
     # With the output held, the slices fill the record buffer, and the short
     # units and status packets after them meet a full output queue in the
