@@ -545,17 +545,25 @@ the start of its failure message.
        one while ``in_ready`` is low
      - output word comparison
    * - ``in_valid`` dropped before its word is taken (2)
-     - no run
-     - none
+     - records, config, with a word that was offered and not taken
+       withdrawn in a quarter of the following cycles
+     - output word comparison
    * - ``in_ready`` high whenever the input buffer has a free word and the
        link domain is neither in reset nor on hold (2)
-     - every run
-     - not checked, only a stall of 20,000 link cycles fails ("no transfer
-       for")
+     - config, with the output held and a word offered in every cycle until
+       ``in_ready`` stays low for 256 link cycles
+     - "in_ready stayed low after", which needs 512 words taken by then. The
+       bound is one-sided, because the words that the core read in the
+       meantime (184 in the config run) cannot be seen at the ports. A
+       shortfall of up to that many free words passes, and elsewhere only a
+       stall of 20,000 link cycles fails ("no transfer for")
    * - Port signals from flip-flops, ``in_ready`` independent of
        ``in_valid``, ``out_valid`` independent of ``out_ready`` (1, 2)
-     - no run
-     - not checked
+     - every run
+     - "changed between rising link_clk edges", since ``in_ready``,
+       ``out_valid`` and ``out_data`` may change only at a rising
+       ``link_clk`` edge or when ``link_rst_n`` falls, and the bench changes
+       its inputs at falling edges
    * - ``out_valid`` and ``out_data`` held until the word is taken (2)
      - every run except workload and short, and the held output of resets
        and config
@@ -565,8 +573,9 @@ the start of its failure message.
      - every run, three-byte start codes in limits
      - output word comparison
    * - Five or more zero bytes before a start code (3.1)
-     - no run
-     - none
+     - foreign, with 5 to 9, 12 and 67 zero bytes ahead of forwarded units,
+       a PPS and slices
+     - output word comparison
    * - Bytes before the first start code and NAL units without any byte
        discarded (3.1)
      - limits
@@ -596,8 +605,9 @@ the start of its failure message.
      - output word comparison
    * - Length 0, payload ending at the last RBSP byte, length field cut
        short, nonzero reserved byte (4.1)
-     - no run
-     - none
+     - config, with units that end after the signature and after the first
+       length byte
+     - output word comparison of the forwarded units and status packets
    * - Entries take effect only when the whole packet has been read (4.1,
        7.2)
      - resets, with a packet cut off by a link reset
@@ -615,8 +625,10 @@ the start of its failure message.
      - config, resets
      - output word comparison
    * - CTRL bits 15 to 2 ignored, STATUS_INTERVAL 65535 (4.2)
-     - no run
-     - none
+     - config, with CTRL written 0xFFFE and then 0xFFFD, and 65535 held for
+       three slices before N is lowered to 3
+     - output word comparison. STATUS_INTERVAL cannot be read, so 65535 is
+       only told apart from values up to 3
    * - Status packets only directly after a slice, types 20 to 31 never
        ahead of the first slice of a picture (5.1)
      - errors, foreign, resets, config, limits
@@ -636,9 +648,8 @@ the start of its failure message.
      - config
      - output word comparison
    * - Interval count passes a lowered N (5.1)
-     - no run, every lowered N in config is followed by a CTRL write before
-       the next slice
-     - none
+     - config, with N lowered from 4 to 2 alone after three slices
+     - output word comparison of the status packet after the next slice
    * - Status packet content and counter values at the insertion point
        (5.2)
      - errors, foreign, resets, config, limits
@@ -650,7 +661,8 @@ the start of its failure message.
        in every run with status packets
      - output word comparison
    * - Counter wrap at 32 bits (5.3)
-     - no run
+     - no run, since 4,294,967,296 slices or bins are out of reach in
+       simulation time
      - none
    * - Configuration packet after a slice, clear then count, status packet
        under back-pressure (6)
@@ -671,11 +683,15 @@ the start of its failure message.
      - config
      - output word comparison
    * - Counter clear followed by a CTRL write without it in one packet (6)
-     - no run
-     - none
+     - config, with the entries CTRL 3 and CTRL 1
+     - output word comparison of the status packet after the next slice
    * - Link reset asserted at a rising ``link_clk`` edge (6)
-     - no run, every reset is asserted 3.1 ns after a rising edge
-     - none
+     - resets, with the output held and ``out_ready`` high for that edge
+       alone
+     - "output word ... in the first link cycles of a link reset" against
+       the held stream, "no output word offered at the rising edge",
+       output word comparison afterwards. Whether the transfer on that edge
+       took place is free and not checked
    * - Ports closed while a reset is asserted (7.1)
      - every run (first reset), resets
      - "in_ready high while a reset is asserted", "out_valid high while a
@@ -687,8 +703,13 @@ the start of its failure message.
      - output word comparison, first-word check of section 7.4
    * - One reset asserted while the other is held, a second reset before
        the ports reopen (7.1)
-     - no run
-     - none
+     - resets, with the link then the core asserted and the core then the
+       link, each pair released in the order asserted, and a core reset or a
+       second link reset asserted after the 11th or the 9th link edge that
+       follows a link release
+     - "in_ready high while a reset is asserted", output word comparison
+       (every sequence with a core reset clears the parameter sets),
+       first-word check of section 7.4 counted from the later release
    * - Link reset alone in mid-traffic, with buffers and the NAL unit in
        progress discarded and configuration, parameter sets and counters
        kept (7.2)
@@ -697,11 +718,13 @@ the start of its failure message.
        running
      - "in_ready high while a reset is asserted", output word comparison
    * - Interval count kept by a link reset (7.2)
-     - resets, with the count at 0 when the reset hits
-     - stimulus only, not checked
+     - resets, with N 2 and the count at 1 when the reset hits
+     - output word comparison of the status packet after the first slice
+       after the release
    * - Input discarded up to the next start code after a link reset (7.2)
-     - no run, every segment after a reset begins with a start code
-     - none
+     - resets, with 46 bytes of an interrupted unit, the first 0x0C, fed
+       after each single reset ahead of the next start code
+     - output word comparison
    * - Core reset alone in mid-traffic, with ports closed from the third
        edge, configuration, parameter sets and counters cleared, and slices
        dropped until their sets arrive again (7.3)
