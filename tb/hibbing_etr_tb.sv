@@ -225,8 +225,8 @@ module hibbing_etr_tb;
   // Port opening after a release, in rising link edges
   // A link release opens at exactly the 22nd edge. A core release opens 18
   // core cycles (141.7 to 150 ns) after it, at the 12th or 13th link edge,
-  // plus five or six edges of synchronizer, settling and port register, which
-  // brackets the specification's 18th edge by one edge on either side.
+  // plus five or six edges of synchronizer, settling and port register, so
+  // the first transfer falls on the 17th to 19th edge.
   localparam int LINK_OPEN_EDGE  = 22;
   localparam int CORE_OPEN_FIRST = 17;
   localparam int CORE_OPEN_LAST  = 19;
