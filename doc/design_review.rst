@@ -193,13 +193,12 @@ and the three limits at their boundaries held and are not listed.
        status packet leaves while every slice since a reset is dropped.
        Interface document, section 5.1, model and sequencer.
      - limits run (first slices dropped after a PPS, no status packet),
-       errors run, model tests
+       errors run (pictures after a delimiter whose first slice is cut two
+       bytes into its data or names a PPS never sent, which failed the
+       order check on the earlier RTL and passes on the fix), model tests
        ``test_dropped_first_slice_after_delimiter_gets_no_status``,
        ``test_dropped_first_slice_after_a_slice_is_an_insertion_point`` and
-       ``test_no_status_while_every_slice_since_reset_is_dropped``; errors
-       run, pictures after a delimiter whose first slice is cut two bytes
-       into its data or names a PPS never sent, which failed the order
-       check on the earlier RTL and passes on the fix
+       ``test_no_status_while_every_slice_since_reset_is_dropped``
    * - DR-16
      - A slice of one macroblock with end_of_slice_flag 1 commits its
        SLICE_END together with that macroblock. With a header of
@@ -208,11 +207,12 @@ and the three limits at their boundaries held and are not listed.
        (section 4.4). The margin is 16 words, and the longest header that
        the buffer could hold is 208 words rather than 209.
      - minor
-     - The budget (section 4.4) has a row for SLICE_END and totals 496
-       words, with 16 spare and room for headers of up to 208 words, and
-       section 3.5 states when the bin decoder commits. The header limit
+     - The budget (specification, section 4.4) has a row for SLICE_END and
+       totals 496 words, with 16 spare and room for headers of up to 208
+       words, and section 3.5 of the specification states when the bin
+       decoder commits. The header limit
        of 4,607 bits holds and is unchanged.
-     - recomputed by reading; no run fills 496 words
+     - recomputed by reading, and no run fills 496 words
    * - DR-17
      - An SPS of 64 by 128 macroblocks (1,024 by 2,048 samples,
        frame_mbs_only_flag 1) gives a frame size of 8,192. This is the
@@ -230,14 +230,13 @@ and the three limits at their boundaries held and are not listed.
        neighbors were then taken as available. The earlier RTL transcoded
        a one-macroblock slice at 8,072 wrongly and one at 8,071 correctly
        in a bench run of such a stream.
-     - limits run (frames and fields of 8,192 and 8,193 macroblocks),
-       model tests ``test_frame_size_limit`` and
+     - limits run (frames and fields of 8,192 and 8,193 macroblocks, a
+       64 by 128 frame whose last slice ends at address 8,191, and 120 by
+       68 slices from 8,071 and 8,072, of which the one at 8,072 failed on
+       the earlier RTL at output word 351 of a run of that case alone and
+       passes on the fix), model tests ``test_frame_size_limit`` and
        ``test_largest_frames_are_transcoded`` (64 by 128, 1 by 8,192 and
-       120 by 68 frames, slices at their last macroblock); limits run, a
-       64 by 128 frame whose last slice ends at address 8,191 and 120 by
-       68 slices from 8,071 and 8,072, of which the one at 8,072 failed
-       on the earlier RTL (output word 351 of a run of that case alone)
-       and passes on the fix
+       120 by 68 frames, slices at their last macroblock)
    * - DR-18
      - A slice closed before its first macroblock ends with a SLICE_END
        whose commit is blocked. The specification (section 3.2) still
@@ -245,11 +244,11 @@ and the three limits at their boundaries held and are not listed.
        SLICE_END, so a check written from that section fails on every
        such slice.
      - minor
-     - Section 3.2 states the exception: ``slice_done`` follows a written
-       SLICE_END whose commit ``slice_empty`` blocked, and the sequencer
-       rolls it back.
-     - reading against the sequencer and the bin decoder; limits and
-       errors runs drop such slices
+     - Section 3.2 of the specification states the exception, in which
+       ``slice_done`` follows a written SLICE_END whose commit
+       ``slice_empty`` blocked, and the sequencer rolls it back.
+     - reading against the sequencer and the bin decoder, and the limits
+       and errors runs drop such slices
 
 A review of the bin loop look-ahead (specification, section on the bin
 loop look-ahead) read the change to the walk control, its package and the
@@ -309,6 +308,8 @@ the interpreter that was used, and the model is unchanged by the change.
        a field picture, so the runs above may not exercise every branch of
        the map update.
      - minor
-     - open (a directed stream with a coefficient at the last position of
-       each category, frame and field)
-     - none yet
+     - A directed stream from the model's CABAC writer ends blocks of every
+       category at their last scan position, in frame and field pictures,
+       and one block in five a position earlier.
+     - positions run, which reaches the last position in 8 to 257 blocks
+       of each category and picture structure

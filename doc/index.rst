@@ -18,14 +18,14 @@ below.
 
    * - Document
      - Content
-   * - specification.rst
+   * - Hibbing-ETR Specification
      - function, units, internal interfaces, memories, throughput, clocks,
        resets, test, floorplan, power grid and verification
-   * - interface.rst
+   * - Hibbing-ETR Interface
      - ports, link protocol, stream format, configuration and status
        packets, registers, ordering and resets as seen at the ports
-   * - integration.rst
+   * - Hibbing-ETR Integration
      - clocks, resets, scan, pins, layers, power and hand-off views for the
        chip top
-   * - design_review.rst
+   * - Hibbing-ETR Design Review
      - faults found in the plan, their fixes and the tests that cover them

@@ -236,8 +236,9 @@ The two clocks are asynchronous inside the block, and the chip may derive
 them from unrelated sources. The port budgets count from the clock arrival
 at one register of the clock's own tree, the one nearest the mean arrival
 over all its registers. The arrivals are listed below, as the read-back
-of the final database writes them to its summary. They count from the clock edge at the input of the sg13g2_buf_4 that the block
-assumes on each clock port, as sign-off times it. The early and late
+of the final database writes them to its summary. They count from the
+clock edge at the input of the sg13g2_buf_4 that the block assumes on
+each clock port, as sign-off times it. The early and late
 figures are those of the reference register with 5% variation, and the
 mean is nominal.
 
@@ -350,7 +351,8 @@ later release.
 
 The link partners must treat the ports as closed while ``in_ready`` and
 ``out_valid`` are low. After ``core_rst_n`` falls alone, up to three words
-can still be taken or given on each link before the ports close. The words
+(four when the synchronizer resolves late) can still be taken or given on
+each link before the ports close. The words
 taken are discarded inside the block, so the demultiplexer must not count
 on them, and the stream restarts with the next start code after the reset.
 The effect of each reset alone is given in the interface document, section
@@ -417,8 +419,8 @@ hand-off run.
 
 A load takes as many shift cycles as the longest chain has registers.
 Every register is clocked on the rising edge and shifts from Q, so no
-chain inverts. The
-order of the registers is in the scan description (section 8).
+chain inverts. The order of the registers is in the scan description
+(section 8).
 
 
 7 Port budgets
@@ -638,8 +640,9 @@ summary.
 
 The outputs are expected to read worse in the model than in the block,
 because the block's own timing credits the clock path that the launching
-register shares with the reference register, and the model cannot. The model is therefore safe at the outputs, and the netlist with
-SPEF gives the exact figure where a link output is short of slack.
+register shares with the reference register, and the model cannot. The
+model is therefore safe at the outputs, and the netlist with SPEF gives the
+exact figure where a link output is short of slack.
 
 The read-back does not check pin access by a router in the stand-in top,
 and no LVS compares the netlist with supplies to the GDS. The abstract has

@@ -272,8 +272,8 @@ truncated or forwarded, is an insertion point.
 A dropped slice is an insertion point only when both of the following
 hold:
 
-* no slice of its picture has left the block so far;
-* the last NAL unit on the output, status packets aside, is a slice.
+* No slice of its picture has left the block so far.
+* The last NAL unit on the output, status packets aside, is a slice.
 
 A picture begins at a slice with first_mb_in_slice equal to 0, which is its
 first slice in decoding order in the High profile. A status packet inserted
@@ -451,11 +451,11 @@ synchronizer delay.
 
 A link reset while the core runs has the following effects:
 
-* ``in_ready`` and ``out_valid`` go low at once, asynchronously;
-* every word in the input and output buffers is discarded;
-* the core drops the NAL unit in progress from the front end to the
-  packer;
-* configuration, the interval count, parameter sets and counters are kept.
+* ``in_ready`` and ``out_valid`` go low at once, asynchronously.
+* Every word in the input and output buffers is discarded.
+* The core drops the NAL unit in progress from the front end to the
+  packer.
+* Configuration, the interval count, parameter sets and counters are kept.
 
 The front end then discards the input up to the next start code, so the
 output restarts with a whole NAL unit and contains no word from before the
@@ -474,12 +474,12 @@ configured nothing.
 
 A core reset while the link runs has the following effects:
 
-* the core is reset at once, asynchronously;
+* The core is reset at once, asynchronously.
 * ``in_ready`` and ``out_valid`` go low at the third rising ``link_clk``
   edge after ``core_rst_n`` falls, or at the fourth when the synchronizer
-  resolves late;
-* every word in the input and output buffers is discarded;
-* configuration returns to its reset values, every stored parameter set is
+  resolves late.
+* Every word in the input and output buffers is discarded.
+* Configuration returns to its reset values, every stored parameter set is
   cleared and the counters are zero.
 
 The link ports reach the core's reset only through the synchronizer, so up

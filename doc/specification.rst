@@ -13,11 +13,10 @@ bridge chip. It accepts H.264 High-profile slices coded with CABAC and
 re-encodes their entropy layer as CAVLC without reconstructing any picture,
 so that installed receivers that decode only CAVLC can show streams from
 High-profile headends. The decoded video of the output is bit-exact with
-that of the input. The block is one hardened level, ``hibbing_etr``, closed
-in IHP SG13G2 at 120 MHz with eight SRAM macros. It was planned at about
-31,000 standard cells, and its synthesized size at RTL freeze is given in
-section 10.1.
-The chip carries one instance.
+that of the input. The block is one hardened level, ``hibbing_etr``,
+implemented in IHP SG13G2 for 120 MHz with eight SRAM macros. It was
+planned at about 31,000 standard cells, and its synthesized size at RTL
+freeze is given in section 10.1. The chip carries one instance.
 
 What is seen at the ports and registers is specified in the interface
 document, and the chip-level view in the integration notes.
@@ -41,9 +40,9 @@ changed, so the decoded pictures stay identical.
 The output slice differs from the input slice only in the following syntax:
 
 * cabac_init_idc is removed from the slice header, which is otherwise
-  copied bit for bit;
-* cabac_alignment_one_bit and cabac_zero_word are removed;
-* every run of mb_skip_flag equal to 1 becomes one mb_skip_run;
+  copied bit for bit.
+* cabac_alignment_one_bit and cabac_zero_word are removed.
+* Every run of mb_skip_flag equal to 1 becomes one mb_skip_run.
 * end_of_slice_flag is removed, and the slice data ends with
   rbsp_slice_trailing_bits.
 
@@ -167,15 +166,16 @@ emulation prevention bytes are removed.
      - up to 4,607
      - 4,608 or more
 
-The frame size limit is the largest frame of levels 4 to 4.2, so a
-1,024 by 2,048 frame (64 by 128 macroblocks) is transcoded. It holds
+The frame size limit is the largest frame of levels 4 to 4.2, so a 1,024 by
+2,048 frame (64 by 128 macroblocks) is transcoded. It holds
 first_mb_in_slice and every macroblock address to 13 bits, and PicSizeInMbs
 to 14 bits. It applies to frame and field slices alike, so a field slice of
 an SPS with frame_mbs_only_flag equal to 0 is dropped when the frame
-exceeds 8,192 macroblocks, although each field has half of that. The header length
-is the number of bits that the output slice header carries. Those bits wait
-uncommitted in the record buffer until the first macroblock of the slice is
-complete, and section 4.4 derives the limit from the buffer size.
+exceeds 8,192 macroblocks, although each field has half of that. The header
+length is the number of bits that the output slice header carries. Those
+bits wait uncommitted in the record buffer until the first macroblock of
+the slice is complete, and section 4.4 derives the limit from the buffer
+size.
 
 The SPS and PPS themselves are always forwarded, even when their slices
 will be dropped.
@@ -188,13 +188,13 @@ consume the NAL unit that follows it. A CABAC slice is closed after its last
 complete macroblock and counted as slices_truncated when one of the
 following conditions occurs before end_of_slice_flag equal to 1 is decoded:
 
-#. the arithmetic decoder needs a bit beyond the last bit of the NAL unit;
-#. the next macroblock address would reach PicSizeInMbs;
-#. a prefix runs past its limit, which is a 16th one in the Exp-Golomb
+#. The arithmetic decoder needs a bit beyond the last bit of the NAL unit.
+#. The next macroblock address would reach PicSizeInMbs.
+#. A prefix runs past its limit, which is a 16th one in the Exp-Golomb
    suffix prefix of coeff_abs_level_minus1 or of an mvd component, a 53rd
-   one of mb_qp_delta (a mapped value above 52), or a 32nd one of ref_idx;
-#. an mb_type bin string is one that H.264 leaves unassigned;
-#. a decoded value is out of range, which is mb_qp_delta outside -26 to 25,
+   one of mb_qp_delta (a mapped value above 52), or a 32nd one of ref_idx.
+#. An mb_type bin string is one that H.264 leaves unassigned.
+#. A decoded value is out of range, which is mb_qp_delta outside -26 to 25,
    ref_idx above num_ref_idx_active_minus1, intra_chroma_pred_mode above 3,
    or a coefficient level or mvd component outside -32768 to 32767.
 
@@ -623,13 +623,13 @@ which CABAC and CAVLC share, with SKIP in place of mb_skip_flag and
 SLICE_END in place of end_of_slice_flag. Residual blocks appear as CAVLC
 codes them:
 
-* every 4x4 block of a coded 8x8 quadrant, including those with
-  TotalCoeff 0;
-* one BLOCK8 for a coded quadrant when transform_size_8x8_flag is 1;
-* the Intra16x16 DC block always, and the Intra16x16 AC blocks when
-  CodedBlockPatternLuma is 15;
-* chroma DC of Cb and Cr when CodedBlockPatternChroma is not 0;
-* chroma AC of Cb blocks 0 to 3 and Cr blocks 0 to 3 when
+* Every 4x4 block of a coded 8x8 quadrant, including those with
+  TotalCoeff 0.
+* One BLOCK8 for a coded quadrant when transform_size_8x8_flag is 1.
+* The Intra16x16 DC block always, and the Intra16x16 AC blocks when
+  CodedBlockPatternLuma is 15.
+* Chroma DC of Cb and Cr when CodedBlockPatternChroma is not 0.
+* Chroma AC of Cb blocks 0 to 3 and Cr blocks 0 to 3 when
   CodedBlockPatternChroma is 2.
 
 The bin decoder computes the table of every block from the CAVLC
@@ -1309,8 +1309,9 @@ strip with margins of about 10 µm this gives a die of 3,856 by 964 µm
 The plan's first outline of 3,320 by 830 µm was sized for an estimated
 31,000 cells. The first synthesis of the complete RTL mapped about 62,700
 cells with 0.978 mm² of cell area, and on that outline the macro placer
-could not place the rows. A trial outline of 3,800 by 950 µm, derived from
-that first area in the same way, served until RTL freeze.
+could not place the rows (run record "First placement of the full RTL"). A
+trial outline of 3,800 by 950 µm, derived from that first area in the same
+way, served until RTL freeze.
 
 10.2 Macro rows
 ---------------
@@ -1402,11 +1403,11 @@ and every other cell is kept out of it. The boxes leave a strip of 80 µm
 under the context macros for the context store and one of 35 µm over the
 neighbor macros for their read registers. The loop's cells fill about 0.6
 of their box once global placement has resized them, which leaves room to
-route. The regions steer global placement only. The placer counts every
-placement blockage against a region's free area, so the macro keep-outs
-are taken out during global placement and drawn again before legalization.
-Global placement aims at a cell density of 0.66.
-
+route (run record "Placement regions for the bin loop, third series"). The
+regions steer global placement only. The placer counts every placement
+blockage against a region's free area, so the macro keep-outs are taken out
+during global placement and drawn again before legalization. Global
+placement aims at a cell density of 0.66.
 
 10.4 Pins
 ---------
@@ -1450,7 +1451,6 @@ The pins are placed as listed below.
 Each link edge holds 34 pins in 83 µm, well inside the logic band, which is
 603 µm high at the west edge and 721 µm at the east edge.
 
-
 10.5 Macro pins
 ---------------
 
@@ -1492,8 +1492,8 @@ Metal5 wires about three times too resistive. During those repairs the
 macro clock pins carry 0.15 ns of hold uncertainty, the SDC's 0.05 ns and
 0.10 ns for the macro clock branches. Global routing read those branches
 0.05 to 0.13 ns early against sign-off's extraction of the routed database
-of 04ec660. The extra uncertainty is removed before each stage writes its
-constraints.
+of 04ec660 (run record "SRAM pins: hold, slew and load"). The extra
+uncertainty is removed before each stage writes its constraints.
 
 
 11 Power grid and manufacturability rules
@@ -1625,12 +1625,13 @@ are listed below with the measured targets.
 The script reads the Metal5 pitch and direction from the technology LEF,
 and the signal pins of every cell from the cell LEF. Seven cells of the
 library have six or more signal pins, among them every scan flip-flop.
-Metal5 runs east to west at a pitch of 0.42 µm, so the 964 µm height of
-the outline holds 2,296 tracks. The bands reserve 576 of them (25.1%), 72
-tracks or 30.0 µm to a band, with band centres about 120.5 µm apart. The bands are drawn as
-routing blockages that the grid, the clock trunks and every signal respect.
-Signals route on Metal2 to Metal5, and Metal1 carries only cell pins and
-followpins. Project scripts measure the three targets on the routed design.
+Metal5 runs east to west at a pitch of 0.42 µm, so the 964 µm height of the
+outline holds 2,296 tracks. The bands reserve 576 of them (25.1%), 72
+tracks or 30.0 µm to a band, with band centres about 120.5 µm apart. The
+bands are drawn as routing blockages that the grid, the clock trunks and
+every signal respect. Signals route on Metal2 to Metal5, and Metal1 carries
+only cell pins and followpins. Project scripts measure the three targets on
+the routed design.
 
 
 12 Verification
