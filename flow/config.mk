@@ -53,12 +53,11 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core sized at RTL freeze for 52% starting utilization of cells and macros,
-# as a 4:1 strip. At the floorplan of 4c109ee (ABC buffers removed, scan
-# flip-flops and taps in) the cells take 1.028 mm2 and the eight macros
-# 0.847 mm2, so the core needs 1.875 / 0.52 = 3.606 mm2. The die is 3856 x 964
-# um. The core is 249 rows of 3.78 um and 7990 sites of 0.48 um
-# (3835.20 x 941.22 um, 3.610 mm2), for 51.9%.
+# Outline of RTL freeze, a 4:1 strip at 52% starting utilization. At the
+# floorplan of 4c109ee (ABC buffers removed, scan flip-flops and taps in) the
+# cells take 1.028 mm2 and the eight macros 0.847 mm2, so the core needs
+# 1.875 / 0.52 = 3.606 mm2. The core is 249 rows of 3.78 um by 7990 sites of
+# 0.48 um (3835.20 x 941.22 um, 3.610 mm2), for 51.9%.
 export DIE_AREA              = 0 0 3856 964
 export CORE_AREA             = 10.08 11.34 3845.28 952.56
 export MAKE_TRACKS           = $(ETR_ROOT)/flow/tracks.tcl
@@ -84,14 +83,12 @@ export POST_PDN_TCL          = $(ETR_ROOT)/flow/grid_check.tcl
 # before it repairs.
 export LAYER_PARASITICS_FILE = $(ETR_ROOT)/flow/parasitics.tcl
 
-# The bin loop spans the walk register, the engine and the context file.
-# Every routed run so far placed at 0.66. A denser placement of the loop
-# (0.72 in a region) cut its placed TNS but overflowed at global route.
+# Density 0.72 in a region cut the bin loop's placed TNS but overflowed at
+# global route, so the flow places at 0.66
 export PLACE_DENSITY         = 0.66
 # repair_design keeps 20% below Liberty's slew and capacitance limits,
-# since routed wires run longer than the placement estimates: the routed
-# database of 1acbd10 had 36 slew and 30 capacitance misses, most of them
-# SRAM outputs over their 64 fF
+# because routed wires run longer than the placement estimates. The routed
+# database of 1acbd10 had 36 slew and 30 capacitance misses at sign-off.
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
 # Placement regions for global placement only (x and y from and to, um). The
@@ -99,7 +96,7 @@ export CAP_MARGIN            = 20
 # queue, between the input and record buffers, with a strip of 80 um under
 # the context macros for the context store and 35 um over the neighbor
 # macros for their read registers. Its cells take about 0.6 of it once
-# global placement has resized them; at 0.69 the placer left the box's
+# global placement has resized them. At 0.69 the placer left the box's
 # south half packed and global routing did not converge. The sequencer sits
 # west of it, under the input buffer, between the front end and the loop.
 export ETR_LOOP_UNITS        ?= u_bin_decoder.u_control u_bin_decoder.u_engine \
@@ -130,10 +127,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ETR_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL           = $(ETR_ROOT)/flow/tree.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-# Hold uncertainty at the macro clock pins while hold is repaired on a global
-# route: the SDC's 0.05 ns and 0.10 ns for the macro clock branches, which
-# global routing read 0.05 to 0.13 ns early against sign-off's extraction of
-# the routed database of 04ec660
+# Hold uncertainty at the macro clock pins during hold repair on a global
+# route. It adds 0.10 ns to the SDC's 0.05 ns, because global routing read
+# the macro clock branches 0.05 to 0.13 ns early against sign-off's
+# extraction of the routed database of 04ec660.
 export ETR_MACRO_HOLD_UNCERTAINTY = 0.15
 export SETUP_SLACK_MARGIN     = 0.05
 

@@ -14,8 +14,8 @@ set started [clock seconds]
 # -----------------------------------------------------------------------------
 # Corners
 # -----------------------------------------------------------------------------
-# The session times exactly the corners that sign-off extracts, so its
-# corner list is set here and not taken from the flow's CORNERS
+# The ECO times the corners that sign-off extracts, so its corner list is
+# set here and not taken from the flow's CORNERS
 set spef_dir $::env(ECO_SPEF_DIR)
 set corners [etr_signoff_corners $spef_dir]
 set ::env(CORNERS) [lsort -unique [dict values $corners]]
@@ -26,7 +26,7 @@ etr_apply_layers
 etr_apply_padding
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # -----------------------------------------------------------------------------
 proc etr_note {text} {
   puts $::stream [format "%-8s %s" $::stage $text]
@@ -227,10 +227,10 @@ proc etr_message_nets {message} {
   return [dict values $found]
 }
 
-# Detailed routing with a bound on its iterations. The ECO of f3c637e spent
-# 17 of its 27 iterations on one Metal2 short between two nets. Nets that
-# the router leaves in a marker, or names in a pin-access error (DRT-1231),
-# are ripped up with the nets of every cell beside them and routed again.
+# Detailed routing with a bound on its iterations. The ECO of 04ec660 spent
+# the last ten of its 27 iterations on one Metal2 short. Nets that the
+# router leaves in a marker, or names in a pin-access error (DRT-1231), are
+# ripped up with the nets of every cell beside them and routed again.
 set ::etr_route_iterations 13
 set ::etr_rip_up_radius    5.0
 set ::etr_rip_up_passes    2
@@ -294,8 +294,7 @@ etr_corner_figures $stream start $corners
 set misplaced [etr_placement_violators [file rootname $report]_placement_start.json]
 etr_note "misplaced_cells [llength $misplaced]"
 
-# Slew, capacitance and fanout, with the flow's margins. The ECO's former
-# 40% made up for changed nets that had no parasitics at all.
+# Slew, capacitance and fanout, with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
 
 # Hold

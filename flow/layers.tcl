@@ -6,9 +6,9 @@
 source $::env(ETR_SETUP_TCL)
 
 # Metal2 is crowded by cell pins and the macros' pin rows. It is derated by
-# 0.5, not 0.65, so that global routing leaves it more room than the
-# stock derating: the logic is placed at a density of 0.66, and global
-# routing at 1acbd10 used 54.5% of Metal2 with no overflow.
+# 0.5, not 0.65, so that global routing leaves it more room than the stock
+# derating. With the logic placed at a density of 0.66, global routing at
+# 1acbd10 used 54.5% of Metal2 with no overflow.
 set_global_routing_layer_adjustment Metal2 0.5
 # Metal3 is derated by 0.25, not the usual 0.5. A quarter of Metal5 is
 # reserved, so signals must leave the rest of Metal5 to the clock trunks,

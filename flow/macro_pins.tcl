@@ -53,8 +53,8 @@ foreach inst [[etr_block] getInsts] {
 # -----------------------------------------------------------------------------
 # Read registers
 # -----------------------------------------------------------------------------
-# Every read port is captured in one flip-flop, which global placement puts
-# up to 300 um from its pin, beyond the macro's 64 fF output limit once
+# Every read port is captured in one flip-flop, which global placement put
+# up to 263 um from its pin, beyond the macro's 64 fF output limit once
 # routed. The flip-flop is moved to its pin, so that the macro drives a stub
 # only, and a buffer that placement put between them is removed.
 set moved 0

@@ -16,9 +16,9 @@ source $::env(ETR_ROOT)/flow/layers.tcl
 # has a non-default rule wider than one track, and gave trunk nets without
 # one Metal3 guides. Every trunk net gets CLOCK_TRUNK, at double spacing,
 # in place of the tree builder's rules. A clock gate's hop to its own
-# buffer keeps the default rule: it is pin access only, and gated branch
-# roots with the rule made global routing diverge in the packed bin loop.
-# Leaf nets carry no rule.
+# buffer keeps the default rule, because it is pin access only and gated
+# branch roots with the rule made global routing diverge in the packed bin
+# loop. Leaf nets carry no rule.
 if {[[etr_block] findNonDefaultRule CLOCK_TRUNK] eq "NULL"} {
   create_ndr -name CLOCK_TRUNK -spacing {Metal1:Metal5 *2}
 }

@@ -6,9 +6,8 @@
 source $::env(ETR_SETUP_TCL)
 
 # The clock-tree stage repaired hold on a trial route of its own placement.
-# Its delay cells and their legalization change that route, and the route of
-# this stage read macro inputs up to 0.19 ns short of the margin again, so
-# hold is repaired once more on the wires that detailed routing will follow.
+# Its delay cells and their legalization change that route, so hold is
+# repaired once more on the wires that detailed routing will follow.
 estimate_parasitics -global_routing
 set macro_clocks [etr_macro_clock_pins]
 set_clock_uncertainty -hold $::env(ETR_MACRO_HOLD_UNCERTAINTY) $macro_clocks

@@ -52,8 +52,8 @@ proc etr_clock_root {iterm} {
 }
 
 # A port buffer is the only cell on a port's net, as the placement step's
-# port buffering leaves it. The chains keep it: an input chain starts behind
-# it and an output chain ends in front of it.
+# port buffering leaves it. The chains keep it, so an input chain starts
+# behind it and an output chain ends in front of it.
 proc etr_port_buffer {net} {
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {

@@ -74,8 +74,9 @@ proc etr_snap {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Macro slots {name x y orientation width height}: north row flush with the
-# core's top edge and spread evenly to both ends, south row from the west end
+# Macro slots as {name x y orientation width height}, the north row flush
+# with the core's top edge and spread evenly to both ends, the south row from
+# the west end
 proc etr_macro_slots {} {
   lassign [etr_core_box] core_lx core_ly core_ux core_uy
   set slots {}
@@ -137,7 +138,7 @@ proc etr_apply_padding {} {
   set_placement_padding -masters $masters -left $::etr_padding_sites -right $::etr_padding_sites
 }
 
-# Routing layers: clock trunks on Metal4 and Metal5, leaves reach their pins from below
+# Clock trunks on Metal4 and Metal5, leaf nets down to their pins
 proc etr_apply_layers {} {
   set_routing_layers -signal $::etr_signal_layers -clock $::etr_clock_layers
 }
@@ -145,8 +146,8 @@ proc etr_apply_layers {} {
 # -----------------------------------------------------------------------------
 # Clock network
 # -----------------------------------------------------------------------------
-# The walk is the trunk measure's: from the clock ports through buffers,
-# inverters and clock gates. Registers and macros are the sinks.
+# The walk goes from the clock ports through buffers, inverters and clock
+# gates, as the trunk measure walks it. Registers and macros are the sinks.
 proc etr_clock_sink {inst} {
   if {[[$inst getMaster] isBlock]} {
     return 1
@@ -178,11 +179,11 @@ proc etr_net_driver {net} {
   return NULL
 }
 
-# Records {net role sinks cells}: the register and macro clock pins, and
-# the tree cells that drive a load. A net with a sink is a leaf net, one
-# without is a trunk net, and a clock gate's trunk net into a single cell
-# that drives a leaf net is the gate's hop. Dummy loads of the tree builder
-# are neither.
+# Clock nets as {net role sinks cells}, with the register and macro clock
+# pins and the tree cells that drive a load. A net with a sink is a leaf
+# net, one without is a trunk net, and a clock gate's trunk net into a
+# single cell that drives a leaf net is the gate's hop. Dummy loads of the
+# tree builder are neither.
 proc etr_clock_nets {} {
   set work {}
   foreach clock [all_clocks] {

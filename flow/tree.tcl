@@ -10,9 +10,9 @@ source $::env(ETR_SETUP_TCL)
 # -----------------------------------------------------------------------------
 # A register that forms a cluster on its own is hung by the tree builder on
 # the branch net above the leaf buffers, up to 470 um from its driver, and
-# its clock slew at typical reached 394 ps (pending_q of the context file).
-# Each register on a net that also drives tree buffers gets a leaf buffer
-# of its own beside it.
+# its clock slew at typical missed the limit (pending_q of the context file,
+# 189.5 ps against 150 ps at sign-off of 04ec660). Each register on a net
+# that also drives tree buffers gets a leaf buffer of its own beside it.
 set leaf_buffer sg13g2_buf_16
 set buffered 0
 foreach record [etr_clock_nets] {
