@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
 }
 puts $out "\"ports\": \[[join $items ",\n"]\],"
 
-# driver of every net that feeds a scan input, to follow chains through buffers
+# Drivers of every net, to follow scan chains through buffers
 set items {}
 foreach net [$block getNets] {
   set drivers {}

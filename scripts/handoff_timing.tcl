@@ -17,7 +17,7 @@ if {$::env(ETR_SPEF) ne ""} {
   report_parasitic_annotation
 }
 
-# Mean register arrival, from the helper that the constraints use
+# Mean register arrival, as the constraints compute it
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach sdc $::env(ETR_SDC) {

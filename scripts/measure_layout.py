@@ -86,7 +86,7 @@ def utilization(block):
 # -----------------------------------------------------------------------------
 def clock_nets(block):
     # Nets from the clock ports through buffers, inverters and clock gates to
-    # register and macro clock pins; a net with such a pin is a leaf net
+    # register and macro clock pins. A net with such a pin is a leaf net.
     nets = {}
     cells = {}
     work = []
