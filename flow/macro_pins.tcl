@@ -29,7 +29,7 @@ proc etr_loads {net} {
   return $loads
 }
 
-proc etr_driver {net} {
+proc etr_driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -115,7 +115,7 @@ foreach macro $macros {
     if {[get_property [etr_sta_pin $iterm] is_clock]} {
       continue
     }
-    set driver [etr_driver $net]
+    set driver [etr_driver_pin $net]
     if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
       continue
     }

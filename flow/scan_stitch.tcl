@@ -103,7 +103,7 @@ proc etr_port_net {name} {
   return $net
 }
 
-proc etr_output_net {inst} {
+proc etr_scan_q_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -261,7 +261,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       $iterm disconnect
       $iterm connect $net
     }
-    set previous [etr_output_net $inst]
+    set previous [etr_scan_q_net $inst]
   }
 
   # The output port is tied low until now, or behind a port buffer

@@ -20,7 +20,7 @@ proc etr_pass_through {master} {
   return -1
 }
 
-proc etr_driver {net} {
+proc etr_drivers {net} {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -45,7 +45,7 @@ proc etr_clock_source {iterm} {
         return [list [$bterm getName] $inverted ""]
       }
     }
-    set drivers [etr_driver $net]
+    set drivers [etr_drivers $net]
     if {[llength $drivers] != 1} {
       return [list "" 0 "clock net [$net getName] has [llength $drivers] drivers"]
     }
@@ -119,7 +119,7 @@ while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
       }
       break
     }
-    set drivers [etr_driver $net]
+    set drivers [etr_drivers $net]
     if {[llength $drivers] != 1} {
       set error "net [$net getName] has [llength $drivers] drivers"
       break
