@@ -1696,7 +1696,9 @@ NAL unit order of every output. Its runs are listed below.
    * - config
      - status on and off, intervals of 0, 3 and 256, a counter clear, an
        invalid packet, a packet longer than its unit followed by a CTRL
-       write, and an unknown address
+       write, an unknown address, and short units and status packets that
+       end while the record buffer is full, with the output taking a word
+       in a quarter of the link cycles
    * - limits
      - each limit of section 1.3 on both sides of its boundary (slice
        header length, configuration payload, frame size of 8,192

@@ -1812,9 +1812,9 @@ def build_runs(frames, written):
     run.units([orphan] * 400)
     run.rate(30, 75, garbage=True, withdraw=True)
 
-    # With the output held, the slices fill the record buffer, and the short
-    # units and status packets after them meet a full output queue in the
-    # sequencer. The output opens once every word has been fed.
+    # Short units and pictures are fed with the output held, and the output
+    # opens once every word has been fed. Their output fits in the output
+    # buffer, so the record buffer does not fill.
     delimiter = make_nal(0x09, b"\xf0")
     filler = make_nal(0x0C, b"\xff\x80")
     run.rate(0, 0, frozen=True)
@@ -1823,6 +1823,24 @@ def build_runs(frames, written):
     for units in base_pictures:
         run.units([delimiter] + units + [filler])
     run.rate(10, 10, sync=False)
+
+    # Long filler units back up the output buffer, the record buffer and
+    # the input buffer while the output is held, and the output then drains
+    # at a quarter of the link rate. The short units after each long one,
+    # and the status packets after the dropped slices, end with the record
+    # buffer full, so the sequencer must hold its end record while its
+    # output queue is full.
+    def long_filler(length):
+        return make_nal(0x0C, b"\xff" * length + b"\x80")
+
+    run.units([status_on()])
+    run.rate(0, 75)
+    run.fill()
+    run.units([long_filler(2000)] * 4)
+    for turn, units in enumerate(base_pictures * 2):
+        run.units([long_filler(4000), long_filler(turn + 1), filler, long_filler(turn + 5), delimiter])
+        run.units(units + [orphan] * 40)
+    run.rate(30, 75, garbage=True, withdraw=True)
     runs.append(run)
 
     return runs
