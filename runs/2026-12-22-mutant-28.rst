@@ -88,3 +88,21 @@ Not covered
 
 The guarantees of the bin decoder are taken from reading its control, and a
 core reset between two rising edges is argued above, not proved.
+
+Survivor 29
+-----------
+
+The mutants check on c9c209d, after the sequencer fixes of DR-15 to DR-18,
+drew this mutation again as survivor 29. The context file has changed only
+in a comment since the proof above, and both runs were repeated on c9c209d::
+
+    Property proved.  Time =     2.37 sec
+    PASS prove_entry_clock: the inverted gate clock of context entry 254 changes no output of etr_bin_ctx_file
+
+    Output 0 of miter ".../miter" was asserted in frame 4.  Time =     0.12 sec
+    FAIL prove_entry_clock: not proved (see .../prove_entry_clock/candidate/proof.log)
+
+The second line pair is ``scripts/prove_entry_clock.sh candidate``, which
+must fail. The candidate functions of ``etr_bin_control`` were rewritten
+after this record, and the guarantees that the miter assumes were not read
+again against them.

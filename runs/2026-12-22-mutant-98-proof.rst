@@ -69,3 +69,23 @@ Not covered
 The proof covers the sequencer module alone, for every input sequence. It
 does not cover a mutant of another kind (an inverted clock or a lost reset),
 which the script does not make.
+
+Survivor 99
+-----------
+
+The mutants check on c9c209d, after the sequencer fixes of DR-15 to DR-18,
+drew this mutation again as survivor 99, now at line 1133. The sequencer
+changed, so both runs were repeated on c9c209d. The proof still closes at
+depth 4 (13.1 s), and the select stuck in the logic of ``outcome`` still
+fails::
+
+    mutated: field_fail stuck at 0 at pin S of $procmux$15084
+      (rtl/etr_sequencer.sv:1133.9-1139.12|rtl/etr_sequencer.sv:1132.7-1884.10),
+      in the logic of sps_poc_type
+      Of those cells 2347 are proven and 0 are unproven.
+    PASS prove_mutant: field_fail stuck at 0 in the logic of sps_poc_type is equivalent to etr_sequencer
+
+      Of those cells 2344 are proven and 3 are unproven.
+    FAIL prove_mutant: not proved equivalent
+
+The depth-3 run was not repeated.

@@ -53,7 +53,7 @@ are recorded in `runs/` (the run table is `runs/table.rst`).
 | Port-register clocks | skew and insertion reported | slow: insertion 1.525 to 1.633 ns, skew 108 ps; fast: 0.591 to 0.632 ns, 42 ps | check-targets, 04ec660 | measured |
 | Cell count | about 31,000 (estimate until trial synthesis) | 84,258 placed after repair | third-pass, 04ec660 | estimate exceeded, see below |
 | Testbench coverage | 90% lines and branches | the coverage check passes | third-pass, 04ec660 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes; survivors 28 and 98 | third-pass, 04ec660 | closed, survivors listed |
+| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes, 29 of 30 and 19 of 20 in control; survivors 29 and 99 | mutants, c9c209d RTL | closed, survivors listed |
 
 ## What is closed and what is open
 
@@ -101,11 +101,12 @@ Open, each with its figure in `signoff/pending`:
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
   90. The target is the workload's average, which is met.
-- Two mutants survive, within the bars, and no bench run can catch them. Survivor 28 inverts the
+- Two mutants survive, within the bars, and no bench run can catch them. Survivor 29 (drawn as 28
+  before the sequencer fixes) inverts the
   clock of the gate of the context entry that holds ctxIdx 242. The entry then takes the same
   value half a cycle early, and the pending-write bypass serves every read in that half cycle
   (run record "Mutant survivor 28: inverted clock at one context entry", proved for the context
-  file by `scripts/prove_entry_clock.sh` under the bin decoder's guarantees on its candidates). Survivor 98, u_sequencer.field_fail stuck at 0 in the logic
+  file by `scripts/prove_entry_clock.sh` under the bin decoder's guarantees on its candidates). Survivor 99 (formerly 98), u_sequencer.field_fail stuck at 0 in the logic
   of sps_poc_type, is proved equivalent to the sequencer by `scripts/prove_mutant.sh` (run record
   "Mutant survivor 98: equivalence proof of the sequencer").
 - The bin loop look-ahead change (specification, section on the look-ahead) is in the RTL and
