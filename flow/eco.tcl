@@ -52,7 +52,7 @@ proc etr_net_pins {net} {
 proc etr_snapshot {} {
   set cells [dict create]
   foreach inst [[etr_block] getInsts] {
-    dict set cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+    dict set cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
   }
   set nets [dict create]
   foreach net [[etr_block] getNets] {
@@ -70,7 +70,7 @@ proc etr_changed_cells {snapshot} {
   foreach inst [[etr_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]
-        || [dict get $cells $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
+        || [dict get $cells $name] ne [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
       lappend changed $inst
     }
   }
@@ -273,6 +273,41 @@ set snapshot [etr_snapshot]
 # they made incremental routing stop on a changed net whose boxes did not
 # line up (GRT-0264).
 remove_fillers
+
+# Cells off their row's orientation
+# A cell in R0 on a flipped row has its VDD pin on the VSS rail. The tree
+# stage of d41eaff fixed 36 leaf buffers so, and the final report stopped
+# at PSM-0069. Each gets its row's orientation where it stands, and its
+# nets are routed again below.
+set row_orients [dict create]
+foreach row [[etr_block] getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set reoriented 0
+foreach inst [[etr_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orients $y]} {
+    continue
+  }
+  set row_orient [dict get $row_orients $y]
+  set mirrored [dict get {R0 MY MX R180} $row_orient]
+  if {[$inst getOrient] in [list $row_orient $mirrored]} {
+    continue
+  }
+  if {[$inst getOrient] in {R0 MX MY R180}} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr {[$inst getOrient] in {MY R180} ? $mirrored : $row_orient}]
+    $inst setLocation {*}$location
+    incr reoriented
+  }
+}
+etr_note "reoriented_cells $reoriented"
+
 global_route
 
 # Nets that the repair creates or changes are estimated from their global

@@ -68,9 +68,11 @@ proc etr_clear_of {taken obstacles x_low y_low x_high y_high} {
 set site [etr_dbu $::etr_site_width]
 set rows {}
 set taken [dict create]
+set row_orients [dict create]
 foreach row [[etr_block] getRows] {
   set box [$row getBBox]
   dict set taken [$box yMin] {}
+  dict set row_orients [$box yMin] [list [$row getOrient] [$box xMin]]
   if {![etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]} {
     lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
   }
@@ -103,14 +105,28 @@ foreach record $records {
   }
 }
 
-# Units already clear and in place are fixed where they stand
+# Units already clear and in place are fixed where they stand. A leaf
+# buffer comes from insert_buffer unlegalized, in R0 on any row, and fixed
+# so in a flipped row its VDD pin lay on the VSS rail (PSM-0069 at the
+# final report of d41eaff, 36 cells), so a cell off its row's orientation
+# or site grid is placed again.
+proc etr_on_row {cell row_orients site} {
+  lassign [$cell getLocation] x y
+  if {![dict exists $row_orients $y]} {
+    return 0
+  }
+  lassign [dict get $row_orients $y] orient row_low
+  return [expr {[$cell getOrient] eq $orient && ($x - $row_low) % $site == 0}]
+}
+
 set moving {}
 dict for {name unit} $units {
   set gate_box [[lindex $unit 0] getBBox]
   set place 0
   foreach cell $unit {
     set box [$cell getBBox]
-    if {[etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]} {
+    if {[etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]
+        || ![etr_on_row $cell $row_orients $site]} {
       set place 1
     }
   }
