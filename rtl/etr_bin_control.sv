@@ -10,6 +10,7 @@ module etr_bin_control
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
+  input  logic         test_enable,
 
   // Sequencer
   input  logic         slice_start,
@@ -2193,6 +2194,8 @@ module etr_bin_control
   (* keep *) result_t result0;
   (* keep *) result_t result1;
   result_t     result;
+  logic        ahead_clear;
+  logic        ahead_clk;
   nbr_t        top_read;
   logic        unused_read;
   logic [5:0]  bits_needed;
@@ -2226,7 +2229,12 @@ module etr_bin_control
                         remainder_q[6:0], pcm_bits);
   assign result1 = walk_step(walk_q, 1'b1, slice_q, top_read, ctx_ready && divide_done_q, fifo_empty,
                         remainder_q[6:0], pcm_bits);
-  assign result  = bin ? result1 : result0;
+
+  // The bin picks a successor through AND-OR, not a multiplexer. Resource
+  // sharing in synthesis merges the shifts and indexed selects of the two
+  // inputs of a multiplexer and steers them by its select, which put the
+  // bin ahead of the map, count and neighbour updates.
+  assign result = ({$bits(result_t){bin}} & result1) | ({$bits(result_t){!bin}} & result0);
 
   // Candidates one step ahead
   // The candidates of the next walk state are worked out from both successors
@@ -2250,20 +2258,31 @@ module etr_bin_control
 
   // Idle, setup and error-wait steps have no context, so every walk update
   // other than an advance loads the same reference next_ctx gives for them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The registers load through a clock gate, which keeps a hold multiplexer
+  // off the end of the look-ahead.
+  assign ahead_clear = flush || walk_q.step == ST_IDLE || error_q;
+
+  etr_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (ahead_clear || advance),
+    .test_enable (test_enable),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead00_q   <= header(7'd0);
       ahead01_q   <= header(7'd0);
       ahead10_q   <= header(7'd0);
       ahead11_q   <= header(7'd0);
       ahead_bin_q <= 1'b0;
-    end else if (flush || walk_q.step == ST_IDLE || error_q) begin
+    end else if (ahead_clear) begin
       ahead00_q   <= header(7'd0);
       ahead01_q   <= header(7'd0);
       ahead10_q   <= header(7'd0);
       ahead11_q   <= header(7'd0);
       ahead_bin_q <= 1'b0;
-    end else if (advance) begin
+    end else begin
       ahead00_q   <= ahead00;
       ahead01_q   <= ahead01;
       ahead10_q   <= ahead10;

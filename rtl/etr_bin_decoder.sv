@@ -108,6 +108,7 @@ module etr_bin_decoder
     .clk              (clk),
     .rst_n            (rst_n),
     .flush            (flush),
+    .test_enable      (test_enable),
     .slice_start      (slice_start),
     .sl_type          (sl_type),
     .sl_field         (sl_field),

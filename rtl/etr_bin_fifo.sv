@@ -31,11 +31,14 @@ module etr_bin_fifo (
   logic [2:0]  count_q;
   logic        pop;
   logic        sent;
+  logic [31:0] stage_word_q;
+  logic [1:0]  stage_slot_q;
+  logic        stage_valid_q;
 
   // An entry with both a word and a commit goes out in two cycles: the word,
   // then the commit alone. The commit therefore never waits on wr_ready.
   assign wr_valid  = (count_q != '0) && data_q[head_q];
-  assign wr_data   = word_q[head_q];
+  assign wr_data   = (stage_valid_q && stage_slot_q == head_q) ? stage_word_q : word_q[head_q];
   assign wr_commit = (count_q != '0) && !data_q[head_q] && commit_q[head_q];
   assign sent      = wr_valid && wr_ready;
   assign pop       = (sent && !commit_q[head_q]) || wr_commit;
@@ -72,9 +75,23 @@ module etr_bin_fifo (
     end
   end
 
+  // Word stage
+  // A pushed word waits one cycle in a stage register before it is written
+  // to its slot, so the late bin that picks it meets no slot decode. Its
+  // slot is read from the stage until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= push && !flush;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      word_q[tail_q] <= push_word;
+    stage_word_q <= push_word;
+    stage_slot_q <= tail_q;
+    if (stage_valid_q) begin
+      word_q[stage_slot_q] <= stage_word_q;
     end
   end
 
