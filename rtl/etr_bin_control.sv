@@ -87,6 +87,13 @@ module etr_bin_control
     logic        nbr_write;
   } result_t;
 
+  // One-hot form of the walk step
+  localparam int STEPS = int'(ST_ERR_ROLL) + 1;
+
+  function automatic logic [STEPS-1:0] one_hot (input step_t step);
+    return STEPS'(1) << step;
+  endfunction
+
   // Helper functions take whole records and read a few fields of each.
   // verilator lint_off UNUSEDSIGNAL
 
@@ -1338,7 +1345,8 @@ module etr_bin_control
   // One step
   // ===========================================================================
 
-  function automatic result_t walk_step (input walk_t w, input logic b, input slice_t s, input nbr_t top_read,
+  function automatic result_t walk_step (input walk_t w, input logic [STEPS-1:0] hot, input logic b,
+                                         input slice_t s, input nbr_t top_read,
                                     input logic ready, input logic queue_empty, input logic [6:0] first_x,
                                     input logic [23:0] samples);
     result_t     r;
@@ -1381,29 +1389,29 @@ module etr_bin_control
     side       = '0;
     inferred = w.next_last;
 
-    case (w.step)
+    unique case (1'b1)
 
       // ---- Slice start ------------------------------------------------------
 
-      ST_SETUP: begin
+      hot[ST_SETUP]: begin
         if (ready) begin
           n.step = ST_ENG_INIT;
           n.mb_x = first_x;
         end
       end
 
-      ST_ENG_INIT: n.step = ST_NB_READ;
+      hot[ST_ENG_INIT]: n.step = ST_NB_READ;
 
-      ST_NB_READ: begin
+      hot[ST_NB_READ]: begin
         r.nbr_read = 1'b1;
         n.step     = ST_NB_WAIT;
       end
 
-      ST_NB_WAIT: n.step = ST_NB_LOAD;
+      hot[ST_NB_WAIT]: n.step = ST_NB_LOAD;
 
-      ST_MVD_CTX: n.step = ST_MVD_PREFIX;
+      hot[ST_MVD_CTX]: n.step = ST_MVD_PREFIX;
 
-      ST_PREP: begin
+      hot[ST_PREP]: begin
         if (w.pend_step == ST_MVD_PREFIX) begin
           n.step      = ST_MVD_CTX;
         end else begin
@@ -1429,7 +1437,7 @@ module etr_bin_control
         n.half      = 1'b0;
       end
 
-      ST_NB_LOAD: begin
+      hot[ST_NB_LOAD]: begin
         n.left_avail    = (w.mb_x != 7'd0) && (w.mb_addr != s.first_mb);
         n.top_avail     = (w.mb_addr >= s.top_first);
         n.top           = n.top_avail ? top_read : '0;
@@ -1471,7 +1479,7 @@ module etr_bin_control
 
       // ---- Skip and macroblock type -------------------------------------------
 
-      ST_SKIP: begin
+      hot[ST_SKIP]: begin
         if (b) begin
           n.skip = 1'b1;
           r.push = 1'b1;
@@ -1487,7 +1495,7 @@ module etr_bin_control
         end
       end
 
-      ST_MBT_P: begin
+      hot[ST_MBT_P]: begin
         case (w.bin_index)
           6'd0: begin
             if (b) begin
@@ -1510,7 +1518,7 @@ module etr_bin_control
         endcase
       end
 
-      ST_MBT_B: begin
+      hot[ST_MBT_B]: begin
         bits4 = {w.value[2:0], b};
         case (w.bin_index)
           6'd0: begin
@@ -1576,7 +1584,7 @@ module etr_bin_control
 
       // ---- Intra macroblock types ---------------------------------------------
 
-      ST_MBI_FIRST: begin
+      hot[ST_MBI_FIRST]: begin
         n.intra = 1'b1;
         if (b) begin
           n.step = ST_MBI_TERM;
@@ -1589,7 +1597,7 @@ module etr_bin_control
         end
       end
 
-      ST_MBI_TERM: begin
+      hot[ST_MBI_TERM]: begin
         if (b) begin
           n.pcm     = 1'b1;
           n.mb_type = offset + 6'd25;
@@ -1601,12 +1609,12 @@ module etr_bin_control
         end
       end
 
-      ST_MBI_LUMA: begin
+      hot[ST_MBI_LUMA]: begin
         n.cbp_luma = b ? 4'hf : 4'h0;
         n.step     = ST_MBI_CHROMA;
       end
 
-      ST_MBI_CHROMA: begin
+      hot[ST_MBI_CHROMA]: begin
         if (b) begin
           n.step = ST_MBI_CHROMA2;
         end else begin
@@ -1615,17 +1623,17 @@ module etr_bin_control
         end
       end
 
-      ST_MBI_CHROMA2: begin
+      hot[ST_MBI_CHROMA2]: begin
         n.cbp_chroma = b ? 2'd2 : 2'd1;
         n.step       = ST_MBI_PRED_HI;
       end
 
-      ST_MBI_PRED_HI: begin
+      hot[ST_MBI_PRED_HI]: begin
         n.value = {19'd0, b};
         n.step  = ST_MBI_PRED_LO;
       end
 
-      ST_MBI_PRED_LO: begin
+      hot[ST_MBI_PRED_LO]: begin
         n.i16     = 1'b1;
         n.mb_type = offset + 6'd1 + {4'd0, w.value[0], b} + {2'd0, w.cbp_chroma, 2'b00}
                   + ((w.cbp_luma != 4'd0) ? 6'd12 : 6'd0);
@@ -1636,18 +1644,18 @@ module etr_bin_control
 
       // ---- I_PCM --------------------------------------------------------------
 
-      ST_PCM_WORD: begin
+      hot[ST_PCM_WORD]: begin
         r.push = 1'b1;
         r.word = tag_word(TAG_PCM, '0);
         n.step = ST_PCM_ALIGN;
       end
 
-      ST_PCM_ALIGN: begin
+      hot[ST_PCM_ALIGN]: begin
         n.value = '0;
         n.step  = ST_PCM_DATA;
       end
 
-      ST_PCM_DATA: begin
+      hot[ST_PCM_DATA]: begin
         r.push  = 1'b1;
         r.word  = {2'b11, 5'd24, 1'b0, samples};
         n.value = count;
@@ -1658,7 +1666,7 @@ module etr_bin_control
 
       // The macroblock is complete once its samples are read, so it is
       // committed before the engine restarts and may run out of data.
-      ST_PCM_INIT: begin
+      hot[ST_PCM_INIT]: begin
         r.push   = 1'b1;
         r.marker = 1'b1;
         r.commit = 1'b1;
@@ -1667,7 +1675,7 @@ module etr_bin_control
 
       // ---- Intra prediction ----------------------------------------------------
 
-      ST_T8: begin
+      hot[ST_T8]: begin
         n.t8   = b;
         r.push = 1'b1;
         r.word = element_word(DESC_UN, 5'd1, {15'd0, b});
@@ -1681,7 +1689,7 @@ module etr_bin_control
         n.value     = '0;
       end
 
-      ST_PRED_FLAG: begin
+      hot[ST_PRED_FLAG]: begin
         r.push = 1'b1;
         r.word = element_word(DESC_UN, 5'd1, {15'd0, b});
         if (b) begin
@@ -1693,7 +1701,7 @@ module etr_bin_control
         end
       end
 
-      ST_PRED_REM: begin
+      hot[ST_PRED_REM]: begin
         n.value[2:0] = 3'(put4({1'b0, w.value[2:0]}, w.bin_index[1:0], b));
         n.bin_index               = w.bin_index + 6'd1;
         if (w.bin_index == 6'd2) begin
@@ -1703,7 +1711,7 @@ module etr_bin_control
         end
       end
 
-      ST_CHROMA: begin
+      hot[ST_CHROMA]: begin
         if (!b || w.bin_index == 6'd2) begin
           code          = {3'd0, w.bin_index[1:0]} + {4'd0, b};
           n.chroma_pred = (code != 5'd0);
@@ -1722,7 +1730,7 @@ module etr_bin_control
 
       // ---- Inter prediction ----------------------------------------------------
 
-      ST_SUB: begin
+      hot[ST_SUB]: begin
         if (s.slice_type == SLICE_P) begin
           case (w.bin_index)
             6'd0: begin
@@ -1802,7 +1810,7 @@ module etr_bin_control
         end
       end
 
-      ST_REF: begin
+      hot[ST_REF]: begin
         if (b) begin
           n.value     = count;
           n.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
@@ -1823,7 +1831,7 @@ module etr_bin_control
         end
       end
 
-      ST_MVD_PREFIX: begin
+      hot[ST_MVD_PREFIX]: begin
         if (b) begin
           if (w.bin_index == 6'd8) begin
             n.step      = ST_MVD_SUFFIX;
@@ -1846,7 +1854,7 @@ module etr_bin_control
 
       // Escape of an Exp-Golomb code: the ones raise the order, then value
       // gathers a leading 1 and the order's bits, so it ends as 2^k plus the bits.
-      ST_MVD_SUFFIX: begin
+      hot[ST_MVD_SUFFIX]: begin
         if (!w.phase) begin
           if (b) begin
             n.order = w.order + 5'd1;
@@ -1866,7 +1874,7 @@ module etr_bin_control
         end
       end
 
-      ST_MVD_SIGN: begin
+      hot[ST_MVD_SIGN]: begin
         magnitude = w.value;
         r.error   = (magnitude > 20'd32768) || (magnitude == 20'd32768 && !b);
         r.push    = 1'b1;
@@ -1877,7 +1885,7 @@ module etr_bin_control
 
       // ---- coded_block_pattern, transform size, mb_qp_delta -----------------------
 
-      ST_CBP_LUMA: begin
+      hot[ST_CBP_LUMA]: begin
         n.cbp_luma = put4(w.cbp_luma, w.bin_index[1:0], b);
         if (w.bin_index == 6'd3) begin
           n.step      = ST_CBP_CHROMA;
@@ -1887,7 +1895,7 @@ module etr_bin_control
         end
       end
 
-      ST_CBP_CHROMA: begin
+      hot[ST_CBP_CHROMA]: begin
         if (w.bin_index == 6'd0 && b) begin
           n.bin_index = 6'd1;
         end else begin
@@ -1899,7 +1907,7 @@ module etr_bin_control
         end
       end
 
-      ST_QPD: begin
+      hot[ST_QPD]: begin
         if (b) begin
           n.value     = count;
           n.bin_index = (w.bin_index == 6'd2) ? 6'd2 : w.bin_index + 6'd1;
@@ -1917,7 +1925,7 @@ module etr_bin_control
 
       // ---- Residual blocks --------------------------------------------------------
 
-      ST_CBF: begin
+      hot[ST_CBF]: begin
         case (w.cat)
           3'd0: n.cbf_dc = b;
           3'd3: n.cbf_chroma_dc = w.block[2] ? {b, w.cbf_chroma_dc[0]} : {w.cbf_chroma_dc[1], b};
@@ -1947,13 +1955,13 @@ module etr_bin_control
         end
       end
 
-      ST_SIG, ST_LAST: begin
-        if (w.step == ST_SIG && b) begin
+      hot[ST_SIG], hot[ST_LAST]: begin
+        if (hot[ST_SIG] && b) begin
           n.map                                    = put64(w.map, w.position);
           n.total                                  = w.total + 7'd1;
           n.count4                                 = bump5(w.count4, w.position[1:0]);
           n.step                                   = ST_LAST;
-        end else if (w.step == ST_LAST && b) begin
+        end else if (hot[ST_LAST] && b) begin
           n.step = ST_ABS_PREFIX;
         end else if (inferred) begin
           n.map                                    = put64(w.map, w.position + 6'd1);
@@ -1988,7 +1996,7 @@ module etr_bin_control
         end
       end
 
-      ST_B8_HEAD: begin
+      hot[ST_B8_HEAD]: begin
         origin_row = {w.block[3], 1'b0};
         origin_col = {w.block[2], 1'b0};
         tables[0]  = luma_table(w, origin_row, origin_col);
@@ -2008,19 +2016,19 @@ module etr_bin_control
         n.step     = ST_B8_MAP_HI;
       end
 
-      ST_B8_MAP_HI: begin
+      hot[ST_B8_MAP_HI]: begin
         r.push = 1'b1;
         r.word = w.map[63:32];
         n.step = ST_B8_MAP_LO;
       end
 
-      ST_B8_MAP_LO: begin
+      hot[ST_B8_MAP_LO]: begin
         r.push = 1'b1;
         r.word = w.map[31:0];
         n.step = ST_ABS_PREFIX;
       end
 
-      ST_ABS_PREFIX: begin
+      hot[ST_ABS_PREFIX]: begin
         if (b) begin
           if (w.bin_index == 6'd13) begin
             n.step  = ST_ABS_SUFFIX;
@@ -2036,7 +2044,7 @@ module etr_bin_control
         end
       end
 
-      ST_ABS_SUFFIX: begin
+      hot[ST_ABS_SUFFIX]: begin
         n.level_one = 1'b0;
         if (!w.phase) begin
           if (b) begin
@@ -2060,7 +2068,7 @@ module etr_bin_control
         end
       end
 
-      ST_SIGN: begin
+      hot[ST_SIGN]: begin
         magnitude = w.value + 20'd1;
         level     = b ? 16'(-magnitude) : magnitude[15:0];
         r.error   = (magnitude > 20'd32768) || (magnitude == 20'd32768 && !b);
@@ -2086,7 +2094,7 @@ module etr_bin_control
 
       // ---- End of a macroblock ---------------------------------------------------
 
-      ST_EOS: begin
+      hot[ST_EOS]: begin
         r.nbr_write = 1'b1;
         r.push      = 1'b1;
         n.left      = final_edge(w, s, 1'b1);
@@ -2107,20 +2115,20 @@ module etr_bin_control
 
       // ---- Slice end --------------------------------------------------------------
 
-      ST_END_WAIT: begin
+      hot[ST_END_WAIT]: begin
         if (queue_empty) begin
           r.done = 1'b1;
           n.step = ST_IDLE;
         end
       end
 
-      ST_ERR_WAIT: begin
+      hot[ST_ERR_WAIT]: begin
         if (queue_empty) begin
           n.step = ST_ERR_ROLL;
         end
       end
 
-      ST_ERR_ROLL: begin
+      hot[ST_ERR_ROLL]: begin
         r.rollback = 1'b1;
         r.push     = 1'b1;
         r.word     = tag_word(TAG_SLICE_END, '0);
@@ -2138,12 +2146,12 @@ module etr_bin_control
     // The flag and map steps set them whatever step follows, from the
     // registered position for both outcomes, which keeps the successor's step
     // and position out of them. Nothing reads them after the map ends.
-    map_forward = (w.step == ST_SIG || w.step == ST_LAST) && !b && !inferred;
-    if (w.step == ST_PREP) begin
+    map_forward = (hot[ST_SIG] || hot[ST_LAST]) && !b && !inferred;
+    if (hot[ST_PREP]) begin
       n.sig_next  = sig_index(w.pend_cat, (w.pend_step == ST_SIG) ? 6'd1 : 6'd0, s.field);
       n.last_now  = last_index(w.pend_cat, 6'd0);
       n.next_last = (last_position_of(w.pend_cat) == 6'd1);
-    end else if (w.step == ST_CBF || w.step == ST_SIG || w.step == ST_LAST) begin
+    end else if (hot[ST_CBF] || hot[ST_SIG] || hot[ST_LAST]) begin
       if (map_forward) begin
         n.sig_next  = sig_index(w.cat, w.position + 6'd2, s.field);
         n.last_now  = last_index(w.cat, w.position + 6'd1);
@@ -2182,6 +2190,7 @@ module etr_bin_control
   // ===========================================================================
 
   walk_t       walk_q;
+  logic [STEPS-1:0] step_hot_q;
   slice_t      slice_q;
   logic        error_q;
   logic [7:0]  remainder_q;
@@ -2194,6 +2203,8 @@ module etr_bin_control
   (* keep *) result_t result0;
   (* keep *) result_t result1;
   result_t     result;
+  logic [STEPS-1:0] hot0;
+  logic [STEPS-1:0] hot1;
   logic        ahead_clear;
   logic        ahead_clk;
   nbr_t        top_read;
@@ -2225,10 +2236,14 @@ module etr_bin_control
 
   // Both successors are worked out from the registered walk alone, so the
   // decoded bin only picks one of them at the end of the cycle.
-  assign result0 = walk_step(walk_q, 1'b0, slice_q, top_read, ctx_ready && divide_done_q, fifo_empty,
-                        remainder_q[6:0], pcm_bits);
-  assign result1 = walk_step(walk_q, 1'b1, slice_q, top_read, ctx_ready && divide_done_q, fifo_empty,
-                        remainder_q[6:0], pcm_bits);
+  // The step is also kept one-hot, so the walk step starts from a register
+  // per step rather than a decode of the step field.
+  assign result0 = walk_step(walk_q, step_hot_q, 1'b0, slice_q, top_read, ctx_ready && divide_done_q,
+                             fifo_empty, remainder_q[6:0], pcm_bits);
+  assign result1 = walk_step(walk_q, step_hot_q, 1'b1, slice_q, top_read, ctx_ready && divide_done_q,
+                             fifo_empty, remainder_q[6:0], pcm_bits);
+  assign hot0    = one_hot(result0.next.step);
+  assign hot1    = one_hot(result1.next.step);
 
   // The bin picks a successor through AND-OR, not a multiplexer. Resource
   // sharing in synthesis merges the shifts and indexed selects of the two
@@ -2327,32 +2342,42 @@ module etr_bin_control
     if (!rst_n) begin
       walk_q      <= '0;
       walk_q.step <= ST_IDLE;
+      step_hot_q  <= one_hot(ST_IDLE);
       error_q     <= 1'b0;
     end else if (flush) begin
       walk_q.step <= ST_IDLE;
+      step_hot_q  <= one_hot(ST_IDLE);
       error_q     <= 1'b0;
     end else if (walk_q.step == ST_IDLE) begin
       error_q <= 1'b0;
       if (slice_start) begin
         walk_q.step         <= ST_SETUP;
+        step_hot_q          <= one_hot(ST_SETUP);
         walk_q.mb_addr      <= sl_first_mb;
         walk_q.qpd_previous <= 1'b0;
         walk_q.failed       <= 1'b0;
       end
     end else if (error_q) begin
       walk_q.step <= ST_ERR_WAIT;
+      step_hot_q  <= one_hot(ST_ERR_WAIT);
       error_q     <= 1'b0;
     end else if (advance) begin
-      walk_q  <= result.next;
-      error_q <= result.error || bits_short;
+      walk_q     <= result.next;
+      step_hot_q <= ({STEPS{bin}} & hot1) | ({STEPS{!bin}} & hot0);
+      error_q    <= result.error || bits_short;
     end
   end
 
   // ---- Look-ahead checks -------------------------------------------------------
 
-  // The map context indices and the level flag are set one step ahead of
-  // the step that reads them, so each is held to the value it stands for.
+  // The one-hot step is held to the step field. The map context indices and
+  // the level flag are set one step ahead of the step that reads them, so
+  // each is held to the value it stands for.
   always @(posedge clk) begin
+    if (rst_n) begin
+      assert (step_hot_q == one_hot(walk_q.step))
+        else $error("etr_bin_control: one-hot step %0h for step %0d", step_hot_q, walk_q.step);
+    end
     if (running && (walk_q.step == ST_SIG || walk_q.step == ST_LAST)) begin
       assert (walk_q.sig_next == sig_index(walk_q.cat, walk_q.position + 6'd1, slice_q.field))
         else $error("etr_bin_control: sig_next %0d at position %0d", walk_q.sig_next, walk_q.position);
