@@ -911,13 +911,32 @@ The candidates come from a look-ahead in the walk control. In each cycle it
 forms both successors of the registered walk state, and for each successor
 the context of the step after it for either bin. The four references are
 registered with the current bin, which picks two of them in the next cycle
-for the register file read. The look-ahead names the step of each outcome
-as a constant, so the successor's step only selects among finished
-context indices and is never encoded and decoded a second time. The values
-below are kept in the walk state one step ahead of the step that reads
-them. The flag and map steps set the three map values from the registered
-position for both outcomes of their bin, so none of them waits for the
-successor's step.
+for the register file read. The look-ahead registers load through a clock
+gate of their own, enabled by an advance or a clear, so that no hold
+multiplexer follows the look-ahead logic. The look-ahead names the step of
+each outcome as a constant, so the successor's step only selects among
+finished context indices and is never encoded and decoded a second time.
+
+The walk control also holds its step one-hot in a register of 47 bits
+beside the 6-bit step field. Each successor's step is decoded before the
+bin picks, and the walk step branches on one register a step instead of a
+decode of the field, which shortens the front of the look-ahead. A
+simulation assertion holds the one-hot register to the step field.
+
+The decoded bin is the latest signal of the loop. Both successors of the
+walk are formed from registers alone, and the bin picks one of them with an
+AND-OR ahead of the walk registers. A multiplexer is avoided there because
+synthesis would share the shifters and indexed selects of its two inputs
+and steer them by the bin, which moves the bin ahead of the map, count and
+neighbor updates. A record word pushed by a step passes a stage register
+before it is written to its slot in the record queue, and the queue reads
+the stage while that write is pending. The queue's count and its full and
+empty flags change in the cycle of the push, so the stage costs no cycle.
+
+The values below are kept in the walk state one step ahead of the step that
+reads them. The flag and map steps set the three map values from the
+registered position for both outcomes of their bin, so none of them waits
+for the successor's step.
 
 .. list-table::
    :header-rows: 1

@@ -59,6 +59,12 @@ third pass, sign-off        04ec660  sign-off         -1.710    -129.8       -0.
 placement, fitted RC        cd1f28e  placement        -1.011    -183.9       -0.240     none        none   1.244 mm2
 look-ahead trial            b42b012  placement        -0.303    -63.0        -0.191     none        none   1.231 mm2
 look-ahead trial, tree      b42b012  clock tree       -0.435    -11.0        n/r        none        none   n/r
+look-ahead 2, AND-OR pick   16704bd  placement        -0.375    -0.882       -0.229     none        none   1.222 mm2
+look-ahead 2, AND-OR pick   16704bd  clock tree       -0.483    -1.8         0.050 met  none        none   n/r
+look-ahead 2, AND-OR pick   16704bd  global route     -0.957    -95.0        0.050 met  0           none   n/r
+look-ahead 2, one-hot step  89de899  placement        -0.248    -0.487       -0.212     none        none   1.210 mm2
+look-ahead 2, one-hot step  89de899  clock tree       -0.305    -1.1         0.050 met  none        none   n/r
+look-ahead 2, one-hot step  89de899  global route     -0.962    -129.4       0.050 met  0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -103,3 +109,8 @@ record has no row, since it ran no stage. A landing check is
 1,233 s at c5792b3, in 1,097 s at e4ebc54, in 1,940 s at c85e810 and in
 2,089 s at c059bca, in 1,527 s at 4c109ee, in 1,347 s at 8ca013e and in
 1,218 s at 04ec660.
+
+The look-ahead 2 rows (look-ahead-2) ran at four threads in a work area of
+their own. Their global-route figures were read from the stage's database
+with the calibrated parasitics after its hold repair, and their worst
+endpoints lie outside the bin loop.
