@@ -14,9 +14,9 @@ Causes
 
 Of the 1,000 worst endpoints, 610 ran from the context file's state
 registers through the engine into the walk registers (482, -0.597 ns) and
-the record queue's words (128, -0.599 ns). On these paths the bin was ready
-at about 5.2 ns, and six to eight gates followed it besides the fan-out
-tree. The synthesized netlist showed why: 308 bits of the bin-0 successor
+the record queue's words (128, -0.599 ns). On these paths the engine's
+compare was done at about 5.2 ns, and ten gates followed it besides the
+buffers, where the bin's own selection and the pick need about five. The synthesized netlist showed why: 308 bits of the bin-0 successor
 (``result0``) and 180 of the bin-1 successor depended on engine and context
 file registers, all of them in the map, the neighbor records, ``count4``
 and the block word. Resource sharing in Yosys had merged the shifts and
@@ -120,18 +120,52 @@ offset and -0.379 ns on the look-ahead. Both global routes ended with no
 overflow, with 7,322,997 um and 7,072,070 um of wire, and hold repaired to
 +0.050 ns.
 
-The loop is not closed with margin. Its endpoints now end just above zero
-after repair, which is where the placement stage's repair stops
-(``ETR_PLACE_SETUP_MARGIN`` 0.05 ns), so +0.25 ns asks either for a repair
-margin that matches it or for more headroom before repair. On run 2 the bin
-is ready at about 5.6 ns, and its fan-out to the walk, one-hot and record
-registers takes nine buffer levels (1.8 ns) before the two gates of the pick.
-That tree, and the walk registers' spread over the loop box, are the next
-cause to work on.
+The loop is not closed with margin in the flow. Its endpoints end just
+above zero after repair, which is where the placement stage's repair stops
+(``ETR_PLACE_SETUP_MARGIN`` 0.05 ns). A probe repaired run 2's placed
+database again in an OpenROAD session of its own with ``repair_timing
+-setup -setup_margin 0.30`` and no legalization after it. It resized 100
+cells, inserted 51 buffers and swapped pins on 42, and lifted every loop
+family to +0.309 ns or better, as the table below gives. Only the status
+counter stayed short, at -0.187 ns.
+
+==============================================  =========
+Family after the probe                          Slack
+==============================================  =========
+Look-ahead (walk_q to ahead*_q)                 +0.309
+One-hot step register                           +0.311
+Context read (ahead_bin_q to state and table)   +0.332
+Bin to walk registers                           +0.347
+Engine offset (offset_q)                        +0.379
+Bit buffer (bits)                               +0.384
+==============================================  =========
+
+Run 3 placed 89de899 again in the flow with the same margin given on the
+command line (``make place NUM_CORES=4 ETR_PLACE_SETUP_MARGIN=0.30``, then
+``make grt``), with legalization and padding as usual. The flow settings
+were not changed. Global placement gave exactly run 2's figures, and after
+repair the loop read +0.236 ns from the bin to the walk registers (327
+endpoints), +0.291 ns on the look-ahead, +0.320 ns at the one-hot step,
++0.332 ns on the context read, +0.381 ns into the engine offset and
++0.384 ns into the bit buffer. The status counter stayed at -0.253 ns, the
+clock-tree stage ended at -0.305 ns on it, and cell area rose by 722 um2.
+At global route the margin did not carry through: the loop read -0.488 ns
+on the look-ahead, -0.413 ns from the bin to the walk registers and
+-0.408 ns into the bit buffer, against -0.379, -0.509 and -0.448 ns for
+run 2, and the design's worst was -1.211 ns from the sequencer's state to
+the front end's window.
+
+On run 2 the bin is ready at about 5.6 ns, and its fan-out to the walk,
+one-hot and record registers takes nine buffer levels (1.8 ns) before the
+two gates of the pick. That tree, and the walk registers' spread over the
+loop box, are the next cause to work on for the global route, where the
+loop reads -0.38 to -0.51 ns on run 2.
 
 Not checked
 -----------
 
 pytest was not run, since the reference model is unchanged. Coverage,
 mutants, equivalence and every stage past global route were not run. The
-placement repair margin in the flow settings was left at 0.05 ns.
+placement repair margin in the flow settings was left at 0.05 ns, and run 3
+is the only flow run with 0.30 ns. Why the global route reads the loop
+0.4 to 0.8 ns below the placement estimate was not traced.

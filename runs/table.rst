@@ -65,6 +65,9 @@ look-ahead 2, AND-OR pick   16704bd  global route     -0.957    -95.0        0.0
 look-ahead 2, one-hot step  89de899  placement        -0.248    -0.487       -0.212     none        none   1.210 mm2
 look-ahead 2, one-hot step  89de899  clock tree       -0.305    -1.1         0.050 met  none        none   n/r
 look-ahead 2, one-hot step  89de899  global route     -0.962    -129.4       0.050 met  0           none   n/r
+look-ahead 2, margin 0.30   89de899  placement        -0.253    -0.487       -0.212     none        none   1.211 mm2
+look-ahead 2, margin 0.30   89de899  clock tree       -0.305    -0.9         0.050 met  none        none   n/r
+look-ahead 2, margin 0.30   89de899  global route     -1.211    -90.5        0.050 met  0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -113,4 +116,5 @@ record has no row, since it ran no stage. A landing check is
 The look-ahead 2 rows (look-ahead-2) ran at four threads in a work area of
 their own. Their global-route figures were read from the stage's database
 with the calibrated parasitics after its hold repair, and their worst
-endpoints lie outside the bin loop.
+endpoints lie outside the bin loop. The margin 0.30 rows set the placement
+stage's repair margin on the command line.
