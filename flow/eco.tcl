@@ -367,9 +367,13 @@ foreach pin $hold_pins {
     $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
 }
 
-# Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0
+# Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0.
+# Buffer removal merges two nets, which the incremental global route could
+# not follow (GRT-0013 after 670 iterations in the ECO of d41eaff), so the
+# repair keeps every buffer.
 if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint \
+    -skip_buffer_removal -verbose
   if {[etr_remove_rebuffer_chains] > 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   }
