@@ -47,6 +47,11 @@ module etr_seq_status (
   logic [31:0] slices_truncated;
   logic [31:0] config_packets;
   logic [31:0] bins_decoded;
+  logic [2:0]  transcoded_ones_q;
+  logic [2:0]  forwarded_ones_q;
+  logic [2:0]  dropped_ones_q;
+  logic [2:0]  truncated_ones_q;
+  logic [2:0]  config_ones_q;
 
   // ---- Registered events ----------------------------------------------------
 
@@ -121,6 +126,45 @@ module etr_seq_status (
     return value ^ toggle;
   endfunction
 
+  // The slice and packet counters carry across bytes from flags registered a
+  // cycle ahead, because a 32-bit carry chain placed over the sequencer missed
+  // the clock by 0.68 ns (placement of cb0c653). A count event never comes in
+  // the cycle after a change of its counter, so the flags are always current
+  // when they are used. The assertions below hold this.
+  function automatic logic [2:0] byte_ones (input logic [23:0] value);
+    return {&value[23:16], &value[15:8], &value[7:0]};
+  endfunction
+
+  function automatic logic [31:0] increment_by_bytes (input logic [31:0] value,
+                                                      input logic [2:0]  ones);
+    logic [31:0] toggle;
+    logic        lower;
+    for (int i = 0; i < 32; i++) begin
+      lower = 1'b1;
+      for (int k = 0; k < i / 8; k++) begin
+        lower = lower & ones[k];
+      end
+      toggle[i] = lower & (&(value[8 * (i / 8) +: 8] | ~((8'd1 << (i % 8)) - 8'd1)));
+    end
+    return value ^ toggle;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transcoded_ones_q <= '0;
+      forwarded_ones_q  <= '0;
+      dropped_ones_q    <= '0;
+      truncated_ones_q  <= '0;
+      config_ones_q     <= '0;
+    end else begin
+      transcoded_ones_q <= byte_ones(slices_transcoded[23:0]);
+      forwarded_ones_q  <= byte_ones(slices_forwarded[23:0]);
+      dropped_ones_q    <= byte_ones(slices_dropped[23:0]);
+      truncated_ones_q  <= byte_ones(slices_truncated[23:0]);
+      config_ones_q     <= byte_ones(config_packets[23:0]);
+    end
+  end
+
   // A packet that clears the counters is counted after the clear, so it reads 1.
   assign clear = apply_q && ctrl_written && clear_value;
 
@@ -139,19 +183,19 @@ module etr_seq_status (
       config_packets    <= {31'd0, count_config_q};
     end else begin
       if (count_transcoded_q) begin
-        slices_transcoded <= increment(slices_transcoded);
+        slices_transcoded <= increment_by_bytes(slices_transcoded, transcoded_ones_q);
       end
       if (count_forwarded_q) begin
-        slices_forwarded <= increment(slices_forwarded);
+        slices_forwarded <= increment_by_bytes(slices_forwarded, forwarded_ones_q);
       end
       if (count_dropped_q) begin
-        slices_dropped <= increment(slices_dropped);
+        slices_dropped <= increment_by_bytes(slices_dropped, dropped_ones_q);
       end
       if (count_truncated_q) begin
-        slices_truncated <= increment(slices_truncated);
+        slices_truncated <= increment_by_bytes(slices_truncated, truncated_ones_q);
       end
       if (count_config_q) begin
-        config_packets <= increment(config_packets);
+        config_packets <= increment_by_bytes(config_packets, config_ones_q);
       end
     end
   end
@@ -187,6 +231,34 @@ module etr_seq_status (
       4'd14:   chunk = bins_decoded[15:0];
       default: chunk = 16'h8000;
     endcase
+  end
+
+
+  // ---- Counter flag checks ----------------------------------------------------
+
+  always @(posedge clk) begin
+    if (rst_n && !clear) begin
+      if (count_transcoded_q) begin
+        assert (transcoded_ones_q == byte_ones(slices_transcoded[23:0]))
+          else $error("etr_seq_status: stale byte flags of slices_transcoded");
+      end
+      if (count_forwarded_q) begin
+        assert (forwarded_ones_q == byte_ones(slices_forwarded[23:0]))
+          else $error("etr_seq_status: stale byte flags of slices_forwarded");
+      end
+      if (count_dropped_q) begin
+        assert (dropped_ones_q == byte_ones(slices_dropped[23:0]))
+          else $error("etr_seq_status: stale byte flags of slices_dropped");
+      end
+      if (count_truncated_q) begin
+        assert (truncated_ones_q == byte_ones(slices_truncated[23:0]))
+          else $error("etr_seq_status: stale byte flags of slices_truncated");
+      end
+      if (count_config_q) begin
+        assert (config_ones_q == byte_ones(config_packets[23:0]))
+          else $error("etr_seq_status: stale byte flags of config_packets");
+      end
+    end
   end
 
 endmodule
