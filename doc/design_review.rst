@@ -313,3 +313,125 @@ the interpreter that was used, and the model is unchanged by the change.
        and one block in five a position earlier.
      - positions run, which reaches the last position in 8 to 257 blocks
        of each category and picture structure
+
+A review of the bin loop timing change (specification, section 5) read the
+AND-OR bin pick, the one-hot step register, the record word stage and the
+look-ahead clock gate against that section, against the residual decoding
+of ITU-T H.264 (clause 9.3) and against the context file and record buffer
+that the walk control feeds. The walk control and record queue before the
+change (the first parent of its merge) and after it were run side by side
+in a unit testbench, with random bins, slice parameters, bit counts,
+neighbor data, back-pressure, flushes and short reads, and every output
+was compared in every cycle. Nine runs of 300,000 cycles were made in
+Verilator and two of 150,000 cycles in Icarus. The record queue was proved
+equivalent to its earlier form, and the one-hot register equal to the
+decoded step field, by k-induction in SymbiYosys. A counting module bound
+into a build of the testbench measured how often the 12 bench runs reach
+each condition of the change. The design and bench checks of the sign-off
+command were run before and after the case of DR-26, and passed both times
+with bench_mbin_per_s 97.95 (the bench's simulation time grew from 15.0 s
+to 24.7 s). The four-state simulation was run once. The unit testbench, the proofs and the counting
+build ran in a scratch area and are not kept in the repository, and each
+was seen to fail on a copy with a fault put in. Coverage, mutants,
+equivalence, gate-level simulation and the flow were not run, and neither
+were the Python tests, because pytest is missing from the interpreter.
+No fault of the RTL was shown. The rows below give each suspected fault
+with the reading or run that cleared it, one gap in the bench and one in
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - Suspected: the one-hot step register could disagree with the step
+       field after a reset, a flush, an error, a slice end or a stall, or
+       while the look-ahead gate is closed. It is written in the same
+       branches and under the same conditions as the step field, it is not
+       on the gated clock, and on an advance the bin picks the decodes of
+       both successors' steps exactly as it picks the successors. Of its 47
+       bits the idle bit is read by nothing, which matches the 46
+       flip-flops that its commit reports after synthesis.
+     - none
+     - none needed
+     - one-hot proof by induction (fails on a copy that loads the bin-0
+       decode only, and on one that skips the load on an error, with a
+       trace of four cycles), no disagreement in the unit runs, step
+       assertion silent in the 12 bench runs
+   * - DR-24
+     - Suspected: the stage register could lose, repeat or reorder a word
+       when the queue is full or empty, when a push and a pop meet, when
+       the record buffer refuses the head word while it is still in the
+       stage, or on a flush with a word staged. The stage is loaded only by
+       an accepted push, its slot is the one that push took, and that slot
+       stays occupied until the stage has written it, so the bypass only
+       ever gives the newest word, and only at the head.
+     - none
+     - none needed
+     - queue proof against the earlier queue for any push, pop, flush and
+       word sequence with pushes only while not full, as ``advance``
+       ensures (fails at step 2 on a copy without the bypass), unit runs,
+       and the head word read from the stage 752 to 20,902 times in each
+       bench run
+   * - DR-25
+     - Suspected: the look-ahead registers could miss a load, or take an
+       extra one, now that a clock gate holds them. The gate is enabled by
+       the clear or advance condition under which they loaded before, and
+       the walk registers change only under that condition. In the unit
+       runs the gate was closed with changed inputs in 418,992 cycles and
+       no candidate differed from the earlier RTL. A first Verilator run
+       differed in 2,762 of 300,000 cycles, because Verilator gives a latch
+       clock gate an enable from a testbench process one cycle late. An
+       example of a few flip-flops repeats this and Icarus does not, and
+       with the stimulus passed through a register the differences were
+       gone. No enable of the four kinds of gate in the block was read to
+       depend on an input port other than ``scan_en``, which the bench
+       holds low.
+     - none
+     - none needed
+     - unit runs (fail on a copy whose gate is enabled by an advance
+       alone, 3 differences in 20,000 cycles), records run of DR-26
+   * - DR-26
+     - No bench run let the bin decoder wait on a full record queue. The
+       counting build found no such cycle in any of the 12 runs, so the
+       look-ahead gate never held a value that its inputs had left, and
+       the record buffer never refused a word still in the stage. A copy
+       of the RTL whose look-ahead gate is enabled in every cycle passed
+       all 12 runs.
+     - minor
+     - The records run ends with the first four pictures of the workload
+       while the output takes a word in 1% of the link cycles. The bin
+       decoder then waits on a full queue in 17,860 cycles, in 15,348 of
+       them with candidates that an open gate would change, and the record
+       buffer refuses a word in the stage 68 times. The copy with the open
+       gate fails at output word 3,292 and the RTL passes. The run table of the
+       specification (section 12) lists the segment.
+     - records run
+   * - DR-27
+     - Suspected: with an unknown bin the AND-OR pick makes every set bit
+       of either successor unknown, where a multiplexer kept the bits on
+       which both agree, so the four-state simulation could find the walk
+       and its outputs unknown. The engine gives a bin of 0 outside a bin
+       step and resets its range and offset, so the bin is unknown only if
+       the bits it reads are.
+     - none
+     - none needed
+     - four-state simulation on its own stream (7,880 output samples after
+       both resets, none unknown, 161 words out). A stream that runs the
+       engine past the end of its data was not tried.
+   * - DR-28
+     - Section 6 of the specification names the gates of the context
+       register file but neither the look-ahead gate, which drives 41
+       registers, nor the candidate gate of the context file, and its tree
+       rules describe gates of up to eight registers only. The flow leaves
+       a larger gate to the tree builder, which builds a tree of its own
+       behind it, and the section does not say so.
+     - minor
+     - Section 6 should name both gates and the tree behind a gate of more
+       than eight registers. The text was not changed in this review.
+     - reading only

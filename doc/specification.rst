@@ -1692,7 +1692,10 @@ NAL unit order of every output. Its runs are listed below.
      - the largest records (P_8x8 and B_8x8 with 4x4 sub-macroblocks and
        I_NxN, each with 384 coefficients), I_PCM, extreme mvd and level
        values, level codes of 34 and 36 bits, B_8x8 macroblocks with small
-       list-1 motion, and a sparse stream
+       list-1 motion, a sparse stream, and the first four pictures of the
+       workload with the output taking a word in 1% of the link cycles, so
+       that the bin decoder waits on a full record queue inside coefficient
+       blocks
    * - errors
      - truncated, bit-flipped and overlong slices, escapes and mb_qp_delta
        out of range, a slice without its PPS, dropped MBAFF, 4:2:2 and

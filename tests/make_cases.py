@@ -1337,6 +1337,14 @@ def build_runs(frames, written):
     run.units(get("frame_sparse"))
     run.units(get("motion"))
     run.units(get("escapes"))
+
+    # The output takes a word in 1% of the link cycles while the first four
+    # pictures of the workload decode, so the record buffer stays full and the
+    # bin decoder waits on a full record queue again and again, inside
+    # coefficient blocks and with its look-ahead gate closed.
+    run.rate(0, 99)
+    ipb = get("frame_ipb")
+    run.units(parameter_sets(ipb) + slices(ipb)[:8])
     runs.append(run)
 
     # A coefficient at the last scan position of every block category, which
