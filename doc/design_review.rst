@@ -432,6 +432,6 @@ the specification.
        a larger gate to the tree builder, which builds a tree of its own
        behind it, and the section does not say so.
      - minor
-     - Section 6 should name both gates and the tree behind a gate of more
-       than eight registers. The text was not changed in this review.
+     - Section 6 names both gates and states that a gate of more than
+       eight registers gets a tree of its own from the tree builder.
      - reading only

@@ -1096,7 +1096,11 @@ above the leaf level route on Metal4 and Metal5 (section 11).
 Clock gates are sg13g2_slgcp_1 cells behind the ``etr_clock_gate`` wrapper.
 Each is enabled by its unit and, during scan shift, by ``scan_en``. The bin
 decoder gates each of the 298 entries of its context register file with
-its own gate, enabled by the entry's write.
+its own gate, enabled by the entry's write. Two more gates in the bin
+decoder load whole register groups of the loop on each bin step. The
+look-ahead gate of the walk control drives the 41 look-ahead registers, and
+the candidate gate of the context file drives the candidate references and
+states. They keep hold multiplexers off the ends of the loop's paths.
 
 The trees are built of sg13g2_buf_16 cells, with at most eight sinks on a
 leaf buffer because the kit's Liberty limits every output to a fanout of
@@ -1109,6 +1113,9 @@ that reaches no register or macro clock pin.
   directly. No tree is built behind such a gate, which the tree above
   balances as a single sink. The net from a gate to its own buffer is the
   gate's hop.
+- A gate with more than eight registers, such as the look-ahead and
+  candidate gates, is left to the tree builder, which builds a tree of its
+  own behind it.
 - A register that the tree builder hangs on a branch net gets a leaf buffer
   of its own beside it.
 - Every cell with a pin on a trunk net stands in a row at least 3.6 µm (half
