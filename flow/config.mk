@@ -110,9 +110,10 @@ export PRE_RESIZE_TCL        = $(ETR_ROOT)/flow/loop_legalize.tcl
 export POST_RESIZE_TCL       = $(ETR_ROOT)/flow/macro_pins.tcl
 export PRE_DETAIL_PLACE_TCL  = $(ETR_ROOT)/flow/loop_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(ETR_ROOT)/flow/placed_report.tcl
-# The placement stage repairs setup against ideal clocks, with the same margin
-# as the clock-tree stage
-export ETR_PLACE_SETUP_MARGIN = 0.05
+# The placement stage repairs setup against ideal clocks to the placed margin
+# of 0.25 ns that the clock tree and global route eat into, plus the
+# clock-tree stage's own 0.05 ns
+export ETR_PLACE_SETUP_MARGIN = 0.30
 export ETR_PLACE_REPAIR       ?= 1
 # Repair at placement stalls on the bin loop, so it is bounded here and the
 # clock-tree stage repairs against the built tree
