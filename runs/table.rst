@@ -68,6 +68,17 @@ look-ahead 2, one-hot step  89de899  global route     -0.962    -129.4       0.0
 look-ahead 2, margin 0.30   89de899  placement        -0.253    -0.487       -0.212     none        none   1.211 mm2
 look-ahead 2, margin 0.30   89de899  clock tree       -0.305    -0.9         0.050 met  none        none   n/r
 look-ahead 2, margin 0.30   89de899  global route     -1.211    -90.5        0.050 met  0           none   n/r
+fourth pass                 d41eaff  placement        -0.747    -151.9       -0.231     none        none   1.235 mm2
+fourth pass                 d41eaff  clock tree       -0.490    -107.9       0.050 met  none        none   n/r
+fourth pass                 d41eaff  global route     -1.632    -502.8       0.040      0           none   n/r
+fourth pass                 d41eaff  detailed route   n/r       n/r          n/r        0           0      n/r
+fourth pass, eco            d41eaff  ECO              -1.159    -230.9       0.050      0           0      n/r
+fourth pass, sign-off       d41eaff  sign-off         -1.312    -283.3       met        0           0      n/r
+merged RTL, margin 0.05     cb0c653  placement        -0.681    -2.074       -0.203     none        none   1.208 mm2
+status counters, 0.05       b70e5a6  placement        -0.006    -0.006       -0.184     none        none   1.208 mm2
+place-margin, 0.30          438f8a9  placement        +0.170    0.000        -0.184     none        none   1.208 mm2
+place-margin, 0.30          438f8a9  clock tree       +0.050    0.0          0.050 met  none        none   n/r
+place-margin, 0.30          438f8a9  global route     -0.636    -232.3       0.044      0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -118,3 +129,12 @@ their own. Their global-route figures were read from the stage's database
 with the calibrated parasitics after its hold repair, and their worst
 endpoints lie outside the bin loop. The margin 0.30 rows set the placement
 stage's repair margin on the command line.
+
+The fourth pass (fourth-pass) ran at eight threads and gives each stage's
+figures after its repair. Its global-route row was read by a separate
+session with the calibrated parasitics, its ECO row is the ECO's own
+estimate after repair, and its sign-off row is the whole sign-off run. The
+cb0c653, b70e5a6 and 438f8a9 rows ran at four threads in a work area of
+their own and give placement after its repair (place-margin); the 438f8a9
+rows have the placement margin of 0.30 ns in the flow settings, and their
+global-route row was read as the fourth pass's was.
