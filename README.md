@@ -104,8 +104,10 @@ Open:
   reading only, since no run fills the record buffer to 496 words. The review of the loop change
   (DR-23 to DR-28) made its proofs and random comparisons in scratch folders, which are not in
   the repository.
-- Hand-off views were last made from the ECO database of 04ec660 (run record "Hand-off views of
-  the third pass"), not from a signed-off one, and release 1.0 waits for SIGNOFF PASS.
+- Hand-off views were last made from the ECO database of the fourth pass (run record "Hand-off
+  views of the fourth pass"), not from a signed-off one. Every view was written, and the read-back
+  failed on one port group: the scan_in setup model is 22 ps optimistic at the slow corner against
+  a 20 ps bound, a listed miss whose cause was not traced. Release 1.0 waits for SIGNOFF PASS.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 
 ## Building and testing
@@ -127,8 +129,7 @@ netlist with and without supply pins, SPEF for each corner, the resolved SDC of 
 scan chain description into `build/handoff/`. It then reads every view back at a stand-in chip
 top (`scripts/handoff.py`) and fails on a missing view or a failed read-back. `make
 handoff-views` does the same on the ECO database as it stands, without running the flow. It was
-last made from the ECO database of 04ec660 (run record "Hand-off views of the third pass"), not
-yet from the final one, and the integration notes in `doc/integration.rst` say how to use each view. The project's own checks cover what the sign-off command does not measure:
+last made from the ECO database of the fourth pass, not yet from a signed-off one, and the integration notes in `doc/integration.rst` say how to use each view. The project's own checks cover what the sign-off command does not measure:
 `make check-scan` (a shift through all eight chains of the database's netlist), `make check-xprop`
 (a four-state Icarus run in which no output is unknown after reset), `make check-targets`
 (utilization, trunk share on Metal4 and Metal5, padding, shapes on reserved tracks, port-register
