@@ -56,9 +56,27 @@ buffer. Its launch clock arrives 2.490 ns after the source and its capture
 clock 2.200 ns, so 0.29 ns of the miss is skew between the context file's
 gated branches and the bit buffer.
 
+The same database then went through detailed routing and the finish stage
+(``make finish NUM_CORES=8``). Detailed routing ended with 0 violations in
+39 minutes, and its antenna repair left 0 nets. The final report passed its
+power grid check, so the clock tree fix of d2503bf holds through a detailed
+route. The GDS was streamed with the flow's ``do-gds`` step, and sign-off's
+extraction and slack check ran on that routed database (``signoff run
+signoff/hibbing_etr.toml --only parasitics,slack -D variant=base``)::
+
+    PASS  parasitics   3 of 3 items passed, 109 s
+    OPEN  slack        38 of 39 items passed, 110 s
+          fail setup/func/slow_1p08V_125C: -0.32667 ns (at least 0), u_bin_decoder.u_control.walk_q[572]$_DFFE_PN0P_/Q to u_bin_decoder.u_control.ahead11_q[3]$_DFF_PN0_/D; 7 of 17159 endpoints miss, by 0.7178 ns in all
+
+Before any ECO, 7 endpoints miss, by 0.718 ns in all, against 611 endpoints
+and 283.3 ns after the fourth pass's ECO. Hold passes in both modes at
+every corner. The flow's own extraction of the same database reads
++0.037 ns, so it still reads the look-ahead path about 0.36 ns fast.
+
 Not checked
 -----------
 
-None of the runs has a routed database. The placement figures of one RTL
+Only the 438f8a9 database was routed, and no ECO or full sign-off ran on
+it. The placement figures of one RTL
 vary between runs by up to 0.44 ns (look-ahead-2), so the difference
 between the cb0c653 and b70e5a6 columns is only partly the counter change.

@@ -79,6 +79,7 @@ status counters, 0.05       b70e5a6  placement        -0.006    -0.006       -0.
 place-margin, 0.30          438f8a9  placement        +0.170    0.000        -0.184     none        none   1.208 mm2
 place-margin, 0.30          438f8a9  clock tree       +0.050    0.0          0.050 met  none        none   n/r
 place-margin, 0.30          438f8a9  global route     -0.636    -232.3       0.044      0           none   n/r
+place-margin, 0.30          438f8a9  detailed route   -0.327    -0.718       met        0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -137,4 +138,6 @@ estimate after repair, and its sign-off row is the whole sign-off run. The
 cb0c653, b70e5a6 and 438f8a9 rows ran at four threads in a work area of
 their own and give placement after its repair (place-margin); the 438f8a9
 rows have the placement margin of 0.30 ns in the flow settings, and their
-global-route row was read as the fourth pass's was.
+global-route row was read as the fourth pass's was. Their detailed-route row
+gives sign-off's extraction and slack check of the routed database, with no
+ECO.

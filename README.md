@@ -31,7 +31,9 @@ The RTL on main is newer than that run. The bin loop's successor pick and one-ho
 the status counters (b70e5a6) and the sequencer fixes of design review rows DR-15 to DR-18 came
 after it, and the placement stage now repairs to a 0.30 ns margin (438f8a9). That RTL placed at
 +0.170 ns after repair (run place-margin, 438f8a9, four threads), the first positive placed slack
-of the block. No routed database of it exists yet.
+of the block. Routed, and before any ECO, sign-off's extraction and slack check read -0.327 ns at
+the slow corner with only 7 of 17,159 endpoints missing (0.718 ns in all), and every hold item
+passing. No ECO and no full sign-off have run on that database yet.
 
 ## Targets and measured results
 
@@ -44,6 +46,7 @@ signoff/hibbing_etr.toml --only lock,design,bench,coverage,mutants` on the conte
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | -1.312 ns, TNS -283.3 ns (611 of 16,950 endpoints) at sign-off; routed -1.205 ns by sign-off's extraction before the ECO | fourth-pass, d41eaff | open |
 | Placed setup margin | +0.25 ns after the placement stage's repair | +0.170 ns, TNS 0 | place-margin, 438f8a9 | open (0.08 ns short) |
 | Global-route setup | 0 or better | -1.632 ns on d41eaff; -0.636 ns, TNS -232.3 ns on 438f8a9 | fourth-pass, d41eaff; place-margin, 438f8a9 | open |
+| Routed setup of the current RTL | 0 or better at sign-off | -0.327 ns, 7 of 17,159 endpoints, TNS -0.718 ns, by sign-off's extraction before any ECO | place-margin, 438f8a9 | open |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | fourth-pass, d41eaff | closed |
 | Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst slack 0.044 ns at the fast corner) | fourth-pass, d41eaff | closed |
 | Scan shift | 25 MHz in mode `shift` | setup and hold met at every corner | fourth-pass, d41eaff | closed |
@@ -84,11 +87,12 @@ Open:
   ends at +0.170 ns. The loop still read 0.4 to 0.8 ns worse at global route than at placement
   in the look-ahead-2 runs; the bin's fan-out to about 700 registers (nine buffer levels) and the
   spread of the walk registers are the next causes to work on. The global-route trial of 438f8a9 reads -0.636 ns (from -1.632 ns on d41eaff), with the context file into the engine and bit buffer as the worst path, 0.29 ns of it clock skew between the context file's gated branches and the bit buffer.
-- The full flow, ECO and sign-off have not run on the current RTL, so no figure of the table
-  above beyond placement and the bench is of 438f8a9.
-- The clock tree script's fix for leaf buffers fixed in a flipped row (d2503bf) has run through
-  the clock-tree stage of the global-route trial but not through a detailed route. In the fourth
-  pass the ECO reoriented the 36 cells and routed their nets again.
+- The ECO and the full sign-off have not run on the current RTL. Its routed database reads
+  -0.327 ns at sign-off's slack check with 7 endpoints missing, so the next full run, with the
+  ECO, is the first one that can close setup.
+- The clock tree script's fix for leaf buffers fixed in a flipped row (d2503bf) ran through the
+  routed database of 438f8a9, whose final report passed its power grid check. In the fourth pass
+  the ECO reoriented the 36 cells and routed their nets again.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
