@@ -73,14 +73,14 @@ for both modes, and the flow from synthesis to GDS with its ECO stage. The outli
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
 section 10.1). On the fourth pass every sign-off class but setup passes on the design: hold, slew
 and capacitance, clock-pin slew, antenna, DRC, LVS and the rest, and every project check but the
-clock trunk share passes (run record "Fourth full pass").
+clock trunk share passes (run record "Fourth full pass: look-ahead RTL, clock trunk structure and SRAM pins").
 
 Open:
 
 - Setup timing. The last routed database misses by 1.312 ns at sign-off on the bin loop's
   look-ahead path. Its RTL (d41eaff) placed at -0.747 ns after repair and read -1.632 ns at
   global route, and the ECO's footprint-bound resizing did not move it. The loop's RTL has since
-  been reworked (run record "Look-ahead 2"): the decoded bin picks the successor walk through
+  been reworked (run record "Look-ahead, second revision"): the decoded bin picks the successor walk through
   AND-OR, so synthesis no longer shares the walk step's logic under the bin, and a one-hot step
   register is loaded from both successors' steps ahead of the bin. With the status counters'
   carry chain cut into bytes and the placement repair aimed at 0.30 ns, placement of 438f8a9
@@ -100,7 +100,7 @@ Open:
 - Two mutants survive, within the bars. Survivor 98, u_sequencer.field_fail stuck at 0 in the
   logic of sps_poc_type, is proved equivalent to the sequencer by `scripts/prove_mutant.sh` (run
   record "Mutant survivor 98: equivalence proof of the sequencer", rerun on the current sequencer
-  in run record "Mutants"). Survivor 13 sits in the byte carry of slices_forwarded from b70e5a6. A
+  in run record "Mutants check after the sequencer fixes"). Survivor 13 sits in the byte carry of slices_forwarded from b70e5a6. A
   copy with the byte flag forced to 1 at every use fails the errors and foreign runs, so the
   survivor is a use whose effect needs a count of at least 65,280 forwarded slices by reading,
   which no bench run reaches; a wrap test with preloaded counters has not been written.
