@@ -768,10 +768,12 @@ def first_macroblock(sets, unit):
     return coded_slice(sets, unit).macroblocks[0]
 
 
-def encode_last_slice(coded, first_mb):
-    """The slice written again from macroblock address FIRST_MB on."""
+def encode_last_slice(coded, first_mb, count=None):
+    """The slice, or its last COUNT macroblocks, written again from
+    macroblock address FIRST_MB on."""
     _, cabac_writer, _, _, _ = model_modules()
-    rbsp = cabac_writer.encode_slice(coded, copy.deepcopy(coded.macroblocks), first_mb)
+    macroblocks = coded.macroblocks if count is None else coded.macroblocks[-count:]
+    rbsp = cabac_writer.encode_slice(coded, copy.deepcopy(macroblocks), first_mb)
     return make_nal(rbsp[0], rbsp[1:])
 
 
@@ -1676,12 +1678,9 @@ def build_runs(frames, written):
     wide_pictures = pictures(wide)
     run.units(wide_pictures[0])
     tally["transcoded"] += len(wide_pictures[0])
-    _, cabac_writer, _, _, _ = model_modules()
     for first_mb, number in ((8071, 1), (8072, 0)):
         tail = coded_slice(wide_sets, wide_pictures[number][-1])
-        macroblocks = copy.deepcopy(tail.macroblocks[first_mb - 120 * 68:])
-        rbsp = cabac_writer.encode_slice(tail, macroblocks, first_mb)
-        run.units([make_nal(rbsp[0], rbsp[1:])])
+        run.units([encode_last_slice(tail, first_mb, 120 * 68 - first_mb)])
         tally["transcoded"] += 1
 
     # A frame of 64 by 128 macroblocks, the largest frame of levels 4 and 4.1.
