@@ -516,18 +516,31 @@ holds the same top cell, ``hibbing_etr``, with the same extent.
 -----------------
 
 Each model is written with only its own corner loaded, and from the
-constraints without their input drivers, so that no arc contains a
-driver's delay. Each input is given instead the slew that an sg13g2_buf_4
-gives it at that corner. The clock arcs (min and max clock tree path) give
-the block's insertion delay, and the clock-to-output arcs include it.
+constraints of its mode as they are, with an sg13g2_buf_4 driving every
+input, so that the clock tree and the input paths are timed as in the
+block. The delay of that driver into the lumped capacitance of the model
+pin is then taken off every arc that holds it (clock tree path,
+clock-to-output, setup and hold), since the chip times its own driver
+into that pin. The clock arcs (min and max clock tree path) give the
+block's insertion delay from the pin, and the clock-to-output arcs include
+it.
+
+A model written without drivers, with only the driver's slew at each
+input, had a clock tree 46 ps slower than the block's at ``core_clk`` in
+the read-back of the fourth pass (slow corner). OpenSTA times the port net
+behind an ideal slew as a wire of its own, with a slower edge at the first
+clock buffer, where behind a driver it counts the net in the driver's
+delay.
 
 OpenSTA writes the arcs of a model without the 5% variation. The setup and
 hold checks of each input are therefore raised by what the variation takes
 from that input's slack in the block's own timing, less what it moves the
-reference register. The clock-to-output arcs stay nominal. The chip must
-time the block with propagated clocks, since the model's clock tree delay
-is applied only then, and must not derate the instance again. The
-stand-in top of section 9 does both, with these lines:
+reference register. That variation includes the driver's own, which the
+chip derates again, so the inputs read up to about 20 ps worse in the model
+than in the block at the slow corner. The clock-to-output arcs stay
+nominal. The chip must time the block with propagated clocks, since the
+model's clock tree delay is applied only then, and must not derate the
+instance again. The stand-in top of section 9 does both, with these lines:
 
 .. code-block:: tcl
 

@@ -153,7 +153,7 @@ def resolved_sdc(path, mode, sources):
             "references": {clock: pins.pop() for clock, pins in references.items()}}
 
 
-def derived_sdc(sources, out, drop, extra=""):
+def derived_sdc(sources, out, drop):
     dropped = 0
     with open(out, "w") as handle:
         for source in sources:
@@ -163,7 +163,6 @@ def derived_sdc(sources, out, drop, extra=""):
                         dropped += 1
                         continue
                     handle.write(line)
-        handle.write(extra)
     if dropped == 0:
         raise Failure(f"no {drop} in {', '.join(sources)}")
     return out
@@ -172,39 +171,89 @@ def derived_sdc(sources, out, drop, extra=""):
 # -----------------------------------------------------------------------------
 # Timing model with the block's variation
 # -----------------------------------------------------------------------------
-def pad_model(raw, out, pads):
-    """Adds each input's setup and hold pad to its constraint arcs, since
-    write_timing_model writes nominal arcs whatever the derates."""
+def driver_probe(sdc, raw, netlist, constraints):
+    """Writes a netlist in which each driven input of the model drives only
+    an output port loaded with the model pin's capacitance."""
+    with open(sdc) as handle:
+        drivers = re.findall(r"^set_driving_cell (.+) \[get_ports \{([^}]+)\}\]$", handle.read(), re.M)
+    with open(raw) as handle:
+        capacitances = dict(re.findall(r'pin\("([^"]+)"\) \{\s*direction : input;\s*(?:clock : true;\s*)?'
+                                       r"capacitance : ([\d.]+);", handle.read()))
+    ports = []
+    lines = ["create_clock -name probe -period 100", "set_input_delay 0 -clock probe [all_inputs]",
+             "set_output_delay 0 -clock probe [all_outputs]"]
+    for options, names in drivers:
+        for name in names.split():
+            if name not in capacitances:
+                raise Failure(f"{raw} has no input pin {name} with a capacitance")
+            index = len(ports)
+            ports.append(name)
+            lines.append(f"set_driving_cell {options} [get_ports input_{index}]")
+            lines.append(f"set_load {capacitances[name]} [get_ports output_{index}]")
+    if not ports:
+        raise Failure(f"no set_driving_cell in {sdc}")
+    names = [f"input_{index}" for index in range(len(ports))] + [f"output_{index}" for index in range(len(ports))]
+    verilog = [f"module handoff_drivers ({', '.join(names)});"]
+    verilog += [f"  input input_{index};" for index in range(len(ports))]
+    verilog += [f"  output output_{index};" for index in range(len(ports))]
+    verilog += [f"  assign output_{index} = input_{index};" for index in range(len(ports))]
+    verilog.append("endmodule")
+    with open(netlist, "w") as handle:
+        handle.write("\n".join(verilog) + "\n")
+    with open(constraints, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return ports
+
+
+def adjust_model(raw, out, pads, drivers):
+    """Takes the delay of each driver into its pin off the model's arcs,
+    since the chip times that driver itself, and adds each input's setup and
+    hold pad, since write_timing_model writes nominal arcs whatever the
+    derates."""
     with open(raw) as handle:
         text = handle.read()
-    padded = set()
+    adjusted = set()
 
     def pin_block(match):
         name = match.group(1)
-        body = match.group(2)
-        if name not in pads:
-            return match.group(0)
+        own_rise, own_fall = drivers.get(name, (0.0, 0.0))
+        pad = pads.get(name, {"setup": 0.0, "hold": 0.0})
 
         def arc(found):
-            kind = found.group(1)
-            pad = pads[name][kind]
+            kind = re.search(r"timing_type : (\w+);", found.group(0)).group(1)
+            related = re.search(r'related_pin : "([^"]+)";', found.group(0))
+            clock = drivers.get(related.group(1), (0.0, 0.0))[0] if related else 0.0
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                offsets = {"cell_rise": -own_rise, "cell_fall": -own_fall}
+            elif kind == "setup_rising":
+                offsets = {"rise_constraint": pad["setup"] + clock - own_rise,
+                           "fall_constraint": pad["setup"] + clock - own_fall}
+            elif kind == "hold_rising":
+                offsets = {"rise_constraint": pad["hold"] - clock + own_rise,
+                           "fall_constraint": pad["hold"] - clock + own_fall}
+            elif kind == "rising_edge":
+                offsets = {"cell_rise": -clock, "cell_fall": -clock}
+            else:
+                raise Failure(f"{raw}: {name} has a {kind} arc, which the adjustment does not cover")
+            adjusted.add(name)
 
-            def value(number):
-                return f"{float(number.group(0)) + pad:.5f}"
+            def table(group):
+                offset = offsets.get(group.group(1), 0.0)
+                if offset == 0.0:
+                    return group.group(0)
+                values = re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", lambda number: f"{float(number.group(0)) + offset:.5f}",
+                                group.group(3))
+                return f"{group.group(1)}{group.group(2)}values({values})"
 
-            def values(group):
-                return group.group(1) + re.sub(r"-?\d+\.\d+(?:e-?\d+)?", value, group.group(2)) + group.group(3)
+            return re.sub(r"(\w+)(\(\w+\) \{[^{}]*?)values\(([^)]*)\)", table, found.group(0))
 
-            padded.add((name, kind))
-            return re.sub(r'(values\(")([^"]*)("\))', values, found.group(0))
-
-        body = re.sub(r"timing_type : (setup|hold)_rising;.*?\n      \}", arc, body, flags=re.S)
+        body = re.sub(r"timing\(\) \{.*?\n      \}", arc, match.group(2), flags=re.S)
         return f'pin("{name}") {{{body}'
 
     text = re.sub(r'pin\("([^"]+)"\) \{(.*?\n    \})', pin_block, text, flags=re.S)
     with open(out, "w") as handle:
         handle.write(text)
-    return padded
+    return adjusted
 
 
 # -----------------------------------------------------------------------------
@@ -494,18 +543,31 @@ def main():
                         "arrivals": {row[0]: [float(value) for value in row[1:4]]
                                      for row in read_table(os.path.join(readback, f"{kind}_{tag}_arrivals.tsv"))}}
 
-                # Model from the committed constraints, without drivers but
-                # with the slew that the specification's driver gives
-                slews = "".join(f"set_input_transition -rise {row[2]} [get_ports {{{name}}}]\n"
-                                f"set_input_transition -fall {row[3]} [get_ports {{{name}}}]\n"
-                                for name, row in sorted(block["block"]["inputs"].items()))
-                model_sdc = derived_sdc(sources, os.path.join(work, f"{tag}_model.sdc"), "set_driving_cell",
-                                        "\n# Slew of the specification's driver at each input\n" + slews)
+                # Model from the committed constraints, drivers included, so that
+                # the clock tree and each input path are timed as in the block
                 raw = os.path.join(work, f"{tag}_nominal.lib")
                 session.run("openroad", os.path.join(SCRIPTS, "handoff_model.tcl"), f"model_{tag}", {
                     "SIGNOFF_MODE": mode, "ETR_LIBS": " ".join(libraries[corner]), "ETR_ODB": options.odb,
-                    "ETR_SPEF": view(f"{DESIGN}_{corner}.spef"), "ETR_SDC": model_sdc,
+                    "ETR_SPEF": view(f"{DESIGN}_{corner}.spef"),
+                    "ETR_SDC": " ".join(os.path.join(ROOT, source) for source in sources),
                     "ETR_LIBRARY": f"{DESIGN}_{tag}", "ETR_LIBERTY": raw})
+
+                # Each driver into the lumped capacitance of its model pin, as
+                # the chip will time it
+                probe_ports = driver_probe(view(f"{DESIGN}_{mode}.sdc"), raw, os.path.join(work, f"{tag}_drivers.v"),
+                                           os.path.join(work, f"{tag}_drivers.sdc"))
+                session.run("sta", os.path.join(SCRIPTS, "handoff_drivers.tcl"), f"drivers_{tag}", {
+                    "ETR_LIBS": libraries[corner][0], "ETR_VERILOG": os.path.join(work, f"{tag}_drivers.v"),
+                    "ETR_SDC": os.path.join(work, f"{tag}_drivers.sdc"),
+                    "ETR_DRIVERS": os.path.join(work, f"{tag}_drivers.tsv")})
+                drivers = {}
+                for row in read_table(os.path.join(work, f"{tag}_drivers.tsv")):
+                    drivers[probe_ports[int(row[0].split("_")[1])]] = (float(row[1]), float(row[2]))
+                if len(drivers) != len(probe_ports):
+                    raise Failure(f"drivers_{tag}: {len(drivers)} of {len(probe_ports)} driver delays")
+                with open(os.path.join(readback, f"drivers_{tag}.tsv"), "w") as handle:
+                    for name, (rise, fall) in sorted(drivers.items()):
+                        handle.write(f"{name}\t{rise:.5f}\t{fall:.5f}\n")
 
                 # Pads: what the derates take from each input's slack, less what
                 # they move the budgets' reference register
@@ -532,7 +594,10 @@ def main():
                 with open(os.path.join(readback, f"pads_{tag}.tsv"), "w") as handle:
                     for name, pad in sorted(pads.items()):
                         handle.write(f"{name}\t{pad['setup']:.4f}\t{pad['hold']:.4f}\n")
-                pad_model(raw, view(f"{DESIGN}_{tag}.lib"), pads)
+                adjusted = adjust_model(raw, view(f"{DESIGN}_{tag}.lib"), pads, drivers)
+                for port in facts["clocks"].values():
+                    if port not in adjusted:
+                        raise Failure(f"{tag}: the model has no clock tree arc at {port}")
 
                 # The model in the stand-in top
                 env = {"ETR_LIBS": f"{libraries[corner][0]} {view(f'{DESIGN}_{tag}.lib')}",

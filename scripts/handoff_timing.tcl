@@ -67,7 +67,7 @@ puts $out [format "all\thold\t%.4f\t-\t-" [worst_slack -min]]
 close $out
 
 # -----------------------------------------------------------------------------
-# Inputs one by one, with the slew that their driver gives
+# Inputs one by one
 # -----------------------------------------------------------------------------
 if {[info exists ::env(ETR_INPUTS)] && $::env(ETR_INPUTS) ne ""} {
   set out [open $::env(ETR_INPUTS) w]
@@ -87,9 +87,6 @@ if {[info exists ::env(ETR_INPUTS)] && $::env(ETR_INPUTS) ne ""} {
       }
       set end [worst_end $side input $port]
       lappend row [expr {$end eq "" ? "none" : [format %.4f [get_property $end slack]]}]
-    }
-    foreach property {slew_max_rise slew_max_fall} {
-      lappend row [format %.4f [get_property $port $property]]
     }
     puts $out [join $row \t]
   }
