@@ -647,7 +647,7 @@ the start of its failure message.
        picture", output word comparison
    * - Transcoded, truncated and forwarded slices as insertion points (5.1)
      - config, truncated slices in errors and limits, forwarded slices in
-       errors and foreign
+       errors, foreign and limits
      - output word comparison
    * - Dropped slice as an insertion point while no slice of its picture
        has left (5.1)
@@ -667,10 +667,15 @@ the start of its failure message.
      - output word comparison
    * - Each counter, bins of a discarded macroblock, each slice counted
        once (5.3)
-     - slices_forwarded in errors and foreign, slices_dropped in errors,
-       resets and limits, slices_truncated in errors and limits, the others
-       in every run with status packets
+     - slices_forwarded in errors, foreign and limits, slices_dropped in
+       errors, resets and limits, slices_truncated in errors and limits, the
+       others in every run with status packets
      - output word comparison
+   * - Counts past 255 (5.3)
+     - limits, with slices_forwarded read at 256, 257 and 512 forwarded
+       slices after a clear. No run takes a slice or packet counter past
+       65,535
+     - output word comparison of the status packets
    * - Counter wrap at 32 bits (5.3)
      - no run, since 4,294,967,296 slices or bins are out of reach in
        simulation time

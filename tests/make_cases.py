@@ -1716,8 +1716,26 @@ def build_runs(frames, written):
     run.units(base_sets)
     picture(0)
 
+    # Carries of slices_forwarded into its second byte. With the counters
+    # cleared, forwarded slices of a one-byte header give status at 256
+    # slices (the first carry), at 257 (bit 8 set and the low byte not all
+    # ones, so no carry) and at 512 (the carry into bit 9).
+    header = BitWriter()
+    for value in (0, 0, 0):
+        header.ue(value)
+    header.trailing()
+    cavlc_slice = make_nal(0x01, header.tobytes())
+    carries = (256, 257, 512)
+    run.units(parameter_sets(get("frame_cavlc")))
+    run.units([config_packet([(CTRL, 3), (STATUS_INTERVAL, carries[0])])])
+    run.units([cavlc_slice] * carries[0])
+    for before, count in zip(carries, carries[1:]):
+        run.units([config_packet([(STATUS_INTERVAL, count - before)])])
+        run.units([cavlc_slice] * (count - before))
+
     def check(expected):
-        final = status_fields(expected)[-1]
+        statuses = status_fields(expected)
+        final = statuses[-1 - len(carries)]
         counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
                    "truncated": final[3], "config": final[4]}
         wanted = dict(tally, forwarded=0)
@@ -1726,6 +1744,10 @@ def build_runs(frames, written):
         if counted != wanted or forwarded != [too_wide]:
             sys.exit(f"limits: the model gives {counted} and {len(forwarded)} forwarded packets, "
                      f"the specification {wanted} and one")
+        carried = [fields[:5] for fields in statuses[-len(carries):]]
+        stated = [[0, count, 0, 0, number + 1] for number, count in enumerate(carries)]
+        if carried != stated:
+            sys.exit(f"limits: the model gives counters {carried} after the carries, the specification {stated}")
 
     run.check = check
     runs.append(run)
