@@ -266,6 +266,49 @@ def _inter(mb, slice_type):
 
 
 # ----------------------------------------------------------------------------
+# Picture size
+# ----------------------------------------------------------------------------
+
+def resized_sps(rbsp, height_map_units, width_mbs=None):
+    """The SPS in RBSP (header byte first) with a new
+    pic_height_in_map_units_minus1, and a new pic_width_in_mbs_minus1 when
+    WIDTH_MBS is given, its other bits kept. It must be of a High profile,
+    without scaling matrices and with pic_order_cnt_type 0 or 2."""
+    reader = BitReader(rbsp, 8)
+    assert reader.read(8) in (100, 110, 122, 244)
+    reader.read(16)
+    reader.ue()
+    assert reader.ue() == 1
+    reader.ue()
+    reader.ue()
+    reader.bit()
+    assert reader.bit() == 0
+    reader.ue()
+    order_type = reader.ue()
+    assert order_type in (0, 2)
+    if order_type == 0:
+        reader.ue()
+    reader.ue()
+    reader.bit()
+    start = reader.position
+    width = reader.ue() + 1
+    reader.ue()
+    stop = reader.position
+
+    # Bits up to the stop bit of rbsp_trailing_bits
+    data = bytes(rbsp).rstrip(b"\x00")
+    last_one = len(data) * 8 - (data[-1] & -data[-1]).bit_length()
+
+    writer = BitWriter()
+    writer.write(reader.slice_bits(0, start), start)
+    writer.ue((width if width_mbs is None else width_mbs) - 1)
+    writer.ue(height_map_units - 1)
+    writer.write(reader.slice_bits(stop, last_one), last_one - stop)
+    writer.trailing_bits()
+    return writer.to_bytes()
+
+
+# ----------------------------------------------------------------------------
 # Field pictures
 # ----------------------------------------------------------------------------
 

@@ -795,34 +795,9 @@ def first_macroblock_out_of_range(sets, unit):
 
 
 def rewrite_frame_height(unit, height_map_units):
-    """SPS of the High profile without scaling matrices and with
-    pic_order_cnt_type 0 or 2, with a new pic_height_in_map_units_minus1."""
-    reader = BitReader(unescape(unit[1:]))
-    profile = reader.u(8)
-    reader.u(16)
-    reader.ue()
-    assert profile in (100, 110, 122, 244)
-    assert reader.ue() == 1
-    reader.ue()
-    reader.ue()
-    reader.u(1)
-    assert reader.u(1) == 0
-    reader.ue()
-    order_type = reader.ue()
-    assert order_type in (0, 2)
-    if order_type == 0:
-        reader.ue()
-    reader.ue()
-    reader.u(1)
-    reader.ue()
-    start = reader.position
-    reader.ue()
-    writer = BitWriter()
-    writer.extend(reader.bits[:start])
-    writer.ue(height_map_units - 1)
-    writer.extend(strip_trailing(reader.rest()))
-    writer.trailing()
-    return make_nal(unit[0], writer.tobytes())
+    _, cabac_writer, _, _, _ = model_modules()
+    rbsp = cabac_writer.resized_sps(unescape(unit), height_map_units)
+    return make_nal(rbsp[0], rbsp[1:])
 
 
 def status_fields(words):

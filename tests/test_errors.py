@@ -373,39 +373,6 @@ def test_frame_size_limit_drops_slices(streams):
     assert 7 in [unit[0] & 31 for unit in split_annexb(output)]
 
 
-def resized_sps(rbsp, width_mbs, height_map_units):
-    """An x264 SPS of the High profile without scaling matrices, with a new
-    picture size and its other fields kept."""
-    reader = BitReader(rbsp, 8)
-    assert reader.read(8) == 100
-    reader.read(16)
-    reader.ue()
-    assert reader.ue() == 1
-    reader.ue()
-    reader.ue()
-    reader.bit()
-    assert reader.bit() == 0
-    reader.ue()
-    order_type = reader.ue()
-    assert order_type in (0, 2)
-    if order_type == 0:
-        reader.ue()
-    reader.ue()
-    reader.bit()
-    start = reader.position
-    reader.ue()
-    reader.ue()
-    stop = reader.position
-    last_one = max(position for position in range(len(rbsp) * 8) if BitReader(rbsp, position).bit())
-    writer = BitWriter()
-    writer.write(reader.slice_bits(0, start), start)
-    writer.ue(width_mbs - 1)
-    writer.ue(height_map_units - 1)
-    writer.write(reader.slice_bits(stop, last_one), last_one - stop)
-    writer.trailing_bits()
-    return writer.to_bytes()
-
-
 @pytest.fixture(scope="module")
 def single_macroblock(work):
     """A stream of 16x16 pictures, so that each slice holds one macroblock
@@ -427,7 +394,8 @@ def single_macroblock(work):
     (120, 68, 8159, True),
 ])
 def test_largest_frames_are_transcoded(single_macroblock, width, height, first_mb, overlong):
-    sps = resized_sps(next(unit for unit in single_macroblock if unit[0] & 31 == 7), width, height)
+    sps = next(unit for unit in single_macroblock if unit[0] & 31 == 7)
+    sps = cabac_writer.resized_sps(sps, height, width_mbs=width)
     sets = [sps if unit[0] & 31 == 7 else unit for unit in single_macroblock if unit[0] & 31 in (7, 8)]
     coded = [item for item in cabac_writer.read_stream(annexb(sets + [unit for unit in single_macroblock
                                                                       if unit[0] & 31 in (1, 5)]))
