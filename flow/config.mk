@@ -158,3 +158,8 @@ export SKIP_REPORT_METRICS   = 1
 # Typical views for the ECO, which repairs at every corner that sign-off times
 export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
                        $(foreach macro,$(MACROS),$(SRAM_KIT)/lib/$(macro)_typ_1p20V_25C.lib)
+# Setup repair in the ECO aims at zero slack. The resizer estimates each net
+# that it changes from the global route, which reads slower than sign-off's
+# extraction, and on the routed 438f8a9 repair toward 0.05 ns took the worst
+# slack from -0.029 to -0.172 ns by that estimate, and toward 0 to -0.009 ns.
+export ETR_ECO_SETUP_MARGIN = 0.0

@@ -329,11 +329,186 @@ etr_corner_figures $stream start $corners
 set misplaced [etr_placement_violators [file rootname $report]_placement_start.json]
 etr_note "misplaced_cells [llength $misplaced]"
 
-# Slew, capacitance and fanout, with the flow's margins
+# Slew, capacitance and fanout, with the flow's margins. Sign-off counts no
+# antenna diode against the fanout limit, but the resizer does, so a net
+# that is over the limit only by its diodes is held for this repair. The
+# ECO of 438f8a9 buffered 20 such nets, and setup at the slow corner went
+# from 7 missed endpoints to 115.
+set fanout_limit 8
+set held {}
+foreach net [[etr_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set diodes 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    } else {
+      incr loads
+    }
+  }
+  if {$diodes > 0 && $loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    lappend held [sta::find_net [$net getName]]
+  }
+}
+etr_note "fanout_held_nets [llength $held]"
+foreach net $held {
+  set_dont_touch $net
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+foreach net $held {
+  unset_dont_touch $net
+}
+
+# -----------------------------------------------------------------------------
+# Useful skew at the clock leaves
+# -----------------------------------------------------------------------------
+# The tree builder hangs the clock gates on its macro tree, which splits
+# from the register tree at the root, and balances the two coarsely. On the
+# routed 438f8a9 the look-ahead registers took their clock 0.33 ns before
+# the walk registers that feed them and missed setup by as much, while the
+# paths that they launch had 0.45 ns to spare. The cell that drives the
+# clock pin of a register that misses setup, a leaf buffer or a clock gate,
+# gets buffers ahead of its clock input, one at a time, while the next
+# buffer raises the worse of the captured and the launched slack of the
+# registers it drives, and their data and reset pins and the gate's enable
+# keep the hold margin. Scan data pins are left to the hold repair that
+# follows, and a leaf that drives a macro is left alone.
+set skew_buffer sg13g2_buf_16
+set skew_buffers_max 5
+set skew_passes 2
+# A first guess of one buffer's delay at the slow corner, until measured
+set skew_step_guess 0.12
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc etr_sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# A register's or clock gate's clock pin, or a tree cell's input
+proc etr_clock_input {inst} {
+  set found NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        return $iterm
+      }
+      set found $iterm
+    }
+  }
+  return $found
+}
+
+# Registers and macros below a tree cell, through buffers and gates
+proc etr_sinks_below {cell} {
+  set sinks {}
+  set work [list [etr_output_net $cell]]
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[etr_clock_sink $inst]} {
+        lappend sinks $inst
+      } elseif {[etr_output_net $inst] ne "NULL"} {
+        lappend work [etr_output_net $inst]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Worst captured setup, launched setup and hold of a leaf's registers
+proc etr_leaf_slacks {leaf registers} {
+  set captured 1e9
+  set launched 1e9
+  set hold 1e9
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      set pin [etr_sta_pin $iterm]
+      if {$name eq "D"} {
+        set captured [expr {min($captured, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      } elseif {$name eq "RESET_B"} {
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      } elseif {$name in {Q Q_N}} {
+        set launched [expr {min($launched, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  if {[etr_clock_gate $leaf]} {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"
+          && [$iterm getSigType] ni {POWER GROUND}} {
+        set hold [expr {min($hold, [get_property [etr_sta_pin $iterm] slack_min])}]
+      }
+    }
+  }
+  return [list $captured $launched $hold]
+}
+
+set skewed 0
+for {set pass 1} {$pass <= $skew_passes} {incr pass} {
+  set leaves [dict create]
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max 0 -sort_by_slack] {
+    set iterm [sta::sta_to_db_pin [get_property $end endpoint]]
+    if {$iterm eq "NULL" || ![etr_clock_sink [$iterm getInst]]} {
+      continue
+    }
+    set input [etr_clock_input [$iterm getInst]]
+    set leaf [expr {$input eq "NULL" ? "NULL" : [etr_net_driver [$input getNet]]}]
+    if {$leaf ne "NULL"} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+  etr_note "skew pass $pass leaves [dict size $leaves]"
+  dict for {name leaf} $leaves {
+    set registers [etr_sinks_below $leaf]
+    set macros 0
+    foreach inst $registers {
+      incr macros [[$inst getMaster] isBlock]
+    }
+    if {$macros > 0} {
+      etr_note "skew_leaf $name skipped, drives $macros macros"
+      continue
+    }
+    lassign [etr_leaf_slacks $leaf $registers] captured launched hold
+    set start [list $captured $launched $hold]
+    set clock_pin [etr_clock_input $leaf]
+    set box [$leaf getBBox]
+    set step $skew_step_guess
+    set added 0
+    while {$clock_pin ne "NULL" && $captured < 0 && $added < $skew_buffers_max
+           && min($captured + $step, $launched - $step) > min($captured, $launched)
+           && $hold - $step > $hold_margin} {
+      insert_buffer -load_pins [list [etr_sta_pin $clock_pin]] -buffer_cell $skew_buffer \
+        -location [list [etr_um [$box xMin]] [etr_um [$box yMin]]] \
+        -buffer_name skew_eco -net_name skew_eco_net
+      incr added
+      lassign [etr_leaf_slacks $leaf $registers] captured launched hold
+      set step [expr {($captured - [lindex $start 0]) / $added}]
+    }
+    incr skewed $added
+    etr_note [format "skew_leaf %s registers %d buffers %d  captured %.3f to %.3f  launched %.3f to %.3f  hold %.3f to %.3f" \
+      $name [llength $registers] $added [lindex $start 0] $captured [lindex $start 1] $launched [lindex $start 2] $hold]
+  }
+}
+etr_note "skew_buffers $skewed"
 
 # Hold
-set hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
 # Endpoints that hold repair leaves (RSZ-0064) get up to three delay cells
@@ -372,7 +547,7 @@ foreach pin $hold_pins {
 # not follow (GRT-0013 after 670 iterations in the ECO of d41eaff), so the
 # repair keeps every buffer.
 if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -match_cell_footprint \
+  repair_timing -setup -setup_margin $::env(ETR_ECO_SETUP_MARGIN) -match_cell_footprint \
     -skip_buffer_removal -verbose
   if {[etr_remove_rebuffer_chains] > 0} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
