@@ -56,7 +56,7 @@ FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/f
              flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
 PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl \
              flow/loop_place.tcl flow/loop_region.tcl flow/loop_legalize.tcl \
-             flow/rebuffer.tcl flow/parasitics.tcl
+             flow/macro_pins.tcl flow/rebuffer.tcl flow/parasitics.tcl
 
 $(STAMPS)/rules.sha: FORCE
 	@$(PYTHON) scripts/stamp.py $@ scripts/gen_rules.py $(KIT_LEF)/sg13g2_tech.lef \
@@ -69,15 +69,16 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha $(RULES) FORCE
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/floorplan.sha $(PLACE_TCL) "=$(PLACE_SETTINGS)"
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock_gates.tcl flow/tree.tcl flow/clock.tcl flow/rebuffer.tcl "=$(CTS_SETTINGS)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/place.sha flow/clock_gates.tcl flow/rows.tcl flow/tree.tcl flow/clock.tcl \
+	  flow/pre_route.tcl flow/rebuffer.tcl "=$(CTS_SETTINGS)"
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl "=$(ROUTE_SETTINGS)"
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/cts.sha flow/layers.tcl flow/pre_route.tcl flow/routed_hold.tcl "=$(ROUTE_SETTINGS)"
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/grt.sha
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/eco.tcl flow/eco_figures.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/rows.tcl flow/eco.tcl flow/eco_figures.tcl \
 	  flow/rebuffer.tcl "=$(ECO_SETTINGS)"
 
 # -----------------------------------------------------------------------------

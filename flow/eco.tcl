@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
+source $::env(ETR_ROOT)/flow/rows.tcl
 
 set report $::env(ECO_REPORT)
 set stream [open $report w]
@@ -279,32 +280,22 @@ remove_fillers
 # stage of d41eaff fixed 36 leaf buffers so, and the final report stopped
 # at PSM-0069. Each gets its row's orientation where it stands, and its
 # nets are routed again below.
-set row_orients [dict create]
-foreach row [[etr_block] getRows] {
-  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
-}
+set row_map [etr_row_map]
 set reoriented 0
 foreach inst [[etr_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
-  set y [lindex [$inst getLocation] 1]
-  if {![dict exists $row_orients $y]} {
+  set orient [etr_row_orient $row_map $inst]
+  if {$orient eq "" || [$inst getOrient] eq $orient} {
     continue
   }
-  set row_orient [dict get $row_orients $y]
-  set mirrored [dict get {R0 MY MX R180} $row_orient]
-  if {[$inst getOrient] in [list $row_orient $mirrored]} {
-    continue
-  }
-  if {[$inst getOrient] in {R0 MX MY R180}} {
-    set location [$inst getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setOrient [expr {[$inst getOrient] in {MY R180} ? $mirrored : $row_orient}]
-    $inst setLocation {*}$location
-    incr reoriented
-  }
+  set location [$inst getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  incr reoriented
 }
 etr_note "reoriented_cells $reoriented"
 

@@ -4,6 +4,7 @@
 # =============================================================================
 
 source $::env(ETR_SETUP_TCL)
+source $::env(ETR_ROOT)/flow/rows.tcl
 
 # -----------------------------------------------------------------------------
 # Registers on branch nets
@@ -68,11 +69,9 @@ proc etr_clear_of {taken obstacles x_low y_low x_high y_high} {
 set site [etr_dbu $::etr_site_width]
 set rows {}
 set taken [dict create]
-set row_orients [dict create]
 foreach row [[etr_block] getRows] {
   set box [$row getBBox]
   dict set taken [$box yMin] {}
-  dict set row_orients [$box yMin] [list [$row getOrient] [$box xMin]]
   if {![etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]} {
     lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
   }
@@ -110,15 +109,7 @@ foreach record $records {
 # so in a flipped row its VDD pin lay on the VSS rail (PSM-0069 at the
 # final report of d41eaff, 36 cells), so a cell off its row's orientation
 # or site grid is placed again.
-proc etr_on_row {cell row_orients site} {
-  lassign [$cell getLocation] x y
-  if {![dict exists $row_orients $y]} {
-    return 0
-  }
-  lassign [dict get $row_orients $y] orient row_low
-  return [expr {[$cell getOrient] eq $orient && ($x - $row_low) % $site == 0}]
-}
-
+set row_map [etr_row_map]
 set moving {}
 dict for {name unit} $units {
   set gate_box [[lindex $unit 0] getBBox]
@@ -126,7 +117,7 @@ dict for {name unit} $units {
   foreach cell $unit {
     set box [$cell getBBox]
     if {[etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]
-        || ![etr_on_row $cell $row_orients $site]} {
+        || ![etr_on_row $row_map $cell $site]} {
       set place 1
     }
   }
