@@ -116,11 +116,13 @@ def clock_nets(block):
     return nets, cells
 
 
-def trunk(block):
+def trunk(block, low_layers=("Metal1", "Metal2", "Metal3"), short_um=20.0):
     nets, cells = clock_nets(block)
     layers = {}
     unrouted = []
     trunk_count = 0
+    low_by_net = []
+    scale = block.getDbUnitsPerMicron()
     for name, (net, leaf) in nets.items():
         if leaf:
             continue
@@ -130,18 +132,34 @@ def trunk(block):
             if net.getITermCount() + net.getBTermCount() > 1:
                 unrouted.append(name)
             continue
+        own = {}
         for layer, box, via in wire_shapes(wire):
             if via:
                 continue
             dx, dy = box[2] - box[0], box[3] - box[1]
-            layers[layer] = layers.get(layer, 0) + max(dx, dy) - min(dx, dy)
-    scale = block.getDbUnitsPerMicron()
+            own[layer] = own.get(layer, 0) + max(dx, dy) - min(dx, dy)
+        for layer, length in own.items():
+            layers[layer] = layers.get(layer, 0) + length
+        low = sum(length for layer, length in own.items() if layer in low_layers) / scale
+        low_by_net.append((low, sum(own.values()) / scale - low, net.getITermCount(), name))
+
+    # Wire below the trunk layers, by net: short pieces at the pins, and
+    # the nets that carry more
+    low_by_net.sort(reverse=True)
+    short = [row for row in low_by_net if row[0] <= short_um]
+    low = {"short_um": short_um,
+           "short_nets": len(short), "short_low_um": round(sum(row[0] for row in short), 1),
+           "long_nets": len(low_by_net) - len(short),
+           "long_low_um": round(sum(row[0] for row in low_by_net if row[0] > short_um), 1),
+           "worst": [{"net": name, "low_um": round(low, 1), "high_um": round(high, 1), "pins": pins}
+                     for low, high, pins, name in low_by_net[:10]]}
     masters = {}
     for master in cells.values():
         masters[master] = masters.get(master, 0) + 1
     return {"clock_nets": len(nets), "trunk_nets": trunk_count, "tree_cells": masters,
             "leaf_nets": sum(1 for _, leaf in nets.values() if leaf),
             "trunk_length_um": {layer: length / scale for layer, length in sorted(layers.items())},
+            "trunk_low_layers": low,
             "unrouted_trunk_nets": sorted(unrouted)}
 
 

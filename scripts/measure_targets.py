@@ -175,7 +175,8 @@ def main():
         total = sum(lengths.values())
         upper = sum(lengths.get(layer, 0.0) for layer in TRUNK_LAYERS)
         figures = {"trunk_nets": trunk["trunk_nets"], "leaf_nets": trunk["leaf_nets"],
-                   "trunk_length_um": {layer: round(value, 1) for layer, value in lengths.items()}}
+                   "trunk_length_um": {layer: round(value, 1) for layer, value in lengths.items()},
+                   "trunk_low_layers": section(trunk, "trunk_low_layers")}
         if not routed:
             report.item("clock_trunk_share", False,
                         f"no routed database ({trunk['trunk_nets']} trunk nets, none routed)", figures)
