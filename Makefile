@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        ETR_VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL))"
 
 .PHONY: all test rules synth floorplan place cts grt route finish eco handoff handoff-views early check-floorplan \
-        check-targets check-scan check-xprop signoff design-files clean FORCE
+        check-targets check-scan check-xprop check-proofs signoff design-files clean FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -186,6 +186,14 @@ check-scan: $(BUILD)/place.done
 
 check-xprop:
 	bash scripts/xprop_sim.sh $(CHECKS)/xprop
+
+# Record queue against its earlier form, one-hot step against the step field
+check-proofs:
+	@status=0; \
+	for proof in queue step_hot; do \
+	  bash scripts/prove_bin_loop.sh $$proof none $(CHECKS)/proofs/$$proof || status=1; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Sign-off: the whole flow to GDS, every check, then the project's own
