@@ -330,14 +330,23 @@ into a build of the testbench measured how often the 12 bench runs reach
 each condition of the change. The design and bench checks of the sign-off
 command were run before and after the case of DR-26, and passed both times
 with bench_mbin_per_s 97.95 (the bench's simulation time grew from 15.0 s
-to 24.7 s). The four-state simulation was run once. The unit testbench, the proofs and the counting
-build ran in a scratch area and are not kept in the repository, and each
-was seen to fail on a copy with a fault put in. Coverage, mutants,
-equivalence, gate-level simulation and the flow were not run, and neither
-were the Python tests, because pytest is missing from the interpreter.
-No fault of the RTL was shown. The rows below give each suspected fault
-with the reading or run that cleared it, one gap in the bench and one in
-the specification.
+to 24.7 s). The four-state simulation was run once. The unit testbench,
+the proofs and the counting build ran in a scratch area, and each was seen
+to fail on a copy with a fault put in. The unit testbench and the counting
+build are not kept in the repository. The two proofs are now kept in the
+repository and run by ``make check-proofs``
+(``scripts/prove_bin_loop.sh``, with the miters and a copy of the earlier
+queue in ``tests/formal``), which reads the RTL files unchanged. On the
+RTL of 51d0ae4 the target proved the queue at depth 12 and the one-hot
+register at depth 8. The script's fault options failed with a
+counterexample from reset on the queue without the bypass, on the register
+that skips the load on an error and on the one that loads the bin-0 decode
+only, at steps 2, 4 and 22 (run record "Bin loop proofs in the
+repository"). Coverage, mutants, equivalence, gate-level simulation and
+the flow were not run, and neither were the Python tests, because pytest
+is missing from the interpreter. No fault of the RTL was shown. The rows
+below give each suspected fault with the reading or run that cleared it,
+one gap in the bench and one in the specification.
 
 .. list-table::
    :header-rows: 1
