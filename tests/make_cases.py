@@ -730,6 +730,89 @@ def lengthened_slice(units, unit, copied):
     return make_nal(unit[0], lengthened[1:])
 
 
+def longest_record_slice(units, frame_num, cabac_init_idc=2):
+    """A reference B slice that is the whole of a one-macroblock picture of
+    the sets in UNITS. Its macroblock is B_8x8 with bi-predicted 4x4
+    sub-macroblocks, ref_idx in both lists of two pictures each and 384
+    nonzero coefficients, which is the longest record of the syntax. The
+    adaptive marking flag is 0, so lengthened_slice can take the slice."""
+    _, cabac_writer, params, syntax, model_bits = model_modules()
+    from model import mbtypes
+    from model.macroblock import Macroblock
+
+    sps = next(params.parse_sps(unescape(unit)) for unit in units if nal_type(unit) == 7)
+    pps, _ = next(params.parse_pps(unescape(unit)) for unit in units if nal_type(unit) == 8)
+    assert sps.width_mbs * sps.frame_height_mbs == 1 and sps.frame_mbs_only and sps.poc_type == 2
+    assert not pps.redundant_pic_cnt_present and pps.weighted_bipred_idc != 1
+    num_ref_idx = (2, 2)
+
+    # Slice header, nal_ref_idc 2
+    writer = model_bits.BitWriter()
+    writer.write(0x41, 8)
+    writer.ue(0)
+    writer.ue(params.B_SLICE)
+    writer.ue(pps.id)
+    writer.write(frame_num, sps.log2_max_frame_num)
+
+    # Spatial direct, list sizes overridden
+    writer.bit(1)
+    writer.bit(1)
+    for count in num_ref_idx:
+        writer.ue(count - 1)
+
+    # No list modification, no adaptive marking
+    writer.bit(0)
+    writer.bit(0)
+    writer.bit(0)
+
+    writer.ue(cabac_init_idc)
+    writer.se(0)
+    if pps.deblocking_filter_control_present:
+        writer.ue(0)
+        writer.se(0)
+        writer.se(0)
+
+    # B_8x8 with four B_Bi_4x4
+    mb = Macroblock(0)
+    mb.mb_type = mbtypes.B_8X8
+    mb.sub_types = [12] * 4
+    mb.ref_idx = [[(quadrant + list_index) % 2 for quadrant in range(4)] for list_index in range(2)]
+    mb.mvd = [[[((-1) ** part * (6 * part + 2 * quadrant + 1), 5 * quadrant - 3 * part - 9 * list_index)
+                for part in range(4)] for quadrant in range(4)] for list_index in range(2)]
+    fill_residual(mb)
+
+    slice_params = syntax.SliceParams(params.B_SLICE, 0, 1, 0, 1, num_ref_idx, pps.transform_8x8_mode,
+                                      sps.direct_8x8_inference)
+    cabac_writer.write_slice_data(writer, slice_params, [mb], cabac_init_idc, pps.pic_init_qp)
+    rbsp = writer.to_bytes()
+    return make_nal(rbsp[0], rbsp[1:])
+
+
+# Uncommitted record words of the longest header and record
+RECORD_BUFFER_BUDGET = 496
+
+
+def uncommitted_records(units, unit):
+    """Record words of a slice of one macroblock from its NAL_START to its
+    SLICE_END, which its first commit makes visible. The header is counted in
+    BITS words of 24 bits packed across cabac_init_idc, as the sequencer
+    writes them. The model writes the bits on either side of cabac_init_idc
+    as two runs, which can take one word more."""
+    if str(ROOT) not in sys.path:
+        sys.path.insert(0, str(ROOT))
+    from model import records, transcode as model_transcode
+
+    def record_words(sequence):
+        return model_transcode.Transcoder().run(b"".join(START_CODE + other for other in sequence))
+
+    words = record_words(units + [unit])[len(record_words(units)):]
+    assert words[0] == records.tag(records.NAL_START, unit[0])
+    assert words[-2:] == [records.tag(records.SLICE_END), records.tag(records.NAL_END)]
+    data = next(index for index, word in enumerate(words) if index and word >> 30 != 3)
+    header_bits = sum((word >> 25) & 31 for word in words[1:data])
+    return 1 + -(-header_bits // records.BITS_CHUNK) + len(words) - 1 - data
+
+
 def complete_macroblocks(units, unit):
     """Macroblocks of a slice that are complete before its data ends or fails."""
     cabac, cabac_writer, params, syntax, model_bits = model_modules()
@@ -1632,6 +1715,21 @@ def build_runs(frames, written):
                          and base_pictures[number][index][0] >> 5)
     picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4607), "transcoded")
     picture(number, index, lengthened_slice(base_sets, base_pictures[number][index], 4608), "dropped")
+
+    # The longest header with the longest record in a slice of one
+    # macroblock, which commits its SLICE_END with that macroblock, so the
+    # record buffer holds the budget's 496 words uncommitted. The slice is
+    # the third picture of a one-macroblock stream, after its I and P
+    # pictures.
+    single = get("frame_id2")
+    single_sets = parameter_sets(single)
+    longest = lengthened_slice(single_sets, longest_record_slice(single_sets, 2), 4607)
+    held = uncommitted_records(single_sets, longest)
+    if held != RECORD_BUFFER_BUDGET:
+        sys.exit(f"limits: the longest slice of one macroblock holds {held} record words, "
+                 f"the specification {RECORD_BUFFER_BUDGET}")
+    run.units(single_sets + slices(single) + [longest])
+    tally["transcoded"] += len(slices(single)) + 1
 
     # Configuration payloads of 512 and 516 bytes
     widest = config_packet([(STATUS_INTERVAL, 2)] * 127 + [(CTRL, 1)])
