@@ -212,7 +212,13 @@ and the three limits at their boundaries held and are not listed.
        words, and section 3.5 of the specification states when the bin
        decoder commits. The header limit
        of 4,607 bits holds and is unchanged.
-     - recomputed by reading, and no run fills 496 words
+     - limits run (a picture of one B_8x8 macroblock with bi-predicted
+       4x4 sub-macroblocks, ref_idx in both lists and 384 coefficients,
+       whose slice has a header of 4,607 bits and ends with that
+       macroblock). A counting build of the bench read 496 uncommitted
+       words in the RTL, and the run stalled with the buffer cut to 495
+       words (run record "Record buffer budget at the longest header and
+       record")
    * - DR-17
      - An SPS of 64 by 128 macroblocks (1,024 by 2,048 samples,
        frame_mbs_only_flag 1) gives a frame size of 8,192. This is the

@@ -1734,8 +1734,10 @@ NAL unit order of every output. Its runs are listed below.
        header length, configuration payload, frame size of 8,192
        macroblocks as frames and fields), slices closed before their first
        complete macroblock, a 64 by 128 frame whose last slice ends at
-       address 8,191, and 120 by 68 slices starting at macroblocks 8,071
-       and 8,072
+       address 8,191, 120 by 68 slices starting at macroblocks 8,071
+       and 8,072, and a picture of one B_8x8 macroblock whose slice has a
+       header of 4,607 bits and a record of 301 words, so that the record
+       buffer holds the 496 uncommitted words of section 4.4
    * - positions
      - frame and field pictures from the model's CABAC writer in which
        blocks of every category end at their last scan position, so that
