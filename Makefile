@@ -200,7 +200,7 @@ check-proofs:
 # -----------------------------------------------------------------------------
 signoff: $(BUILD)/eco.done
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) check-floorplan check-targets check-scan check-xprop
+	$(MAKE) check-floorplan check-targets check-scan check-xprop check-proofs
 
 # -----------------------------------------------------------------------------
 # Hand-off views of the final database
