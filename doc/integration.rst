@@ -20,10 +20,10 @@ The outline, pins, bands and supply straps are set by the floorplan and
 grid scripts and change only with them. Every other figure in this
 document is measured on a routed database by ``make handoff``, and the
 figures of the hand-off are taken from its run on the final ECO database
-of the full sign-off run (``make signoff``). That run has not been made in
-this revision, so its rows say "not measured in this revision". The
-figures of an earlier, unsigned database are kept in the run record
-"Hand-off views of the third pass" and are not repeated here.
+of the full sign-off run (``make signoff``). The figures below come from
+that run on aaab326 (run record "Release run"), which signed the block off.
+The figures of earlier, unsigned databases are kept in their run records
+and are not repeated here.
 
 
 1 Pins
@@ -199,13 +199,13 @@ the final database with the workload activity and ideal supplies on all
      - Drop on VDD
      - Drop on VSS
    * - typ_1p20V_25C
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 57.7 mA (69.28 mW)
+     - 1.73 mV (0.144%)
+     - 1.82 mV (0.151%)
    * - slow_1p08V_125C
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 52.3 mA (56.47 mW)
+     - 1.54 mV (0.143%)
+     - 1.61 mV (0.149%)
 
 
 4 Clocks
@@ -253,24 +253,24 @@ mean is nominal.
      - Late
    * - ``core_clk``
      - slow
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 2.1119 ns
+     - 2.0056 ns
+     - 2.2168 ns
    * - ``core_clk``
      - fast
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 0.9417 ns
+     - 0.8957 ns
+     - 0.9900 ns
    * - ``link_clk``
      - slow
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 1.6477 ns
+     - 1.5510 ns
+     - 1.7142 ns
    * - ``link_clk``
      - fast
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 0.7658 ns
+     - 0.7289 ns
+     - 0.8056 ns
 
 The chip must clock the link registers of the demultiplexer and the
 remultiplexer as late as the block's reference register, so that the
@@ -290,20 +290,20 @@ from the clock tree arcs of the final database's models.
      - Latest register
    * - ``core_clk``
      - slow
-     - not measured in this revision
-     - not measured in this revision
+     - 1.768 ns
+     - 2.323 ns
    * - ``core_clk``
      - fast
-     - not measured in this revision
-     - not measured in this revision
+     - 0.788 ns
+     - 1.041 ns
    * - ``link_clk``
      - slow
-     - not measured in this revision
-     - not measured in this revision
+     - 1.394 ns
+     - 1.745 ns
    * - ``link_clk``
      - fast
-     - not measured in this revision
-     - not measured in this revision
+     - 0.651 ns
+     - 0.846 ns
 
 The link port registers lie at the two ends of the link tree. Their clock
 arrival and skew, timed like the figures above with sign-off's SPEF of
@@ -319,17 +319,17 @@ arrivals.
      - Late arrival
      - Skew
    * - slow
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 1.4734 to 1.7882 ns
+     - 1.6285 to 1.9764 ns
+     - 348 ps
    * - typ
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 0.9588 to 1.1899 ns
+     - 1.0597 to 1.3152 ns
+     - 255 ps
    * - fast
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - 0.6744 to 0.8502 ns
+     - 0.7454 to 0.9397 ns
+     - 194 ps
 
 The block's own timing includes the offset between each port register and
 the reference register, so the chip balances its link partners against the
@@ -410,11 +410,11 @@ hand-off run.
      - Inverting
    * - 0 to 6
      - ``core_clk``
-     - not measured in this revision
+     - 1,116 to 1,118
      - no
    * - 7
      - ``link_clk``
-     - not measured in this revision
+     - 333
      - no
 
 A load takes as many shift cycles as the longest chain has registers.
@@ -609,53 +609,57 @@ summary.
      - Setup fast
      - Hold fast
    * - ``in_data``, ``in_valid``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -8
+     - -8
+     - -5
+     - -5
+     - -3
+     - -3
    * - ``in_ready``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -101
+     - -14
+     - -67
+     - -13
+     - -48
+     - -12
    * - ``out_data``, ``out_valid``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -97
+     - -24
+     - -65
+     - -20
+     - -46
+     - -16
    * - ``out_ready``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -8
+     - -8
+     - -5
+     - -5
+     - -3
+     - -3
    * - ``scan_in``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -21
+     - -7
+     - -13
+     - -4
+     - -7
+     - -3
    * - ``scan_out``
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
-     - not measured in this revision
+     - -43
+     - -44
+     - -34
+     - -30
+     - -27
+     - -23
 
-The outputs are expected to read worse in the model than in the block,
-because the block's own timing credits the clock path that the launching
-register shares with the reference register, and the model cannot. The
-model is therefore safe at the outputs, and the netlist with SPEF gives the
-exact figure where a link output is short of slack.
+The model reads worse than the block at every group. At the inputs, the
+setup and hold pads hold the derate of the block's own input driver, which
+the chip top derates again. At the outputs, the block's budgets count from
+the reference register's late arrival, while the top moves them by its
+early arrival, about 160 ps apart at the slow corner, of which the model's
+nominal clock-to-output arc gives back about 70 ps (run record "Hand-off
+read-back: the clock pins of the timing model"). The model is therefore
+safe at every port, and the netlist with SPEF gives the exact figure where
+a link port is short of slack.
 
 The read-back does not check pin access by a router in the stand-in top,
 and no LVS compares the netlist with supplies to the GDS. The abstract has

@@ -1124,6 +1124,14 @@ that reaches no register or macro clock pin.
 - Every trunk net except a hop carries the non-default rule CLOCK_TRUNK,
   twice the minimum spacing on Metal1 to Metal5. The global router holds a
   clock net to Metal4 and Metal5 only with such a rule.
+- The clock gates and the SRAM clock pins hang on the tree builder's macro
+  tree, which splits from the register tree at the clock port. A path
+  between the two trees therefore gets no reconvergence credit, and the
+  builder balances them only coarsely. The ECO stage delays the leaf of a
+  register that misses setup by up to five sg13g2_buf_16 ahead of the
+  leaf's input, while the worse of the setup slack captured and launched
+  by that leaf's registers rises and their hold keeps its margin. A leaf
+  that drives a macro is not moved.
 
 
 7 Resets
@@ -1573,10 +1581,9 @@ is solved at that power. Sign-off's power check runs at one corner a run,
 the typical one by default. The configuration takes that corner from its
 variable ``power_corner``, so the slow corner is run with
 ``-D power_corner=slow_1p08V_125C``. The figures below come from the ECO
-database of the third pass (04ec660), which is not the final database, and
-are recorded in the run record "Hand-off views of the third pass". Glitch
-power is left out, since the activity comes from a simulation without cell
-delays.
+database of the release run (aaab326), which is signed off, and are
+recorded in the run record "Release run". Glitch power is left out, since
+the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -1590,18 +1597,18 @@ delays.
      - Macros
      - Leakage
    * - typ_1p20V_25C
-     - 69.53 mW
-     - 34.21 mW
-     - 25.70 mW
-     - 9.33 mW
+     - 69.28 mW
+     - 33.27 mW
+     - 26.25 mW
+     - 9.48 mW
      - 0.29 mW
      - 0.02 mW
    * - slow_1p08V_125C
-     - 56.74 mW
-     - 27.26 mW
-     - 21.44 mW
-     - 7.80 mW
-     - 0.25 mW
+     - 56.47 mW
+     - 26.46 mW
+     - 21.88 mW
+     - 7.89 mW
+     - 0.24 mW
      - 0.10 mW
 
 Leakage is part of the other columns, which add up to the total. The slow
@@ -1616,14 +1623,14 @@ same runs is listed below.
      - VDD
      - VSS
    * - typ_1p20V_25C
-     - 0.155% (1.85 mV)
-     - 0.172% (2.07 mV)
+     - 0.144% (1.73 mV)
+     - 0.151% (1.82 mV)
    * - slow_1p08V_125C
-     - 0.158% (1.70 mV)
-     - 0.179% (1.93 mV)
+     - 0.143% (1.54 mV)
+     - 0.149% (1.61 mV)
 
-On both rails the largest drop is at clock buffers near the centre of the
-strip (x 1,656 to 1,738 µm, y 314 to 409 µm).
+At both corners the largest drop on VDD is at the clock leaf buffer at x
+667 µm, y 687 µm, and on VSS at the one at x 370 µm, y 518 µm.
 
 11.3 Manufacturability rules
 ----------------------------

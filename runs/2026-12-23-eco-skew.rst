@@ -103,6 +103,6 @@ Not checked
 -----------
 
 The stages before the ECO of this database ran at four threads (placement,
-clock tree and global route) and eight (detailed route and finish), so
-``make signoff`` at the flow's eight threads does not rebuild it. The
-release run from a clean checkout is recorded separately.
+clock tree and global route) and eight (detailed route and finish). The
+release run rebuilt the flow from an empty build at eight threads and wrote
+the same routed and ECO DEF, byte for byte (run record "Release run").

@@ -80,6 +80,19 @@ place-margin, 0.30          438f8a9  placement        +0.170    0.000        -0.
 place-margin, 0.30          438f8a9  clock tree       +0.050    0.0          0.050 met  none        none   n/r
 place-margin, 0.30          438f8a9  global route     -0.636    -232.3       0.044      0           none   n/r
 place-margin, 0.30          438f8a9  detailed route   -0.327    -0.718       met        0           0      n/r
+eco 4400f11 on 438f8a9      438f8a9  ECO estimate     -0.273    -36.196      0.051      0           none   n/r
+cts-distance, 200 um        438f8a9  tree, no repair  -0.516    -8.2         n/r        none        none   n/r
+cts-distance, 400 um        438f8a9  tree, no repair  -0.334    -5.1         n/r        none        none   n/r
+cts-distance, 400 um        20ddfc5  clock tree       +0.050    0.0          0.050 met  none        none   n/r
+cts-distance, 400 um        20ddfc5  global route     -0.783    -185.0       0.048      0           none   n/r
+eco-skew                    324f6ff  ECO              +0.003    0.000        0.052      0           0      n/r
+eco-skew, sign-off          324f6ff  sign-off         +0.003    0.000        met        0           0      n/r
+release                     51d0ae4  placement        +0.170    0.000        -0.184     none        none   1.208 mm2
+release                     51d0ae4  clock tree       +0.050    0.0          0.050 met  none        none   n/r
+release                     51d0ae4  global route     -0.636    -232.3       0.044      0           none   n/r
+release                     51d0ae4  detailed route   n/r       n/r          n/r        0           0      n/r
+release                     51d0ae4  ECO              +0.003    0.000        0.052      0           0      n/r
+release, sign-off           aaab326  sign-off         +0.003    0.000        met        0           0      1.315 mm2
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -141,3 +154,19 @@ rows have the placement margin of 0.30 ns in the flow settings, and their
 global-route row was read as the fourth pass's was. Their detailed-route row
 gives sign-off's extraction and slack check of the routed database, with no
 ECO.
+
+The ECO rows of 438f8a9 start from the routed database of the place-margin
+rows. The 4400f11 row is the ECO's own estimate after repair; that run was
+stopped in detailed routing (eco-skew). The tree rows without repair time
+the clock-tree builder's result alone on the 438f8a9 placement, and the
+20ddfc5 rows ran the 400 um tree through the clock-tree stage and global
+routing at eight threads (cts-distance). The eco-skew ECO row gives the
+ECO's closing figures with sign-off's extraction of its result, and its
+sign-off row the whole sign-off run on that database, in which every
+design item passed and the slack check failed only on a stale pending row.
+
+The release rows ran from an empty build at eight threads; their placement
+and clock-tree databases equal those of the place-margin rows of 438f8a9,
+and the global-route row was read as theirs was. The sign-off row is the
+full sign-off run of the release (release), on the same flow files as
+51d0ae4.
