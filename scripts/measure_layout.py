@@ -147,19 +147,19 @@ def trunk(block, low_layers=("Metal1", "Metal2", "Metal3"), short_um=20.0):
     # the nets that carry more
     low_by_net.sort(reverse=True)
     short = [row for row in low_by_net if row[0] <= short_um]
-    low = {"short_um": short_um,
-           "short_nets": len(short), "short_low_um": round(sum(row[0] for row in short), 1),
-           "long_nets": len(low_by_net) - len(short),
-           "long_low_um": round(sum(row[0] for row in low_by_net if row[0] > short_um), 1),
-           "worst": [{"net": name, "low_um": round(low, 1), "high_um": round(high, 1), "pins": pins}
-                     for low, high, pins, name in low_by_net[:10]]}
+    below = {"short_um": short_um,
+             "short_nets": len(short), "short_low_um": round(sum(row[0] for row in short), 1),
+             "long_nets": len(low_by_net) - len(short),
+             "long_low_um": round(sum(row[0] for row in low_by_net if row[0] > short_um), 1),
+             "worst": [{"net": name, "low_um": round(low, 1), "high_um": round(high, 1), "pins": pins}
+                       for low, high, pins, name in low_by_net[:10]]}
     masters = {}
     for master in cells.values():
         masters[master] = masters.get(master, 0) + 1
     return {"clock_nets": len(nets), "trunk_nets": trunk_count, "tree_cells": masters,
             "leaf_nets": sum(1 for _, leaf in nets.values() if leaf),
             "trunk_length_um": {layer: length / scale for layer, length in sorted(layers.items())},
-            "trunk_low_layers": low,
+            "trunk_low_layers": below,
             "unrouted_trunk_nets": sorted(unrouted)}
 
 
