@@ -78,7 +78,7 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/rows.tcl flow/eco.tcl flow/eco_figures.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/rows.tcl flow/eco.tcl flow/held.tcl flow/held_route.tcl flow/eco_figures.tcl \
 	  flow/rebuffer.tcl "=$(ECO_SETTINGS)"
 
 # -----------------------------------------------------------------------------

@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
 source $::env(ETR_ROOT)/flow/rows.tcl
+source $::env(ETR_ROOT)/flow/held.tcl
 
 set report $::env(ECO_REPORT)
 set stream [open $report w]
@@ -228,21 +229,26 @@ proc etr_message_nets {message} {
   return [dict values $found]
 }
 
-# Detailed routing with a bound on its iterations. The ECO of 04ec660 spent
-# the last ten of its 27 iterations on one Metal2 short. Nets that the
-# router leaves in a marker, or names in a pin-access error (DRT-1231), are
-# ripped up with the nets of every cell beside them and routed again.
-set ::etr_route_iterations 13
+# Detailed routing with a bound on its iterations, with every other wire
+# held (held.tcl). The ECO of 04ec660 spent the last ten of its 27
+# iterations on one Metal2 short. A held route of 240 nets on the routed
+# 438f8a9 left 402, 87, 76, 28, 28 and 24 markers after its first six
+# iterations and 20 after the last seven, all Metal2 spacing against held
+# wire, which only ripping up the held net clears. Nets that the router
+# leaves in a marker, or names in a pin-access error (DRT-1231), are
+# therefore ripped up with the nets of every cell beside them and routed
+# again.
+set ::etr_route_iterations 6
 set ::etr_rip_up_radius    5.0
 set ::etr_rip_up_passes    2
 
+# Every other wire is held (held.tcl).
 proc etr_route {label} {
   set drc_file [file rootname $::report]_${label}_drc.rpt
   for {set pass 0} {1} {incr pass} {
     set since [clock seconds]
-    file delete $drc_file
-    if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $::etr_route_iterations \
-                  -verbose 1} message]} {
+    set message [etr_held_route [file rootname $::report]_${label}_$pass $drc_file $::etr_route_iterations]
+    if {$message ne ""} {
       set nets [etr_message_nets $message]
       if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $pass >= $::etr_rip_up_passes} {
         error $message

@@ -109,6 +109,10 @@ foreach record $records {
 # so in a flipped row its VDD pin lay on the VSS rail (PSM-0069 at the
 # final report of d41eaff, 36 cells), so a cell off its row's orientation
 # or site grid is placed again.
+# A clock gate keeps its row's orientation and its buffer, on its right,
+# is mirrored about the vertical axis, so that the buffer's input faces the
+# gate's output (see clock_gates.tcl)
+set mirror {R0 MY MX R180 MY R0 R180 MX}
 set row_map [etr_row_map]
 set moving {}
 dict for {name unit} $units {
@@ -123,7 +127,9 @@ dict for {name unit} $units {
   }
   if {[llength $unit] == 2} {
     set box [[lindex $unit 1] getBBox]
-    if {[$box yMin] != [$gate_box yMin] || [$box xMin] != [$gate_box xMax]} {
+    if {[$box yMin] != [$gate_box yMin] || [$box xMin] != [$gate_box xMax]
+        || [[lindex $unit 0] getOrient] ni {R0 MX}
+        || [[lindex $unit 1] getOrient] ne [dict get $mirror [[lindex $unit 0] getOrient]]} {
       set place 1
     }
   }
@@ -177,6 +183,7 @@ foreach unit $moving {
   lassign $spot x y orient
   foreach cell $unit {
     $cell setOrient $orient
+    set orient [dict get $mirror $orient]
     $cell setLocation $x $y
     $cell setPlacementStatus FIRM
     set x_high [expr {$x + [[$cell getMaster] getWidth]}]

@@ -1,0 +1,255 @@
+# =============================================================================
+# held.tcl
+# Detailed routing of a few nets with every other wire held
+# =============================================================================
+
+# The ECO's detailed route on the routed 438f8a9 was asked to route 84 nets
+# again, yet changed the wire of 284 clock trunk nets, which left 2,351 um
+# more of them below Metal4 (run record "Clock trunk share by net"). The
+# router moves neighbours and trunks, and fixed wire types do not stop it.
+# Here the nets to route are routed in a scratch session read from the
+# DEF, in which every other routed net is special, with its wire as special
+# wire. The router treats special wire as fixed. The routes of the routed
+# nets are then taken from the scratch session's DEF into this database.
+
+# -----------------------------------------------------------------------------
+# DEF routes into the database
+# -----------------------------------------------------------------------------
+# Lines of the routed nets in the NETS section of a DEF, by net name
+proc etr_def_net_lines {file names} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found [dict create]
+  set stream [open $file r]
+  set section 0
+  set current ""
+  while {[gets $stream line] >= 0} {
+    if {!$section} {
+      if {[regexp {^NETS [0-9]+ ;} $line]} {
+        set section 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {$current eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
+      if {[dict exists $wanted $name]} {
+        set current $name
+        dict set found $name {}
+      } else {
+        set current "-"
+      }
+    }
+    if {$current ne "" && $current ne "-"} {
+      dict lappend found $current $line
+    }
+    if {$current ne "" && [regexp {;\s*$} $line]} {
+      set current ""
+    }
+  }
+  close $stream
+  if {!$section} {
+    error "etr_def_net_lines: no NETS section in $file"
+  }
+  return $found
+}
+
+# Routing statements of one net's lines: {layer taper tokens} each. The
+# routing runs from "+ ROUTED" to the next property or the semicolon.
+proc etr_def_statements {lines} {
+  set tokens [regexp -all -inline {\S+} [join $lines " "]]
+  set start [lsearch -exact $tokens ROUTED]
+  if {$start < 1 || [lindex $tokens [expr {$start - 1}]] ne "+"} {
+    return {}
+  }
+  set statements {}
+  set current {}
+  foreach token [lrange $tokens [expr {$start + 1}] end] {
+    if {$token in {+ ;}} {
+      break
+    }
+    if {$token eq "NEW"} {
+      lappend statements $current
+      set current {}
+      continue
+    }
+    lappend current $token
+  }
+  lappend statements $current
+  set result {}
+  foreach statement $statements {
+    set layer [lindex $statement 0]
+    set taper 0
+    if {[lindex $statement 1] eq "TAPER"} {
+      set taper 1
+      set statement [lreplace $statement 1 1]
+    }
+    lappend result [list $layer $taper [lrange $statement 1 end]]
+  }
+  return $result
+}
+
+# Wire of a net from its DEF routing statements, in the form that
+# OpenROAD's DEF writer gives: points ( x y [ext] ) with * for a repeated
+# coordinate, a via name after a point, or RECT ( dx1 dy1 dx2 dy2 )
+proc etr_encode_wire {net statements} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set rule [$net getNonDefaultRule]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength $statements] == 0} {
+    return 0
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach statement $statements {
+    lassign $statement layer_name taper tokens
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "etr_encode_wire: no layer $layer_name in [$net getName]"
+    }
+    if {$rule ne "NULL" && !$taper && [$rule getLayerRule $layer] ne "NULL"} {
+      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    } else {
+      $encoder newPath $layer ROUTED
+    }
+    set x ""
+    set y ""
+    set i 0
+    while {$i < [llength $tokens]} {
+      set token [lindex $tokens $i]
+      if {$token eq "("} {
+        set close [lsearch -start $i $tokens ")"]
+        set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+        set i [expr {$close + 1}]
+        lassign $values px py ext
+        if {$px ne "*"} {
+          set x $px
+        }
+        if {$py ne "*"} {
+          set y $py
+        }
+        if {$x eq "" || $y eq ""} {
+          error "etr_encode_wire: point without a coordinate in [$net getName]"
+        }
+        if {$ext ne ""} {
+          $encoder addPoint $x $y $ext
+        } else {
+          $encoder addPoint $x $y
+        }
+      } elseif {$token eq "RECT"} {
+        set values [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+        if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")"} {
+          error "etr_encode_wire: unparsed RECT in [$net getName]"
+        }
+        $encoder addRect {*}$values
+        set i [expr {$i + 7}]
+      } elseif {[regexp {^[A-Za-z]} $token]} {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            error "etr_encode_wire: no via $token for [$net getName]"
+          }
+          $encoder addVia $via
+        }
+        incr i
+      } else {
+        error "etr_encode_wire: unparsed token $token in [$net getName]"
+      }
+    }
+  }
+  $encoder end
+  return [llength $statements]
+}
+
+# -----------------------------------------------------------------------------
+# Held routing
+# -----------------------------------------------------------------------------
+# Routes the signal nets that have no wire, holding every other wire. The
+# scratch session's log and DEF stay in the given folder. Returns the
+# router's error text, or an empty string.
+proc etr_held_route {folder drc_file iterations} {
+  file mkdir $folder
+  set block [etr_block]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  set stream [open $folder/nets.txt w]
+  puts $stream [join $names "\n"]
+  close $stream
+  write_def $folder/held.def
+  write_guides $folder/all.guide
+  # Guides of the nets to route only
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set in [open $folder/all.guide r]
+  set out [open $folder/held.guide w]
+  set keep 0
+  while {[gets $in line] >= 0} {
+    if {$line ne "(" && $line ne ")" && [llength $line] == 1} {
+      set keep [dict exists $wanted $line]
+    }
+    if {$keep} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  file delete $folder/all.guide
+
+  set ::env(ETR_HELD_DEF)        $folder/held.def
+  set ::env(ETR_HELD_GUIDE)      $folder/held.guide
+  set ::env(ETR_HELD_NETS)       $folder/nets.txt
+  set ::env(ETR_HELD_RESULT)     $folder/routed.def
+  set ::env(ETR_HELD_DRC)        $drc_file
+  set ::env(ETR_HELD_ITERATIONS) $iterations
+  file delete $folder/routed.def $drc_file
+  set failed [catch {exec openroad -no_init -no_splash -exit $::env(ETR_ROOT)/flow/held_route.tcl \
+                       >& $folder/route.log} message]
+  set log [read [set stream [open $folder/route.log r]]]
+  close $stream
+  if {$failed} {
+    if {[regexp {DRT-1231[^\n]*} $log error]} {
+      return $error
+    }
+    error "held route failed, see $folder/route.log: $message"
+  }
+  if {![regexp {held route: routed ([0-9]+) nets} $log -> routed] || $routed != [llength $names]} {
+    error "held route: the scratch session did not report its nets, see $folder/route.log"
+  }
+
+  # Routes into this database
+  set lines [etr_def_net_lines $folder/routed.def $names]
+  set encoded 0
+  foreach name $names {
+    if {![dict exists $lines $name]} {
+      error "held route: no net $name in $folder/routed.def"
+    }
+    set statements [etr_def_statements [dict get $lines $name]]
+    if {[llength $statements] == 0} {
+      error "held route: net $name left unrouted"
+    }
+    etr_encode_wire [$block findNet $name] $statements
+    incr encoded
+  }
+  file delete $folder/held.def
+  etr_note "held route nets $encoded"
+  return ""
+}
