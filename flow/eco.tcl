@@ -229,25 +229,28 @@ proc etr_message_nets {message} {
   return [dict values $found]
 }
 
-# Detailed routing with a bound on its iterations, with every other wire
-# held (held.tcl). The ECO of 04ec660 spent the last ten of its 27
-# iterations on one Metal2 short. A held route of 240 nets on the routed
-# 438f8a9 left 402, 87, 76, 28, 28 and 24 markers after its first six
-# iterations and 20 after the last seven, all Metal2 spacing against held
-# wire, which only ripping up the held net clears. Nets that the router
-# leaves in a marker, or names in a pin-access error (DRT-1231), are
-# therefore ripped up with the nets of every cell beside them and routed
-# again.
-set ::etr_route_iterations 6
+# Detailed routing with a bound on its iterations. The ECO of 04ec660 spent
+# the last ten of its 27 iterations on one Metal2 short. Nets that the
+# router leaves in a marker, or names in a pin-access error (DRT-1231), are
+# ripped up with the nets of every cell beside them and routed again.
+set ::etr_route_iterations 13
 set ::etr_rip_up_radius    5.0
 set ::etr_rip_up_passes    2
 
-# Every other wire is held (held.tcl).
+# The clock nets above the leaf level are held (held.tcl).
 proc etr_route {label} {
   set drc_file [file rootname $::report]_${label}_drc.rpt
+  set held {}
+  foreach record [etr_clock_nets] {
+    lassign $record net role
+    if {$role ne "leaf"} {
+      lappend held [$net getName]
+    }
+  }
   for {set pass 0} {1} {incr pass} {
     set since [clock seconds]
-    set message [etr_held_route [file rootname $::report]_${label}_$pass $drc_file $::etr_route_iterations]
+    set message [etr_held_route [file rootname $::report]_${label}_$pass $drc_file \
+                   $::etr_route_iterations $held]
     if {$message ne ""} {
       set nets [etr_message_nets $message]
       if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $pass >= $::etr_rip_up_passes} {
@@ -331,7 +334,17 @@ etr_note "misplaced_cells [llength $misplaced]"
 # that is over the limit only by its diodes is held for this repair. The
 # ECO of 438f8a9 buffered 20 such nets, and setup at the slow corner went
 # from 7 missed endpoints to 115.
-set fanout_limit 8
+proc etr_liberty_fanout {file} {
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $text -> limit]} {
+    error "no default_max_fanout in $file"
+  }
+  return $limit
+}
+set fanout_limit [etr_liberty_fanout [lindex $::env(LIB_FILES) 0]]
+etr_note "fanout_limit $fanout_limit"
 set held {}
 foreach net [[etr_block] getNets] {
   if {[$net isSpecial]} {

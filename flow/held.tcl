@@ -7,10 +7,16 @@
 # again, yet changed the wire of 284 clock trunk nets, which left 2,351 um
 # more of them below Metal4 (run record "Clock trunk share by net"). The
 # router moves neighbours and trunks, and fixed wire types do not stop it.
-# Here the nets to route are routed in a scratch session read from the
-# DEF, in which every other routed net is special, with its wire as special
-# wire. The router treats special wire as fixed. The routes of the routed
-# nets are then taken from the scratch session's DEF into this database.
+# Here the ECO's detailed route runs in a scratch session read from the
+# DEF, in which the held nets are special, with their wire as special
+# wire, which the router treats as fixed. Every other net routes as in the
+# ECO's own session. The nets whose routing the scratch session changed are
+# then taken from its DEF into this database.
+#
+# The held nets are the clock nets above the leaf level. A first form held
+# every routed net: on the release database its pass 0 left 43 markers of
+# 84 routed nets, and its pass 1 still had 114 after five iterations, since
+# a new route could not push any neighbour aside.
 
 # -----------------------------------------------------------------------------
 # DEF routes into the database
@@ -174,37 +180,76 @@ proc etr_encode_wire {net statements} {
 # -----------------------------------------------------------------------------
 # Held routing
 # -----------------------------------------------------------------------------
-# Routes the signal nets that have no wire, holding every other wire. The
-# scratch session's log and DEF stay in the given folder. Returns the
-# router's error text, or an empty string.
-proc etr_held_route {folder drc_file iterations} {
+# Lines of every net of a DEF's NETS section, by net name
+proc etr_def_all_net_lines {file} {
+  set found [dict create]
+  set stream [open $file r]
+  set section 0
+  set current ""
+  while {[gets $stream line] >= 0} {
+    if {!$section} {
+      set section [regexp {^NETS [0-9]+ ;} $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {$current eq "" && [regexp {^\s*- (\S+)} $line -> current]} {
+      dict set found $current {}
+    }
+    if {$current ne ""} {
+      dict lappend found $current $line
+      if {[regexp {;\s*$} $line]} {
+        set current ""
+      }
+    }
+  }
+  close $stream
+  if {!$section} {
+    error "etr_def_all_net_lines: no NETS section in $file"
+  }
+  return $found
+}
+
+# Routes the signal nets that have no wire, and lets the router change any
+# other net but the held ones (a list of net names). The scratch session's
+# log and DEF stay in the given folder. Returns the router's error text, or
+# an empty string.
+proc etr_held_route {folder drc_file iterations held} {
   file mkdir $folder
   set block [etr_block]
-  set names {}
+  set open {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-      lappend names [$net getName]
+      lappend open [$net getName]
     }
   }
-  set stream [open $folder/nets.txt w]
-  puts $stream [join $names "\n"]
+  # A held net that is to be routed again, or has no wire, is not held
+  set hold [dict create]
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set hold $name 1
+    }
+  }
+  set stream [open $folder/open.txt w]
+  puts $stream [join $open "\n"]
+  close $stream
+  set stream [open $folder/held.txt w]
+  puts $stream [join [dict keys $hold] "\n"]
   close $stream
   write_def $folder/held.def
+  # Guides of every net that the router may route
   write_guides $folder/all.guide
-  # Guides of the nets to route only
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
   set in [open $folder/all.guide r]
   set out [open $folder/held.guide w]
   set keep 0
   while {[gets $in line] >= 0} {
     if {$line ne "(" && $line ne ")" && [llength $line] == 1} {
-      set keep [dict exists $wanted $line]
+      set keep [expr {![dict exists $hold $line]}]
     }
     if {$keep} {
       puts $out $line
@@ -216,7 +261,8 @@ proc etr_held_route {folder drc_file iterations} {
 
   set ::env(ETR_HELD_DEF)        $folder/held.def
   set ::env(ETR_HELD_GUIDE)      $folder/held.guide
-  set ::env(ETR_HELD_NETS)       $folder/nets.txt
+  set ::env(ETR_HELD_OPEN)       $folder/open.txt
+  set ::env(ETR_HELD_NETS)       $folder/held.txt
   set ::env(ETR_HELD_RESULT)     $folder/routed.def
   set ::env(ETR_HELD_DRC)        $drc_file
   set ::env(ETR_HELD_ITERATIONS) $iterations
@@ -231,25 +277,44 @@ proc etr_held_route {folder drc_file iterations} {
     }
     error "held route failed, see $folder/route.log: $message"
   }
-  if {![regexp {held route: routed ([0-9]+) nets} $log -> routed] || $routed != [llength $names]} {
-    error "held route: the scratch session did not report its nets, see $folder/route.log"
+  if {![regexp {held route: held ([0-9]+) nets} $log -> count] || $count != [dict size $hold]} {
+    error "held route: the scratch session held [expr {[info exists count] ? $count : "no"}] of\
+           [dict size $hold] nets, see $folder/route.log"
+  }
+  if {![regexp {held route: routed ([0-9]+) nets} $log -> routed] || $routed != [llength $open]} {
+    error "held route: the scratch session did not route every open net, see $folder/route.log"
   }
 
-  # Routes into this database
-  set lines [etr_def_net_lines $folder/routed.def $names]
-  set encoded 0
-  foreach name $names {
-    if {![dict exists $lines $name]} {
+  # Nets whose routing changed, into this database
+  set before [etr_def_all_net_lines $folder/held.def]
+  set after [etr_def_all_net_lines $folder/routed.def]
+  set changed 0
+  dict for {name lines} $before {
+    if {[dict exists $hold $name]} {
+      if {[dict exists $after $name]} {
+        error "held route: held net $name came back as a regular net"
+      }
+      continue
+    }
+    if {![dict exists $after $name]} {
       error "held route: no net $name in $folder/routed.def"
     }
-    set statements [etr_def_statements [dict get $lines $name]]
-    if {[llength $statements] == 0} {
+    set new [dict get $after $name]
+    if {$new eq $lines} {
+      continue
+    }
+    set statements [etr_def_statements $new]
+    if {[llength $statements] == 0 && [lsearch -exact $open $name] >= 0} {
       error "held route: net $name left unrouted"
     }
-    etr_encode_wire [$block findNet $name] $statements
-    incr encoded
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "held route: no net $name in the database"
+    }
+    etr_encode_wire $net $statements
+    incr changed
   }
   file delete $folder/held.def
-  etr_note "held route nets $encoded"
+  etr_note "held route open_nets [llength $open]  held_nets [dict size $hold]  changed_nets $changed"
   return ""
 }

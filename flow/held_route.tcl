@@ -1,12 +1,12 @@
 # =============================================================================
 # held_route.tcl
-# Scratch session of the held route (held.tcl): route the listed nets with
-# every other wire fixed as special wire
+# Scratch session of the held route (held.tcl): route the open nets with
+# the held nets' wire fixed as special wire
 # =============================================================================
 
 # Arguments come from the environment: TECH_LEF, SC_LEF, ADDITIONAL_LEFS,
 # MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, NUM_CORES, and ETR_HELD_DEF,
-# ETR_HELD_GUIDE, ETR_HELD_NETS, ETR_HELD_RESULT, ETR_HELD_DRC,
+# ETR_HELD_GUIDE, ETR_HELD_OPEN, ETR_HELD_NETS, ETR_HELD_RESULT, ETR_HELD_DRC,
 # ETR_HELD_ITERATIONS. The session reads the DEF, not the database, since
 # nets made special in a session read from a database stopped the router.
 set_thread_count $::env(NUM_CORES)
@@ -18,16 +18,21 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(ETR_HELD_DEF)
 set block [ord::get_db_block]
 
-set stream [open $::env(ETR_HELD_NETS) r]
-set open [dict create]
-foreach name [split [string trim [read $stream]] "\n"] {
-  if {$name ne ""} {
-    dict set open $name 1
+proc etr_read_names {file} {
+  set stream [open $file r]
+  set names [dict create]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
   }
+  close $stream
+  return $names
 }
-close $stream
+set open [etr_read_names $::env(ETR_HELD_OPEN)]
+set hold [etr_read_names $::env(ETR_HELD_NETS)]
 
-# Patches of the routed nets, from the DEF, since the wire's path iterator
+# Patches of the held nets, from the DEF, since the wire's path iterator
 # gives segments and vias only. Each is written on a line of its own.
 set patches [dict create]
 set stream [open $::env(ETR_HELD_DEF) r]
@@ -44,7 +49,7 @@ while {[gets $stream line] >= 0} {
     break
   }
   regexp {^\s*- (\S+)} $line -> net_name
-  if {[string first RECT $line] < 0} {
+  if {[string first RECT $line] < 0 || ![dict exists $hold $net_name]} {
     continue
   }
   incr rect_words [regexp -all {\mRECT\M} $line]
@@ -63,18 +68,19 @@ if {$patch_count != $rect_words} {
   error "held route: $rect_words patches in the DEF, $patch_count read"
 }
 
-# Every other routed net becomes special, its segments, vias and patches
-# special wire (ROUTED, of no shape type)
+# Each held net becomes special, its segments, vias and patches special
+# wire (ROUTED, of no shape type)
 set tech [[ord::get_db] getTech]
 set held 0
 set shapes 0
-foreach net [$block getNets] {
+foreach name [dict keys $hold] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "held route: no held net $name"
+  }
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  if {[dict exists $open [$net getName]]} {
-    error "held route: net [$net getName] is to be routed but has a wire"
+    error "held route: held net $name is special or has no wire"
   }
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
