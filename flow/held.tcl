@@ -291,8 +291,9 @@ proc etr_held_route {folder drc_file iterations held} {
   set changed 0
   dict for {name lines} $before {
     if {[dict exists $hold $name]} {
-      if {[dict exists $after $name]} {
-        error "held route: held net $name came back as a regular net"
+      # A special net stands in the NETS section too, with its connections
+      if {[dict exists $after $name] && [llength [etr_def_statements [dict get $after $name]]] > 0} {
+        error "held route: held net $name came back with regular wire"
       }
       continue
     }
