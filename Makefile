@@ -79,7 +79,7 @@ $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/rows.tcl flow/eco.tcl flow/held.tcl flow/held_route.tcl flow/eco_figures.tcl \
-	  flow/rebuffer.tcl "=$(ECO_SETTINGS)"
+	  flow/rebuffer.tcl scripts/eco_met.py "=$(ECO_SETTINGS) $(ECO_ROUNDS)"
 
 # -----------------------------------------------------------------------------
 # Manufacturability rules from the kit
@@ -145,20 +145,40 @@ ECO_END_PARASITICS := build/signoff/eco_result_parasitics
 $(ECO_PARASITICS)/report.json: $(BUILD)/finish.done
 	signoff run $(CONFIG) --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out $(ECO_PARASITICS)
 
+# The ECO runs in rounds. A round whose closing figures, with sign-off's
+# extraction of its result, still miss timing or an electrical limit is
+# followed by another on its result, up to ECO_ROUNDS. The ECO's estimate
+# after its repair of the routed 228be0c read +0.008 ns at the slow corner,
+# and the extraction of the routed result -0.003 ns (run record "Clock gate
+# buffers facing their gates, held ECO route").
+ECO_ROUNDS ?= 2
+
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha $(ECO_PARASITICS)/report.json
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt \
-	  ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
-	@grep -Eq '^result +antenna_nets 0 +drc_violations 0 ' $(ECO_REPORTS)/eco.rpt || \
-	  { echo "eco: antenna or routing violations are left, see $(ECO_REPORTS)/eco.rpt"; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(ECO_END_PARASITICS)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_figures.tcl RUN_LOG_NAME_STEM=6_eco_figures \
-	  ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/eco.rpt ECO_SPEF_DIR=$(CURDIR)/$(ECO_END_PARASITICS)/parasitics
+	@set -e; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  if [ $$round = 1 ]; then \
+	    variant=""; spef=$(ECO_PARASITICS); report=eco.rpt; stem=6_eco; figures=6_eco_figures; \
+	  else \
+	    variant=FLOW_VARIANT=eco; spef=$(ECO_END_PARASITICS); report=eco_$$round.rpt; \
+	    stem=6_eco_$$round; figures=6_eco_figures_$$round; \
+	  fi; \
+	  echo "eco: round $$round on the $${variant:+ECO }result of $$spef"; \
+	  $(ORFS) $$variant run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem \
+	    ECO_RESULT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/$$report \
+	    ECO_SPEF_DIR=$(CURDIR)/$$spef/parasitics; \
+	  grep -Eq '^result +antenna_nets 0 +drc_violations 0 ' $(ECO_REPORTS)/$$report || \
+	    { echo "eco: antenna or routing violations are left, see $(ECO_REPORTS)/$$report"; exit 1; }; \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	  signoff run $(CONFIG) --only parasitics -D variant=eco -j $(SIGNOFF_JOBS) --out $(ECO_END_PARASITICS); \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_figures.tcl RUN_LOG_NAME_STEM=$$figures \
+	    ECO_REPORT=$(CURDIR)/$(ECO_REPORTS)/$$report ECO_SPEF_DIR=$(CURDIR)/$(ECO_END_PARASITICS)/parasitics; \
+	  status=0; $(PYTHON) scripts/eco_met.py $(ECO_REPORTS)/$$report || status=$$?; \
+	  if [ $$status = 2 ]; then exit 1; fi; \
+	  if [ $$status = 0 ]; then break; fi; \
+	done
 	touch $@
 
 # -----------------------------------------------------------------------------
