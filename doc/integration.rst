@@ -21,9 +21,10 @@ grid scripts and change only with them. Every other figure in this
 document is measured on a routed database by ``make handoff``, and the
 figures of the hand-off are taken from its run on the final ECO database
 of the full sign-off run (``make signoff``). The figures below come from
-that run on aaab326 (run record "Release run"), which signed the block off.
-The figures of earlier, unsigned databases are kept in their run records
-and are not repeated here.
+the sign-off run on the flow of e842a3d (run record "Clock gate buffers
+facing their gates, held ECO route"), which signed the block off. The
+figures of earlier databases, among them release 1.0, are kept in their
+run records and are not repeated here.
 
 
 1 Pins
@@ -199,12 +200,12 @@ the final database with the workload activity and ideal supplies on all
      - Drop on VDD
      - Drop on VSS
    * - typ_1p20V_25C
-     - 57.7 mA (69.28 mW)
-     - 1.73 mV (0.144%)
+     - 57.9 mA (69.48 mW)
+     - 1.74 mV (0.145%)
      - 1.82 mV (0.151%)
    * - slow_1p08V_125C
-     - 52.3 mA (56.47 mW)
-     - 1.54 mV (0.143%)
+     - 52.4 mA (56.62 mW)
+     - 1.57 mV (0.145%)
      - 1.61 mV (0.149%)
 
 
@@ -253,24 +254,24 @@ mean is nominal.
      - Late
    * - ``core_clk``
      - slow
-     - 2.1119 ns
-     - 2.0056 ns
-     - 2.2168 ns
+     - 2.1107 ns
+     - 2.0032 ns
+     - 2.2140 ns
    * - ``core_clk``
      - fast
-     - 0.9417 ns
-     - 0.8957 ns
-     - 0.9900 ns
+     - 0.9421 ns
+     - 0.8970 ns
+     - 0.9914 ns
    * - ``link_clk``
      - slow
-     - 1.6477 ns
-     - 1.5510 ns
-     - 1.7142 ns
+     - 1.6664 ns
+     - 1.5690 ns
+     - 1.7341 ns
    * - ``link_clk``
      - fast
-     - 0.7658 ns
-     - 0.7289 ns
-     - 0.8056 ns
+     - 0.7737 ns
+     - 0.7361 ns
+     - 0.8136 ns
 
 The chip must clock the link registers of the demultiplexer and the
 remultiplexer as late as the block's reference register, so that the
@@ -290,20 +291,20 @@ from the clock tree arcs of the final database's models.
      - Latest register
    * - ``core_clk``
      - slow
-     - 1.768 ns
-     - 2.323 ns
+     - 1.766 ns
+     - 2.312 ns
    * - ``core_clk``
      - fast
-     - 0.788 ns
-     - 1.041 ns
+     - 0.791 ns
+     - 1.037 ns
    * - ``link_clk``
      - slow
-     - 1.394 ns
-     - 1.745 ns
+     - 1.403 ns
+     - 1.748 ns
    * - ``link_clk``
      - fast
-     - 0.651 ns
-     - 0.846 ns
+     - 0.639 ns
+     - 0.847 ns
 
 The link port registers lie at the two ends of the link tree. Their clock
 arrival and skew, timed like the figures above with sign-off's SPEF of
@@ -319,17 +320,17 @@ arrivals.
      - Late arrival
      - Skew
    * - slow
-     - 1.4734 to 1.7882 ns
-     - 1.6285 to 1.9764 ns
-     - 348 ps
+     - 1.4915 to 1.8194 ns
+     - 1.6485 to 2.0109 ns
+     - 362 ps
    * - typ
-     - 0.9588 to 1.1899 ns
-     - 1.0597 to 1.3152 ns
-     - 255 ps
+     - 0.9705 to 1.2105 ns
+     - 1.0727 to 1.3379 ns
+     - 265 ps
    * - fast
-     - 0.6744 to 0.8502 ns
-     - 0.7454 to 0.9397 ns
-     - 194 ps
+     - 0.6826 to 0.8638 ns
+     - 0.7545 to 0.9548 ns
+     - 200 ps
 
 The block's own timing includes the offset between each port register and
 the reference register, so the chip balances its link partners against the
@@ -610,45 +611,45 @@ summary.
      - Hold fast
    * - ``in_data``, ``in_valid``
      - -8
-     - -8
+     - -9
      - -5
      - -5
      - -3
      - -3
    * - ``in_ready``
-     - -101
+     - -103
+     - -16
+     - -69
      - -14
-     - -67
-     - -13
      - -48
      - -12
    * - ``out_data``, ``out_valid``
-     - -97
-     - -24
-     - -65
-     - -20
-     - -46
-     - -16
+     - -99
+     - -26
+     - -66
+     - -21
+     - -47
+     - -17
    * - ``out_ready``
-     - -8
-     - -8
+     - -9
+     - -9
      - -5
      - -5
      - -3
      - -3
    * - ``scan_in``
-     - -21
+     - -22
      - -7
      - -13
      - -4
-     - -7
+     - -8
      - -3
    * - ``scan_out``
-     - -43
-     - -44
-     - -34
-     - -30
-     - -27
+     - -47
+     - -46
+     - -35
+     - -31
+     - -28
      - -23
 
 The model reads worse than the block at every group. At the inputs, the

@@ -1581,8 +1581,9 @@ is solved at that power. Sign-off's power check runs at one corner a run,
 the typical one by default. The configuration takes that corner from its
 variable ``power_corner``, so the slow corner is run with
 ``-D power_corner=slow_1p08V_125C``. The figures below come from the ECO
-database of the release run (aaab326), which is signed off, and are
-recorded in the run record "Release run". Glitch power is left out, since
+database of release 1.1 (flow of e842a3d), which is signed off, and are
+recorded in the run record "Clock gate buffers facing their gates, held ECO
+route". Glitch power is left out, since
 the activity comes from a simulation without cell delays.
 
 .. list-table::
@@ -1597,18 +1598,18 @@ the activity comes from a simulation without cell delays.
      - Macros
      - Leakage
    * - typ_1p20V_25C
-     - 69.28 mW
-     - 33.27 mW
-     - 26.25 mW
+     - 69.48 mW
+     - 33.46 mW
+     - 26.26 mW
      - 9.48 mW
      - 0.29 mW
      - 0.02 mW
    * - slow_1p08V_125C
-     - 56.47 mW
-     - 26.46 mW
+     - 56.62 mW
+     - 26.60 mW
      - 21.88 mW
      - 7.89 mW
-     - 0.24 mW
+     - 0.25 mW
      - 0.10 mW
 
 Leakage is part of the other columns, which add up to the total. The slow
@@ -1623,14 +1624,16 @@ same runs is listed below.
      - VDD
      - VSS
    * - typ_1p20V_25C
-     - 0.144% (1.73 mV)
+     - 0.145% (1.74 mV)
      - 0.151% (1.82 mV)
    * - slow_1p08V_125C
-     - 0.143% (1.54 mV)
+     - 0.145% (1.57 mV)
      - 0.149% (1.61 mV)
 
-At both corners the largest drop on VDD is at the clock leaf buffer at x
-667 µm, y 687 µm, and on VSS at the one at x 370 µm, y 518 µm.
+The largest drop on VDD is at the clock leaf buffer at x 667 µm, y 687 µm
+at the typical corner, and at the tree buffer at x 1,674 µm, y 279 µm at
+the slow corner. On VSS it is at the leaf buffer at x 370 µm, y 518 µm at
+both corners.
 
 11.3 Manufacturability rules
 ----------------------------

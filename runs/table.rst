@@ -93,6 +93,15 @@ release                     51d0ae4  global route     -0.636    -232.3       0.0
 release                     51d0ae4  detailed route   n/r       n/r          n/r        0           0      n/r
 release                     51d0ae4  ECO              +0.003    0.000        0.052      0           0      n/r
 release, sign-off           aaab326  sign-off         +0.003    0.000        met        0           0      1.315 mm2
+held ECO, release route     e924f3a  ECO              +0.002    0.000        0.051      0           0      n/r
+trunk-hop                   228be0c  clock tree       +0.047    0.0          0.050 met  none        none   n/r
+trunk-hop                   228be0c  global route     -0.760    -247.9       0.045      0           none   n/r
+trunk-hop                   228be0c  detailed route   -0.236    -2.050       0.014      0           0      n/r
+trunk-hop, ECO round 1      e924f3a  ECO              -0.003    -0.003       0.049      0           0      n/r
+trunk-hop, ECO round 2      e842a3d  ECO              +0.011    0.000        0.050      0           0      n/r
+trunk-hop, sign-off         e842a3d  sign-off         +0.011    0.000        met        0           0      1.312 mm2
+tree-only trial             branch   global route     -0.632    -237.1       0.046      0           none   n/r
+tree-only trial             branch   ECO round 2      +0.005    0.000        0.049      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -170,3 +179,12 @@ and clock-tree databases equal those of the place-margin rows of 438f8a9,
 and the global-route row was read as theirs was. The sign-off row is the
 full sign-off run of the release (release), on the same flow files as
 51d0ae4.
+
+The trunk-hop rows (run record "Clock gate buffers facing their gates, held
+ECO route") ran from the clock tree on at eight threads on the placement
+database of the release; their detailed-route row is sign-off's extraction
+at the ECO's start, and the ECO rows are the closing figures of each round
+with sign-off's extraction of its result. The held-ECO row ran the ECO with
+the held route on the routed database of the release at four threads. The
+tree-only trial turned the clock gates' buffers after the tree only, on a
+branch that was not merged, and stopped before sign-off.

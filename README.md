@@ -6,71 +6,72 @@ every slice-data syntax element without reconstruction and writes the same eleme
 so installed receivers that decode only CAVLC show the headend's pictures bit-exact. It is one flat
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
-Release 1.0 is tagged v1.0. Its figures come from the release run: `make signoff` from an empty
-build on the flow files, RTL and tests of aaab326 ran the whole flow, the ECO stage and the full
-sign-off, which ended with SIGNOFF PASS for hibbing_etr, and `signoff run
-signoff/hibbing_etr.toml --release` passed on the same database (run record "Release run").
-The commits from aaab326 to the tag change documents, run records and the wording of the pending
-row only. Setup at the slow corner is met by 2.9 ps. One target of the project's own checks is
-missed: the clock trunk share on Metal4 and Metal5 is 92.8% against 95%, a listed miss in
-`signoff/pending`.
+Release 1.1 is tagged v1.1, and release 1.0 stays tagged v1.0. The figures below come from the
+sign-off run of release 1.1 on the flow files of e842a3d (run record "Clock gate buffers facing
+their gates, held ECO route"): the clock tree, routing and ECO stages ran again on the placement
+database of release 1.0, with each clock gate's buffer mirrored so that its input faces the gate's
+output, and with the ECO's detailed route holding the clock trunk wire. `signoff run
+signoff/hibbing_etr.toml` gave SIGNOFF PASS for hibbing_etr, `signoff run ... --release` passed on
+the same database, and every project check passes, the clock trunk share among them (96.1%
+against 95%). Setup at the slow corner is met by 11 ps.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the ECO database of the release run (aaab326, run record "Release run"), drawn by `scripts/layout_picture.py`: the
+The picture is the ECO database of that run, drawn by `scripts/layout_picture.py`: the
 north macro row (input buffer, two context stores, record buffer, output buffer) and the south row
 (three neighbor macros) face the logic band between them.
 
 ## Sign-off state
 
-`make signoff` ran on an empty build at eight threads, on the flow files of aaab326: synthesis to
-GDS, the ECO
-stage, `signoff run signoff/hibbing_etr.toml -j 8 --record` and the project's checks. Every
-sign-off check passed in both modes and at the slow, typical and fast corners, and the verdict is
-SIGNOFF PASS. Among them are slack (setup +0.0029 ns at the slow corner in mode func, hold
-+0.052 ns at the fast corner), electrical, clocks, antenna, rtl, equiv and gatesim on the final
-netlist, drc and lvs on the GDS, routing, power (69.28 mW at the typical corner on the
-workload) and IR drop. `signoff run ... --release` on the same database also passed. The
-figures of the run are in `runs/signoff.csv`.
+The flow of e842a3d ran from the clock tree on, at eight threads, on the placement database of the
+release 1.0 build (whose stage stamps matched), through two ECO rounds. Then `signoff run
+signoff/hibbing_etr.toml -j 8 --record` and the project's checks ran. Every sign-off check passed in
+both modes and at the slow, typical and fast corners, and the verdict is SIGNOFF PASS. Among them
+are slack (setup +0.011 ns at the slow corner in mode func, hold +0.050 ns at the fast corner),
+electrical, clocks, antenna, rtl, equiv and gatesim on the final netlist, drc and lvs on the GDS,
+routing, power (69.48 mW at the typical corner on the workload) and IR drop. `signoff run ...
+--release` on the same database also passed. The figures of the run are in `runs/signoff.csv`.
+The synthesis, floorplan and placement stages were not run again for this database; release 1.0
+ran them from an empty build with the same RTL and flow settings.
 
-Setup closed in the ECO stage. The routed database read -0.327 ns with 7 endpoints missing, the
-worst behind look-ahead clock leaves that the tree builder had balanced 0.33 ns early against the
-walk registers feeding them. The ECO now delays such leaves where the paths they launch have slack to spare, and no
-longer buffers nets that only antenna diodes take over the fanout limit (run record "ECO on the
-routed 438f8a9: antenna diodes, useful skew, zero margin"). The margin is thin: 14 endpoints at
-the slow corner are within 50 ps.
+Setup closed in the ECO stage. The routed database read -0.236 ns by sign-off's extraction. The
+first ECO round delayed 17 clock leaves (24 buffers) and repaired hold and setup; its result read
+-0.003 ns by sign-off's extraction, one endpoint, and a second round on that result (2 buffers, 3
+cells changed) closed it at +0.011 ns. The margin is thin: 26 endpoints at the slow corner are
+within 50 ps, by an OpenSTA session of its own on sign-off's extraction of that corner.
 
 ## Targets and measured results
 
 The table lists each target against the measured figure and the run that made it. Runs are
 recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figures
-`runs/signoff.csv`). Unless a row says otherwise, its figure comes from the release run on aaab326.
+`runs/signoff.csv`). Unless a row says otherwise, its figure comes from the sign-off run of release 1.1
+(run record "Clock gate buffers facing their gates, held ECO route", flow of e842a3d), named "1.1" below.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.0029 ns at sign-off; 14 endpoints within 50 ps | release, aaab326 | closed |
-| Placed setup margin | +0.25 ns after the placement stage's repair | +0.170 ns, TNS 0 | release, aaab326 | open (0.08 ns short) |
-| Global-route setup | 0 or better | -0.636 ns, TNS -232.3 ns, 0 overflow | release, aaab326 | open |
-| Routed setup before the ECO | 0 or better at sign-off | -0.327 ns, TNS -0.719 ns, by sign-off's extraction at the ECO's start (7 endpoints) | release, aaab326 | closed by the ECO |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | release, aaab326 | closed |
-| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.052 ns at the fast corner) | release, aaab326 | closed |
-| Scan shift | 25 MHz in mode `shift` | setup +15.716 ns and hold +0.052 ns at the worst corners | release, aaab326 | closed |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | release, aaab326 | closed |
-| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (worst slew 0.235 ns against 0.595 ns at slow) | release, aaab326 | closed |
-| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | clock-pin slew 51.9 ps at typical; port skew at most 0.235 ns | release, aaab326 | closed |
-| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | release, aaab326 | closed |
-| Clock trunk on Metal4 and Metal5 | at least 95% | 92.8% of 151,967 um over 988 trunk nets; 94.4% on the routed database before the ECO | release, aaab326; run record "Clock trunk share by net" | open |
-| Port-register clocks | skew and insertion reported | slow: insertion 1.603 to 1.933 ns, skew 330 ps; fast: insertion 0.677 to 0.862 ns, skew 185 ps (169 registers) | release, aaab326 | measured |
-| Starting utilization | 52% | 51.7% on the outline of RTL freeze | release, aaab326 | closed |
-| Padding violations, shapes on reserved Metal5 tracks | zero | 0 among 8,765 padded cells; 0 shapes in the 8 reserved bands | release, aaab326 | closed |
-| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical: 1.73 mV (VDD) and 1.82 mV (VSS), 0.15% at most; slow: 1.54 mV (VDD) and 1.61 mV (VSS), 0.15% at most, with ideal supplies on the TopMetal1 pins | release, aaab326 | closed for the block's grid |
-| Power on the workload | reported | 69.28 mW at typical, 56.47 mW at slow | release, aaab326 | measured |
-| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | release, aaab326 | closed on the workload; B fields listed |
-| Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | release, aaab326 | closed |
-| Testbench coverage | 90% lines and branches | 97.35% of lines, 95.96% of branches | release, aaab326 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | release, aaab326; run record "Mutant survivor 13: byte carry of slices_forwarded" | closed |
-| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | every view written and read back; every compared port group 3 to 101 ps pessimistic in both modes at every corner, none optimistic; the views give sign-off's worst setup and hold within 5 ps | release, aaab326 | closed |
-| Cell count | about 31,000 (estimate until trial synthesis) | 60,474 cells at synthesis, buffers and ties aside (sign-off bound 93,000); 126,843 synthesized cells in all | release, aaab326 | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.011 ns at sign-off, worst u_bin_decoder.u_bits.bits[30] from u_ctx_file.table1[0] | 1.1, e842a3d | closed |
+| Placed setup margin | +0.25 ns after the placement stage's repair | +0.170 ns, TNS 0 (placement database of release 1.0) | release 1.0, aaab326 | open (0.08 ns short) |
+| Global-route setup | 0 or better | -0.760 ns, TNS -247.9 ns, 0 overflow (release 1.0: -0.636 ns) | 1.1, 228be0c flow | open |
+| Routed setup before the ECO | 0 or better at sign-off | -0.236 ns, TNS -2.050 ns, by sign-off's extraction at the ECO's start | 1.1, 228be0c flow | closed by the ECO (two rounds) |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.1, e842a3d | closed |
+| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner) | 1.1, e842a3d | closed |
+| Scan shift | 25 MHz in mode `shift` | setup +17.79 ns and hold +0.050 ns at the worst corners | 1.1, e842a3d | closed |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.1, e842a3d | closed |
+| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (worst slew 0.279 ns against 0.595 ns at slow; worst load 298.3 fF against 300 fF at slow) | 1.1, e842a3d | closed |
+| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | clock-pin slew 57.3 ps at typical; port skew at most 0.249 ns | 1.1, e842a3d | closed |
+| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.1, e842a3d | closed |
+| Clock trunk on Metal4 and Metal5 | at least 95% | 96.1% of 146,656 um over 989 trunk nets (release 1.0: 92.8%) | 1.1, e842a3d | closed |
+| Port-register clocks | skew and insertion reported | slow: insertion 1.621 to 1.964 ns, skew 342 ps; fast: insertion 0.686 to 0.877 ns, skew 192 ps (169 registers) | 1.1, e842a3d | measured |
+| Starting utilization | 52% | 51.7% on the outline of RTL freeze | 1.1, e842a3d | closed |
+| Padding violations, shapes on reserved Metal5 tracks | zero | 0 among 8,765 padded cells; 0 shapes in the 8 reserved bands | 1.1, e842a3d | closed |
+| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical: 1.74 mV (VDD) and 1.82 mV (VSS), 0.15% at most; slow: 1.57 mV (VDD) and 1.61 mV (VSS), 0.15% at most, with ideal supplies on the TopMetal1 pins | 1.1, e842a3d | closed for the block's grid |
+| Power on the workload | reported | 69.48 mW at typical, 56.62 mW at slow | 1.1, e842a3d | measured |
+| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | 1.1, e842a3d | closed on the workload; B fields listed |
+| Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | 1.1, e842a3d | closed |
+| Testbench coverage | 90% lines and branches | 97.35% of lines, 95.96% of branches | 1.1, e842a3d | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | 1.1, e842a3d; run record "Mutant survivor 13: byte carry of slices_forwarded" | closed |
+| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | every view written and read back; every compared port group 3 to 103 ps pessimistic in both modes at every corner, none optimistic; the views give sign-off's worst setup and hold within 5 ps | 1.1, e842a3d | closed |
+| Cell count | about 31,000 (estimate until trial synthesis) | 60,474 cells at synthesis, buffers and ties aside (sign-off bound 93,000); 126,843 synthesized cells in all | 1.1, e842a3d | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
 
 ## What is closed and what is open
 
@@ -78,24 +79,36 @@ Closed: the specification, the reference model, the full RTL of all five units w
 macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
 for both modes, and the flow from synthesis to GDS with its ECO stage. The outline is that of RTL
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
-section 10.1). Every sign-off check passes on the release database, and every project check but
-the clock trunk share passes: scan shift through all eight chains, the four-state run, the loop
-proofs, padding, reserved tracks, port-register clocks and the floorplan checks. The hand-off
-views are written from the release database and read back at a stand-in chip top.
+section 10.1). Every sign-off check passes on the database of release 1.1, and so does every
+project check: the clock trunk share, scan shift through all eight chains, the four-state run, the
+loop proofs, padding, reserved tracks, port-register clocks and the floorplan checks.
+`signoff/pending` has no row. The hand-off views are written from that database and read back at
+a stand-in chip top.
+
+The clock trunk share rose from 92.8% to 96.1% by two changes (run record "Clock gate buffers
+facing their gates, held ECO route"). Each clock gate's buffer was abutted in the gate's
+orientation, with its input 10.6 um from the gate's output, and the 378 gate nets carried 3,712 um
+of trunk wire below Metal4; the buffer is now mirrored and its input sits 0.9 um from the output.
+The ECO's detailed route moved trunk wire that it was not asked to route; it now runs in a scratch
+session in which the clock nets above the leaf level are fixed special nets.
 
 Open:
 
-- Clock trunk share, 92.8% against 95% (run record "Clock trunk share by net"). The routed
-  database before the ECO reads 94.4%. Most of the wire below Metal4 is pin access (about 6.3 mm
-  in 860 nets), and the rest lies in 128 nets with more than 20 um each, up to 73 um, among them leaf
-  nets of the macro tree into clock gates that were routed wholly on Metal2 and Metal3. The ECO's
-  detailed route took the share from 94.4% to 92.8%: it was asked to route 84 nets again, and the
-  wire of 284 trunk nets changed. No flow change for this has been made or run.
-- The setup margin is 2.9 ps, and it comes from useful skew in the ECO, not from the stages
-  before it: the placement stage ends 0.08 ns short of its 0.25 ns margin, and the global route
-  reads -0.636 ns. A clock tree with buffers 400 um apart cut insertion by 0.27 ns but did not
-  raise the global-route slack (run record "Clock tree trials: buffer distance and macro
-  clustering"), so it was not taken.
+- The setup margin is 11 ps, and it comes from useful skew in the ECO's two rounds, not from the
+  stages before it: the placement stage ends 0.08 ns short of its 0.25 ns margin, and the global
+  route reads -0.760 ns (-0.636 ns for release 1.0, whose tree the buffer turn changed: the tree
+  builder sees the turned pairs). A trial that turns the pairs only after the tree is built kept
+  release 1.0's tree and global-route slack (-0.632 ns) and also closed in two ECO rounds, at
+  +0.005 ns with 95.8% trunk share, but was not run through sign-off. A clock tree with buffers
+  400 um apart cut insertion by 0.27 ns but did not raise the global-route slack (run record
+  "Clock tree trials: buffer distance and macro clustering"), so it was not taken.
+- The ECO's first round estimated +0.008 ns after its repair and read -0.003 ns by sign-off's
+  extraction of its routed result, so the estimate of the nets it routes again is about 10 ps
+  optimistic; the second round is what closes setup.
+- The worst load at the slow corner is 298.3 fF against the 300 fF limit.
+- The stages of release 1.1 from the clock tree on ran on the placement database of release 1.0,
+  not from an empty build; the first ECO round ran under `make eco` with a one-round recipe and
+  the second by the same commands outside make, before the rounds were in the Makefile.
 - Right after the ECO inserts its skew buffers, and before hold repair, its per-corner figure read
   -6.4 ns at the slow corner while report_checks showed no violated path. The figure after hold
   repair and sign-off's slack agree; the transient was not traced.
@@ -115,14 +128,17 @@ Open:
   proved, and the walk control's other look-ahead assertions are not proved. The review's unit
   testbench and counting build are not in the repository.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
+- Two procedures walk the clock tree in the same way and are not merged: `etr_sinks_below` in
+  `flow/eco.tcl` and `etr_clock_nets` in `flow/setup.tcl`; `flow/tree.tcl` also keeps its own loop
+  over the rows beside `etr_row_map`.
 
 ## Building and testing
 
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It last passed on a clean checkout of 914e134 with an
-empty HOME in 1,055 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
+floorplan check (`make check-floorplan`). It last passed on a clean checkout of main at 02e7a88
+with an empty HOME in 1,068 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
 then the project's checks. The build folder is `build/`; every stage reruns only when the content
 of its inputs changes. The flow runs at eight threads (`NUM_CORES` in `flow/config.mk`). The
 floorplan, placement and clock-tree databases of the same flow came out with the same hashes at
@@ -135,7 +151,11 @@ capacitance, leaving alone the nets that only antenna diodes take over the fanou
 delays the clock leaf of each register that misses setup by buffers ahead of the leaf where the
 registers' launched paths have slack to spare (useful skew), repairs hold, and repairs setup
 toward zero slack by resizing within each cell's footprint (`ETR_ECO_SETUP=0` leaves that out).
-It writes the flow variant `eco`, which sign-off reads. `handoff` takes sign-off's extraction of
+Its detailed route runs in a scratch session read from the DEF, in which the clock nets above the
+leaf level are special nets whose wire the router keeps (`flow/held.tcl`), and the nets that the
+router changed are read back into the database. It writes the flow variant `eco`, which sign-off
+reads, and extracts it with sign-off; a round whose result still misses timing or an electrical
+limit is followed by another on that result, up to `ECO_ROUNDS` (2). `handoff` takes sign-off's extraction of
 the ECO database at every corner and writes GDS, LEF, a Liberty model for each mode and corner
 (one session each), the netlist with and without supply pins, SPEF for each corner, the resolved
 SDC of each mode and the scan chain description into `build/handoff/`. It then reads every view
