@@ -1,6 +1,6 @@
 # =============================================================================
 # held.tcl
-# Detailed routing of a few nets with every other wire held
+# Detailed routing of the ECO with the clock trunk wire held
 # =============================================================================
 
 # The ECO's detailed route on the routed 438f8a9 was asked to route 84 nets
@@ -15,54 +15,12 @@
 #
 # The held nets are the clock nets above the leaf level. A first form held
 # every routed net: on the release database its pass 0 left 43 markers of
-# 84 routed nets, and its pass 1 still had 114 after five iterations, since
-# a new route could not push any neighbour aside.
+# 84 routed nets, and its pass 1 had 114 after five iterations and 40 at its
+# end, since a new route could not push any neighbour aside.
 
 # -----------------------------------------------------------------------------
 # DEF routes into the database
 # -----------------------------------------------------------------------------
-# Lines of the routed nets in the NETS section of a DEF, by net name
-proc etr_def_net_lines {file names} {
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set found [dict create]
-  set stream [open $file r]
-  set section 0
-  set current ""
-  while {[gets $stream line] >= 0} {
-    if {!$section} {
-      if {[regexp {^NETS [0-9]+ ;} $line]} {
-        set section 1
-      }
-      continue
-    }
-    if {[string match "END NETS*" $line]} {
-      break
-    }
-    if {$current eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-      if {[dict exists $wanted $name]} {
-        set current $name
-        dict set found $name {}
-      } else {
-        set current "-"
-      }
-    }
-    if {$current ne "" && $current ne "-"} {
-      dict lappend found $current $line
-    }
-    if {$current ne "" && [regexp {;\s*$} $line]} {
-      set current ""
-    }
-  }
-  close $stream
-  if {!$section} {
-    error "etr_def_net_lines: no NETS section in $file"
-  }
-  return $found
-}
-
 # Routing statements of one net's lines: {layer taper tokens} each. The
 # routing runs from "+ ROUTED" to the next property or the semicolon.
 proc etr_def_statements {lines} {
