@@ -164,4 +164,7 @@ The stages of these runs reran from the clock tree on, on the release's
 placement database, not from an empty build. The first ECO round of
 228be0c ran under ``make eco`` with the one-round recipe and its second
 round by the same commands outside make, before the rounds were in the
-Makefile.
+Makefile. After the runs, 8a83dba changed comments of ``flow/held.tcl`` and
+removed an unused procedure from it; the flow was not run again after that.
+``scripts/eco_met.py`` was seen to exit 2 on an unparsed line, a missing
+report and a report without closing figures, and 1 on round 1 of 228be0c.

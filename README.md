@@ -108,7 +108,9 @@ Open:
 - The worst load at the slow corner is 298.3 fF against the 300 fF limit.
 - The stages of release 1.1 from the clock tree on ran on the placement database of release 1.0,
   not from an empty build; the first ECO round ran under `make eco` with a one-round recipe and
-  the second by the same commands outside make, before the rounds were in the Makefile.
+  the second by the same commands outside make, before the rounds were in the Makefile. The flow
+  files of main differ from those of e842a3d only in comments of `flow/held.tcl` and one unused
+  procedure removed from it (8a83dba); the flow was not run again after that change.
 - Right after the ECO inserts its skew buffers, and before hold repair, its per-corner figure read
   -6.4 ns at the slow corner while report_checks showed no violated path. The figure after hold
   repair and sign-off's slack agree; the transient was not traced.
