@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
 source $::env(ETR_ROOT)/flow/rows.tcl
+source $::env(ETR_ROOT)/flow/held.tcl
 
 set report $::env(ECO_REPORT)
 set stream [open $report w]
@@ -236,13 +237,21 @@ set ::etr_route_iterations 13
 set ::etr_rip_up_radius    5.0
 set ::etr_rip_up_passes    2
 
+# The clock nets above the leaf level are held (held.tcl).
 proc etr_route {label} {
   set drc_file [file rootname $::report]_${label}_drc.rpt
+  set held {}
+  foreach record [etr_clock_nets] {
+    lassign $record net role
+    if {$role ne "leaf"} {
+      lappend held [$net getName]
+    }
+  }
   for {set pass 0} {1} {incr pass} {
     set since [clock seconds]
-    file delete $drc_file
-    if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $::etr_route_iterations \
-                  -verbose 1} message]} {
+    set message [etr_held_route [file rootname $::report]_${label}_$pass $drc_file \
+                   $::etr_route_iterations $held]
+    if {$message ne ""} {
       set nets [etr_message_nets $message]
       if {![string match *DRT-1231* $message] || [llength $nets] == 0 || $pass >= $::etr_rip_up_passes} {
         error $message
@@ -325,7 +334,17 @@ etr_note "misplaced_cells [llength $misplaced]"
 # that is over the limit only by its diodes is held for this repair. The
 # ECO of 438f8a9 buffered 20 such nets, and setup at the slow corner went
 # from 7 missed endpoints to 115.
-set fanout_limit 8
+proc etr_liberty_fanout {file} {
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} $text -> limit]} {
+    error "no default_max_fanout in $file"
+  }
+  return $limit
+}
+set fanout_limit [etr_liberty_fanout [lindex $::env(LIB_FILES) 0]]
+etr_note "fanout_limit $fanout_limit"
 set held {}
 foreach net [[etr_block] getNets] {
   if {[$net isSpecial]} {
