@@ -141,6 +141,11 @@ folder of its own::
     figures: ... cell_area_um2=1.3124e+06 wire_length_um=5.4324e+06 power_mw=69.476
              setup_slack_ns=0.011096 hold_slack_ns=0.05016 timed_endpoints=40724
 
+The ``--release`` run passed too::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hibbing_etr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Worst setup is ``u_bin_decoder.u_bits.bits[30]`` from
 ``u_ctx_file.table1[0]`` at +0.011 ns (slow, func); hold +0.050 ns at the
 fast corner; clock-pin slew 57.3 ps at typical; worst load 298.3 fF against
