@@ -139,8 +139,8 @@ Open:
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It last passed on a clean checkout of main at 02e7a88
-with an empty HOME in 1,068 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
+floorplan check (`make check-floorplan`). It last passed on a clean checkout of a34988d (v1.1)
+with an empty HOME in 1,045 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
 then the project's checks. The build folder is `build/`; every stage reruns only when the content
 of its inputs changes. The flow runs at eight threads (`NUM_CORES` in `flow/config.mk`). The
 floorplan, placement and clock-tree databases of the same flow came out with the same hashes at
