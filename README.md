@@ -82,7 +82,8 @@ freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um 
 section 10.1). Every sign-off check passes on the database of release 1.1, and so does every
 project check: the clock trunk share, scan shift through all eight chains, the four-state run, the
 loop proofs, padding, reserved tracks, port-register clocks and the floorplan checks.
-`signoff/pending` has no row. The hand-off views are written from that database and read back at
+`signoff/pending` holds two project rows, the placed setup margin and the global-route setup
+below, each with its figure; no sign-off item is pending. The hand-off views are written from that database and read back at
 a stand-in chip top.
 
 The clock trunk share rose from 92.8% to 96.1% by two changes (run record "Clock gate buffers
