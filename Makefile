@@ -53,7 +53,7 @@ design-files:
 # Stage inputs by content: a stamp is rewritten only when its hash changes
 # -----------------------------------------------------------------------------
 FLOOR_TCL := flow/setup.tcl flow/tracks.tcl flow/layers.tcl flow/pins.tcl flow/floorplan.tcl \
-             flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
+             flow/macros.tcl flow/pdn.tcl flow/spares.tcl flow/grid_check.tcl
 PLACE_TCL := flow/scan_seed.tcl flow/scan_stitch.tcl flow/padding.tcl flow/placed_report.tcl \
              flow/loop_place.tcl flow/loop_region.tcl flow/loop_legalize.tcl \
              flow/macro_pins.tcl flow/rebuffer.tcl flow/parasitics.tcl

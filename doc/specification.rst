@@ -1223,7 +1223,7 @@ serpentine over rows of 50 µm through its own part of the strip. Chain 7
 runs the same way through the link-domain flip-flops. A flip-flop whose
 output feeds only the next flip-flop, such as a synchronizer stage, is kept
 directly ahead of it in the chain, so no chain ends on the first stage of a
-synchronizer.
+synchronizer. The spare flip-flops of section 10.6 are not in the chains.
 
 The two timing modes are listed below.
 
@@ -1529,6 +1529,100 @@ macro clock pins carry 0.15 ns of hold uncertainty, the SDC's 0.05 ns and
 of 04ec660 (run record "SRAM pins: hold, slew and load"). The extra
 uncertainty is removed before each stage writes its constraints.
 
+
+10.6 Spare cells
+----------------
+
+Spare cells let a logic fix found after tape-out be made in the metal
+layers alone. They are placed in groups, each a single run of cells in one
+row. Every group holds the cells below, chosen from what a change in this
+design uses, at drives that carry a few hundred micrometres of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Function
+     - Cell
+     - Sites of 0.48 µm
+   * - Inverter
+     - sg13g2_inv_4
+     - 6
+   * - Buffer
+     - sg13g2_buf_4
+     - 8
+   * - NAND2, NOR2
+     - sg13g2_nand2_2, sg13g2_nor2_2
+     - 6 each
+   * - AND-OR (2-1)
+     - sg13g2_a21o_2
+     - 8
+   * - OR-AND-invert (2-1)
+     - sg13g2_o21ai_1
+     - 5
+   * - XOR2, XNOR2
+     - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 8 each
+   * - MUX2
+     - sg13g2_mux2_2
+     - 11
+   * - Scan flip-flop with reset
+     - sg13g2_sdfrbpq_2
+     - 36, and one free site on each side for the padding rule
+   * - Clock gate
+     - sg13g2_slgcp_1
+     - 17
+   * - Tie low
+     - four sg13g2_tielo
+     - 4 each
+
+A group is 137 sites (65.76 µm) long and takes 244.9 µm² of cells. Every
+spare input is tied low by a tie cell of its own group, each tie cell
+driving at most eight inputs, the Liberty fanout limit. No spare output
+drives anything. The flip-flop is therefore held in reset with its clock
+low, and the clock gate is closed.
+
+The 75 groups are listed below by where they stand. The three rows of
+groups in the logic band keep clear of the reserved Metal5 bands, and the
+denser columns lie over the sequencer and its status logic, the CAVLC
+encoder and the packer, where a change is likeliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Place
+     - Group centres (x, y in µm)
+     - Groups
+   * - Logic band
+     - x from 130 to 3,730 every 240, and 490, 2,410, 2,650, 2,890, 3,130
+       and 3,370; y 240, 480 and 700
+     - 66
+   * - East of the south macro row
+     - x 2,650 to 3,610 every 240; y 75
+     - 5
+   * - North-row channels
+     - x 813, 1,467, 2,122 and 3,042; y 860
+     - 4
+
+Each group is placed at the nearest free row span to its centre. The flow
+places and fixes the groups at the end of the floorplan stage, after the
+power grid and before global placement, and marks every spare cell and tie
+net so that no later stage resizes, buffers, moves or removes it. Every
+standard-cell site lies within 350 µm (Manhattan distance) of the centre of
+a group. The farthest sites lie at the foot of the south-row channels.
+
+The spares take 18,371 µm², 1.8% of the 1.020 mm² of cells at the floorplan
+and 1.5% of the placed cell area. They raise the starting utilization from
+51.7% to 52.2%, against the 52% of the outline.
+
+The spare flip-flops are not in the scan chains. A chain flip-flop needs
+the clock, so each spare would be a sink of the clock tree, and a spare put
+to use would have to be cut out of its chain or keep the chain's pattern.
+With the clock pin tied, the tree, the chain lengths and the scan
+description stay as in section 8 whether or not a spare is used. A fix that
+needs a spare flip-flop connects its clock to a nearby leaf net of the tree
+in metal.
 
 11 Power grid and manufacturability rules
 =========================================

@@ -11,30 +11,12 @@ source $::env(ETR_ROOT)/flow/padding.tcl
 # tree builder balances the gate as a single sink and builds nothing behind
 # it. The buffer is the tree's own leaf buffer, so that the gated registers
 # see a leaf delay close to that of the free ones. A gate drives two
-# registers directly.
+# registers directly. The buffer is turned to face the gate only once the
+# tree is built (tree.tcl). Turned before it, the pairs gave another tree,
+# and global route read -0.760 ns against -0.632 ns.
 set gate_buffer  sg13g2_buf_16
 set cluster_size $::env(CTS_CLUSTER_SIZE)
 set direct_sinks 2
-
-# The gate's output GCLK lies at its right edge and the buffer's input A
-# near the buffer's right edge, so a buffer abutted in the gate's own
-# orientation had its input 10.6 um from the gate's output, and the gate's
-# nets carried 3,712 um of the 8,509 um of trunk wire below Metal4 of the
-# routed 438f8a9 (run record "Clock trunk share by net"). The gate keeps
-# its row's orientation and the buffer, on its right, is mirrored about
-# the vertical axis, which puts A 0.9 um from GCLK.
-proc etr_face_gate {gate buffer} {
-  set mirror {R0 MY MX R180 MY R0 R180 MX}
-  set orient [$gate getOrient]
-  if {$orient in {MY R180}} {
-    set location [$gate getLocation]
-    set orient [dict get $mirror $orient]
-    $gate setOrient $orient
-    $gate setLocation {*}$location
-  }
-  $buffer setOrient [dict get $mirror $orient]
-  $buffer setLocation [[$gate getBBox] xMax] [[$gate getBBox] yMin]
-}
 
 set skipped {}
 set buffered 0
@@ -52,7 +34,6 @@ foreach record [etr_clock_nets] {
     set buffer [insert_buffer -buffer_cell $gate_buffer -net [get_nets [$net getName]] \
                   -location [list [etr_um [$box xMax]] [etr_um [$box yMin]]] \
                   -buffer_name clkgate_buffer -net_name clkgate_net]
-    etr_face_gate $gate [sta::sta_to_db_inst $buffer]
     lappend skipped [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
     incr buffered
   }

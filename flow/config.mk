@@ -86,11 +86,16 @@ export LAYER_PARASITICS_FILE = $(ETR_ROOT)/flow/parasitics.tcl
 # Density 0.72 in a region cut the bin loop's placed TNS but overflowed at
 # global route, so the flow places at 0.66
 export PLACE_DENSITY         = 0.66
-# repair_design keeps 20% below Liberty's slew and capacitance limits,
-# because routed wires run longer than the placement estimates. The routed
-# database of 1acbd10 had 36 slew and 30 capacitance misses at sign-off.
+# repair_design keeps below Liberty's slew and capacitance limits, because
+# routed wires run longer than the placement estimates. The routed database
+# of 1acbd10 had 36 slew and 30 capacitance misses at sign-off with no
+# margin. At 20% on both, release 1.1 read a worst load of 298.3 fF against
+# 300 fF at the slow corner (place48039/X, a net that placement repaired to
+# below 240 fF by its estimate), and a worst slew at 47% of the limit. The
+# load margin of 30% aims at 210 fF, which the same ratio puts at 261 fF,
+# 87% of the limit.
 export SLEW_MARGIN           = 20
-export CAP_MARGIN            = 20
+export CAP_MARGIN            = 30
 # Placement regions for global placement only (x and y from and to, um). The
 # loop box holds the units of the one-cycle bin recurrence and the record
 # queue, between the input and record buffers, with a strip of 80 um under

@@ -414,28 +414,6 @@ proc etr_clock_input {inst} {
   return $found
 }
 
-# Registers and macros below a tree cell, through buffers and gates
-proc etr_sinks_below {cell} {
-  set sinks {}
-  set work [list [etr_output_net $cell]]
-  while {[llength $work] > 0} {
-    set net [lindex $work end]
-    set work [lrange $work 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[etr_clock_sink $inst]} {
-        lappend sinks $inst
-      } elseif {[etr_output_net $inst] ne "NULL"} {
-        lappend work [etr_output_net $inst]
-      }
-    }
-  }
-  return $sinks
-}
-
 # Worst captured setup, launched setup and hold of a leaf's registers
 proc etr_leaf_slacks {leaf registers} {
   set captured 1e9
@@ -517,6 +495,17 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
   }
 }
 etr_note "skew_buffers $skewed"
+
+# Figures after the skew buffers. The routed 438f8a9 read -6.4 ns here at
+# the slow corner with no violated path in report_checks, so a corner that
+# reads a nanosecond under zero gets its worst path in the log.
+etr_corner_figures $stream skew $corners
+dict for {name corner} $corners {
+  if {[sta::worst_slack -max -corner $corner] < -1.0} {
+    etr_note "skew_figure $name [format %.3f [sta::worst_slack -max -corner $corner]], worst path in the log"
+    report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap input_pins}
+  }
+}
 
 # Hold
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose

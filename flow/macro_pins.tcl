@@ -58,7 +58,7 @@ foreach inst [[etr_block] getInsts] {
 # routed. The flip-flop is moved to its pin, so that the macro drives a stub
 # only, and a buffer that placement put between them is removed.
 set moved 0
-set spare_buffers {}
+set surplus_buffers {}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -80,7 +80,7 @@ foreach macro $macros {
       if {![[$register getMaster] isSequential]} {
         continue
       }
-      lappend spare_buffers [$buffer getName]
+      lappend surplus_buffers [$buffer getName]
     }
     if {![[$register getMaster] isSequential]} {
       continue
@@ -92,10 +92,10 @@ foreach macro $macros {
     incr moved
   }
 }
-if {[llength $spare_buffers] > 0} {
-  remove_buffers {*}$spare_buffers
+if {[llength $surplus_buffers] > 0} {
+  remove_buffers {*}$surplus_buffers
 }
-puts "macro pins: $moved read registers moved, [llength $spare_buffers] buffers removed"
+puts "macro pins: $moved read registers moved, [llength $surplus_buffers] buffers removed"
 
 # -----------------------------------------------------------------------------
 # Pin buffers

@@ -3,12 +3,23 @@
 # Row orientation of placed cells
 # =============================================================================
 
-# Orientation and left edge of each row, by its bottom edge
-proc etr_row_map {} {
-  set rows [dict create]
+# Rows as {bottom top orientation left right}
+proc etr_rows {} {
+  set rows {}
   foreach row [[etr_block] getRows] {
     set box [$row getBBox]
-    dict set rows [$box yMin] [list [$row getOrient] [$box xMin]]
+    lappend rows [list [$box yMin] [$box yMax] [$row getOrient] [$box xMin] [$box xMax]]
+  }
+  return $rows
+}
+
+# Orientation and left edge of each row, by its bottom edge. Rows that a
+# macro splits share both.
+proc etr_row_map {} {
+  set rows [dict create]
+  foreach row [etr_rows] {
+    lassign $row y_low y_high orient x_low
+    dict set rows $y_low [list $orient $x_low]
   }
   return $rows
 }

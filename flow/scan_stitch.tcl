@@ -113,10 +113,14 @@ proc etr_scan_q_net {inst} {
   return $net
 }
 
-# Scan registers by domain
+# Scan registers by domain. Spare flip-flops stay off the chains, clock
+# pin tied, so that the tree and the chains do not change when one is used.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
     set root [etr_clock_root [$inst findITerm CLK]]
     if {$root ni {core_clk link_clk}} {

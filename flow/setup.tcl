@@ -179,6 +179,47 @@ proc etr_net_driver {net} {
   return NULL
 }
 
+# Sink pins and tree cells on a clock net, and the nets that the cells drive
+proc etr_clock_loads {net} {
+  set sinks {}
+  set cells {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[etr_clock_sink $inst]} {
+      lappend sinks $iterm
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && [$next getITermCount] + [$next getBTermCount] > 1} {
+        lappend cells $inst
+        lappend nets $next
+      }
+    }
+  }
+  return [list $sinks $cells $nets]
+}
+
+# Registers and macros below a tree cell, through buffers and gates
+proc etr_sinks_below {cell} {
+  set sinks {}
+  set work [list [etr_output_net $cell]]
+  while {[llength $work] > 0} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    lassign [etr_clock_loads $net] net_sinks cells nets
+    foreach sink $net_sinks {
+      lappend sinks [$sink getInst]
+    }
+    lappend work {*}$nets
+  }
+  return $sinks
+}
+
 # Clock nets as {net role sinks cells}, with the register and macro clock
 # pins and the tree cells that drive a load. A net with a sink is a leaf
 # net, one without is a trunk net, and a clock gate's trunk net into a
@@ -205,25 +246,8 @@ proc etr_clock_nets {} {
     if {[dict exists $roles [$net getName]]} {
       continue
     }
-    set sinks {}
-    set cells {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[etr_clock_sink $inst]} {
-        lappend sinks $iterm
-        continue
-      }
-      foreach output [$inst getITerms] {
-        set next [$output getNet]
-        if {[$output getIoType] eq "OUTPUT" && $next ne "NULL" && [$next getITermCount] + [$next getBTermCount] > 1} {
-          lappend cells $inst
-          lappend work $next
-        }
-      }
-    }
+    lassign [etr_clock_loads $net] sinks cells nets
+    lappend work {*}$nets
     set role [expr {[llength $sinks] > 0 ? "leaf" : "trunk"}]
     dict set roles [$net getName] $role
     lappend records [list $net $role $sinks $cells]

@@ -65,21 +65,27 @@ proc etr_clear_of {taken obstacles x_low y_low x_high y_high} {
   return 1
 }
 
-# Rows clear of the bands, and the macro keep-outs
+# Rows clear of the bands, the macro keep-outs and the spare cells
 set site [etr_dbu $::etr_site_width]
 set rows {}
 set taken [dict create]
-foreach row [[etr_block] getRows] {
-  set box [$row getBBox]
-  dict set taken [$box yMin] {}
-  if {![etr_in_band [etr_um [$box yMin]] [etr_um [$box yMax]] $clearance]} {
-    lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax]]
+foreach row [etr_rows] {
+  lassign $row y_low y_high orient x_low x_high
+  dict set taken $y_low {}
+  if {![etr_in_band [etr_um $y_low] [etr_um $y_high] $clearance]} {
+    lappend rows [list $y_low $orient $x_low $x_high]
   }
 }
 set obstacles {}
 foreach blockage [[etr_block] getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [[etr_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Units: a clock gate with its own buffer, or one cell on a trunk net
@@ -109,9 +115,13 @@ foreach record $records {
 # so in a flipped row its VDD pin lay on the VSS rail (PSM-0069 at the
 # final report of d41eaff, 36 cells), so a cell off its row's orientation
 # or site grid is placed again.
-# A clock gate keeps its row's orientation and its buffer, on its right,
-# is mirrored about the vertical axis, so that the buffer's input faces the
-# gate's output (see clock_gates.tcl)
+# The gate's output GCLK lies at its right edge and the buffer's input A
+# near the buffer's right edge, so a buffer abutted in the gate's own
+# orientation had its input 10.6 um from the gate's output, and the gate's
+# nets carried 3,712 um of the 8,509 um of trunk wire below Metal4 of the
+# routed 438f8a9 (run record "Clock trunk share by net"). The gate keeps
+# its row's orientation and the buffer, on its right, is mirrored about the
+# vertical axis, which puts A 0.9 um from GCLK.
 set mirror {R0 MY MX R180 MY R0 R180 MX}
 set row_map [etr_row_map]
 set moving {}

@@ -307,7 +307,9 @@ def check_rules(facts, rules, config, checker):
 
 def check_chains(facts, checker):
     nets = facts["nets"]
-    flops = {inst["name"]: inst for inst in facts["instances"] if "SCD" in inst["pins"]}
+    # spare flip-flops join no chain
+    flops = {inst["name"]: inst for inst in facts["instances"]
+             if "SCD" in inst["pins"] and not inst["name"].startswith("spare_")}
     by_q = {}
     for inst in flops.values():
         by_q.setdefault(inst["pins"]["Q"], []).append(inst)

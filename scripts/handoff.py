@@ -286,6 +286,8 @@ def scan_description(order_path, chains_path, shift, resets, out, instances, net
         if line.startswith("scan_flops"):
             scan_flops = int(line.split()[1])
             continue
+        if line.startswith("spare_flops"):
+            continue
         found = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01]) first (\S+) last (\S+)", line)
         if not found:
             raise Failure(f"chain list: {line}")
@@ -702,8 +704,26 @@ def main():
         chains = scan_description(os.path.join(work, "order.txt"), os.path.join(work, "chains.txt"), shift,
                                   resets, view(f"{DESIGN}_scan.txt"), instances, netlist_text)
 
+        # Spare cells, read back against the netlist view
+        session.run("openroad", os.path.join(SCRIPTS, "handoff_spares.tcl"), "spares", {
+            "ETR_ODB": options.odb, "ETR_SPARES": view(f"{DESIGN}_spares.txt")})
+        spares = [row for row in read_table(view(f"{DESIGN}_spares.txt")) if not row[0].startswith("#")]
+        netlist_spares = {name for name in instances if name.startswith("spare_")}
+        if not spares:
+            failures.append("the spare list is empty")
+        for row in spares:
+            if len(row) != 6:
+                raise Failure(f"spare list: {row}")
+            if instances.get(row[0]) != row[1]:
+                failures.append(f"spare {row[0]} ({row[1]}) is not so in the netlist view")
+            if "open" in row[5]:
+                failures.append(f"spare {row[0]} has an open input ({row[5]})")
+        if netlist_spares != {row[0] for row in spares}:
+            failures.append(f"the netlist view has {len(netlist_spares)} spares, the list {len(spares)}")
+
         # Views present
-        expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pg.v", f"{DESIGN}_scan.txt"]
+        expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.pg.v", f"{DESIGN}_scan.txt",
+                    f"{DESIGN}_spares.txt"]
         expected += [f"{DESIGN}_{corner}.spef" for corner in corners]
         expected += [f"{DESIGN}_{mode}.sdc" for mode, _ in modes]
         expected += [f"{DESIGN}_{mode}_{corner}.lib" for mode, _ in modes for corner in corners]
@@ -741,6 +761,7 @@ def main():
         summary.append(f"GDS: {gds['top_cells']} {gds['bbox_um']} um, "
                        f"{gds['band_layer_in_bands_um2']} um2 of {gds['band_layer']} in the bands")
         summary.append(f"netlists: {len(instances)} instances without fill, {powered['instances']} with supplies")
+        summary.append(f"spares: {len(spares)} cells in {len({row[0][:8] for row in spares})} groups")
         summary.append("scan: " + ", ".join(f"chain {chain} {row['length']} on {row['clock']}"
                                              for chain, row in sorted(chains.items())))
     except Failure as error:

@@ -283,6 +283,66 @@ def reserved(block, rules):
 # -----------------------------------------------------------------------------
 # Routing state
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+def spares(block, sample_sites=10):
+    scale = block.getDbUnitsPerMicron()
+    cells = []
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        inputs = {}
+        loads = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("SIGNAL", "CLOCK"):
+                continue
+            net = iterm.getNet()
+            if iterm.getIoType() == "INPUT":
+                driver = None
+                if net is not None:
+                    for other in net.getITerms():
+                        if other.getIoType() == "OUTPUT":
+                            driver = other.getInst().getName(), other.getInst().getMaster().getName()
+                inputs[iterm.getMTerm().getName()] = driver
+            elif net is not None:
+                loads += sum(1 for other in net.getITerms() if other.getIoType() == "INPUT")
+                loads += net.getBTermCount()
+        x, y = inst.getLocation()
+        box = inst.getBBox()
+        cells.append({"name": inst.getName(), "master": inst.getMaster().getName(),
+                      "location_um": [x / scale, y / scale], "orient": inst.getOrient(),
+                      "box_um": [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale],
+                      "status": inst.getPlacementStatus(), "dont_touch": bool(inst.isDoNotTouch()),
+                      "inputs": inputs, "output_loads": loads})
+
+    # Largest distance from a site of a row, outside the placement blockages,
+    # to the nearest group's center, sampled every few sites
+    groups = {}
+    for cell in cells:
+        box = groups.setdefault(cell["name"][:8], [1e18, 1e18, -1e18, -1e18])
+        low_x, low_y, high_x, high_y = cell["box_um"]
+        box[0], box[1] = min(box[0], low_x), min(box[1], low_y)
+        box[2], box[3] = max(box[2], high_x), max(box[3], high_y)
+    centers = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in groups.values()]
+    blockages = [(b.getBBox().xMin() / scale, b.getBBox().yMin() / scale, b.getBBox().xMax() / scale,
+                  b.getBBox().yMax() / scale) for b in block.getBlockages()]
+    farthest = (0.0, None)
+    for row in block.getRows():
+        box = row.getBBox()
+        site = row.getSite().getWidth() / scale
+        y = (box.yMin() + box.yMax()) / 2 / scale
+        x = box.xMin() / scale + site / 2
+        while x < box.xMax() / scale and centers:
+            if not any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in blockages):
+                distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centers)
+                if distance > farthest[0]:
+                    farthest = (distance, [round(x, 2), round(y, 2)])
+            x += site * sample_sites
+    return {"cells": cells, "groups": len(groups), "farthest_um": round(farthest[0], 1),
+            "farthest_site_um": farthest[1], "sample_sites": sample_sites}
+
+
 def routing_state(block):
     signal = routed = 0
     for net in block.getNets():
@@ -299,7 +359,7 @@ def routing_state(block):
 def main():
     block = read(os.environ["ETR_ODB"])
     if os.environ.get("ETR_PART") == "start":
-        facts = {"utilization": utilization(block)}
+        facts = {"utilization": utilization(block), "spares": spares(block)}
     else:
         with open(os.environ["ETR_RULES"]) as handle:
             rules = json.load(handle)
@@ -308,6 +368,7 @@ def main():
                  "trunk": trunk(block),
                  "padding": padding(block, int(os.environ.get("ETR_MINIMUM_PINS", "6"))),
                  "reserved": reserved(block, rules),
+                 "spares": spares(block),
                  "masters": {"blocks": sorted({inst.getMaster().getName() for inst in block.getInsts()
                                                if inst.getMaster().isBlock()})}}
     with open(os.environ["ETR_FACTS"], "w") as handle:

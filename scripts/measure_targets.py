@@ -25,6 +25,14 @@ RESERVED_SHARE_PCT = 25.0
 CORNERS = {"slow": ("slow_1p08V_125C", "stdcell_slow_1p08V_125C"),
            "fast": ("fast_1p32V_m55C", "stdcell_fast_1p32V_m40C")}
 CLOCK_PORTS = "core_clk link_clk"
+# Spare cell plan of the specification
+SPARE_GROUPS = 75
+SPARE_GROUP = {"sg13g2_inv_4": 1, "sg13g2_buf_4": 1, "sg13g2_nand2_2": 1, "sg13g2_nor2_2": 1,
+               "sg13g2_a21o_2": 1, "sg13g2_o21ai_1": 1, "sg13g2_xor2_1": 1, "sg13g2_xnor2_1": 1,
+               "sg13g2_mux2_2": 1, "sg13g2_sdfrbpq_2": 1, "sg13g2_slgcp_1": 1, "sg13g2_tielo": 4}
+SPARE_TIE = "sg13g2_tielo"
+SPARE_DISTANCE_UM = 350.0
+FIXED_STATUS = ("FIRM", "LOCKED", "FIXED", "COVER")
 CAPTURE_PORTS = "in_data[*] in_valid out_ready"
 LAUNCH_PORTS = "in_ready out_data[*] out_valid"
 
@@ -93,6 +101,61 @@ def clock_arrivals(corner, parasitics, macros, out, options):
             "insertion_mean_ns": round(sum(arrivals) / len(arrivals), 4),
             "insertion_max_ns": round(max(arrivals), 4), "skew_ns": round(max(arrivals) - min(arrivals), 4),
             "arrival": "late" if corner == "slow" else "early", "seconds": round(seconds, 1)}
+
+
+def spare_findings(start, final):
+    """Spares against the plan and against the floorplan: (passed, detail, figures)"""
+    problems = []
+    counts = {}
+    for cell in final["cells"]:
+        counts[cell["master"]] = counts.get(cell["master"], 0) + 1
+    for master, each in SPARE_GROUP.items():
+        if counts.get(master, 0) != each * SPARE_GROUPS:
+            problems.append(f"{counts.get(master, 0)} {master} against {each * SPARE_GROUPS} planned")
+    for master in sorted(set(counts) - set(SPARE_GROUP)):
+        problems.append(f"{counts[master]} {master} outside the plan")
+    if final["groups"] != SPARE_GROUPS:
+        problems.append(f"{final['groups']} groups against {SPARE_GROUPS}")
+
+    open_inputs = []
+    driven = []
+    for cell in final["cells"]:
+        if cell["master"] == SPARE_TIE:
+            continue
+        group = cell["name"][:8]
+        for pin, driver in cell["inputs"].items():
+            if driver is None or driver[1] != SPARE_TIE or not driver[0].startswith(group):
+                open_inputs.append(f"{cell['name']}/{pin}")
+        if cell["output_loads"]:
+            driven.append(cell["name"])
+    if open_inputs:
+        problems.append(f"{len(open_inputs)} inputs not tied in their group, first {open_inputs[0]}")
+    if driven:
+        problems.append(f"{len(driven)} spares drive a load, first {driven[0]}")
+
+    placed = {cell["name"]: cell for cell in start["cells"]}
+    changed = []
+    for cell in final["cells"]:
+        first = placed.pop(cell["name"], None)
+        if first is None or any(first[key] != cell[key] for key in ("master", "location_um", "orient")):
+            changed.append(cell["name"])
+        elif cell["status"] not in FIXED_STATUS:
+            changed.append(f"{cell['name']} ({cell['status']})")
+    if placed:
+        problems.append(f"{len(placed)} spares of the floorplan are gone, first {sorted(placed)[0]}")
+    if changed:
+        problems.append(f"{len(changed)} spares moved, resized or no longer fixed, first {changed[0]}")
+    if final["farthest_um"] > SPARE_DISTANCE_UM:
+        problems.append(f"a site at {final['farthest_site_um']} is {final['farthest_um']} um from its nearest group")
+
+    figures = {"groups": final["groups"], "cells": len(final["cells"]), "by_master": counts,
+               "farthest_um": final["farthest_um"], "farthest_site_um": final["farthest_site_um"]}
+    detail = (f"{len(final['cells'])} cells in {final['groups']} groups, every input tied, none moved since "
+              f"the floorplan, every site within {final['farthest_um']:.0f} um of a group "
+              f"(plan {SPARE_GROUPS} groups, {SPARE_DISTANCE_UM:.0f} um)")
+    if problems:
+        detail = "; ".join(problems[:4])
+    return not problems, detail, figures
 
 
 class Report:
@@ -252,6 +315,11 @@ def main():
             return
         report.item("port_clock_skew", True, detail, figures)
 
+    # Spare cells
+    def spare_cells():
+        passed, detail, figures = spare_findings(section(start, "spares"), section(facts, "spares"))
+        report.item("spare_cells", passed, detail, figures)
+
     # Rule script figures
     def rule_figures():
         share = rules["band_share_pct"]
@@ -266,6 +334,7 @@ def main():
     for name, function in (("starting_utilization", starting_utilization), ("clock_trunk_share", clock_trunk_share),
                            ("padding_violations", padding_violations),
                            ("reserved_track_shapes", reserved_track_shapes), ("port_clock_skew", port_clock_skew),
+                           ("spare_cells", spare_cells),
                            ("rule_figures", rule_figures)):
         report.guard(name, function)
 

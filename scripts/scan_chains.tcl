@@ -80,16 +80,23 @@ if {[info exists ::env(ETR_ORDER)]} {
   set order [open $::env(ETR_ORDER) w]
 }
 
+# Spare flip-flops are counted apart, since they join no chain
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
 set out [open $::env(ETR_CHAINS) w]
 puts $out "scan_flops $scan_flops"
+puts $out "spare_flops $spare_flops"
 set chain 0
 while {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {
   set net [$port getNet]

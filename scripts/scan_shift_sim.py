@@ -31,6 +31,8 @@ def read_chains(path):
             if found:
                 scan_flops = int(found.group(1))
                 continue
+            if re.fullmatch(r"spare_flops \d+", line):
+                continue
             found = re.fullmatch(r"chain (\d+) length (\d+) inverted ([01]) first (\S+) last (\S+)", line)
             if found:
                 chains[int(found.group(1))] = (int(found.group(2)), int(found.group(3)))
