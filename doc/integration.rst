@@ -503,6 +503,9 @@ generated rules are missing. The views are generated and never committed.
      - the constraints of each mode, resolved on the database
    * - ``hibbing_etr_scan.txt``
      - the scan chains, register by register
+   * - ``hibbing_etr_spares.txt``
+     - the spare cells: instance, cell, location, orientation and the tie
+       cell on each input
    * - ``SHA256SUMS``
      - the checksum of every view
 
@@ -575,6 +578,30 @@ chain's ports, clock, length and registers from ``scan_in`` to
 ``scan_out``, with the output pin of each register and whether it holds the
 bit shifted in or its complement. It is written from the database, and its
 registers are checked against the netlist.
+
+
+8.5 Spare cells and metal-only changes
+--------------------------------------
+
+The block holds 75 groups of spare cells for a logic fix after tape-out,
+laid out as the specification's section on spare cells gives them. Each
+group has an inverter, a buffer, NAND2, NOR2, AND-OR, OR-AND-invert, XOR2,
+XNOR2 and MUX2 gates, a scan flip-flop with reset and a clock gate, whose
+inputs are tied low by four tie cells of the group. The spare list gives
+each cell with its place and ties, and its entries are checked against the
+netlist view.
+
+A metal-only change takes the spares nearest to the logic it mends. On the
+routed database, each spare input that the change uses is disconnected
+from its tie net and connected to its new driver, and the spare output to
+its new loads. The wires of every net whose pins changed are removed, and
+an incremental global route and a detailed route connect them again in
+Metal1 to Metal5, with the reserved Metal5 bands kept free. Base layers,
+cells and fill stay where they are, so only the metal and via masks
+change. A spare flip-flop joins no scan chain, and a change that uses one
+connects its clock pin to the nearest leaf net of the tree. The changed
+block must pass sign-off again, with the frozen check's base layers
+compared against this release.
 
 
 9 Read-back

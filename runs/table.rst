@@ -102,6 +102,9 @@ trunk-hop, ECO round 2      e842a3d  ECO              +0.011    0.000        0.0
 trunk-hop, sign-off         e842a3d  sign-off         +0.011    0.000        met        0           0      1.312 mm2
 tree-only trial             branch   global route     -0.632    -237.1       0.046      0           none   n/r
 tree-only trial             branch   ECO round 2      +0.005    0.000        0.049      0           0      n/r
+release 1.2                 a3b2b6d  placement        +0.209    0.000        -0.215     none        none   1.222 mm2
+release 1.2                 a3b2b6d  clock tree       +0.010    0.0          0.050 met  none        none   n/r
+release 1.2                 a3b2b6d  global route     -0.599    -235.4       0.050      0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -188,3 +191,7 @@ with sign-off's extraction of its result. The held-ECO row ran the ECO with
 the held route on the routed database of the release at four threads. The
 tree-only trial turned the clock gates' buffers after the tree only, on a
 branch that was not merged, and stopped before sign-off.
+
+The release 1.2 rows (run record "Release 1.2: spare cells from an empty
+build") come from one build that began empty, at eight threads, with the
+spare cells in. The placement row includes the 1,125 spare cells.
