@@ -222,6 +222,14 @@ signoff: $(BUILD)/eco.done
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) check-floorplan check-targets check-scan check-xprop check-proofs
 
+# The kit's extra DRC rules on the ECO GDS as it stands, which the main
+# configuration leaves out as a release does
+EXTRA_RULES_CONFIG := signoff/hibbing_etr_extra.toml
+
+.PHONY: check-extra-rules
+check-extra-rules:
+	signoff run $(EXTRA_RULES_CONFIG) --only drc -j $(SIGNOFF_JOBS) --out build/signoff/extra_rules
+
 # -----------------------------------------------------------------------------
 # Hand-off views of the final database
 # -----------------------------------------------------------------------------
