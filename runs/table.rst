@@ -102,6 +102,7 @@ trunk-hop, ECO round 2      e842a3d  ECO              +0.011    0.000        0.0
 trunk-hop, sign-off         e842a3d  sign-off         +0.011    0.000        met        0           0      1.312 mm2
 tree-only trial             branch   global route     -0.632    -237.1       0.046      0           none   n/r
 tree-only trial             branch   ECO round 2      +0.005    0.000        0.049      0           0      n/r
+extra-rules                 e842a3d  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -188,3 +189,5 @@ with sign-off's extraction of its result. The held-ECO row ran the ECO with
 the held route on the routed database of the release at four threads. The
 tree-only trial turned the clock gates' buffers after the tree only, on a
 branch that was not merged, and stopped before sign-off.
+The extra-rules row ran only the drc check, with the kit's extra rules, on
+the GDS of release 1.1 (run record "Extra DRC rules on the release 1.1 GDS").
