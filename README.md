@@ -31,6 +31,10 @@ are slack (setup +0.011 ns at the slow corner in mode func, hold +0.050 ns at th
 electrical, clocks, antenna, rtl, equiv and gatesim on the final netlist, drc and lvs on the GDS,
 routing, power (69.48 mW at the typical corner on the workload) and IR drop. `signoff run ...
 --release` on the same database also passed. The figures of the run are in `runs/signoff.csv`.
+The kit's extra DRC rules, which `signoff/hibbing_etr.toml` leaves out as a release of this size
+does, ran once on the same GDS in a drc run of `signoff/hibbing_etr_extra.toml` (69 minutes at
+four threads) and found no marker (run record "Extra DRC rules on the release 1.1 GDS").
+`make check-extra-rules` makes that run again.
 The synthesis, floorplan and placement stages were not run again for this database; release 1.0
 ran them from an empty build with the same RTL and flow settings.
 
