@@ -218,8 +218,11 @@ check-proofs:
 # -----------------------------------------------------------------------------
 # Sign-off: the whole flow to GDS, every check, then the project's own
 # -----------------------------------------------------------------------------
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/eco.done
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-targets check-scan check-xprop check-proofs
 
 # The kit's extra DRC rules on the ECO GDS as it stands, which the main
