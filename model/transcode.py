@@ -227,18 +227,24 @@ class Transcoder:
         slice_type = header.slice_type
         first_word = len(self.words)
 
-        # Slice header without cabac_init_idc
+        # Slice header without cabac_init_idc. The bits on either side of it
+        # are packed as one run of BITS words (specification, section 3.4):
+        # every word holds 24 bits but the last.
         reader = BitReader(rbsp)
         self.words.append(rec.tag(rec.NAL_START, rbsp[0]))
         ranges = [(8, header.end)]
         if header.cabac_init_range:
             start, stop = header.cabac_init_range
             ranges = [(8, start), (stop, header.end)]
+        copied = 0
+        length = 0
         for start, stop in ranges:
-            self.words += rec.bits_words(reader.slice_bits(start, stop), stop - start)
+            copied = (copied << (stop - start)) | reader.slice_bits(start, stop)
+            length += stop - start
+        header_words = rec.bits_words(copied, length)
+        self.words += header_words
         self.words.append(rec.slice_data_word(slice_type, header.num_ref_idx))
-        header_words = sum(1 for start, stop in ranges for _ in range(0, stop - start, 24))
-        self.cycles["sequencer"] += CYCLES_SLICE_HEADER + header_words
+        self.cycles["sequencer"] += CYCLES_SLICE_HEADER + len(header_words)
 
         # Context store
         key = (slice_type == I_SLICE, header.cabac_init_idc, header.slice_qp)

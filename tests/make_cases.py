@@ -794,10 +794,9 @@ RECORD_BUFFER_BUDGET = 496
 
 def uncommitted_records(units, unit):
     """Record words of a slice of one macroblock from its NAL_START to its
-    SLICE_END, which its first commit makes visible. The header is counted in
-    BITS words of 24 bits packed across cabac_init_idc, as the sequencer
-    writes them. The model writes the bits on either side of cabac_init_idc
-    as two runs, which can take one word more."""
+    SLICE_END, which its first commit makes visible, as the model writes
+    them. The model packs the header in BITS words of 24 bits across
+    cabac_init_idc, as the sequencer does (specification, section 3.4)."""
     if str(ROOT) not in sys.path:
         sys.path.insert(0, str(ROOT))
     from model import records, transcode as model_transcode
@@ -809,8 +808,9 @@ def uncommitted_records(units, unit):
     assert words[0] == records.tag(records.NAL_START, unit[0])
     assert words[-2:] == [records.tag(records.SLICE_END), records.tag(records.NAL_END)]
     data = next(index for index, word in enumerate(words) if index and word >> 30 != 3)
-    header_bits = sum((word >> 25) & 31 for word in words[1:data])
-    return 1 + -(-header_bits // records.BITS_CHUNK) + len(words) - 1 - data
+    counts = [(word >> 25) & 31 for word in words[1:data]]
+    assert all(count == records.BITS_CHUNK for count in counts[:-1]) and 0 < counts[-1] <= records.BITS_CHUNK
+    return len(words) - 1
 
 
 def complete_macroblocks(units, unit):
