@@ -207,10 +207,12 @@ check-scan: $(BUILD)/place.done
 check-xprop:
 	bash scripts/xprop_sim.sh $(CHECKS)/xprop
 
-# Record queue against its earlier form, one-hot step against the step field
+# Record queue against its earlier form, on free pushes and on the bin
+# control's, one-hot step against the step field, status counters against
+# plain counts
 check-proofs:
 	@status=0; \
-	for proof in queue step_hot; do \
+	for proof in queue push step_hot counters; do \
 	  bash scripts/prove_bin_loop.sh $$proof none $(CHECKS)/proofs/$$proof || status=1; \
 	done; \
 	exit $$status

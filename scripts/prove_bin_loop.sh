@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # =============================================================================
 # prove_bin_loop.sh
-# Induction proofs of the record queue and one-hot step
+# Induction proofs of the record queue, the pushes into it, the one-hot
+# step and the status counters
 # =============================================================================
 
 set -u
@@ -23,11 +24,15 @@ fail() {
 # -----------------------------------------------------------------------------
 
 # Each fault is an exact text edit of one RTL file, made on a copy. Every
-# fault must make the proof fail with a counterexample from reset. The
-# bin-0 fault first shows 22 cycles after reset, at the first bin that
-# picks the next step, so its base case is made longer than the proof's.
+# fault must make the proof fail, with a counterexample from reset except
+# where noted. The bin-0 fault first shows 22 cycles after reset, at the
+# first bin that picks the next step, so its base case is made longer than
+# the proof's. The queue fills only after the bin control has set up a
+# slice and decoded some bins, which no base case within minutes reaches,
+# so the push fault fails by induction alone (undecided), as does the
+# counter fault that first shows at 65,536.
 case "$proof.$fault" in
-  queue.none|step_hot.none) ;;
+  queue.none|push.none|step_hot.none|counters.none) ;;
   queue.no_bypass)
     target=etr_bin_fifo
     old='  assign wr_data   = (stage_valid_q && stage_slot_q == head_q) ? stage_word_q : word_q[head_q];\n'
@@ -44,8 +49,38 @@ case "$proof.$fault" in
     old='      walk_q.step <= ST_ERR_WAIT;\n      step_hot_q  <= one_hot(ST_ERR_WAIT);\n'
     new='      walk_q.step <= ST_ERR_WAIT;\n'
     ;;
+  push.no_full_stop)
+    target=etr_bin_control
+    old='  assign advance = running && bits_ok && !fifo_full;\n'
+    new='  assign advance = running && bits_ok;\n'
+    ;;
+  counters.forwarded_carry)
+    # Mutant survivor 13: the low-byte flag stuck at 1 in the increment
+    target=etr_seq_status
+    old='        slices_forwarded <= increment_by_bytes(slices_forwarded, forwarded_ones_q);\n'
+    new="        slices_forwarded <= increment_by_bytes(slices_forwarded, forwarded_ones_q | 3'b001);\n"
+    ;;
+  counters.forwarded_third)
+    # The flag of the second byte stuck at 1: the first wrong count is
+    # 65,536, which no base case reaches, so this fails by induction alone
+    target=etr_seq_status
+    old='        slices_forwarded <= increment_by_bytes(slices_forwarded, forwarded_ones_q);\n'
+    new="        slices_forwarded <= increment_by_bytes(slices_forwarded, forwarded_ones_q | 3'b100);\n"
+    ;;
+  counters.truncated_carry)
+    target=etr_seq_status
+    old='        slices_truncated <= increment_by_bytes(slices_truncated, truncated_ones_q);\n'
+    new="        slices_truncated <= increment_by_bytes(slices_truncated, truncated_ones_q | 3'b001);\n"
+    ;;
+  counters.config_clear)
+    target=etr_seq_status
+    old="      config_packets    <= {31'd0, count_config_q};\n"
+    new="      config_packets    <= '0;\n"
+    ;;
   *)
-    fail "unknown proof or fault '$proof' '$fault' (queue: none, no_bypass; step_hot: none, bin0_only, error_skip)"
+    fail "unknown proof or fault '$proof' '$fault' (queue: none, no_bypass; push: none, no_full_stop;"\
+" step_hot: none, bin0_only, error_skip; counters: none, forwarded_carry, forwarded_third,"\
+" truncated_carry, config_clear)"
     ;;
 esac
 
@@ -70,12 +105,29 @@ if [ "$proof" = queue ]; then
   sources="$formal/etr_bin_fifo_before.sv $root/rtl/etr_bin_fifo.sv $formal/queue_miter.sv"
   depth=12
   extra=""
+elif [ "$proof" = counters ]; then
+  # The unit's own flag assertions stay in the model and are proved too
+  top=counter_miter
+  sources="$root/rtl/etr_seq_status.sv $formal/counter_miter.sv"
+  depth=4
+  extra=""
+elif [ "$proof" = push ]; then
+  # The bin control and both queues; the miter assumes nothing of the
+  # pushes, and only its own assertions are kept
+  top=push_miter
+  sources="$root/rtl/etr_tables_pkg.sv $root/rtl/etr_bin_pkg.sv $root/rtl/etr_bin_control.sv"
+  sources="$sources $root/rtl/etr_clock_gate.sv $root/tests/scan/sg13g2_slgcp_1.v"
+  sources="$sources $formal/etr_bin_fifo_before.sv $root/rtl/etr_bin_fifo.sv $formal/push_miter.sv"
+  depth=12
+  extra='chformal -remove a:src=*etr_bin_control.sv*'
+  checks=0
 else
   top=step_hot_miter
   sources="$root/rtl/etr_tables_pkg.sv $root/rtl/etr_bin_pkg.sv $root/rtl/etr_bin_control.sv"
   sources="$sources $root/rtl/etr_clock_gate.sv $root/tests/scan/sg13g2_slgcp_1.v $formal/step_hot_miter.sv"
   depth=8
   extra='chformal -remove a:src=*etr_bin_control.sv*'
+  checks=1
 fi
 depth=${fault_depth:-$depth}
 
@@ -106,8 +158,9 @@ done
 # -----------------------------------------------------------------------------
 
 # The RTL's own look-ahead assertions are removed from the step register
-# proof, because some of them are not inductive at this depth. Exactly one
-# assertion, the miter's, must remain.
+# and push proofs, because some of them are not inductive at this depth.
+# Exactly one assertion, the miter's, must remain in the step proof, and
+# the push miter's must all remain, with no assumption anywhere.
 {
   echo "[options]"
   echo "mode prove"
@@ -123,7 +176,12 @@ done
   echo "prep -top $top"
   if [ -n "$extra" ]; then
     echo "$extra"
-    echo 'select -assert-count 1 t:$check'
+    if [ "$checks" = 1 ]; then
+      echo 'select -assert-count 1 t:$check'
+    else
+      echo 'select -assert-none t:$check a:src=*etr_bin_control.sv* %i'
+      echo 'select -assert-none t:$check r:FLAVOR=assume %i'
+    fi
   fi
   echo "async2sync"
   echo

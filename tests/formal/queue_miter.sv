@@ -74,13 +74,14 @@ module queue_miter (
 
   logic [1:0] slot;
 
-  // The bin decoder pushes only while the queue is not full. The
-  // invariants below the outputs tie the two states together, so that
-  // induction need not start from reset.
+  // The bin decoder pushes only while the queue is not full, which the
+  // push proof (push_miter.sv) shows of the bin control's pushes with no
+  // assumption. The invariants below the outputs tie the two states
+  // together, so that induction need not start from reset.
   always @* begin
     slot = '0;
     if (started) begin
-      assume (!(push && before_full));
+      assume (!(push && queue_full));
 
       // Outputs
       assert (queue_full == before_full);
