@@ -1792,13 +1792,14 @@ def build_runs(frames, written):
     # Carries of slices_forwarded into its second byte. With the counters
     # cleared, forwarded slices of a one-byte header give status at 256
     # slices (the first carry), at 257 (bit 8 set and the low byte not all
-    # ones, so no carry) and at 512 (the carry into bit 9).
+    # ones, so no carry), at 512 (the carry into bit 9), at 769 (bits 8 and
+    # 9 set, no carry) and at 1024 (the carry into bit 10).
     header = BitWriter()
     for value in (0, 0, 0):
         header.ue(value)
     header.trailing()
     cavlc_slice = make_nal(0x01, header.tobytes())
-    carries = (256, 257, 512)
+    carries = (256, 257, 512, 769, 1024)
     run.units(parameter_sets(get("frame_cavlc")))
     run.units([config_packet([(CTRL, 3), (STATUS_INTERVAL, carries[0])])])
     run.units([cavlc_slice] * carries[0])
@@ -1806,8 +1807,53 @@ def build_runs(frames, written):
         run.units([config_packet([(STATUS_INTERVAL, count - before)])])
         run.units([cavlc_slice] * (count - before))
 
+    # Carries of slices_transcoded and slices_truncated into their second
+    # byte at 256 and 257, which read the low byte's flag in the toggles of
+    # bits 8 and 9, and of config_packets at 256, 257 and 512. The
+    # counters proof of make check-proofs covers every other carry.
+    # The transcoded slice
+    # is one skipped macroblock at address 0 of a P picture of the short
+    # stream. The truncated slice is its last one-macroblock slice written
+    # again with end_of_slice_flag 0, so the next address would reach
+    # PicSizeInMbs (specification, section 1.4). Configuration packets of
+    # length 0 are counted between single transcoded slices, with status
+    # after every slice.
+    short = get("short")
+    short_sets = parameter_sets(short)
+    short_pictures = pictures(short)
+    skipped = short_pictures[2][0]
+    assert slice_type(skipped) == 0 and len(coded_slice(short_sets, skipped).macroblocks) == 1
+    _, cabac_writer_module, _, _, _ = model_modules()
+    last = coded_slice(short_sets, short_pictures[2][-1])
+    rbsp = cabac_writer_module.encode_slice(last, copy.deepcopy(last.macroblocks), overlong=True)
+    closed = make_nal(rbsp[0], rbsp[1:])
+    run.units(short_sets)
+    counter_carries = []
+    for kind, unit in (("transcoded", skipped), ("truncated", closed)):
+        run.units([config_packet([(CTRL, 3), (STATUS_INTERVAL, carries[0])])])
+        run.units([unit] * carries[0])
+        for before, count in zip(carries[:2], carries[1:2]):
+            run.units([config_packet([(STATUS_INTERVAL, count - before)])])
+            run.units([unit] * (count - before))
+        for number, count in enumerate(carries[:2]):
+            fields = [0, 0, 0, 0, number + 1]
+            fields[{"transcoded": 0, "truncated": 3}[kind]] = count
+            counter_carries.append(fields)
+    run.units([config_packet([(CTRL, 3), (STATUS_INTERVAL, 1)])])
+    packets = 1
+    for number, count in enumerate(carries[:3]):
+        run.units([config_packet([])] * (count - packets))
+        packets = count
+        run.units([skipped])
+        counter_carries.append([number + 1, 0, 0, 0, count])
+
     def check(expected):
         statuses = status_fields(expected)
+        mine = statuses[len(statuses) - len(counter_carries):]
+        if [fields[:5] for fields in mine] != counter_carries:
+            sys.exit(f"limits: the model gives counters {[fields[:5] for fields in mine]} after the carries "
+                     f"of the other counters, the specification {counter_carries}")
+        statuses = statuses[:len(statuses) - len(counter_carries)]
         final = statuses[-1 - len(carries)]
         counted = {"transcoded": final[0], "forwarded": final[1], "dropped": final[2],
                    "truncated": final[3], "config": final[4]}
