@@ -672,14 +672,19 @@ the start of its failure message.
        others in every run with status packets
      - output word comparison
    * - Counts past 255 (5.3)
-     - limits, with slices_forwarded read at 256, 257 and 512 forwarded
-       slices after a clear. No run takes a slice or packet counter past
-       65,535
-     - output word comparison of the status packets
+     - limits, with slices_forwarded read at 256, 257, 512, 769 and 1,024
+       forwarded slices after a clear, slices_transcoded and
+       slices_truncated at 256 and 257, and config_packets at 256, 257 and
+       512. No run takes a slice or packet counter past 65,535; the
+       counters proof of ``make check-proofs`` shows every bit of every
+       counter, as the packet fields read it, equal to a plain 32-bit count
+     - output word comparison of the status packets; induction proof of
+       ``etr_seq_status`` (``tests/formal/counter_miter.sv``)
    * - Counter wrap at 32 bits (5.3)
      - no run, since 4,294,967,296 slices or bins are out of reach in
-       simulation time
-     - none
+       simulation time; the counters proof of ``make check-proofs``
+       compares each counter with a 32-bit count that wraps
+     - induction proof of ``etr_seq_status``
    * - Configuration packet after a slice, clear then count, status packet
        under back-pressure (6)
      - config

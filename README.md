@@ -121,15 +121,28 @@ Open:
   90. The target is the workload's average, which is met.
 - Mutant survivor 98, u_sequencer.field_fail stuck at 0 in the logic of sps_poc_type, is proved
   equivalent by `scripts/prove_mutant.sh` (run record "Mutant survivor 98: equivalence proof of
-  the sequencer"). The byte carries of slices_forwarded above bit 9, and those of
-  slices_transcoded, slices_truncated and config_packets past 255, are read by no run.
-- The model writes the slice header bits on either side of cabac_init_idc as two groups of
-  records, where section 3.4 of the specification packs them across it, so the model counts 497
-  records for the DR-16 slice where the RTL writes 496. The compared output is not affected (run
-  record "Record buffer budget at the longest header and record").
-- The loop proofs assume that the bin decoder never pushes into a full record queue, which is not
-  proved, and the walk control's other look-ahead assertions are not proved. The review's unit
-  testbench and counting build are not in the repository.
+  the sequencer").
+- The status counters' byte carries: the limits run now reads slices_forwarded at 256, 257, 512,
+  769 and 1,024, and slices_transcoded, slices_truncated and config_packets at 256 and 257
+  (config_packets also at 512), in `make test`'s bench check. The counters proof of `make
+  check-proofs` shows every bit of every counter, as the status packet's fields read it, equal to
+  a plain 32-bit count, under the rule that the unit's own assertions check in the bench (a count
+  event never follows a change of its counter). No bench run reads a count past 1,024, so the
+  toggles of bits 11 to 31 and the carries into the third and fourth bytes are checked by the
+  proof alone, and the proof covers `etr_seq_status` alone, not the sequencer's count events (run
+  record "Verification gaps: counter carries, header records, pushes into a full queue").
+- The model now packs the slice header's BITS words across cabac_init_idc as section 3.4 of the
+  specification does, and counts 496 record words for the DR-16 slice, as the RTL writes it
+  (`tests/test_records.py`). The RTL's record stream is still not compared with the model's by
+  any run: the bench compares output words only.
+- The loop proofs no longer rest on an unproved rule: the push proof of `make check-proofs`
+  shows, with no assumption, that the bin control never pushes into a full record queue and that
+  the queue on its pushes equals its earlier form. The bin control's other inputs (bits, bin,
+  context ready, neighbor data) are free in it, not the decoder's other units. The queue proof on
+  free pushes keeps the rule as its assumption. A fault that lets the control push into a full
+  queue fails the push proof only by induction (undecided), since no base case within minutes
+  reaches a full queue from reset. The walk control's other look-ahead assertions are not proved.
+  The review's unit testbench and counting build are not in the repository.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
 - Two procedures walk the clock tree in the same way and are not merged: `etr_sinks_below` in
   `flow/eco.tcl` and `etr_clock_nets` in `flow/setup.tcl`; `flow/tree.tcl` also keeps its own loop
@@ -171,8 +184,9 @@ shift through all eight chains of the database's netlist), `make check-xprop` (a
 run in which no output is unknown after reset), `make check-targets` (utilization, trunk share on
 Metal4 and Metal5 with the wire below Metal4 by net, padding, shapes on reserved tracks,
 port-register clocks), `make check-floorplan` (floorplan and scan targets) and `make check-proofs`
-(the bin loop's record queue against its earlier form and the one-hot step register against the
-step field, by k-induction). Each prints PASS or FAIL and exits non-zero on a failure or a missing
+(the bin loop's record queue against its earlier form, on free pushes and on the bin control's
+with no push into a full queue, the one-hot step register against the step field, and the status
+counters against plain counts, by k-induction). Each prints PASS or FAIL and exits non-zero on a failure or a missing
 input. The layout checks take `CHECK_ODB=...` to run on another database than the final one.
 
 Test streams are made by `tests/make_cases.py` (x264 and the model's own CABAC writer) into
