@@ -181,6 +181,7 @@ Queue miter without its assumption (scratch)                         FAIL, count
 ``signoff run ... --only lock,design,bench`` (after)                 lock, design, bench 16 of 16 pass         140 s
 Scratch bench with faults, limits run (new data)                     4 of 4 faults fail, none on: pass         4 s each
 Scratch bench with faults, limits of d741d56 and 11 other runs       all 48 pass                               2 min
+``signoff run ... --only mutants`` (after)                           pass, 30 of 30 and 19 of 20, survivor 98  561 s
 ===================================================================  ========================================  =======
 
 Output ends were read from the reports and logs::
@@ -207,8 +208,10 @@ Model record words, DR-16 slice             497         496
 Not checked
 -----------
 
-Coverage and gatesim were not run. The mutants check result is given
-below if it finished within this session. The sequencer's side of the
+Coverage and gatesim were not run. The mutants check gave the bars of
+release 1.1 again (100% of all, 95% in control), with survivor 13 caught by
+the limits run and survivor 98 as before; it took 561 s against 486 s in the
+survivor 13 record, on a machine with other load. The sequencer's side of the
 counter rule, and the decoder's other units under the push proof, are not
 proved. The RTL's record stream is not compared with the model's in any
 run.
