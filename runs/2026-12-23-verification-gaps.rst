@@ -172,8 +172,7 @@ Run                                                                  Result     
 ``python3 tests/make_cases.py`` after the model fix                  no file changed                           12 s
 ``make check-proofs``                                                queue, push, step_hot, counters PASS      103 s
 ``prove_bin_loop.sh queue no_bypass``                                FAIL, counterexample at step 2            1 s
-``prove_bin_loop.sh counters`` forwarded_carry, truncated_carry,     FAIL, counterexample at step 3 (each)     1-2 s
-config_clear
+``prove_bin_loop.sh counters``, three shallow faults                 FAIL, counterexample at step 3 (each)     1-2 s
 ``prove_bin_loop.sh counters forwarded_third``                       FAIL, undecided (induction)               4 s
 ``prove_bin_loop.sh push no_full_stop``                              FAIL, undecided (induction)               71 s
 Queue miter without its assumption (scratch)                         FAIL, counterexample at step 6            1 s
