@@ -150,14 +150,22 @@ $(ECO_PARASITICS)/report.json: $(BUILD)/finish.done
 # followed by another on its result, up to ECO_ROUNDS. The ECO's estimate
 # after its repair of the routed 228be0c read +0.008 ns at the slow corner,
 # and the extraction of the routed result -0.003 ns (run record "Clock gate
-# buffers facing their gates, held ECO route").
-ECO_ROUNDS ?= 2
+# buffers facing their gates, held ECO route"). The second round of
+# release 1.2 ended at -0.15 ps, so a third may follow (run record
+# "Release 1.2: spare cells from an empty build").
+ECO_ROUNDS ?= 3
+# ECO_FIRST_ROUND=N resumes at round N on the ECO result as it stands
+ECO_FIRST_ROUND ?= 1
 
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/finish.done $(STAMPS)/eco.sha $(ECO_PARASITICS)/report.json
-	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco
+	@if [ $(ECO_FIRST_ROUND) = 1 ]; then \
+	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/logs/ihp-sg13g2/hibbing_etr/eco; \
+	else \
+	  test -s $(ECO_RESULTS)/6_final.odb || { echo "eco: no ECO result to resume"; exit 1; }; \
+	fi
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	@set -e; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	@set -e; for round in $$(seq $(ECO_FIRST_ROUND) $(ECO_ROUNDS)); do \
 	  if [ $$round = 1 ]; then \
 	    variant=""; spef=$(ECO_PARASITICS); report=eco.rpt; stem=6_eco; figures=6_eco_figures; \
 	  else \

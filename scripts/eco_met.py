@@ -32,7 +32,9 @@ def main():
             if len(fields) == 4 and fields[1] == "electrical":
                 electrical = (int(fields[2]), int(fields[3]))
             elif len(fields) == 5:
-                corners[fields[1]] = tuple(float(value) for value in fields[2:])
+                # A slack printed as -0.000 is short by up to half a picosecond
+                corners[fields[1]] = tuple(-1e-6 if value.startswith("-") and float(value) == 0 else float(value)
+                                           for value in fields[2:])
             else:
                 raise ValueError
         except ValueError:
