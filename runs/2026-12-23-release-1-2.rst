@@ -137,15 +137,25 @@ u_ctx_file.table1[0]. 49 endpoints at the slow corner are within 50 ps
 load is 272.1 fF against 300 fF at the slow corner (place45549/X, an
 sg13g2_buf_1 with two loads), 90.7%, and the worst slew 41% of its limit.
 The slow corner's power run gave 56.89 mW and a drop of 0.151% (VDD) and
-0.152% (VSS). rtl, frozen, record and the project checks had not ended,
-and the hand-off was not run.
+0.152% (VSS). Both runs then ended with a pass::
+
+    SIGNOFF PASS hibbing_etr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hibbing_etr: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+
+The recording run wrote ``runs/signoff.csv`` (power 69.804 mW at the
+typical corner, cell area 1.3312 mm2, setup 0.000401 ns, hold 0.050027 ns).
+Of the project checks that ``make signoff`` runs after sign-off,
+check-floorplan passed (chains 8,157 of 8,157 scan registers in 8 chains);
+check-targets was stopped at the session's end while it ran, and
+check-scan, check-xprop and check-proofs did not run. The hand-off was not
+run.
 
 Extra DRC rules
 ---------------
 
 ``make check-extra-rules SIGNOFF_JOBS=4`` on the GDS of round 2 (sha256
 612855f6...) ran 862 KLayout rules in 72 minutes and found no marker. A
-second run on the final GDS was started and had not ended.
+second run on the final GDS was started and was stopped at the session's end before it ended.
 
 Not checked
 -----------

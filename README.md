@@ -6,14 +6,15 @@ every slice-data syntax element without reconstruction and writes the same eleme
 so installed receivers that decode only CAVLC show the headend's pictures bit-exact. It is one flat
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
-Release 1.1 is the signed-off release, tagged v1.1 (release 1.0 stays tagged v1.0). Release 1.2
-adds 75 groups of spare cells for metal-only changes and was built from an empty build folder on
-the flow, RTL, constraints and checks of 64db838 (run record "Release 1.2: spare cells from an
-empty build"). Its sign-off is not finished: at this commit `make signoff SIGNOFF_FLAGS=--record`
-and `signoff run signoff/hibbing_etr.toml --release` were still running on its database, with
-every check that had ended passing (slack among them, setup +0.0004 ns at the slow corner), and
-rtl, frozen, record and the project checks not yet ended. Release 1.2 is therefore not signed off
-and not tagged. The figures below marked "1.2" come from the checks of that run that had ended.
+Release 1.1 is tagged v1.1 and release 1.0 v1.0. Release 1.2 adds 75 groups of spare cells for
+metal-only changes and was built from an empty build folder on the flow, RTL, constraints and
+checks of 64db838 (run record "Release 1.2: spare cells from an empty build"). On its database
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed), and `signoff
+run signoff/hibbing_etr.toml --release -j 6`, run beside it, passed (30 passed). Setup at the slow
+corner is met by 0.4 ps. Of the project checks only `make check-floorplan` ran (it passed); the
+others were stopped at the session's end before they ended, and `make handoff` was not run, so
+release 1.2 is not tagged. Figures marked "1.2" come from those two sign-off runs unless a row
+says otherwise.
 
 ![Routed hibbing_etr](runs/routed.png)
 
@@ -34,19 +35,19 @@ the Makefile's own recipe, and `make signoff SIGNOFF_FLAGS=--record` then ran si
 project checks with nothing left to build. Rounds one and two did not run again under the mended
 script, whose verdict differs only in going on after round two.
 
-The checks that had ended passed in both modes at the slow, typical and fast corners. Among them
-are slack (setup +0.0004 ns at the slow corner in mode func, worst
+Every sign-off check passed in both modes at the slow, typical and fast corners, and the verdict
+is SIGNOFF PASS. Among them are slack (setup +0.0004 ns at the slow corner in mode func, worst
 u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0]; hold +0.050 ns at the fast corner),
 electrical, clocks, antenna, rtl, equiv and gatesim on the final netlist with the spares in, drc
-and lvs on the GDS, routing, power (at the typical corner on the workload; 56.89 mW at the slow corner in a run of its own) and IR drop.
-`signoff run ... --release -j 6` ran beside it on the same database; `runs/signoff.csv` still
-holds the figures of release 1.1, since the recording run had not ended. 49 endpoints at the slow corner are within 50 ps, by an OpenSTA
+and lvs on the GDS, routing, power (69.80 mW at the typical corner on the workload; 56.89 mW at the slow corner in a run of its own) and IR drop.
+`signoff run ... --release -j 6` ran beside it on the same database and passed. `runs/signoff.csv`
+holds the recorded figures (power 69.80 mW at the typical corner, cell area 1.331 mm2). 49 endpoints at the slow corner are within 50 ps, by an OpenSTA
 session of its own on sign-off's extraction of that corner.
 
 The kit's extra DRC rules, which `signoff/hibbing_etr.toml` leaves out as a release of this size
 does, ran in a drc run of `signoff/hibbing_etr_extra.toml` of their own (`make check-extra-rules`) on the
 GDS of the second ECO round (862 rules, 0 markers, 72 minutes), which the third round changed by one
-cell and two nets; the run on the final GDS had not ended at this commit. On release 1.1's GDS they
+cell and two nets; the run on the final GDS was stopped before it ended. On release 1.1's GDS they
 also found no marker (run record "Extra DRC rules on the release 1.1 GDS").
 
 ## Spare cells
@@ -91,14 +92,14 @@ recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figu
 | Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.2, 64db838 | closed |
 | Padding violations, shapes on reserved Metal5 tracks | zero | padding check of the detailed placer clean at every legalization; check-targets not run at this commit | 1.2, 64db838 | closed |
 | Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | slow: 1.63 mV (VDD) and 1.65 mV (VSS), 0.15% at most; typical: the ir check passes, with ideal supplies on the TopMetal1 pins | 1.2, 64db838 | closed for the block's grid |
-| Power on the workload | reported | 56.89 mW at slow; typical not read at this commit | 1.2, 64db838 | measured |
-| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the GDS of ECO round 2; the final GDS's run had not ended | 1.2, 64db838 | open for the final GDS |
+| Power on the workload | reported | 69.80 mW at typical, 56.89 mW at slow | 1.2, 64db838 | measured |
+| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the GDS of ECO round 2; the final GDS's run was stopped before it ended | 1.2, 64db838 | open for the final GDS |
 | Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | 1.2, 64db838 | closed on the workload; B fields listed |
 | Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | 1.2, 64db838 | closed |
 | Testbench coverage | 90% lines and branches | the coverage check passes (3 of 3 items) | 1.2, 64db838 | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | 1.2, 64db838 | closed |
 | Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | not run for release 1.2 | 1.2, 64db838 | open |
-| Cell count | about 31,000 (estimate until trial synthesis) | not read at this commit; 126,843 synthesized cells in release 1.1 | 1.2, 64db838 | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
+| Cell count | about 31,000 (estimate until trial synthesis) | 126,840 synthesized cells in all (sign-off's synth_cells) | 1.2, 64db838 | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
 
 ## What is closed and what is open
 
@@ -106,11 +107,11 @@ Closed: the specification, the reference model, the full RTL of all five units w
 macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
 for both modes, and the flow from synthesis to GDS with its ECO stage. The outline is that of RTL
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
-section 10.1). Release 1.1's database is signed off (SIGNOFF PASS and --release, tag v1.1).
-On the database of release 1.2 every sign-off check that had ended at this commit passed; rtl,
-frozen, record and the project checks had not ended. `signoff/pending` holds two project rows,
-the placed setup margin and the global-route setup below, each with its figure; no sign-off item
-is pending.
+section 10.1). Every sign-off check passes on the database of release 1.2, in the main run and
+in the --release run. Of the project checks, `make check-floorplan` passed on it; check-targets,
+check-scan, check-xprop and check-proofs were stopped before they ended and are not counted.
+`signoff/pending` holds three project rows, the placed setup margin, the global-route setup and
+the electrical margin, each with its figure; no sign-off item is pending.
 
 Open:
 
@@ -128,10 +129,10 @@ Open:
 - The stages ran from an empty build, but not in one `make signoff`: the first run's ECO stopped
   after round 2 on a misread -0.000, and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`
   after the fix (see above). A single `make signoff` from an empty build at 64db838 was not run.
-- Sign-off of release 1.2, the project checks on its database, the hand-off and its read-back, the
-  run table's sign-off row, `runs/signoff.csv`, the specification's power and IR tables and the
-  integration notes' figures had not ended or were not renewed at this commit; they still give
-  release 1.1.
+- On release 1.2's database the project checks other than check-floorplan, the hand-off and its
+  read-back, the run table's sign-off row, the specification's power and IR tables and the
+  integration notes' figures were not run or not renewed; the last three still give release 1.1.
+  The extra DRC rules ran on the GDS of ECO round 2, not on the final GDS.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
