@@ -79,7 +79,7 @@ $(STAMPS)/finish.sha: $(STAMPS)/route.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(STAMPS)/finish.sha FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(STAMPS)/finish.sha flow/setup.tcl flow/rows.tcl flow/eco.tcl flow/held.tcl flow/held_route.tcl flow/eco_figures.tcl \
-	  flow/rebuffer.tcl scripts/eco_met.py "=$(ECO_SETTINGS) $(ECO_ROUNDS)"
+	  flow/rebuffer.tcl flow/load_margin.tcl scripts/eco_met.py "=$(ECO_SETTINGS) $(ECO_ROUNDS)"
 
 # -----------------------------------------------------------------------------
 # Manufacturability rules from the kit

@@ -8,6 +8,7 @@ source $::env(ETR_SETUP_TCL)
 source $::env(ETR_ROOT)/flow/rebuffer.tcl
 source $::env(ETR_ROOT)/flow/rows.tcl
 source $::env(ETR_ROOT)/flow/held.tcl
+source $::env(ETR_ROOT)/flow/load_margin.tcl
 
 set report $::env(ECO_REPORT)
 set stream [open $report w]
@@ -496,17 +497,6 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
 }
 etr_note "skew_buffers $skewed"
 
-# Figures after the skew buffers. The routed 438f8a9 read -6.4 ns here at
-# the slow corner with no violated path in report_checks, so a corner that
-# reads a nanosecond under zero gets its worst path in the log.
-etr_corner_figures $stream skew $corners
-dict for {name corner} $corners {
-  if {[sta::worst_slack -max -corner $corner] < -1.0} {
-    etr_note "skew_figure $name [format %.3f [sta::worst_slack -max -corner $corner]], worst path in the log"
-    report_checks -path_delay max -corner $corner -format full_clock_expanded -fields {slew cap input_pins}
-  }
-}
-
 # Hold
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
@@ -552,6 +542,20 @@ if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
   }
 }
+
+# Loads over the requirements' 90% of the limit in sign-off's extraction,
+# or in the resizer's estimate for a net that the ECO changed
+set load_libs {}
+foreach corner [lsort -unique [dict values $corners]] {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *sg13g2_stdcell* [file tail $lib]]} {
+      lappend load_libs $lib
+    }
+  }
+}
+set load_resized [etr_load_margin $load_libs [lsort -unique [dict values $corners]] \
+  $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note]
+etr_note "load_margin_cells [llength $load_resized]"
 etr_corner_figures $stream estimate $corners
 
 global_route -start_incremental

@@ -118,7 +118,7 @@ proc etr_scan_q_net {inst} {
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match spare_* [$inst getName]]} {
+  if {[etr_spare $inst]} {
     continue
   }
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {

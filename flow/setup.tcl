@@ -144,6 +144,15 @@ proc etr_apply_layers {} {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Spare cells and their ties are named spare_NN_kind by flow/spares.tcl;
+# scripts/spare_names.py holds the same rule for the project's checks
+proc etr_spare {inst} {
+  return [regexp {^spare_[0-9]+_} [$inst getName]]
+}
+
+# -----------------------------------------------------------------------------
 # Clock network
 # -----------------------------------------------------------------------------
 # The walk goes from the clock ports through buffers, inverters and clock

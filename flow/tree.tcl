@@ -82,7 +82,7 @@ foreach blockage [[etr_block] getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach inst [[etr_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {[etr_spare $inst]} {
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -1,0 +1,138 @@
+# =============================================================================
+# load_margin.tcl
+# Drivers whose load is near the Liberty limit take a stronger cell of the
+# same footprint
+# =============================================================================
+# The requirements ask for every load and slew within 90% of its limit at
+# every corner. The flow's repair_design judges loads on estimated wires:
+# on the routed release 1.2 build, place45549/X (sg13g2_buf_1, two loads)
+# drove 272.1 fF of sign-off's extraction at the slow corner against a
+# limit of 300 fF, 90.7%, although the placement repair had a 30% margin
+# (run record "Release 1.2: spare cells from an empty build"). The ECO
+# reads sign-off's extraction, so it checks each driver there.
+
+# Output pin limits and footprints of the standard cells in Liberty files:
+# a dict of cell/pin to the smallest limit over the files (pF), and a dict
+# of cell to footprint. An output pin without max_capacitance takes the
+# library's default_max_capacitance.
+proc etr_liberty_limits {files} {
+  set limits [dict create]
+  set footprints [dict create]
+  foreach file $files {
+    set stream [open $file r]
+    set default ""
+    set cell ""
+    set pin ""
+    set outputs [dict create]
+    set given [dict create]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        set default $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} {
+      } elseif {[regexp {^\s*cell_footprint\s*:\s*"?([A-Za-z0-9_]+)"?} $line -> footprint]} {
+        dict set footprints $cell $footprint
+      } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?output"?} $line]} {
+        dict set outputs $cell/$pin 1
+      } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+        dict set given $cell/$pin $value
+      }
+    }
+    close $stream
+    if {$default eq "" || [dict size $outputs] == 0} {
+      error "etr_liberty_limits: no default_max_capacitance or no output pin in $file"
+    }
+    foreach key [dict keys $outputs] {
+      set limit [expr {[dict exists $given $key] ? [dict get $given $key] : $default}]
+      if {![dict exists $limits $key] || $limit < [dict get $limits $key]} {
+        dict set limits $key $limit
+      }
+    }
+  }
+  return [list $limits $footprints]
+}
+
+# A name matches one of the glob patterns
+proc etr_matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each signal net's driver whose load at any of the scenes is above aim
+# times its limit is replaced by the cell of its footprint with the
+# smallest limit that holds the load at aim. Clock nets are reported and
+# left alone, since a stronger tree cell moves the skew. Returns the
+# replaced instances' names; notes go through the note procedure.
+proc etr_load_margin {lib_files scenes aim dont_use note} {
+  lassign [etr_liberty_limits $lib_files] limits footprints
+  set replaced {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    set port [[$driver getMTerm] getName]
+    if {![dict exists $limits $cell/$port]} {
+      continue
+    }
+    set limit [dict get $limits $cell/$port]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "etr_load_margin: no timing net for [$net getName]"
+    }
+    set load 0.0
+    foreach scene $scenes {
+      set value [expr {[$sta_net capacitance [sta::find_scene $scene] max] * 1e12}]
+      if {$value > $load} {
+        set load $value
+      }
+    }
+    if {$load <= $aim * $limit} {
+      continue
+    }
+    set text [format "%s/%s %s load %.1f fF limit %.1f fF" [$inst getName] $port $cell \
+      [expr {$load * 1e3}] [expr {$limit * 1e3}]]
+    if {[$net getSigType] eq "CLOCK" || [$inst isDoNotTouch] || [$net isDoNotTouch]} {
+      {*}$note "load_margin $text left, clock or dont_touch"
+      continue
+    }
+    set choice ""
+    if {[dict exists $footprints $cell]} {
+      set footprint [dict get $footprints $cell]
+      dict for {other other_footprint} $footprints {
+        if {$other_footprint ne $footprint || ![dict exists $limits $other/$port]
+            || [etr_matches_any $other $dont_use]} {
+          continue
+        }
+        set other_limit [dict get $limits $other/$port]
+        if {$load <= $aim * $other_limit && ($choice eq "" || $other_limit < [dict get $limits $choice/$port])} {
+          set choice $other
+        }
+      }
+    }
+    if {$choice eq ""} {
+      {*}$note "load_margin $text left, no stronger cell of its footprint"
+      continue
+    }
+    replace_cell [$inst getName] $choice
+    lappend replaced [$inst getName]
+    {*}$note "load_margin $text to $choice"
+  }
+  return $replaced
+}
