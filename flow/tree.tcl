@@ -65,7 +65,7 @@ proc etr_clear_of {taken obstacles x_low y_low x_high y_high} {
   return 1
 }
 
-# Rows clear of the bands, the macro keep-outs and the spare cells
+# Rows clear of the bands and the macro keep-outs
 set site [etr_dbu $::etr_site_width]
 set rows {}
 set taken [dict create]
@@ -80,12 +80,6 @@ set obstacles {}
 foreach blockage [[etr_block] getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach inst [[etr_block] getInsts] {
-  if {[etr_spare $inst]} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
 }
 
 # Units: a clock gate with its own buffer, or one cell on a trunk net
@@ -107,6 +101,18 @@ foreach record $records {
     if {$cell ne "NULL" && ![dict exists $units [$cell getName]]} {
       dict set units [$cell getName] [list $cell]
     }
+  }
+}
+
+# Fixed standard cells that are no tree unit, the spare cells among them,
+# hold their sites
+foreach inst [[etr_block] getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $units [$inst getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
