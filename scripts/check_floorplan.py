@@ -12,6 +12,8 @@ import subprocess
 import sys
 import tempfile
 
+from spare_names import is_spare
+
 NORTH = ["u_ibuf", "u_ctx0", "u_ctx1", "u_mbuf", "u_obuf"]
 SOUTH = ["u_nbr0", "u_nbr1", "u_nbr2"]
 MINIMUM_CHANNEL_UM = 40.0
@@ -309,7 +311,7 @@ def check_chains(facts, checker):
     nets = facts["nets"]
     # spare flip-flops join no chain
     flops = {inst["name"]: inst for inst in facts["instances"]
-             if "SCD" in inst["pins"] and not inst["name"].startswith("spare_")}
+             if "SCD" in inst["pins"] and not is_spare(inst["name"])}
     by_q = {}
     for inst in flops.values():
         by_q.setdefault(inst["pins"]["Q"], []).append(inst)

@@ -16,6 +16,7 @@ import time
 import tomllib
 
 from measure_targets import CAPTURE_PORTS, LAUNCH_PORTS
+from spare_names import is_spare, spare_group
 from tool_run import Failure, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -708,7 +709,7 @@ def main():
         session.run("openroad", os.path.join(SCRIPTS, "handoff_spares.tcl"), "spares", {
             "ETR_ODB": options.odb, "ETR_SPARES": view(f"{DESIGN}_spares.txt")})
         spares = [row for row in read_table(view(f"{DESIGN}_spares.txt")) if not row[0].startswith("#")]
-        netlist_spares = {name for name in instances if name.startswith("spare_")}
+        netlist_spares = {name for name in instances if is_spare(name)}
         if not spares:
             failures.append("the spare list is empty")
         for row in spares:
@@ -761,7 +762,7 @@ def main():
         summary.append(f"GDS: {gds['top_cells']} {gds['bbox_um']} um, "
                        f"{gds['band_layer_in_bands_um2']} um2 of {gds['band_layer']} in the bands")
         summary.append(f"netlists: {len(instances)} instances without fill, {powered['instances']} with supplies")
-        summary.append(f"spares: {len(spares)} cells in {len({row[0][:8] for row in spares})} groups")
+        summary.append(f"spares: {len(spares)} cells in {len({spare_group(row[0]) for row in spares})} groups")
         summary.append("scan: " + ", ".join(f"chain {chain} {row['length']} on {row['clock']}"
                                              for chain, row in sorted(chains.items())))
     except Failure as error:

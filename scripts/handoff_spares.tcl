@@ -10,8 +10,10 @@ set scale [$block getDbUnitsPerMicron]
 
 set out [open $::env(ETR_SPARES) w]
 puts $out "# instance\tcell\tx_um\ty_um\torient\ttie"
+# Spare cells by the name rule of etr_spare (flow/setup.tcl), which this
+# script, loading no flow library, writes again
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![string match spare_* [$inst getName]]} {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} {
     continue
   }
   set ties {}

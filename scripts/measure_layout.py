@@ -5,9 +5,13 @@
 
 import json
 import os
+import sys
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_names import is_spare  # noqa: E402
 
 LEAF_OUTPUTS = {"Q", "Q_N"}
 SESSION = []
@@ -290,7 +294,7 @@ def spares(block, sample_sites=10):
     scale = block.getDbUnitsPerMicron()
     cells = []
     for inst in block.getInsts():
-        if not inst.getName().startswith("spare_"):
+        if not is_spare(inst.getName()):
             continue
         inputs = {}
         loads = 0

@@ -11,6 +11,7 @@ import re
 import sys
 import time
 
+from spare_names import is_spare, spare_group
 from tool_run import Failure, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -122,9 +123,10 @@ def spare_findings(start, final):
     for cell in final["cells"]:
         if cell["master"] == SPARE_TIE:
             continue
-        group = cell["name"][:8]
+        group = spare_group(cell["name"])
         for pin, driver in cell["inputs"].items():
-            if driver is None or driver[1] != SPARE_TIE or not driver[0].startswith(group):
+            if (driver is None or driver[1] != SPARE_TIE or not is_spare(driver[0])
+                    or spare_group(driver[0]) != group):
                 open_inputs.append(f"{cell['name']}/{pin}")
         if cell["output_loads"]:
             driven.append(cell["name"])

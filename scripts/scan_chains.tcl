@@ -80,13 +80,15 @@ if {[info exists ::env(ETR_ORDER)]} {
   set order [open $::env(ETR_ORDER) w]
 }
 
+# Spare cells by the name rule of etr_spare (flow/setup.tcl), which this
+# script, loading no flow library, writes again
 # Spare flip-flops are counted apart, since they join no chain
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
-    if {[string match spare_* [$inst getName]]} {
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
       incr spare_flops
     } else {
       incr scan_flops
