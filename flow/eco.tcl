@@ -531,6 +531,21 @@ foreach pin $hold_pins {
     $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
 }
 
+# Loads over the requirements' 90% of the limit in sign-off's extraction,
+# or in the resizer's estimate for a net that the ECO changed, ahead of the
+# setup repair, which then sees the stronger cells and buffers
+set load_libs {}
+foreach corner [lsort -unique [dict values $corners]] {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *sg13g2_stdcell* [file tail $lib]]} {
+      lappend load_libs $lib
+    }
+  }
+}
+set load_resized [etr_load_margin $load_libs [lsort -unique [dict values $corners]] \
+  $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note sg13g2_buf_1]
+etr_note "load_margin_cells [llength $load_resized]"
+
 # Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0.
 # Buffer removal merges two nets, which the incremental global route could
 # not follow (GRT-0013 after 670 iterations in the ECO of d41eaff), so the
@@ -543,19 +558,6 @@ if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
   }
 }
 
-# Loads over the requirements' 90% of the limit in sign-off's extraction,
-# or in the resizer's estimate for a net that the ECO changed
-set load_libs {}
-foreach corner [lsort -unique [dict values $corners]] {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *sg13g2_stdcell* [file tail $lib]]} {
-      lappend load_libs $lib
-    }
-  }
-}
-set load_resized [etr_load_margin $load_libs [lsort -unique [dict values $corners]] \
-  $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note]
-etr_note "load_margin_cells [llength $load_resized]"
 etr_corner_figures $stream estimate $corners
 
 global_route -start_incremental

@@ -63,13 +63,37 @@ proc etr_matches_any {name patterns} {
   return 0
 }
 
+# The cell of a footprint, not on the don't-use list, with the smallest
+# limit on the given output pin that holds the load at aim, or ""
+proc etr_load_cell {limits footprints footprint port load aim dont_use} {
+  set choice ""
+  dict for {other other_footprint} $footprints {
+    if {$other_footprint ne $footprint || ![dict exists $limits $other/$port]
+        || [etr_matches_any $other $dont_use]} {
+      continue
+    }
+    set other_limit [dict get $limits $other/$port]
+    if {$load <= $aim * $other_limit && ($choice eq "" || $other_limit < [dict get $limits $choice/$port])} {
+      set choice $other
+    }
+  }
+  return $choice
+}
+
 # Each signal net's driver whose load at any of the scenes is above aim
 # times its limit is replaced by the cell of its footprint with the
-# smallest limit that holds the load at aim. Clock nets are reported and
-# left alone, since a stronger tree cell moves the skew. Returns the
-# replaced instances' names; notes go through the note procedure.
-proc etr_load_margin {lib_files scenes aim dont_use note} {
+# smallest limit that holds the load at aim. Where no cell of the footprint
+# holds it, a buffer of buffer's footprint (output X) that holds it is
+# put after the driver, at the driver's place, to drive the net's loads.
+# Clock nets are reported and left alone, since a stronger tree cell moves
+# the skew. Returns the names of the replaced and inserted cells; notes go
+# through the note procedure.
+proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
   lassign [etr_liberty_limits $lib_files] limits footprints
+  if {![dict exists $footprints $buffer]} {
+    error "etr_load_margin: no footprint for $buffer"
+  }
+  set buffer_footprint [dict get $footprints $buffer]
   set replaced {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -114,25 +138,30 @@ proc etr_load_margin {lib_files scenes aim dont_use note} {
     }
     set choice ""
     if {[dict exists $footprints $cell]} {
-      set footprint [dict get $footprints $cell]
-      dict for {other other_footprint} $footprints {
-        if {$other_footprint ne $footprint || ![dict exists $limits $other/$port]
-            || [etr_matches_any $other $dont_use]} {
-          continue
-        }
-        set other_limit [dict get $limits $other/$port]
-        if {$load <= $aim * $other_limit && ($choice eq "" || $other_limit < [dict get $limits $choice/$port])} {
-          set choice $other
-        }
-      }
+      set choice [etr_load_cell $limits $footprints [dict get $footprints $cell] $port $load $aim $dont_use]
     }
-    if {$choice eq ""} {
-      {*}$note "load_margin $text left, no stronger cell of its footprint"
+    if {$choice ne ""} {
+      replace_cell [$inst getName] $choice
+      lappend replaced [$inst getName]
+      {*}$note "load_margin $text to $choice"
       continue
     }
-    replace_cell [$inst getName] $choice
+    set choice [etr_load_cell $limits $footprints $buffer_footprint X $load $aim $dont_use]
+    if {$choice eq ""} {
+      {*}$note "load_margin $text left, no cell or buffer holds it"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set before [llength [[ord::get_db_block] getInsts]]
+    insert_buffer -net $sta_net -buffer_cell $choice \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name load_eco -net_name load_eco_net
+    if {[llength [[ord::get_db_block] getInsts]] != $before + 1} {
+      error "etr_load_margin: no buffer was inserted after [$inst getName]"
+    }
     lappend replaced [$inst getName]
-    {*}$note "load_margin $text to $choice"
+    {*}$note "load_margin $text buffered by $choice"
   }
   return $replaced
 }
