@@ -43,5 +43,24 @@ etr_apply_padding
 detailed_placement
 check_placement
 
+# -----------------------------------------------------------------------------
+# Setup again after the hold repair's legalization
+# -----------------------------------------------------------------------------
+# The hold buffers at the macros' data and address pins crowd the rows under
+# the macros, and legalization moved the logic there: in the second empty
+# build of release 1.2 the output buffer's write pointer logic under its
+# macro moved up to 120 um, and its path from the core bridge read -4.2 ns
+# at the ECO's start, where the setup repair above had left +0.032 ns (run
+# record "Release 1.2: second empty build, with the ECO's load step").
+# Setup is repaired again on the placement estimate, keeping every buffer so
+# that no hold buffer is removed; the global-route stage repairs hold again.
+# In a trial on that build's placement this repair began at -4.172 ns on
+# the output buffer's Gray pointer and ended at +0.050 ns in 32 seconds.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_buffer_removal -max_iterations 600
+etr_apply_padding
+detailed_placement
+check_placement
+
 # Electrical limits after repair
 report_check_types -max_slew -max_capacitance -violators
