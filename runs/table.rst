@@ -106,6 +106,13 @@ extra-rules                 e842a3d  sign-off (drc)   n/r       n/r          n/r
 release 1.2                 a3b2b6d  placement        +0.209    0.000        -0.215     none        none   1.222 mm2
 release 1.2                 a3b2b6d  clock tree       +0.010    0.0          0.050 met  none        none   n/r
 release 1.2                 a3b2b6d  global route     -0.599    -235.4       0.050      0           none   n/r
+release 1.2, second build   19a4e58  placement        +0.239    0.000        -0.232     none        none   1.219 mm2
+release 1.2, second build   19a4e58  clock tree       +0.032    0.0          0.050 met  none        none   n/r
+release 1.2, second build   19a4e58  global route     -4.550    -1,116.3     n/r        0           none   n/r
+release 1.2, second build   19a4e58  detailed route   -4.169    -396.8       0.030      0           0      n/r
+release 1.2, second build   19a4e58  ECO round 1      -0.474    -22.8        0.052      0           n/r    n/r
+setup after hold (trial)    7014ad6  clock tree       +0.050    0.0          0.050 met  none        none   n/r
+setup after hold (trial)    7014ad6  global route     -1.096    -556.0       n/r        0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -199,3 +206,17 @@ the GDS of release 1.1 (run record "Extra DRC rules on the release 1.1 GDS").
 The release 1.2 rows (run record "Release 1.2: spare cells from an empty
 build") come from one build that began empty, at eight threads, with the
 spare cells in. The placement row includes the 1,125 spare cells.
+
+The release 1.2 second-build rows (run record "Release 1.2: second empty
+build, with the ECO's load step") come from one ``make signoff`` from an
+empty build at eight threads, stopped in the ECO's first round. Its
+clock-tree row gives the setup repair's end, before the hold repair that
+lost the 4 ns; its global-route row was read by an OpenSTA session of
+``scripts/path_delays.tcl`` with the calibrated parasitics; its
+detailed-route row is sign-off's extraction at the ECO's start, and its ECO
+row the ECO's own estimate after its repair, before routing.
+
+The trial rows (same run record) ran the clock-tree and global-route
+stages again on the second build's placement with a setup repair after the
+clock-tree stage's hold repair; their clock-tree row gives that repair's
+end, and their global-route row was read as the second build's was.

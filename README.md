@@ -7,24 +7,28 @@ so installed receivers that decode only CAVLC show the headend's pictures bit-ex
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
 Release 1.1 is tagged v1.1 and release 1.0 v1.0. Release 1.2 adds 75 groups of spare cells for
-metal-only changes and was built from an empty build folder on the flow, RTL, constraints and
-checks of 64db838 (run record "Release 1.2: spare cells from an empty build"). On its database
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed), and `signoff
-run signoff/hibbing_etr.toml --release -j 6`, run beside it, passed (30 passed). Setup at the slow
-corner is met by 0.4 ps. Of the project checks only `make check-floorplan` ran (it passed); the
-others were stopped at the session's end before they ended, and `make handoff` was not run, so
-release 1.2 is not tagged. Figures marked "1.2" come from those two sign-off runs unless a row
-says otherwise.
+metal-only changes. Its first build from an empty build folder, on the flow, RTL, constraints and
+checks of 64db838 (run record "Release 1.2: spare cells from an empty build"), gave SIGNOFF PASS
+for hibbing_etr (29 passed) under `make signoff SIGNOFF_FLAGS=--record`, and `signoff run
+signoff/hibbing_etr.toml --release -j 6`, run beside it, passed (30 passed), with setup at the slow
+corner met by 0.4 ps. Of the project checks only `make check-floorplan` ran on it, `make handoff`
+did not run, and the machine that held that build folder was replaced, so the database is gone.
+A second build from an empty folder, one `make signoff` on the flow of 19a4e58 (run record
+"Release 1.2: second empty build, with the ECO's load step"), read -4.169 ns at the slow corner
+at the ECO's start and was stopped in the ECO's first round: the clock-tree stage's hold repair
+at the macro pins had moved the output buffer's pointer logic up to 170 um. Release 1.2 is not
+tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
+otherwise.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the ECO database of that run, drawn by `scripts/layout_picture.py`: the
+The picture is the ECO database of the first build, drawn by `scripts/layout_picture.py`: the
 north macro row (input buffer, two context stores, record buffer, output buffer) and the south row
 (three neighbor macros) face the logic band between them.
 
 ## Sign-off state
 
-The build began empty and ran at eight threads. Synthesis ran on the checkout as it landed
+The state below is that of the first build of release 1.2. It began empty and ran at eight threads. Synthesis ran on the checkout as it landed
 (d741d56), and the floorplan, placement, clock tree and routing stages on the flow files of
 a3b2b6d; the later commits changed none of their inputs, and each stage's stamp holds the hash of
 its inputs. The ECO's first two rounds ran under `make signoff` on the flow of 6ebcc0f. The second
@@ -75,8 +79,8 @@ recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figu
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.0004 ns at sign-off, worst u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0] | 1.2, 64db838 | closed |
-| Placed setup margin | +0.25 ns after the placement stage's repair | +0.209 ns, TNS 0 | 1.2, a3b2b6d | open (0.04 ns short) |
-| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns) | 1.2, a3b2b6d | open |
+| Placed setup margin | +0.25 ns after the placement stage's repair | +0.209 ns, TNS 0; the second build +0.239 ns | 1.2, a3b2b6d; second build 19a4e58 | open (0.011 ns short) |
+| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns, and -1.096 ns with setup repaired after the clock-tree stage's hold repair | 1.2, a3b2b6d; 19a4e58 and trial of 7014ad6 | open |
 | Routed setup before the ECO | 0 or better at sign-off | -0.095 ns, TNS -1.639 ns, by sign-off's extraction at the ECO's start | 1.2, a3b2b6d | closed by the ECO (three rounds) |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, 64db838 | closed |
 | Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner) | 1.2, 64db838 | closed |
@@ -107,9 +111,10 @@ Closed: the specification, the reference model, the full RTL of all five units w
 macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
 for both modes, and the flow from synthesis to GDS with its ECO stage. The outline is that of RTL
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
-section 10.1). Every sign-off check passes on the database of release 1.2, in the main run and
-in the --release run. Of the project checks, `make check-floorplan` passed on it; check-targets,
-check-scan, check-xprop and check-proofs were stopped before they ended and are not counted.
+section 10.1). Every sign-off check passed on the database of the first build of release 1.2, in
+the main run and in the --release run. Of the project checks, `make check-floorplan` passed on it;
+check-targets, check-scan, check-xprop and check-proofs were stopped before they ended and are not
+counted. That database is gone with its machine.
 `signoff/pending` holds three project rows, the placed setup margin, the global-route setup and
 the electrical margin, each with its figure; no sign-off item is pending.
 
@@ -122,17 +127,30 @@ Open:
   1.1) to -0.599 ns, and the routed database read -0.095 ns against -0.236 ns.
 - The ECO's estimate of the nets it routes again is a few picoseconds optimistic: round 2
   estimated 0.000 ns and read -0.15 ps by sign-off's extraction, so a third round was needed.
-- The worst load at the slow corner is 272.1 fF against 300 fF, 90.7%, above the aim of 90%. A
-  load repair margin of 30% (release 1.1: 20%) took it from 298.3 fF; the routed load of that
-  net is 1.30 times what placement estimated, where 1.24 was assumed. The ECO's repair, which
-  reads sign-off's extraction, left the net alone; why was not traced.
-- The stages ran from an empty build, but not in one `make signoff`: the first run's ECO stopped
-  after round 2 on a misread -0.000, and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`
-  after the fix (see above). A single `make signoff` from an empty build at 64db838 was not run.
-- On release 1.2's database the project checks other than check-floorplan, the hand-off and its
-  read-back, the run table's sign-off row, the specification's power and IR tables and the
-  integration notes' figures were not run or not renewed; the last three still give release 1.1.
-  The extra DRC rules ran on the GDS of ECO round 2, not on the final GDS.
+- The worst load at the slow corner is 272.1 fF against 300 fF, 90.7%, above the aim of 90% (first
+  build). The ECO now ends with a load step (`flow/load_margin.tcl`, aim 88% of the Liberty limit
+  on sign-off's extraction). In the second build it found one driver over the aim, an
+  sg13g2_nor2_2 at 271.0 fF (90.3%), and left it, since no cell of that footprint is stronger and
+  the step then resized only. It now puts a buffer after such a driver; that was tried on a
+  made-up netlist in OpenROAD (a nor2_2 at 271 fF took an sg13g2_buf_4 after it), not in a build.
+  The aim is not met by any database.
+- The second empty build lost 4.2 ns of setup in the clock-tree stage. Its hold repair on the
+  trial global route, with the macros' extra hold uncertainty, put 513 delay cells mostly at macro
+  data and address pins, and the resizer's legalization moved the output buffer's pointer logic in
+  the rows under that macro up to 170 um; no setup repair follows in that stage. The first build,
+  on the replaced machine, did not show it (routed -0.095 ns). The clock-tree stage now repairs
+  setup again after its hold repair (7014ad6): in a trial on the second build's placement that
+  repair began at -4.172 ns and ended at +0.050 ns, and the global route then read -1.096 ns by path
+  search with the calibrated parasitics (first build -0.599 ns), its worst paths in a CAVLC lane's
+  run store (run record "Release 1.2: second empty build, with the ECO's load step"). No build has
+  been routed with it.
+- Neither build of release 1.2 is signed off with its project checks and hand-off: the first ran
+  sign-off and check-floorplan only, its rounds did not all run under one `make` (the second ECO
+  round's -0.000 was misread as met and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`), and
+  its database is gone with the machine; the second was stopped in the ECO.
+- The run table's sign-off row, the specification's power and IR tables and the integration
+  notes' figures still give release 1.1. The extra DRC rules ran on the GDS of the first build's ECO
+  round 2, not on a final GDS.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
@@ -162,17 +180,22 @@ Open:
   reaches a full queue from reset. The walk control's other look-ahead assertions are not proved.
   The review's unit testbench and counting build are not in the repository.
 - IR drop was computed with ideal supplies on every TopMetal1 pin, not with the chip's bumps.
-- The ECO's figure line after its skew buffers still reads about -6.4 ns at the slow corner. It
-  was traced to OpenSTA's incremental worst slack after pin slack queries and a netlist edit: in
-  the same state path search gives -0.009 ns (run record "Release 1.2: spare cells from an empty
-  build"). The endpoint behind the stale figure was not found.
+- The ECO's figure line after its skew buffers, which read about -6.4 ns at the slow corner, was
+  traced to OpenSTA's incremental worst slack after pin slack queries and a netlist edit (in the
+  same state path search gives -0.009 ns; run record "Release 1.2: spare cells from an empty
+  build") and is no longer written. The ECO's "estimate" line still reads sta::worst_slack after
+  its edits; it agreed with path search where compared, but is not checked against it each
+  round.
 
 ## Building and testing
 
 The test command is `make test`: the Python model's tests (pytest), then the sign-off command's
 lock, design, bench and mutants checks. `.ci/run` installs what it needs and runs that, the flow
 through placement (`make place`), the early sign-off on the placed database (`make early`) and the
-floorplan check (`make check-floorplan`). It last passed on a clean checkout of a34988d (v1.1)
+floorplan check (`make check-floorplan`). Between placement and the early sign-off it fails on an
+unconstrained endpoint or on an unclocked register other than the 75 spare flip-flops, whose clock
+pins are tied (`scripts/check_placed_setup.py`, seen to fail on made-up reports in
+`tests/test_placed_setup.py` and on a copy of a placement report with one register added). CI failed at this point on 3c9ff44, whose check counted the spare flip-flops' tied clock pins as unclocked registers. It last passed on a clean checkout of a34988d (v1.1)
 with an empty HOME in 1,045 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
 then the project's checks (`SIGNOFF_FLAGS=--record` records the figures). The build folder is `build/`; every stage reruns only when the content
 of its inputs changes. The flow runs at eight threads (`NUM_CORES` in `flow/config.mk`). The
@@ -186,6 +209,11 @@ capacitance, leaving alone the nets that only antenna diodes take over the fanou
 delays the clock leaf of each register that misses setup by buffers ahead of the leaf where the
 registers' launched paths have slack to spare (useful skew), repairs hold, and repairs setup
 toward zero slack by resizing within each cell's footprint (`ETR_ECO_SETUP=0` leaves that out).
+Ahead of that setup repair, a driver whose load in sign-off's extraction (or, on a net that the ECO
+changed, in the resizer's estimate) is above `ETR_ECO_LOAD_AIM` (0.88) of its Liberty limit at any
+corner takes the cell of its footprint with the smallest limit that holds the load at that share,
+or, where no cell of its footprint holds it, a buffer after it that does (`flow/load_margin.tcl`);
+clock nets are reported and left alone.
 Its detailed route runs in a scratch session read from the DEF, in which the clock nets above the
 leaf level are special nets whose wire the router keeps (`flow/held.tcl`), and the nets that the
 router changed are read back into the database. It writes the flow variant `eco`, which sign-off
