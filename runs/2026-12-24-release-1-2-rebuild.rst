@@ -163,7 +163,7 @@ the calibrated parasitics on that global route read::
 against -4.55 ns for the main run and -0.599 ns for the first build (on the
 replaced machine). The worst paths are now the CAVLC lane's run store, not
 the output buffer's pointers; whether the lane logic was moved as well was
-not looked at. The change is in ``flow/clock.tcl`` from 7014ad6 on. The
+not looked at. The change is in ``flow/clock.tcl`` from c881db7 on. The
 trial stopped at global route; it was not routed.
 
 Not checked

@@ -111,8 +111,8 @@ release 1.2, second build   19a4e58  clock tree       +0.032    0.0          0.0
 release 1.2, second build   19a4e58  global route     -4.550    -1,116.3     n/r        0           none   n/r
 release 1.2, second build   19a4e58  detailed route   -4.169    -396.8       0.030      0           0      n/r
 release 1.2, second build   19a4e58  ECO round 1      -0.474    -22.8        0.052      0           n/r    n/r
-setup after hold (trial)    7014ad6  clock tree       +0.050    0.0          0.050 met  none        none   n/r
-setup after hold (trial)    7014ad6  global route     -1.096    -556.0       n/r        0           none   n/r
+setup after hold (trial)    c881db7  clock tree       +0.050    0.0          0.050 met  none        none   n/r
+setup after hold (trial)    c881db7  global route     -1.096    -556.0       n/r        0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the

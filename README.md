@@ -80,7 +80,7 @@ recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figu
 |---|---|---|---|---|
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.0004 ns at sign-off, worst u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0] | 1.2, 64db838 | closed |
 | Placed setup margin | +0.25 ns after the placement stage's repair | +0.209 ns, TNS 0; the second build +0.239 ns | 1.2, a3b2b6d; second build 19a4e58 | open (0.011 ns short) |
-| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns, and -1.096 ns with setup repaired after the clock-tree stage's hold repair | 1.2, a3b2b6d; 19a4e58 and trial of 7014ad6 | open |
+| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns, and -1.096 ns with setup repaired after the clock-tree stage's hold repair | 1.2, a3b2b6d; 19a4e58 and trial of c881db7 | open |
 | Routed setup before the ECO | 0 or better at sign-off | -0.095 ns, TNS -1.639 ns, by sign-off's extraction at the ECO's start | 1.2, a3b2b6d | closed by the ECO (three rounds) |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, 64db838 | closed |
 | Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner) | 1.2, 64db838 | closed |
@@ -139,7 +139,7 @@ Open:
   data and address pins, and the resizer's legalization moved the output buffer's pointer logic in
   the rows under that macro up to 170 um; no setup repair follows in that stage. The first build,
   on the replaced machine, did not show it (routed -0.095 ns). The clock-tree stage now repairs
-  setup again after its hold repair (7014ad6): in a trial on the second build's placement that
+  setup again after its hold repair (c881db7): in a trial on the second build's placement that
   repair began at -4.172 ns and ended at +0.050 ns, and the global route then read -1.096 ns by path
   search with the calibrated parasitics (first build -0.599 ns), its worst paths in a CAVLC lane's
   run store (run record "Release 1.2: second empty build, with the ECO's load step"). No build has
