@@ -169,7 +169,7 @@ export TYP_LIB_FILES = $(STDCELL_LIB)_typ_1p20V_25C.lib \
 # slack from -0.029 to -0.172 ns by that estimate, and toward 0 to -0.009 ns.
 export ETR_ECO_SETUP_MARGIN = 0.0
 # A driver whose load is above this share of its Liberty limit at any
-# corner takes a stronger cell of its footprint (flow/load_margin.tcl),
-# under the requirements' 90% with room for the reroute of the nets that
-# the ECO changes
+# corner takes a stronger cell of its footprint, or a buffer after it where
+# none is stronger (flow/load_margin.tcl), under the requirements' 90% with
+# room for the reroute of the nets that the ECO changes
 export ETR_ECO_LOAD_AIM = 0.88
