@@ -148,6 +148,10 @@ Open:
   sign-off and check-floorplan only, its rounds did not all run under one `make` (the second ECO
   round's -0.000 was misread as met and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`), and
   its database is gone with the machine; the second was stopped in the ECO.
+- On the current machine a build from an empty folder ran 3 hours 40 minutes to the ECO (clock
+  tree 59 minutes, 55 of them in hold repair; route 1 hour 57 minutes with two antenna rounds),
+  against 64 minutes of route for the first build. With the ECO and sign-off that is about six
+  and a half hours at eight threads.
 - The run table's sign-off row, the specification's power and IR tables and the integration
   notes' figures still give release 1.1. The extra DRC rules ran on the GDS of the first build's ECO
   round 2, not on a final GDS.
