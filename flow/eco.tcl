@@ -535,14 +535,14 @@ foreach pin $hold_pins {
 # or in the resizer's estimate for a net that the ECO changed, ahead of the
 # setup repair, which then sees the stronger cells and buffers
 set load_libs {}
-foreach corner [lsort -unique [dict values $corners]] {
+foreach corner $::env(CORNERS) {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if {[string match *sg13g2_stdcell* [file tail $lib]]} {
       lappend load_libs $lib
     }
   }
 }
-set load_resized [etr_load_margin $load_libs [lsort -unique [dict values $corners]] \
+set load_resized [etr_load_margin $load_libs $::env(CORNERS) \
   $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note sg13g2_buf_1]
 etr_note "load_margin_cells [llength $load_resized]"
 

@@ -86,8 +86,9 @@ proc etr_load_cell {limits footprints footprint port load aim dont_use} {
 # holds it, a buffer of buffer's footprint (output X) that holds it is
 # put after the driver, at the driver's place, to drive the net's loads.
 # Clock nets are reported and left alone, since a stronger tree cell moves
-# the skew. Returns the names of the replaced and inserted cells; notes go
-# through the note procedure.
+# the skew. Returns the names of the drivers that were replaced or
+# buffered; notes go through the note procedure. Needs etr_um of
+# flow/setup.tcl.
 proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
   lassign [etr_liberty_limits $lib_files] limits footprints
   if {![dict exists $footprints $buffer]} {
@@ -152,10 +153,9 @@ proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
       continue
     }
     lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set before [llength [[ord::get_db_block] getInsts]]
     insert_buffer -net $sta_net -buffer_cell $choice \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -location [list [etr_um $x] [etr_um $y]] \
       -buffer_name load_eco -net_name load_eco_net
     if {[llength [[ord::get_db_block] getInsts]] != $before + 1} {
       error "etr_load_margin: no buffer was inserted after [$inst getName]"
