@@ -178,3 +178,12 @@ Not checked
 - The first build's global route read -0.599 ns on the replaced machine;
   the trial's -1.096 ns on this one. No run compared the two machines on
   the same database.
+
+Picture
+-------
+
+``runs/routed-second-build.png`` is the routed database of this run
+(``6_final.def`` of the flow's base variant, before any ECO), drawn by
+``klayout -zz -r scripts/layout_picture.py``. The output buffer is the
+north macro at the east end; the pointer logic that moved lies in the rows
+under it.
