@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 # uncertainty during repair only
 set macro_clocks [etr_macro_clock_pins]
 set_clock_uncertainty -hold $::env(ETR_MACRO_HOLD_UNCERTAINTY) $macro_clocks
-repair_timing_helper -hold
+repair_timing_helper -hold -max_iterations $::env(ETR_CTS_HOLD_ITERATIONS)
 unset_clock_uncertainty -hold $macro_clocks
 etr_apply_padding
 detailed_placement
@@ -56,8 +56,12 @@ check_placement
 # that no hold buffer is removed; the global-route stage repairs hold again.
 # In a trial on that build's placement this repair began at -4.172 ns on
 # the output buffer's Gray pointer and ended at +0.050 ns in 32 seconds.
+# It aims at the placement stage's margin, not the stage's 0.05 ns: the
+# trial's global route read 1.15 ns below this repair's end by path search
+# with the calibrated parasitics, and the first 1.2 build's 0.61 ns below.
 estimate_parasitics -placement
-repair_timing_helper -setup -skip_buffer_removal -max_iterations 600
+repair_timing_helper -setup -setup_margin $::env(ETR_CTS_SETUP_MARGIN) -skip_buffer_removal \
+  -max_iterations 600
 etr_apply_padding
 detailed_placement
 check_placement

@@ -139,6 +139,14 @@ export HOLD_SLACK_MARGIN      = 0.05
 # extraction of the routed database of 04ec660.
 export ETR_MACRO_HOLD_UNCERTAINTY = 0.15
 export SETUP_SLACK_MARGIN     = 0.05
+# The hold repair on the trial global route is bounded: in the trial of the
+# second 1.2 build its total slack stopped falling at the 350th iteration,
+# and 170 more iterations inserted 170 buffers in 18 minutes without a
+# change of worst or total slack. The global-route stage and the ECO repair
+# hold again.
+export ETR_CTS_HOLD_ITERATIONS = 400
+# Setup margin of the repair after the hold repair (flow/clock.tcl)
+export ETR_CTS_SETUP_MARGIN    = 0.30
 
 # -----------------------------------------------------------------------------
 # Routing
