@@ -113,6 +113,9 @@ release 1.2, second build   19a4e58  detailed route   -4.169    -396.8       0.0
 release 1.2, second build   19a4e58  ECO round 1      -0.474    -22.8        0.052      0           n/r    n/r
 setup after hold (trial)    c881db7  clock tree       +0.050    0.0          0.050 met  none        none   n/r
 setup after hold (trial)    c881db7  global route     -1.096    -556.0       n/r        0           none   n/r
+setup after hold (re-read)  c881db7  global route     -0.826    -254.8       n/r        0           none   n/r
+release 1.2, third build    6ee2837  clock tree       +0.117    0.0          n/r        none        none   n/r
+release 1.2, third build    6ee2837  global route     -0.589    -93.6        n/r        0           none   n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -220,3 +223,16 @@ The trial rows (same run record) ran the clock-tree and global-route
 stages again on the second build's placement with a setup repair after the
 clock-tree stage's hold repair; their clock-tree row gives that repair's
 end, and their global-route row was read as the second build's was.
+
+The re-read trial row is the trial's global-route database timed again by
+``scripts/stage_slack.py`` (sign-off's main-mode constraints, calibrated
+parasitics). The trial row's -1.096 ns came from an OpenSTA session of
+``scripts/path_delays.tcl`` whose settings were not kept, and this
+session did not repeat it.
+
+The third-build rows (run record "Release 1.2: third build, setup repaired
+after the clock-tree stage's hold repair") come from one ``make signoff``
+on the placed database of the second build, which make kept by its stage
+stamps (same inputs at 6ee2837). Their clock-tree row gives the end of the
+setup repair after the hold repair (aim 0.30 ns); their global-route row
+was read by ``scripts/stage_slack.py``.
