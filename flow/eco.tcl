@@ -546,11 +546,29 @@ set load_resized [etr_load_margin $load_libs $::env(CORNERS) \
   $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note sg13g2_buf_1]
 etr_note "load_margin_cells [llength $load_resized]"
 
-# Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0.
-# Buffer removal merges two nets, which the incremental global route could
-# not follow (GRT-0013 after 670 iterations in the ECO of d41eaff), so the
-# repair keeps every buffer.
-if {![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP)} {
+# Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0
+# or path search finds no path under the margin at any corner. With nothing
+# to repair (RSZ-0098), repair_timing still stopped the first round of the
+# third 1.2 build on the global route of a net next to the hold repair's
+# buffers (GRT-0267, disconnected segments); the same round without the
+# call went on with +0.066 ns at the slow corner by its estimate (run
+# record "Release 1.2: third build, setup repaired after the clock-tree
+# stage's hold repair"). Buffer removal merges two nets, which the
+# incremental global route could not follow (GRT-0013 after 670 iterations
+# in the ECO of d41eaff), so the repair keeps every buffer.
+proc etr_setup_short {corners margin} {
+  dict for {name corner} $corners {
+    foreach end [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] {
+      if {[get_property $end slack] < $margin} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set setup_short [etr_setup_short $corners $::env(ETR_ECO_SETUP_MARGIN)]
+etr_note "setup_short $setup_short"
+if {$setup_short && (![info exists ::env(ETR_ECO_SETUP)] || $::env(ETR_ECO_SETUP))} {
   repair_timing -setup -setup_margin $::env(ETR_ECO_SETUP_MARGIN) -match_cell_footprint \
     -skip_buffer_removal -verbose
   if {[etr_remove_rebuffer_chains] > 0} {
