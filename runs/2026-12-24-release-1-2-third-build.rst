@@ -4,11 +4,13 @@ Release 1.2: third build, setup repaired after the clock-tree stage's hold repai
 The second empty build of release 1.2 (run record "Release 1.2: second
 empty build, with the ECO's load step") lost 4.2 ns of setup in the
 clock-tree stage, whose hold repair moved the output buffer's pointer logic,
-and was stopped in the ECO. This run is one ``make signoff
-SIGNOFF_FLAGS=--record`` at eight threads on the flow, RTL, constraints and
-checks of 6ee2837, started at 08:12 on 2026-12-24 in a work tree of its
-own, on a build folder that held the second build's synthesis, floorplan
-and placement.
+and was stopped in the ECO. This run is ``make signoff
+SIGNOFF_FLAGS=--record`` at eight threads in a work tree of its own, on a
+build folder that held the second build's synthesis, floorplan and
+placement: first on the flow, RTL, constraints and checks of 6ee2837,
+started at 08:12 on 2026-12-24, which stopped in the ECO's first round
+(below), then again on 226d98b, which changes only the ECO, so make ran
+the ECO alone again.
 
 Make kept those three stages: their stamps, the hashes of each stage's
 inputs, are the same at 6ee2837 as at 19a4e58, where the second build made
@@ -66,6 +68,56 @@ Stages
   against -0.826 ns, TNS -254.8 ns (1,016 endpoints) for the trial of
   c881db7 by the same script, and -0.599 ns, TNS -235.4 ns for the first
   build on the replaced machine.
+
+- Detailed route: 35,239 violations after the first iteration, 13,026 and
+  12,447 after the next two, then 0 at about 11:00 (5.39 m of wire); the
+  antenna check then found 2 nets, and one repair round of 11 minutes left
+  none (the second build: 120 nets, two rounds). The route stage ran from
+  09:22 to 11:20, 1 hour 58 minutes.
+
+ECO, first attempt
+------------------
+
+Sign-off's extraction of the routed database read at the ECO's start::
+
+    start    fast_1p32V_m40C           4.903        0.000        0.031
+    start    slow_1p08V_125C          -0.407       -0.483        0.164
+    start    typ_1p20V_25C             3.086        0.000        0.085
+    start    electrical                    0            0
+
+so route gave back most of the global route's loss (-0.589 ns there), as
+in the first build (-0.599 ns to -0.095 ns). The ECO delayed two clock
+leaves with 6 skew buffers (captured -0.407 to +0.066 ns at the worst),
+repair_design buffered 24 nets of its own estimate with 10 cells, hold
+repair added 11 delay cells, and the load step found no driver above 88%
+of its limit at any corner (``load_margin_cells 0``), so its buffer path
+did not run. The 11 cells that the detailed placer's padding check
+reports on the routed database (diodes of the route's antenna round
+beside their neighbours) are, as in the second build, the ECO's
+misplaced cells.
+
+The setup repair then printed ``RSZ-0098 No setup violations found`` and
+the run stopped::
+
+    [ERROR GRT-0267] Net _050453_ has disconnected segments.
+    [WARNING EST-0165] Exception during parasitic update: GRT-0267.
+    Error: eco.tcl, 559 GRT-0267
+
+_050453_ is a short net (sg13g2_inv_2 _132933_ to rebuffer51580 and
+_132935_). The same round, run again by hand in a folder of its own with
+``ETR_ECO_SETUP=0`` (no setup repair call), passed that point and gave the
+estimate::
+
+    estimate fast_1p32V_m40C           4.903        0.000        0.050
+    estimate slow_1p08V_125C           0.066        0.000        0.207
+    estimate typ_1p20V_25C             3.170        0.000        0.109
+    estimate electrical                    0            0
+
+That run was stopped there. From 226d98b the ECO calls the setup repair
+only when path search finds a path under its margin at some corner, and
+``make signoff`` then ran the ECO again from its first round. Why
+repair_timing fails on the global route of that net with nothing to
+repair was not traced.
 
 The trial's figure
 ------------------

@@ -116,6 +116,7 @@ setup after hold (trial)    c881db7  global route     -1.096    -556.0       n/r
 setup after hold (re-read)  c881db7  global route     -0.826    -254.8       n/r        0           none   n/r
 release 1.2, third build    6ee2837  clock tree       +0.117    0.0          n/r        none        none   n/r
 release 1.2, third build    6ee2837  global route     -0.589    -93.6        n/r        0           none   n/r
+release 1.2, third build    6ee2837  detailed route   -0.407    -0.483       0.031      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -235,4 +236,5 @@ after the clock-tree stage's hold repair") come from one ``make signoff``
 on the placed database of the second build, which make kept by its stage
 stamps (same inputs at 6ee2837). Their clock-tree row gives the end of the
 setup repair after the hold repair (aim 0.30 ns); their global-route row
-was read by ``scripts/stage_slack.py``.
+was read by ``scripts/stage_slack.py``; their detailed-route row is
+sign-off's extraction at the ECO's start.

@@ -16,8 +16,14 @@ did not run, and the machine that held that build folder was replaced, so the da
 A second build from an empty folder, one `make signoff` on the flow of 19a4e58 (run record
 "Release 1.2: second empty build, with the ECO's load step"), read -4.169 ns at the slow corner
 at the ECO's start and was stopped in the ECO's first round: the clock-tree stage's hold repair
-at the macro pins had moved the output buffer's pointer logic up to 170 um. Release 1.2 is not
-tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
+at the macro pins had moved the output buffer's pointer logic up to 170 um. A third build (run
+record "Release 1.2: third build, setup repaired after the clock-tree stage's hold repair") ran
+`make signoff` on the second build's placement, which make kept by its stage stamps, with setup
+repaired to a 0.30 ns aim after the clock-tree stage's hold repair (6ee2837). It read -0.589 ns at
+global route and -0.407 ns, TNS -0.483 ns at the ECO's start by sign-off's extraction. Its ECO's
+first round stopped on GRT-0267 inside a setup repair that had nothing to repair; with that call
+made only when a path misses (226d98b), make ran the ECO again, and that run was stopped unfinished
+at the end of the session. No sign-off ran on it. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
 otherwise.
 
 ![Routed hibbing_etr](runs/routed.png)
@@ -80,14 +86,14 @@ recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figu
 |---|---|---|---|---|
 | Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.0004 ns at sign-off, worst u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0] | 1.2, 64db838 | closed |
 | Placed setup margin | +0.25 ns after the placement stage's repair | +0.209 ns, TNS 0; the second build +0.239 ns | 1.2, a3b2b6d; second build 19a4e58 | open (0.011 ns short) |
-| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns, and -1.096 ns with setup repaired after the clock-tree stage's hold repair | 1.2, a3b2b6d; 19a4e58 and trial of c881db7 | open |
-| Routed setup before the ECO | 0 or better at sign-off | -0.095 ns, TNS -1.639 ns, by sign-off's extraction at the ECO's start | 1.2, a3b2b6d | closed by the ECO (three rounds) |
+| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns; trial of setup repaired after the clock-tree stage's hold repair -0.826 ns; third build -0.589 ns, TNS -93.6 ns, 0 overflow (`scripts/stage_slack.py`) | 1.2, a3b2b6d; 19a4e58; trial of c881db7; third build 6ee2837 | open |
+| Routed setup before the ECO | 0 or better at sign-off | -0.095 ns, TNS -1.639 ns, by sign-off's extraction at the ECO's start; third build -0.407 ns, TNS -0.483 ns | 1.2, a3b2b6d; third build 6ee2837 | closed by the ECO (three rounds); third build not signed off |
 | Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, 64db838 | closed |
 | Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner) | 1.2, 64db838 | closed |
 | Scan shift | 25 MHz in mode `shift` | setup +15.63 ns and hold +0.050 ns at the worst corners | 1.2, 64db838 | closed |
 | Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.2, 64db838 | closed |
 | Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (worst slew 0.244 ns against 0.595 ns at slow; worst load 272.1 fF against 300 fF at slow) | 1.2, 64db838 | closed |
-| Electrical margin | worst load and slew at 90% of the limit or less at every corner | worst load 90.7% of its limit at slow (place45549/X, a buf_1), slew 41%; at typical and fast the pins of least slack are macro pins at 32% to 41% | 1.2, 64db838 | open (0.7 points over at slow) |
+| Electrical margin | worst load and slew at 90% of the limit or less at every corner | worst load 90.7% of its limit at slow (place45549/X, a buf_1), slew 41%; at typical and fast the pins of least slack are macro pins at 32% to 41%; third build: the ECO's load step found no driver above 88% at any corner in sign-off's extraction of the routed database | 1.2, 64db838; third build 6ee2837 | open (0.7 points over at slow; the third build is not signed off) |
 | Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes | 1.2, 64db838 | closed |
 | Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, 64db838 | closed |
 | Clock trunk on Metal4 and Metal5 | at least 95% | not measured at this commit (check-targets had not run) | 1.2, 64db838 | open until measured |
@@ -134,20 +140,25 @@ Open:
   the step then resized only. It now puts a buffer after such a driver; that was tried on a
   made-up netlist in OpenROAD (a nor2_2 at 271 fF took an sg13g2_buf_4 after it), not in a build.
   The aim is not met by any database.
-- The second empty build lost 4.2 ns of setup in the clock-tree stage. Its hold repair on the
-  trial global route, with the macros' extra hold uncertainty, put 513 delay cells mostly at macro
-  data and address pins, and the resizer's legalization moved the output buffer's pointer logic in
-  the rows under that macro up to 170 um; no setup repair follows in that stage. The first build,
-  on the replaced machine, did not show it (routed -0.095 ns). The clock-tree stage now repairs
-  setup again after its hold repair (c881db7): in a trial on the second build's placement that
-  repair began at -4.172 ns and ended at +0.050 ns, and the global route then read -1.096 ns by path
-  search with the calibrated parasitics (first build -0.599 ns), its worst paths in a CAVLC lane's
-  run store (run record "Release 1.2: second empty build, with the ECO's load step"). No build has
-  been routed with it.
-- Neither build of release 1.2 is signed off with its project checks and hand-off: the first ran
+- The clock-tree stage's hold repair on the trial global route puts about 515 delay cells at the
+  macro pins in 55 minutes, and its legalization moves the logic in the rows under the output
+  buffer macro: setup there read -3.9 to -4.2 ns after it in both later builds. Since c881db7 the
+  stage repairs setup again after it, and since 6ee2837 to 0.30 ns: in the third build that repair
+  went from -3.908 ns to +0.117 ns (40 endpoints under the aim) and global route read -0.589 ns
+  by `scripts/stage_slack.py`. The repair's bound of 400 iterations (6ee2837) did not stop it at
+  400, saved no time and left out only its closing pass; the bound and its comment stay in the
+  flow until the next change of the clock-tree stage. Room for the delay cells under the macros
+  was not tried.
+- The second build's record gave the trial's global route as -1.096 ns; the same database timed
+  by `scripts/stage_slack.py` reads -0.826 ns, and the earlier session's settings were not kept.
+- The third build's ECO first stopped on GRT-0267 (a net next to the hold repair's buffers, inside
+  a setup repair with nothing to repair); the cause in repair_timing was not traced. The ECO now
+  calls its setup repair only when path search finds a path under the margin (226d98b).
+- No build of release 1.2 is signed off with its project checks and hand-off: the first ran
   sign-off and check-floorplan only, its rounds did not all run under one `make` (the second ECO
   round's -0.000 was misread as met and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`), and
-  its database is gone with the machine; the second was stopped in the ECO.
+  its database is gone with the machine; the second was stopped in the ECO, and the third's ECO
+  was running again at the end of the session.
 - On the current machine a build from an empty folder ran 3 hours 40 minutes to the ECO (clock
   tree 59 minutes, 55 of them in hold repair; route 1 hour 57 minutes with two antenna rounds),
   against 64 minutes of route for the first build. With the ECO and sign-off that is about six
