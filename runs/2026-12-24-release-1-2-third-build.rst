@@ -119,6 +119,35 @@ only when path search finds a path under its margin at some corner, and
 repair_timing fails on the global route of that net with nothing to
 repair was not traced.
 
+ECO, second attempt
+-------------------
+
+The ECO of 226d98b repeated the first attempt's steps to the same
+estimate (slow +0.066 ns), wrote ``setup_short 0`` and skipped the setup
+repair. It changed 38 cells and routed 116 nets again with the clock trunk
+held (1,057 held nets): the first pass left 1 marker and ripped up 21
+nets, the second left none (13.7 and 11.1 minutes); one antenna net took
+one round (13.1 minutes). The round took 42 minutes, and its closing
+figures with sign-off's extraction of the result were::
+
+    end      fast_1p32V_m40C           4.903        0.000        0.050
+    end      slow_1p08V_125C           0.041        0.000        0.206
+    end      typ_1p20V_25C             3.155        0.000        0.109
+    end      electrical                    0            0
+
+``scripts/eco_met.py`` read that as met after one round, and make went on
+to sign-off at 15:16. Sign-off takes about 1.5 hours at eight threads,
+more than was left of the session, so it was stopped unfinished; none of
+its items is counted here. The ECO's database, GDS and extraction are in
+the build folder.
+
+Picture
+-------
+
+``runs/eco-third-build.png`` is the ECO result of this run
+(``6_final.def`` of the flow's eco variant), drawn by ``klayout -zz -r
+scripts/layout_picture.py``.
+
 The trial's figure
 ------------------
 
@@ -136,3 +165,14 @@ The worst path of the trial, 30 cells over x 2,377 to 2,904 um in the
 south rows, already spans that width at placement: of its cells, eight
 moved more than 10 um between the placed and the clock-tree database (the
 largest about 100 um, Manhattan), the rest less.
+
+Not checked
+-----------
+
+- No sign-off, project check, ``--release`` run, hand-off or extra-rule
+  run ended on a database of this build.
+- The worst load and slew of the ECO result against their limits were not
+  read (the ECO's load step found none above 88% at the ECO's start).
+- Endpoints within 50 ps at sign-off were not counted.
+- Whether repair_timing fails on net _050453_ because of the hold repair's
+  buffers next to it was not traced.

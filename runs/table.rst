@@ -117,6 +117,7 @@ setup after hold (re-read)  c881db7  global route     -0.826    -254.8       n/r
 release 1.2, third build    6ee2837  clock tree       +0.117    0.0          n/r        none        none   n/r
 release 1.2, third build    6ee2837  global route     -0.589    -93.6        n/r        0           none   n/r
 release 1.2, third build    6ee2837  detailed route   -0.407    -0.483       0.031      0           0      n/r
+release 1.2, third build    226d98b  ECO round 1      +0.041    0.000        0.050      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -237,4 +238,5 @@ on the placed database of the second build, which make kept by its stage
 stamps (same inputs at 6ee2837). Their clock-tree row gives the end of the
 setup repair after the hold repair (aim 0.30 ns); their global-route row
 was read by ``scripts/stage_slack.py``; their detailed-route row is
-sign-off's extraction at the ECO's start.
+sign-off's extraction at the ECO's start, and their ECO row the round's
+closing figures with sign-off's extraction of its result.

@@ -22,8 +22,10 @@ record "Release 1.2: third build, setup repaired after the clock-tree stage's ho
 repaired to a 0.30 ns aim after the clock-tree stage's hold repair (6ee2837). It read -0.589 ns at
 global route and -0.407 ns, TNS -0.483 ns at the ECO's start by sign-off's extraction. Its ECO's
 first round stopped on GRT-0267 inside a setup repair that had nothing to repair; with that call
-made only when a path misses (226d98b), make ran the ECO again, and that run was stopped unfinished
-at the end of the session. No sign-off ran on it. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
+made only when a path misses (226d98b), make ran the ECO again: one round closed at +0.041 ns at the
+slow corner and 0.050 ns of hold at the fast corner by sign-off's extraction of its result, with no
+electrical miss. Sign-off then started but could not end within the session and was stopped; none
+of its items is counted. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
 otherwise.
 
 ![Routed hibbing_etr](runs/routed.png)
@@ -158,7 +160,7 @@ Open:
   sign-off and check-floorplan only, its rounds did not all run under one `make` (the second ECO
   round's -0.000 was misread as met and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`), and
   its database is gone with the machine; the second was stopped in the ECO, and the third's ECO
-  was running again at the end of the session.
+  closed in one round, but its sign-off was stopped unfinished at the end of the session.
 - On the current machine a build from an empty folder ran 3 hours 40 minutes to the ECO (clock
   tree 59 minutes, 55 of them in hold repair; route 1 hour 57 minutes with two antenna rounds),
   against 64 minutes of route for the first build. With the ECO and sign-off that is about six
