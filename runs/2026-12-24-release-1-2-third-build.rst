@@ -141,6 +141,24 @@ more than was left of the session, so it was stopped unfinished; none of
 its items is counted here. The ECO's database, GDS and extraction are in
 the build folder.
 
+Project checks on the ECO result
+--------------------------------
+
+With sign-off stopped, three of the project checks that ``make signoff``
+runs after it were run alone in the work tree of 226d98b on the ECO
+result, side by side::
+
+    make check-floorplan   46 passed, 0 failed
+    make check-targets     PASS measure_targets: 7 items (195 s)
+      PASS  clock_trunk_share        96.2% of 152992 um of trunk wire on Metal4 and Metal5 over 1065 trunk nets (at least 95%)
+      PASS  padding_violations       0 neighbours closer than one site to 8840 padded cells (target zero)
+      PASS  reserved_track_shapes    0 shapes inside the 8 reserved Metal5 bands (none; target zero)
+      PASS  port_clock_skew          slow 169 registers, insertion 1.728 to 2.100 ns (mean 1.781), skew 372 ps; fast 169 registers, insertion 0.728 to 0.938 ns (mean 0.763), skew 210 ps
+      PASS  spare_cells              1125 cells in 75 groups, every input tied, none moved since the floorplan, every site within 346 um of a group (plan 75 groups, 350 um)
+    make check-scan        PASS scan_shift_sim: 8 chains, 8157 registers, every pattern at scan_out after exactly its chain length (166 s)
+
+check-xprop and check-proofs, which read the RTL only, were not run.
+
 Picture
 -------
 
@@ -169,8 +187,10 @@ largest about 100 um, Manhattan), the rest less.
 Not checked
 -----------
 
-- No sign-off, project check, ``--release`` run, hand-off or extra-rule
-  run ended on a database of this build.
+- No sign-off, ``--release`` run, hand-off or extra-rule run ended on a
+  database of this build; of the project checks, check-xprop and
+  check-proofs did not run, and the other three ran outside ``make
+  signoff``.
 - The worst load and slew of the ECO result against their limits were not
   read (the ECO's load step found none above 88% at the ECO's start).
 - Endpoints within 50 ps at sign-off were not counted.

@@ -25,7 +25,8 @@ first round stopped on GRT-0267 inside a setup repair that had nothing to repair
 made only when a path misses (226d98b), make ran the ECO again: one round closed at +0.041 ns at the
 slow corner and 0.050 ns of hold at the fast corner by sign-off's extraction of its result, with no
 electrical miss. Sign-off then started but could not end within the session and was stopped; none
-of its items is counted. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
+of its items is counted. Run alone on the ECO result, `make check-floorplan` (46 of 46), `make
+check-targets` (7 of 7, trunk share 96.2%) and `make check-scan` passed. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
 otherwise.
 
 ![Routed hibbing_etr](runs/routed.png)
@@ -98,7 +99,7 @@ recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figu
 | Electrical margin | worst load and slew at 90% of the limit or less at every corner | worst load 90.7% of its limit at slow (place45549/X, a buf_1), slew 41%; at typical and fast the pins of least slack are macro pins at 32% to 41%; third build: the ECO's load step found no driver above 88% at any corner in sign-off's extraction of the routed database | 1.2, 64db838; third build 6ee2837 | open (0.7 points over at slow; the third build is not signed off) |
 | Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes | 1.2, 64db838 | closed |
 | Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, 64db838 | closed |
-| Clock trunk on Metal4 and Metal5 | at least 95% | not measured at this commit (check-targets had not run) | 1.2, 64db838 | open until measured |
+| Clock trunk on Metal4 and Metal5 | at least 95% | not measured on the signed-off first build; 96.2% of 152,992 um on the third build's ECO result (`make check-targets`, run alone) | 1.2, 64db838; third build 226d98b | met on the third build, which is not signed off |
 | Port-register clocks | skew and insertion reported | not measured at this commit | 1.2, 64db838 | measured |
 | Starting utilization | 52% | 52.2% with the spares (51.7% without) on the outline of RTL freeze | 1.2, a3b2b6d | closed |
 | Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.2, 64db838 | closed |
