@@ -235,6 +235,37 @@ signoff: $(BUILD)/eco.done
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-targets check-scan check-xprop check-proofs
 
+# Slews and loads above 90% of the standard cells' limits at each corner,
+# on sign-off's extraction of the ECO result
+ELECTRICAL_SHARE := 0.9
+ELECTRICAL_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+                     RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: check-electrical
+check-electrical:
+	@mkdir -p $(CHECKS)/electrical
+	@status=0; \
+	for pair in slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C; do \
+	  corner=$${pair%%:*}; macro_corner=$${pair##*:}; \
+	  libs="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$$corner.lib"; \
+	  for macro in $(ELECTRICAL_MACROS); do \
+	    libs="$$libs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$${macro}_$$macro_corner.lib"; \
+	  done; \
+	  ETR_ODB=$(CHECK_ODB) ETR_LIBS="$$libs" ETR_SDC=constraints/func.sdc \
+	  ETR_SPEF=$(ECO_END_PARASITICS)/parasitics/$$corner.spef ETR_SHARE=$(ELECTRICAL_SHARE) \
+	  ETR_SLEW_LIMIT=2.5074 ETR_OUT=$(CHECKS)/electrical/$$corner.rpt \
+	  openroad -no_init -exit -threads 4 scripts/electrical_margin.tcl > $(CHECKS)/electrical/$$corner.log 2>&1; \
+	  line=$$(grep '^electrical_margin ' $(CHECKS)/electrical/$$corner.log); \
+	  if [ -z "$$line" ]; then \
+	    echo "FAIL electrical_margin $$corner: no result, see $(CHECKS)/electrical/$$corner.log"; status=1; \
+	  elif echo "$$line" | grep -q ' slew_over 0 load_over 0$$'; then \
+	    echo "PASS $$line $$corner"; \
+	  else \
+	    echo "FAIL $$line $$corner, see $(CHECKS)/electrical/$$corner.rpt"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # The kit's extra DRC rules on the ECO GDS as it stands, which the main
 # configuration leaves out as a release does
 EXTRA_RULES_CONFIG := signoff/hibbing_etr_extra.toml
