@@ -21,10 +21,11 @@ grid scripts and change only with them. Every other figure in this
 document is measured on a routed database by ``make handoff``, and the
 figures of the hand-off are taken from its run on the final ECO database
 of the full sign-off run (``make signoff``). The figures below come from
-the sign-off run on the flow of e842a3d (run record "Clock gate buffers
-facing their gates, held ECO route"), which signed the block off. The
-figures of earlier databases, among them release 1.0, are kept in their
-run records and are not repeated here.
+the sign-off run of release 1.2 on c9bd2ef and the hand-off of its
+database (run record "Release 1.2: sign-off of the third build"), which
+signed the block off. The figures of earlier databases, among them
+releases 1.0 and 1.1, are kept in their run records and are not repeated
+here.
 
 
 1 Pins
@@ -200,13 +201,13 @@ the final database with the workload activity and ideal supplies on all
      - Drop on VDD
      - Drop on VSS
    * - typ_1p20V_25C
-     - 57.9 mA (69.48 mW)
-     - 1.74 mV (0.145%)
-     - 1.82 mV (0.151%)
+     - 58.1 mA (69.76 mW)
+     - 1.91 mV (0.159%)
+     - 1.99 mV (0.166%)
    * - slow_1p08V_125C
-     - 52.4 mA (56.62 mW)
-     - 1.57 mV (0.145%)
-     - 1.61 mV (0.149%)
+     - 52.6 mA (56.86 mW)
+     - 1.72 mV (0.159%)
+     - 1.78 mV (0.165%)
 
 
 4 Clocks
@@ -254,24 +255,24 @@ mean is nominal.
      - Late
    * - ``core_clk``
      - slow
-     - 2.1107 ns
-     - 2.0032 ns
-     - 2.2140 ns
+     - 2.2250 ns
+     - 2.1154 ns
+     - 2.3381 ns
    * - ``core_clk``
      - fast
-     - 0.9421 ns
-     - 0.8970 ns
-     - 0.9914 ns
+     - 0.9971 ns
+     - 0.9451 ns
+     - 1.0445 ns
    * - ``link_clk``
      - slow
-     - 1.6664 ns
-     - 1.5690 ns
-     - 1.7341 ns
+     - 1.7996 ns
+     - 1.7000 ns
+     - 1.8790 ns
    * - ``link_clk``
      - fast
-     - 0.7737 ns
-     - 0.7361 ns
-     - 0.8136 ns
+     - 0.8362 ns
+     - 0.8052 ns
+     - 0.8900 ns
 
 The chip must clock the link registers of the demultiplexer and the
 remultiplexer as late as the block's reference register, so that the
@@ -291,20 +292,20 @@ from the clock tree arcs of the final database's models.
      - Latest register
    * - ``core_clk``
      - slow
-     - 1.766 ns
-     - 2.312 ns
+     - 1.713 ns
+     - 2.560 ns
    * - ``core_clk``
      - fast
-     - 0.791 ns
-     - 1.037 ns
+     - 0.762 ns
+     - 1.171 ns
    * - ``link_clk``
      - slow
-     - 1.403 ns
-     - 1.748 ns
+     - 1.506 ns
+     - 1.900 ns
    * - ``link_clk``
      - fast
-     - 0.639 ns
-     - 0.847 ns
+     - 0.701 ns
+     - 0.916 ns
 
 The link port registers lie at the two ends of the link tree. Their clock
 arrival and skew, timed like the figures above with sign-off's SPEF of
@@ -320,17 +321,17 @@ arrivals.
      - Late arrival
      - Skew
    * - slow
-     - 1.4915 to 1.8194 ns
-     - 1.6485 to 2.0109 ns
-     - 362 ps
+     - 1.5887 to 1.9454 ns
+     - 1.7559 to 2.1502 ns
+     - 394 ps
    * - typ
-     - 0.9705 to 1.2105 ns
-     - 1.0727 to 1.3379 ns
-     - 265 ps
+     - 1.0313 to 1.2928 ns
+     - 1.1399 to 1.4289 ns
+     - 289 ps
    * - fast
-     - 0.6826 to 0.8638 ns
-     - 0.7545 to 0.9548 ns
-     - 200 ps
+     - 0.7245 to 0.9233 ns
+     - 0.8007 to 1.0205 ns
+     - 220 ps
 
 The block's own timing includes the offset between each port register and
 the reference register, so the chip balances its link partners against the
@@ -638,25 +639,25 @@ summary.
      - Hold fast
    * - ``in_data``, ``in_valid``
      - -8
-     - -9
+     - -8
      - -5
      - -5
      - -3
      - -3
    * - ``in_ready``
-     - -103
-     - -16
-     - -69
-     - -14
-     - -48
-     - -12
+     - -116
+     - -29
+     - -78
+     - -23
+     - -55
+     - -19
    * - ``out_data``, ``out_valid``
-     - -99
-     - -26
-     - -66
-     - -21
+     - -93
+     - -36
+     - -65
+     - -28
      - -47
-     - -17
+     - -22
    * - ``out_ready``
      - -9
      - -9
@@ -665,26 +666,26 @@ summary.
      - -3
      - -3
    * - ``scan_in``
-     - -22
-     - -7
-     - -13
-     - -4
-     - -8
-     - -3
-   * - ``scan_out``
-     - -47
-     - -46
-     - -35
      - -31
-     - -28
-     - -23
+     - -6
+     - -18
+     - -4
+     - -11
+     - -2
+   * - ``scan_out``
+     - -70
+     - -49
+     - -48
+     - -26
+     - -35
+     - -11
 
 The model reads worse than the block at every group. At the inputs, the
 setup and hold pads hold the derate of the block's own input driver, which
 the chip top derates again. At the outputs, the block's budgets count from
 the reference register's late arrival, while the top moves them by its
-early arrival, about 160 ps apart at the slow corner, of which the model's
-nominal clock-to-output arc gives back about 70 ps (run record "Hand-off
+early arrival, 223 ps apart at the slow corner, of which the model's
+nominal clock-to-output arc gives part back (run record "Hand-off
 read-back: the clock pins of the timing model"). The model is therefore
 safe at every port, and the netlist with SPEF gives the exact figure where
 a link port is short of slack.

@@ -1675,10 +1675,9 @@ is solved at that power. Sign-off's power check runs at one corner a run,
 the typical one by default. The configuration takes that corner from its
 variable ``power_corner``, so the slow corner is run with
 ``-D power_corner=slow_1p08V_125C``. The figures below come from the ECO
-database of release 1.1 (flow of e842a3d), which is signed off, and are
-recorded in the run record "Clock gate buffers facing their gates, held ECO
-route". Glitch power is left out, since
-the activity comes from a simulation without cell delays.
+database of release 1.2, signed off on c9bd2ef, and are recorded in the
+run record "Release 1.2: sign-off of the third build". Glitch power is left
+out, since the activity comes from a simulation without cell delays.
 
 .. list-table::
    :header-rows: 1
@@ -1692,17 +1691,17 @@ the activity comes from a simulation without cell delays.
      - Macros
      - Leakage
    * - typ_1p20V_25C
-     - 69.48 mW
-     - 33.46 mW
+     - 69.76 mW
+     - 33.86 mW
      - 26.26 mW
-     - 9.48 mW
+     - 9.36 mW
      - 0.29 mW
      - 0.02 mW
    * - slow_1p08V_125C
-     - 56.62 mW
-     - 26.60 mW
-     - 21.88 mW
-     - 7.89 mW
+     - 56.86 mW
+     - 26.93 mW
+     - 21.89 mW
+     - 7.80 mW
      - 0.25 mW
      - 0.10 mW
 
@@ -1718,16 +1717,16 @@ same runs is listed below.
      - VDD
      - VSS
    * - typ_1p20V_25C
-     - 0.145% (1.74 mV)
-     - 0.151% (1.82 mV)
+     - 0.159% (1.91 mV)
+     - 0.166% (1.99 mV)
    * - slow_1p08V_125C
-     - 0.145% (1.57 mV)
-     - 0.149% (1.61 mV)
+     - 0.159% (1.72 mV)
+     - 0.165% (1.78 mV)
 
-The largest drop on VDD is at the clock leaf buffer at x 667 µm, y 687 µm
-at the typical corner, and at the tree buffer at x 1,674 µm, y 279 µm at
-the slow corner. On VSS it is at the leaf buffer at x 370 µm, y 518 µm at
-both corners.
+The largest drop on VDD is at clock tree buffers near x 1,670 µm, y 514
+µm, delaybuf_129_core_clk at the typical corner and clkbuf_4_1_0_core_clk
+at the slow corner. On VSS it is at the logic buffer place46971 at x 1,032
+µm, y 639 µm at both corners.
 
 11.3 Manufacturability rules
 ----------------------------

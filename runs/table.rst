@@ -118,6 +118,8 @@ release 1.2, third build    6ee2837  clock tree       +0.117    0.0          n/r
 release 1.2, third build    6ee2837  global route     -0.589    -93.6        n/r        0           none   n/r
 release 1.2, third build    6ee2837  detailed route   -0.407    -0.483       0.031      0           0      n/r
 release 1.2, third build    226d98b  ECO round 1      +0.041    0.000        0.050      0           0      n/r
+release 1.2, sign-off       c9bd2ef  sign-off         +0.041    0.000        0.050      0           0      1.333 mm2
+release 1.2, extra rules    c9bd2ef  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -240,3 +242,9 @@ setup repair after the hold repair (aim 0.30 ns); their global-route row
 was read by ``scripts/stage_slack.py``; their detailed-route row is
 sign-off's extraction at the ECO's start, and their ECO row the round's
 closing figures with sign-off's extraction of its result.
+
+The release 1.2 sign-off rows (run record "Release 1.2: sign-off of the
+third build") are ``make signoff SIGNOFF_FLAGS=--record`` on c9bd2ef, which
+kept every stage of the third build by its stamps and ran the full
+sign-off and the project checks, and the drc run of the kit's extra rules
+on the same GDS. Their hold figure is at the fast corner.

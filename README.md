@@ -6,62 +6,43 @@ every slice-data syntax element without reconstruction and writes the same eleme
 so installed receivers that decode only CAVLC show the headend's pictures bit-exact. It is one flat
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
-Release 1.1 is tagged v1.1 and release 1.0 v1.0. Release 1.2 adds 75 groups of spare cells for
-metal-only changes. Its first build from an empty build folder, on the flow, RTL, constraints and
-checks of 64db838 (run record "Release 1.2: spare cells from an empty build"), gave SIGNOFF PASS
-for hibbing_etr (29 passed) under `make signoff SIGNOFF_FLAGS=--record`, and `signoff run
-signoff/hibbing_etr.toml --release -j 6`, run beside it, passed (30 passed), with setup at the slow
-corner met by 0.4 ps. Of the project checks only `make check-floorplan` ran on it, `make handoff`
-did not run, and the machine that held that build folder was replaced, so the database is gone.
-A second build from an empty folder, one `make signoff` on the flow of 19a4e58 (run record
-"Release 1.2: second empty build, with the ECO's load step"), read -4.169 ns at the slow corner
-at the ECO's start and was stopped in the ECO's first round: the clock-tree stage's hold repair
-at the macro pins had moved the output buffer's pointer logic up to 170 um. A third build (run
-record "Release 1.2: third build, setup repaired after the clock-tree stage's hold repair") ran
-`make signoff` on the second build's placement, which make kept by its stage stamps, with setup
-repaired to a 0.30 ns aim after the clock-tree stage's hold repair (6ee2837). It read -0.589 ns at
-global route and -0.407 ns, TNS -0.483 ns at the ECO's start by sign-off's extraction. Its ECO's
-first round stopped on GRT-0267 inside a setup repair that had nothing to repair; with that call
-made only when a path misses (226d98b), make ran the ECO again: one round closed at +0.041 ns at the
-slow corner and 0.050 ns of hold at the fast corner by sign-off's extraction of its result, with no
-electrical miss. Sign-off then started but could not end within the session and was stopped; none
-of its items is counted. Run alone on the ECO result, `make check-floorplan` (46 of 46), `make
-check-targets` (7 of 7, trunk share 96.2%) and `make check-scan` passed. Release 1.2 is not tagged. Figures marked "1.2" come from the first build's sign-off runs unless a row says
-otherwise.
+Release 1.2 adds 75 groups of spare cells for metal-only changes and is signed off. On c9bd2ef,
+`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed) and every
+project check passed, `signoff run signoff/hibbing_etr.toml --release` on the same database passed
+(30 passed), the kit's extra DRC rules found no marker on its GDS, and `make handoff` read back
+every view (run record "Release 1.2: sign-off of the third build"). Setup at the slow corner is met
+by 41 ps and hold by 50 ps. The database is that of the third build (run record "Release 1.2: third
+build, setup repaired after the clock-tree stage's hold repair"). Its synthesis, floorplan and
+placement were made from an empty build folder at 19a4e58, its clock tree and routes at 6ee2837 and
+its ECO at 226d98b, and make kept each stage by its stamp, since the inputs of every stage are the
+same at c9bd2ef. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1.0. The first build
+of release 1.2 (64db838), which ran from an empty folder in one piece, also gave SIGNOFF PASS, and
+its database is gone with its machine. The second build was stopped in the ECO.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the ECO database of the first build, drawn by `scripts/layout_picture.py`: the
-north macro row (input buffer, two context stores, record buffer, output buffer) and the south row
-(three neighbor macros) face the logic band between them.
+The picture is the signed-off ECO database of release 1.2, drawn by `scripts/layout_picture.py`:
+the north macro row (input buffer, two context stores, record buffer, output buffer) and the south
+row (three neighbor macros) face the logic band between them.
 
 ## Sign-off state
 
-The state below is that of the first build of release 1.2. It began empty and ran at eight threads. Synthesis ran on the checkout as it landed
-(d741d56), and the floorplan, placement, clock tree and routing stages on the flow files of
-a3b2b6d; the later commits changed none of their inputs, and each stage's stamp holds the hash of
-its inputs. The ECO's first two rounds ran under `make signoff` on the flow of 6ebcc0f. The second
-ended at -0.15 ps, which `scripts/eco_met.py` read from the printed -0.000 as met, and sign-off's
-slack check then failed at -0.000154 ns; that run was stopped. With the script mended and up to
-three rounds (64db838), `make eco ECO_FIRST_ROUND=3` ran the third round on the second's result by
-the Makefile's own recipe, and `make signoff SIGNOFF_FLAGS=--record` then ran sign-off and the
-project checks with nothing left to build. Rounds one and two did not run again under the mended
-script, whose verdict differs only in going on after round two.
-
-Every sign-off check passed in both modes at the slow, typical and fast corners, and the verdict
-is SIGNOFF PASS. Among them are slack (setup +0.0004 ns at the slow corner in mode func, worst
-u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0]; hold +0.050 ns at the fast corner),
-electrical, clocks, antenna, rtl, equiv and gatesim on the final netlist with the spares in, drc
-and lvs on the GDS, routing, power (69.80 mW at the typical corner on the workload; 56.89 mW at the slow corner in a run of its own) and IR drop.
-`signoff run ... --release -j 6` ran beside it on the same database and passed. `runs/signoff.csv`
-holds the recorded figures (power 69.80 mW at the typical corner, cell area 1.331 mm2). 49 endpoints at the slow corner are within 50 ps, by an OpenSTA
-session of its own on sign-off's extraction of that corner.
+The state below is that of the sign-off run on c9bd2ef, on the third build's database. Every
+sign-off check passed in both modes at the slow, typical and fast corners. Among them are slack
+(setup +0.041 ns at the slow corner in mode func, worst u_bin_decoder.u_engine.range_q[8] from
+u_ctx_file.table1[3]; hold +0.050 ns at the fast corner), electrical, clocks, antenna, rtl, equiv
+and gatesim on the final netlist with the spares in, drc and lvs on the GDS, routing, power (69.76
+mW at the typical corner on the workload, 56.86 mW at the slow corner in a run of its own) and IR
+drop. `runs/signoff.csv` holds the recorded figures (cell area 1.333 mm2), and the --release run
+found all 17 within 2%. At the slow corner 1 endpoint is within 50 ps and 44 within 200 ps, by
+sign-off's own endpoint table. `make signoff` then ran `make check-floorplan` (46 of 46), `make
+check-targets` (7 of 7), `make check-scan`, `make check-xprop` and `make check-proofs`, and every
+one passed.
 
 The kit's extra DRC rules, which `signoff/hibbing_etr.toml` leaves out as a release of this size
-does, ran in a drc run of `signoff/hibbing_etr_extra.toml` of their own (`make check-extra-rules`) on the
-GDS of the second ECO round (862 rules, 0 markers, 72 minutes), which the third round changed by one
-cell and two nets; the run on the final GDS was stopped before it ended. On release 1.1's GDS they
-also found no marker (run record "Extra DRC rules on the release 1.1 GDS").
+does, ran in a drc run of `signoff/hibbing_etr_extra.toml` of their own (`make check-extra-rules`)
+on the final GDS: 862 rules, 0 markers, in 8,183 s at three jobs. Density was not checked by
+either drc run.
 
 ## Spare cells
 
@@ -83,36 +64,37 @@ notes say how a metal-only change uses them.
 The table lists each target against the measured figure and the run that made it. Runs are
 recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figures
 `runs/signoff.csv`). Unless a row says otherwise, its figure comes from the sign-off run of release
-1.2 on the flow of 64db838, named "1.2" below.
+1.2 on c9bd2ef (run record "Release 1.2: sign-off of the third build"), named "1.2" below, and its
+project checks.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.0004 ns at sign-off, worst u_bin_decoder.u_bits.bits[29] from u_ctx_file.table1[0] | 1.2, 64db838 | closed |
-| Placed setup margin | +0.25 ns after the placement stage's repair | +0.209 ns, TNS 0; the second build +0.239 ns | 1.2, a3b2b6d; second build 19a4e58 | open (0.011 ns short) |
-| Global-route setup | 0 or better | -0.599 ns, TNS -235.4 ns, 0 overflow (release 1.1: -0.760 ns); second build -4.55 ns; trial of setup repaired after the clock-tree stage's hold repair -0.826 ns; third build -0.589 ns, TNS -93.6 ns, 0 overflow (`scripts/stage_slack.py`) | 1.2, a3b2b6d; 19a4e58; trial of c881db7; third build 6ee2837 | open |
-| Routed setup before the ECO | 0 or better at sign-off | -0.095 ns, TNS -1.639 ns, by sign-off's extraction at the ECO's start; third build -0.407 ns, TNS -0.483 ns | 1.2, a3b2b6d; third build 6ee2837 | closed by the ECO (three rounds); third build not signed off |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, 64db838 | closed |
-| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner) | 1.2, 64db838 | closed |
-| Scan shift | 25 MHz in mode `shift` | setup +15.63 ns and hold +0.050 ns at the worst corners | 1.2, 64db838 | closed |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.2, 64db838 | closed |
-| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (worst slew 0.244 ns against 0.595 ns at slow; worst load 272.1 fF against 300 fF at slow) | 1.2, 64db838 | closed |
-| Electrical margin | worst load and slew at 90% of the limit or less at every corner | worst load 90.7% of its limit at slow (place45549/X, a buf_1), slew 41%; at typical and fast the pins of least slack are macro pins at 32% to 41%; third build: the ECO's load step found no driver above 88% at any corner in sign-off's extraction of the routed database | 1.2, 64db838; third build 6ee2837 | open (0.7 points over at slow; the third build is not signed off) |
-| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes | 1.2, 64db838 | closed |
-| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, 64db838 | closed |
-| Clock trunk on Metal4 and Metal5 | at least 95% | not measured on the signed-off first build; 96.2% of 152,992 um on the third build's ECO result (`make check-targets`, run alone) | 1.2, 64db838; third build 226d98b | met on the third build, which is not signed off |
-| Port-register clocks | skew and insertion reported | not measured at this commit | 1.2, 64db838 | measured |
-| Starting utilization | 52% | 52.2% with the spares (51.7% without) on the outline of RTL freeze | 1.2, a3b2b6d | closed |
-| Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.2, 64db838 | closed |
-| Padding violations, shapes on reserved Metal5 tracks | zero | padding check of the detailed placer clean at every legalization; check-targets not run at this commit | 1.2, 64db838 | closed |
-| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | slow: 1.63 mV (VDD) and 1.65 mV (VSS), 0.15% at most; typical: the ir check passes, with ideal supplies on the TopMetal1 pins | 1.2, 64db838 | closed for the block's grid |
-| Power on the workload | reported | 69.80 mW at typical, 56.89 mW at slow | 1.2, 64db838 | measured |
-| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the GDS of ECO round 2; the final GDS's run was stopped before it ended | 1.2, 64db838 | open for the final GDS |
-| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | 1.2, 64db838 | closed on the workload; B fields listed |
-| Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | 1.2, 64db838 | closed |
-| Testbench coverage | 90% lines and branches | the coverage check passes (3 of 3 items) | 1.2, 64db838 | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | 1.2, 64db838 | closed |
-| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | not run for release 1.2 | 1.2, 64db838 | open |
-| Cell count | about 31,000 (estimate until trial synthesis) | 126,840 synthesized cells in all (sign-off's synth_cells) | 1.2, 64db838 | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.041 ns at sign-off, worst u_bin_decoder.u_engine.range_q[8] from u_ctx_file.table1[3]; 1 endpoint within 50 ps | 1.2, c9bd2ef | closed |
+| Placed setup margin | +0.25 ns after the placement stage's repair | +0.239 ns, TNS 0 (first build +0.209 ns) | 1.2 placement, 19a4e58 | open (0.011 ns short) |
+| Global-route setup | 0 or better | -0.589 ns, TNS -93.6 ns, 0 overflow (`scripts/stage_slack.py`; first build -0.599 ns, release 1.1 -0.760 ns) | 1.2 global route, 6ee2837 | open |
+| Routed setup before the ECO | 0 or better at sign-off | -0.407 ns, TNS -0.483 ns, by sign-off's extraction at the ECO's start | 1.2 route, 6ee2837 | closed by the ECO (one round, +0.041 ns) |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, c9bd2ef | closed |
+| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner, 0.206 ns at slow) | 1.2, c9bd2ef | closed |
+| Scan shift | 25 MHz in mode `shift` | setup +18.16 ns, recovery +15.82 ns and hold +0.050 ns at the worst corners | 1.2, c9bd2ef | closed |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.2, c9bd2ef | closed |
+| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (least slack: slew 2.274 ns against 2.507 ns at slow; load 34.5 fF against 64 fF at a macro pin) | 1.2, c9bd2ef | closed |
+| Electrical margin | worst load and slew at 90% of the limit or less at every corner | slew 90.7% of its limit at slow (_232707_/C, an sg13g2_nor4_1 input behind a nor4_1 with 87 fF), no pin over 90% at typical and fast; load 84.8% at slow (u_nbr2.rdata[21], an sdfrbpq_1 Q with 254.4 fF), 76.3% at typical, 67.8% at fast (`make check-electrical`) | 1.2, c9bd2ef | open (slew 0.7 points over at slow) |
+| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes (56.1 ps) | 1.2, c9bd2ef | closed |
+| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, c9bd2ef | closed |
+| Clock trunk on Metal4 and Metal5 | at least 95% | 96.2% of 152,992 um (`make check-targets`) | 1.2, c9bd2ef | closed |
+| Port-register clocks | skew and insertion reported | slow 1.728 to 2.100 ns, skew 372 ps; fast 0.728 to 0.938 ns, skew 210 ps (169 registers, `make check-targets`) | 1.2, c9bd2ef | measured |
+| Starting utilization | 52% | 52.2% with the spares (51.7% without) on the outline of RTL freeze | 1.2, c9bd2ef | closed |
+| Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.2, c9bd2ef | closed |
+| Padding violations, shapes on reserved Metal5 tracks | zero | 0 and 0 (`make check-targets`) | 1.2, c9bd2ef | closed |
+| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical: 1.91 mV (VDD) and 1.99 mV (VSS), 0.166% at most; slow: 1.72 mV and 1.78 mV; ideal supplies on the TopMetal1 pins | 1.2, c9bd2ef | closed for the block's grid |
+| Power on the workload | reported | 69.76 mW at typical, 56.86 mW at slow | 1.2, c9bd2ef | measured |
+| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the final GDS | 1.2, c9bd2ef | closed |
+| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | 1.2, c9bd2ef | closed on the workload; B fields listed |
+| Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | 1.2, c9bd2ef | closed |
+| Testbench coverage | 90% lines and branches | the coverage check passes (3 of 3 items) | 1.2, c9bd2ef | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | 1.2, c9bd2ef | closed |
+| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | every view read back by `make handoff`; in func the model reads 2 to 116 ps worse than the block at every port group and corner, never better; the netlist, SPEF and constraints give sign-off's worst setup and hold within 5 ps | 1.2, c9bd2ef | closed |
+| Cell count | about 31,000 (estimate until trial synthesis) | 126,843 synthesized cells in all, 60,474 logic cells (sign-off's size check) | 1.2, c9bd2ef | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
 
 ## What is closed and what is open
 
@@ -120,55 +102,46 @@ Closed: the specification, the reference model, the full RTL of all five units w
 macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
 for both modes, and the flow from synthesis to GDS with its ECO stage. The outline is that of RTL
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
-section 10.1). Every sign-off check passed on the database of the first build of release 1.2, in
-the main run and in the --release run. Of the project checks, `make check-floorplan` passed on it;
-check-targets, check-scan, check-xprop and check-proofs were stopped before they ended and are not
-counted. That database is gone with its machine.
-`signoff/pending` holds three project rows, the placed setup margin, the global-route setup and
-the electrical margin, each with its figure; no sign-off item is pending.
+section 10.1). Release 1.2 is signed off on c9bd2ef: every sign-off check passed in the main run
+and in the --release run, every project check passed, the extra DRC rules found no marker on the
+final GDS, and the hand-off views were read back. Every target of the requirements is met.
+`signoff/pending` holds three rows of the project's own aims, the placed setup margin, the
+global-route setup and the electrical margin, each with its figure; no sign-off item is pending.
 
 Open:
 
-- The setup margin is 0.4 ps, and it comes from useful skew in the ECO's three rounds, not from
-  the stages before it: the placement stage ends 0.04 ns short of its 0.25 ns margin, and global
-  route reads -0.599 ns. Turning the clock gates' buffers after the tree only kept the tree that
-  the tree builder makes without them and raised the global-route slack from -0.760 ns (release
-  1.1) to -0.599 ns, and the routed database read -0.095 ns against -0.236 ns.
-- The ECO's estimate of the nets it routes again is a few picoseconds optimistic: round 2
-  estimated 0.000 ns and read -0.15 ps by sign-off's extraction, so a third round was needed.
-- The worst load at the slow corner is 272.1 fF against 300 fF, 90.7%, above the aim of 90% (first
-  build). The ECO now ends with a load step (`flow/load_margin.tcl`, aim 88% of the Liberty limit
-  on sign-off's extraction). In the second build it found one driver over the aim, an
-  sg13g2_nor2_2 at 271.0 fF (90.3%), and left it, since no cell of that footprint is stronger and
-  the step then resized only. It now puts a buffer after such a driver; that was tried on a
-  made-up netlist in OpenROAD (a nor2_2 at 271 fF took an sg13g2_buf_4 after it), not in a build.
-  The aim is not met by any database.
+- The setup margin at sign-off is 41 ps, and it comes from the route and the ECO, not from the
+  stages before them: the placement stage ends at +0.239 ns, 0.011 ns short of its 0.25 ns
+  margin, and global route reads -0.589 ns by `scripts/stage_slack.py`. Sign-off's extraction of
+  the routed database read -0.407 ns, and the ECO's useful skew and hold repair closed it in one
+  round.
+- The electrical margin: a slew of 2.274 ns against 2.507 ns (90.7%) at the slow corner, at the C
+  input of an sg13g2_nor4_1 behind another sg13g2_nor4_1 that drives 87 fF (`make
+  check-electrical` fails on it). The ECO's load step (`flow/load_margin.tcl`, aim 88% of the
+  Liberty limit) judges loads only, and this driver's load is 29% of its limit. Loads are within
+  the aim at every corner (84.8% at most, at slow). A slew step in the ECO, or a load step that
+  counts the driver's strength, was not written. `make check-electrical` is not part of `make
+  signoff`, since the aim is the project's own and not a target of the requirements.
 - The clock-tree stage's hold repair on the trial global route puts about 515 delay cells at the
   macro pins in 55 minutes, and its legalization moves the logic in the rows under the output
-  buffer macro: setup there read -3.9 to -4.2 ns after it in both later builds. Since c881db7 the
-  stage repairs setup again after it, and since 6ee2837 to 0.30 ns: in the third build that repair
-  went from -3.908 ns to +0.117 ns (40 endpoints under the aim) and global route read -0.589 ns
-  by `scripts/stage_slack.py`. The repair's bound of 400 iterations (6ee2837) did not stop it at
-  400, saved no time and left out only its closing pass; the bound and its comment stay in the
-  flow until the next change of the clock-tree stage. Room for the delay cells under the macros
-  was not tried.
+  buffer macro by up to 3.9 ns of setup, which the stage's setup repair after it (aim 0.30 ns,
+  6ee2837) takes back to +0.117 ns. The repair's bound of 400 iterations did not stop it at 400,
+  saved no time and left out only its closing pass; the bound and its comment stay in the flow
+  until the next change of the clock-tree stage. Room for the delay cells under the macros was not
+  tried.
+- The third build's ECO first stopped on GRT-0267 (a net next to the hold repair's buffers, inside
+  a setup repair with nothing to repair); the cause in repair_timing was not traced. The ECO calls
+  its setup repair only when path search finds a path under the margin (226d98b). Its path search
+  also runs when `ETR_ECO_SETUP=0`, which costs one search a round.
+- The release database was not made in one `make` from an empty folder: make kept the second
+  build's first three stages and the third build's later ones by their stamps. The first build of
+  release 1.2 ran in one piece from an empty folder but needed a resumed third ECO round, and its
+  database is gone. On this machine a build from an empty folder takes about 3 hours 40 minutes to
+  the ECO (clock tree 62 minutes, route about 2 hours), the ECO about 45 minutes, and sign-off 2
+  hours 36 minutes with the --release run and the extra rules beside it, of which the rtl check
+  took 2 hours 32 minutes.
 - The second build's record gave the trial's global route as -1.096 ns; the same database timed
   by `scripts/stage_slack.py` reads -0.826 ns, and the earlier session's settings were not kept.
-- The third build's ECO first stopped on GRT-0267 (a net next to the hold repair's buffers, inside
-  a setup repair with nothing to repair); the cause in repair_timing was not traced. The ECO now
-  calls its setup repair only when path search finds a path under the margin (226d98b).
-- No build of release 1.2 is signed off with its project checks and hand-off: the first ran
-  sign-off and check-floorplan only, its rounds did not all run under one `make` (the second ECO
-  round's -0.000 was misread as met and round 3 was resumed by `make eco ECO_FIRST_ROUND=3`), and
-  its database is gone with the machine; the second was stopped in the ECO, and the third's ECO
-  closed in one round, but its sign-off was stopped unfinished at the end of the session.
-- On the current machine a build from an empty folder ran 3 hours 40 minutes to the ECO (clock
-  tree 59 minutes, 55 of them in hold repair; route 1 hour 57 minutes with two antenna rounds),
-  against 64 minutes of route for the first build. With the ECO and sign-off that is about six
-  and a half hours at eight threads.
-- The run table's sign-off row, the specification's power and IR tables and the integration
-  notes' figures still give release 1.1. The extra DRC rules ran on the GDS of the first build's ECO
-  round 2, not on a final GDS.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
@@ -213,8 +186,8 @@ through placement (`make place`), the early sign-off on the placed database (`ma
 floorplan check (`make check-floorplan`). Between placement and the early sign-off it fails on an
 unconstrained endpoint or on an unclocked register other than the 75 spare flip-flops, whose clock
 pins are tied (`scripts/check_placed_setup.py`, seen to fail on made-up reports in
-`tests/test_placed_setup.py` and on a copy of a placement report with one register added). CI failed at this point on 3c9ff44, whose check counted the spare flip-flops' tied clock pins as unclocked registers. It last passed on a clean checkout of a34988d (v1.1)
-with an empty HOME in 1,045 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
+`tests/test_placed_setup.py` and on a copy of a placement report with one register added). CI failed at this point on 3c9ff44, whose check counted the spare flip-flops' tied clock pins as unclocked registers. It last passed on a clean checkout of c9bd2ef
+with an empty HOME in 2,515 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
 then the project's checks (`SIGNOFF_FLAGS=--record` records the figures). The build folder is `build/`; every stage reruns only when the content
 of its inputs changes. The flow runs at eight threads (`NUM_CORES` in `flow/config.mk`). The
 floorplan, placement and clock-tree databases of the same flow came out with the same hashes at
@@ -249,7 +222,10 @@ The project's own checks cover what the sign-off command does not measure: `make
 shift through all eight chains of the database's netlist), `make check-xprop` (a four-state Icarus
 run in which no output is unknown after reset), `make check-targets` (utilization, trunk share on
 Metal4 and Metal5 with the wire below Metal4 by net, padding, shapes on reserved tracks,
-port-register clocks, spare cells against their plan), `make check-floorplan` (floorplan and scan targets) and `make check-proofs`
+port-register clocks, spare cells against their plan), `make check-floorplan` (floorplan and scan targets),
+`make check-electrical` (slews above 90% of the standard cells' limit and loads above 90% of each
+driver's own limit at every corner, on sign-off's extraction of the ECO result; run alone, not by
+`make signoff`) and `make check-proofs`
 (the bin loop's record queue against its earlier form, on free pushes and on the bin control's
 with no push into a full queue, the one-hot step register against the step field, and the status
 counters against plain counts, by k-induction). Each prints PASS or FAIL and exits non-zero on a failure or a missing
