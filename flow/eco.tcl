@@ -545,6 +545,8 @@ foreach corner $::env(CORNERS) {
 set load_resized [etr_load_margin $load_libs $::env(CORNERS) \
   $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note sg13g2_buf_1]
 etr_note "load_margin_cells [llength $load_resized]"
+set slew_resized [etr_slew_margin $load_libs $::env(ETR_ECO_LOAD_AIM) $::env(DONT_USE_CELLS) etr_note]
+etr_note "slew_margin_cells [llength $slew_resized]"
 
 # Setup, by resizing within each cell's footprint, unless ETR_ECO_SETUP is 0
 # or path search finds no path under the margin at any corner. With nothing

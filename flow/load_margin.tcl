@@ -165,3 +165,81 @@ proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
   }
   return $replaced
 }
+
+# Slews near the limit
+# A weak driver on a long net can be far below its load limit and still
+# near the slew limit: on the signed-off release 1.2 database an
+# sg13g2_nor4_1 with 87 fF (29% of its load limit) gave its load 2.274 ns
+# against 2.507 ns at the slow corner (run record "Release 1.2: sign-off of
+# the third build"). Each signal net whose slowest pin is above aim times
+# the library's default_max_transition, which every standard-cell input
+# has, takes the next drive strength of its driver's footprint. Returns the
+# names of the resized drivers.
+proc etr_slew_margin {lib_files aim dont_use note} {
+  set limit ""
+  foreach file $lib_files {
+    set stream [open $file r]
+    set text [read $stream]
+    close $stream
+    if {![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> value]} {
+      error "etr_slew_margin: no default_max_transition in $file"
+    }
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+  lassign [etr_liberty_limits $lib_files] limits footprints
+  set resized {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set drivers {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set value [get_property $pin slew_max]
+      if {[string is double -strict $value] && $value > $slew} {
+        set slew $value
+      }
+    }
+    if {[llength $drivers] != 1 || $slew <= $aim * $limit} {
+      continue
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set cell [[$inst getMaster] getName]
+    set text [format "%s %s slew %.3f ns limit %.3f ns" [$inst getName] $cell $slew $limit]
+    if {[$inst isDoNotTouch] || [$net isDoNotTouch] || ![dict exists $footprints $cell]
+        || ![regexp {_([0-9]+)$} $cell -> drive]} {
+      {*}$note "slew_margin $text left, dont_touch or no footprint"
+      continue
+    }
+    set footprint [dict get $footprints $cell]
+    set choice ""
+    dict for {other other_footprint} $footprints {
+      if {$other_footprint ne $footprint || [etr_matches_any $other $dont_use]
+          || ![regexp {_([0-9]+)$} $other -> other_drive] || $other_drive <= $drive} {
+        continue
+      }
+      if {$choice eq "" || $other_drive < $choice_drive} {
+        set choice $other
+        set choice_drive $other_drive
+      }
+    }
+    if {$choice eq ""} {
+      {*}$note "slew_margin $text left, no stronger cell of its footprint"
+      continue
+    }
+    replace_cell [$inst getName] $choice
+    lappend resized [$inst getName]
+    {*}$note "slew_margin $text to $choice"
+  }
+  return $resized
+}
