@@ -120,6 +120,7 @@ release 1.2, third build    6ee2837  detailed route   -0.407    -0.483       0.0
 release 1.2, third build    226d98b  ECO round 1      +0.041    0.000        0.050      0           0      n/r
 release 1.2, sign-off       c9bd2ef  sign-off         +0.041    0.000        0.050      0           0      1.333 mm2
 release 1.2, extra rules    c9bd2ef  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
+ECO slew step (trial)       965b8d8  ECO round 1      +0.041    0.000        0.050      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -248,3 +249,7 @@ third build") are ``make signoff SIGNOFF_FLAGS=--record`` on c9bd2ef, which
 kept every stage of the third build by its stamps and ran the full
 sign-off and the project checks, and the drc run of the kit's extra rules
 on the same GDS. Their hold figure is at the fast corner.
+
+The ECO slew step row (run record "ECO slew step on the release 1.2 routed
+database") ran the ECO of 965b8d8 on a copy of the release's routed
+database and extraction; it was not signed off.

@@ -19,6 +19,12 @@ same at c9bd2ef. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1
 of release 1.2 (64db838), which ran from an empty folder in one piece, also gave SIGNOFF PASS, and
 its database is gone with its machine. The second build was stopped in the ECO.
 
+Main has one flow change since v1.2 that is not signed off: the ECO's slew step (965b8d8). `make
+signoff` on main therefore runs the ECO again, and its result differs from v1.2's by one cell. On a
+copy of the release's routed database that ECO upsized one sg13g2_nor4_1, closed at the same slack,
+and passed `make check-electrical` at every corner (run record "ECO slew step on the release 1.2
+routed database").
+
 ![Routed hibbing_etr](runs/routed.png)
 
 The picture is the signed-off ECO database of release 1.2, drawn by `scripts/layout_picture.py`:
@@ -78,7 +84,7 @@ project checks.
 | Scan shift | 25 MHz in mode `shift` | setup +18.16 ns, recovery +15.82 ns and hold +0.050 ns at the worst corners | 1.2, c9bd2ef | closed |
 | Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.2, c9bd2ef | closed |
 | Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (least slack: slew 2.274 ns against 2.507 ns at slow; load 34.5 fF against 64 fF at a macro pin) | 1.2, c9bd2ef | closed |
-| Electrical margin | worst load and slew at 90% of the limit or less at every corner | slew 90.7% of its limit at slow (_232707_/C, an sg13g2_nor4_1 input behind a nor4_1 with 87 fF), no pin over 90% at typical and fast; load 84.8% at slow (u_nbr2.rdata[21], an sdfrbpq_1 Q with 254.4 fF), 76.3% at typical, 67.8% at fast (`make check-electrical`) | 1.2, c9bd2ef | open (slew 0.7 points over at slow) |
+| Electrical margin | worst load and slew at 90% of the limit or less at every corner | slew 90.7% of its limit at slow (_232707_/C, an sg13g2_nor4_1 input behind a nor4_1 with 87 fF), no pin over 90% at typical and fast; load 84.8% at slow (u_nbr2.rdata[21], an sdfrbpq_1 Q with 254.4 fF), 76.3% at typical, 67.8% at fast (`make check-electrical`); the ECO with the slew step passes at every corner on the same routed database | 1.2, c9bd2ef; slew step 965b8d8 | open for the release (slew 0.7 points over at slow); met by the slew step, not signed off |
 | Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes (56.1 ps) | 1.2, c9bd2ef | closed |
 | Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, c9bd2ef | closed |
 | Clock trunk on Metal4 and Metal5 | at least 95% | 96.2% of 152,992 um (`make check-targets`) | 1.2, c9bd2ef | closed |
@@ -119,9 +125,11 @@ Open:
   input of an sg13g2_nor4_1 behind another sg13g2_nor4_1 that drives 87 fF (`make
   check-electrical` fails on it). The ECO's load step (`flow/load_margin.tcl`, aim 88% of the
   Liberty limit) judges loads only, and this driver's load is 29% of its limit. Loads are within
-  the aim at every corner (84.8% at most, at slow). A slew step in the ECO, or a load step that
-  counts the driver's strength, was not written. `make check-electrical` is not part of `make
-  signoff`, since the aim is the project's own and not a target of the requirements.
+  the aim at every corner (84.8% at most, at slow). Since 965b8d8 the ECO also gives a driver the
+  next drive of its footprint where a pin of its net is above 88% of the slew limit. That ECO
+  passed `make check-electrical` on the release's routed database, and no sign-off has run on it.
+  `make check-electrical` is not part of `make signoff`, since the aim is the project's own and not
+  a target of the requirements.
 - The clock-tree stage's hold repair on the trial global route puts about 515 delay cells at the
   macro pins in 55 minutes, and its legalization moves the logic in the rows under the output
   buffer macro by up to 3.9 ns of setup, which the stage's setup repair after it (aim 0.30 ns,
