@@ -22,9 +22,9 @@ How the database was made
 
 Every stage therefore ran under ``make`` at eight threads on inputs equal
 to those of c9bd2ef, though not within one invocation from an empty
-folder. The first build of release 1.2 was the one that ran from an empty
-folder in one piece (run record "Release 1.2: spare cells from an empty
-build"), and its database is gone.
+folder. The first build of release 1.2 ran from an empty folder, with its
+third ECO round resumed by ``make eco ECO_FIRST_ROUND=3`` (run record
+"Release 1.2: spare cells from an empty build"), and its database is gone.
 
 Runs
 ----

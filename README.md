@@ -16,7 +16,7 @@ build, setup repaired after the clock-tree stage's hold repair"). Its synthesis,
 placement were made from an empty build folder at 19a4e58, its clock tree and routes at 6ee2837 and
 its ECO at 226d98b, and make kept each stage by its stamp, since the inputs of every stage are the
 same at c9bd2ef. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1.0. The first build
-of release 1.2 (64db838), which ran from an empty folder in one piece, also gave SIGNOFF PASS, and
+of release 1.2 (64db838), which ran from an empty folder with one ECO round resumed, also gave SIGNOFF PASS, and
 its database is gone with its machine. The second build was stopped in the ECO.
 
 Main has one flow change since v1.2 that is not signed off: the ECO's slew step (965b8d8). `make
