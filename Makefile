@@ -238,11 +238,11 @@ signoff: $(BUILD)/eco.done
 # Slews and loads above 90% of the standard cells' limits at each corner,
 # on sign-off's extraction of the ECO result
 ELECTRICAL_SHARE := 0.9
-ELECTRICAL_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
-                     RM_IHPSG13_1P_256x64_c2_bm_bist
+ELECTRICAL_MACROS := $(shell sed -n '/^MACROS/,/[^\\]$$/p' flow/config.mk | grep -o 'RM_[A-Za-z0-9_]*')
 
 .PHONY: check-electrical
 check-electrical:
+	@test -n "$(ELECTRICAL_MACROS)" || { echo "FAIL electrical_margin: no MACROS in flow/config.mk"; exit 1; }
 	@mkdir -p $(CHECKS)/electrical
 	@status=0; \
 	for pair in slow_1p08V_125C:slow_1p08V_125C typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C; do \
@@ -253,7 +253,7 @@ check-electrical:
 	  done; \
 	  ETR_ODB=$(CHECK_ODB) ETR_LIBS="$$libs" ETR_SDC=constraints/func.sdc \
 	  ETR_SPEF=$(ECO_END_PARASITICS)/parasitics/$$corner.spef ETR_SHARE=$(ELECTRICAL_SHARE) \
-	  ETR_SLEW_LIMIT=2.5074 ETR_OUT=$(CHECKS)/electrical/$$corner.rpt \
+	  ETR_OUT=$(CHECKS)/electrical/$$corner.rpt \
 	  openroad -no_init -exit -threads 4 scripts/electrical_margin.tcl > $(CHECKS)/electrical/$$corner.log 2>&1; \
 	  line=$$(grep '^electrical_margin ' $(CHECKS)/electrical/$$corner.log); \
 	  if [ -z "$$line" ]; then \

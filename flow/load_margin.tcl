@@ -166,6 +166,23 @@ proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
   return $replaced
 }
 
+# The smallest default_max_transition of the Liberty files (ns)
+proc etr_liberty_slew_limit {files} {
+  set limit ""
+  foreach file $files {
+    set stream [open $file r]
+    set text [read $stream]
+    close $stream
+    if {![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> value]} {
+      error "etr_liberty_slew_limit: no default_max_transition in $file"
+    }
+    if {$limit eq "" || $value < $limit} {
+      set limit $value
+    }
+  }
+  return $limit
+}
+
 # Slews near the limit
 # A weak driver on a long net can be far below its load limit and still
 # near the slew limit: on the signed-off release 1.2 database an
@@ -176,18 +193,7 @@ proc etr_load_margin {lib_files scenes aim dont_use note buffer} {
 # has, takes the next drive strength of its driver's footprint. Returns the
 # names of the resized drivers.
 proc etr_slew_margin {lib_files aim dont_use note} {
-  set limit ""
-  foreach file $lib_files {
-    set stream [open $file r]
-    set text [read $stream]
-    close $stream
-    if {![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> value]} {
-      error "etr_slew_margin: no default_max_transition in $file"
-    }
-    if {$limit eq "" || $value < $limit} {
-      set limit $value
-    }
-  }
+  set limit [etr_liberty_slew_limit $lib_files]
   lassign [etr_liberty_limits $lib_files] limits footprints
   set resized {}
   foreach net [[ord::get_db_block] getNets] {

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Inputs from the environment: ETR_ODB, ETR_LIBS, ETR_SDC, ETR_SPEF, ETR_SHARE,
-# ETR_SLEW_LIMIT, ETR_OUT
+# ETR_OUT
 proc etr_env {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -28,18 +28,7 @@ read_sdc [etr_env ETR_SDC]
 set_propagated_clock [all_clocks]
 read_spef [etr_env ETR_SPEF]
 
-# Slews against a design limit at the share of the standard cells' own
-# limit, which is the same for every input. OpenSTA takes the tighter of a
-# design limit and a Liberty pin limit, so a macro pin keeps its own, lower
-# limit and is judged at that.
-set share [etr_env ETR_SHARE]
-set_max_transition [expr {$share * [etr_env ETR_SLEW_LIMIT]}] [current_design]
-set out [etr_env ETR_OUT]
-report_check_types -max_slew -violators > $out
-set slews [sta::max_slew_violation_count]
-
-# Loads against each standard cell's own limit, with the Liberty reader of
-# the ECO's load step
+# Liberty readers of the ECO's load and slew steps
 source [file join [file dirname [info script]] .. flow load_margin.tcl]
 set cell_libs {}
 foreach lib [etr_env ETR_LIBS] {
@@ -47,6 +36,21 @@ foreach lib [etr_env ETR_LIBS] {
     lappend cell_libs $lib
   }
 }
+if {[llength $cell_libs] == 0} {
+  error "no standard-cell Liberty file in ETR_LIBS"
+}
+
+# Slews against a design limit at the share of the standard cells' own
+# limit, which is the same for every input. OpenSTA takes the tighter of a
+# design limit and a Liberty pin limit, so a macro pin keeps its own, lower
+# limit and is judged at that.
+set share [etr_env ETR_SHARE]
+set_max_transition [expr {$share * [etr_liberty_slew_limit $cell_libs]}] [current_design]
+set out [etr_env ETR_OUT]
+report_check_types -max_slew -violators > $out
+set slews [sta::max_slew_violation_count]
+
+# Loads against each standard cell's own limit
 lassign [etr_liberty_limits $cell_libs] limits footprints
 set shares {}
 foreach net [[ord::get_db_block] getNets] {
