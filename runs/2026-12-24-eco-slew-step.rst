@@ -46,6 +46,14 @@ typ_1p20V_25C      PASS, 76.3%     PASS, 76.3%
 fast_1p32V_m40C    PASS, 67.8%     PASS, 67.8%
 =================  ==============  ===============
 
+``runs/eco-slew-step.png`` is the ECO result of this run, drawn by
+``klayout -zz -r scripts/layout_picture.py``. One cell differs from the
+release's, so the picture shows no visible change.
+
+The run used the step as committed in 965b8d8. 51c7f08 moved the reading
+of the Liberty slew limit into a procedure that the check shares; the ECO
+was not run again after that change.
+
 Not checked
 -----------
 
