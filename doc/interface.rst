@@ -263,36 +263,41 @@ configuration packets and cannot be read.
 5.1 Position
 ------------
 
-A status packet is placed on the output only after a slice NAL unit, with
-nothing but other status packets between the two, because ITU-T H.264
-(clause 7.4.1.2.3) forbids NAL unit types 20 to 31 ahead of the first VCL
-NAL unit of a picture. Every slice that leaves the block, transcoded,
-truncated or forwarded, is an insertion point.
+A status packet never stands ahead of the first VCL NAL unit of a picture
+on the output, because ITU-T H.264 (clause 7.4.1.2.3) forbids NAL unit
+types 20 to 31 there. Every slice that leaves the block, transcoded,
+truncated or forwarded, is an insertion point, and a packet due there
+follows it. Data partitions and extension slices (types 2 to 4, 20 and 21)
+are not slices for this rule.
 
-A dropped slice is an insertion point only when both of the following
-hold:
+A dropped slice is an insertion point when no slice of its picture has left
+the block so far. A picture begins at a slice with first_mb_in_slice equal
+to 0, which is its first slice in decoding order in the High profile. This
+holds for a slice dropped before its pic_parameter_set_id is read, once
+first_mb_in_slice has been read. Where a packet falls due at a dropped
+slice, one of two cases applies:
 
-* No slice of its picture has left the block so far.
-* The last NAL unit on the output, status packets aside, is a slice.
+* The last NAL unit on the output, status packets aside, is a slice. The
+  packet takes the place of the dropped slice.
+* Any other unit is the last on the output, or nothing has left since a
+  core or link reset. The packet is held, because the next slice to leave
+  could begin a picture in the same access unit.
 
-A picture begins at a slice with first_mb_in_slice equal to 0, which is its
-first slice in decoding order in the High profile. A status packet inserted
-at a dropped slice takes the place of that slice, and stands after the last
-slice of an earlier picture. Every other NAL unit that leaves the block
-(an access unit delimiter, SEI, SPS, PPS or any forwarded unit) can begin
-the next access unit, so a dropped slice after it is not an insertion
-point, even when it is the first slice of its picture. Consumed
-configuration packets and discarded empty units do not reach the output and
-change nothing. After a core or link reset no slice counts as the last unit
-on the output, so no status packet leaves until a slice has left, however
-many slices are dropped before it.
+A held packet leaves just ahead of the next access unit delimiter, end of
+sequence or end of stream NAL unit (types 9 to 11) that leaves the block,
+or just after the next slice that leaves, whichever comes first. At most one
+packet is held, and a packet that falls due while one is held joins it. The
+counters are read as the packet leaves. A core or link reset, or a write to
+CTRL, discards a held packet. Consumed configuration packets and discarded
+empty units do not reach the output and change nothing.
 
 While status_enable is 1, every insertion point advances an interval count.
-A status packet follows the insertion point at which the count reaches or
-passes N, and the count then starts again from 0. A lowered N therefore
-takes effect at the next insertion point. Every write to CTRL restarts the
-count from 0. While status_enable is 0 the count is held at 0 and no status
-packet is inserted.
+A status packet falls due at the insertion point at which the count reaches
+or passes N, and the count then starts again from 0. A lowered N therefore
+takes effect at the next insertion point. A slice that leaves while a packet
+is held advances the count as usual, and one packet follows it. Every write
+to CTRL restarts the count from 0. While status_enable is 0 the count is
+held at 0 and no status packet is inserted.
 
 Every write to CTRL also sets status_enable from bit 0, so a packet that
 clears the counters with bit 1 must carry bit 0 as well to keep status
@@ -374,7 +379,8 @@ link reset alone.
        counters
    * - bins_decoded
      - CABAC bins decoded, including those of a discarded incomplete
-       macroblock, low 32 bits
+       macroblock and the bin during which the decoder runs out of the NAL
+       unit, low 32 bits
 
 
 6 Ordering on shared resources

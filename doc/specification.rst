@@ -109,9 +109,10 @@ num_ref_frames_in_pic_order_cnt_cycle, delta_scale,
 num_ref_idx_l0_default_active_minus1, num_ref_idx_l1_default_active_minus1
 or pic_init_qp_minus26. The entropy flag of a PPS is cleared whenever
 parsing passed it with both ids in range, because the PPS is forwarded
-while it is parsed. The PPS is parsed up to transform_8x8_mode_flag, and
-the scaling lists and second_chroma_qp_index_offset after it are copied
-without parsing.
+while it is parsed. The SPS is parsed up to direct_8x8_inference_flag and
+the PPS up to second_chroma_qp_index_offset, with more_rbsp_data() taken on
+the bytes received and the scaling lists counted as for 4:2:0. A set whose
+unit ends after its last parsed field is stored.
 
 1.3 Dropped slices
 ------------------
@@ -1162,8 +1163,9 @@ pointer passes the two-flop synchronizer and one more register, so a
 pointer that the other domain's reset has cleared reaches the local copy
 one edge after the hold has closed it. The 16-cycle stretch lets the other
 side clear its halves (within four of its cycles) and its cleared pointer
-cross the three stages. It holds for clock ratios up to about 3.5, which
-covers both the functional clocks and scan shift.
+cross the three stages. It holds while neither clock is more than 3.5 times
+faster than the other, which covers both the functional clocks and scan
+shift.
 
 What each reset does alone is listed below.
 

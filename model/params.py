@@ -133,9 +133,13 @@ def parse_pps(rbsp):
             # Slices of this PPS are dropped, so the rest is not needed
             return pps, flag_position
         pps.num_ref_idx_default = [reader.ue() + 1, reader.ue() + 1]
+        if max(pps.num_ref_idx_default) > 32:
+            raise ParseError("num_ref_idx_default_active_minus1")
         pps.weighted_pred = reader.bit()
         pps.weighted_bipred_idc = reader.read(2)
         pps.pic_init_qp = 26 + reader.se()
+        if not 0 <= pps.pic_init_qp <= 51:
+            raise ParseError("pic_init_qp_minus26")
         reader.se()
         reader.se()
         pps.deblocking_filter_control_present = reader.bit()
@@ -173,9 +177,7 @@ def parse_slice_header(rbsp, nal_unit_type, nal_ref_idc, sps_table, pps_table, e
         header.pps_id = reader.ue()
     except EndOfData:
         raise ParseError("slice header runs past its end") from None
-    if header.slice_type_raw > 9:
-        raise ParseError("slice type")
-    header.slice_type = header.slice_type_raw % 5
+    header.slice_type = header.slice_type_raw % 5 if header.slice_type_raw <= 9 else None
     header.pps = pps_table.get(header.pps_id)
     header.sps = sps_table.get(header.pps.sps_id) if header.pps else None
     header.reader = reader
@@ -187,6 +189,8 @@ def parse_slice_header_rest(header, nal_unit_type, nal_ref_idc):
     sps = header.sps
     pps = header.pps
     slice_type = header.slice_type
+    if slice_type is None:
+        raise ParseError("slice type")
     try:
         header.nal_unit_type = nal_unit_type
         header.nal_ref_idc = nal_ref_idc
@@ -234,7 +238,7 @@ def parse_slice_header_rest(header, nal_unit_type, nal_ref_idc):
                     idc = reader.ue()
                     if idc == 3:
                         break
-                    if idc > 5:
+                    if idc > 3:
                         raise ParseError("modification_of_pic_nums_idc")
                     reader.ue()
                 else:
@@ -297,6 +301,8 @@ def parse_slice_header_rest(header, nal_unit_type, nal_ref_idc):
         header.deblocking = None
         if pps.deblocking_filter_control_present:
             disable = reader.ue()
+            if disable > 2:
+                raise ParseError("disable_deblocking_filter_idc")
             alpha = beta = 0
             if disable != 1:
                 alpha = reader.se()

@@ -8,7 +8,7 @@ import json
 import sys
 
 from . import records as rec
-from .bits import BitReader
+from .bits import BitReader, EndOfData
 from .cabac import Decoder, TruncatedSlice, init_contexts
 from .nal import annexb, split_annexb, unescape
 from .params import (I_SLICE, SI_SLICE, SP_SLICE, ParseError, clear_bit, clear_reached_flag, parse_pps,
@@ -20,6 +20,9 @@ STATUS_HEADER     = 0x19
 MAX_WIDTH_MBS     = 120
 MAX_FRAME_MBS     = 8192
 MAX_CONFIG_LENGTH = 512
+
+# Access unit delimiter, end of sequence and end of stream, which release a held status packet
+AU_BOUNDARY_TYPES = (9, 10, 11)
 
 # Cycle estimate of the bin decoder and sequencer, per event
 CYCLES_REGISTER_LOAD = 80
@@ -44,6 +47,7 @@ class Transcoder:
         self.status_interval = 1
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.status_count = 0
+        self.status_held = False
         self.picture_output = False
         self.slice_last = False
         self.words = []
@@ -84,6 +88,8 @@ class Transcoder:
             self.forward(rbsp)
 
     def forward(self, rbsp):
+        if self.status_held and rbsp[0] & 31 in AU_BOUNDARY_TYPES:
+            self.emit_status()
         self.emit(rbsp)
         self.slice_last = False
 
@@ -134,6 +140,7 @@ class Transcoder:
             if address == 0x00:
                 self.status_enable = value & 1
                 self.status_count = 0
+                self.status_held = False
                 if value & 2:
                     self.counters = dict.fromkeys(COUNTER_NAMES, 0)
             elif address == 0x01:
@@ -147,21 +154,31 @@ class Transcoder:
     def after_slice(self, output):
         """Status insertion after a slice that left or was dropped.
 
-        A dropped slice is an insertion point only while no slice of its
-        picture has left and a slice, or status after one, is the last unit
-        on the output, so that status never precedes a picture's first slice.
+        A dropped slice counts only while no slice of its picture has left.
+        Its packet takes its place when a slice, or status after one, is the
+        last unit on the output. Otherwise the packet is held until the next
+        slice or access unit boundary leaves, so that status never precedes
+        a picture's first slice.
         """
         if output:
             self.picture_output = True
             self.slice_last = True
-        elif self.picture_output or not self.slice_last:
+        elif self.picture_output:
             return
-        if not self.status_enable:
-            return
-        self.status_count += 1
-        if self.status_count < max(self.status_interval, 1):
-            return
-        self.status_count = 0
+        due = False
+        if self.status_enable:
+            self.status_count += 1
+            if self.status_count >= max(self.status_interval, 1):
+                self.status_count = 0
+                due = True
+        if output or self.slice_last:
+            if due or self.status_held:
+                self.emit_status()
+        elif due:
+            self.status_held = True
+
+    def emit_status(self):
+        self.status_held = False
         payload = SIGNATURE + (24).to_bytes(2, "big")
         for name in COUNTER_NAMES:
             payload += self.counters[name].to_bytes(4, "big")
@@ -174,13 +191,13 @@ class Transcoder:
     def slice(self, rbsp):
         nal_type = rbsp[0] & 31
         nal_ref_idc = (rbsp[0] >> 5) & 3
+        if picture_start(rbsp):
+            self.picture_output = False
         try:
             header = parse_slice_header(rbsp, nal_type, nal_ref_idc, self.sps_table, self.pps_table)
         except ParseError:
             self.drop()
             return
-        if header.first_mb == 0:
-            self.picture_output = False
         pps, sps = header.pps, header.sps
         if pps is None or sps is None:
             self.drop()
@@ -191,7 +208,7 @@ class Transcoder:
             self.slices.append("forwarded")
             self.after_slice(True)
             return
-        if unsupported_sps(sps) or pps.num_slice_groups > 1 or header.slice_type in (SP_SLICE, SI_SLICE):
+        if header.slice_type in (None, SP_SLICE, SI_SLICE) or pps.num_slice_groups > 1 or unsupported_sps(sps):
             self.drop()
             return
         try:
@@ -328,6 +345,14 @@ class Transcoder:
             "slice_endings": dict(self.slice_endings),
             "counters": dict(self.counters),
         }
+
+
+def picture_start(rbsp):
+    """True when first_mb_in_slice reads as 0, whatever follows it."""
+    try:
+        return BitReader(rbsp, 8).ue() == 0
+    except (EndOfData, ParseError):
+        return False
 
 
 def unsupported_sps(sps):

@@ -144,7 +144,6 @@ module etr_sequencer (
     ST_SH_OVERRIDE,
     ST_SH_REF_L0,
     ST_SH_REF_L1,
-    ST_SH_REF_CHECK,
     ST_SH_MOD_FLAG,
     ST_SH_MOD_IDC,
     ST_SH_MOD_ARG,
@@ -259,8 +258,6 @@ module etr_sequencer (
   logic        pps_groups;
   logic [4:0]  pps_ref_l0;
   logic [4:0]  pps_ref_l1;
-  logic        pps_ref_big_l0;
-  logic        pps_ref_big_l1;
   logic        pps_weighted;
   logic [1:0]  pps_bipred;
   logic [9:0]  pps_qp;
@@ -270,13 +267,12 @@ module etr_sequencer (
 
   logic [12:0] first_mb;
   logic        first_mb_big;
-  logic        first_mb_zero;
   logic        picture_start;
   logic        picture_output;
   logic        slice_last;
   logic [2:0]  slice_kind;
-  logic        ref_big_l0;
-  logic        ref_big_l1;
+  logic        type_big;
+  logic        status_held;
   logic        list_one;
   logic [2:0]  mmco_op;
   logic        slice_committed;
@@ -464,13 +460,13 @@ module etr_sequencer (
       ST_SH_OVERRIDE: begin
         req_exp     = 1'b0;
         req_present = !slice_i;
-        skip_state  = ST_SH_REF_CHECK;
+        skip_state  = ST_SH_MOD_FLAG;
       end
       ST_SH_REF_L0: begin
       end
       ST_SH_REF_L1: begin
         req_present = slice_b;
-        skip_state  = ST_SH_REF_CHECK;
+        skip_state  = ST_SH_MOD_FLAG;
       end
       ST_SH_MOD_FLAG: begin
         req_exp     = 1'b0;
@@ -690,6 +686,7 @@ module etr_sequencer (
   logic        signature_seen;
   logic        unit_waiting;
   logic        header_accept;
+  logic        held_release;
   logic        empty_unit;
   logic        config_unit;
   logic        slice_unit;
@@ -698,7 +695,9 @@ module etr_sequencer (
   assign nal_type       = nal_header[4:0];
   assign signature_seen = (fe_count >= 7'd32) && (fe_window[63:32] == SIGNATURE);
   assign unit_waiting   = (state == ST_IDLE) && fe_open && !next_sent;
-  assign header_accept  = unit_waiting && (fe_count >= 7'd8) && fifo_space;
+  assign held_release   = unit_waiting && (fe_count >= 7'd8) && status_held &&
+                          ((nal_type == 5'd9) || (nal_type == 5'd10) || (nal_type == 5'd11));
+  assign header_accept  = unit_waiting && (fe_count >= 7'd8) && fifo_space && !held_release;
   assign empty_unit     = unit_waiting && (fe_count < 7'd8) && fe_last;
   assign config_unit    = (nal_type == 5'd24);
   assign slice_unit     = (nal_type == 5'd1) || (nal_type == 5'd5);
@@ -757,7 +756,7 @@ module etr_sequencer (
   logic [35:0] pps_read;
   logic [35:0] sps_read;
 
-  assign pps_word = {pps_ref_big_l1, pps_ref_big_l0, pps_transform, pps_redundant, pps_deblock, pps_qp,
+  assign pps_word = {2'b00, pps_transform, pps_redundant, pps_deblock, pps_qp,
                      pps_bipred, pps_weighted, pps_ref_l1, pps_ref_l0, pps_groups, pps_bottom, pps_cabac,
                      pps_sps_id};
   assign sps_word = {sps_map_size, sps_width, sps_direct, sps_mbaff, sps_frame_mbs, sps_poc_zero,
@@ -773,6 +772,8 @@ module etr_sequencer (
   logic        output_slice;
   logic        seen_output;
   logic        slice_counted;
+  logic        status_now;
+  logic        status_hold;
   logic        status_due;
   logic        config_apply;
   logic [15:0] status_chunk;
@@ -783,10 +784,13 @@ module etr_sequencer (
   assign output_slice  = (outcome == OUT_TRANSCODED) || (outcome == OUT_FORWARDED) || (outcome == OUT_TRUNCATED);
   assign seen_output   = picture_output && !picture_start;
 
-  // A dropped slice is an insertion point only while a slice, or status after one, is
-  // the last unit on the output. Anywhere else the packet could precede the first slice
-  // of a picture.
-  assign slice_counted = end_step && slice_outcome && (output_slice || (!seen_output && slice_last));
+  // A packet due at a dropped slice is held unless a slice is the last unit on the
+  // output, because the next slice could begin a picture in the same access unit. It
+  // leaves ahead of the next access unit boundary or after the next slice.
+  assign slice_counted = end_step && slice_outcome && (output_slice || !seen_output);
+  assign status_now    = (slice_counted && status_due && (output_slice || slice_last)) ||
+                         (end_step && status_held && output_slice);
+  assign status_hold   = slice_counted && status_due && !output_slice && !slice_last;
   assign config_apply  = end_step && (outcome == OUT_CONFIG);
 
   etr_seq_status u_status (
@@ -1069,8 +1073,6 @@ module etr_sequencer (
       scale_last          <= '0;
       pps_id              <= '0;
       pps_id_ok           <= 1'b0;
-      pps_ref_big_l0      <= 1'b0;
-      pps_ref_big_l1      <= 1'b0;
       pps_sps_id          <= '0;
       pps_cabac           <= 1'b0;
       pps_bottom          <= 1'b0;
@@ -1089,9 +1091,8 @@ module etr_sequencer (
       picture_output      <= 1'b0;
       slice_last          <= 1'b0;
       slice_kind          <= '0;
-      first_mb_zero       <= 1'b0;
-      ref_big_l0          <= 1'b0;
-      ref_big_l1          <= 1'b0;
+      type_big            <= 1'b0;
+      status_held         <= 1'b0;
       list_one            <= 1'b0;
       mmco_op             <= '0;
       slice_committed     <= 1'b0;
@@ -1107,11 +1108,12 @@ module etr_sequencer (
       pend_interval       <= 1'b0;
       pend_interval_value <= '0;
     end else if (flush) begin
-      state      <= ST_IDLE;
-      hold       <= 1'b0;
-      outcome    <= OUT_NONE;
-      next_sent  <= 1'b0;
-      slice_last <= 1'b0;
+      state       <= ST_IDLE;
+      hold        <= 1'b0;
+      outcome     <= OUT_NONE;
+      next_sent   <= 1'b0;
+      slice_last  <= 1'b0;
+      status_held <= 1'b0;
     end else begin
       next_sent <= fe_next;
 
@@ -1320,14 +1322,12 @@ module etr_sequencer (
             state         <= state_t'((ue != 16'd0) ? ST_PPS_STORE : ST_PPS_REF_L0);
           end
           ST_PPS_REF_L0: begin
-            pps_ref_l0     <= ue[4:0];
-            pps_ref_big_l0 <= (ue > 16'd31);
-            state          <= ST_PPS_REF_L1;
+            pps_ref_l0 <= ue[4:0];
+            state      <= state_t'((ue > 16'd31) ? ST_COPY : ST_PPS_REF_L1);
           end
           ST_PPS_REF_L1: begin
-            pps_ref_l1     <= ue[4:0];
-            pps_ref_big_l1 <= (ue > 16'd31);
-            state          <= ST_PPS_WEIGHTED;
+            pps_ref_l1 <= ue[4:0];
+            state      <= state_t'((ue > 16'd31) ? ST_COPY : ST_PPS_WEIGHTED);
           end
           ST_PPS_WEIGHTED: begin
             pps_weighted <= field_bits[0];
@@ -1339,7 +1339,11 @@ module etr_sequencer (
           end
           ST_PPS_QP: begin
             pps_qp <= se;
-            state  <= ST_PPS_QS;
+            if (($signed(se) < -10'sd26) || ($signed(se) > 10'sd25)) begin
+              state <= ST_COPY;
+            end else begin
+              state <= ST_PPS_QS;
+            end
           end
           ST_PPS_QS: begin
             state <= ST_PPS_CHROMA_QP;
@@ -1370,22 +1374,17 @@ module etr_sequencer (
           ST_SH_FIRST_MB: begin
             first_mb      <= ue[12:0];
             first_mb_big  <= (ue > 16'd8191);
-            first_mb_zero <= (ue == 16'd0);
+            picture_start <= (ue == 16'd0);
             state         <= ST_SH_TYPE;
           end
           ST_SH_TYPE: begin
             slice_kind <= (ue > 16'd4) ? 3'(ue - 16'd5) : ue[2:0];
-            if (ue > 16'd9) begin
-              outcome <= OUT_DROPPED;
-              state   <= ST_ROLLBACK;
-            end else begin
-              state <= ST_SH_PPS_ID;
-            end
+            type_big   <= (ue > 16'd9);
+            state      <= ST_SH_PPS_ID;
           end
           ST_SH_PPS_ID: begin
             pps_id        <= ue[7:0];
             pps_id_ok     <= (ue <= 16'd255);
-            picture_start <= first_mb_zero;
             state         <= ST_SH_PPS_READ;
           end
           ST_SH_FRAME_NUM: begin
@@ -1420,11 +1419,10 @@ module etr_sequencer (
             state <= ST_SH_OVERRIDE;
           end
           ST_SH_OVERRIDE: begin
-            state <= state_t'(field_bits[0] ? ST_SH_REF_L0 : ST_SH_REF_CHECK);
+            state <= state_t'(field_bits[0] ? ST_SH_REF_L0 : ST_SH_MOD_FLAG);
           end
           ST_SH_REF_L0: begin
             sl_num_ref_l0 <= ue[4:0];
-            ref_big_l0    <= 1'b0;
             if (ue > 16'd31) begin
               outcome <= OUT_DROPPED;
               state   <= ST_ROLLBACK;
@@ -1434,12 +1432,11 @@ module etr_sequencer (
           end
           ST_SH_REF_L1: begin
             sl_num_ref_l1 <= ue[4:0];
-            ref_big_l1    <= 1'b0;
             if (ue > 16'd31) begin
               outcome <= OUT_DROPPED;
               state   <= ST_ROLLBACK;
             end else begin
-              state <= ST_SH_REF_CHECK;
+              state <= ST_SH_MOD_FLAG;
             end
           end
           ST_SH_MOD_FLAG: begin
@@ -1461,7 +1458,7 @@ module etr_sequencer (
               end else begin
                 state <= ST_SH_LUMA_DENOM;
               end
-            end else if ((ue > 16'd5) || (loop_count == 8'd65)) begin
+            end else if ((ue > 16'd3) || (loop_count == 8'd65)) begin
               outcome <= OUT_DROPPED;
               state   <= ST_ROLLBACK;
             end else begin
@@ -1553,7 +1550,12 @@ module etr_sequencer (
             end
           end
           ST_SH_DEBLOCK_IDC: begin
-            state <= state_t'((ue == 16'd1) ? ST_SH_ALIGN : ST_SH_ALPHA);
+            if (ue > 16'd2) begin
+              outcome <= OUT_DROPPED;
+              state   <= ST_ROLLBACK;
+            end else begin
+              state <= state_t'((ue == 16'd1) ? ST_SH_ALIGN : ST_SH_ALPHA);
+            end
           end
           ST_SH_ALPHA: begin
             state <= ST_SH_BETA;
@@ -1629,7 +1631,6 @@ module etr_sequencer (
               sps_unsupported <= 1'b0;
               pps_id_ok       <= 1'b0;
               first_mb_big    <= 1'b1;
-              first_mb_zero   <= 1'b0;
               picture_start   <= 1'b0;
               pend_ctrl       <= 1'b0;
               pend_enable     <= 1'b0;
@@ -1653,6 +1654,9 @@ module etr_sequencer (
                 nal_kind <= KIND_OTHER;
                 state    <= ST_COPY;
               end
+            end else if (held_release) begin
+              status_held <= 1'b0;
+              state       <= ST_STATUS_START;
             end
           end
 
@@ -1697,7 +1701,12 @@ module etr_sequencer (
             end else if (outcome == OUT_NONE) begin
               slice_last <= 1'b0;
             end
-            state <= state_t'((slice_counted && status_due) ? ST_STATUS_START : ST_IDLE);
+            if (status_now || (config_apply && pend_ctrl)) begin
+              status_held <= 1'b0;
+            end else if (status_hold) begin
+              status_held <= 1'b1;
+            end
+            state <= state_t'(status_now ? ST_STATUS_START : ST_IDLE);
           end
           ST_ROLLBACK: begin
             if (fifo_empty) begin
@@ -1778,8 +1787,6 @@ module etr_sequencer (
             pps_deblock    <= pps_read[31];
             pps_redundant  <= pps_read[32];
             pps_transform  <= pps_read[33];
-            pps_ref_big_l0 <= pps_read[34];
-            pps_ref_big_l1 <= pps_read[35];
             state          <= ST_SH_SPS_READ;
           end
           ST_SH_SPS_READ: begin
@@ -1812,27 +1819,16 @@ module etr_sequencer (
             sl_cabac_init_idc <= '0;
             sl_num_ref_l0     <= slice_i ? 5'd0 : pps_ref_l0;
             sl_num_ref_l1     <= slice_b ? pps_ref_l1 : 5'd0;
-            ref_big_l0        <= !slice_i && pps_ref_big_l0;
-            ref_big_l1        <= slice_b && pps_ref_big_l1;
             list_one          <= 1'b0;
             if (!pps_cabac) begin
               outcome <= OUT_FORWARDED;
               hold    <= 1'b0;
               state   <= ST_COPY;
-            end else if ((slice_kind > SLICE_I) || pps_groups || sps_unsupported) begin
+            end else if (type_big || (slice_kind > SLICE_I) || pps_groups || sps_unsupported) begin
               outcome <= OUT_DROPPED;
               state   <= ST_ROLLBACK;
             end else begin
               state <= ST_SH_FRAME_NUM;
-            end
-          end
-          // A default reference count above 32 is only an error where it is used.
-          ST_SH_REF_CHECK: begin
-            if (ref_big_l0 || ref_big_l1) begin
-              outcome <= OUT_DROPPED;
-              state   <= ST_ROLLBACK;
-            end else begin
-              state <= ST_SH_MOD_FLAG;
             end
           end
           ST_SH_SIZE_CHECK: begin
