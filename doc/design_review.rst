@@ -149,9 +149,16 @@ below.
      - Status packets follow only slices, so none can leave while every
        slice is dropped.
      - moderate
-     - A dropped slice whose picture has nothing on the output is also an
-       insertion point, the one exception to the position rule.
-     - errors run
+     - A dropped slice whose picture has nothing on the output is an
+       insertion point. Where the last unit on the output is not a slice,
+       its status packet is held until the next access unit delimiter, end
+       of sequence, end of stream or slice leaves (interface document,
+       section 5.1).
+     - config run (eight pictures of MBAFF frame slices after their
+       delimiters, alone and after a transcoded IDR picture, which failed
+       on the earlier RTL), model tests
+       ``test_status_held_until_next_delimiter`` and
+       ``test_status_held_after_transcoded_picture``
 
 A review of the later change that drops a slice closed before its first
 complete macroblock, and that settles the header length, frame size and
@@ -186,12 +193,11 @@ and the three limits at their boundaries held and are not listed.
        macroblock. The NAL order check of the testbench counts such a
        status packet as an allowed exception and passes.
      - moderate
-     - A dropped slice is an insertion point only while no slice of its
-       picture has left and the last NAL unit on the output, status
-       packets aside, is a slice. Any other unit that leaves, and a core or
-       link reset, ends this. The exception of DR-14 is narrowed, so no
-       status packet leaves while every slice since a reset is dropped.
-       Interface document, section 5.1, model and sequencer.
+     - A status packet due at a dropped slice takes its place only where
+       the last NAL unit on the output, status packets aside, is a slice.
+       Elsewhere it is held, and leaves ahead of the next access unit
+       delimiter, end of sequence or end of stream, or after the next slice
+       (interface document, section 5.1). Model and sequencer.
      - limits run (first slices dropped after a PPS, no status packet),
        errors run (pictures after a delimiter whose first slice is cut two
        bytes into its data or names a PPS never sent, which failed the

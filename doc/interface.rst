@@ -404,8 +404,9 @@ Where two requests can meet on one resource, the outcome is listed below.
        config_packets reads 1 and every other counter 0 afterwards.
    * - Status packet under back-pressure
      - The status packet waits in stream order like any other NAL unit,
-       and holds the counter values of its insertion point. No status
-       packet is skipped or merged.
+       and holds the counter values of the unit boundary at which it is
+       placed (section 5.1). Back-pressure neither skips nor merges status
+       packets.
    * - Parameter sets and the top-neighbor row in ``u_nbr0`` to ``u_nbr2``
      - The sequencer reads and writes parameter sets only between slices,
        and the bin decoder uses the row only during a slice. The stream
@@ -646,8 +647,9 @@ the start of its failure message.
        three slices before N is lowered to 3
      - output word comparison. STATUS_INTERVAL cannot be read, so 65535 is
        only told apart from values up to 3
-   * - Status packets only directly after a slice, types 20 to 31 never
-       ahead of the first slice of a picture (5.1)
+   * - Status packets directly after a slice or, when held, directly ahead
+       of type 9, 10 or 11, types 20 to 31 never ahead of the first slice of
+       a picture (5.1)
      - errors, foreign, resets, config, limits
      - "status packet after NAL unit type", "ahead of the first slice of a
        picture", output word comparison
@@ -657,9 +659,24 @@ the start of its failure message.
      - output word comparison
    * - Dropped slice as an insertion point while no slice of its picture
        has left (5.1)
-     - errors, limits
+     - errors, limits, config
      - "status packets after a dropped slice, case data says", output word
        comparison
+   * - A picture begins at first_mb_in_slice 0 of a slice dropped before
+       pic_parameter_set_id is parsed (5.1)
+     - errors, with the unit 45 88 after a forwarded slice and CABAC slices
+       of slice_type 10, 15 and 100 after a transcoded one
+     - output word comparison of the status packet in place of each
+   * - Status packet held while the last unit on the output is not a slice,
+       leaving ahead of the next unit of type 9 to 11 or after the next
+       slice, which advances the interval count, and discarded by a CTRL
+       write (5.1)
+     - config, with eight pictures of MBAFF frame slices after their
+       delimiters, alone and after a transcoded IDR picture, errors, with
+       two dropped slices after a PPS
+     - output word comparison, and "status packet after NAL unit type" when
+       a packet that follows neither a slice nor a status packet is not
+       followed by type 9, 10 or 11
    * - Interval count reaches N, restarts at a CTRL write, kept at a
        STATUS_INTERVAL write alone, no packet while disabled (5.1)
      - config
@@ -667,6 +684,18 @@ the start of its failure message.
    * - Interval count passes a lowered N (5.1)
      - config, with N lowered from 4 to 2 alone after three slices
      - output word comparison of the status packet after the next slice
+   * - Slices of a stored CAVLC PPS forwarded with slice_type 1, 6, 10 and
+       12, and a CABAC slice dropped for disable_deblocking_filter_idc 3, 4,
+       7, 8 or 100 or for modification_of_pic_nums_idc 4 or 5, with idc 2 of
+       each kept (specification, section 1.3)
+     - errors
+     - output word comparison
+   * - A PPS with pic_init_qp_minus26 of 26 or -27, or a default reference
+       count minus 1 of 32 or 34, forwarded with its entropy flag cleared
+       and not stored (specification, section 1.2)
+     - pps, with each such PPS 0 followed by a B slice that takes both
+       default counts from the first PPS 0
+     - output word comparison of the slice and of its status packet
    * - Status packet content and counter values at the insertion point
        (5.2)
      - errors, foreign, resets, config, limits

@@ -1814,16 +1814,21 @@ NAL unit order of every output. Its runs are listed below.
        121-macroblock-wide slices, forwarded CAVLC slices, start-code
        bursts inside a slice and headers that cannot be parsed, each
        followed by a picture that must come out bit-exact, with status
-       packets on, and pictures after an access unit delimiter whose first
-       slice is cut inside its first macroblock
+       packets on, pictures after an access unit delimiter whose first
+       slice is cut inside its first macroblock, CAVLC slices of slice_type
+       1, 6, 10 and 12, slices dropped before or at slice_type (a two-byte
+       unit and slice_type 10, 15 and 100), and disable_deblocking_filter_idc
+       and modification_of_pic_nums_idc on both sides of their limits
    * - foreign
      - type-24 and type-25 units with and without the signature, with
        invalid lengths, a PPS header turned into type 24 by one bit, types
        10, 12, 20 and 21, and a CAVLC stream
    * - pps
      - SPS and PPS ids 0 to 19, SPS 31, PPS ids 130 to 242 and 255, a slice
-       naming a PPS never sent, slices in shuffled id order, and a PPS sent
-       again
+       naming a PPS never sent, slices in shuffled id order, a PPS sent
+       again, and PPS 0 sent again with pic_init_qp_minus26 or a default
+       reference count out of range, each followed by a slice of the first
+       PPS 0
    * - resets
      - link and core resets alone at different times in mid-segment, with
        the output held, and a word offered in the first cycle after each
@@ -1833,7 +1838,10 @@ NAL unit order of every output. Its runs are listed below.
        invalid packet, a packet longer than its unit followed by a CTRL
        write, an unknown address, and short units and status packets that
        end while the record buffer is full, with the output taking a word
-       in a quarter of the link cycles
+       in a quarter of the link cycles, and held status packets (eight
+       MBAFF frame pictures after their delimiters, alone and after a
+       transcoded IDR picture, a packet released by the next slice, and
+       one discarded by a CTRL write)
    * - limits
      - each limit of section 1.3 on both sides of its boundary (slice
        header length, configuration payload, frame size of 8,192

@@ -314,10 +314,11 @@ module hibbing_etr_tb;
   // Types 20 to 31 must not precede the first VCL NAL unit of a picture
   // (H.264 clause 7.4.1.2.3), and a status packet must follow a slice NAL
   // unit directly. An access unit delimiter, SEI, SPS, PPS or type 14 to 18
-  // after a slice opens the next access unit, so a status packet after one of
-  // them always fails, even in place of a dropped slice. The stated exception
-  // (status after a dropped slice of a picture with no slice on the output)
-  // is allowed elsewhere, as often as the case data says.
+  // after a slice opens the next access unit. A status packet after any
+  // other unit was held, and the next unit must then be of type 9, 10 or 11.
+  // The check waits for that unit, so its failure is reported one unit late.
+  // Status after status outside a picture prefix is counted against the
+  // case data.
   int        zero_run = 0;
   bit        header_next = 0;
   int        payload_index = 0;
@@ -328,7 +329,22 @@ module hibbing_etr_tb;
   int        status_packets = 0;
   int        status_exceptions = 0;
   int        status_in_prefix = 0;
+  int        status_at_boundary = 0;
+  bit        boundary_due = 0;
+  bit        boundary_in_prefix = 0;
+  int        boundary_after = -1;
   int        nal_units_out = 0;
+
+  task automatic held_status_fault (input int next_type);
+    if (boundary_in_prefix) begin
+      status_in_prefix++;
+      fail($sformatf("status packet after NAL unit type %0d, ahead of the first slice of a picture (next type %0d)",
+                     boundary_after, next_type));
+    end else begin
+      fail($sformatf("status packet after NAL unit type %0d, not ahead of type 9, 10 or 11 (next type %0d)",
+                     boundary_after, next_type));
+    end
+  endtask
 
   task automatic nal_order_byte (input logic [7:0] value);
     if (header_next) begin
@@ -337,6 +353,11 @@ module hibbing_etr_tb;
       nal_type = int'(value[4:0]);
       payload_index = 0;
       nal_units_out++;
+      if (boundary_due) begin
+        boundary_due = 0;
+        if (nal_type < 9 || nal_type > 11)
+          held_status_fault(nal_type);
+      end
       if (nal_type >= 1 && nal_type <= 5)
         picture_prefix = 0;
       else if ((nal_type >= 6 && nal_type <= 9) || (nal_type >= 14 && nal_type <= 18))
@@ -349,11 +370,13 @@ module hibbing_etr_tb;
       payload_index++;
       if (payload_index == 4 && nal_type == 25 && signature == 32'h48455452) begin
         status_packets++;
-        if (picture_prefix) begin
-          status_in_prefix++;
-          fail($sformatf("status packet after NAL unit type %0d, ahead of the first slice of a picture",
-                         previous_type));
-        end else if (!(previous_type == 1 || previous_type == 5)) begin
+        if (!(previous_type == 1 || previous_type == 5 || previous_type == 25)) begin
+          status_at_boundary++;
+          boundary_due = 1;
+          boundary_in_prefix = picture_prefix;
+          boundary_after = previous_type;
+        end
+        if (!picture_prefix && !(previous_type == 1 || previous_type == 5)) begin
           status_exceptions++;
           if (status_exceptions > status_exceptions_allowed)
             fail($sformatf("status packet after NAL unit type %0d", previous_type));
@@ -861,9 +884,11 @@ module hibbing_etr_tb;
     out_forced = 1;
     repeat (DRAIN_CYCLES) @(posedge link_clk);
 
-    $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice, %0d ahead of the first slice of a picture)",
+    $display("input words %0d, output words %0d of %0d, NAL units %0d, status packets %0d (%0d after a dropped slice, %0d ahead of type 9 to 11, %0d ahead of the first slice of a picture)",
              words_in, words_out, expected_length, nal_units_out, status_packets, status_exceptions,
-             status_in_prefix);
+             status_at_boundary, status_in_prefix);
+    if (boundary_due)
+      held_status_fault(-1);
     if (garbage_offered > 0)
       $display("random words offered while in_ready was low: %0d", garbage_offered);
     if (words_withdrawn > 0)

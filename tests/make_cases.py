@@ -42,6 +42,9 @@ class BitWriter:
         self.u(n - 1, 0)
         self.u(n, code)
 
+    def se(self, value):
+        self.ue(2 * value - 1 if value > 0 else -2 * value)
+
     def extend(self, bits):
         self.bits.extend(bits)
 
@@ -81,6 +84,10 @@ class BitReader:
             zeros += 1
             self.position += 1
         return self.u(zeros + 1) - 1
+
+    def se(self):
+        code = self.ue()
+        return (code + 1) // 2 if code & 1 else -(code // 2)
 
     def rest(self):
         return self.bits[self.position:]
@@ -434,26 +441,34 @@ def render(run, transcode):
 
 def output_nal_order(words):
     """Status packets that follow a unit other than a slice outside a
-    picture's prefix, and order faults."""
+    picture's prefix, and order faults. A status packet after a unit other
+    than a slice or status packet was held, so a unit of type 9, 10 or 11
+    must follow it."""
     stream = b"".join(word.to_bytes(4, "big") for word in words)
     exceptions = 0
     faults = []
     previous = -1
     prefix = True
+    held = None
     for unit in split_nal_units(stream):
         kind = nal_type(unit)
+        if held is not None and kind not in (9, 10, 11):
+            faults.append(f"status packet after type {held}, followed by type {kind}")
+        held = None
         if 1 <= kind <= 5:
             prefix = False
         elif 6 <= kind <= 9 or 14 <= kind <= 18:
             prefix = True
         elif kind == 25 and unit[1:5] == SIGNATURE:
-            if prefix:
-                faults.append(f"status packet after type {previous}, ahead of the first slice of a picture")
-            elif previous not in (1, 5):
+            if previous not in (1, 5, 25):
+                held = previous
+            if not prefix and previous not in (1, 5):
                 exceptions += 1
         elif kind >= 20 and prefix:
             faults.append(f"type {kind} ahead of the first slice of a picture")
         previous = kind
+    if held is not None:
+        faults.append(f"status packet after type {held} ends the output")
     return exceptions, faults
 
 
@@ -892,6 +907,188 @@ def status_fields(words):
         if nal_type(unit) == 25 and rbsp[:4] == SIGNATURE:
             found.append([int.from_bytes(rbsp[6 + 4 * i:10 + 4 * i], "big") for i in range(6)])
     return found
+
+
+# ============================================================================
+# Header edits and dropped pictures
+# ============================================================================
+
+DELIMITER = make_nal(0x09, b"\xf0")
+
+
+def edit_fields(unit, count, replace):
+    """Rewrites leading ue(v) fields of a unit that is forwarded or dropped,
+    whose data need not stay aligned. The trailing bits are redone."""
+    fields, rest = header_fields(unit, count)
+    writer = BitWriter()
+    for index, value in enumerate(fields):
+        writer.ue(replace.get(index, value))
+    writer.extend(strip_trailing(rest))
+    writer.trailing()
+    return make_nal(unit[0], writer.tobytes())
+
+
+def rewrite_sps_id(unit, sps_id):
+    reader = BitReader(unescape(unit[1:]))
+    profile = reader.u(24)
+    reader.ue()
+    writer = BitWriter()
+    writer.u(24, profile)
+    writer.ue(sps_id)
+    writer.extend(strip_trailing(reader.rest()))
+    writer.trailing()
+    return make_nal(unit[0], writer.tobytes())
+
+
+def edit_pps(unit, l0=None, l1=None, qp=None):
+    """PPS with other num_ref_idx_l0_default_active_minus1,
+    num_ref_idx_l1_default_active_minus1 or pic_init_qp_minus26 values."""
+    reader = BitReader(unescape(unit[1:]))
+    identifiers = [reader.ue(), reader.ue()]
+    flags = reader.u(2)
+    groups = reader.ue()
+    assert groups == 0
+    defaults = [reader.ue(), reader.ue()]
+    weights = reader.u(3)
+    init_qp = reader.se()
+
+    writer = BitWriter()
+    for value in identifiers:
+        writer.ue(value)
+    writer.u(2, flags)
+    writer.ue(groups)
+    writer.ue(defaults[0] if l0 is None else l0)
+    writer.ue(defaults[1] if l1 is None else l1)
+    writer.u(3, weights)
+    writer.se(init_qp if qp is None else qp)
+    writer.extend(strip_trailing(reader.rest()))
+    writer.trailing()
+    return make_nal(unit[0], writer.tobytes())
+
+
+def se_bits(value):
+    return ue_bits(2 * value - 1 if value > 0 else -2 * value)
+
+
+def replace_header_bits(units, unit, start, stop, bits):
+    """A CABAC slice with the RBSP bits START to STOP of its header replaced
+    by BITS. The header is padded again with cabac_alignment_one_bit, so the
+    slice data keeps its bytes."""
+    rbsp, header = slice_header(units, unit)
+    original = BitReader(rbsp).bits
+    writer = BitWriter()
+    writer.extend(original[:start])
+    writer.extend(bits)
+    writer.extend(original[stop:header.end])
+    while len(writer.bits) % 8:
+        writer.bits.append(1)
+    edited = writer.tobytes() + rbsp[(header.end + 7) // 8:]
+    return make_nal(edited[0], edited[1:])
+
+
+def with_deblocking(units, unit, idc, alpha=0, beta=0):
+    """The slice with disable_deblocking_filter_idc IDC, and the two offsets
+    unless IDC is 1. The fields end the header."""
+    _, header = slice_header(units, unit)
+    old_idc, old_alpha, old_beta = header.deblocking
+    length = ue_bits(old_idc)
+    if old_idc != 1:
+        length += se_bits(old_alpha) + se_bits(old_beta)
+    writer = BitWriter()
+    writer.ue(idc)
+    if idc != 1:
+        writer.se(alpha)
+        writer.se(beta)
+    return replace_header_bits(units, unit, header.end - length, header.end, writer.bits)
+
+
+def list_modification_position(units, unit):
+    """RBSP bit of ref_pic_list_modification_flag_l0 of a P or B slice,
+    counted from the first bit of the header byte."""
+    rbsp, header = slice_header(units, unit)
+    sps, pps = header.sps, header.pps
+    assert header.slice_type in (0, 1)
+    reader = BitReader(rbsp)
+    reader.u(8)
+    for _ in range(3):
+        reader.ue()
+    if sps.separate_colour_plane:
+        reader.u(2)
+    reader.u(sps.log2_max_frame_num)
+    field = 0
+    if not sps.frame_mbs_only:
+        field = reader.u(1)
+        if field:
+            reader.u(1)
+    if nal_type(unit) == 5:
+        reader.ue()
+    if sps.poc_type == 0:
+        reader.u(sps.log2_max_poc_lsb)
+        if pps.bottom_field_pic_order_present and not field:
+            reader.se()
+    if sps.poc_type == 1 and not sps.delta_pic_order_always_zero:
+        reader.se()
+        if pps.bottom_field_pic_order_present and not field:
+            reader.se()
+    if pps.redundant_pic_cnt_present:
+        reader.ue()
+    if header.slice_type == 1:
+        reader.u(1)
+    if reader.u(1):
+        reader.ue()
+        if header.slice_type == 1:
+            reader.ue()
+    return reader.position
+
+
+def with_list_modification(units, unit, operations):
+    """The slice with a list 0 modification of OPERATIONS, pairs of
+    modification_of_pic_nums_idc and its one argument, closed by idc 3, in
+    place of the slice's own."""
+    position = list_modification_position(units, unit)
+    rbsp, _ = slice_header(units, unit)
+    reader = BitReader(rbsp)
+    reader.position = position
+    if reader.u(1):
+        while reader.ue() != 3:
+            reader.ue()
+    writer = BitWriter()
+    writer.u(1, 1)
+    for idc, argument in operations:
+        writer.ue(idc)
+        writer.ue(argument)
+    writer.ue(3)
+    return replace_header_bits(units, unit, position, reader.position, writer.bits)
+
+
+def mbaff_pictures(mbaff, count):
+    """SPS 3 and PPS 3 of the MBAFF stream, and COUNT pictures of two frame
+    slices naming PPS 3, at first_mb_in_slice 0 and 4. Each slice is an MBAFF
+    frame slice and is dropped."""
+    sps, pps = parameter_sets(mbaff)
+    sets = [rewrite_sps_id(sps, 3), rewrite_fields(pps, 2, {0: 3, 1: 3})]
+    first, later = slices(mbaff)[:2]
+    groups = []
+    for number in range(count):
+        unit = first if number == 0 else later
+        groups.append([edit_fields(unit, 3, {0: 0, 2: 3}), edit_fields(unit, 3, {0: 4, 2: 3})])
+    return sets, groups
+
+
+def mbaff_access_units(mbaff, frame=None):
+    """Eight MBAFF pictures, each opened by an access unit delimiter, after
+    status is switched on. With FRAME, the sets and IDR picture of a
+    supported stream come first."""
+    sets, groups = mbaff_pictures(mbaff, 8)
+    units = [DELIMITER] + sets
+    if frame is not None:
+        units += parameter_sets(frame)
+    units += [status_on()]
+    if frame is not None:
+        units += [unit for unit in slices(frame) if nal_type(unit) == 5]
+    for group in groups:
+        units += [DELIMITER] + group
+    return units
 
 
 # ============================================================================
@@ -1498,6 +1695,35 @@ def build_runs(frames, written):
         elif number == 4:
             access_unit[first] = rewrite_fields(access_unit[first], 3, {2: 15})
         run.units(access_unit)
+
+    # Slices of a CAVLC PPS are forwarded whatever their slice_type. The unit
+    # 45 88 ends inside pic_parameter_set_id and CABAC slices of slice_type
+    # 10, 15 and 100 are dropped, but each still opens a picture, so a status
+    # packet takes its place after the slice before it.
+    cavlc = get("frame_cavlc")
+    cavlc_intra, cavlc_predicted = slices(cavlc)[:2]
+    run.units(parameter_sets(cavlc))
+    run.units([edit_fields(cavlc_predicted, 2, {1: 1}), rewrite_fields(cavlc_intra, 2, {1: 10}),
+               rewrite_fields(cavlc_predicted, 2, {1: 6}), rewrite_fields(cavlc_intra, 2, {1: 12})])
+    run.units([cavlc_predicted, make_nal(0x45, b"\x88")])
+    run.units(base_sets)
+    for value in (10, 15, 100):
+        run.units([base_pictures[0][0], edit_fields(base_pictures[1][0], 2, {1: value})])
+    run.units(base_pictures[1][1:])
+
+    # disable_deblocking_filter_idc above 2 and modification_of_pic_nums_idc
+    # 4 or 5 drop a picture's first slice, and idc 2 of either is kept. The
+    # list modification replaces that of a P slice with four references. It
+    # follows a PPS, so the packet of the two dropped slices is held and
+    # leaves after the kept one.
+    for idc in (3, 4, 7, 8, 100, 2):
+        run.units([with_deblocking(base_sets, base_pictures[1][0], idc, 1, -1)])
+    run.units(base_pictures[1][1:])
+    modified = pictures(delimited)[4]
+    run.units(delimited_sets)
+    for idc in (4, 5, 2):
+        run.units([with_list_modification(delimited_sets, modified[0], [(0, 0), (idc, 2), (1, 0)])])
+    run.units(modified[1:])
     runs.append(run)
 
     # Foreign units of types 24 and 25 and the NAL order on the output
@@ -1562,6 +1788,16 @@ def build_runs(frames, written):
         run.units([rewrite_fields(unit, 3, {2: moved}) for unit in slices(streams[identifier])[:1]])
     run.units([rewrite_fields(slices(streams[8])[1], 3, {2: 131})])
     run.units(slices(streams[9])[1:])
+
+    # A PPS 0 with pic_init_qp_minus26 or a default list size out of range is
+    # forwarded and not stored. The B slice after each takes both default
+    # sizes from the first PPS 0 and is transcoded whole.
+    ipb = get("frame_ipb")
+    ipb_sets = parameter_sets(ipb)
+    target = pictures(ipb)[3][0]
+    run.units([status_on()] + ipb_sets + [target])
+    for change in ({"qp": 26}, {"qp": -27}, {"l0": 32}, {"l1": 34}):
+        run.units([edit_pps(ipb_sets[1], **change), target])
     runs.append(run)
 
     # Each reset alone in mid-traffic, the output held so that both
@@ -1989,6 +2225,22 @@ def build_runs(frames, written):
         run.units([long_filler(4000), long_filler(turn + 1), filler, long_filler(turn + 5), delimiter])
         run.units(units + [orphan] * 40)
     run.rate(30, 75, garbage=True, withdraw=True)
+
+    # Pictures of MBAFF frame slices alone, each opened by an access unit
+    # delimiter, and then after a transcoded IDR picture. A packet falls due
+    # in every picture and is held, since the last unit on the output is not
+    # a slice, until the next delimiter leaves.
+    mbaff = get("frame_mbaff")
+    run.units(mbaff_access_units(mbaff))
+    run.units(mbaff_access_units(mbaff, get("frame_id1")))
+
+    # A held packet leaves after the next slice, which also advances the
+    # interval count, and a CTRL write discards a held packet
+    _, mbaff_groups = mbaff_pictures(mbaff, 1)
+    dropped = mbaff_groups[0][0]
+    first, second, third = (units[0] for units in base_pictures[:3])
+    run.units([status_on(2), delimiter, first, delimiter, dropped, second, third])
+    run.units([status_on(), delimiter, dropped, delimiter, dropped, status_on(), delimiter, first])
     runs.append(run)
 
     return runs
