@@ -133,17 +133,40 @@ foreach inst [$block getInsts] {
 
 # A register whose output feeds only the next register's D input (a synchronizer
 # stage) is followed by that register, so no chain ends on a first stage or
-# loads it with a second scan path
+# loads it with a second scan path. The scan path itself is left out of the
+# count (scan inputs, scan_out ports and their buffers), because the chains of
+# the run before global placement are still connected.
+set scan_out_buffers {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    set buffer [etr_port_buffer_driver [$port getNet]]
+    if {$buffer ne ""} {
+      dict set scan_out_buffers [$buffer getName] 1
+    }
+  }
+}
+
 set next {}
 set has_previous {}
 dict for {name inst} $flops {
   set net [[$inst findITerm Q] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  set other_port 0
+  foreach bterm [$net getBTerms] {
+    if {![string match "scan_out*" [$bterm getName]]} {
+      set other_port 1
+    }
+  }
+  if {$other_port} {
     continue
   }
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"
+        && ![dict exists $scan_out_buffers [[$iterm getInst] getName]]} {
       lappend loads $iterm
     }
   }
