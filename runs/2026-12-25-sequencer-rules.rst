@@ -79,5 +79,7 @@ Not checked
 - No bench case discards a held packet at a core or link reset. The
   bench's model takes the input that survives a link reset as one stream,
   so it cannot predict that case without a change to the run script.
-- The bench runs at the default LANES = 2 only. LANES = 1 was not run
-  with the new cases.
+- The bench runs at the default LANES = 2. With LANES = 1, set as the
+  default in a scratch copy of 01a3eeb's RTL and built by the bench's own
+  Verilator command, errors, pps, config and workload passed. The other
+  eight runs were not run at LANES = 1.

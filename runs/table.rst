@@ -121,6 +121,12 @@ release 1.2, third build    226d98b  ECO round 1      +0.041    0.000        0.0
 release 1.2, sign-off       c9bd2ef  sign-off         +0.041    0.000        0.050      0           0      1.333 mm2
 release 1.2, extra rules    c9bd2ef  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
 ECO slew step (trial)       965b8d8  ECO round 1      +0.041    0.000        0.050      0           0      n/r
+sequencer build             828c571  placement        +0.232    0.0          -0.231     none        none   1.217 mm2
+sequencer build             828c571  clock tree       +0.258    0.0          0.050 met  none        none   n/r
+sequencer build             828c571  global route     -0.474    -47.7        n/r        0           none   n/r
+sequencer build             828c571  detailed route   -0.205    -0.722       0.044      0           0      n/r
+sequencer build             828c571  ECO round 1      -0.007    -0.007       0.044      0           0      n/r
+sequencer build             828c571  ECO round 2      +0.012    0.000        0.048      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -253,3 +259,12 @@ on the same GDS. Their hold figure is at the fast corner.
 The ECO slew step row (run record "ECO slew step on the release 1.2 routed
 database") ran the ECO of 965b8d8 on a copy of the release's routed
 database and extraction; it was not signed off.
+
+The sequencer build rows (run record "Sequencer change: build and sign-off
+from an empty folder") come from one ``make signoff SIGNOFF_FLAGS=--record``
+from an empty build folder on 828c571. Their placement row is the stage's
+repair with ideal clocks, their clock-tree row the end of the setup repair
+after the hold repair, their global-route row ``scripts/stage_slack.py``,
+their detailed-route row sign-off's extraction at the ECO's start, and
+their ECO rows each round's closing figures with sign-off's extraction of
+its result and the flow's constraints.

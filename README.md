@@ -11,23 +11,22 @@ Release 1.2 adds 75 groups of spare cells for metal-only changes and is signed o
 project check passed, `signoff run signoff/hibbing_etr.toml --release` on the same database passed
 (30 passed), the kit's extra DRC rules found no marker on its GDS, and `make handoff` read back
 every view (run record "Release 1.2: sign-off of the third build"). Setup at the slow corner is met
-by 41 ps and hold by 50 ps. The database is that of the third build (run record "Release 1.2: third
-build, setup repaired after the clock-tree stage's hold repair"). Its synthesis, floorplan and
-placement were made from an empty build folder at 19a4e58, its clock tree and routes at 6ee2837 and
-its ECO at 226d98b, and make kept each stage by its stamp, since the inputs of every stage are the
-same at c9bd2ef. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1.0. The first build
-of release 1.2 (64db838), which ran from an empty folder with one ECO round resumed, also gave SIGNOFF PASS, and
-its database is gone with its machine. The second build was stopped in the ECO.
+by 41 ps and hold by 50 ps. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1.0.
 
-Main has one flow change since v1.2 that is not signed off: the ECO's slew step (965b8d8). `make
-signoff` on main therefore runs the ECO again, and its result differs from v1.2's by one cell. On a
-copy of the release's routed database that ECO upsized one sg13g2_nor4_1, closed at the same slack,
-and passed `make check-electrical` at every corner (run record "ECO slew step on the release 1.2
-routed database").
+Main is not signed off. Since v1.2 it changes the sequencer to follow the specification's
+parameter-set, slice-header and status rules and holds a status packet that cannot yet be placed
+(828c571, tests in 01a3eeb, run record "Sequencer: parameter-set, slice-header and status rules"),
+gives the ECO a slew step (965b8d8) and keeps synchronizer stages together in the scan stitch
+(cde3cab). A build of 828c571 from an empty folder ran through the ECO in one `make signoff`, and
+its sign-off failed one check, crossings, because scan chain 7 ended on the first stage of the link
+reset synchronizer (run record "Sequencer change: build and sign-off from an empty folder").
+cde3cab mends the stitch, and a build of it, which keeps that build's synthesis and floorplan by
+their stamps, was running when this was written. The figures below are release 1.2's unless a
+line names the build of 828c571.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the signed-off ECO database of release 1.2, drawn by `scripts/layout_picture.py`:
+The picture is the ECO database of the build of 828c571, drawn by `scripts/layout_picture.py`:
 the north macro row (input buffer, two context stores, record buffer, output buffer) and the south
 row (three neighbor macros) face the logic band between them.
 
@@ -49,6 +48,13 @@ The kit's extra DRC rules, which `signoff/hibbing_etr.toml` leaves out as a rele
 does, ran in a drc run of `signoff/hibbing_etr_extra.toml` of their own (`make check-extra-rules`)
 on the final GDS: 862 rules, 0 markers, in 8,183 s at three jobs. Density was not checked by
 either drc run.
+
+The build of 828c571 (run record "Sequencer change: build and sign-off from an empty folder")
+gave SIGNOFF FAIL with 28 checks passed and one failed, crossings, on the scan chain that ended on
+the link reset synchronizer's first stage. Its slack, electrical, clocks, rtl (6,015 s), equiv,
+gatesim, drc, lvs, power (69.02 mW at the typical corner) and IR checks passed, with setup +0.012
+ns at the slow corner and hold +0.046 ns at the fast corner. The project checks did not run on it,
+since make stops at a failed sign-off. `runs/signoff.csv` keeps release 1.2's figures.
 
 ## Spare cells
 
@@ -110,8 +116,10 @@ for both modes, and the flow from synthesis to GDS with its ECO stage. The outli
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
 section 10.1). Release 1.2 is signed off on c9bd2ef: every sign-off check passed in the main run
 and in the --release run, every project check passed, the extra DRC rules found no marker on the
-final GDS, and the hand-off views were read back. Every target of the requirements is met.
-`signoff/pending` holds three rows of the project's own aims, the placed setup margin, the
+final GDS, and the hand-off views were read back. Every target of the requirements is met by
+release 1.2. Main's sequencer change is closed in RTL, model and tests (every bench run and every
+pytest test passes, mutants 30 of 30 and 19 of 20 in control), and open in layout until a build of
+it passes sign-off. `signoff/pending` holds three rows of the project's own aims, the placed setup margin, the
 global-route setup and the electrical margin, each with its figure; no sign-off item is pending.
 
 Open:
@@ -120,43 +128,60 @@ Open:
   stages before them: the placement stage ends at +0.239 ns, 0.011 ns short of its 0.25 ns
   margin, and global route reads -0.589 ns by `scripts/stage_slack.py`. Sign-off's extraction of
   the routed database read -0.407 ns, and the ECO's useful skew and hold repair closed it in one
-  round.
+  round. The build of 828c571 gave +0.232 ns after placement, -0.474 ns (TNS -47.7 ns) at global
+  route, -0.205 ns routed, and +0.012 ns after two ECO rounds.
 - The electrical margin: a slew of 2.274 ns against 2.507 ns (90.7%) at the slow corner, at the C
   input of an sg13g2_nor4_1 behind another sg13g2_nor4_1 that drives 87 fF (`make
   check-electrical` fails on it). The ECO's load step (`flow/load_margin.tcl`, aim 88% of the
   Liberty limit) judges loads only, and this driver's load is 29% of its limit. Loads are within
   the aim at every corner (84.8% at most, at slow). Since 965b8d8 the ECO also gives a driver the
   next drive of its footprint where a pin of its net is above 88% of the slew limit. That ECO
-  passed `make check-electrical` on the release's routed database, and no sign-off has run on it.
-  `make check-electrical` is not part of `make signoff`, since the aim is the project's own and not
-  a target of the requirements.
+  passed `make check-electrical` on the release's routed database. In the build of 828c571 the
+  ECO's load and slew steps found nothing above 88%, and `make check-electrical` passed at every
+  corner (loads 82.6% at most, at slow, no slew above 90%); no passing sign-off has run on a
+  database with the step. `make check-electrical` is not part of `make signoff`, since the aim is
+  the project's own and not a target of the requirements.
 - The clock-tree stage's hold repair on the trial global route puts about 515 delay cells at the
   macro pins in 55 minutes, and its legalization moves the logic in the rows under the output
   buffer macro by up to 3.9 ns of setup, which the stage's setup repair after it (aim 0.30 ns,
   6ee2837) takes back to +0.117 ns. The repair's bound of 400 iterations did not stop it at 400,
   saved no time and left out only its closing pass; the bound and its comment stay in the flow
   until the next change of the clock-tree stage. Room for the delay cells under the macros was not
-  tried.
+  tried. In the build of 828c571 the same repair inserted 603 buffers in 188 s, went past the bound
+  again (about 430 iterations), and setup read +0.020 ns after its legalization, so the stage took
+  8 minutes. Why it ran so differently was not traced.
 - The third build's ECO first stopped on GRT-0267 (a net next to the hold repair's buffers, inside
   a setup repair with nothing to repair); the cause in repair_timing was not traced. The ECO calls
   its setup repair only when path search finds a path under the margin (226d98b). Its path search
   also runs when `ETR_ECO_SETUP=0`, which costs one search a round.
-- The release database was not made in one `make` from an empty folder: make kept the second
-  build's first three stages and the third build's later ones by their stamps. The first build of
-  release 1.2 ran in one piece from an empty folder but needed a resumed third ECO round, and its
-  database is gone. On this machine a build from an empty folder takes about 3 hours 40 minutes to
-  the ECO (clock tree 62 minutes, route about 2 hours), the ECO about 45 minutes, and sign-off 2
-  hours 36 minutes with the --release run and the extra rules beside it, of which the rtl check
-  took 2 hours 32 minutes.
+- The release 1.2 database was not made in one `make` from an empty folder: make kept the second
+  build's first three stages and the third build's later ones by their stamps. The build of
+  828c571 ran from an empty folder to the end of its ECO in one `make signoff` on the machine of
+  2026-12-25: 2 hours 51 minutes (placement 18 minutes, clock tree 8, detailed route and its
+  antenna rounds 83, two ECO rounds 49), then sign-off.
+- Sign-off of the build of 828c571 failed crossings: the location-order scan stitch counted the
+  name-order chains as loads, so no synchronizer pair was kept together, and chain 7 ran
+  u_link_reset.stage2, stage1, scan_out[7]. cde3cab leaves the scan path out of that count. Run
+  as the flow runs it on that build's database ahead of global placement, the earlier code left 84
+  first stages feeding two registers and cde3cab none. The build of cde3cab placed the pair in
+  order and passed `make check-floorplan`. It routed at -0.598 ns (TNS -6.8 ns) by sign-off's
+  extraction, and its first ECO round, whose estimate read -1.107 ns after its setup repair, was
+  still running when the session ended, so no ECO result or sign-off of cde3cab exists yet. Its
+  build folder holds every stage up to the route.
+- No bench case discards a held status packet at a core or link reset. The bench's model takes the
+  input that survives a link reset as one stream, so the run script would need a change first.
+  The new header and status cases ran at LANES = 1 in the errors, pps, config and workload runs
+  only, in a scratch copy of the RTL.
 - The second build's record gave the trial's global route as -1.096 ns; the same database timed
   by `scripts/stage_slack.py` reads -0.826 ns, and the earlier session's settings were not kept.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
 - The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
   90. The target is the workload's average, which is met.
-- Mutant survivor 98, u_sequencer.field_fail stuck at 0 in the logic of sps_poc_type, is proved
-  equivalent by `scripts/prove_mutant.sh` (run record "Mutant survivor 98: equivalence proof of
-  the sequencer").
+- The mutant survivor u_sequencer.field_fail stuck at 0 in the logic of sps_poc_type (98 in
+  release 1.2's draw, 99 in that of 828c571) is proved equivalent by `scripts/prove_mutant.sh`
+  (run record "Mutant survivor 98: equivalence proof of the sequencer"), which passed again on the
+  RTL of 828c571.
 - The status counters' byte carries: the limits run now reads slices_forwarded at 256, 257, 512,
   769 and 1,024, and slices_transcoded, slices_truncated and config_packets at 256 and 257
   (config_packets also at 512), in `make test`'s bench check. The counters proof of `make
