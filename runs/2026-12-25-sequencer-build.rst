@@ -158,9 +158,17 @@ The first round delayed seven clock leaves with 23 skew buffers, found a
 setup path under the margin and ran the setup repair, and its estimate line
 then read -1.107 ns (TNS -47.1 ns) at slow. That line is OpenSTA's
 incremental worst slack after the round's edits, which was not compared
-with path search here. The round was still routing when this record was
-written, and the session ended before its closing figures, so this build
-has no ECO result and no sign-off.
+with path search here. The round changed 104 cells, routed 243 nets again
+and closed, by sign-off's extraction of its result, at::
+
+    end      fast_1p32V_m40C           4.972        0.000        0.051
+    end      slow_1p08V_125C          -0.281       -1.743        0.205
+    end      typ_1p20V_25C             3.084        0.000        0.115
+    end      electrical                    0            0
+
+so the estimate line was 0.83 ns worse than the extraction. A second round
+on that result was running at the end of the session, so this build has no
+ECO result that meets timing and no sign-off.
 
 Picture
 -------

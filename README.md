@@ -165,9 +165,10 @@ Open:
   as the flow runs it on that build's database ahead of global placement, the earlier code left 84
   first stages feeding two registers and cde3cab none. The build of cde3cab placed the pair in
   order and passed `make check-floorplan`. It routed at -0.598 ns (TNS -6.8 ns) by sign-off's
-  extraction, and its first ECO round, whose estimate read -1.107 ns after its setup repair, was
-  still running when the session ended, so no ECO result or sign-off of cde3cab exists yet. Its
-  build folder holds every stage up to the route.
+  extraction. Its first ECO round closed at -0.281 ns (TNS -1.7 ns), though its estimate line read
+  -1.107 ns after its setup repair, and its second round was still running when the session ended,
+  so no ECO result that meets timing and no sign-off of cde3cab exists yet. Its build folder holds
+  every stage up to the route and the first ECO round.
 - No bench case discards a held status packet at a core or link reset. The bench's model takes the
   input that survives a link reset as one stream, so the run script would need a change first.
   The new header and status cases ran at LANES = 1 in the errors, pps, config and workload runs
