@@ -166,9 +166,18 @@ and closed, by sign-off's extraction of its result, at::
     end      typ_1p20V_25C             3.084        0.000        0.115
     end      electrical                    0            0
 
-so the estimate line was 0.83 ns worse than the extraction. A second round
-on that result was running at the end of the session, so this build has no
-ECO result that meets timing and no sign-off.
+so the estimate line was 0.83 ns worse than the extraction. The second
+round changed the result again, routed it with no marker and closed at::
+
+    end      fast_1p32V_m40C           4.905        0.000        0.051
+    end      slow_1p08V_125C          -0.014       -0.021        0.205
+    end      typ_1p20V_25C             3.192        0.000        0.115
+    end      electrical                    0            0
+
+A third round had started on that result when the run was stopped at
+11:54, at the end of the session, so this build has no ECO result that
+meets timing and no sign-off. Make reruns the ECO from its first round
+when it is next invoked, since the ECO stage left no done mark.
 
 Picture
 -------

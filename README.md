@@ -117,8 +117,8 @@ freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um 
 section 10.1). Release 1.2 is signed off on c9bd2ef: every sign-off check passed in the main run
 and in the --release run, every project check passed, the extra DRC rules found no marker on the
 final GDS, and the hand-off views were read back. Every target of the requirements is met by
-release 1.2. Main's sequencer change is closed in RTL, model and tests (every bench run and every
-pytest test passes, mutants 30 of 30 and 19 of 20 in control), and open in layout until a build of
+release 1.2. Main's sequencer change is closed in RTL, model and tests (`make test` on 01a3eeb:
+every bench run and 137 pytest tests pass, mutants 30 of 30 and 19 of 20 in control), and open in layout until a build of
 it passes sign-off. `signoff/pending` holds three rows of the project's own aims, the placed setup margin, the
 global-route setup and the electrical margin, each with its figure; no sign-off item is pending.
 
@@ -166,9 +166,9 @@ Open:
   first stages feeding two registers and cde3cab none. The build of cde3cab placed the pair in
   order and passed `make check-floorplan`. It routed at -0.598 ns (TNS -6.8 ns) by sign-off's
   extraction. Its first ECO round closed at -0.281 ns (TNS -1.7 ns), though its estimate line read
-  -1.107 ns after its setup repair, and its second round was still running when the session ended,
-  so no ECO result that meets timing and no sign-off of cde3cab exists yet. Its build folder holds
-  every stage up to the route and the first ECO round.
+  -1.107 ns after its setup repair, and its second round closed at -0.014 ns (TNS -0.021 ns). The
+  run was stopped in the third round at the end of the session, so no ECO result that meets timing
+  and no sign-off of cde3cab exists yet. Its build folder holds every stage up to the route.
 - No bench case discards a held status packet at a core or link reset. The bench's model takes the
   input that survives a link reset as one stream, so the run script would need a change first.
   The new header and status cases ran at LANES = 1 in the errors, pps, config and workload runs
