@@ -21,10 +21,10 @@ grid scripts and change only with them. Every other figure in this
 document is measured on a routed database by ``make handoff``, and the
 figures of the hand-off are taken from its run on the final ECO database
 of the full sign-off run (``make signoff``). The figures below come from
-the sign-off run of release 1.2 on c9bd2ef and the hand-off of its
-database (run record "Release 1.2: sign-off of the third build"), which
-signed the block off. The figures of earlier databases, among them
-releases 1.0 and 1.1, are kept in their run records and are not repeated
+the sign-off run of release 1.3 on cde3cab and the hand-off of its
+database (run record "Release 1.3: sign-off of the sequencer change"),
+which signed the block off. The figures of earlier databases, among them
+releases 1.0 to 1.2, are kept in their run records and are not repeated
 here.
 
 
@@ -201,12 +201,12 @@ the final database with the workload activity and ideal supplies on all
      - Drop on VDD
      - Drop on VSS
    * - typ_1p20V_25C
-     - 58.1 mA (69.76 mW)
-     - 1.91 mV (0.159%)
-     - 1.99 mV (0.166%)
+     - 57.9 mA (69.51 mW)
+     - 1.92 mV (0.160%)
+     - 2.01 mV (0.168%)
    * - slow_1p08V_125C
-     - 52.6 mA (56.86 mW)
-     - 1.72 mV (0.159%)
+     - 52.4 mA (56.64 mW)
+     - 1.76 mV (0.163%)
      - 1.78 mV (0.165%)
 
 
@@ -255,24 +255,24 @@ mean is nominal.
      - Late
    * - ``core_clk``
      - slow
-     - 2.2250 ns
-     - 2.1154 ns
-     - 2.3381 ns
+     - 2.0764 ns
+     - 1.9724 ns
+     - 2.1800 ns
    * - ``core_clk``
      - fast
-     - 0.9971 ns
-     - 0.9451 ns
-     - 1.0445 ns
+     - 0.9217 ns
+     - 0.8755 ns
+     - 0.9676 ns
    * - ``link_clk``
      - slow
-     - 1.7996 ns
-     - 1.7000 ns
-     - 1.8790 ns
+     - 1.6320 ns
+     - 1.5397 ns
+     - 1.7017 ns
    * - ``link_clk``
      - fast
-     - 0.8362 ns
-     - 0.8052 ns
-     - 0.8900 ns
+     - 0.7571 ns
+     - 0.7040 ns
+     - 0.7781 ns
 
 The chip must clock the link registers of the demultiplexer and the
 remultiplexer as late as the block's reference register, so that the
@@ -292,20 +292,20 @@ from the clock tree arcs of the final database's models.
      - Latest register
    * - ``core_clk``
      - slow
-     - 1.713 ns
-     - 2.560 ns
+     - 1.617 ns
+     - 2.461 ns
    * - ``core_clk``
      - fast
-     - 0.762 ns
-     - 1.171 ns
+     - 0.746 ns
+     - 1.114 ns
    * - ``link_clk``
      - slow
-     - 1.506 ns
-     - 1.900 ns
+     - 1.380 ns
+     - 1.764 ns
    * - ``link_clk``
      - fast
-     - 0.701 ns
-     - 0.916 ns
+     - 0.636 ns
+     - 0.832 ns
 
 The link port registers lie at the two ends of the link tree. Their clock
 arrival and skew, timed like the figures above with sign-off's SPEF of
@@ -321,17 +321,17 @@ arrivals.
      - Late arrival
      - Skew
    * - slow
-     - 1.5887 to 1.9454 ns
-     - 1.7559 to 2.1502 ns
-     - 394 ps
+     - 1.4751 to 1.5165 ns
+     - 1.6303 to 1.6761 ns
+     - 46 ps
    * - typ
-     - 1.0313 to 1.2928 ns
-     - 1.1399 to 1.4289 ns
-     - 289 ps
+     - 0.9630 to 0.9965 ns
+     - 1.0643 to 1.1014 ns
+     - 37 ps
    * - fast
-     - 0.7245 to 0.9233 ns
-     - 0.8007 to 1.0205 ns
-     - 220 ps
+     - 0.6793 to 0.7067 ns
+     - 0.7508 to 0.7811 ns
+     - 30 ps
 
 The block's own timing includes the offset between each port register and
 the reference register, so the chip balances its link partners against the
@@ -412,7 +412,7 @@ hand-off run.
      - Inverting
    * - 0 to 6
      - ``core_clk``
-     - 1,116 to 1,118
+     - 1,112 to 1,118
      - no
    * - 7
      - ``link_clk``
@@ -645,46 +645,47 @@ summary.
      - -3
      - -3
    * - ``in_ready``
-     - -116
-     - -29
-     - -78
-     - -23
-     - -55
-     - -19
+     - -100
+     - -13
+     - -66
+     - -11
+     - -45
+     - -9
    * - ``out_data``, ``out_valid``
-     - -93
-     - -36
+     - -98
+     - -24
      - -65
-     - -28
-     - -47
-     - -22
+     - -18
+     - -45
+     - -13
    * - ``out_ready``
-     - -9
-     - -9
+     - -8
+     - -8
      - -5
      - -5
      - -3
      - -3
    * - ``scan_in``
-     - -31
+     - -29
+     - -10
+     - -17
      - -6
-     - -18
+     - -10
      - -4
-     - -11
-     - -2
    * - ``scan_out``
-     - -70
-     - -49
-     - -48
-     - -26
-     - -35
+     - -66
+     - -20
+     - -45
+     - -15
+     - -32
      - -11
 
 The model reads worse than the block at every group. At the inputs, the
 setup and hold pads hold the derate of the block's own input driver, which
 the chip top derates again. At the outputs, the block's budgets count from
 the reference register's late arrival, while the top moves them by its
-early arrival, 223 ps apart at the slow corner, of which the model's
+early arrival, 208 ps apart for ``core_clk`` and 162 ps for ``link_clk``
+at the slow corner, of which the model's
 nominal clock-to-output arc gives part back (run record "Hand-off
 read-back: the clock pins of the timing model"). The model is therefore
 safe at every port, and the netlist with SPEF gives the exact figure where

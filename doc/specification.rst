@@ -1614,9 +1614,9 @@ net so that no later stage resizes, buffers, moves or removes it. Every
 standard-cell site lies within 350 µm (Manhattan distance) of the centre of
 a group. The farthest sites lie at the foot of the south-row channels.
 
-The spares take 18,371 µm², 1.8% of the 1.020 mm² of cells at the floorplan
-and 1.5% of the placed cell area. They raise the starting utilization from
-51.7% to 52.2%, against the 52% of the outline.
+The spares take 18,371 µm², 1.8% of the 1.041 mm² of cells at the floorplan
+of release 1.3 and 1.5% of its placed cell area. They raise its starting
+utilization from 51.8% to 52.3%, against the 52% of the outline.
 
 The spare flip-flops are not in the scan chains. A chain flip-flop needs
 the clock, so each spare would be a sink of the clock tree, and a spare put
@@ -1677,8 +1677,8 @@ is solved at that power. Sign-off's power check runs at one corner a run,
 the typical one by default. The configuration takes that corner from its
 variable ``power_corner``, so the slow corner is run with
 ``-D power_corner=slow_1p08V_125C``. The figures below come from the ECO
-database of release 1.2, signed off on c9bd2ef, and are recorded in the
-run record "Release 1.2: sign-off of the third build". Glitch power is left
+database of release 1.3, signed off on cde3cab, and are recorded in the
+run record "Release 1.3: sign-off of the sequencer change". Glitch power is left
 out, since the activity comes from a simulation without cell delays.
 
 .. list-table::
@@ -1693,17 +1693,17 @@ out, since the activity comes from a simulation without cell delays.
      - Macros
      - Leakage
    * - typ_1p20V_25C
-     - 69.76 mW
-     - 33.86 mW
-     - 26.26 mW
-     - 9.36 mW
+     - 69.51 mW
+     - 33.72 mW
+     - 26.24 mW
+     - 9.27 mW
      - 0.29 mW
      - 0.02 mW
    * - slow_1p08V_125C
-     - 56.86 mW
-     - 26.93 mW
-     - 21.89 mW
-     - 7.80 mW
+     - 56.64 mW
+     - 26.80 mW
+     - 21.87 mW
+     - 7.72 mW
      - 0.25 mW
      - 0.10 mW
 
@@ -1719,16 +1719,17 @@ same runs is listed below.
      - VDD
      - VSS
    * - typ_1p20V_25C
-     - 0.159% (1.91 mV)
-     - 0.166% (1.99 mV)
+     - 0.160% (1.92 mV)
+     - 0.168% (2.01 mV)
    * - slow_1p08V_125C
-     - 0.159% (1.72 mV)
+     - 0.163% (1.76 mV)
      - 0.165% (1.78 mV)
 
-The largest drop on VDD is at clock tree buffers near x 1,670 µm, y 514
-µm, delaybuf_129_core_clk at the typical corner and clkbuf_4_1_0_core_clk
-at the slow corner. On VSS it is at the logic buffer place46971 at x 1,032
-µm, y 639 µm at both corners.
+The largest drop on VDD is at the clock tree buffer
+clkbuf_7_74__f_core_clk_regs at x 1,639 µm, y 394 µm at both corners. On
+VSS it is at x 499 µm, y 276 µm at the logic buffer place37636 at the
+typical corner, and at the clock leaf buffer clkbuf_leaf_37_core_clk_regs
+beside it (x 524 µm, y 276 µm) at the slow corner.
 
 11.3 Manufacturability rules
 ----------------------------

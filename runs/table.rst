@@ -127,6 +127,16 @@ sequencer build             828c571  global route     -0.474    -47.7        n/r
 sequencer build             828c571  detailed route   -0.205    -0.722       0.044      0           0      n/r
 sequencer build             828c571  ECO round 1      -0.007    -0.007       0.044      0           0      n/r
 sequencer build             828c571  ECO round 2      +0.012    0.000        0.048      0           0      n/r
+sequencer build, sign-off   828c571  sign-off         +0.012    0.000        0.046      0           0      1.325 mm2
+stitch build                cde3cab  placement        +0.219    0.0          -0.231     none        none   1.217 mm2
+stitch build                cde3cab  clock tree       +0.300    n/r          n/r        none        none   n/r
+stitch build                cde3cab  global route     -0.708    -65.8        n/r        0           none   n/r
+stitch build                cde3cab  detailed route   -0.598    -6.771       0.038      0           0      n/r
+stitch build                cde3cab  ECO round 1      -0.281    -1.743       0.051      0           0      n/r
+stitch build                cde3cab  ECO round 2      -0.014    -0.021       0.051      0           0      n/r
+stitch build                cde3cab  ECO round 3      +0.001    0.000        0.051      0           0      n/r
+release 1.3, sign-off       cde3cab  sign-off         +0.001    0.000        0.051      0           0      1.330 mm2
+release 1.3, extra rules    cde3cab  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -268,3 +278,17 @@ after the hold repair, their global-route row ``scripts/stage_slack.py``,
 their detailed-route row sign-off's extraction at the ECO's start, and
 their ECO rows each round's closing figures with sign-off's extraction of
 its result and the flow's constraints.
+
+The sequencer build's sign-off row failed one check, crossings (a scan
+chain ended on the link reset synchronizer's first stage); its other
+checks passed.
+
+The stitch build rows (run records "Sequencer change: build and sign-off
+from an empty folder" and "Release 1.3: sign-off of the sequencer
+change") come from ``make signoff SIGNOFF_FLAGS=--record`` on cde3cab,
+which kept the sequencer build's synthesis and floorplan by their stamps;
+its third ECO round ran in a later invocation on 4a8215e with
+``ECO_FIRST_ROUND=3``. Their rows are read as the sequencer build's. The
+release 1.3 rows are that invocation's sign-off (SIGNOFF PASS, 29 passed)
+and the drc run of the kit's extra rules on the same GDS. Their hold
+figure is at the fast corner.

@@ -6,55 +6,55 @@ every slice-data syntax element without reconstruction and writes the same eleme
 so installed receivers that decode only CAVLC show the headend's pictures bit-exact. It is one flat
 hardened level, `hibbing_etr`, in IHP SG13G2 at 120 MHz with eight SRAM macros.
 
-Release 1.2 adds 75 groups of spare cells for metal-only changes and is signed off. On c9bd2ef,
-`make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed) and every
-project check passed, `signoff run signoff/hibbing_etr.toml --release` on the same database passed
-(30 passed), the kit's extra DRC rules found no marker on its GDS, and `make handoff` read back
-every view (run record "Release 1.2: sign-off of the third build"). Setup at the slow corner is met
-by 41 ps and hold by 50 ps. Release 1.2 is tagged v1.2, release 1.1 v1.1 and release 1.0 v1.0.
-
-Main is not signed off. Since v1.2 it changes the sequencer to follow the specification's
-parameter-set, slice-header and status rules and holds a status packet that cannot yet be placed
-(828c571, tests in 01a3eeb, run record "Sequencer: parameter-set, slice-header and status rules"),
-gives the ECO a slew step (965b8d8) and keeps synchronizer stages together in the scan stitch
-(cde3cab). A build of 828c571 from an empty folder ran through the ECO in one `make signoff`, and
-its sign-off failed one check, crossings, because scan chain 7 ended on the first stage of the link
-reset synchronizer (run record "Sequencer change: build and sign-off from an empty folder").
-cde3cab mends the stitch, and a build of it, which keeps that build's synthesis and floorplan by
-their stamps, was running when this was written. The figures below are release 1.2's unless a
-line names the build of 828c571.
+Release 1.3 is signed off. It changes the sequencer to follow the specification's parameter-set,
+slice-header and status rules, and holds a status packet that has no place on the output yet until
+just ahead of the next access unit delimiter, end of sequence or end of stream, or just after the
+next slice (828c571, tests in 01a3eeb, run record "Sequencer: parameter-set,
+slice-header and status rules"). It also gives the ECO a slew step (965b8d8) and keeps
+synchronizer stages together in the scan stitch (cde3cab). The block was laid out again from
+synthesis, not changed in metal from release 1.2. Every earlier ECO of the block is the flow's own
+ECO stage, which this layout runs too, so no separate ECO script or metal patch is kept. On the build of cde3cab, `make signoff
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed) and every project check
+passed, `signoff run signoff/hibbing_etr.toml --release` on the same database passed (30 passed), extra DRC rules found no marker on its GDS, and `make
+handoff-views` read back every view (run record "Release 1.3: sign-off of the sequencer change").
+Setup at the slow corner is met by 0.7 ps and hold by 50.5 ps. Release 1.3 is tagged v1.3, release
+1.2 v1.2, release 1.1 v1.1 and release 1.0 v1.0. Main equals release 1.3 in every design and flow
+file.
 
 ![Routed hibbing_etr](runs/routed.png)
 
-The picture is the ECO database of the build of 828c571, drawn by `scripts/layout_picture.py`:
+The picture is the ECO database of release 1.3, drawn by `scripts/layout_picture.py`:
 the north macro row (input buffer, two context stores, record buffer, output buffer) and the south
 row (three neighbor macros) face the logic band between them.
 
 ## Sign-off state
 
-The state below is that of the sign-off run on c9bd2ef, on the third build's database. Every
-sign-off check passed in both modes at the slow, typical and fast corners. Among them are slack
-(setup +0.041 ns at the slow corner in mode func, worst u_bin_decoder.u_engine.range_q[8] from
-u_ctx_file.table1[3]; hold +0.050 ns at the fast corner), electrical, clocks, antenna, rtl, equiv
-and gatesim on the final netlist with the spares in, drc and lvs on the GDS, routing, power (69.76
-mW at the typical corner on the workload, 56.86 mW at the slow corner in a run of its own) and IR
-drop. `runs/signoff.csv` holds the recorded figures (cell area 1.333 mm2), and the --release run
-found all 17 within 2%. At the slow corner 1 endpoint is within 50 ps and 44 within 200 ps, by
-sign-off's own endpoint table. `make signoff` then ran `make check-floorplan` (46 of 46), `make
-check-targets` (7 of 7), `make check-scan`, `make check-xprop` and `make check-proofs`, and every
-one passed.
+The state below is that of the sign-off run of release 1.3 on the build of cde3cab. Every sign-off
+check passed in both modes at the slow, typical and fast corners. Among them are slack (setup
++0.000657 ns at the slow corner in mode func, worst u_bin_decoder.u_ctx_store.mn_even_q[11] from
+u_ctx_store.word_q[4]; hold +0.0505 ns at the fast corner), electrical, clocks, antenna,
+crossings, rtl, equiv and gatesim on the final netlist with the spares in, drc and lvs on the GDS,
+routing, power (69.51 mW at the typical corner on the workload, 56.64 mW at the slow corner in a
+run of its own) and IR drop. `runs/signoff.csv` holds the recorded figures (cell area 1.330 mm2),
+and the --release run found all 17 within 2%.
+At the slow corner 3 endpoints are within 50 ps and 56 within 200 ps, by sign-off's own endpoint
+table. `make signoff` then ran `make check-floorplan` (46 of 46), `make check-targets` (7 of 7),
+`make check-scan`, `make check-xprop` and `make check-proofs`, and every one passed. `make
+check-electrical` passed at every corner on the same extraction (loads 82.6% of their limit at
+most, no slew above 90%).
 
 The kit's extra DRC rules, which `signoff/hibbing_etr.toml` leaves out as a release of this size
 does, ran in a drc run of `signoff/hibbing_etr_extra.toml` of their own (`make check-extra-rules`)
-on the final GDS: 862 rules, 0 markers, in 8,183 s at three jobs. Density was not checked by
+on the final GDS: 862 rules, 0 markers, in 3,603 s at three jobs. Density was not checked by
 either drc run.
 
-The build of 828c571 (run record "Sequencer change: build and sign-off from an empty folder")
-gave SIGNOFF FAIL with 28 checks passed and one failed, crossings, on the scan chain that ended on
-the link reset synchronizer's first stage. Its slack, electrical, clocks, rtl (6,015 s), equiv,
-gatesim, drc, lvs, power (69.02 mW at the typical corner) and IR checks passed, with setup +0.012
-ns at the slow corner and hold +0.046 ns at the fast corner. The project checks did not run on it,
-since make stops at a failed sign-off. `runs/signoff.csv` keeps release 1.2's figures.
+The database was made in three `make` invocations on the same inputs: synthesis and floorplan by
+the build of 828c571 (whose RTL and floorplan scripts equal cde3cab's), placement to the second
+ECO round at cde3cab, and the third ECO round with `ECO_FIRST_ROUND=3` at 4a8215e, whose commits
+after cde3cab touch no stage input (run records "Sequencer change: build and sign-off from an
+empty folder" and "Release 1.3: sign-off of the sequencer change"). The build of 828c571 before
+it gave SIGNOFF FAIL on crossings alone, since a scan chain ended on the link reset
+synchronizer's first stage; cde3cab mends the stitch.
 
 ## Spare cells
 
@@ -65,7 +65,7 @@ groups stand on columns 240 um apart in three rows across the logic band, with d
 the sequencer, the CAVLC encoder and the packer, five under the east end of the south macro row
 and one in each north-row channel. Every site lies within 346 um of a group's centre (plan 350
 um). The spares take 18,371 um2, 1.8% of the cell area at the floorplan and 1.5% after placement,
-and raise the starting utilization from 51.7% to 52.2%. They are placed and fixed at the end of
+and raise the starting utilization from 51.8% to 52.3%. They are placed and fixed at the end of
 the floorplan stage and marked so that no later stage touches them. The spare flip-flops join no
 scan chain, so that the tree and the chains stay as they are whether a spare is used or not. `make
 check-targets` holds them to the plan, and `make handoff` writes the spare list; the integration
@@ -76,37 +76,37 @@ notes say how a metal-only change uses them.
 The table lists each target against the measured figure and the run that made it. Runs are
 recorded in `runs/` (the run table is `runs/table.rst`, the last sign-off's figures
 `runs/signoff.csv`). Unless a row says otherwise, its figure comes from the sign-off run of release
-1.2 on c9bd2ef (run record "Release 1.2: sign-off of the third build"), named "1.2" below, and its
-project checks.
+1.3 on the build of cde3cab (run record "Release 1.3: sign-off of the sequencer change"), named
+"1.3" below, and its project checks.
 
 | Target | Required | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.041 ns at sign-off, worst u_bin_decoder.u_engine.range_q[8] from u_ctx_file.table1[3]; 1 endpoint within 50 ps | 1.2, c9bd2ef | closed |
-| Placed setup margin | +0.25 ns after the placement stage's repair | +0.239 ns, TNS 0 (first build +0.209 ns) | 1.2 placement, 19a4e58 | open (0.011 ns short) |
-| Global-route setup | 0 or better | -0.589 ns, TNS -93.6 ns, 0 overflow (`scripts/stage_slack.py`; first build -0.599 ns, release 1.1 -0.760 ns) | 1.2 global route, 6ee2837 | open |
-| Routed setup before the ECO | 0 or better at sign-off | -0.407 ns, TNS -0.483 ns, by sign-off's extraction at the ECO's start | 1.2 route, 6ee2837 | closed by the ECO (one round, +0.041 ns) |
-| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.2, c9bd2ef | closed |
-| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.050 ns at the fast corner, 0.206 ns at slow) | 1.2, c9bd2ef | closed |
-| Scan shift | 25 MHz in mode `shift` | setup +18.16 ns, recovery +15.82 ns and hold +0.050 ns at the worst corners | 1.2, c9bd2ef | closed |
-| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.2, c9bd2ef | closed |
-| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (least slack: slew 2.274 ns against 2.507 ns at slow; load 34.5 fF against 64 fF at a macro pin) | 1.2, c9bd2ef | closed |
-| Electrical margin | worst load and slew at 90% of the limit or less at every corner | slew 90.7% of its limit at slow (_232707_/C, an sg13g2_nor4_1 input behind a nor4_1 with 87 fF), no pin over 90% at typical and fast; load 84.8% at slow (u_nbr2.rdata[21], an sdfrbpq_1 Q with 254.4 fF), 76.3% at typical, 67.8% at fast (`make check-electrical`); the ECO with the slew step passes at every corner on the same routed database | 1.2, c9bd2ef; slew step 965b8d8 | open for the release (slew 0.7 points over at slow); met by the slew step, not signed off |
-| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes (56.1 ps) | 1.2, c9bd2ef | closed |
-| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.2, c9bd2ef | closed |
-| Clock trunk on Metal4 and Metal5 | at least 95% | 96.2% of 152,992 um (`make check-targets`) | 1.2, c9bd2ef | closed |
-| Port-register clocks | skew and insertion reported | slow 1.728 to 2.100 ns, skew 372 ps; fast 0.728 to 0.938 ns, skew 210 ps (169 registers, `make check-targets`) | 1.2, c9bd2ef | measured |
-| Starting utilization | 52% | 52.2% with the spares (51.7% without) on the outline of RTL freeze | 1.2, c9bd2ef | closed |
-| Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.2, c9bd2ef | closed |
-| Padding violations, shapes on reserved Metal5 tracks | zero | 0 and 0 (`make check-targets`) | 1.2, c9bd2ef | closed |
-| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical: 1.91 mV (VDD) and 1.99 mV (VSS), 0.166% at most; slow: 1.72 mV and 1.78 mV; ideal supplies on the TopMetal1 pins | 1.2, c9bd2ef | closed for the block's grid |
-| Power on the workload | reported | 69.76 mW at typical, 56.86 mW at slow | 1.2, c9bd2ef | measured |
-| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the final GDS | 1.2, c9bd2ef | closed |
-| Decoder throughput | at least 90 Mbin/s on the workload | 97.95 Mbin/s (workload run); the B-field segment of the fields run gives 89.46 | 1.2, c9bd2ef | closed on the workload; B fields listed |
-| Short slices | at most 180 core cycles a one-macroblock slice | 164.5 | 1.2, c9bd2ef | closed |
-| Testbench coverage | 90% lines and branches | the coverage check passes (3 of 3 items) | 1.2, c9bd2ef | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 98 proved equivalent | 1.2, c9bd2ef | closed |
-| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | every view read back by `make handoff`; in func the model reads 2 to 116 ps worse than the block at every port group and corner, never better; the netlist, SPEF and constraints give sign-off's worst setup and hold within 5 ps | 1.2, c9bd2ef | closed |
-| Cell count | about 31,000 (estimate until trial synthesis) | 126,843 synthesized cells in all, 60,474 logic cells (sign-off's size check) | 1.2, c9bd2ef | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
+| Core clock, setup at slow corner | 120 MHz (8.333 ns), 5% OCV, 0.25 ns uncertainty | +0.000657 ns at sign-off, worst u_bin_decoder.u_ctx_store.mn_even_q[11] from u_ctx_store.word_q[4]; 3 endpoints within 50 ps, 56 within 200 ps | 1.3, cde3cab | closed (0.7 ps of margin) |
+| Placed setup margin | +0.25 ns after the placement stage's repair | +0.219 ns, TNS 0 (release 1.2 +0.239 ns) | 1.3 placement, cde3cab | open (0.031 ns short) |
+| Global-route setup | 0 or better | -0.708 ns, TNS -65.8 ns, 0 overflow (`scripts/stage_slack.py`; release 1.2 -0.589 ns) | 1.3 global route, cde3cab | open |
+| Routed setup before the ECO | 0 or better at sign-off | -0.598 ns, TNS -6.771 ns, by sign-off's extraction at the ECO's start | 1.3 route, cde3cab | closed by the ECO (three rounds, +0.001 ns) |
+| Link clock, setup at slow corner | 81 MHz (12.345 ns), asynchronous | every link_clk item passes at sign-off | 1.3, cde3cab | closed |
+| Hold | 50 ps at every corner | every hold item passes in both modes at every corner (worst 0.0505 ns at the fast corner, 0.205 ns at slow) | 1.3, cde3cab | closed |
+| Scan shift | 25 MHz in mode `shift` | setup +17.53 ns, recovery +14.95 ns and hold +0.051 ns at the worst corners | 1.3, cde3cab | closed |
+| Port budgets | in_ 4.9 ns, out_ 5.6 ns from the mean clock arrival | sdc, constrained and exceptions pass | 1.3, cde3cab | closed |
+| Slew, capacitance, fanout | Liberty's limits at every corner | 0 pins over at every corner (least slack: slew 0.232 ns against 0.595 ns and load 49.7 fF against 64 fF, both at macro pins at slow) | 1.3, cde3cab | closed |
+| Electrical margin | worst load and slew at 90% of the limit or less at every corner | loads 82.6% of their limit at slow, 73.9% at typical, 65.2% at fast; no slew above 90% (`make check-electrical`) | 1.3, cde3cab | closed |
+| Clock tree | sign-off's clock items, clock-pin slew at most 150 ps at typical | the clocks check passes (64.8 ps) | 1.3, cde3cab | closed |
+| Antenna | the kit's rules | the antenna check passes; 0 antenna nets after the ECO | 1.3, cde3cab | closed |
+| Clock trunk on Metal4 and Metal5 | at least 95% | 96.3% of 149,665 um (`make check-targets`) | 1.3, cde3cab | closed |
+| Port-register clocks | skew and insertion reported | slow 1.606 to 1.650 ns, skew 44 ps; fast 0.681 to 0.710 ns, skew 29 ps (169 registers, `make check-targets`) | 1.3, cde3cab | measured |
+| Starting utilization | 52% | 52.3% with the spares (51.8% without) on the outline of RTL freeze | 1.3, cde3cab | closed |
+| Spare cells | 1% to 2% of the cell area, every input tied, fixed, within a stated distance | 75 groups, 1,125 cells, 18,371 um2 (1.8% at the floorplan, 1.5% placed); every input tied, none moved; every site within 346 um (plan 350 um) | 1.3, cde3cab | closed |
+| Padding violations, shapes on reserved Metal5 tracks | zero | 0 and 0 (`make check-targets`) | 1.3, cde3cab | closed |
+| Static IR drop | at most 3% per rail, of which the block takes 0.5% in the chip | typical: 1.92 mV (VDD) and 2.01 mV (VSS), 0.168% at most; slow: 1.76 mV and 1.78 mV; ideal supplies on the TopMetal1 pins | 1.3, cde3cab | closed for the block's grid |
+| Power on the workload | reported | 69.51 mW at typical, 56.64 mW at slow | 1.3, cde3cab | measured |
+| Extra DRC rules | the kit's extra rules, once on the release GDS | 0 markers of 862 rules on the final GDS | 1.3, cde3cab | closed |
+| Decoder throughput | at least 90 Mbin/s on the workload | 97.98 Mbin/s (workload run); the fields run, the B-field segment of review finding DR-5, gives 89.50 | 1.3, cde3cab | closed on the workload; B fields listed |
+| Short slices | at most 180 core cycles a one-macroblock slice | 163.5 | 1.3, cde3cab | closed |
+| Testbench coverage | 90% lines and branches | 97.6% of lines and 96.1% of branches (3 of 3 items) | 1.3, cde3cab | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 19 of 20 in control; survivor 99 proved equivalent | 1.3, cde3cab | closed |
+| Hand-off read-back | each port group of the model within 20 ps of the block, never optimistic beyond it | every view read back by `make handoff-views`; in func the model reads 3 to 100 ps worse than the block at every port group and corner, never better; the netlist, SPEF and constraints give sign-off's worst setup and hold within 5 ps | 1.3, cde3cab | closed |
+| Cell count | about 31,000 (estimate until trial synthesis) | 127,575 synthesized cells in all, 60,842 logic cells (sign-off's size check) | 1.3, cde3cab | estimate exceeded; the outline follows the frozen RTL's cell area (specification, section 10.1) |
 
 ## What is closed and what is open
 
@@ -114,61 +114,41 @@ Closed: the specification, the reference model, the full RTL of all five units w
 macros, the self-checking testbench (every run passes), coverage and mutants, the constraints
 for both modes, and the flow from synthesis to GDS with its ECO stage. The outline is that of RTL
 freeze, a die of 3,856 x 964 um (3.717 mm2) with a core of 3,835.20 x 941.22 um (specification,
-section 10.1). Release 1.2 is signed off on c9bd2ef: every sign-off check passed in the main run
-and in the --release run, every project check passed, the extra DRC rules found no marker on the
-final GDS, and the hand-off views were read back. Every target of the requirements is met by
-release 1.2. Main's sequencer change is closed in RTL, model and tests (`make test` on 01a3eeb:
-every bench run and 137 pytest tests pass, mutants 30 of 30 and 19 of 20 in control), and open in layout until a build of
-it passes sign-off. `signoff/pending` holds three rows of the project's own aims, the placed setup margin, the
-global-route setup and the electrical margin, each with its figure; no sign-off item is pending.
+section 10.1). Release 1.3 is signed off on the build of cde3cab: every sign-off check passed in
+the main run and in the --release run, every project check passed, `make check-electrical` passed at every
+corner, the extra DRC rules found no marker on the final GDS, and the hand-off views were read
+back. Every target of the requirements is met by release 1.3. Its RTL, model and tests were run
+by `make test` on 01a3eeb (every bench run and 137 pytest tests pass, mutants 30 of 30 and 19 of
+20 in control), and its sign-off ran the same checks again. `signoff/pending` holds two rows of
+the project's own aims, the placed setup margin and the global-route setup, each with its figure;
+no sign-off item is pending.
 
 Open:
 
-- The setup margin at sign-off is 41 ps, and it comes from the route and the ECO, not from the
-  stages before them: the placement stage ends at +0.239 ns, 0.011 ns short of its 0.25 ns
-  margin, and global route reads -0.589 ns by `scripts/stage_slack.py`. Sign-off's extraction of
-  the routed database read -0.407 ns, and the ECO's useful skew and hold repair closed it in one
-  round. The build of 828c571 gave +0.232 ns after placement, -0.474 ns (TNS -47.7 ns) at global
-  route, -0.205 ns routed, and +0.012 ns after two ECO rounds.
-- The electrical margin: a slew of 2.274 ns against 2.507 ns (90.7%) at the slow corner, at the C
-  input of an sg13g2_nor4_1 behind another sg13g2_nor4_1 that drives 87 fF (`make
-  check-electrical` fails on it). The ECO's load step (`flow/load_margin.tcl`, aim 88% of the
-  Liberty limit) judges loads only, and this driver's load is 29% of its limit. Loads are within
-  the aim at every corner (84.8% at most, at slow). Since 965b8d8 the ECO also gives a driver the
-  next drive of its footprint where a pin of its net is above 88% of the slew limit. That ECO
-  passed `make check-electrical` on the release's routed database. In the build of 828c571 the
-  ECO's load and slew steps found nothing above 88%, and `make check-electrical` passed at every
-  corner (loads 82.6% at most, at slow, no slew above 90%); no passing sign-off has run on a
-  database with the step. `make check-electrical` is not part of `make signoff`, since the aim is
-  the project's own and not a target of the requirements.
-- The clock-tree stage's hold repair on the trial global route puts about 515 delay cells at the
-  macro pins in 55 minutes, and its legalization moves the logic in the rows under the output
-  buffer macro by up to 3.9 ns of setup, which the stage's setup repair after it (aim 0.30 ns,
-  6ee2837) takes back to +0.117 ns. The repair's bound of 400 iterations did not stop it at 400,
-  saved no time and left out only its closing pass; the bound and its comment stay in the flow
-  until the next change of the clock-tree stage. Room for the delay cells under the macros was not
-  tried. In the build of 828c571 the same repair inserted 603 buffers in 188 s, went past the bound
-  again (about 430 iterations), and setup read +0.020 ns after its legalization, so the stage took
-  8 minutes. Why it ran so differently was not traced.
-- The third build's ECO first stopped on GRT-0267 (a net next to the hold repair's buffers, inside
-  a setup repair with nothing to repair); the cause in repair_timing was not traced. The ECO calls
-  its setup repair only when path search finds a path under the margin (226d98b). Its path search
-  also runs when `ETR_ECO_SETUP=0`, which costs one search a round.
-- The release 1.2 database was not made in one `make` from an empty folder: make kept the second
-  build's first three stages and the third build's later ones by their stamps. The build of
-  828c571 ran from an empty folder to the end of its ECO in one `make signoff` on the machine of
-  2026-12-25: 2 hours 51 minutes (placement 18 minutes, clock tree 8, detailed route and its
-  antenna rounds 83, two ECO rounds 49), then sign-off.
-- Sign-off of the build of 828c571 failed crossings: the location-order scan stitch counted the
-  name-order chains as loads, so no synchronizer pair was kept together, and chain 7 ran
-  u_link_reset.stage2, stage1, scan_out[7]. cde3cab leaves the scan path out of that count. Run
-  as the flow runs it on that build's database ahead of global placement, the earlier code left 84
-  first stages feeding two registers and cde3cab none. The build of cde3cab placed the pair in
-  order and passed `make check-floorplan`. It routed at -0.598 ns (TNS -6.8 ns) by sign-off's
-  extraction. Its first ECO round closed at -0.281 ns (TNS -1.7 ns), though its estimate line read
-  -1.107 ns after its setup repair, and its second round closed at -0.014 ns (TNS -0.021 ns). The
-  run was stopped in the third round at the end of the session, so no ECO result that meets timing
-  and no sign-off of cde3cab exists yet. Its build folder holds every stage up to the route.
+- The setup margin at sign-off is 0.7 ps (release 1.2: 41 ps), and it comes from the route and
+  the ECO, not from the stages before them: the placement stage ends at +0.219 ns, 0.031 ns short
+  of its 0.25 ns margin, and global route reads -0.708 ns (TNS -65.8 ns) by
+  `scripts/stage_slack.py`, worst u_front_end.window[91] to u_sequencer.zeros[0]. Sign-off's
+  extraction of the routed database read -0.598 ns (TNS -6.8 ns), and three ECO rounds of useful
+  skew, hold and setup repair closed it at -0.281, -0.014 and +0.001 ns. The ECO repairs toward
+  zero slack, not toward a margin. Its first round's estimate line read -1.107 ns against -0.281
+  ns by sign-off's extraction of its result, so that line is not used as a figure.
+- The clock-tree stage's hold repair on the trial global route inserted 647 delay cells in 191 s
+  in the build of cde3cab (603 in 188 s in that of 828c571, about 515 in 55 minutes in release
+  1.2's third build), each time going past its bound of 400 iterations. Its legalization moves the
+  logic in the rows under the output buffer macro, and the stage's setup repair after it (aim 0.30
+  ns) takes setup back (+0.300 ns in the build of cde3cab). The bound and its comment stay in the
+  flow until the next change of the clock-tree stage. Room for the delay cells under the macros
+  was not tried, and why the repair ran 17 times faster in the 2026-12-25 builds was not traced.
+- The third build of release 1.2 first stopped in the ECO on GRT-0267 (a net next to the hold
+  repair's buffers, inside a setup repair with nothing to repair); the cause in repair_timing was
+  not traced. The ECO calls its setup repair only when path search finds a path under the margin
+  (226d98b). Its path search also runs when `ETR_ECO_SETUP=0`, which costs one search a round.
+- Neither release 1.2 nor 1.3 was made in one `make` from an empty folder: release 1.3's database
+  came from three invocations on equal inputs (see "Sign-off state"). The build of 828c571 ran
+  from an empty folder to the end of its ECO in one `make signoff` on the machine of 2026-12-25:
+  2 hours 51 minutes (placement 18 minutes, clock tree 8, detailed route and its antenna rounds 83,
+  two ECO rounds 49), then sign-off.
 - No bench case discards a held status packet at a core or link reset. The bench's model takes the
   input that survives a link reset as one stream, so the run script would need a change first.
   The new header and status cases ran at LANES = 1 in the errors, pps, config and workload runs
@@ -177,12 +157,12 @@ Open:
   by `scripts/stage_slack.py` reads -0.826 ns, and the earlier session's settings were not kept.
 - `LANES` stays at 2. One lane would save about 2,900 cells but needs 539 to 574 cycles for a worst
   8x8 macroblock against the 490 available.
-- The B-field segment of the fields run (review finding DR-5) decodes at 89.46 Mbin/s, just under
-  90. The target is the workload's average, which is met.
+- The B-field segment of the fields run (review finding DR-5) decodes at 89.50 Mbin/s, just under
+  90 (89.46 in release 1.2). The target is the workload's average, which is met.
 - The mutant survivor u_sequencer.field_fail stuck at 0 in the logic of sps_poc_type (98 in
-  release 1.2's draw, 99 in that of 828c571) is proved equivalent by `scripts/prove_mutant.sh`
+  release 1.2's draw, 99 in that of release 1.3) is proved equivalent by `scripts/prove_mutant.sh`
   (run record "Mutant survivor 98: equivalence proof of the sequencer"), which passed again on the
-  RTL of 828c571.
+  RTL of 828c571, which release 1.3 keeps.
 - The status counters' byte carries: the limits run now reads slices_forwarded at 256, 257, 512,
   769 and 1,024, and slices_transcoded, slices_truncated and config_packets at 256 and 257
   (config_packets also at 512), in `make test`'s bench check. The counters proof of `make
@@ -209,8 +189,9 @@ Open:
   traced to OpenSTA's incremental worst slack after pin slack queries and a netlist edit (in the
   same state path search gives -0.009 ns; run record "Release 1.2: spare cells from an empty
   build") and is no longer written. The ECO's "estimate" line still reads sta::worst_slack after
-  its edits; it agreed with path search where compared, but is not checked against it each
-  round.
+  its edits and is not checked against path search each round; in the first ECO round of release
+  1.3 it read 0.83 ns worse than sign-off's extraction of the round's result, and in the third
+  round it read the same +0.001 ns.
 
 ## Building and testing
 
@@ -220,8 +201,8 @@ through placement (`make place`), the early sign-off on the placed database (`ma
 floorplan check (`make check-floorplan`). Between placement and the early sign-off it fails on an
 unconstrained endpoint or on an unclocked register other than the 75 spare flip-flops, whose clock
 pins are tied (`scripts/check_placed_setup.py`, seen to fail on made-up reports in
-`tests/test_placed_setup.py` and on a copy of a placement report with one register added). CI failed at this point on 3c9ff44, whose check counted the spare flip-flops' tied clock pins as unclocked registers. It last passed on a clean checkout of c9bd2ef
-with an empty HOME in 2,515 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
+`tests/test_placed_setup.py` and on a copy of a placement report with one register added). CI failed at this point on 3c9ff44, whose check counted the spare flip-flops' tied clock pins as unclocked registers. It last passed on a clean checkout of 4a8215e
+with an empty HOME in 1,222 s. `make signoff` runs the whole flow to GDS, the ECO stage and the full sign-off,
 then the project's checks (`SIGNOFF_FLAGS=--record` records the figures). The build folder is `build/`; every stage reruns only when the content
 of its inputs changes. The flow runs at eight threads (`NUM_CORES` in `flow/config.mk`). The
 floorplan, placement and clock-tree databases of the same flow came out with the same hashes at
