@@ -24,9 +24,8 @@ How the database was made
 - ECO round 3: made by make at 4a8215e, in this run.
 
 Every stage therefore ran under ``make`` at eight threads on inputs equal
-to those of cde3cab, in three invocations. A build of one invocation with
-the default ``ECO_ROUNDS`` (3) runs the same rounds on the same inputs,
-but it was not run.
+to those of cde3cab, in three invocations. A rebuild in one invocation is
+described below.
 
 ECO round 3
 -----------
@@ -179,6 +178,22 @@ main run wrote it, and found every one within 2%. Its rtl check took
 3,147 s. The README's release 1.3 is the database of this run and of the
 main run, and the tag v1.3 marks the commit that records them.
 
+Rebuild from an empty folder
+----------------------------
+
+To show that ``make`` alone makes this database from committed files,
+``make eco`` of 8ea82bb (the release 1.3 commit) ran from an empty build
+folder in a work tree of its own, at eight threads, from 14:41 to 17:06
+(2 hours 25 minutes; detailed route and its antenna rounds ended at
+16:08, and the three ECO rounds took 54 minutes). Synthesis netlist,
+floorplan, placement, clock-tree, global-route and routed databases, and
+the ECO result's DEF, database and netlist have the same SHA-256 as the
+signed-off build's. The ECO reports of all three rounds are the same apart
+from their minutes. The GDS and the SPEF differ only in time stamps: the
+SPEF bodies after the header are equal, and KLayout's LayoutDiff finds the
+two GDS files identical. Each round of the rebuild ran in one invocation,
+so the signed-off database is what the default ``ECO_ROUNDS`` (3) gives.
+
 Picture
 -------
 
@@ -191,8 +206,8 @@ Not checked
 - The setup margin at sign-off is 0.657 ps at the slow corner. It passes
   sign-off's bar of zero with the 5% OCV and 0.25 ns uncertainty of the
   specification, but no further round was run to widen it.
-- The database was made in three ``make`` invocations (above), not in
-  one from an empty folder.
+- The rebuild from an empty folder (below) was compared with the
+  signed-off database, not signed off itself.
 - Density was not checked by either drc run (sign-off's note).
 - Why the link port registers' skew fell from 394 ps to 46 ps between
   the two releases was not traced.

@@ -137,6 +137,7 @@ stitch build                cde3cab  ECO round 2      -0.014    -0.021       0.0
 stitch build                cde3cab  ECO round 3      +0.001    0.000        0.051      0           0      n/r
 release 1.3, sign-off       cde3cab  sign-off         +0.001    0.000        0.051      0           0      1.330 mm2
 release 1.3, extra rules    cde3cab  sign-off (drc)   n/r       n/r          n/r        n/r         0      n/r
+release 1.3, rebuild        8ea82bb  ECO round 3      +0.001    0.000        0.051      0           0      n/r
 ==========================  =======  ===============  ========  ===========  =========  ==========  =====  ===========
 
 n/r: not recorded by that run. The clock-tree and global-route trials ran on the
@@ -292,3 +293,8 @@ its third ECO round ran in a later invocation on 4a8215e with
 release 1.3 rows are that invocation's sign-off (SIGNOFF PASS, 29 passed)
 and the drc run of the kit's extra rules on the same GDS. Their hold
 figure is at the fast corner.
+
+The release 1.3 rebuild row is one ``make eco`` of 8ea82bb from an empty
+build folder; its databases equal the signed-off build's (run record
+"Release 1.3: sign-off of the sequencer change", section "Rebuild from an
+empty folder").

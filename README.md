@@ -52,7 +52,11 @@ The database was made in three `make` invocations on the same inputs: synthesis 
 the build of 828c571 (whose RTL and floorplan scripts equal cde3cab's), placement to the second
 ECO round at cde3cab, and the third ECO round with `ECO_FIRST_ROUND=3` at 4a8215e, whose commits
 after cde3cab touch no stage input (run records "Sequencer change: build and sign-off from an
-empty folder" and "Release 1.3: sign-off of the sequencer change"). The build of 828c571 before
+empty folder" and "Release 1.3: sign-off of the sequencer change"). One `make eco` of 8ea82bb
+from an empty build folder then made it again in 2 hours 25 minutes: every stage's database, the
+ECO result's DEF, database and netlist, and the ECO reports equal the signed-off ones byte for
+byte, and its GDS and SPEF differ only in their time stamps (KLayout's layout comparison finds
+the GDS identical). The build of 828c571 before
 it gave SIGNOFF FAIL on crossings alone, since a scan chain ended on the link reset
 synchronizer's first stage; cde3cab mends the stitch.
 
@@ -144,11 +148,9 @@ Open:
   repair's buffers, inside a setup repair with nothing to repair); the cause in repair_timing was
   not traced. The ECO calls its setup repair only when path search finds a path under the margin
   (226d98b). Its path search also runs when `ETR_ECO_SETUP=0`, which costs one search a round.
-- Neither release 1.2 nor 1.3 was made in one `make` from an empty folder: release 1.3's database
-  came from three invocations on equal inputs (see "Sign-off state"). The build of 828c571 ran
-  from an empty folder to the end of its ECO in one `make signoff` on the machine of 2026-12-25:
-  2 hours 51 minutes (placement 18 minutes, clock tree 8, detailed route and its antenna rounds 83,
-  two ECO rounds 49), then sign-off.
+- Release 1.3's signed-off database came from three `make` invocations; one `make eco` from an
+  empty folder rebuilt it identically (see "Sign-off state"), but that rebuild was not signed off
+  again. Release 1.2 was not rebuilt from an empty folder.
 - No bench case discards a held status packet at a core or link reset. The bench's model takes the
   input that survives a link reset as one stream, so the run script would need a change first.
   The new header and status cases ran at LANES = 1 in the errors, pps, config and workload runs
