@@ -53,11 +53,10 @@ the build of 828c571 (whose RTL and floorplan scripts equal cde3cab's), placemen
 ECO round at cde3cab, and the third ECO round with `ECO_FIRST_ROUND=3` at 4a8215e, whose commits
 after cde3cab touch no stage input (run records "Sequencer change: build and sign-off from an
 empty folder" and "Release 1.3: sign-off of the sequencer change"). One `make eco` of 8ea82bb
-from an empty build folder then made it again in 2 hours 25 minutes: every stage's database, the
-ECO result's DEF, database and netlist, and the ECO reports equal the signed-off ones byte for
-byte, and its GDS and SPEF differ only in their time stamps (KLayout's layout comparison finds
-the GDS identical). The build of 828c571 before
-it gave SIGNOFF FAIL on crossings alone, since a scan chain ended on the link reset
+from an empty build folder then made it again in 2 hours 25 minutes: every stage's database and
+the ECO result's DEF, database and netlist equal the signed-off ones byte for byte, the ECO
+reports differ only in their run times, and the GDS and SPEF only in their time stamps (KLayout's
+layout comparison finds the GDS identical). The build of 828c571 before it gave SIGNOFF FAIL on crossings alone, since a scan chain ended on the link reset
 synchronizer's first stage; cde3cab mends the stitch.
 
 ## Spare cells
