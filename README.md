@@ -13,9 +13,10 @@ next slice (828c571, tests in 01a3eeb, run record "Sequencer: parameter-set,
 slice-header and status rules"). It also gives the ECO a slew step (965b8d8) and keeps
 synchronizer stages together in the scan stitch (cde3cab). The block was laid out again from
 synthesis, not changed in metal from release 1.2. Every earlier ECO of the block is the flow's own
-ECO stage, which this layout runs too, so no separate ECO script or metal patch is kept. On the build of cde3cab, `make signoff
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29 passed) and every project check
-passed, `signoff run signoff/hibbing_etr.toml --release` on the same database passed (30 passed), extra DRC rules found no marker on its GDS, and `make
+ECO stage, which this layout runs too, so no separate ECO script or metal patch is kept. On the
+build of cde3cab, `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for hibbing_etr (29
+passed) and every project check passed, `signoff run signoff/hibbing_etr.toml --release` on the
+same database passed (30 passed), the kit's extra DRC rules found no marker on its GDS, and `make
 handoff-views` read back every view (run record "Release 1.3: sign-off of the sequencer change").
 Setup at the slow corner is met by 0.7 ps and hold by 50.5 ps. Release 1.3 is tagged v1.3, release
 1.2 v1.2, release 1.1 v1.1 and release 1.0 v1.0. Main equals release 1.3 in every design and flow
